@@ -415,9 +415,11 @@ the same stages. Stage numbers count cycles from the issue cycle I.
    * - I+4
      - forwarding: the set state and the tenant word are taken from the
        newest of the operations issued at I-3 and I-6 that match by set or
-       by tenant, otherwise from the corrected read
+       by tenant, otherwise from the corrected read. The four-way tenant
+       and key compare is made on each of the three sources before the
+       multiplexer.
    * - I+5
-     - four-way key compare, eligibility, oldest selection
+     - hit, eligibility, oldest selection
    * - I+6
      - decision register: new set state, new tenant word, outcome
    * - I+7
@@ -428,7 +430,7 @@ after the read of the operation issued at I, and the write of the
 operation issued at I-9 happens before it. Two older operations can
 therefore still be in flight, and the forwarding covers exactly those two.
 The loop from the decision register of one operation through the
-forwarding multiplexer, the compare and the decision of the next is three
+compare, the forwarding multiplexer and the decision of the next is three
 cycles, which sets the table clock.
 
 The set state is the four ways (entry and age). The tenant word is the

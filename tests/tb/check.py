@@ -738,11 +738,8 @@ class Run:
                 spread += counts["6?"]
         elif counter in (11, 12):
             frames = [e for e in self.received[port] if not e["flags"] & MON_TX_ER]
+            # exact on a recalled port too, whose discards and cut frame count in 14 and 16
             model = len(frames) if counter == 11 else sum(e["length"] for e in frames)
-            # frames recalled from the transmit FIFO were counted when they were written to it,
-            # so only the floor holds here and counter 11 is checked in the sum over outcomes
-            if port in self.meta.get("recalled_ports", []):
-                spread = max(0, value - model)
         else:
             self.egress_reads.setdefault(port, {})[counter] = value
             return

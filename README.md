@@ -150,9 +150,7 @@ weakness, with its reason.
 12. **The top-level checker** accepts a frame classified near a
     configuration write under any configuration that could hold from its
     first byte to 4 us after its last; it cannot tell which one the RTL
-    used. The 4 us figure is the testbench's own. On a recalled port it
-    checks counters 11 and 12 only as a floor over the frames seen on the
-    wire, a rule that could now be exact.
+    used. The 4 us figure is the testbench's own.
 13. **The oversubscribed case** shows that every loss is counted and falls
     while its port is busy, but not that the queue was at its limit at the
     moment of the refusal, because no register samples the queue then.

@@ -19,9 +19,31 @@ CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # would share one flop across the device. Keeping their cells stops that.
 KEEP_SYNC := setattr -set keep 1 a:async_reg %ci1 a:async_reg %d
 
-.PHONY: test lint pytest pytest-units pytest-tb pytest-rest synth pack pnr seeds bit flash ooc model tb-long faults crossings hold picture release-checks full full-flash-image clean
+.PHONY: test prerequisites lint pytest pytest-units pytest-tb pytest-rest synth pack pnr seeds bit flash ooc model tb-long faults crossings hold picture release-checks full full-flash-image clean
 
 test: lint pytest synth pack
+
+# tools and Python packages of make test and make full
+TOOLS := yosys yosys-config nextpnr-ecp5 ecppack ecpmulti ecpunpack verilator verilator_coverage iverilog vvp c++
+PYTHON_PACKAGES := pytest pytest-xdist
+
+# Debian's yosys has no read_slang, so the command itself is asked for. The
+# fault table runs python3 by name, so that is checked along with PYTHON.
+prerequisites:
+	@for tool in $(TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "prerequisites: $$tool not found" >&2; exit 1; }; \
+	done
+	@yosys -p 'help read_slang' >/dev/null 2>&1 || { echo "prerequisites: yosys has no read_slang" >&2; exit 1; }
+	@verilator --version | grep -q '^Verilator [5-9]' || \
+	  { echo "prerequisites: $$(verilator --version) found, Verilator 5 is needed" >&2; exit 1; }
+	@for python in $(sort $(PYTHON) python3); do \
+	  $$python -c 'import pytest, xdist' 2>/dev/null && continue; \
+	  $$python -m pip install -q --disable-pip-version-check --root-user-action=ignore $(PYTHON_PACKAGES); \
+	  $$python -c 'import pytest, xdist' 2>/dev/null || \
+	    { echo "prerequisites: $(PYTHON_PACKAGES) missing for $$python and not installed by pip" >&2; exit 1; }; \
+	done
+
+lint pytest-units pytest-tb pytest-rest $(BUILD)/synth/$(TOP).json tb-long release-checks faults: | prerequisites
 
 lint:
 	@mkdir -p $(BUILD)
@@ -122,6 +144,10 @@ ooc:
 	  --report $(BUILD)/ooc-$(UNIT)/report.json
 
 model:
+	@command -v rumur >/dev/null || { echo "model: rumur not found, it is the apt package rumur" >&2; exit 1; }
+	@for tool in cpp cc timeout; do \
+	  command -v $$tool >/dev/null || { echo "model: $$tool not found" >&2; exit 1; }; \
+	done
 	$(MAKE) -C model
 
 tb-long:
@@ -155,7 +181,7 @@ endef
 
 .PHONY: full-synth $(FULL_PARTS)
 
-full:
+full: prerequisites
 	@test -n "$(strip $(BUILD))" || { echo "BUILD is empty, nothing is removed"; exit 1; }
 	rm -rf $(BUILD)/*
 	$(MAKE) -j9 $(FULL_PARTS); \

@@ -32,10 +32,22 @@ It lints the RTL with Verilator, runs every pytest suite (reference model,
 pin check, unit testbenches, the short top-level testbench against the
 reference model at the shipped table of 4,096 sets, the flash image, the
 sign-off scripts and three planted faults), synthesizes the whole full-size design with Yosys and packs it
-with nextpnr-ecp5 for the LFE5U-85F. The FPGA tools (Yosys with
-`read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13) come
-with the machine; `.ci/run` installs pytest and fails when a tool is
-missing.
+with nextpnr-ecp5 for the LFE5U-85F.
+
+| Target | Needs |
+|---|---|
+| `make test` | Python 3.11 with pytest and pytest-xdist, Yosys with `read_slang` built in, nextpnr-ecp5, the Trellis tools ecppack, ecpmulti and ecpunpack with their database, Verilator 5 and a C++ compiler (`c++`) |
+| `make full` | the same, with `verilator_coverage` and Icarus Verilog 13 (`iverilog`, `vvp`) for the release checks |
+| `make model` | rumur (apt package rumur), `cpp`, `timeout` and a C compiler (`cc`), which builds each model with `-O2 -mcx16` |
+
+`make prerequisites` checks the tools of `make test` and `make full`
+together, and that Yosys has `read_slang` and Verilator is version 5. When
+pytest or pytest-xdist cannot be imported, it installs both with pip. It
+fails with the name of whatever is still missing. The steps of `make test`,
+`make tb-long`, `make release-checks` and `make faults` wait for it, and
+`make full` runs it before it empties `build/`. `.ci/run` installs make and
+g++ with apt when they are missing and then runs it. `make model` checks
+for rumur and the C tools before the first model.
 
 Full-size runs are make targets outside CI:
 

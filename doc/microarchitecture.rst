@@ -1201,10 +1201,26 @@ A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
 changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered
-``tx_recall_busy`` of every port is low. A write that recalls is answered
-21 cycles after ``reg_req.valid`` when the port units stay busy for 10
-cycles, one more than the port unit testbench measures, and a VLAN write
-that recalls nothing is answered after 12 cycles.
+``tx_recall_busy`` of every port is low. The table gives the cycles from
+that of ``reg_req.valid`` to that of ``reg_rsp.ready``, as the ingress
+unit testbench measures them with port units that stay busy for 10 cycles
+after the recall. Each further cycle of busy time adds one to the answer
+of a write that recalls. The port unit testbench reports a longest recall
+of 9 cycles, counted from the cycle of ``tx_recall``, which is 8 cycles of
+busy time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Recalls
+     - Recalls nothing
+   * - VLAN entry
+     - 20
+     - 11
+   * - ``PORT_MODE`` or ``PORT_PVID``
+     - 14
+     - 5
 
 Completion
 ~~~~~~~~~~

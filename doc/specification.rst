@@ -243,7 +243,7 @@ carry the CRC without its final inversion, as a frame cut by a reset is, so
 the peer discards it. For example, VLAN 30 of tenant A on access port 5 is
 given to tenant B while port 5 is oversubscribed and its transmit FIFO is
 full of tenant A's frames. Those frames are dropped, the one on the wire is
-cut, and the write completes about 210 ns after it reached the core. The
+cut, and the write completes about 200 ns after it reached the core. The
 register-level outcome and its time bound are given in the interface
 manual, section Requests that meet.
 

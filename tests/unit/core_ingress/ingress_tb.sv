@@ -880,11 +880,19 @@ module ingress_tb;
     if (!error) fail("0x1080 answered without error");
   endtask
 
+  // answer times of the recall case, from the cycle of reg_req.valid to that of reg_rsp.ready
+  int request_cycle;
+  int answer_low [string];
+  int answer_high [string];
+
+  always @(posedge clk) if (reg_req.valid) request_cycle = cycle;
+
   // a VLAN or port write, the ports it must recall, and the VLAN entry the
   // egress reader sees at the recall
   task automatic recall_write(input logic [15:0] addr, input logic [31:0] wdata, input logic [7:0] want);
     bit   entry_checked;
-    int   issued;
+    int   issued, answer;
+    string kind;
     recall_seen = '0;
     entry_checked = 1'b0;
     issued = cycle;
@@ -893,6 +901,10 @@ module ingress_tb;
         reg_write(addr, wdata);
         // the answer rule of the interface manual, with the port units' recall time
         if (cycle - issued > 24) fail($sformatf("write %04x answered after %0d cycles", addr, cycle - issued));
+        answer = cycle - request_cycle;
+        kind = {addr[15:12] == 4'h4 ? "VLAN" : "port", want != '0 ? " write that recalls" : " write that recalls nothing"};
+        if (!answer_low.exists(kind) || answer < answer_low[kind]) answer_low[kind] = answer;
+        if (!answer_high.exists(kind) || answer > answer_high[kind]) answer_high[kind] = answer;
       end
       if (addr[15:12] == 4'h4)
         // port b reads the entry in every cycle, so the read taken with the recall is checked
@@ -933,6 +945,9 @@ module ingress_tb;
     recall_write(16'h1031, 32'h0000_0123, 8'h08);
     recall_write(16'h1032, 32'h0000_0005, 8'h00);
     recall_write(16'h1033, 32'h0000_0000, 8'h00);
+    foreach (answer_low[kind])
+      $display("recall: %s answered %0d to %0d cycles after reg_req.valid, port units busy for %0d cycles",
+               kind, answer_low[kind], answer_high[kind], busy_cycles);
   endtask
 
   task automatic run_seq_mismatch();

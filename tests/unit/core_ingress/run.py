@@ -192,7 +192,7 @@ def main():
     failed = 0
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}")
-        if not passed or name.startswith(("fault", "line_rate")):
+        if not passed or name.startswith(("fault", "line_rate", "recall")):
             print(f"    {detail}")
         failed += not passed
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -415,9 +415,11 @@ the same stages. Stage numbers count cycles from the issue cycle I.
    * - I+4
      - forwarding: the set state and the tenant word are taken from the
        newest of the operations issued at I-3 and I-6 that match by set or
-       by tenant, otherwise from the corrected read
+       by tenant, otherwise from the corrected read. The four-way tenant
+       and key compare is made on each of the three sources before the
+       multiplexer.
    * - I+5
-     - four-way key compare, eligibility, oldest selection
+     - hit, eligibility, oldest selection
    * - I+6
      - decision register: new set state, new tenant word, outcome
    * - I+7
@@ -428,7 +430,7 @@ after the read of the operation issued at I, and the write of the
 operation issued at I-9 happens before it. Two older operations can
 therefore still be in flight, and the forwarding covers exactly those two.
 The loop from the decision register of one operation through the
-forwarding multiplexer, the compare and the decision of the next is three
+compare, the forwarding multiplexer and the decision of the next is three
 cycles, which sets the table clock.
 
 The set state is the four ways (entry and age). The tenant word is the
@@ -1199,10 +1201,26 @@ A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
 changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered
-``tx_recall_busy`` of every port is low. A write that recalls is answered
-21 cycles after ``reg_req.valid`` when the port units stay busy for 10
-cycles, one more than the port unit testbench measures, and a VLAN write
-that recalls nothing is answered after 12 cycles.
+``tx_recall_busy`` of every port is low. The table gives the cycles from
+that of ``reg_req.valid`` to that of ``reg_rsp.ready``, as the ingress
+unit testbench measures them with port units that stay busy for 10 cycles
+after the recall. Each further cycle of busy time adds one to the answer
+of a write that recalls. The port unit testbench reports a longest recall
+of 9 cycles, counted from the cycle of ``tx_recall``, which is 8 cycles of
+busy time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Recalls
+     - Recalls nothing
+   * - VLAN entry
+     - 20
+     - 11
+   * - ``PORT_MODE`` or ``PORT_PVID``
+     - 14
+     - 5
 
 Completion
 ~~~~~~~~~~

@@ -82,6 +82,24 @@ swmodel.forwarding
     cells(length), queue_admit(queue_cells, length, limit), fcs(frame),
     wire_frame(frame). Frames are bytes without FCS.
 
+swmodel.storm
+    Limiter(): buckets[(port, limit)] (Bucket: enable, rate, burst,
+        tokens) for limits 'G' (group) and 'U' (unknown unicast), tick.
+        reset(), advance(tick) applies the refills of the ticks after the
+        current one, write(port, limit, enable, rate, burst) sets the
+        fields and keeps the tokens, read(port, limit) -> (enable, rate,
+        burst), judge(port, limit, charge) -> (passed, tokens after).
+    charge(stored_length), register_word(enable, rate, burst),
+    register_fields(word) -> (enable, rate, burst).
+    flood_limit(classification, decision) -> 'G', 'U' or None.
+    bound_ok(passes, rate, burst, written=None): the (tick, charge) passes
+        of one enabled limit stay within B + k R over the lines of ticks t
+        to t + k, for every t after written.
+    parse_line(line) -> dict, replay(lines) -> list of mismatch strings;
+        empty when the trace starts with CLEAR, every line parses, ticks
+        go back only at a CLEAR and every JUDGE agrees with the model.
+    python -m swmodel.storm FILE replays a flood-limit trace file.
+
 swmodel.fill
     python -m swmodel.fill --trials 100 --seed 1 reports the fill at the
     first failed learn.

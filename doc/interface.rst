@@ -269,6 +269,24 @@ Port p has its registers at 0x1000 + 16p.
      - RW
      - 0x0100_0100
      - 10:0 cell limit of the low-priority queue, 26:16 of the high one
+   * - 4
+     - ``PORT_STORM_GROUP``
+     - RW
+     - 0
+     - 9:0 rate in Mb/s, 25:10 burst in bytes, 31 enable; the limit on
+       broadcast and multicast floods
+   * - 5
+     - ``PORT_STORM_UNKNOWN``
+     - RW
+     - 0
+     - the same fields, for the limit on unknown-unicast floods
+
+Offsets 6 to 15 answer with an error. The specification, section Flood
+limits, gives the arithmetic of the two limits. A write of a limit is
+answered once the limit unit has taken it, behind at most one refill of
+every bucket and one judged frame, and within 100 core_clk cycles in every
+case, also in the first cycle after a core_clk reset, when the unit first
+clears every limit. A read returns the fields written.
 
 .. list-table:: Core global registers
    :header-rows: 1
@@ -322,7 +340,9 @@ Statistics counters are at 0x2000 + 32p + n. They are 32 bits, read only,
 and wrap. Counters 0 to 10 count frames received on port p. Counters 0
 to 7 change once the core has read the frame's status word from the
 receive FIFO, and 8 to 10 once the frame's table answer is used or given
-up. Counters 11 to 16 count copies of frames for port p, each copy once.
+up. Counter 17 counts frames received on port p as well and changes when
+counters 8 to 10 do. Counters 11 to 16 count copies of frames for port p,
+each copy once.
 Bytes are counted from the DA to the FCS, with padding.
 
 .. list-table::
@@ -368,7 +388,8 @@ Bytes are counted from the DA to the FCS, with padding.
        member)
    * - 10
      - hits outside the VLAN, flooded
-     - table hits on a port outside the frame's VLAN
+     - table hits on a port outside the frame's VLAN, also those that the
+       unknown-unicast limit then drops
    * - 11
      - transmitted frames
      - frames whose last FCS byte the transmit MAC sent without TX_ER
@@ -391,6 +412,9 @@ Bytes are counted from the DA to the FCS, with padding.
      - copies dropped by the egress reader because the port was closed or
        its transmit FIFO was in reset, and frames that the transmit MAC cut
        on the wire with TX_ER
+   * - 17
+     - dropped by flood limit
+     - frames of port p that its group or unknown-unicast limit dropped
 
 Counters 11, 12 and the cut frames of counter 16 are taken where the frame
 leaves the transmit MAC, in tx_clk, and reach the counters in core_clk a
@@ -402,7 +426,9 @@ FIFO is counted in none of these counters, because it neither leaves on the
 wire nor is dropped by the egress reader, and the FIFO keeps no count of
 the frames it clears. Frames that arrive while the port's receive domain is
 in reset or its receive FIFO is closed are not counted either, and neither
-is any event during a core_clk reset, which clears the counters.
+is any event during a core_clk reset, which clears the counters. The
+clear takes one counter a cycle for 128 cycles after the reset ends, and a
+read of a counter that it has not yet reached returns zero.
 
 The VLAN table entry of VID v is at 0x4000 + v: bits 9:0 tenant, 23:16
 member mask, reset zero. A VLAN with an empty mask is not in use. A write

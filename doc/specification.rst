@@ -172,6 +172,10 @@ port is then removed from the mask.
      - hit on port p, p not in M
      - M (flood), counted as "hits outside the VLAN, flooded"
 
+A flood frame then passes the flood limit of its port, as section `Flood
+limits`_ describes, or is dropped there. A hit outside the VLAN is counted
+also when its limit drops it.
+
 A frame whose mask is empty after the source port is removed is dropped
 and counted as "dropped, destination is the source port". This covers a
 hit on the receiving port and a VLAN with no other member.
@@ -284,6 +288,138 @@ access port therefore leaves a trunk port with the VID of its VLAN, never
 with VID 0. An untagged frame of 1,518 bytes leaves a trunk port with
 1,522 bytes, and a tagged frame of 64 bytes leaves an access port padded
 back to 64 bytes.
+
+Flood limits
+------------
+
+Each port has two limits on the frames that it floods, a group limit and an
+unknown-unicast limit. A limit is a token bucket in bytes that refills at
+its rate up to its burst. A flood frame is judged by the limit of its kind
+once its table answer is used, just before it is queued, and is either
+passed whole or dropped whole. The limits are set in ``PORT_STORM_GROUP``
+and ``PORT_STORM_UNKNOWN`` and are disabled after reset.
+
+Frames judged
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame received on port p
+     - Judged by
+   * - group DA (broadcast or multicast), mask not empty
+     - group limit of p
+   * - unicast, lookup miss, mask not empty
+     - unknown-unicast limit of p
+   * - unicast, hit on a port outside the VLAN, mask not empty
+     - unknown-unicast limit of p
+   * - unicast, hit on a port of the VLAN
+     - none
+   * - mask empty once p is removed, dropped for the table, refused by
+       the port policy or VLAN, or received with an error
+     - none
+
+Multicast shares the group limit with broadcast because the switch floods
+both alike to the VLAN. Every flood frame is judged exactly once, also when
+its limit is disabled. The limits are per port, so on a trunk the frames of
+every VLAN and tenant of the port share them, and one tenant's flood can
+spend the tokens of another. Where that matters, each tenant needs ports
+of its own.
+
+Rate, burst and tokens
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Range
+     - Unit
+   * - rate R
+     - 10
+     - 0 to 1,023
+     - Mb/s, that is R bytes for every tick of 8 us
+   * - burst B
+     - 16
+     - 0 to 65,535
+     - bytes
+   * - enable
+     - 1
+     -
+     -
+   * - tokens T
+     - 16
+     - 0 to 65,535
+     - bytes
+
+A frame's charge L is its length from the DA to the FCS (64 to 1,522 bytes
+for a good frame), the same length that "received good bytes" counts.
+Preamble and inter-frame gap are not charged, so a rate of 1,000 Mb/s is
+above the line rate of every frame size.
+
+A tick comes every 800 core_clk cycles (8 us), counted from the end of the
+last core_clk reset. At each tick every bucket is refilled at once:
+
+* an enabled limit gets T = min(B, T + R),
+* a disabled limit gets T = B.
+
+A frame judged by an enabled limit passes if T >= L, and T becomes T - L.
+Otherwise the frame is dropped, T is unchanged and the frame is counted in
+"dropped by flood limit" of its port. A frame judged by a disabled limit
+passes and T is unchanged. No judge takes place between a tick and the
+refill of the buckets, so a frame is judged either before the refill of a
+tick or after the refill of every bucket.
+
+With R = 0 the bucket is never refilled. Once its tokens are spent, every
+frame of its kind is dropped until the limit is written again. With B = 0,
+or with B below a frame's charge, the limit drops that frame every time.
+A rate above B per tick makes the burst, not the rate, the bound.
+
+Over any stretch of k ticks that begins at a tick after the last write of
+a limit, the bytes that the limit passes are at most B + k R. For example,
+with R = 100 and B = 3,000, at most 3,000 + 125 x 100 = 15,500 bytes
+pass in 1 ms.
+
+Writes, resets and the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of a limit register changes the fields only. The bucket keeps its
+tokens and is refilled against the new fields at the next tick, so a
+lowered burst cuts the tokens at that tick. A disabled limit holds its
+bucket at its burst, so a limit that is enabled starts from its old burst.
+No write adds tokens by itself. The limit unit takes writes, reads and
+judges one at a time in the order they reach it. A frame judged after the
+write is answered sees the new fields, and a frame that is being received
+when the write comes is judged later, with the new fields.
+
+A dropped frame is complete in the buffer when it is judged, so the drop
+returns every cell of the frame and never cuts it.
+
+.. list-table:: Flood limits and the reset of one domain
+   :header-rows: 1
+
+   * - Domain
+     - Effect on the limits
+   * - core_clk
+     - Fields and tokens are cleared, so every limit is disabled with burst
+       0, and the tick count restarts. An access to a limit register in the
+       first cycle after the reset is answered after the clear, with 0.
+   * - rx_clk[p]
+     - The frame being received is cut and discarded before it reaches
+       its table answer, so it is not judged. The limits of p keep their
+       fields and tokens and go on refilling.
+   * - table_clk
+     - Frames waiting for a table answer are dropped as "dropped, table not
+       ready or in reset" and not judged. Unicast frames miss until their
+       addresses are learned again, and are judged by the unknown-unicast
+       limit.
+   * - tx_clk, mgmt_clk
+     - None.
+
+A link that goes down, a port flush and a recall leave the limits as they
+are. A frame that a limit passes is then admitted to the queues as any
+other frame.
 
 MAC table
 ---------

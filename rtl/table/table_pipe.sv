@@ -298,7 +298,7 @@ module table_pipe #(parameter int SET_BITS = 12) (
   logic        pass_bit, recount_active;
   logic [13:0] recount_cursor;
 
-  // I+5 key compare, eligibility, candidates and the oldest eligible way
+  // I+5 hits from the key compare of I+4, eligibility, candidates and the oldest eligible way
   entry_t [3:0]          x_entry;
   logic [3:0]            x_hit, x_empty, x_eligible, x_candidate, x_named, x_visited;
   logic [3:0]            x_hit_first, x_same_port, x_protected, x_static;

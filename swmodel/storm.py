@@ -70,7 +70,7 @@ class Limiter:
     def write(self, port, limit, enable, rate, burst):
         """Set the fields of one limit; the tokens stay as they are."""
         bucket = self.bucket(port, limit)
-        if enable not in (0, 1, False, True):
+        if enable not in (0, 1):
             raise ValueError(f"enable {enable!r} is not 0 or 1")
         if not 0 <= rate <= RATE_MAX:
             raise ValueError(f"rate {rate} outside 0 to {RATE_MAX}")

@@ -1044,7 +1044,8 @@ The package ``swmodel`` (Python 3.11, standard library only) implements
 the hash and the codes (``swmodel.hashing``, ``swmodel.ecc``), every
 table operation and pass (``swmodel.table``), the replay of a table trace
 (``swmodel.trace``), and classification, the forwarding decision, the
-check at dequeue and egress tagging (``swmodel.forwarding``). Its API is
+check at dequeue and egress tagging (``swmodel.forwarding``), and the
+flood limits with the replay of their trace (``swmodel.storm``). Its API is
 given in the package's docstring.
 
 ``python -m swmodel.trace FILE`` replays a trace written by the RTL. It
@@ -1057,6 +1058,13 @@ learn or dynamic write that the flush holds, or a set over its bound,
 found in that span of the trace is a mismatch too. The replay takes
 ``AGE_LIMIT`` as an option, because a register write to it is not a table
 operation and does not appear in the trace.
+
+``python -m swmodel.storm FILE`` replays a flood-limit trace. It applies
+the refills of every tick up to each line's tick, then the line's write or
+judge, and compares the result and the tokens of every judge with the
+model's. A line that does not parse, a tick that goes back without a
+``CLEAR``, or a trace that does not begin with ``CLEAR`` is a mismatch.
+The trace format is in the microarchitecture manual.
 
 ``python -m swmodel.svcheck`` compares ``set_index`` and the SECDED
 encoder and decoder with ``switch_pkg::set_index``, ``secded_encode`` and

@@ -10,6 +10,7 @@ module egress (
   input  logic [7:0]              tx_cut,
   input  logic [7:0][11:0]        tx_sent_bytes,
   input  logic [7:0]              tx_recall_drop,
+  input  logic [7:0]              tx_cleared,
 
   input  switch_pkg::reg_req_t    reg_req,
   output switch_pkg::reg_rsp_t    reg_rsp,
@@ -241,9 +242,15 @@ module egress (
   logic [4:0]      stats_rd_counter;
   logic [31:0]     stats_rd_data;
 
+  // a port never reports a cleared frame beside a cut one, so the sum fits two bits
   for (genvar p = 0; p < 8; p++) begin : g_drop_down
-    assign drop_down[p] = 2'(drop_closed[p]) + 2'(stat_down[p]) + 2'(tx_cut[p]);
+    assign drop_down[p] = 2'(drop_closed[p]) + 2'(stat_down[p]) + 2'(tx_cut[p] || tx_cleared[p]);
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (tx_cut & tx_cleared) != '0) $error("egress: a cut and a cleared frame in one cycle");
+`endif
 
   stats u_stats (
     .clk             (clk),

@@ -15,6 +15,7 @@ module switch_core
   input  logic [7:0]                tx_cut,
   input  logic [7:0][11:0]          tx_sent_bytes,
   input  logic [7:0]                tx_recall_drop,
+  input  logic [7:0]                tx_cleared,
   output logic [7:0]                tx_recall,
   input  logic [7:0]                tx_recall_busy,
   input  logic [7:0]                link_up,
@@ -81,7 +82,7 @@ module switch_core
 
   egress transmit (
     .clk, .rst,
-    .tx_ready, .tx_push, .tx_word, .tx_open, .tx_sent, .tx_cut, .tx_sent_bytes, .tx_recall_drop,
+    .tx_ready, .tx_push, .tx_word, .tx_open, .tx_sent, .tx_cut, .tx_sent_bytes, .tx_recall_drop, .tx_cleared,
     .reg_req(egress_req), .reg_rsp(egress_rsp), .irq_toggle(irq_toggle[1:0]),
     .alloc_valid, .alloc_cell, .alloc_take, .link_we, .link_cell, .link_next,
     .buf_we, .buf_waddr, .buf_wdata, .buf_wbytes_m1, .buf_wlast,

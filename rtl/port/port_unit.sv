@@ -30,7 +30,8 @@ module port_unit #(
   output logic        tx_sent,
   output logic        tx_cut,
   output logic [11:0] tx_sent_bytes,
-  output logic        tx_recall_drop     // a frame discarded from the transmit FIFO by a recall
+  output logic        tx_recall_drop,    // a frame discarded from the transmit FIFO by a recall
+  output logic        tx_cleared         // a frame that a reset cleared from the transmit FIFO
 );
 
   // receive clock and its reset
@@ -376,6 +377,51 @@ module port_unit #(
       recall_drop_seen <= recall_drop_synced;
       tx_recall_drop      <= recall_drop_synced != recall_drop_seen;
     end
+
+  // frames that a reset cleared from the transmit FIFO
+  // A frame written without the discard bit is outstanding until the
+  // transmit end reports it sent, cut or discarded by a recall. A frame still
+  // outstanding when the write end reopens after a reset was cleared, because
+  // the last report of a frame taken before the reset arrives within about
+  // 0.2 us and a commanded reset lasts at least 1.28 us. The cleared frames
+  // are then reported one a cycle, never beside a transmit report.
+  logic       frame_written, write_open_seen, report_now, clear_now;
+  logic [6:0] frames_outstanding, frames_cleared;
+
+  assign report_now = done_synced != done_seen;
+  assign clear_now  = frames_cleared != '0 && !report_now;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      frame_written      <= 1'b0;
+      write_open_seen    <= 1'b0;
+      frames_outstanding <= '0;
+      frames_cleared     <= '0;
+      tx_cleared         <= 1'b0;
+    end else begin
+      frame_written   <= frame_push && frame_ready && !word_held[35];
+      write_open_seen <= frame_open;
+      tx_cleared      <= clear_now;
+      if (frame_open && !write_open_seen) begin
+        frames_cleared     <= frames_cleared - 7'(clear_now) + frames_outstanding;
+        frames_outstanding <= '0;
+      end else begin
+        frames_cleared     <= frames_cleared - 7'(clear_now);
+        frames_outstanding <= frames_outstanding + 7'(frame_written) - 7'(tx_sent || tx_cut) -
+                              7'(tx_recall_drop);
+      end
+    end
+
+`ifndef SYNTHESIS
+  // every report must find its frame outstanding, and none may be due when the FIFO reopens
+  always_ff @(posedge core_clk)
+    if (!core_rst) begin
+      if (8'(frames_outstanding) + 8'(frame_written) < 8'(tx_sent || tx_cut) + 8'(tx_recall_drop))
+        $error("port_unit: a transmit report without an outstanding frame");
+      if (frame_open && !write_open_seen && (tx_sent || tx_cut || tx_recall_drop))
+        $error("port_unit: a transmit report as the FIFO reopens");
+    end
+`endif
 
   // activity pulses
   always_ff @(posedge core_clk or posedge core_rst)

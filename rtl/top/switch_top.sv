@@ -72,7 +72,7 @@ module switch_top #(
   logic [7:0][35:0]  rx_word, tx_word;
   logic [7:0]        tx_ready, tx_push, tx_open, tx_recall, tx_recall_busy;
   logic [7:0]        link_up, rx_activity, tx_activity;
-  logic [7:0]        tx_sent, tx_cut, tx_recall_drop;
+  logic [7:0]        tx_sent, tx_cut, tx_recall_drop, tx_cleared;
   logic [7:0][11:0]  tx_sent_bytes;
 
   for (genvar p = 0; p < 8; p++) begin : port
@@ -105,7 +105,8 @@ module switch_top #(
       .tx_sent      (tx_sent[p]),
       .tx_cut       (tx_cut[p]),
       .tx_sent_bytes (tx_sent_bytes[p]),
-      .tx_recall_drop  (tx_recall_drop[p])
+      .tx_recall_drop  (tx_recall_drop[p]),
+      .tx_cleared   (tx_cleared[p])
     );
   end
 
@@ -134,6 +135,7 @@ module switch_top #(
     .tx_cut      (tx_cut),
     .tx_sent_bytes (tx_sent_bytes),
     .tx_recall_drop (tx_recall_drop),
+    .tx_cleared  (tx_cleared),
     .tx_recall   (tx_recall),
     .tx_recall_busy (tx_recall_busy),
     .link_up     (link_up),

@@ -26,7 +26,7 @@ module egress_tb;
   // boundary
   logic [7:0]        tx_ready, tx_push, tx_open;
   logic [7:0][35:0]  tx_word;
-  logic [7:0]        tx_sent = '0, tx_cut = '0, tx_recall_drop = '0;
+  logic [7:0]        tx_sent = '0, tx_cut = '0, tx_recall_drop = '0, tx_cleared = '0;
   logic [7:0][11:0]  tx_sent_bytes = '0;
   reg_req_t          reg_req;
   reg_rsp_t          reg_rsp;
@@ -253,11 +253,16 @@ module egress_tb;
   // old tenant must not complete in the FIFO without the discard bit meanwhile
   bit   recall_window[8];
   int   recall_old_tenant[8];
+  // the wire stops while the FIFO still fills
+  bit   wire_held[8];
+  // whole frames that a reset cleared from the FIFO, reported once it reopens as the port unit does
+  int   cleared_due[8];
 
   initial for (int p = 0; p < 8; p++) begin
     blocked[p] = 0; fifo_words[p] = 0; wire_busy[p] = 0; partial_words[p] = 0;
     received[p] = 0; discards[p] = 0; last_id[p][0] = 0; last_id[p][1] = 0;
     recall_window[p] = 0; recall_old_tenant[p] = -1;
+    wire_held[p] = 0; cleared_due[p] = 0;
   end
 
   always @(posedge clk) begin
@@ -284,6 +289,7 @@ module egress_tb;
   always @(negedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (!tx_open[p]) begin
+        foreach (fifo_bytes[p][i]) if (fifo_bytes[p][i] != 0) cleared_due[p]++;
         fifo_words[p] = 0;
         fifo_frames[p] = {};
         fifo_bytes[p] = {};
@@ -294,7 +300,10 @@ module egress_tb;
       if (wire_busy[p] > 0) wire_busy[p] -= 10;
       // the MAC reports each frame it sends, as it starts here
       tx_sent[p] <= 1'b0;
-      if (wire_busy[p] <= 0 && fifo_frames[p].size() != 0 && !blocked[p]) begin
+      if (rst) cleared_due[p] = 0;
+      tx_cleared[p] <= tx_open[p] && cleared_due[p] != 0;
+      if (tx_open[p] && cleared_due[p] != 0) cleared_due[p]--;
+      if (wire_busy[p] <= 0 && fifo_frames[p].size() != 0 && !blocked[p] && !wire_held[p]) begin
         int words, bytes;
         words = fifo_frames[p].pop_front();
         bytes = fifo_bytes[p].pop_front();
@@ -923,6 +932,71 @@ module egress_tb;
     expect_free_all();
   endtask
 
+  task automatic test_fifo_reset();
+    int in_fifo, sent, early;
+    default_policy();
+    set_vlan(90, 3, 8'hff);
+    reset_core();
+    wait_ready();
+    // the FIFO of port 5 fills with whole frames and the reader stalls on it
+    wire_held[5] = 1;
+    for (int k = 0; k < 60; k++) submit(make_frame(60 + 4 * (k % 8), 1'b0, 90, 3, 0, 0, 8'b0010_0000));
+    settle();
+    cycles(2000);
+    in_fifo = 0;
+    foreach (fifo_bytes[5][i]) if (fifo_bytes[5][i] != 0) in_fifo++;
+    check(in_fifo >= 20 && !tx_ready[5], $sformatf("FIFO reset: %0d frames in the FIFO, ready %b", in_fifo, tx_ready[5]));
+    // a reset of the FIFO; counter 16 must be complete 2 us after it, before the wire runs again
+    tx_open[5] = 1'b0;
+    cycles(100);
+    tx_open[5] = 1'b1;
+    cycles(195);
+    read_counter(5, 16, early);
+    wire_held[5] = 0;
+    drain();
+    // the frames that the reset cleared had been written to the FIFO, so they are among the received
+    sent = received[5] - in_fifo;
+    check(sent > 0 && sent < 60 - in_fifo,
+          $sformatf("FIFO reset: %0d of 60 frames sent, %0d were in the FIFO", sent, in_fifo));
+    expect_counter(5, 11, sent, "FIFO reset");
+    for (int n = 13; n < 16; n++) expect_counter(5, n, 0, "FIFO reset");
+    expect_counter(5, 16, 60 - sent, "FIFO reset");
+    check(early == 60 - sent, $sformatf("FIFO reset: counter 16 is %0d 2 us after the reset, expected %0d", early,
+                                        60 - sent));
+    expect_free_all();
+  endtask
+
+  task automatic test_reset_counters();
+    int value;
+    default_policy();
+    set_vlan(90, 3, 8'hff);
+    port_queue_limit[2] = {11'd6, 11'd6};
+    reset_core();
+    wait_ready();
+    // floods from every port, with queue-limit drops on port 2 and a closed port 6
+    port_closed[6] = 1'b1;
+    for (int k = 0; k < 300; k++)
+      submit(make_frame(60 + 8 * (k % 24), 1'b0, 90, 3, k % 8, k % 8, 8'hff & ~(8'd1 << (k % 8))));
+    cycles(4000);
+    read_counter(1, 11, value);
+    check(value > 0, "core reset: no frame sent before the reset");
+    read_counter(2, 13, value);
+    check(value > 0, "core reset: no queue-limit drop before the reset");
+    read_counter(6, 16, value);
+    check(value > 0, "core reset: no drop at the closed port before the reset");
+    // a core reset in mid-traffic closes every transmit FIFO, as it does in the port units
+    tx_open = '0;
+    reset_core();
+    cycles(2);
+    tx_open = '1;
+    port_closed = '0;
+    wait_ready();
+    cycles(200);
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n <= 16; n++) expect_counter(p, n, 0, "after a core reset");
+    expect_free_all();
+  endtask
+
   task automatic test_release();
     default_policy();
     reset_core();
@@ -1033,6 +1107,8 @@ module egress_tb;
     `RUN("recall", test_recall())
     `RUN("ecc", test_ecc())
     `RUN("link_down", test_link_down())
+    `RUN("fifo_reset", test_fifo_reset())
+    `RUN("reset_counters", test_reset_counters())
     `RUN("release", test_release())
     `RUN("rx_stats", test_rx_stats())
 

@@ -29,7 +29,8 @@ RTL = [
 ]
 
 CASES = ["reset_rebuild", "line_rate", "mixed_rate", "flood", "queue_limit", "priority", "tags",
-         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "release", "rx_stats"]
+         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "fifo_reset", "reset_counters", "release",
+         "rx_stats"]
 
 READER = "rtl/core/egress_reader.sv"
 FAULTS = [
@@ -50,6 +51,8 @@ FAULTS = [
     ("replace_as_insert", READER,
      "if (d5_trunk) d5_tag_op = d5_tagged ? REPLACE : INSERT;",
      "if (d5_trunk) d5_tag_op = INSERT;", ["tags"]),
+    ("cleared_not_counted", "rtl/core/egress.sv",
+     "2'(tx_cut[p] || tx_cleared[p])", "2'(tx_cut[p])", ["fifo_reset"]),
     ("low_queue_first", "rtl/core/egress_queue.sv",
      "high_empty[p] <= head_ptr[p][0] == tail_ptr[p][0];",
      "high_empty[p] <= head_ptr[p][1] != tail_ptr[p][1];", ["priority"]),

@@ -38,7 +38,7 @@ module port_unit_tb;
   logic        tx_ready, tx_push = 0;
   logic [35:0] tx_word = '0;
   logic        rx_open, tx_open, link_up, rx_activity, tx_activity;
-  logic        tx_sent, tx_cut, tx_recall_drop;
+  logic        tx_sent, tx_cut, tx_recall_drop, tx_cleared;
   logic [11:0] tx_sent_bytes;
   logic        tx_recall = 0, tx_recall_busy;
 
@@ -407,7 +407,7 @@ module port_unit_tb;
   end
 
   // frames the MAC reports as sent or cut, in core_clk
-  int reported_sent = 0, reported_bytes = 0, reported_cut = 0, reported_recall_drop = 0;
+  int reported_sent = 0, reported_bytes = 0, reported_cut = 0, reported_recall_drop = 0, reported_cleared = 0;
 
   always @(posedge core_clk) begin
     if (tx_sent) begin
@@ -416,7 +416,30 @@ module port_unit_tb;
     end
     if (tx_cut) reported_cut++;
     if (tx_recall_drop) reported_recall_drop++;
+    if (tx_cleared) reported_cleared++;
     if (tx_sent && tx_cut) fail("a frame reported as sent and as cut");
+    if (tx_cleared && (tx_sent || tx_cut)) fail("a cleared frame reported beside a sent or cut one");
+  end
+
+  // frames written without the discard bit against every report of them
+  // The last word goes into the FIFO in the cycle after its push, if the write
+  // end is still open then. A core reset clears the counters, so both counts
+  // restart with it, and a report after it for a frame written before it fails.
+  int written_live = 0, reported_live = 0;
+  bit last_word_pushed = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      written_live     = 0;
+      reported_live    = 0;
+      last_word_pushed = 0;
+    end else begin
+      if (last_word_pushed && tx_open) written_live++;
+      last_word_pushed = tx_push && tx_ready && tx_word[34] && !tx_word[35];
+      reported_live += int'(tx_sent) + int'(tx_cut) + int'(tx_recall_drop) + int'(tx_cleared);
+      if (reported_live > written_live)
+        fail($sformatf("%0d frames reported sent, cut or dropped, only %0d written", reported_live, written_live));
+    end
   end
 
   // stimulus helpers
@@ -611,6 +634,48 @@ module port_unit_tb;
         expect_count("good frames transmitted", tx_good, 60);
       end
 
+      "reset_tx_count": begin
+        // Each round fills the FIFO with a known number of frames, some with the
+        // discard bit, and resets tx_clk while one of them is on the wire. Every
+        // frame without the discard bit that neither left on the wire nor was
+        // discarded by a recall must be reported cleared within 100 cycles of the
+        // FIFO reopening.
+        loopback           = 0;
+        tx_cut_needs_error = 0;
+        for (int round = 0; round < 8; round++) begin
+          int frames, written_before, good_before, cut_before, dropped_before, cleared_before, expected;
+          frames         = 8 + 4 * round;
+          written_before = written_live;
+          good_before    = tx_good;
+          cut_before     = tx_cut_seen;
+          dropped_before = reported_recall_drop;
+          cleared_before = reported_cleared;
+          for (int n = 0; n < frames; n++)
+            tx_pending.push_back('{random_payload(round % 2 ? 60 + $urandom_range(300) : 60, frame_id++),
+                                   round >= 4 && n % 5 == 2, 0});
+          // a recall in one round, with frames queued behind it
+          if (round == 6) begin
+            #3000;
+            recall_once();
+            for (int n = 0; n < 10; n++) tx_pending.push_back('{random_payload(100, frame_id++), 1'b0, 0});
+          end
+          while (tx_pending.size() > 0 || tx_busy) @(negedge core_clk);
+          repeat (4) @(negedge core_clk);
+          wait_tx_mid_frame();
+          pulse(2, 1300 + $urandom_range(1000));
+          while (!tx_open) @(negedge core_clk);
+          repeat (100) @(negedge core_clk);
+          expected = (written_live - written_before) - (tx_good - good_before) - (tx_cut_seen - cut_before) -
+                     (reported_recall_drop - dropped_before);
+          expect_count($sformatf("round %0d: frames reported cleared", round), reported_cleared - cleared_before,
+                       expected);
+          if (expected < 4) fail($sformatf("round %0d: only %0d frames in the FIFO at the reset", round, expected));
+          $display("reset_tx_count round %0d: %0d written, %0d sent, %0d cut, %0d recalled, %0d cleared", round,
+                   written_live - written_before, tx_good - good_before, tx_cut_seen - cut_before,
+                   reported_recall_drop - dropped_before, reported_cleared - cleared_before);
+        end
+      end
+
       "reset_rx", "reset_core", "reset_tx": begin
         int which;
         which = test == "reset_rx" ? 0 : test == "reset_core" ? 1 : 2;
@@ -692,11 +757,13 @@ module port_unit_tb;
     expect_count("frames sent as reported", reported_sent, tx_good);
     expect_count("bytes sent as reported", reported_bytes, tx_good_bytes);
     expect_count("frames cut as reported", reported_cut, tx_cut_seen);
+    expect_count("frames sent, cut, recalled or cleared against frames written", reported_live, written_live);
+    if (test == "reset_core") expect_count("frames reported cleared by core resets", reported_cleared, 0);
 
     if (rx_expected.size() != 0 && test != "watchdog" && test != "overflow" && test.substr(0, 5) != "reset_")
       fail($sformatf("%0d frames never received", rx_expected.size()));
-    $display("port_unit %s rx %.4f ns: sent %0d, rx good %0d bad %0d truncated %0d, tx good %0d cut %0d, gaps %0d..%0d, %0d errors",
-             test, rx_period, frames_sent, rx_good, rx_bad, rx_truncated, tx_good, tx_cut_seen,
+    $display("port_unit %s rx %.4f ns: sent %0d, rx good %0d bad %0d truncated %0d, tx good %0d cut %0d cleared %0d, gaps %0d..%0d, %0d errors",
+             test, rx_period, frames_sent, rx_good, rx_bad, rx_truncated, tx_good, tx_cut_seen, reported_cleared,
              tx_min_gap, tx_max_gap, errors);
     if (errors == 0) $display("PASS");
     else $display("FAIL");

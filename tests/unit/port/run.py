@@ -46,6 +46,7 @@ TESTS = [
     ("reset_rx", ["+rx_period=7.9992"]),
     ("reset_core", ["+rx_period=8.0008"]),
     ("reset_tx", ["+rx_period=7.9992"]),
+    ("reset_tx_count", []),
     ("watchdog", ["+rx_period=8.0008"]),
 ]
 
@@ -71,6 +72,12 @@ FAULTS = [
      ["overflow"]),
     ("tx_cut_reported_sent", "rtl/port/port_unit.sv", "tx_sent   <= done_synced != done_seen && !done_held[12];",
      "tx_sent   <= done_synced != done_seen;", ["reset_core"]),
+    ("cleared_one_short", "rtl/port/port_unit.sv", "frames_cleared - 7'(clear_now) + frames_outstanding;",
+     "frames_cleared - 7'(clear_now) + frames_outstanding - 7'(frames_outstanding != '0);", ["reset_tx_count"]),
+    ("cleared_at_close", "rtl/port/port_unit.sv", "if (frame_open && !write_open_seen) begin",
+     "if (!frame_open && write_open_seen) begin", ["reset_tx_count"]),
+    ("discards_outstanding", "rtl/port/port_unit.sv", "frame_written   <= frame_push && frame_ready && !word_held[35];",
+     "frame_written   <= frame_push && frame_ready;", ["reset_tx_count"]),
 ]
 
 LINT = ["verilator", "--lint-only", "--timing", "-Wall", "-Wno-DECLFILENAME", "-Wno-UNUSEDSIGNAL",

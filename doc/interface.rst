@@ -389,20 +389,32 @@ Bytes are counted from the DA to the FCS, with padding.
    * - 16
      - egress drops, link down or tx reset
      - copies dropped by the egress reader because the port was closed or
-       its transmit FIFO was in reset, and frames that the transmit MAC cut
-       on the wire with TX_ER
+       its transmit FIFO was in reset, frames that the transmit MAC cut on
+       the wire with TX_ER, and frames that a tx_clk reset cleared from the
+       transmit FIFO
+
+Every copy that the egress reader writes whole into the transmit FIFO is
+counted once. A copy written with the discard bit (a failed check or an
+uncorrectable row) is counted by the reader in counter 14 or 15. Any other
+copy is counted in counter 11 when the MAC sends it whole, in counter 16
+when the MAC cuts it on the wire or a tx_clk reset clears it from the FIFO,
+and in counter 14 when a recall discards it.
 
 Counters 11, 12 and the cut frames of counter 16 are taken where the frame
 leaves the transmit MAC, in tx_clk, and reach the counters in core_clk a
 few cycles later through a toggle and a held word. The frames that a recall
 discards from the transmit FIFO are taken in tx_clk as well, when the MAC
-reads each one out, and reach counter 14 through a toggle of their own. A
-frame still in the transmit FIFO when a tx_clk or core_clk reset clears the
-FIFO is counted in none of these counters, because it neither leaves on the
-wire nor is dropped by the egress reader, and the FIFO keeps no count of
-the frames it clears. Frames that arrive while the port's receive domain is
-in reset or its receive FIFO is closed are not counted either, and neither
-is any event during a core_clk reset, which clears the counters.
+reads each one out, and reach counter 14 through a toggle of their own. The
+frames that a tx_clk reset clears are those written to the FIFO and not yet
+reported sent, cut or discarded when the FIFO reopens. They are added to
+counter 16 after the reset, and the counter holds all of them 2 us after the
+transmit domain leaves reset (``STATUS`` bit 2 clear).
+
+A core_clk reset clears the counters, so nothing that it clears from the
+transmit FIFOs is counted. No event from before it reaches a counter after
+it, and every counter reads zero after the reset until new frames are
+counted. Frames that arrive while the port's receive domain is in reset or
+its receive FIFO is closed are not counted either.
 
 The VLAN table entry of VID v is at 0x4000 + v: bits 9:0 tenant, 23:16
 member mask, reset zero. A VLAN with an empty mask is not in use. A write

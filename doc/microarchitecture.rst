@@ -226,6 +226,11 @@ ends the frame with an inverted FCS.
      - core_clk
      - one-cycle pulse for each frame that a recall made the MAC read out
        unsent, through a toggle and a two-flop synchronizer
+   * - ``tx_cleared``
+     - out
+     - core_clk
+     - one-cycle pulse for each frame that a reset cleared from the
+       transmit FIFO, never beside ``tx_sent`` or ``tx_cut``
 
 ``rx_activity`` pulses when the core pops a status word and
 ``tx_activity`` when it pushes the last word of a frame without the
@@ -329,6 +334,24 @@ so two such reports are at least 15 tx_clk cycles apart. A frame whose
 last word already carries the discard bit is not reported, because the
 egress reader has counted it. Like the transmit report, this toggle is
 cleared only by the power-up reset.
+
+The core end counts the frames it has written without the discard bit that
+the transmit end has not yet reported sent, cut or discarded. The frame FIFO
+holds at most 58 entries under its ready limit, and one frame on the wire
+and one recall discard can still be in flight, so 7 bits hold the count.
+When the write end of the frame FIFO reopens after a reset, the frames
+still outstanding are those the reset cleared. The last report of a frame
+taken before a tx_clk reset arrives within about 0.2 us (16 tx_clk cycles
+until the MAC is reset, then the toggle's synchronizer), and every tx_clk
+reset lasts at least 1.28 us, so none is left in flight at the reopening.
+A frame whose padding the delayed MAC reset stops has no report and is
+counted as cleared too. The count moves into a second one, which the port
+unit empties as one ``tx_cleared`` pulse a cycle. It skips each cycle in
+which the transmit report toggle has changed, so ``tx_cleared`` never
+meets ``tx_sent`` or ``tx_cut`` and the egress adds at most one of them to
+counter 16. A core reset clears both counts with the counters. A report
+that finds no frame outstanding, or that arrives in the cycle the FIFO
+reopens, is an error in simulation.
 
 Core and table
 --------------
@@ -823,6 +846,7 @@ mgmt_clk synchronizes and turns back into an event.
      input  logic [7:0]                tx_cut,
      input  logic [7:0][11:0]          tx_sent_bytes,
      input  logic [7:0]                tx_recall_drop, // frames a recall discarded from the FIFO
+     input  logic [7:0]                tx_cleared,     // frames a reset cleared from the FIFO
      output logic [7:0]                tx_recall,      // one cycle, after the VLAN or port write
      input  logic [7:0]                tx_recall_busy,
      input  logic [7:0]                link_up,
@@ -946,6 +970,7 @@ egress, and every other address answers ``error``.
      input  logic [7:0]                tx_cut,
      input  logic [7:0][11:0]          tx_sent_bytes,
      input  logic [7:0]                tx_recall_drop,
+     input  logic [7:0]                tx_cleared,
      input  switch_pkg::reg_req_t      reg_req,
      output switch_pkg::reg_rsp_t      reg_rsp,
      output logic [1:0]                irq_toggle      // buffer single, buffer double
@@ -1457,8 +1482,9 @@ descriptor's VID, so a priority-tagged frame leaves a trunk port with its
 classified VID. The egress reader does not count frames it writes to the
 transmit FIFO. Counters 11 and 12 take the ``tx_sent`` reports of the port
 units, and counter 12 adds the length on the wire from DA to FCS, with
-padding to 64 bytes, that the MAC counted. A ``tx_cut`` report adds one to
-counter 16, and a ``tx_recall_drop`` report one to counter 14.
+padding to 64 bytes, that the MAC counted. A ``tx_cut`` or ``tx_cleared``
+report adds one to counter 16, and a ``tx_recall_drop`` report one to
+counter 14.
 
 A frame in hand ends in one of these ways besides being sent:
 

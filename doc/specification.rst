@@ -679,7 +679,9 @@ within 8 cycles of the slower clock after the later release.
        transmit FIFO, the request and response FIFOs and the mgmt handshake
        to the core are reset at both ends. Frames received meanwhile are
        discarded by the receive MACs and not counted, because the counters
-       are in core_clk.
+       are in core_clk. The frames cleared from the transmit FIFOs are not
+       counted either, because the reset clears the statistics with them,
+       and every counter reads zero after the reset.
    * - table_clk
      - A sweep of ``CLEAR`` operations empties every set and clears every
        count and ``TENANT_REFUSED``. Salts and quotas are kept. The request
@@ -689,7 +691,9 @@ within 8 cycles of the slower clock after the later release.
    * - tx_clk
      - The transmit FIFOs are reset at both ends. Until the reset ends the
        egress reader drops the frames it takes for the ports and counts
-       them as "egress drops, link down or tx reset".
+       them as "egress drops, link down or tx reset". The frames that the
+       reset clears from each FIFO are counted there too, once the FIFO
+       has reopened.
    * - mgmt_clk
      - The SPI slave, the MDIO master, the interrupt logic and the mgmt
        ends of the handshakes are reset. An SPI transfer in progress is

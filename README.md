@@ -136,9 +136,12 @@ weakness, with its reason.
 7. **A recall drops every frame of the port**, those of other VLANs too,
    up to 5,100 bytes or 41 us of traffic at line rate, as the
    specification states.
-8. **Frames cleared by a FIFO reset are counted nowhere.** A frame still in
-   the transmit FIFO when a tx_clk or core_clk reset clears it neither
-   leaves nor is dropped by the egress reader.
+8. **Frames cleared by a transmit FIFO reset are counted after it.** A
+   tx_clk reset adds the frames it cleared to counter 16 only once the FIFO
+   reopens, within 2 us. The count is exact only because every tx_clk
+   reset lasts at least 1.28 us, and the last report of a frame taken before
+   it arrives within about 0.2 us. Frames cleared by a core_clk reset are
+   not counted, because that reset clears the counters.
 9. **A discarded transmit frame longer than 16 words** delays the next
    frame on the wire by the extra words.
 10. **Learns wait during a flush.** The learns of the tenant or port under

@@ -63,7 +63,8 @@ with an empty `build/` and passed every part
 seed 1 and on seeds 2 and 4, and the hold and crossing checks pass on all
 three; seed 3 misses core_clk
 (`runs/pnr-2026-12-21-65448eb.md`). Later commits change only documents
-and run records.
+and run records, except 2a13889, which counts the frames that a tx_clk
+reset clears from a transmit FIFO.
 
 ## Status
 
@@ -115,7 +116,10 @@ weakness, with its reason.
    release of frames waiting for the table (seeds 2 and 4); the worst path
    out of context is the recall compare on the unregistered output of the
    VLAN table. They are described with their fixes in the route record and
-   are not in the release.
+   are not in the release. With 2a13889 (17 flip-flops a port for the
+   count of cleared transmit frames) seeds 1, 2 and 4 miss core_clk at
+   94.3, 94.2 and 97.5 MHz on the same core paths, none of them through the
+   added logic (`runs/pnr-2026-12-21-2a13889.md`).
 2. **I/O timing is budgeted on paper.** nextpnr times no I/O, and the
    simulation model of the input delay cell adds no delay. The RGMII,
    SPI and MDIO budgets in the I/O timing manual rest on data sheet figures

@@ -1195,6 +1195,10 @@ define the read data of that collision.
 A management write of a VLAN entry first reads the old entry in its own
 cycle of port A and then writes the new one in a second cycle. The ports to
 recall are the old member mask, less the new mask when the tenant is kept.
+The old entry is registered from the block RAM output and compared in the
+next cycle, which still leaves the recall ready a cycle before the write.
+In simulation an assertion checks at every VLAN write that the recall
+matches the entry the write replaces.
 A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
 changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is

@@ -243,6 +243,8 @@ module ingress
   // all of its ports when the tenant changes, is recalled once the new entry is
   // in the table, and the write is answered only when those ports are done.
   logic [7:0] vlan_recall, policy_recall, recall_busy_q;
+  logic [17:0] old_entry;
+  logic        old_valid;
   logic [2:0] policy_port;
   logic       finishing;
   logic [1:0] finish_wait;
@@ -256,10 +258,16 @@ module ingress
       policy_recall[policy_port] = 1'b1;
   end
 
-  always_ff @(posedge clk)
-    if (l2_read)
-      vlan_recall <= lookup_data[17:10] &
-                     ~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
+  // The old entry is registered before the compare, because the block RAM
+  // output has no register. The write that needs the recall comes three
+  // cycles after the read, so the compare can take the cycle in between.
+  always_ff @(posedge clk) begin
+    old_valid <= l2_read;
+    if (l2_read) old_entry <= lookup_data;
+    if (old_valid)
+      vlan_recall <= old_entry[17:10] &
+                     ~(old_entry[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -558,7 +566,18 @@ module ingress
   assign port_down = port_closed;
 
 `ifndef SYNTHESIS
+  // recall of a VLAN write against the entry it replaces
+  logic [17:0] replaced;
+  logic [7:0]  recall_expected;
+
+  assign replaced        = tenant_map.entry[l1_addr];
+  assign recall_expected = replaced[17:10] & ~(replaced[9:0] == l1_wdata[9:0] ? l1_wdata[17:10] : 8'd0);
+
   always_ff @(posedge clk) begin
+    if (!rst && l1_we)
+      assert (vlan_recall == recall_expected)
+        else $error("ingress: VLAN %03x write recalls %02x, its old entry %05x needs %02x",
+                    l1_addr, vlan_recall, replaced, recall_expected);
     if (a_valid && !b_valid && !a_seq_ok)
       $error("ingress: response seq %0d for request %0d", a_rsp.seq, a_entry.seq);
     if (rsp_pop && !a_load && !flushing)

@@ -89,8 +89,12 @@ FAULTS = [
      ["mixed", "line_rate"]),
 
     ("recall_kept_members", TOP,
-     "~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);",
+     "~(old_entry[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);",
      "~mgmt_wdata[17:10];",
+     ["recall"]),
+    ("recall_stale_entry", TOP,
+     "if (l2_read) old_entry <= lookup_data;",
+     "if (l1_read) old_entry <= lookup_data;",
      ["recall"]),
     ("policy_not_recalled", TOP,
      "| (policy_write ? policy_recall : 8'd0);",
@@ -126,12 +130,17 @@ def simulate(binary, case, seed, timeout=900):
     except subprocess.TimeoutExpired:
         return False, "time-out"
     lines = result.stdout.splitlines()
-    passed = result.returncode == 0 and "PASS" in lines and not any(line.startswith("ERROR") for line in lines)
     message = EXPECTED_MESSAGES.get(case)
+    # an assertion of the RTL fails the case, except the message the case is meant to raise
+    assertions = [line for line in (result.stdout + result.stderr).splitlines()
+                  if "%Error" in line and not (message and message in line)]
+    passed = (result.returncode == 0 and "PASS" in lines and not assertions
+              and not any(line.startswith("ERROR") for line in lines))
+    lines += assertions
     if message and message not in result.stdout + result.stderr:
         passed = False
         lines.append(f"ERROR missing message: {message}")
-    summary = [line for line in lines if line.startswith(("ERROR", case, "line rate"))]
+    summary = [line for line in lines if line.startswith(("ERROR", case, "line rate")) or "%Error" in line]
     return passed, "\n    ".join(summary[:6]) if summary else result.stdout[-500:] + result.stderr[-500:]
 
 

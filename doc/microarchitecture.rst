@@ -1353,9 +1353,18 @@ Free list and link table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Free cells are kept in a ring of 2,048 entries, of which at most 1,280 are
-used. Two cells are prefetched from the ring into registers, so
-``alloc_valid`` stays high after a take whenever the ring still holds a
-cell. After a core reset the ring is written with cells 0 to 1,279, one a
+used. Up to three cells are prefetched from the ring into registers. The
+ring is read whenever fewer than three are held or on their way, judged on
+registered state alone, so the take of ingress, which is decided late in
+its cycle, does not reach the ring's pointers and count. Once two cells
+are held or on their way and the ring holds a cell, a take in every cycle
+leaves at least two, so ``alloc_valid`` stays high until the ring and the
+prefetch registers are both empty. A simulation assertion checks this in
+every cycle. A cell returned to an empty list is offered six cycles after
+the cycle in which the walker accepts its frame, when the egress reader
+leaves the link table free.
+
+After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
 prefetched cells.

@@ -42,7 +42,7 @@ module free_list (
 
   assign link_rd_next = link_reg;
 
-  // free cells in a ring, with two cells prefetched for ingress
+  // free cells in a ring, with up to three cells prefetched for ingress
   (* no_rw_check *) logic [10:0] ring_mem [0:2047];
   logic        ring_we;
   logic [10:0] ring_waddr, ring_wdata;
@@ -56,17 +56,18 @@ module free_list (
     if (ring_re) ring_q <= ring_mem[ring_rptr];
   end
 
-  logic [1:0][10:0] prefetch;
+  // The ring is read on the registered fill alone, so that the take of
+  // ingress, which comes late in the cycle, stays off the ring counters. Three
+  // places keep a cell ready when ingress takes one in every cycle.
+  logic [2:0][10:0] prefetch;
   logic [1:0]       prefetch_count;
   logic             in_flight;
   logic             take;
-  logic [1:0]       prefetch_after_take;
 
   assign take        = alloc_take && alloc_valid;
   assign alloc_valid = prefetch_count != 2'd0;
   assign alloc_cell  = prefetch[0];
-  assign prefetch_after_take = prefetch_count - 2'(take) + 2'(in_flight);
-  assign ring_re     = ready && ring_count != '0 && prefetch_after_take < 2'd2;
+  assign ring_re     = ready && ring_count != '0 && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
   assign free_count  = ring_count + 11'(prefetch_count) + 11'(in_flight);
 
   always_ff @(posedge clk) begin
@@ -74,23 +75,16 @@ module free_list (
       prefetch_count <= '0;
       in_flight      <= 1'b0;
     end else begin
-      prefetch_count <= prefetch_after_take;
+      prefetch_count <= prefetch_count - 2'(take) + 2'(in_flight);
       in_flight      <= ring_re;
     end
 
-    case ({take, in_flight})
-      2'b10: prefetch[0] <= prefetch[1];
-      2'b01: prefetch[prefetch_count[0]] <= ring_q;
-      2'b11: begin
-        if (prefetch_count == 2'd2) begin
-          prefetch[0] <= prefetch[1];
-          prefetch[1] <= ring_q;
-        end else begin
-          prefetch[0] <= ring_q;
-        end
-      end
-      default: ;
-    endcase
+    // shift out on a take, and put the cell read from the ring behind the rest
+    if (take) begin
+      prefetch[0] <= prefetch[1];
+      prefetch[1] <= prefetch[2];
+    end
+    if (in_flight) prefetch[prefetch_count - 2'(take)] <= ring_q;
   end
 
   // rebuild after reset, then the walker
@@ -172,6 +166,19 @@ module free_list (
     if (!rst && take) assert (alloc_cell < 11'(CELLS)) else $error("free_list: bad cell handed out");
     if (link_we && link_re) assert (link_cell != link_raddr) else $error("free_list: link %0d read while written", link_cell);
     if (ring_we && ring_re) assert (ring_waddr != ring_rptr) else $error("free_list: ring slot read while written");
+    if (!rst && in_flight) assert (prefetch_count != 2'd3) else $error("free_list: ring cell arrived at a full prefetch");
+  end
+
+  // Two cells held or on their way, with a cell left in the ring, are still
+  // two after any take. Ingress taking in every cycle then finds alloc_valid
+  // high until the ring and the prefetch are both empty.
+  logic stocked_q;
+
+  always_ff @(posedge clk) begin
+    stocked_q <= !rst && ready && 3'(prefetch_count) + 3'(in_flight) >= 3'd2 && ring_count != '0;
+    if (!rst && stocked_q)
+      assert (alloc_valid && 3'(prefetch_count) + 3'(in_flight) >= 3'd2)
+        else $error("free_list: prefetch ran short with %0d cells in the ring", ring_count);
   end
 `endif
 

@@ -1515,11 +1515,15 @@ Statistics
 ~~~~~~~~~~
 
 The receive counters 0 to 10 are at address ``{port, n}`` of the receive
-RAM. One ``rx_stat`` request is taken a cycle, round robin over the ports,
-and held in a register until the RAM takes it. Each update reads,
-registers, adds and writes, and forwards the two previous writes, so one
-counter can be updated in consecutive cycles. A register read of a receive
-counter takes the RAM read port for one cycle and holds off one update.
+RAM. Each port's ``rx_stat`` request waits in a register of its own, and
+``rx_stat_ready`` is the complement of its valid flag. A round robin over
+the waiting requests grants one a cycle. The grant is registered and moves
+its request into a held register in the next cycle, and the RAM takes it
+from there, so a port gets at most one update every three cycles. Each
+update reads, registers, adds and writes, and forwards the two previous
+writes to the same address. A register read of a receive counter takes
+the RAM read port for one cycle and holds off one update, which can bring
+two updates of one counter two cycles apart.
 
 The transmit counters 11 to 16 first collect in one accumulator per port
 and counter (16 bits for counter 12, 8 bits for the others). A scan visits

@@ -23,9 +23,8 @@ module stats (
 );
 
   // receive counters 0 to 10, one increment a cycle, round robin over ports
-  logic [7:0] rx_above, rx_masked, rx_grant;
-  logic [2:0] rx_port;
-  logic       rx_add_ready, rx_take;
+  logic [7:0] rx_winner, rx_grant;
+  logic       rx_add_ready, rx_take, rx_move;
   logic       rx_rd_en, tx_rd_en;
   logic       rx_rd_valid, tx_rd_valid;
   logic [31:0] rx_rd_data, tx_rd_data;
@@ -50,34 +49,43 @@ module stats (
       end
   end
 
-  // the lowest request above the last grant, else the lowest request
-  assign rx_masked = wait_valid & rx_above;
-  assign rx_grant  = rx_masked != '0 ? rx_masked & (~rx_masked + 8'd1)
-                                     : wait_valid & (~wait_valid + 8'd1);
+  // The grant is registered and selects the port's increment in the next
+  // cycle, so the arbiter and the increment multiplexer take a cycle each.
+  // The port under grant is masked until its increment has moved on.
+  ingress_arbiter rx_arbiter (
+    .clk, .rst, .request(wait_valid & ~rx_grant), .advance(rx_move), .grant(rx_winner)
+  );
 
-  always_comb begin
-    rx_port = '0;
-    for (int i = 0; i < 8; i++) if (rx_grant[i]) rx_port |= 3'(i);
-  end
+  always_ff @(posedge clk)
+    if (rst)          rx_grant <= '0;
+    else if (rx_move) rx_grant <= rx_winner;
 
   // the granted increment is registered before it addresses the RAM
   logic        rx_held;
   logic [6:0]  rx_held_addr;
   logic [15:0] rx_held_amount;
+  logic [6:0]  rx_pick_addr;
+  logic [10:0] rx_pick_amount;
 
   assign rx_take = !rx_held || rx_add_ready;
+  assign rx_move = rx_grant == '0 || rx_take;
+
+  always_comb begin
+    rx_pick_addr   = '0;
+    rx_pick_amount = '0;
+    for (int p = 0; p < 8; p++)
+      if (rx_grant[p]) begin
+        rx_pick_addr   |= {3'(p), wait_counter[p]};
+        rx_pick_amount |= wait_amount[p];
+      end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rx_above <= '0;
-      rx_held  <= 1'b0;
-    end else if (rx_take) begin
-      rx_held <= rx_grant != '0;
-      if (rx_grant != '0) rx_above <= ~((rx_grant << 1) - 8'd1);
-    end
+    if (rst)          rx_held <= 1'b0;
+    else if (rx_take) rx_held <= rx_grant != '0;
     if (rx_take) begin
-      rx_held_addr   <= {rx_port, wait_counter[rx_port]};
-      rx_held_amount <= 16'(wait_amount[rx_port]);
+      rx_held_addr   <= rx_pick_addr;
+      rx_held_amount <= 16'(rx_pick_amount);
     end
   end
 

@@ -947,6 +947,7 @@ module egress_tb;
     int cycle_count = 0;
     int value;
     bit error;
+    bit updates_done = 0;
     default_policy();
     reset_core();
     wait_ready();
@@ -978,12 +979,20 @@ module egress_tb;
         rx_stat_valid <= '0;
         @(negedge clk);
         for (int p = 0; p < 8; p++) if (stat_fired[p]) sums[p][rx_stat_counter[p]] += rx_stat_amount[p];
+        updates_done = 1;
       end
       begin
         // reads in the middle of the updates must still answer
         for (int k = 0; k < 10; k++) begin
           reg_read(32'h2000 + 32 * (k % 8) + k % 11, value);
           cycles(100);
+        end
+        // Each read holds off one increment. With one port alone, that brings
+        // two increments of one counter two cycles apart, which only the
+        // forwarding of the older write can serve.
+        while (!updates_done) begin
+          reg_read(32'h2000 + 32 * 3 + $urandom_range(0, 1), value);
+          cycles($urandom_range(0, 3));
         end
       end
     join

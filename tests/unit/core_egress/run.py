@@ -24,6 +24,7 @@ RTL = [
     "rtl/core/egress_queue.sv",
     "rtl/core/egress_reader.sv",
     "rtl/core/stats_ram.sv",
+    "rtl/core/ingress_arbiter.sv",
     "rtl/core/stats.sv",
     "rtl/core/egress.sv",
 ]
@@ -57,10 +58,13 @@ FAULTS = [
      "left < 12'(e1_cells) ||", "left <= 12'(e1_cells) ||", ["queue_limit"]),
     ("no_correction", "rtl/core/buffer.sv",
      "assign corrected[j] = row_d[j] ^ (single_d &&", "assign corrected[j] = row_d[j] ^ (1'b0 &&", ["ecc"]),
-    # a port's increments now come at least two cycles apart, so only the
-    # forwarding from the older write can be reached by the receive counters
+    # a port's increments come at least three cycles apart unless a register
+    # read holds one off, so only the forwarding from the older write can be
+    # reached by the receive counters
     ("no_forwarding", "rtl/core/stats_ram.sv",
      "else if (a2_from_w2) base = w2_data;", "else if (1'b0)       base = w2_data;", ["rx_stats"]),
+    ("granted_port_not_masked", "rtl/core/stats.sv",
+     ".request(wait_valid & ~rx_grant)", ".request(wait_valid)", ["rx_stats"]),
 ]
 
 

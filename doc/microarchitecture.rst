@@ -1237,11 +1237,19 @@ A response whose ``seq`` differs from the entry's releases the frame,
 counts counter 8 for its source port and stops the simulation with an
 assertion. A response with no pending entry is dropped.
 
-When ``table_ready`` falls, a flush starts. Responses are dropped, every
-pending entry is released one a cycle and counted under counter 8, and
-completed frames are released and counted the same way. The flush ends
-when ``table_ready`` is high again and no entry is pending, so every
-request after it pairs with a fresh response FIFO.
+Stage B advances only while its source port's ``decision_room`` is high.
+The counts for counters 8 to 10 leave in registers and reach the
+classifier one cycle after the decision. Stage B is refilled in the cycle
+after it empties, never in the same one, so two decisions are at least two
+cycles apart and ``decision_room`` already includes the previous count. An
+assertion checks that spacing in simulation.
+
+When ``table_ready`` falls, a flush starts. Responses are dropped, and
+stage A takes every pending entry without a response, so that stage B
+releases it and counts it under counter 8. Completed frames are released
+and counted the same way. The flush ends when ``table_ready`` is high
+again and no entry is pending, so every request after it pairs with a
+fresh response FIFO.
 
 Link and FIFO loss
 ~~~~~~~~~~~~~~~~~~

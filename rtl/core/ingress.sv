@@ -432,13 +432,15 @@ module ingress
       pending[pending_write[PENDING_BITS-1:0]] <= '{desc: chosen_desc, mask: chosen_mask, seq: seq};
 
   // decision on the table response: stage a holds the pair, stage b the result
-  logic        a_valid, a_load, b_valid, b_advance, b_release, flush_pop;
+  // During a flush, stage a takes the pending entries without a response, and
+  // stage b releases them as table drops.
+  logic        a_valid, a_flush, a_load, b_valid, b_advance, b_release;
   pending_t    a_entry;
   table_rsp_t  a_rsp;
   logic        a_seq_ok, a_outside, a_release;
   logic [7:0]  a_mask;
-  logic        b_seq_error, b_source_drop, b_outside;
-  logic [7:0]  b_mask;
+  logic        b_table_drop, b_source_drop, b_outside;
+  logic [7:0]  b_mask, b_source;
   desc_t       b_desc;
   logic        dec_release_valid;
   logic [10:0] dec_release_head;
@@ -451,39 +453,41 @@ module ingress
     a_seq_ok  = a_rsp.seq == a_entry.seq;
     a_outside = a_rsp.hit && (member & hit) == 8'd0;
     a_mask    = (a_rsp.hit && !a_outside ? hit : member) & member & ~source;
-    a_release = !a_seq_ok || a_mask == 8'd0;
+    a_release = a_flush || !a_seq_ok || a_mask == 8'd0;
   end
 
-  assign b_advance = b_valid && decision_room[b_desc.port] &&
+  assign b_advance = b_valid && (b_source & decision_room) != 8'd0 &&
                      (b_release ? !dec_release_valid : !enq_valid);
-  assign a_load    = rsp_valid && pending_any && !flushing && (!a_valid || !b_valid);
+  assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
-  assign flush_pop = flushing && pending_any && !a_valid && !b_valid && !dec_release_valid &&
-                     decision_room[pending_head.desc.port];
 
-  always_comb begin
-    add_table_drop  = '0;
-    add_source_drop = '0;
-    add_outside     = '0;
-    if (b_advance) begin
-      add_table_drop[b_desc.port]  = b_seq_error;
-      add_source_drop[b_desc.port] = b_source_drop;
-      add_outside[b_desc.port]     = b_outside;
+  // The counts reach the classifiers a cycle after the decision. Stage b is
+  // refilled only in the cycle after it empties, so the next decision comes
+  // a cycle later still, when decision_room already shows the count.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      add_table_drop  <= '0;
+      add_source_drop <= '0;
+      add_outside     <= '0;
+    end else begin
+      add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
+      add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
+      add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
     end
-    if (flush_pop) add_table_drop[pending_head.desc.port] = 1'b1;
-  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_valid           <= 1'b0;
+      a_flush           <= 1'b0;
       a_entry           <= '0;
       a_rsp             <= '0;
       b_valid           <= 1'b0;
       b_release         <= 1'b0;
-      b_seq_error       <= 1'b0;
+      b_table_drop      <= 1'b0;
       b_source_drop     <= 1'b0;
       b_outside         <= 1'b0;
       b_mask            <= '0;
+      b_source          <= '0;
       b_desc            <= '0;
       pending_read      <= '0;
       flushing          <= 1'b0;
@@ -501,14 +505,16 @@ module ingress
         a_valid       <= 1'b0;
         b_valid       <= 1'b1;
         b_release     <= a_release;
-        b_seq_error   <= !a_seq_ok;
-        b_source_drop <= a_seq_ok && a_mask == 8'd0;
-        b_outside     <= a_seq_ok && a_outside;
+        b_table_drop  <= a_flush || !a_seq_ok;
+        b_source_drop <= !a_flush && a_seq_ok && a_mask == 8'd0;
+        b_outside     <= !a_flush && a_seq_ok && a_outside;
         b_mask        <= a_mask;
+        b_source      <= 8'd1 << a_entry.desc.port;
         b_desc        <= a_entry.desc;
       end
       if (a_load) begin
         a_valid      <= 1'b1;
+        a_flush      <= flushing;
         a_entry      <= pending_head;
         a_rsp        <= rsp;
         pending_read <= pending_read + 1'b1;
@@ -525,11 +531,6 @@ module ingress
       if (b_advance && b_release) begin
         dec_release_valid <= 1'b1;
         dec_release_head  <= b_desc.head;
-      end
-      if (flush_pop) begin
-        dec_release_valid <= 1'b1;
-        dec_release_head  <= pending_head.desc.head;
-        pending_read      <= pending_read + 1'b1;
       end
     end
 
@@ -573,12 +574,17 @@ module ingress
   assign replaced        = tenant_map.entry[l1_addr];
   assign recall_expected = replaced[17:10] & ~(replaced[9:0] == l1_wdata[9:0] ? l1_wdata[17:10] : 8'd0);
 
+  logic advanced;
+
   always_ff @(posedge clk) begin
+    advanced <= b_advance;
+    if (!rst && advanced)
+      assert (!b_advance) else $error("ingress: decisions in successive cycles, a count can pass its room");
     if (!rst && l1_we)
       assert (vlan_recall == recall_expected)
         else $error("ingress: VLAN %03x write recalls %02x, its old entry %05x needs %02x",
                     l1_addr, vlan_recall, replaced, recall_expected);
-    if (a_valid && !b_valid && !a_seq_ok)
+    if (a_valid && !a_flush && !b_valid && !a_seq_ok)
       $error("ingress: response seq %0d for request %0d", a_rsp.seq, a_entry.seq);
     if (rsp_pop && !a_load && !flushing)
       $error("ingress: response seq %0d with no request waiting", rsp.seq);

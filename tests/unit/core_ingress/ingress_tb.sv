@@ -131,6 +131,7 @@ module ingress_tb;
   int          cell_limit = CELLS;
   int          cells_taken = 0;
   int          ready_percent = 100;
+  logic [7:0]  stat_hold = '0;
   int          releases = 0;
   int          enqueues = 0;
 
@@ -256,6 +257,7 @@ module ingress_tb;
     enq_ready     = $urandom_range(99) < ready_percent;
     rx_stat_ready = 8'($urandom);
     if (ready_percent == 100) rx_stat_ready = '1;
+    rx_stat_ready &= ~stat_hold;
   end
 
   // table model: programmed hits, responses in order after a delay
@@ -935,6 +937,36 @@ module ingress_tb;
     recall_write(16'h1033, 32'h0000_0000, 8'h00);
   endtask
 
+  // held responses released at once, so that decisions follow each other as
+  // fast as stage b allows, alternating a source drop (released) with an
+  // outside hit (enqueued), while port 6 sends no statistics
+  task automatic run_decision_burst();
+    int waited = 0;
+    int enqueued_before;
+    base_config();
+    table_port[{10'd5, station(6)}] = 6;
+    table_port[{10'd5, station(0)}] = 0;
+    hold_responses = 1'b1;
+    for (int i = 0; i < 24; i++)
+      send(6, station(i % 2 == 0 ? 6 : 0), station(100 + i), 60, 1'b1, 12'd20, 3'd1);
+    while (requests < 24 && waited < 20000) begin
+      step(1);
+      waited++;
+    end
+    if (requests != 24) fail($sformatf("%0d requests waiting, expected 24", requests));
+    step(20);
+    stat_hold = 8'h40;
+    enqueued_before = enqueues;
+    hold_responses = 1'b0;
+    step(400);
+    // the seventh source drop fills counter 9 of port 6 and stops the decisions
+    if (enqueues - enqueued_before != 6)
+      fail($sformatf("%0d frames enqueued with the counters held, expected 6", enqueues - enqueued_before));
+    stat_hold = '0;
+    settle();
+    check_results();
+  endtask
+
   task automatic run_seq_mismatch();
     base_config();
     corrupt_seq_at = 2;
@@ -981,6 +1013,7 @@ module ingress_tb;
       "mixed":           run_mixed(600);
       "registers":       run_registers();
       "seq_mismatch":    run_seq_mismatch();
+      "decision_burst":  run_decision_burst();
       "recall":          run_recall();
       default:           fail({"unknown case ", scenario});
     endcase

@@ -32,7 +32,7 @@ RTL = [
 CASES = [
     "registers", "access_trunk", "priority_tagged", "policy_drops", "bad_frames", "runt",
     "table_not_ready", "table_reset", "pending_full", "outside_vlan", "dest_source", "link_down",
-    "no_free_cell", "seq_mismatch", "recall", "line_rate", "mixed",
+    "no_free_cell", "seq_mismatch", "recall", "decision_burst", "line_rate", "mixed",
 ]
 
 # case, extra plusargs, text that must appear in the output
@@ -73,6 +73,18 @@ FAULTS = [
     ("no_flush_on_table_reset", TOP,
      "if (!table_ready)                  flushing <= 1'b1;",
      "if (1'b0)                          flushing <= 1'b1;",
+     ["table_reset"]),
+    ("stage_b_refilled_at_once", TOP,
+     "if (a_valid && !b_valid) begin",
+     "if (a_valid && (!b_valid || b_advance)) begin",
+     ["decision_burst"]),
+    ("no_decision_room", TOP,
+     "assign b_advance = b_valid && (b_source & decision_room) != 8'd0 &&",
+     "assign b_advance = b_valid &&",
+     ["decision_burst"]),
+    ("flush_not_counted", TOP,
+     "b_table_drop  <= a_flush || !a_seq_ok;",
+     "b_table_drop  <= !a_seq_ok;",
      ["table_reset"]),
     ("pending_room_ignored", TOP,
      "else     pending_room <= (pending_write - pending_read) < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",

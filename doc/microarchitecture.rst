@@ -1091,7 +1091,10 @@ Statistics increments
 Ingress sends the receive counters 0 to 10 of the statistics map. The
 amount is 1 for a frame counter and the frame length from the receive
 status word (DA to FCS) for counter 1. Each frame adds exactly one of the
-outcomes below to its port, plus counter 10 where a hit was flooded.
+outcomes below to its port, plus counter 10 where a hit was flooded. An
+increment leaves ingress from a register of its port, which the
+classifier fills whenever it is empty, so ``rx_stat_valid`` and its data
+come from flops.
 
 .. list-table::
    :header-rows: 1
@@ -1186,8 +1189,11 @@ Tenant map
 
 Port A of the VLAN table is shared by management and the eight classifiers.
 A management access wins its cycle, and the classifiers take the other
-cycles in round robin. A lookup is picked, granted, read and returned to
-its classifier in four cycles. Port B serves ``vlan_rd_en`` for egress. A
+cycles in round robin. A lookup is picked, granted, read, registered and
+returned to its classifier in five cycles. The port A data is registered
+once after the block RAM, whose output has no register of its own, and the
+classifiers, the register answer and the recall all take it from there.
+Port B serves ``vlan_rd_en`` for egress. A
 port B read of the entry written through port A in the same cycle returns
 the written value through a bypass register, because the block RAM does not
 define the read data of that collision.
@@ -1195,8 +1201,8 @@ define the read data of that collision.
 A management write of a VLAN entry first reads the old entry in its own
 cycle of port A and then writes the new one in a second cycle. The ports to
 recall are the old member mask, less the new mask when the tenant is kept.
-The old entry is registered from the block RAM output and compared in the
-next cycle, which still leaves the recall ready a cycle before the write.
+The old entry is compared from the registered port A data, which leaves
+the recall ready a cycle before the write.
 In simulation an assertion checks at every VLAN write that the recall
 matches the entry the write replaces.
 A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
@@ -1237,12 +1243,15 @@ A response whose ``seq`` differs from the entry's releases the frame,
 counts counter 8 for its source port and stops the simulation with an
 assertion. A response with no pending entry is dropped.
 
-Stage B advances only while its source port's ``decision_room`` is high.
-The counts for counters 8 to 10 leave in registers and reach the
-classifier one cycle after the decision. Stage B is refilled in the cycle
-after it empties, never in the same one, so two decisions are at least two
-cycles apart and ``decision_room`` already includes the previous count. An
-assertion checks that spacing in simulation.
+Stage B advances only while a registered copy of its source port's
+``decision_room`` is high. The counts for counters 8 to 10 leave in
+registers and reach the classifier one cycle after the decision, and the
+registered ``decision_room`` shows them one cycle later still. Stage B is
+refilled in the cycle after it empties, never in the same one, so two
+decisions are at least two cycles apart and the copy misses at most the
+count of the port's previous decision. A port counted in that decision
+therefore waits one more cycle. An assertion checks the spacing in
+simulation.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B
@@ -1269,19 +1278,19 @@ the next first word are popped and dropped. ``port_closed`` and
    * - status word popped to ``buf_we`` of the last row
      - 3 to 10
    * - first row handed over to its lookup result in the classifier
-     - 6 to 13
+     - 7 to 14
    * - frame complete to ``req_push`` or ``release_valid``
      - 3
    * - ``rsp_pop`` to ``enq_valid`` or ``release_valid``
      - 3
    * - ``reg_req.valid`` to ``reg_rsp.ready``, VLAN read
-     - 4
+     - 5
    * - ``reg_req.valid`` to ``reg_rsp.ready``, any other access
      - 1
 
 A 64-byte frame needs 16 pops, four rows and one completion, so a port at
 line rate (67.2 cycles a frame) keeps its receive FIFO below a few words.
-The unit testbench saw at most three words in any receive FIFO with all
+The unit testbench saw at most five words in any receive FIFO with all
 eight ports at line rate.
 
 Egress

@@ -88,6 +88,9 @@ module ingress
   logic [7:0][7:0]           done_mask;
   logic [7:0][47:0]          done_da, done_sa;
   logic [7:0]                add_table_drop, add_source_drop, add_outside, decision_room;
+  logic [7:0]                stat_valid, stat_ready;
+  logic [7:0][3:0]           stat_counter;
+  logic [7:0][10:0]          stat_amount;
 
   for (genvar p = 0; p < 8; p++) begin : port
     ingress_port classifier (
@@ -110,10 +113,24 @@ module ingress
       .done_sa(done_sa[p]),
       .add_table_drop(add_table_drop[p]), .add_source_drop(add_source_drop[p]),
       .add_outside(add_outside[p]), .decision_room(decision_room[p]),
-      .stat_valid(rx_stat_valid[p]), .stat_counter(rx_stat_counter[p]),
-      .stat_amount(rx_stat_amount[p]), .stat_ready(rx_stat_ready[p])
+      .stat_valid(stat_valid[p]), .stat_counter(stat_counter[p]),
+      .stat_amount(stat_amount[p]), .stat_ready(stat_ready[p])
     );
   end
+
+  // statistics increments wait in a register a port on their way to egress
+  assign stat_ready = ~rx_stat_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rx_stat_valid <= '0;
+    else     rx_stat_valid <= (rx_stat_valid & ~rx_stat_ready) | stat_valid & stat_ready;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 8; p++)
+      if (stat_valid[p] && stat_ready[p]) begin
+        rx_stat_counter[p] <= stat_counter[p];
+        rx_stat_amount[p]  <= stat_amount[p];
+      end
 
   // buffer writer
   // the grant is registered and excludes the port served in this cycle
@@ -167,8 +184,9 @@ module ingress
   logic [11:0] mgmt_addr;
   logic [17:0] mgmt_wdata;
   logic [7:0]  lookup_winner;
-  logic        l1_lookup, l1_read, l1_we, l2_lookup, l2_read;
-  logic [2:0]  l1_port, l2_port;
+  logic        l1_lookup, l1_read, l1_we, l2_lookup, l2_read, l3_lookup, l3_read;
+  logic [2:0]  l1_port, l2_port, l3_port;
+  logic [17:0] table_data;
   logic [11:0] l1_addr;
   logic [17:0] l1_wdata;
 
@@ -189,6 +207,8 @@ module ingress
       l1_we        <= 1'b0;
       l2_lookup    <= 1'b0;
       l2_read      <= 1'b0;
+      l3_lookup    <= 1'b0;
+      l3_read      <= 1'b0;
     end else begin
       lookup_grant <= vlan_slot ? 8'd0 : lookup_winner;
       mgmt_read    <= vlan_access;
@@ -198,6 +218,8 @@ module ingress
       l1_we        <= mgmt_we;
       l2_lookup    <= l1_lookup;
       l2_read      <= l1_read;
+      l3_lookup    <= l2_lookup;
+      l3_read      <= l2_read;
     end
 
   always_ff @(posedge clk) begin
@@ -216,17 +238,22 @@ module ingress
     l1_wdata   <= mgmt_wdata;
     l1_port    <= winner;
     l2_port    <= l1_port;
+    l3_port    <= l2_port;
   end
 
   vlan_table tenant_map (
     .clk,
     .a_en(l1_lookup || l1_read || l1_we), .a_we(l1_we), .a_addr(l1_addr), .a_wdata(l1_wdata),
-    .a_rdata(lookup_data),
+    .a_rdata(table_data),
     .b_en(vlan_rd_en), .b_addr(vlan_rd_vid), .b_rdata(vlan_rd_data)
   );
 
+  // The block RAM output has no register of its own, so port a is
+  // registered once before the classifiers, the answer and the recall use it.
+  always_ff @(posedge clk) lookup_data <= table_data;
+
   always_comb
-    for (int p = 0; p < 8; p++) lookup_done[p] = l2_lookup && l2_port == 3'(p);
+    for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
   // register slave
   logic reg_busy, reg_accept, reg_policy, reg_vlan;
@@ -243,8 +270,6 @@ module ingress
   // all of its ports when the tenant changes, is recalled once the new entry is
   // in the table, and the write is answered only when those ports are done.
   logic [7:0] vlan_recall, policy_recall, recall_busy_q;
-  logic [17:0] old_entry;
-  logic        old_valid;
   logic [2:0] policy_port;
   logic       finishing;
   logic [1:0] finish_wait;
@@ -258,16 +283,11 @@ module ingress
       policy_recall[policy_port] = 1'b1;
   end
 
-  // The old entry is registered before the compare, because the block RAM
-  // output has no register. The write that needs the recall comes three
-  // cycles after the read, so the compare can take the cycle in between.
-  always_ff @(posedge clk) begin
-    old_valid <= l2_read;
-    if (l2_read) old_entry <= lookup_data;
-    if (old_valid)
-      vlan_recall <= old_entry[17:10] &
-                     ~(old_entry[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
-  end
+  // the write comes two cycles after the old entry is in lookup_data
+  always_ff @(posedge clk)
+    if (l3_read)
+      vlan_recall <= lookup_data[17:10] &
+                     ~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -292,7 +312,7 @@ module ingress
           reg_rsp.rdata <= reg_policy ? policy_rdata : 32'd0;
         end
       end
-      if (l2_read && !reg_req.write) begin
+      if (l3_read && !reg_req.write) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.rdata <= {8'd0, lookup_data[17:10], 6'd0, lookup_data[9:0]};
       end
@@ -331,7 +351,6 @@ module ingress
   pending_t pending_head;
 
   assign table_ok     = table_ready && !flushing;
-  assign pending_any  = pending_write != pending_read;
   assign pending_head = pending[pending_read[PENDING_BITS-1:0]];
 
   // one completion every other cycle: a grant, then the mux of the granted record
@@ -440,7 +459,7 @@ module ingress
   logic        a_seq_ok, a_outside, a_release;
   logic [7:0]  a_mask;
   logic        b_table_drop, b_source_drop, b_outside;
-  logic [7:0]  b_mask, b_source;
+  logic [7:0]  b_mask, b_source, room, counted;
   desc_t       b_desc;
   logic        dec_release_valid;
   logic [10:0] dec_release_head;
@@ -456,23 +475,36 @@ module ingress
     a_release = a_flush || !a_seq_ok || a_mask == 8'd0;
   end
 
-  assign b_advance = b_valid && (b_source & decision_room) != 8'd0 &&
+  // A port counted two cycles ago waits a cycle, because room is registered
+  // and does not yet show that count.
+  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 &&
                      (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
-  // The counts reach the classifiers a cycle after the decision. Stage b is
-  // refilled only in the cycle after it empties, so the next decision comes
-  // a cycle later still, when decision_room already shows the count.
+  // registered, from the pointers as they will be after this cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pending_any <= 1'b0;
+    else     pending_any <= pending_write + (PENDING_BITS+1)'(chosen_request) !=
+                            pending_read + (PENDING_BITS+1)'(a_load);
+
+  // The counts reach the classifiers a cycle after the decision and room
+  // shows them a cycle after that. Stage b is refilled only in the cycle
+  // after it empties, so the next decision of the port is at least two
+  // cycles later and counted covers the one count that room can miss.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       add_table_drop  <= '0;
       add_source_drop <= '0;
       add_outside     <= '0;
+      room            <= '0;
+      counted         <= '0;
     end else begin
       add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
       add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
       add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
+      room            <= decision_room;
+      counted         <= add_table_drop | add_source_drop | add_outside;
     end
 
   always_ff @(posedge clk or posedge rst)

@@ -937,18 +937,19 @@ module ingress_tb;
     recall_write(16'h1033, 32'h0000_0000, 8'h00);
   endtask
 
-  // held responses released at once, so that decisions follow each other as
-  // fast as stage b allows, alternating a source drop (released) with an
-  // outside hit (enqueued), while port 6 sends no statistics
+  // Held responses released at once, so that decisions follow each other as
+  // fast as stage b allows, while port 6 sends no statistics. Every frame is
+  // an outside hit (counter 10), alternately released as a source drop
+  // (counter 9) and enqueued.
   task automatic run_decision_burst();
     int waited = 0;
     int enqueued_before;
     base_config();
-    table_port[{10'd5, station(6)}] = 6;
+    set_vlan(12'd50, 10'd5, 8'h40);
     table_port[{10'd5, station(0)}] = 0;
     hold_responses = 1'b1;
     for (int i = 0; i < 24; i++)
-      send(6, station(i % 2 == 0 ? 6 : 0), station(100 + i), 60, 1'b1, 12'd20, 3'd1);
+      send(6, station(0), station(100 + i), 60, 1'b1, i % 2 == 0 ? 12'd50 : 12'd20, 3'd1);
     while (requests < 24 && waited < 20000) begin
       step(1);
       waited++;
@@ -959,9 +960,10 @@ module ingress_tb;
     enqueued_before = enqueues;
     hold_responses = 1'b0;
     step(400);
-    // the seventh source drop fills counter 9 of port 6 and stops the decisions
-    if (enqueues - enqueued_before != 6)
-      fail($sformatf("%0d frames enqueued with the counters held, expected 6", enqueues - enqueued_before));
+    // The first count waits in the register toward egress, and the fourth
+    // released frame fills counter 10, which stops the decisions.
+    if (enqueues - enqueued_before != 3)
+      fail($sformatf("%0d frames enqueued with the counters held, expected 3", enqueues - enqueued_before));
     stat_hold = '0;
     settle();
     check_results();

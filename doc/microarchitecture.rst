@@ -1377,9 +1377,10 @@ its cycle, does not reach the ring's pointers and count. Once two cells
 are held or on their way and the ring holds a cell, a take in every cycle
 leaves at least two, so ``alloc_valid`` stays high until the ring and the
 prefetch registers are both empty. A simulation assertion checks this in
-every cycle. A cell returned to an empty list is offered six cycles after
-the cycle in which the walker accepts its frame, when the egress reader
-leaves the link table free.
+every cycle. The walker's returned cell is registered before it is
+written to the ring. A cell returned to an empty list is offered seven
+cycles after the cycle in which the walker accepts its frame, when the
+egress reader leaves the link table free.
 
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
@@ -1537,23 +1538,26 @@ RAM. Each port's ``rx_stat`` request waits in a register of its own, and
 the waiting requests grants one a cycle. The grant is registered and moves
 its request into a held register in the next cycle, and the RAM takes it
 from there, so a port gets at most one update every three cycles. Each
-update reads, registers, adds and writes, and forwards the two previous
-writes to the same address. A register read of a receive counter takes
+update reads, registers, adds, registers the sum and writes it, so that the
+adder does not feed the block RAM directly, and the three previous sums to
+the same address are forwarded. A register read of a receive counter takes
 the RAM read port for one cycle and holds off one update, which can bring
 two updates of one counter two cycles apart.
 
 The transmit counters 11 to 16 first collect in one accumulator per port
-and counter (16 bits for counter 12, 8 bits for the others). A scan visits
-the 48 accumulators once every 56 cycles and adds each one to the transmit
-RAM in the same read, add and write pipeline, also when it holds zero. A
-register read of a transmit counter waits for the one cycle in seven that
-the scan leaves free. A counter read through the registers can therefore
-lag its events by about 60 cycles. An accumulator gets at most one reader
-event a cycle, one admission event every three cycles and one port unit
-report every 12 cycles (a recall discard, 15 tx_clk cycles apart), so the
-8-bit ones cannot overflow between visits, and the testbench asserts that
-none passes 127.
+and counter (16 bits for counter 12, 8 bits for the others). A scan takes
+the six accumulators of one port at once into a snapshot and clears them,
+and then adds the snapshot to the transmit RAM one counter a cycle in the
+same pipeline, also where it holds zero. Each port is taken once every 56
+cycles. A register read of a transmit counter waits for the one cycle in
+seven that the scan leaves free. A counter read through the registers can
+therefore lag its events by about 60 cycles. An accumulator gets at most
+one reader event a cycle, one admission event every three cycles and one
+port unit report every 12 cycles (a recall discard, 15 tx_clk cycles
+apart), so the 8-bit ones cannot overflow between visits, and the testbench
+asserts that none passes 127.
 
 Both RAMs are cleared after a core reset by a sweep of 128 cycles. During
-the sweep one receive increment can be taken and held, and
-``rx_stat_ready`` is low after that.
+the sweep one receive increment can be held and one more granted, and
+after that ``rx_stat_ready`` is low for every port whose wait register is
+full.

@@ -44,8 +44,8 @@ module free_list (
 
   // free cells in a ring, with up to three cells prefetched for ingress
   (* no_rw_check *) logic [10:0] ring_mem [0:2047];
-  logic        ring_we;
-  logic [10:0] ring_waddr, ring_wdata;
+  logic        ring_we, free_valid;
+  logic [10:0] ring_waddr, ring_wdata, free_cell;
   logic        ring_re;
   logic [10:0] ring_q;
   logic [10:0] ring_wptr, ring_rptr;
@@ -68,7 +68,7 @@ module free_list (
   assign alloc_valid = prefetch_count != 2'd0;
   assign alloc_cell  = prefetch[0];
   assign ring_re     = ready && ring_count != '0 && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
-  assign free_count  = ring_count + 11'(prefetch_count) + 11'(in_flight);
+  assign free_count  = ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,9 +113,17 @@ module free_list (
   assign link_re    = link_rd_en || walk_read;
   assign link_raddr = link_rd_en ? link_rd_cell : walk_cell;
 
-  assign ring_we    = state == REBUILD || walk_free;
+  // the returned cell is registered before the ring write, which keeps the
+  // walker state off the block RAM's enable
+  always_ff @(posedge clk) begin
+    if (rst) free_valid <= 1'b0;
+    else     free_valid <= state == REBUILD || walk_free;
+    free_cell <= state == REBUILD ? rebuild_cell : walk_cell;
+  end
+
+  assign ring_we    = free_valid;
   assign ring_waddr = ring_wptr;
-  assign ring_wdata = state == REBUILD ? rebuild_cell : walk_cell;
+  assign ring_wdata = free_cell;
 
   assign ready = state != REBUILD;
 

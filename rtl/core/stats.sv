@@ -134,11 +134,11 @@ module stats (
 
   logic [7:0][15:0]                  gather_bytes;
   logic [7:0][TX_COUNTERS-1:0][7:0]  gather_events;
-  logic [5:0]  scan;
-  logic [2:0]  scan_port;
-  logic [2:0]  scan_counter;
+  logic [2:0]  take_port, snap_port, snap_counter;
+  logic [15:0] snap_bytes;
+  logic [TX_COUNTERS-1:0][7:0] snap_events;
+  logic        snap_take, scan_take;
   logic [15:0] scan_amount;
-  logic        scan_take;
   logic [5:0]  out_addr;
   logic [15:0] out_amount;
   logic        tx_add_ready;
@@ -155,29 +155,31 @@ module stats (
     end
   end
 
-  assign scan_port    = scan[5:3];
-  assign scan_counter = scan[2:0];
-  assign scan_take    = (!out_valid || tx_add_ready) && scan_counter < 3'(TX_COUNTERS);
-  assign scan_amount  = scan_counter == 3'd1 ? gather_bytes[scan_port]
-                                             : 16'(gather_events[scan_port][scan_counter]);
+  // The six accumulators of a port are taken at once into a snapshot, which
+  // is then written out a counter a cycle, so that the choice of the port and
+  // the choice of the counter each have a cycle.
+  assign snap_take   = snap_counter == 3'(TX_COUNTERS);
+  assign scan_take   = (!out_valid || tx_add_ready) && !snap_take;
+  assign scan_amount = snap_counter == 3'd1 ? snap_bytes : 16'(snap_events[snap_counter]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gather_bytes  <= '0;
       gather_events <= '0;
-      scan          <= '0;
+      take_port     <= '0;
+      snap_counter  <= 3'(TX_COUNTERS);
       out_valid     <= 1'b0;
     end else begin
       for (int p = 0; p < 8; p++) begin
         logic [15:0] bytes;
         bytes = tx_sent[p] ? 16'(tx_bytes[p]) : '0;
-        if (scan_take && scan_port == 3'(p) && scan_counter == 3'd1)
+        if (snap_take && take_port == 3'(p))
           gather_bytes[p] <= bytes;
         else
           gather_bytes[p] <= gather_bytes[p] + bytes;
         for (int c = 0; c < TX_COUNTERS; c++)
           if (c != 1) begin
-            if (scan_take && scan_port == 3'(p) && scan_counter == 3'(c))
+            if (snap_take && take_port == 3'(p))
               gather_events[p][c] <= 8'(events[p][c]);
             else
               gather_events[p][c] <= gather_events[p][c] + 8'(events[p][c]);
@@ -185,16 +187,22 @@ module stats (
       end
 
       if (out_valid && tx_add_ready) out_valid <= 1'b0;
-      if (scan_counter >= 3'(TX_COUNTERS)) begin
-        scan <= {scan_port + 3'd1, 3'd0};
+      if (snap_take) begin
+        take_port    <= take_port + 3'd1;
+        snap_counter <= '0;
       end else if (scan_take) begin
         // zero amounts are written too, which keeps the wide multiplexer off the valid path
-        scan <= scan + 6'd1;
-        out_valid <= 1'b1;
+        snap_counter <= snap_counter + 3'd1;
+        out_valid    <= 1'b1;
       end
     end
+    if (snap_take) begin
+      snap_port   <= take_port;
+      snap_bytes  <= gather_bytes[take_port];
+      snap_events <= gather_events[take_port];
+    end
     if (scan_take) begin
-      out_addr   <= scan;
+      out_addr   <= {snap_port, snap_counter};
       out_amount <= scan_amount;
     end
   end

@@ -30,14 +30,16 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
   assign read_en   = rd_en || add_valid && add_ready;
   assign read_addr = rd_en ? rd_addr : add_addr;
 
-  // read, register, add and write; the two writes that the read missed are forwarded
+  // Read, register, add, register and write. The sum is registered before
+  // the block RAM write, which keeps the adder off its data input, so the
+  // read misses the three writes before it and those are forwarded.
   logic                 a1_valid, a2_valid, a1_read, a2_read;
   logic [ADDR_BITS-1:0] a1_addr, a2_addr;
   logic [15:0]          a1_amount, a2_amount;
-  logic                 w1_valid, w2_valid;
-  logic [ADDR_BITS-1:0] w1_addr, w2_addr;
-  logic [31:0]          w1_data, w2_data;
-  logic                 a2_from_w1, a2_from_w2;
+  logic                 w1_valid, w2_valid, w3_valid;
+  logic [ADDR_BITS-1:0] w1_addr, w2_addr, w3_addr;
+  logic [31:0]          w1_data, w2_data, w3_data;
+  logic                 a2_from_w1, a2_from_w2, a2_from_w3;
   logic [31:0]          base, sum;
   logic                 we;
   logic [ADDR_BITS-1:0] waddr;
@@ -46,13 +48,14 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
   always_comb begin
     if (a2_from_w1)      base = w1_data;
     else if (a2_from_w2) base = w2_data;
+    else if (a2_from_w3) base = w3_data;
     else                 base = read_reg;
   end
 
   assign sum   = base + 32'(a2_amount);
-  assign we    = clearing || a2_valid;
-  assign waddr = clearing ? clear_addr : a2_addr;
-  assign wdata = clearing ? '0 : sum;
+  assign we    = clearing || w1_valid;
+  assign waddr = clearing ? clear_addr : w1_addr;
+  assign wdata = clearing ? '0 : w1_data;
 
   always_ff @(posedge clk) begin
     if (we) mem[waddr] <= wdata;
@@ -69,6 +72,7 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
       a2_read    <= 1'b0;
       w1_valid   <= 1'b0;
       w2_valid   <= 1'b0;
+      w3_valid   <= 1'b0;
     end else begin
       if (clearing) begin
         clear_addr <= clear_addr + 1'b1;
@@ -80,19 +84,23 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
       a2_read  <= a1_read;
       w1_valid <= a2_valid;
       w2_valid <= w1_valid;
+      w3_valid <= w2_valid;
     end
     a1_addr    <= add_addr;
     a1_amount  <= add_amount;
     a2_addr    <= a1_addr;
     a2_amount  <= a1_amount;
     read_reg   <= read_q;
-    // a1 is compared with the write now at a2 and the one before it
+    // a1 is compared with the sum now at a2 and the two before it
     a2_from_w1 <= a2_valid && a2_addr == a1_addr;
     a2_from_w2 <= w1_valid && w1_addr == a1_addr;
+    a2_from_w3 <= w2_valid && w2_addr == a1_addr;
     w1_addr    <= a2_addr;
     w1_data    <= sum;
     w2_addr    <= w1_addr;
     w2_data    <= w1_data;
+    w3_addr    <= w2_addr;
+    w3_data    <= w2_data;
   end
 
   assign rd_valid = a2_read;

@@ -59,12 +59,17 @@ FAULTS = [
     ("no_correction", "rtl/core/buffer.sv",
      "assign corrected[j] = row_d[j] ^ (single_d &&", "assign corrected[j] = row_d[j] ^ (1'b0 &&", ["ecc"]),
     # a port's increments come at least three cycles apart unless a register
-    # read holds one off, so only the forwarding from the older write can be
-    # reached by the receive counters
+    # read holds one off, so the receive counters reach the forwarding from
+    # the two older writes but not from the newest
     ("no_forwarding", "rtl/core/stats_ram.sv",
      "else if (a2_from_w2) base = w2_data;", "else if (1'b0)       base = w2_data;", ["rx_stats"]),
     ("granted_port_not_masked", "rtl/core/stats.sv",
      ".request(wait_valid & ~rx_grant)", ".request(wait_valid)", ["rx_stats"]),
+    ("no_forwarding_third", "rtl/core/stats_ram.sv",
+     "else if (a2_from_w3) base = w3_data;", "else if (1'b0)       base = w3_data;", ["rx_stats"]),
+    ("snapshot_keeps_bytes", "rtl/core/stats.sv",
+     "if (snap_take && take_port == 3'(p))\n          gather_bytes[p] <= bytes;",
+     "if (1'b0)\n          gather_bytes[p] <= bytes;", ["line_rate"]),
 ]
 
 

@@ -2,7 +2,7 @@
 
 module free_list_tb;
   localparam int CELLS = switch_pkg::CELLS;
-  localparam int REFILL_CYCLES = 6;
+  localparam int REFILL_CYCLES = 7;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

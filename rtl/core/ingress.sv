@@ -336,6 +336,7 @@ module ingress
   logic [10:0]             comp_release_head;
   logic [7:0]              seq;
   logic [PENDING_BITS:0]   pending_write, pending_read;
+  logic [PENDING_BITS:0]   pending_fill;
   logic                    pending_room, pending_any;
   logic                    flushing;
   logic [7:0]              chosen;
@@ -372,10 +373,12 @@ module ingress
     .clk, .rst, .request(done_eligible), .advance(1'b1), .grant(done_winner)
   );
 
+  assign pending_fill = pending_write - pending_read;
+
   // one cycle old, so it keeps room for the one completion that can follow
   always_ff @(posedge clk or posedge rst)
     if (rst) pending_room <= 1'b1;
-    else     pending_room <= (pending_write - pending_read) < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);
+    else     pending_room <= pending_fill < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);
 
   // the classifier sees its grant in the cycle its record is read
   logic [7:0] kind_request, kind_release;
@@ -482,11 +485,13 @@ module ingress
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
-  // registered, from the pointers as they will be after this cycle
+  // Registered, for the fill after this cycle. The request and the load
+  // come late and only enter the last gate, and no entry is loaded while
+  // none is pending.
   always_ff @(posedge clk or posedge rst)
     if (rst) pending_any <= 1'b0;
-    else     pending_any <= pending_write + (PENDING_BITS+1)'(chosen_request) !=
-                            pending_read + (PENDING_BITS+1)'(a_load);
+    else     pending_any <= chosen_request || pending_fill > (PENDING_BITS+1)'(1) ||
+                            pending_fill == (PENDING_BITS+1)'(1) && !a_load;
 
   // The counts reach the classifiers a cycle after the decision and room
   // shows them a cycle after that. Stage b is refilled only in the cycle

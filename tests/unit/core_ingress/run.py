@@ -91,7 +91,7 @@ FAULTS = [
      "b_table_drop  <= !a_seq_ok;",
      ["table_reset"]),
     ("pending_room_ignored", TOP,
-     "else     pending_room <= (pending_write - pending_read) < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",
+     "else     pending_room <= pending_fill < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",
      "else     pending_room <= 1'b1;",
      ["pending_full"]),
     ("chain_end_not_deferred", PORT,

@@ -1373,7 +1373,9 @@ Free cells are kept in a ring of 2,048 entries, of which at most 1,280 are
 used. Up to three cells are prefetched from the ring into registers. The
 ring is read whenever fewer than three are held or on their way, judged on
 registered state alone, so the take of ingress, which is decided late in
-its cycle, does not reach the ring's pointers and count. Once two cells
+its cycle, does not reach the ring's pointers and count. ``alloc_valid``
+and the ring's empty flag are registered from the counts of the next cycle,
+so both start from flops. Once two cells
 are held or on their way and the ring holds a cell, a take in every cycle
 leaves at least two, so ``alloc_valid`` stays high until the ring and the
 prefetch registers are both empty. A simulation assertion checks this in

@@ -59,24 +59,29 @@ module free_list (
   // The ring is read on the registered fill alone, so that the take of
   // ingress, which comes late in the cycle, stays off the ring counters. Three
   // places keep a cell ready when ingress takes one in every cycle.
+  // alloc_valid and ring_any are registered from the counts of the next
+  // cycle, so that ingress and the ring read start from flops.
   logic [2:0][10:0] prefetch;
-  logic [1:0]       prefetch_count;
+  logic [1:0]       prefetch_count, prefetch_next;
   logic             in_flight;
   logic             take;
+  logic             ring_any;
 
-  assign take        = alloc_take && alloc_valid;
-  assign alloc_valid = prefetch_count != 2'd0;
-  assign alloc_cell  = prefetch[0];
-  assign ring_re     = ready && ring_count != '0 && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
-  assign free_count  = ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
+  assign take          = alloc_take && alloc_valid;
+  assign alloc_cell    = prefetch[0];
+  assign prefetch_next = prefetch_count - 2'(take) + 2'(in_flight);
+  assign ring_re       = ready && ring_any && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
+  assign free_count    = ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= '0;
       in_flight      <= 1'b0;
+      alloc_valid    <= 1'b0;
     end else begin
-      prefetch_count <= prefetch_count - 2'(take) + 2'(in_flight);
+      prefetch_count <= prefetch_next;
       in_flight      <= ring_re;
+      alloc_valid    <= prefetch_next != 2'd0;
     end
 
     // shift out on a take, and put the cell read from the ring behind the rest
@@ -125,24 +130,30 @@ module free_list (
   assign ring_waddr = ring_wptr;
   assign ring_wdata = free_cell;
 
-  assign ready = state != REBUILD;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= REBUILD;
+      ready        <= 1'b0;
       rebuild_cell <= '0;
       ring_wptr    <= '0;
       ring_rptr    <= '0;
       ring_count   <= '0;
+      ring_any     <= 1'b0;
     end else begin
       if (ring_we) ring_wptr <= ring_wptr + 11'd1;
       if (ring_re) ring_rptr <= ring_rptr + 11'd1;
       ring_count <= ring_count + 11'(ring_we) - 11'(ring_re);
+      // no read while the ring is empty
+      ring_any   <= ring_count > 11'd1 || ring_count == 11'd1 && (ring_we || !ring_re) ||
+                    ring_count == 11'd0 && ring_we;
 
       case (state)
         REBUILD: begin
           rebuild_cell <= rebuild_cell + 11'd1;
-          if (rebuild_cell == 11'(CELLS - 1)) state <= IDLE;
+          if (rebuild_cell == 11'(CELLS - 1)) begin
+            state <= IDLE;
+            ready <= 1'b1;
+          end
         end
         IDLE: if (walk_start) begin
           walk_cell  <= walk_head[walk_pick];
@@ -175,6 +186,11 @@ module free_list (
     if (link_we && link_re) assert (link_cell != link_raddr) else $error("free_list: link %0d read while written", link_cell);
     if (ring_we && ring_re) assert (ring_waddr != ring_rptr) else $error("free_list: ring slot read while written");
     if (!rst && in_flight) assert (prefetch_count != 2'd3) else $error("free_list: ring cell arrived at a full prefetch");
+    if (!rst) begin
+      assert (alloc_valid == (prefetch_count != 2'd0)) else $error("free_list: alloc_valid does not match the prefetch");
+      assert (ring_any == (ring_count != '0)) else $error("free_list: ring_any does not match the ring count");
+      assert (ready == (state != REBUILD)) else $error("free_list: ready does not match the rebuild");
+    end
   end
 
   // Two cells held or on their way, with a cell left in the ring, are still

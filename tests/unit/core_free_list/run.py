@@ -26,6 +26,7 @@ FAULTS = [
     ("arrival_ignores_take", "if (in_flight) prefetch[prefetch_count - 2'(take)] <= ring_q;",
      "if (in_flight) prefetch[prefetch_count] <= ring_q;", ["drain", "churn"]),
     ("walk_stops_at_head", "if (link_reg == walk_cell) begin", "if (1'b1) begin", ["churn"]),
+    ("ring_any_misses_write", "ring_count == 11'd0 && ring_we;", "1'b0;", ["refill", "churn"]),
 ]
 
 

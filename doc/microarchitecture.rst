@@ -1387,7 +1387,7 @@ egress reader leaves the link table free.
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
-prefetched cells.
+prefetched cells as they were one cycle before.
 
 The link table is written only by ingress through ``link_we``. Its read
 port is shared by the egress reader, which always wins, and the walker,

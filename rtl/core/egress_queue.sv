@@ -75,15 +75,20 @@ module egress_queue (
 
   logic [7:0] admit, refuse_limit, refuse_closed;
 
+  // both queues are judged and e1_low picks one last, which keeps its
+  // fanout off the compares
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [11:0] left;
-      logic [9:0]  entries;
-      left    = room[p][e1_low];
-      entries = tail_ptr[p][e1_low] - head_ptr[p][e1_low];
+      logic [1:0] short;
+      for (int q = 0; q < 2; q++) begin
+        logic [11:0] left;
+        logic [9:0]  entries;
+        left     = room[p][q];
+        entries  = tail_ptr[p][q] - head_ptr[p][q];
+        short[q] = left[11] || left < 12'(e1_cells) || entries == 10'(DEPTH);
+      end
       refuse_closed[p] = e1_mask[p] && (port_closed[p] || !tx_open[p]);
-      refuse_limit[p]  = e1_mask[p] && !refuse_closed[p] &&
-                         (left[11] || left < 12'(e1_cells) || entries == 10'(DEPTH));
+      refuse_limit[p]  = e1_mask[p] && !refuse_closed[p] && short[e1_low];
       admit[p]         = e1_mask[p] && !refuse_closed[p] && !refuse_limit[p];
     end
   end

@@ -71,7 +71,6 @@ module free_list (
   assign alloc_cell    = prefetch[0];
   assign prefetch_next = prefetch_count - 2'(take) + 2'(in_flight);
   assign ring_re       = ready && ring_any && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
-  assign free_count    = ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,6 +82,9 @@ module free_list (
       in_flight      <= ring_re;
       alloc_valid    <= prefetch_next != 2'd0;
     end
+
+    // for BUF_FREE only, one cycle old
+    free_count <= ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
 
     // shift out on a take, and put the cell read from the ring behind the rest
     if (take) begin

@@ -193,7 +193,8 @@ module free_list_tb;
       end
       seen[building[k]] = 1'b1;
     end
-    step(1'b0);
+    // free_count is one cycle old
+    repeat (2) step(1'b0);
     if (alloc_valid || free_count != 0) fail($sformatf("alloc_valid %0d, free count %0d after the drain", alloc_valid, free_count));
     foreach (seen[c]) if (!seen[c]) begin
       fail($sformatf("cell %0d never handed out", c));

@@ -1,0 +1,235 @@
+module ingress_storm (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        judge_valid,
+  input  logic [2:0]  judge_port,
+  input  logic        judge_unknown,
+  input  logic [10:0] judge_length,
+  output logic        judge_done,
+  output logic        judge_pass,
+
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [2:0]  reg_port,
+  input  logic        reg_unknown,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_done,
+  output logic [31:0] reg_rdata
+);
+
+  localparam int TICK_CYCLES = 800;
+
+  typedef struct packed {
+    logic        enable;
+    logic [15:0] burst;
+    logic [9:0]  rate;
+  } limit_t;
+
+  // refill tick
+  logic [9:0] phase;
+  logic       tick, open, clearing;
+
+  assign tick = phase == 10'(TICK_CYCLES - 1);
+
+  always_ff @(posedge clk)
+    if (rst || tick) phase <= '0;
+    else             phase <= phase + 10'd1;
+
+  // An operation takes four cycles and starts only from phase 64, so none is
+  // in flight while the clear or the sweep of a tick runs.
+  assign open = phase[9:6] != '0;
+
+  // clear and sweep
+  // The clear writes one entry a cycle at phases 0 to 15. The sweep reads an
+  // entry every other cycle at phases 16 to 46, the even entries first, and
+  // writes each three cycles after its read.
+  logic       sweep_read;
+  logic [3:0] index;
+
+  assign sweep_read = phase[9:6] == '0 && phase[5] != phase[4] && !phase[0];
+  assign index      = {phase[3:1], phase[0] ^ phase[5]};
+
+  always_ff @(posedge clk)
+    if (rst)                      clearing <= 1'b1;
+    else if (phase[3:0] == 4'd15) clearing <= 1'b0;
+
+  // operations, one at a time, register accesses first
+  logic reg_pending, busy, start_reg, start_judge;
+  logic op1, op2, op3, judge1, judge2, judge3, write1, write2, write3;
+  logic sweep1, sweep2, sweep3, clear1, clear2, clear3;
+
+  assign busy        = op1 || op2 || op3;
+  assign start_reg   = reg_pending && open && !busy;
+  assign start_judge = judge_valid && open && !busy && !reg_pending;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      reg_pending <= 1'b0;
+      {op1, op2, op3}          <= '0;
+      {judge1, judge2, judge3} <= '0;
+      {write1, write2, write3} <= '0;
+      {sweep1, sweep2, sweep3} <= '0;
+      {clear1, clear2, clear3} <= '0;
+      reg_done    <= 1'b0;
+      judge_done  <= 1'b0;
+    end else begin
+      if (reg_valid)      reg_pending <= 1'b1;
+      else if (start_reg) reg_pending <= 1'b0;
+      op1    <= start_reg || start_judge;
+      judge1 <= start_judge;
+      write1 <= start_reg && reg_write;
+      sweep1 <= sweep_read;
+      clear1 <= clearing;
+      {op2, op3}       <= {op1, op2};
+      {judge2, judge3} <= {judge1, judge2};
+      {write2, write3} <= {write1, write2};
+      {sweep2, sweep3} <= {sweep1, sweep2};
+      {clear2, clear3} <= {clear1, clear2};
+      reg_done    <= op2 && !judge2;
+      judge_done  <= judge2;
+    end
+
+  logic [3:0] addr0, addr1, addr2, addr3;
+
+  assign addr0 = sweep_read || clearing ? index :
+                 reg_pending ? {reg_port, reg_unknown} : {judge_port, judge_unknown};
+
+  always_ff @(posedge clk) begin
+    addr1 <= addr0;
+    addr2 <= addr1;
+    addr3 <= addr2;
+  end
+
+  // entries
+  // Port A of the token RAM reads in the first cycle of an operation and
+  // writes T + R or T - L in the last. Port B writes the burst, so the
+  // refill min(B, T + R) is a choice of write port, not a multiplexer.
+  // No cycle reads an entry that is being written, which no_rw_check states.
+  (* ram_style = "block", no_rw_check *) logic [15:0] tokens [0:15];
+  (* ram_style = "block", no_rw_check *) limit_t      limits [0:15];
+  logic [15:0] tokens_out;
+  limit_t      limits_out, wdata_q, held;
+  logic [3:0]  port_a;
+  logic        write_sum, write_burst, write_limit;
+  logic [16:0] sum;
+
+  assign port_a = judge3 || sweep3 ? addr3 : addr0;
+
+  always_ff @(posedge clk) begin
+    tokens_out <= tokens[port_a];
+    if (write_sum) tokens[port_a] <= sum[15:0];
+  end
+
+  always_ff @(posedge clk)
+    if (write_burst) tokens[addr3] <= held.burst;
+
+  always_ff @(posedge clk) begin
+    limits_out <= limits[addr0];
+    if (write_limit) limits[addr3] <= wdata_q;
+  end
+
+  // the clear writes this register's reset value
+  always_ff @(posedge clk)
+    if (rst)            wdata_q <= '0;
+    else if (start_reg) wdata_q <= '{enable: reg_wdata[31], burst: reg_wdata[25:10], rate: reg_wdata[9:0]};
+
+  // block RAM outputs registered, and the operand of the sum
+  logic [15:0] tokens_q;
+  logic [16:0] operand;
+  logic        carry;
+  logic [11:0] charge;
+
+  assign charge = {judge_length[10:2] + 10'd1, judge_length[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (op1 || sweep1) begin
+      tokens_q <= tokens_out;
+      held     <= limits_out;
+      operand  <= judge1 ? ~17'(charge) : 17'(limits_out.rate);
+      carry    <= judge1;
+    end
+    // the clear writes the burst of an empty entry
+    if (clearing || clear2) held <= '0;
+  end
+
+  // T - L for a judge, T + R for the sweep
+  logic [16:0] sum_next;
+
+  assign sum_next = {1'b0, tokens_q} + operand + 17'(carry);
+
+  always_ff @(posedge clk)
+    if (op2 || sweep2) sum <= sum_next;
+
+  always_ff @(posedge clk)
+    if (rst) judge_pass <= 1'b0;
+    else     judge_pass <= !held.enable || !sum_next[16];
+
+  // write back
+  logic clip;
+
+  assign clip        = {1'b0, held.burst} < sum;
+  assign write_sum   = held.enable && (sweep3 && !clip || judge3 && !sum[16]);
+  assign write_burst = sweep3 && (!held.enable || clip) || clear3;
+  assign write_limit = write3 || clear3;
+
+  // zero but in the answer to a read, so that the register slave can take it as its default
+  always_ff @(posedge clk)
+    if (op2 && !judge2 && !write2) reg_rdata <= {held.enable, 5'd0, held.burst, operand[9:0]};
+    else                           reg_rdata <= '0;
+
+`ifndef SYNTHESIS
+  // trace of every operation in the order taken
+  // An operation that starts in the last cycles of a tick ends after the
+  // tick count has moved on, so its line carries the count of its start.
+  int    file = 0;
+  int    ticks, op_ticks, swept;
+  string path;
+
+  initial
+    if ($value$plusargs("storm_trace=%s", path)) begin
+      file = $fopen(path, "w");
+      if (file == 0) $display("ERROR storm trace %s cannot be opened", path);
+    end
+
+  function automatic string limit_name(input logic unknown);
+    return unknown ? "U" : "G";
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ticks <= 0;
+      swept <= 0;
+    end else begin
+      if (tick)        ticks <= ticks + 1;
+      if (tick)        swept <= 0;
+      else if (sweep3) swept <= swept + 1;
+    end
+    if (start_reg || start_judge) op_ticks <= ticks;
+
+    if (!rst && file != 0) begin
+      if (judge3)
+        $fwrite(file, "%0d JUDGE %0d %s %0d %s %0d\n", op_ticks, addr3[3:1], limit_name(addr3[0]),
+                ~operand[11:0], judge_pass ? "PASS" : "DROP", write_sum ? sum[15:0] : tokens_q);
+      if (write3)
+        $fwrite(file, "%0d WRITE %0d %s %0d %0d %0d\n", op_ticks, addr3[3:1], limit_name(addr3[0]),
+                wdata_q.enable, wdata_q.rate, wdata_q.burst);
+      if (clear3 && addr3 == 4'd15)
+        $fwrite(file, "%0d CLEAR\n", ticks);
+      if (judge3 || write3 || clear3) $fflush(file);
+    end
+  end
+
+  // every tick refills all 16 entries before the next, with no operation in between
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (tick)
+        assert (swept == 16) else $error("ingress_storm: tick %0d swept %0d entries", ticks, swept);
+      if (sweep1 || sweep2 || sweep3 || clear3)
+        assert (!busy) else $error("ingress_storm: operation in flight at the sweep of tick %0d", ticks);
+    end
+
+  final if (file != 0) $fclose(file);
+`endif
+
+endmodule

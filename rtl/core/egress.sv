@@ -295,7 +295,7 @@ module egress (
   logic        is_stats;
 
   assign addr     = reg_req.addr;
-  assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd16;
+  assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd17;
   assign reg_take = reg_req.valid && reg_state == REG_IDLE;
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module stats (
   output logic [31:0]      rd_data
 );
 
-  // receive counters 0 to 10, one increment a cycle, round robin over ports
+  // receive counters 0 to 10 and 17, one increment a cycle, round robin over ports
   logic [7:0] rx_above, rx_masked, rx_grant;
   logic [2:0] rx_port;
   logic       rx_add_ready, rx_take;
@@ -90,6 +90,11 @@ module stats (
   assign rx_rd_en = rx_rd_pending;
   assign tx_rd_en = tx_rd_pending && !out_valid;
 
+  // counter 17 is kept in the receive RAM under code 11
+  logic rd_rx;
+
+  assign rd_rx = rd_counter <= 5'd10 || rd_counter == 5'd17;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_rd_pending <= 1'b0;
@@ -98,13 +103,13 @@ module stats (
       if (rx_rd_pending) rx_rd_pending <= 1'b0;
       if (tx_rd_en)      tx_rd_pending <= 1'b0;
       if (rd_en) begin
-        rx_rd_pending <= rd_counter <= 5'd10;
-        tx_rd_pending <= rd_counter > 5'd10;
+        rx_rd_pending <= rd_rx;
+        tx_rd_pending <= !rd_rx;
       end
     end
     if (rd_en) begin
       rd_port_q    <= rd_port;
-      rd_counter_q <= rd_counter;
+      rd_counter_q <= rd_counter == 5'd17 ? 5'd11 : rd_counter;
     end
   end
 

@@ -31,7 +31,7 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
   assign read_addr = rd_en ? rd_addr : add_addr;
 
   // read, register, add and write; the two writes that the read missed are forwarded
-  logic                 a1_valid, a2_valid, a1_read, a2_read;
+  logic                 a1_valid, a2_valid, a1_read, a2_read, a1_zero;
   logic [ADDR_BITS-1:0] a1_addr, a2_addr;
   logic [15:0]          a1_amount, a2_amount;
   logic                 w1_valid, w2_valid;
@@ -67,6 +67,7 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
       a2_valid   <= 1'b0;
       a1_read    <= 1'b0;
       a2_read    <= 1'b0;
+      a1_zero    <= 1'b0;
       w1_valid   <= 1'b0;
       w2_valid   <= 1'b0;
     end else begin
@@ -78,6 +79,7 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
       a2_valid <= a1_valid;
       a1_read  <= rd_en;
       a2_read  <= a1_read;
+      a1_zero  <= rd_en && clearing;
       w1_valid <= a2_valid;
       w2_valid <= w1_valid;
     end
@@ -85,7 +87,9 @@ module stats_ram #(parameter int ADDR_BITS = 7) (
     a1_amount  <= add_amount;
     a2_addr    <= a1_addr;
     a2_amount  <= a1_amount;
-    read_reg   <= read_q;
+    // No increment is taken while the clear runs, so every counter then reads zero,
+    // also one that the clear has not reached.
+    read_reg   <= a1_zero ? '0 : read_q;
     // a1 is compared with the write now at a2 and the one before it
     a2_from_w1 <= a2_valid && a2_addr == a1_addr;
     a2_from_w2 <= w1_valid && w1_addr == a1_addr;

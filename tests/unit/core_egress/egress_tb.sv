@@ -991,8 +991,8 @@ module egress_tb;
     for (int p = 0; p < 8; p++)
       for (int n = 0; n < 11; n++) expect_counter(p, n, sums[p][n], "receive statistics");
     // unmapped addresses in the egress range answer error
-    reg_access(0, 32'h2000 + 17, 0, value, error);
-    check(error, "counter 17 did not answer error");
+    reg_access(0, 32'h2000 + 18, 0, value, error);
+    check(error, "counter 18 did not answer error");
     reg_access(0, 32'h1105, 0, value, error);
     check(error, "0x1105 did not answer error");
     reg_access(0, 32'h2100, 0, value, error);

@@ -226,6 +226,11 @@ ends the frame with an inverted FCS.
      - core_clk
      - one-cycle pulse for each frame that a recall made the MAC read out
        unsent, through a toggle and a two-flop synchronizer
+   * - ``tx_cleared``
+     - out
+     - core_clk
+     - one-cycle pulse for each frame that a reset cleared from the
+       transmit FIFO, never beside ``tx_sent`` or ``tx_cut``
 
 ``rx_activity`` pulses when the core pops a status word and
 ``tx_activity`` when it pushes the last word of a frame without the
@@ -329,6 +334,24 @@ so two such reports are at least 15 tx_clk cycles apart. A frame whose
 last word already carries the discard bit is not reported, because the
 egress reader has counted it. Like the transmit report, this toggle is
 cleared only by the power-up reset.
+
+The core end counts the frames it has written without the discard bit that
+the transmit end has not yet reported sent, cut or discarded. The frame FIFO
+holds at most 58 entries under its ready limit, and one frame on the wire
+and one recall discard can still be in flight, so 7 bits hold the count.
+When the write end of the frame FIFO reopens after a reset, the frames
+still outstanding are those the reset cleared. The last report of a frame
+taken before a tx_clk reset arrives within about 0.2 us (16 tx_clk cycles
+until the MAC is reset, then the toggle's synchronizer), and every tx_clk
+reset lasts at least 1.28 us, so none is left in flight at the reopening.
+A frame whose padding the delayed MAC reset stops has no report and is
+counted as cleared too. The count moves into a second one, which the port
+unit empties as one ``tx_cleared`` pulse a cycle. It skips each cycle in
+which the transmit report toggle has changed, so ``tx_cleared`` never
+meets ``tx_sent`` or ``tx_cut`` and the egress adds at most one of them to
+counter 16. A core reset clears both counts with the counters. A report
+that finds no frame outstanding, or that arrives in the cycle the FIFO
+reopens, is an error in simulation.
 
 Core and table
 --------------
@@ -825,6 +848,7 @@ mgmt_clk synchronizes and turns back into an event.
      input  logic [7:0]                tx_cut,
      input  logic [7:0][11:0]          tx_sent_bytes,
      input  logic [7:0]                tx_recall_drop, // frames a recall discarded from the FIFO
+     input  logic [7:0]                tx_cleared,     // frames a reset cleared from the FIFO
      output logic [7:0]                tx_recall,      // one cycle, after the VLAN or port write
      input  logic [7:0]                tx_recall_busy,
      input  logic [7:0]                link_up,
@@ -948,6 +972,7 @@ egress, and every other address answers ``error``.
      input  logic [7:0]                tx_cut,
      input  logic [7:0][11:0]          tx_sent_bytes,
      input  logic [7:0]                tx_recall_drop,
+     input  logic [7:0]                tx_cleared,
      input  switch_pkg::reg_req_t      reg_req,
      output switch_pkg::reg_rsp_t      reg_rsp,
      output logic [1:0]                irq_toggle      // buffer single, buffer double
@@ -1093,7 +1118,10 @@ Statistics increments
 Ingress sends the receive counters 0 to 10 of the statistics map. The
 amount is 1 for a frame counter and the frame length from the receive
 status word (DA to FCS) for counter 1. Each frame adds exactly one of the
-outcomes below to its port, plus counter 10 where a hit was flooded.
+outcomes below to its port, plus counter 10 where a hit was flooded. An
+increment leaves ingress from a register of its port, which the
+classifier fills whenever it is empty, so ``rx_stat_valid`` and its data
+come from flops.
 
 .. list-table::
    :header-rows: 1
@@ -1188,8 +1216,11 @@ Tenant map
 
 Port A of the VLAN table is shared by management and the eight classifiers.
 A management access wins its cycle, and the classifiers take the other
-cycles in round robin. A lookup is picked, granted, read and returned to
-its classifier in four cycles. Port B serves ``vlan_rd_en`` for egress. A
+cycles in round robin. A lookup is picked, granted, read, registered and
+returned to its classifier in five cycles. The port A data is registered
+once after the block RAM, whose output has no register of its own, and the
+classifiers, the register answer and the recall all take it from there.
+Port B serves ``vlan_rd_en`` for egress. A
 port B read of the entry written through port A in the same cycle returns
 the written value through a bypass register, because the block RAM does not
 define the read data of that collision.
@@ -1197,6 +1228,10 @@ define the read data of that collision.
 A management write of a VLAN entry first reads the old entry in its own
 cycle of port A and then writes the new one in a second cycle. The ports to
 recall are the old member mask, less the new mask when the tenant is kept.
+The old entry is compared from the registered port A data, which leaves
+the recall ready a cycle before the write.
+In simulation an assertion checks at every VLAN write that the recall
+matches the entry the write replaces.
 A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
 changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
@@ -1251,11 +1286,22 @@ A response whose ``seq`` differs from the entry's releases the frame,
 counts counter 8 for its source port and stops the simulation with an
 assertion. A response with no pending entry is dropped.
 
-When ``table_ready`` falls, a flush starts. Responses are dropped, every
-pending entry is released one a cycle and counted under counter 8, and
-completed frames are released and counted the same way. The flush ends
-when ``table_ready`` is high again and no entry is pending, so every
-request after it pairs with a fresh response FIFO.
+Stage B advances only while a registered copy of its source port's
+``decision_room`` is high. The counts for counters 8 to 10 leave in
+registers and reach the classifier one cycle after the decision, and the
+registered ``decision_room`` shows them one cycle later still. Stage B is
+refilled in the cycle after it empties, never in the same one, so two
+decisions are at least two cycles apart and the copy misses at most the
+count of the port's previous decision. A port counted in that decision
+therefore waits one more cycle. An assertion checks the spacing in
+simulation.
+
+When ``table_ready`` falls, a flush starts. Responses are dropped, and
+stage A takes every pending entry without a response, so that stage B
+releases it and counts it under counter 8. Completed frames are released
+and counted the same way. The flush ends when ``table_ready`` is high
+again and no entry is pending, so every request after it pairs with a
+fresh response FIFO.
 
 Link and FIFO loss
 ~~~~~~~~~~~~~~~~~~
@@ -1275,19 +1321,19 @@ the next first word are popped and dropped. ``port_closed`` and
    * - status word popped to ``buf_we`` of the last row
      - 3 to 10
    * - first row handed over to its lookup result in the classifier
-     - 6 to 13
+     - 7 to 14
    * - frame complete to ``req_push`` or ``release_valid``
      - 3
    * - ``rsp_pop`` to ``enq_valid`` or ``release_valid``
      - 3
    * - ``reg_req.valid`` to ``reg_rsp.ready``, VLAN read
-     - 4
+     - 5
    * - ``reg_req.valid`` to ``reg_rsp.ready``, any other access
      - 1
 
 A 64-byte frame needs 16 pops, four rows and one completion, so a port at
 line rate (67.2 cycles a frame) keeps its receive FIFO below a few words.
-The unit testbench saw at most three words in any receive FIFO with all
+The unit testbench saw at most five words in any receive FIFO with all
 eight ports at line rate.
 
 Egress
@@ -1367,9 +1413,19 @@ Free list and link table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Free cells are kept in a ring of 2,048 entries, of which at most 1,280 are
-used. Two cells are prefetched from the ring into registers, so
-``alloc_valid`` stays high after a take whenever the ring still holds a
-cell. After a core reset the ring is written with cells 0 to 1,279, one a
+used. Up to three cells are prefetched from the ring into registers. The
+ring is read whenever fewer than three are held or on their way, judged on
+registered state alone, so the take of ingress, which is decided late in
+its cycle, does not reach the ring's pointers and count. Once two cells
+are held or on their way and the ring holds a cell, a take in every cycle
+leaves at least two, so ``alloc_valid`` stays high until the ring and the
+prefetch registers are both empty. A simulation assertion checks this in
+every cycle. The walker's returned cell is registered before it is
+written to the ring. A cell returned to an empty list is offered seven
+cycles after the cycle in which the walker accepts its frame, when the
+egress reader leaves the link table free.
+
+After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
 prefetched cells.
@@ -1475,8 +1531,9 @@ descriptor's VID, so a priority-tagged frame leaves a trunk port with its
 classified VID. The egress reader does not count frames it writes to the
 transmit FIFO. Counters 11 and 12 take the ``tx_sent`` reports of the port
 units, and counter 12 adds the length on the wire from DA to FCS, with
-padding to 64 bytes, that the MAC counted. A ``tx_cut`` report adds one to
-counter 16, and a ``tx_recall_drop`` report one to counter 14.
+padding to 64 bytes, that the MAC counted. A ``tx_cut`` or ``tx_cleared``
+report adds one to counter 16, and a ``tx_recall_drop`` report one to
+counter 14.
 
 A frame in hand ends in one of these ways besides being sent:
 
@@ -1520,24 +1577,31 @@ Statistics
 ~~~~~~~~~~
 
 The receive counters 0 to 10 are at address ``{port, n}`` of the receive
-RAM. One ``rx_stat`` request is taken a cycle, round robin over the ports,
-and held in a register until the RAM takes it. Each update reads,
-registers, adds and writes, and forwards the two previous writes, so one
-counter can be updated in consecutive cycles. A register read of a receive
-counter takes the RAM read port for one cycle and holds off one update.
+RAM. Each port's ``rx_stat`` request waits in a register of its own, and
+``rx_stat_ready`` is the complement of its valid flag. A round robin over
+the waiting requests grants one a cycle. The grant is registered and moves
+its request into a held register in the next cycle, and the RAM takes it
+from there, so a port gets at most one update every three cycles. Each
+update reads, registers, adds, registers the sum and writes it, so that the
+adder does not feed the block RAM directly, and the three previous sums to
+the same address are forwarded. A register read of a receive counter takes
+the RAM read port for one cycle and holds off one update, which can bring
+two updates of one counter two cycles apart.
 
 The transmit counters 11 to 16 first collect in one accumulator per port
-and counter (16 bits for counter 12, 8 bits for the others). A scan visits
-the 48 accumulators once every 56 cycles and adds each one to the transmit
-RAM in the same read, add and write pipeline, also when it holds zero. A
-register read of a transmit counter waits for the one cycle in seven that
-the scan leaves free. A counter read through the registers can therefore
-lag its events by about 60 cycles. An accumulator gets at most one reader
-event a cycle, one admission event every three cycles and one port unit
-report every 12 cycles (a recall discard, 15 tx_clk cycles apart), so the
-8-bit ones cannot overflow between visits, and the testbench asserts that
-none passes 127.
+and counter (16 bits for counter 12, 8 bits for the others). A scan takes
+the six accumulators of one port at once into a snapshot and clears them,
+and then adds the snapshot to the transmit RAM one counter a cycle in the
+same pipeline, also where it holds zero. Each port is taken once every 56
+cycles. A register read of a transmit counter waits for the one cycle in
+seven that the scan leaves free. A counter read through the registers can
+therefore lag its events by about 60 cycles. An accumulator gets at most
+one reader event a cycle, one admission event every three cycles and one
+port unit report every 12 cycles (a recall discard, 15 tx_clk cycles
+apart), so the 8-bit ones cannot overflow between visits, and the testbench
+asserts that none passes 127.
 
 Both RAMs are cleared after a core reset by a sweep of 128 cycles. During
-the sweep one receive increment can be taken and held, and
-``rx_stat_ready`` is low after that.
+the sweep one receive increment can be held and one more granted, and
+after that ``rx_stat_ready`` is low for every port whose wait register is
+full.

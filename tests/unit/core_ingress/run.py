@@ -32,7 +32,7 @@ RTL = [
 CASES = [
     "registers", "access_trunk", "priority_tagged", "policy_drops", "bad_frames", "runt",
     "table_not_ready", "table_reset", "pending_full", "outside_vlan", "dest_source", "link_down",
-    "no_free_cell", "seq_mismatch", "recall", "line_rate", "mixed",
+    "no_free_cell", "seq_mismatch", "recall", "decision_burst", "line_rate", "mixed",
 ]
 
 # case, extra plusargs, text that must appear in the output
@@ -74,6 +74,22 @@ FAULTS = [
      "if (!table_ready)                  flushing <= 1'b1;",
      "if (1'b0)                          flushing <= 1'b1;",
      ["table_reset"]),
+    ("stage_b_refilled_at_once", TOP,
+     "if (a_valid && !b_valid) begin",
+     "if (a_valid && (!b_valid || b_advance)) begin",
+     ["decision_burst"]),
+    ("no_decision_room", TOP,
+     "assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 &&",
+     "assign b_advance = b_valid &&",
+     ["decision_burst"]),
+    ("room_misses_count", TOP,
+     "(b_source & room & ~counted) != 8'd0",
+     "(b_source & room) != 8'd0",
+     ["decision_burst"]),
+    ("flush_not_counted", TOP,
+     "b_table_drop  <= a_flush || !a_seq_ok;",
+     "b_table_drop  <= !a_seq_ok;",
+     ["table_reset"]),
     ("pending_room_ignored", TOP,
      "else     pending_room <= (pending_write - pending_read) < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",
      "else     pending_room <= 1'b1;",
@@ -91,6 +107,10 @@ FAULTS = [
     ("recall_kept_members", TOP,
      "~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);",
      "~mgmt_wdata[17:10];",
+     ["recall"]),
+    ("recall_stale_entry", TOP,
+     "    if (l3_read)\n      vlan_recall",
+     "    if (l2_read)\n      vlan_recall",
      ["recall"]),
     ("policy_not_recalled", TOP,
      "| (policy_write ? policy_recall : 8'd0);",
@@ -126,12 +146,17 @@ def simulate(binary, case, seed, timeout=900):
     except subprocess.TimeoutExpired:
         return False, "time-out"
     lines = result.stdout.splitlines()
-    passed = result.returncode == 0 and "PASS" in lines and not any(line.startswith("ERROR") for line in lines)
     message = EXPECTED_MESSAGES.get(case)
+    # an assertion of the RTL fails the case, except the message the case is meant to raise
+    assertions = [line for line in (result.stdout + result.stderr).splitlines()
+                  if "%Error" in line and not (message and message in line)]
+    passed = (result.returncode == 0 and "PASS" in lines and not assertions
+              and not any(line.startswith("ERROR") for line in lines))
+    lines += assertions
     if message and message not in result.stdout + result.stderr:
         passed = False
         lines.append(f"ERROR missing message: {message}")
-    summary = [line for line in lines if line.startswith(("ERROR", case, "line rate"))]
+    summary = [line for line in lines if line.startswith(("ERROR", case, "line rate")) or "%Error" in line]
     return passed, "\n    ".join(summary[:6]) if summary else result.stdout[-500:] + result.stderr[-500:]
 
 

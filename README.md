@@ -75,7 +75,8 @@ with an empty `build/` and passed every part
 seed 1 and on seeds 2 and 4, and the hold and crossing checks pass on all
 three; seed 3 misses core_clk
 (`runs/pnr-2026-12-21-65448eb.md`). Later commits change only documents
-and run records.
+and run records, except 2a13889, which counts the frames that a tx_clk
+reset clears from a transmit FIFO.
 
 ## Status
 
@@ -127,7 +128,10 @@ weakness, with its reason.
    release of frames waiting for the table (seeds 2 and 4); the worst path
    out of context is the recall compare on the unregistered output of the
    VLAN table. They are described with their fixes in the route record and
-   are not in the release.
+   are not in the release. With 2a13889 (17 flip-flops a port for the
+   count of cleared transmit frames) seeds 1, 2 and 4 miss core_clk at
+   94.3, 94.2 and 97.5 MHz on the same core paths, none of them through the
+   added logic (`runs/pnr-2026-12-21-2a13889.md`).
 2. **I/O timing is budgeted on paper.** nextpnr times no I/O, and the
    simulation model of the input delay cell adds no delay. The RGMII,
    SPI and MDIO budgets in the I/O timing manual rest on data sheet figures
@@ -148,9 +152,12 @@ weakness, with its reason.
 7. **A recall drops every frame of the port**, those of other VLANs too,
    up to 5,100 bytes or 41 us of traffic at line rate, as the
    specification states.
-8. **Frames cleared by a FIFO reset are counted nowhere.** A frame still in
-   the transmit FIFO when a tx_clk or core_clk reset clears it neither
-   leaves nor is dropped by the egress reader.
+8. **Frames cleared by a transmit FIFO reset are counted after it.** A
+   tx_clk reset adds the frames it cleared to counter 16 only once the FIFO
+   reopens, within 2 us. The count is exact only because every tx_clk
+   reset lasts at least 1.28 us, and the last report of a frame taken before
+   it arrives within about 0.2 us. Frames cleared by a core_clk reset are
+   not counted, because that reset clears the counters.
 9. **A discarded transmit frame longer than 16 words** delays the next
    frame on the wire by the extra words.
 10. **Learns wait during a flush.** The learns of the tenant or port under

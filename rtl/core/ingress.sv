@@ -87,7 +87,8 @@ module ingress
   desc_t [7:0]               done_desc;
   logic [7:0][7:0]           done_mask;
   logic [7:0][47:0]          done_da, done_sa;
-  logic [7:0]                add_table_drop, add_source_drop, add_outside, decision_room;
+  logic [7:0]                add_table_drop, add_source_drop, add_outside, add_storm;
+  logic [7:0]                decision_room;
   logic [7:0]                stat_valid, stat_ready;
   logic [7:0][3:0]           stat_counter;
   logic [7:0][10:0]          stat_amount;
@@ -112,7 +113,7 @@ module ingress
       .done_desc(done_desc[p]), .done_mask(done_mask[p]), .done_da(done_da[p]),
       .done_sa(done_sa[p]),
       .add_table_drop(add_table_drop[p]), .add_source_drop(add_source_drop[p]),
-      .add_outside(add_outside[p]), .decision_room(decision_room[p]),
+      .add_outside(add_outside[p]), .add_storm(add_storm[p]), .decision_room(decision_room[p]),
       .stat_valid(stat_valid[p]), .stat_counter(stat_counter[p]),
       .stat_amount(stat_amount[p]), .stat_ready(stat_ready[p])
     );
@@ -256,11 +257,13 @@ module ingress
     for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
   // register slave
-  logic reg_busy, reg_accept, reg_policy, reg_vlan;
+  logic        reg_busy, reg_accept, reg_policy, reg_vlan, reg_storm, storm_reg_done;
+  logic [31:0] storm_rdata;
 
   assign reg_accept   = reg_req.valid && !reg_busy;
   assign reg_policy   = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:2] == 2'd0;
   assign reg_vlan     = reg_req.addr[15:12] == 4'h4;
+  assign reg_storm    = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:1] == 3'b010;
   assign policy_write = reg_accept && reg_policy && reg_req.write;
   assign vlan_access  = reg_accept && reg_vlan;
   assign vlan_slot    = vlan_access || vlan_write_slot;
@@ -299,14 +302,16 @@ module ingress
       finishing       <= 1'b0;
       finish_wait     <= '0;
     end else begin
+      // the limit unit's answer data are zero but in the cycle of its answer
       reg_rsp         <= '0;
+      reg_rsp.rdata   <= storm_rdata;
       vlan_write_slot <= l2_read && reg_req.write;
       tx_recall       <= (l1_we ? vlan_recall : 8'd0) | (policy_write ? policy_recall : 8'd0);
       recall_busy_q   <= tx_recall_busy;
       if (reg_rsp.ready) reg_busy <= 1'b0;
       if (reg_accept) begin
         reg_busy <= 1'b1;
-        if (!reg_vlan && !policy_write) begin
+        if (!reg_vlan && !reg_storm && !policy_write) begin
           reg_rsp.ready <= 1'b1;
           reg_rsp.error <= !reg_policy;
           reg_rsp.rdata <= reg_policy ? policy_rdata : 32'd0;
@@ -316,6 +321,7 @@ module ingress
         reg_rsp.ready <= 1'b1;
         reg_rsp.rdata <= {8'd0, lookup_data[17:10], 6'd0, lookup_data[9:0]};
       end
+      if (storm_reg_done) reg_rsp.ready <= 1'b1;
 
       // the busy flags of the ports rise within three cycles of the recall
       if (policy_write || l1_we) begin
@@ -345,6 +351,7 @@ module ingress
     desc_t      desc;
     logic [7:0] mask;
     logic [7:0] seq;
+    logic       group;
   } pending_t;
 
   pending_t pending [0:(1 << PENDING_BITS) - 1];
@@ -448,17 +455,21 @@ module ingress
 
   always_ff @(posedge clk)
     if (chosen_request)
-      pending[pending_write[PENDING_BITS-1:0]] <= '{desc: chosen_desc, mask: chosen_mask, seq: seq};
+      pending[pending_write[PENDING_BITS-1:0]] <= '{desc: chosen_desc, mask: chosen_mask, seq: seq,
+                                                    group: chosen_da[40]};
 
   // decision on the table response: stage a holds the pair, stage b the result
   // During a flush, stage a takes the pending entries without a response, and
-  // stage b releases them as table drops.
+  // stage b releases them as table drops. A frame with a flooded mask waits in
+  // stage b for the answer of its port's group or unknown-unicast limit, and
+  // one that the limit drops is released like a source drop.
   logic        a_valid, a_flush, a_load, b_valid, b_advance, b_release;
   pending_t    a_entry;
   table_rsp_t  a_rsp;
-  logic        a_seq_ok, a_outside, a_release;
+  logic        a_seq_ok, a_outside, a_release, a_flood;
   logic [7:0]  a_mask;
   logic        b_table_drop, b_source_drop, b_outside;
+  logic        b_flood, b_wait, b_unknown, judge_done, judge_pass;
   logic [7:0]  b_mask, b_source, room, counted;
   desc_t       b_desc;
   logic        dec_release_valid;
@@ -473,11 +484,12 @@ module ingress
     a_outside = a_rsp.hit && (member & hit) == 8'd0;
     a_mask    = (a_rsp.hit && !a_outside ? hit : member) & member & ~source;
     a_release = a_flush || !a_seq_ok || a_mask == 8'd0;
+    a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
   // A port counted two cycles ago waits a cycle, because room is registered
   // and does not yet show that count.
-  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 &&
+  assign b_advance = b_valid && !b_wait && (b_source & room & ~counted) != 8'd0 &&
                      (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
@@ -497,14 +509,17 @@ module ingress
       add_table_drop  <= '0;
       add_source_drop <= '0;
       add_outside     <= '0;
+      add_storm       <= '0;
       room            <= '0;
       counted         <= '0;
     end else begin
       add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
       add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
       add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
+      // a flood frame is released only when its limit dropped it
+      add_storm       <= b_advance && b_flood && b_release ? b_source : 8'd0;
       room            <= decision_room;
-      counted         <= add_table_drop | add_source_drop | add_outside;
+      counted         <= add_table_drop | add_source_drop | add_outside | add_storm;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -518,6 +533,9 @@ module ingress
       b_table_drop      <= 1'b0;
       b_source_drop     <= 1'b0;
       b_outside         <= 1'b0;
+      b_flood           <= 1'b0;
+      b_wait            <= 1'b0;
+      b_unknown         <= 1'b0;
       b_mask            <= '0;
       b_source          <= '0;
       b_desc            <= '0;
@@ -533,6 +551,10 @@ module ingress
       else if (flushing && !pending_any) flushing <= 1'b0;
 
       if (b_advance) b_valid <= 1'b0;
+      if (judge_done) begin
+        b_wait    <= 1'b0;
+        b_release <= !judge_pass;
+      end
       if (a_valid && !b_valid) begin
         a_valid       <= 1'b0;
         b_valid       <= 1'b1;
@@ -540,6 +562,9 @@ module ingress
         b_table_drop  <= a_flush || !a_seq_ok;
         b_source_drop <= !a_flush && a_seq_ok && a_mask == 8'd0;
         b_outside     <= !a_flush && a_seq_ok && a_outside;
+        b_flood       <= a_flood;
+        b_wait        <= a_flood;
+        b_unknown     <= !a_entry.group;
         b_mask        <= a_mask;
         b_source      <= 8'd1 << a_entry.desc.port;
         b_desc        <= a_entry.desc;
@@ -565,6 +590,16 @@ module ingress
         dec_release_head  <= b_desc.head;
       end
     end
+
+  // flood limits
+  ingress_storm storm (
+    .clk, .rst,
+    .judge_valid(b_valid && b_wait), .judge_port(b_desc.port), .judge_unknown(b_unknown),
+    .judge_length(b_desc.length), .judge_done, .judge_pass,
+    .reg_valid(reg_accept && reg_storm), .reg_write(reg_req.write), .reg_port(reg_req.addr[6:4]),
+    .reg_unknown(reg_req.addr[0]), .reg_wdata(reg_req.wdata), .reg_done(storm_reg_done),
+    .reg_rdata(storm_rdata)
+  );
 
   // release of frames that are not enqueued
   assign release_valid = dec_release_valid || comp_release_valid;

@@ -49,6 +49,7 @@ module ingress_port
   input  logic                   add_table_drop,
   input  logic                   add_source_drop,
   input  logic                   add_outside,
+  input  logic                   add_storm,
   output logic                   decision_room,
   output logic                   stat_valid,
   output logic [3:0]             stat_counter,
@@ -111,7 +112,7 @@ module ingress_port
   // statistics
   logic [8:0]  stat_pending;
   logic [10:0] stat_length, stat_errors;
-  logic [2:0]  table_drops, source_drops, outside_hits;
+  logic [3:0][2:0] drops;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) open_q <= 1'b0;
@@ -425,50 +426,59 @@ module ingress_port
   assign lookup_vid     = vid;
 
   // statistics increments
-  logic [3:0] next_counter;
+  // The frame's own counters 0 to 8 go first, lowest first. Table drops,
+  // source drops, hits outside the VLAN and flood-limit drops (codes 8 to 11)
+  // come from the decision and wait in a 3-bit count each. The amount and the
+  // clear of a pending bit look only at the frame's own code.
+  logic [3:0] own_code;
+  logic [1:0] drop_code;
+  logic [3:0] drop_add, drop_any, drop_sent;
+  logic       own_any, sent, sent_own;
+
+  assign drop_add = {add_storm, add_outside, add_source_drop, add_table_drop};
+  assign own_any  = stat_pending != '0;
 
   always_comb begin
-    next_counter = 4'd0;
-    stat_valid   = 1'b1;
-    if (stat_pending != '0) begin
-      for (int n = 8; n >= 0; n--) if (stat_pending[n]) next_counter = 4'(n);
-    end else if (table_drops != '0)  next_counter = 4'd8;
-    else if (source_drops != '0)     next_counter = 4'd9;
-    else if (outside_hits != '0)     next_counter = 4'd10;
-    else                             stat_valid   = 1'b0;
+    own_code = '0;
+    for (int n = 8; n >= 0; n--) if (stat_pending[n]) own_code = 4'(n);
+    drop_code = '0;
+    for (int i = 3; i >= 0; i--) begin
+      drop_any[i] = drops[i] != '0;
+      if (drop_any[i]) drop_code = 2'(i);
+    end
   end
 
-  assign stat_counter  = next_counter;
-  assign stat_amount   = next_counter == 4'd1 ? stat_length : next_counter == 4'd5 ? stat_errors : 11'd1;
-  assign decision_room = table_drops != '1 && source_drops != '1 && outside_hits != '1;
-
-  logic sent, sent_rx, sent_table, sent_source, sent_outside;
-
+  assign stat_valid   = own_any || drop_any != '0;
+  assign stat_counter = own_any ? own_code : {2'b10, drop_code};
+  assign stat_amount  = own_code == 4'd1 ? stat_length : own_code == 4'd5 ? stat_errors : 11'd1;
   assign sent         = stat_valid && stat_ready;
-  assign sent_rx      = sent && stat_pending != '0;
-  assign sent_table   = sent && !sent_rx && next_counter == 4'd8;
-  assign sent_source  = sent && next_counter == 4'd9;
-  assign sent_outside = sent && next_counter == 4'd10;
+  assign sent_own     = sent && own_any;
+
+  always_comb begin
+    decision_room = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      drop_sent[i] = sent && !own_any && drop_code == 2'(i);
+      if (drops[i] == '1) decision_room = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stat_pending <= '0;
       stat_length  <= '0;
       stat_errors  <= '0;
-      table_drops  <= '0;
-      source_drops <= '0;
-      outside_hits <= '0;
+      drops        <= '0;
     end else begin
       if (done_grant) begin
         stat_pending <= outcome;
         stat_length  <= status[10:0];
         stat_errors  <= 11'(own_error) + lost;
-      end else if (sent_rx) begin
-        stat_pending[next_counter] <= 1'b0;
+      end else if (sent_own) begin
+        stat_pending[own_code] <= 1'b0;
       end
-      table_drops  <= table_drops  + 3'(add_table_drop)  - 3'(sent_table);
-      source_drops <= source_drops + 3'(add_source_drop) - 3'(sent_source);
-      outside_hits <= outside_hits + 3'(add_outside)     - 3'(sent_outside);
+      for (int i = 0; i < 4; i++)
+        if (drop_add[i] && !drop_sent[i])      drops[i] <= drops[i] + 3'd1;
+        else if (drop_sent[i] && !drop_add[i]) drops[i] <= drops[i] - 3'd1;
     end
 
 endmodule

@@ -876,8 +876,8 @@ module ingress_tb;
     vlan_rd_en = 1'b0;
     if (vlan_rd_data != {8'h5a, 10'h3ff}) fail($sformatf("VLAN port b read %05x", vlan_rd_data));
     // unmapped addresses inside the ingress range
-    reg_access(1'b0, 16'h1004, 32'd0, value, error);
-    if (!error) fail("0x1004 answered without error");
+    reg_access(1'b0, 16'h1006, 32'd0, value, error);
+    if (!error) fail("0x1006 answered without error");
     reg_access(1'b1, 16'h1080, 32'd1, value, error);
     if (!error) fail("0x1080 answered without error");
   endtask

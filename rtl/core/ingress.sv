@@ -489,7 +489,7 @@ module ingress
 
   // A port counted two cycles ago waits a cycle, because room is registered
   // and does not yet show that count.
-  assign b_advance = b_valid && !b_wait && (b_source & room & ~counted) != 8'd0 &&
+  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 && !b_wait &&
                      (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);

@@ -1115,10 +1115,12 @@ port write by one cycle, so every read of the old setting lies before it.
 Statistics increments
 ~~~~~~~~~~~~~~~~~~~~~
 
-Ingress sends the receive counters 0 to 10 of the statistics map. The
-amount is 1 for a frame counter and the frame length from the receive
-status word (DA to FCS) for counter 1. Each frame adds exactly one of the
-outcomes below to its port, plus counter 10 where a hit was flooded. An
+Ingress sends the receive counters 0 to 10 and 17 of the statistics map,
+counter 17 as code 11 of ``rx_stat_counter``. The amount is 1 for a frame
+counter and the frame length from the receive status word (DA to FCS) for
+counter 1. Each frame adds exactly one of the outcomes below to its port,
+plus counter 10 where a hit outside the VLAN was flooded or dropped by its
+flood limit. An
 increment leaves ingress from a register of its port, which the
 classifier fills whenever it is empty, so ``rx_stat_valid`` and its data
 come from flops.
@@ -1141,6 +1143,8 @@ come from flops.
      - 0, 1, 8
    * - good, nothing left after the source port is removed
      - 0, 1, 9
+   * - good, flooded and dropped by its flood limit
+     - 0, 1, 17
    * - good, enqueued
      - 0, 1
 
@@ -1153,9 +1157,10 @@ Ingress
 
 ``ingress`` has one classifier a port (``ingress_port``), the buffer
 writer, the tenant map with its arbiter, the port policy registers, the
-completion of received frames and the decision on the table response. The
-VLAN table (``vlan_table``) takes the four block RAMs of the unit. The
-queue of frames waiting for a response is 32 entries of distributed RAM.
+completion of received frames, the decision on the table response and the
+flood limiter (``ingress_storm``). The VLAN table (``vlan_table``) takes
+four block RAMs and the flood limiter three. The queue of frames waiting
+for a response is 32 entries of distributed RAM.
 
 Classifier
 ~~~~~~~~~~
@@ -1272,7 +1277,9 @@ released and counted under counter 8.
 
 ``req_push`` is ``req_ready`` and ``table_ready`` with a held request, and
 a held request is dropped when ``table_ready`` falls. ``seq`` counts
-requests and wraps at 256. At most 32 requests wait for a response.
+requests and wraps at 256. At most 32 requests wait for a response. The
+pending entry holds the descriptor, the member mask, ``seq`` and the DA's
+group bit (bit 40), 68 bits in 17 LUT RAMs of 32 x 4.
 
 Decision
 ~~~~~~~~
@@ -1286,8 +1293,18 @@ A response whose ``seq`` differs from the entry's releases the frame,
 counts counter 8 for its source port and stops the simulation with an
 assertion. A response with no pending entry is dropped.
 
+Stage A also marks a flood frame: its mask is not empty, its ``seq``
+matches, no flush is running, and the table did not hit a port of its
+member mask. The group bit of the pending entry selects the group limit,
+and its absence the unknown-unicast limit. A flood frame asks the flood
+limiter in its first cycle in stage B (``b_valid`` and ``b_wait``) and
+stays there until the answer, which is registered into ``b_wait`` and
+``b_release``. A frame that its limit drops is released like a source drop
+and counted under counter 17. A hit outside the VLAN counts under counter
+10 in both cases.
+
 Stage B advances only while a registered copy of its source port's
-``decision_room`` is high. The counts for counters 8 to 10 leave in
+``decision_room`` is high. The counts for counters 8 to 10 and 17 leave in
 registers and reach the classifier one cycle after the decision, and the
 registered ``decision_room`` shows them one cycle later still. Stage B is
 refilled in the cycle after it empties, never in the same one, so two
@@ -1302,6 +1319,138 @@ releases it and counts it under counter 8. Completed frames are released
 and counted the same way. The flush ends when ``table_ready`` is high
 again and no entry is pending, so every request after it pairs with a
 fresh response FIFO.
+
+Flood limiter
+~~~~~~~~~~~~~
+
+``ingress_storm`` holds the group and unknown-unicast limits of all ports
+as 16 entries, at index ``{port, limit}`` with limit 0 for the group limit
+and 1 for the unknown-unicast limit. The fields of an entry (enable, burst
+and rate, 27 bits) are in one block RAM and its tokens (16 bits) in a
+second. A third holds bits 11:2 of the charge L = ``length`` + 4 for every
+stored length, which saves the carry chain of the addition. The outputs of
+all three are registered before any logic uses them. The unit uses
+synchronous reset, like the statistics RAMs.
+
+.. list-table:: ``ingress_storm`` ports besides ``clk`` and ``rst``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``judge_valid``
+     - in
+     - a frame in stage B waits for its judge; held until ``judge_done``
+   * - ``judge_port``, ``judge_unknown``, ``judge_length``
+     - in
+     - its source port, its limit (1 for unknown unicast) and its stored
+       length, stable while ``judge_valid`` is high
+   * - ``judge_done``, ``judge_pass``
+     - out
+     - the answer, for one cycle, from flops
+   * - ``reg_valid``
+     - in
+     - one-cycle pulse of an accepted access to offset 4 or 5
+   * - ``reg_write``, ``reg_port``, ``reg_unknown``, ``reg_wdata``
+     - in
+     - the access, stable until ``reg_done``
+   * - ``reg_done``, ``reg_rdata``
+     - out
+     - the answer, for one cycle; ``reg_rdata`` holds the register value
+       after a read and is zero otherwise
+
+A 10-bit phase counts the 800 cycles of a tick from the end of the core
+reset and wraps to 0 at the tick. The phase decides which of three uses
+each cycle has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phases
+     - Use
+   * - 0 to 15, after a core reset only
+     - clear: the fields and tokens of one entry a cycle are written with
+       zeros, at phases 3 to 18
+   * - 16 to 49
+     - sweep: an entry is read at every even phase from 16 to 46, the even
+       entries first, and written three cycles later
+   * - 64 to 799
+     - operations: a judge, a register read or a register write may start
+
+An operation takes four cycles and one runs at a time, so none is in
+flight while the clear or a sweep runs. A register access that is waiting
+starts before a judge. A sweep also runs in the 800 cycles before tick 1,
+on entries that the clear has just zeroed, and changes none of them.
+
+.. list-table:: Operations, cycle by cycle
+   :header-rows: 1
+
+   * - Cycle
+     - Judge
+     - Register read or write
+     - Sweep of one entry
+   * - 0
+     - entry and charge read, at ``{judge_port, judge_unknown}``
+     - entry read; a write takes ``reg_wdata``
+     - entry read
+   * - 1
+     - outputs registered, operand ~L with carry in
+     - outputs registered
+     - outputs registered, operand R
+   * - 2
+     - T - L registered, ``judge_pass`` registered
+     - a read's fields registered in ``reg_rdata``
+     - T + R registered
+   * - 3
+     - ``judge_done``; T - L written if the limit is enabled and the frame
+       passes
+     - ``reg_done``; a write's fields written
+     - T + R written through port A of the token RAM, or B through port B
+       when B < T + R or the limit is disabled
+
+The sum T + R or T - L is one 17-bit carry chain and the compare of B with
+T + R a second one. Because the refill writes either T + R or the burst
+through two ports of the token RAM, the choice between them is made by the
+write enables. The register slave of ``ingress`` takes ``reg_rdata`` as
+the default of its answer data, because it is zero outside the answer to a
+read.
+
+A judged frame enters stage B in cycle 0 of its judge, because the request
+is ``b_valid`` and ``b_wait``. The answer is registered into stage B at the
+end of cycle 3, the frame leaves stage B in cycle 4 and the next frame is
+taken into stage B at the end of cycle 5. A judged frame therefore holds
+stage B for P = 6 cycles. No judge starts in S = 64 cycles of every tick
+(phases 0 to 63). Eight ports of 64-byte floods need 95.24 judges a tick,
+which take 95.24 P + S = 635 cycles of the 720 that the throughput rule
+allows. A register access starts before any judge that is not yet running.
+The longest wait is that of an access which arrives at phase 796, as a
+judge starts, and which starts at phase 64 of the next tick, so a limit
+register is answered 5 to 72 cycles after ``reg_req.valid``.
+
+In simulation, ``+storm_trace=<file>`` makes the unit write one line for
+every judge and register write, in the order they are taken, and one
+line when the clear after a reset completes. Register reads write none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Written
+   * - ``<tick> JUDGE <port> <G|U> <charge> <PASS|DROP> <tokens after>``
+     - in cycle 3 of a judge
+   * - ``<tick> WRITE <port> <G|U> <enable> <rate> <burst>``
+     - in cycle 3 of a register write
+   * - ``<tick> CLEAR``
+     - when the clear writes its last entry, with tick 0
+
+Fields are separated by one space. ``<tick>`` is the number of ticks since
+the end of the last core reset when the operation started, so an operation
+that starts in the last cycles of a tick carries that tick. The sweep of
+tick n runs after every line with a tick below n and before any line with
+tick n. A judge of a disabled limit passes and leaves the tokens as they
+were. Assertions stop the simulation when a tick ends without the sweep
+of all 16 entries, or when an operation is in flight during a sweep or the
+clear.
 
 Link and FIFO loss
 ~~~~~~~~~~~~~~~~~~
@@ -1326,8 +1475,12 @@ the next first word are popped and dropped. ``port_closed`` and
      - 3
    * - ``rsp_pop`` to ``enq_valid`` or ``release_valid``
      - 3
+   * - the same for a flood frame, with the flood limiter free
+     - 7
    * - ``reg_req.valid`` to ``reg_rsp.ready``, VLAN read
      - 5
+   * - ``reg_req.valid`` to ``reg_rsp.ready``, flood limit register
+     - 5 to 72
    * - ``reg_req.valid`` to ``reg_rsp.ready``, any other access
      - 1
 
@@ -1577,7 +1730,7 @@ Statistics
 ~~~~~~~~~~
 
 The receive counters 0 to 10 are at address ``{port, n}`` of the receive
-RAM. Each port's ``rx_stat`` request waits in a register of its own, and
+RAM, and counter 17 is at ``{port, 11}``. Each port's ``rx_stat`` request waits in a register of its own, and
 ``rx_stat_ready`` is the complement of its valid flag. A round robin over
 the waiting requests grants one a cycle. The grant is registered and moves
 its request into a held register in the next cycle, and the RAM takes it
@@ -1604,4 +1757,6 @@ asserts that none passes 127.
 Both RAMs are cleared after a core reset by a sweep of 128 cycles. During
 the sweep one receive increment can be held and one more granted, and
 after that ``rx_stat_ready`` is low for every port whose wait register is
-full.
+full. A register read issued while the sweep runs answers zero, because no
+update is taken before the sweep ends, so every counter is then zero, also
+one that the sweep has not yet reached.

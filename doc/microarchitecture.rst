@@ -1327,9 +1327,9 @@ Flood limiter
 as 16 entries, at index ``{port, limit}`` with limit 0 for the group limit
 and 1 for the unknown-unicast limit. The fields of an entry (enable, burst
 and rate, 27 bits) are in one block RAM and its tokens (16 bits) in a
-second. A third holds bits 11:2 of the charge L = ``length`` + 4 for every
-stored length, which saves the carry chain of the addition. The outputs of
-all three are registered before any logic uses them. The unit uses
+second. The charge L = ``length`` + 4 is formed by a 10-bit increment of
+bits 10:2 of the length, registered beside the entry's read. The outputs of
+both RAMs are registered before any logic uses them. The unit uses
 synchronous reset, like the statistics RAMs.
 
 .. list-table:: ``ingress_storm`` ports besides ``clk`` and ``rst``

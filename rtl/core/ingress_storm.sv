@@ -134,18 +134,11 @@ module ingress_storm (
     if (rst)            wdata_q <= '0;
     else if (start_reg) wdata_q <= '{enable: reg_wdata[31], burst: reg_wdata[25:10], rate: reg_wdata[9:0]};
 
-  // charge L = length + 4
-  // Bits 11:2 of L are looked up in a block RAM, one of many free, which
-  // saves the logic cells of a carry chain. The lookup takes the first cycle
-  // of the judge, like the entry's own read.
-  logic [9:0]  charge_high [0:511];
+  // charge L = length + 4, in the first cycle of the judge like the entry's own read
   logic [9:0]  charge_high_out;
   logic [11:0] charge;
 
-  initial
-    for (int i = 0; i < 512; i++) charge_high[i] = 10'(i + 1);
-
-  always_ff @(posedge clk) charge_high_out <= charge_high[judge_length[10:2]];
+  always_ff @(posedge clk) charge_high_out <= 10'(judge_length[10:2]) + 10'd1;
 
   assign charge = {charge_high_out, judge_length[1:0]};
 

@@ -263,6 +263,7 @@ def gate_case(binary, directory, reference):
     # The netlist has no trace writer, so the checker places the frames with the
     # RTL's decisions, and the pin logs must then hold the same lines as the RTL run.
     shutil.copy(reference / "trace.txt", directory / "trace.txt")
+    shutil.copy(reference / "storm.txt", directory / "storm.txt")
     run, problems = check.check(directory)
     if result.returncode != 0:
         problems.insert(0, f"simulator exited with {result.returncode}, see {directory / 'sim.log'}")

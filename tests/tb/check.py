@@ -2,7 +2,8 @@
 
 It reads the logs that tb_top.sv wrote into one run directory (events.log,
 spi.log, port0.log to port7.log), the command file and allowances that
-stimulus.py wrote there, and the table trace of the RTL (trace.txt).
+stimulus.py wrote there, and the table and flood-limit traces of the RTL
+(trace.txt and storm.txt).
 Every problem found is returned as one line of text, so an empty list is a
 pass.
 """
@@ -17,6 +18,7 @@ ROOT = Path(__file__).resolve().parents[2]
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
+from swmodel import storm as storm_model  # noqa: E402
 from swmodel import trace as trace_model  # noqa: E402
 from swmodel.forwarding import Forwarding, PortPolicy, fcs  # noqa: E402
 from swmodel.table import MacTable  # noqa: E402
@@ -46,6 +48,14 @@ BUSY_GAP_NS = 1000.0
 
 PORTS = 8
 QUEUE_HIGH_PCP = 4
+LIMIT_NAMES = {"G": "group", "U": "unknown-unicast"}
+
+# judges of one port are matched to its frames by the alignment of least cost, keeping
+# the matches within this cost of the best and at most this many of them at each frame
+ALIGN_SLACK = 2
+ALIGN_WIDTH = 512
+# problems of one kind reported for each port before they are only counted
+REPORT_EACH = 10
 
 # preamble, start delimiter and the shortest gap, in bytes
 WIRE_OVERHEAD = 20
@@ -211,6 +221,14 @@ class Run:
         else:
             self.problem("missing table trace trace.txt")
 
+        # every line goes to the model, a blank or garbled one is a mismatch there
+        self.storm_lines = None
+        storm_path = self.directory / "storm.txt"
+        if storm_path.exists():
+            self.storm_lines = storm_path.read_text().splitlines()
+        else:
+            self.problem("missing flood limit trace storm.txt")
+
     # allowances
 
     def window(self, item):
@@ -370,6 +388,7 @@ class Run:
                     continue
                 self.delivered[entry["ident"]].append(entry)
 
+        self.align_judges()
         for ident, stimulus in sorted(self.stimulus_frames.items()):
             sent = self.sent.get(ident)
             if sent is None:
@@ -395,7 +414,7 @@ class Run:
         counts = self.counts[port]
         if self.lost_allowed(sent, port, None):
             # the frame may have been cut by the disturbance in any way, so it only widens the counts
-            for counter in ("0", "5", "6", "9", "10"):
+            for counter in ("0", "5", "6", "7", "8", "9", "10"):
                 counts["~" + counter] += 1
             counts["~1"] += len(wire)
             counts = Counter()
@@ -455,6 +474,11 @@ class Run:
         for act, hit_port in outcomes:
             decision = config.decision(port, classification, act == "HIT", hit_port)
             masks.setdefault(decision.mask, decision)
+        judge = self.judged.get(ident)
+        if judge is not None:
+            floods = {mask: decision for mask, decision in masks.items()
+                      if storm_model.flood_limit(classification, decision) == judge["limit"]}
+            masks = floods or masks
 
         received_ports = [entry["port"] for entry in deliveries]
         for destination, number in Counter(received_ports).items():
@@ -484,6 +508,11 @@ class Run:
             counts["9"] += 1
         if decision.outside:
             counts["10"] += 1
+        if judge is not None and judge["result"] == "DROP":
+            for destination in sorted(delivered_set):
+                self.problem(f"frame {ident} from port {port} was dropped by its {LIMIT_NAMES[judge['limit']]} "
+                             f"limit (storm.txt line {judge['line']}) but left port {destination}")
+            return
 
         for destination in sorted(delivered_set - expected):
             self.problem(f"frame {ident} from port {port} (VLAN {classification.vid}, tenant "
@@ -573,12 +602,9 @@ class Run:
 
     # table operations against the frames
 
-    def check_table_traffic(self):
-        if not self.trace_lines:
-            return
-        wanted_lookups = Counter()
-        wanted_learns = Counter()
-        loose = set()
+    def table_requests(self):
+        """Lookup keys, learn keys and uncertainty of the table requests of each good frame."""
+        requests = {}
         for ident, stimulus in self.stimulus_frames.items():
             sent = self.sent.get(ident)
             if sent is None or receive_verdict(stimulus, sent):
@@ -591,6 +617,16 @@ class Run:
                          self.allowed("no_learn", sent["end"]))
             lookup_keys = {(c.tenant, c.da) for c in accepted if c.lookup}
             learn_keys = {(c.tenant, c.sa, stimulus["port"]) for c in accepted if c.learn}
+            requests[ident] = (lookup_keys, learn_keys, uncertain)
+        return requests
+
+    def check_table_traffic(self):
+        if not self.trace_lines:
+            return
+        wanted_lookups = Counter()
+        wanted_learns = Counter()
+        loose = set()
+        for lookup_keys, learn_keys, uncertain in self.requests.values():
             for key in lookup_keys:
                 wanted_lookups[key] += 1
                 if uncertain:
@@ -616,6 +652,293 @@ class Run:
             elif self.learns[key] != wanted_learns[key]:
                 self.problem(f"{self.learns[key]} learns of tenant {key[0]} mac {key[1]:012x} port {key[2]} "
                              f"for {wanted_learns[key]} frames")
+
+    # flood limits
+
+    def replay_storm(self):
+        """Flood-limit trace through the model, then its lines by port and limit in trace order."""
+        self.storm_parsed = []
+        self.judges = defaultdict(list)
+        self.limit_writes = defaultdict(list)
+        self.clears = 0
+        if self.storm_lines is None:
+            return
+        mismatches = storm_model.replay(self.storm_lines)
+        for mismatch in mismatches[:30]:
+            self.problem(f"flood limit trace disagrees with the model: {mismatch}")
+        if len(mismatches) > 30:
+            self.problem(f"... {len(mismatches) - 30} more flood limit trace mismatches")
+        for number, line in enumerate(self.storm_lines, 1):
+            try:
+                fields = storm_model.parse_line(line)
+            except storm_model.StormTraceError:
+                continue
+            if fields["op"] == "CLEAR":
+                self.clears += 1
+            fields["line"] = number
+            fields["epoch"] = self.clears - 1
+            self.storm_parsed.append(fields)
+            if fields["op"] == "JUDGE":
+                self.judges[fields["port"]].append(fields)
+            elif fields["op"] == "WRITE":
+                self.limit_writes[(fields["port"], fields["limit"])].append(fields)
+
+    def place_lookups(self):
+        """Outcomes of each frame's lookup, from the lookups of its key in the trace.
+
+        The table takes the lookups of one key in the order their frames
+        complete, and a frame completes within CLASSIFY_NS of its last byte.
+        Only frames whose ends lie closer than that can trade places, so each
+        frame gets the outcomes of the lookups at the places of those frames.
+        A key with a frame that may or may not have been looked up keeps
+        every outcome of the key for all its frames.
+        """
+        self.frame_outcomes = {}
+        by_key = defaultdict(list)
+        for ident, (lookup_keys, _, uncertain) in self.requests.items():
+            for key in lookup_keys:
+                by_key[key].append((self.sent[ident]["end"], ident, uncertain or len(lookup_keys) > 1))
+        for key, frames in by_key.items():
+            outcomes = self.lookups.get(key, [])
+            if len(outcomes) != len(frames) or any(uncertain for _, _, uncertain in frames):
+                continue
+            frames.sort()
+            low = high = 0
+            for end, ident, _ in frames:
+                while frames[low][0] < end - CLASSIFY_NS:
+                    low += 1
+                while high + 1 < len(frames) and frames[high + 1][0] <= end + CLASSIFY_NS:
+                    high += 1
+                self.frame_outcomes[ident] = set(outcomes[low:high + 1])
+
+    def flood_limits_of(self, ident, stimulus, sent):
+        """Limits that can judge a good frame, with None when it may also go unjudged."""
+        port = stimulus["port"]
+        lookup_keys, _, _ = self.requests.get(ident, (set(), set(), False))
+        delivered = {entry["port"] for entry in self.delivered.get(ident, [])}
+        options = []
+        for config in self.configs_between(sent["start"] - WRITE_SETTLE_NS, sent["end"] + CLASSIFY_NS):
+            classification = config.classify(port, stimulus["bytes"][:-4])
+            if not classification.accept:
+                options.append((None, 0))
+                continue
+            outcomes = {("NONE", None)}
+            if classification.lookup:
+                key = (classification.tenant, classification.da)
+                outcomes = self.lookup_outcomes.get(key, set())
+                if lookup_keys == {key}:
+                    outcomes = self.frame_outcomes.get(ident, outcomes)
+            if not outcomes:
+                options.append((None, 0))
+            for act, hit_port in outcomes:
+                decision = config.decision(port, classification, act == "HIT", hit_port)
+                options.append((storm_model.flood_limit(classification, decision), decision.mask))
+        # a frame that left the switch reached its decision, with a mask that holds every copy
+        if delivered:
+            options = [(limit, mask) for limit, mask in options
+                       if all(mask >> p & 1 for p in delivered)] or options
+            return {limit for limit, _ in options}
+        limits = {limit for limit, _ in options}
+        if self.lost_allowed(sent, port, None) or ident in self.meta.get("ecc_frames", []):
+            limits.add(None)
+        return limits
+
+    def align_judges(self):
+        """Each port's flood frames matched to its JUDGE lines, both in the order they were taken."""
+        self.judged = {}
+        if self.storm_lines is None:
+            return
+        self.place_lookups()
+        frames = defaultdict(list)
+        for ident, stimulus in self.stimulus_frames.items():
+            sent = self.sent.get(ident)
+            if sent is None or receive_verdict(stimulus, sent):
+                continue
+            limits = self.flood_limits_of(ident, stimulus, sent)
+            if limits - {None}:
+                frames[stimulus["port"]].append((sent["start"], ident, limits, len(stimulus["bytes"])))
+        for port in range(PORTS):
+            self.align_port(port, sorted(frames[port]), self.judges[port])
+
+    def align_port(self, port, frames, lines):
+        """Least-cost alignment of a port's flood frames and JUDGE lines.
+
+        A frame that must be judged and has no line, a line with no frame, a
+        line of another limit or charge and a dropped frame that left the
+        switch each cost one. The alignment is kept as the JUDGE line index
+        reached after each frame with its cost and the step that led there.
+        """
+        def cost_of(line, limits, charge, delivered):
+            return ((line["limit"] not in limits) + (line["charge"] != charge) +
+                    (line["result"] == "DROP" and delivered))
+
+        def skip_lines(reached, back):
+            # a line taken by no frame, at most the slack beyond the best cost
+            best = min(cost for cost, _ in reached.values())
+            for index in sorted(reached):
+                cost = reached[index][0]
+                while cost < best + ALIGN_SLACK and index < len(lines):
+                    if index + 1 in reached and reached[index + 1][0] <= cost + 1:
+                        break
+                    reached[index + 1] = (cost + 1, None)
+                    back[index + 1] = (index, "line")
+                    index, cost = index + 1, cost + 1
+            kept = sorted(reached, key=lambda index: (reached[index][0], -index))[:ALIGN_WIDTH]
+            return {index: reached[index] for index in kept if reached[index][0] <= best + ALIGN_SLACK}
+
+        back = {}
+        reached = skip_lines({0: (0, None)}, back)
+        steps = [back]
+        for _, ident, limits, charge in frames:
+            delivered = bool(self.delivered.get(ident))
+            following = {}
+            back = {}
+            for index, (cost, _) in reached.items():
+                options = [(index, cost + (None not in limits), "frame")]
+                if index < len(lines):
+                    options.append((index + 1, cost + cost_of(lines[index], limits, charge, delivered), "match"))
+                for target, total, kind in options:
+                    if target not in following or total < following[target][0]:
+                        following[target] = (total, None)
+                        back[target] = (index, kind)
+            reached = skip_lines(following, back)
+            steps.append(back)
+
+        index = min(reached, key=lambda index: (reached[index][0] + len(lines) - index, -index))
+        matched = {}
+        for number in range(len(frames), 0, -1):
+            previous, kind = steps[number][index]
+            while kind == "line":
+                index = previous
+                previous, kind = steps[number][index]
+            if kind == "match":
+                matched[number - 1] = previous
+            index = previous
+
+        reports = Counter()
+
+        def report(kind, text):
+            reports[kind] += 1
+            if reports[kind] <= REPORT_EACH:
+                self.problem(text)
+
+        for number, (_, ident, limits, charge) in enumerate(frames):
+            names = "/".join(LIMIT_NAMES[limit] for limit in sorted(limits - {None}))
+            if number not in matched:
+                if None not in limits:
+                    report("unjudged", f"frame {ident} from port {port} was flooded ({names} limit) "
+                                       f"but has no JUDGE line in storm.txt")
+                continue
+            line = lines[matched[number]]
+            line["ident"] = ident
+            self.judged[ident] = line
+            if line["limit"] not in limits:
+                report("limit", f"storm.txt line {line['line']} judges frame {ident} from port {port} on the "
+                                f"{LIMIT_NAMES[line['limit']]} limit, the frame counts on the {names} limit")
+            if line["charge"] != charge:
+                report("charge", f"storm.txt line {line['line']} charges frame {ident} from port {port} "
+                                 f"{line['charge']} bytes, the frame has {charge}")
+        used = set(matched.values())
+        for number, line in enumerate(lines):
+            if number not in used:
+                report("stray", f"storm.txt line {line['line']} ({line['limit']} {line['charge']} "
+                                f"{line['result']}) judges no flood frame of port {port}")
+        for kind, number in sorted(reports.items()):
+            if number > REPORT_EACH:
+                self.problem(f"port {port}: {number - REPORT_EACH} more flood limit problems of the kind "
+                             f"'{kind}'")
+
+    def core_resets(self):
+        """End times of the accepted writes that put core_clk into reset."""
+        times = []
+        held = False
+        for transfer in self.transfers:
+            if transfer["kind"] == "w" and transfer["bits"] == 0 and transfer["flags"] == 0 and \
+                    transfer["address"] == 0x0004:
+                if transfer["value"] & 1 and not held:
+                    times.append(transfer["end"])
+                held = bool(transfer["value"] & 1)
+        return times
+
+    def check_limit_writes(self):
+        """Every accepted limit write traced once with its fields, and one CLEAR for each core reset."""
+        if self.storm_lines is None:
+            return
+        written = defaultdict(list)
+        for transfer in self.transfers:
+            address = transfer["address"]
+            if transfer["kind"] != "w" or transfer["bits"] != 0 or transfer["flags"] != 0:
+                continue
+            if 0x1000 <= address < 0x1080 and address % 16 in (4, 5):
+                limit = "G" if address % 16 == 4 else "U"
+                written[((address - 0x1000) // 16, limit)].append(storm_model.register_fields(transfer["value"]))
+        for key in sorted(set(written) | set(self.limit_writes)):
+            traced = [(f["enable"], f["rate"], f["burst"]) for f in self.limit_writes[key]]
+            if traced != written[key]:
+                self.problem(f"port {key[0]} {LIMIT_NAMES[key[1]]} limit: writes over SPI {written[key]}, "
+                             f"WRITE lines in storm.txt {traced}")
+        resets = len(self.core_resets())
+        if self.clears != resets + 1:
+            self.problem(f"storm.txt has {self.clears} CLEAR lines for power-up and {resets} core resets")
+
+    def check_flood_bounds(self):
+        """Bytes passed by each enabled limit within B + k R in every window of k ticks after a write."""
+        self.bound_windows = 0
+        if self.storm_lines is None:
+            return
+        fields = {}
+        passes = defaultdict(list)
+
+        def close(key):
+            if key not in fields:
+                return
+            enable, rate, burst, tick = fields.pop(key)
+            taken = passes.pop(key, [])
+            if not enable:
+                return
+            self.bound_windows += 1
+            try:
+                held = storm_model.bound_ok(taken, rate, burst, tick)
+            except ValueError as error:
+                held = False
+                self.problem(f"port {key[0]} {LIMIT_NAMES[key[1]]} limit: {error}")
+            if not held:
+                self.problem(f"port {key[0]} {LIMIT_NAMES[key[1]]} limit passed more than B + k R bytes "
+                             f"(rate {rate}, burst {burst}) after its write at tick {tick}")
+
+        for line in self.storm_parsed:
+            if line["op"] == "CLEAR":
+                for key in list(fields):
+                    close(key)
+                continue
+            key = (line["port"], line["limit"])
+            if line["op"] == "WRITE":
+                close(key)
+                fields[key] = (line["enable"], line["rate"], line["burst"], line["tick"])
+            elif line["result"] == "PASS" and key in fields:
+                passes[key].append((line["tick"], line["charge"]))
+        for key in list(fields):
+            close(key)
+
+    def check_flood_drops(self, transfer, port):
+        """Counter 17 against the DROP lines of the port since the last CLEAR before the read."""
+        epoch = sum(time <= transfer["start"] for time in self.core_resets())
+        low = high = 0
+        for line in self.judges.get(port, []):
+            if line["epoch"] != epoch or line["result"] != "DROP":
+                continue
+            sent = self.sent.get(line.get("ident"))
+            if sent is None or sent["end"] + CLASSIFY_NS < transfer["start"]:
+                low += 1
+                high += 1
+            elif sent["start"] < transfer["start"]:
+                high += 1
+        value = transfer["value"]
+        if not low <= value <= high:
+            wanted = f"{low} to {high}" if high > low else f"{low}"
+            self.problem(f"port {port} counter 17 (dropped by flood limit) reads {value} at "
+                         f"{transfer['start']:.0f} ns, storm.txt has {wanted} DROP lines")
+
 
     # registers
 
@@ -726,12 +1049,16 @@ class Run:
                 self.problem(f"MDIO write of {data:#06x} to PHY {phy} register {register} never seen on the pins")
 
     def check_counter(self, transfer, port, counter):
+        if counter == 17:
+            # counted from the flood limit trace, which restarts at every core reset
+            self.check_flood_drops(transfer, port)
+            return
         if "no_counters" in self.meta["checks"]:
             return
         value = transfer["value"]
         counts = self.counts[port]
         spread = 0
-        if counter in (0, 1, 2, 3, 4, 5, 6, 9, 10):
+        if counter in (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10):
             model = counts[str(counter)]
             spread = counts["~" + str(counter)]
             if counter == 6:
@@ -746,7 +1073,8 @@ class Run:
         self.egress_reads.setdefault(port, {})[counter] = value
         if not model <= value <= model + spread:
             names = {0: "received good frames", 1: "received good bytes", 2: "FCS errors", 3: "runts",
-                     4: "oversize frames", 5: "receive errors", 6: "policy drops", 9: "destination is source",
+                     4: "oversize frames", 5: "receive errors", 6: "policy drops", 7: "no free cell",
+                     8: "table not ready", 9: "destination is source",
                      10: "hits outside the VLAN", 11: "transmitted frames", 12: "transmitted bytes"}
             wanted = f"{model} to {model + spread}" if spread else f"{model}"
             self.problem(f"port {port} counter {counter} ({names[counter]}) reads {value}, expected {wanted}")
@@ -909,9 +1237,13 @@ class Run:
             return self.problems
         self.egress_reads = {}
         self.build_config()
+        self.requests = self.table_requests()
         self.replay_trace()
+        self.replay_storm()
         self.analyse_frames()
         self.check_table_traffic()
+        self.check_limit_writes()
+        self.check_flood_bounds()
         self.check_transfers()
         self.check_ways()
         self.check_egress_balance()
@@ -932,6 +1264,12 @@ class Run:
                 for port, ((rx_rate, rx_share), (tx_rate, tx_share)) in enumerate(by_port):
                     lines.append(f"  port {port}: received {rx_rate:>11,.0f} {100 * rx_share:6.2f}%, "
                                  f"transmitted {tx_rate:>11,.0f} {100 * tx_share:6.2f}%")
+            if self.storm_lines is not None:
+                judges = [line for lines in self.judges.values() for line in lines]
+                drops = sum(line["result"] == "DROP" for line in judges)
+                writes = sum(len(items) for items in self.limit_writes.values())
+                lines.append(f"flood limits: {len(judges)} judges, {drops} drops, {writes} writes, "
+                             f"{self.clears} clears, {self.bound_windows} enabled settings held to B + k R")
         return "\n".join(lines)
 
 

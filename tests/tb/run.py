@@ -77,7 +77,8 @@ def run_case(case, long_run=False, binary=None, fixture=False, extra=(), label="
     if binary is None:
         binary = build(fixture)
     command = [str(binary), f"+stim={directory / 'stim.cmd'}", f"+logdir={directory}",
-               f"+table_trace={directory / 'trace.txt'}", f"+timeout_us={meta['timeout_us']}", *extra]
+               f"+table_trace={directory / 'trace.txt'}", f"+storm_trace={directory / 'storm.txt'}",
+               f"+timeout_us={meta['timeout_us']}", *extra]
     with open(directory / "sim.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=directory,
                                 timeout=3600 * (4 if long_run else 1))

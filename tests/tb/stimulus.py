@@ -18,10 +18,17 @@ if str(ROOT) not in sys.path:
 
 from swmodel.forwarding import fcs  # noqa: E402
 from swmodel.hashing import set_index  # noqa: E402
+from swmodel.storm import register_fields, register_word  # noqa: E402
 
 ETHERTYPE = 0x88B5
 MAGIC = b"TB"
 BROADCAST = 0xFFFFFFFFFFFF
+# learned on port 0 in VLAN 10 and then on port 2 in VLAN 11 of tenant 5
+ROUTER = 0x02EE00000005
+ROUTER_PORT = 2
+MULTICAST_BASE = 0x01005E000000
+# destinations that no frame ever carries as its source, so they are never learned
+UNKNOWN_BASE = 0x02BB00000000
 
 # registers
 ID = 0x0000
@@ -156,6 +163,7 @@ class Stimulus:
         self.marks = 0
         self.salts = {}
         self.pending_ns = [0.0] * 8
+        self.limits = {}
 
     # commands
 
@@ -505,16 +513,19 @@ def step_move(stimulus, args):
     stimulus.drain()
 
 
+def learn_router(stimulus):
+    """The router address learned in VLAN 10 on port 0 and then in VLAN 11 on its own port."""
+    for port, vid in ((0, 10), (ROUTER_PORT, 11)):
+        stimulus.send(Host(port, vid, ROUTER, False), BROADCAST, 64)
+        stimulus.drain(quiet_ns=1000)
+
+
 def step_r7(stimulus, args):
     """One address learned in two VLANs of one tenant: a hit outside the VLAN floods."""
-    router = 0x02EE00000005
     hosts = stimulus.topology.hosts(2)
     stimulus.mark("r7")
-    stimulus.send(Host(0, 10, router, False), BROADCAST, 64)
-    stimulus.drain(quiet_ns=1000)
-    stimulus.send(Host(2, 11, router, False), BROADCAST, 64)
-    stimulus.drain(quiet_ns=1000)
-    stimulus.send(next(h for h in hosts if h.port == 1), router, 64)
+    learn_router(stimulus)
+    stimulus.send(next(h for h in hosts if h.port == 1), ROUTER, 64)
     stimulus.drain()
 
 
@@ -546,6 +557,15 @@ def step_mgmt_load(stimulus, args):
     stimulus.drain()
 
 
+def partners(args):
+    """Port pairs that exchange known unicast, from pairs=0-1,2-6,..."""
+    partner = {}
+    for pair in args.get("pairs", "0-1,2-6,3-4,5-7").split(","):
+        first, second = (int(p) for p in pair.split("-"))
+        partner[first], partner[second] = second, first
+    return partner
+
+
 def drift_ppm(stimulus):
     for port in range(8):
         stimulus.emit(f"ppm {port} {stimulus.random.choice([-100, -60, 0, 40, 100])}")
@@ -554,10 +574,7 @@ def drift_ppm(stimulus):
 def step_drift(stimulus, args):
     """Receive clocks moving across +-100 ppm while every port sends to one partner at line rate."""
     hosts = stimulus.topology.hosts(2)
-    partner = {}
-    for pair in args.get("pairs", "0-1,2-6,3-4,5-7").split(","):
-        first, second = (int(p) for p in pair.split("-"))
-        partner[first], partner[second] = second, first
+    partner = partners(args)
     rounds = int(stimulus.value(args.get("rounds", "4")))
     frames = int(stimulus.value(args.get("frames", "4")))
     stimulus.mark("drift")
@@ -892,12 +909,16 @@ def step_domain_reset(stimulus, args):
     stimulus.drain()
     stimulus.write(probe, 0 if domain != "table" else 14)
     if domain == "core":
-        # port policy registers are core registers and came back at their reset values
-        for port, (mode, pvid) in sorted(stimulus.topology.ports.items()):
-            stimulus.write(port_register(port, 1), pvid)
-            if mode == "trunk":
-                stimulus.write(port_register(port, 0), 0x0B)
+        restore_ports(stimulus)
     stimulus.meta["checks"].append("no_counters")
+
+
+def restore_ports(stimulus):
+    """Port policy written again, because a core reset returns the core registers to their reset values."""
+    for port, (mode, pvid) in sorted(stimulus.topology.ports.items()):
+        stimulus.write(port_register(port, 1), pvid)
+        if mode == "trunk":
+            stimulus.write(port_register(port, 0), 0x0B)
 
 
 def step_mgmt(stimulus, args):
@@ -1071,6 +1092,204 @@ def step_fixture(stimulus, args):
             stimulus.send(host, host_mac(10, port ^ 1, 0), length, bad_fcs=(index == 3),
                           gap=12 + (index % 3) * 7)
     stimulus.drain()
+
+
+# flood limits
+
+STORM_OFFSET = {"G": 4, "U": 5}
+FLOOD_KINDS = ("broadcast", "multicast", "unknown", "outside")
+
+
+def write_limit(stimulus, port, limit, enable, rate, burst, spare=0):
+    """One flood limit written; spare sets bits 30:26, which read back as zero."""
+    word = register_word(enable, rate, burst)
+    stimulus.write(port_register(port, STORM_OFFSET[limit]), word | spare << 26)
+    stimulus.limits[(port, limit)] = word
+
+
+def read_limit(stimulus, port, limit, tag=None):
+    expected = stimulus.limits.get((port, limit), 0)
+    stimulus.read(port_register(port, STORM_OFFSET[limit]), tag or f"tag=value:{expected:08x}")
+
+
+def step_limits(stimulus, args):
+    """Both flood limits of every port: off, or RATE:BURST, once or for each port.
+
+    The limits are first written disabled with their burst, which fills each
+    bucket at the next tick, so that every limit starts enabled with a full bucket.
+    """
+    fields = {}
+    for limit, key in (("G", "group"), ("U", "unknown")):
+        items = args.get(key, "off").split(",")
+        if len(items) == 1:
+            items *= 8
+        for port, item in enumerate(items):
+            rate, _, burst = item.partition(":")
+            fields[(port, limit)] = (0, 0, 0) if item == "off" else (1, int(rate), int(burst))
+    for enabled in (0, 1):
+        for (port, limit), (enable, rate, burst) in sorted(fields.items()):
+            if enable or not enabled:
+                write_limit(stimulus, port, limit, enable and enabled, rate, burst)
+    if args.get("readback", "1") == "1":
+        for port in range(8):
+            for limit in STORM_OFFSET:
+                read_limit(stimulus, port, limit)
+
+
+def step_router(stimulus, args):
+    """The router of the hits outside the VLAN, learned before the flood traffic."""
+    stimulus.mark("router")
+    learn_router(stimulus)
+    stimulus.router = True
+
+
+def storm_destination(stimulus, hosts, host, slot, partner, kinds):
+    """Destination of one frame of a storm: a known host, a group, an unknown or a router address."""
+    if slot == "known":
+        return next(h for h in peers(hosts, host) if h.port == partner[host.port]).mac
+    if slot == "self":
+        # the other host of the same port and VLAN: a hit on the receiving port, never judged
+        return next(h for h in hosts if h.port == host.port and h.vid == host.vid and h is not host).mac
+    kind = stimulus.random.choice(kinds) if slot == "flood" else slot
+    members = stimulus.topology.vlans[host.vid][1]
+    outside = (getattr(stimulus, "router", False) and tenant_of(stimulus, host.vid) == 5
+               and ROUTER_PORT not in members)
+    if kind == "outside" and outside:
+        return ROUTER
+    if kind == "broadcast":
+        return BROADCAST
+    if kind == "multicast":
+        return MULTICAST_BASE | stimulus.random.randrange(1 << 23)
+    stimulus.unknown = getattr(stimulus, "unknown", 0) + 1
+    return UNKNOWN_BASE | host.port << 24 | stimulus.unknown
+
+
+def storm_traffic(stimulus, args, duration_ns=None):
+    """Frames of a storm on every source port: known unicast to a partner port and floods.
+
+    pattern cycles the slots of each port (known, flood, self or a flood kind), and a flood
+    slot takes one of kinds at random. Sources send back to back, or paced so that no output
+    is oversubscribed whatever the decisions (paced=1). With duration_ns each port sends
+    until its wire time reaches it, else frames frames.
+    """
+    hosts = stimulus.topology.hosts(2)
+    partner = partners(args)
+    pattern = args.get("pattern", "known,flood,flood").split(",")
+    kinds = args.get("kinds", ",".join(FLOOD_KINDS)).split(",")
+    low, _, high = stimulus.value(args.get("length", "64-128")).partition("-")
+    low, high = int(low), int(high or low)
+    long_share = float(args.get("long", 0))
+    paced = args.get("paced", "0") == "1"
+    count = int(stimulus.value(args.get("frames", "100")))
+    sources = [int(p) for p in args.get("ports", "0,1,2,3,4,5,6,7").split(",")]
+    for port in sources:
+        own = [h for h in hosts if h.port == port]
+        known = [h for h in own if partner.get(port) in stimulus.topology.vlans[h.vid][1]]
+        wire = 0
+        index = 0
+        while (wire * 8 < duration_ns) if duration_ns else (index < count):
+            slot = pattern[index % len(pattern)]
+            host = stimulus.random.choice(known if slot == "known" else own)
+            da = storm_destination(stimulus, hosts, host, slot, partner, kinds)
+            length = stimulus.random.randint(low, high)
+            if slot != "known" and stimulus.random.random() < long_share:
+                length = stimulus.random.randint(high + 1, 1522 if host.tagged else 1518)
+            gap = stimulus.paced_gap(host, length, 12) if paced else 12
+            stimulus.send(host, da, length, gap=gap)
+            wire += 8 + length + gap
+            index += 1
+
+
+def step_storm(stimulus, args):
+    """Every port floods at line rate, mixed with known unicast as the pattern says."""
+    name = stimulus.mark(args.get("mark", "storm"))
+    first = stimulus.next_ident
+    storm_traffic(stimulus, args)
+    if args.get("paced", "0") != "1":
+        stimulus.meta.setdefault("linerate", []).append(
+            {"name": name, "first": first, "last": stimulus.next_ident - 1})
+    stimulus.drain(limit_us=int(args.get("limit_us", 4000)))
+
+
+# enable, rate, burst and the spare bits 30:26 of each rewrite, in order: raise, lower the
+# burst under the tokens, lower and raise the rate, rate zero, disable, enable from the burst a
+# disabled bucket holds, burst zero, and spare bits that must read back as zero
+REWRITES = ((1, 200, 3000, 0), (1, 200, 400, 0), (1, 20, 400, 0), (1, 900, 5000, 0), (1, 0, 5000, 0),
+            (0, 0, 5000, 0), (1, 50, 5000, 0), (1, 50, 0, 0), (1, 300, 1500, 0x1F))
+
+
+def step_storm_write(stimulus, args):
+    """Flood limits rewritten one after the other while every port floods at line rate."""
+    targets = [(port, limit) for port in (int(p) for p in stimulus.value(args.get("written", "0,1,2,3")).split(","))
+               for limit in STORM_OFFSET]
+    rounds = int(stimulus.value(args.get("rounds", "1")))
+    writes = rounds * len(REWRITES) * len(targets)
+    # every write takes 6 us of SPI, and the traffic outlasts them and the reads after them
+    duration_ns = (writes + 2 * len(targets)) * 6750 + int(args.get("lead_ns", 20000)) + 20000
+    name = stimulus.mark("storm_write")
+    first = stimulus.next_ident
+    storm_traffic(stimulus, args, duration_ns)
+    stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
+    stimulus.wait(int(args.get("lead_ns", 20000)))
+    for round_index in range(rounds):
+        for step in range(len(REWRITES)):
+            for number, (port, limit) in enumerate(targets):
+                # each limit starts the list at its own place, so the ports are in different states
+                enable, rate, burst, spare = REWRITES[(step + number) % len(REWRITES)]
+                if round_index:
+                    rate = stimulus.random.randint(0, 1023) if rate else 0
+                    burst = stimulus.random.randint(0, 8000) if burst else 0
+                write_limit(stimulus, port, limit, enable, rate, burst, spare)
+                if spare:
+                    read_limit(stimulus, port, limit)
+    stimulus.mark("storm_write_done")
+    for port, limit in targets:
+        read_limit(stimulus, port, limit)
+    stimulus.drain(limit_us=int(args.get("limit_us", 4000)))
+
+
+def step_storm_reset(stimulus, args):
+    """A domain reset in mid-traffic with the flood limits active, then a limit read at once."""
+    domain = args["domain"]
+    port = int(args.get("port", 2))
+    bit = {"core": 0, "table": 1, "tx": 2, "rx": 8 + port}[domain]
+    start = stimulus.mark(f"storm_reset_{domain}")
+    storm_traffic(stimulus, {**args, "paced": "1"})
+    stimulus.wait(int(args.get("after_ns", 3000)))
+    stimulus.write(RESET_CTRL, 1 << bit)
+    stimulus.wait(2000)
+    stimulus.write(RESET_CTRL, 0)
+    written = dict(stimulus.limits)
+    if domain == "core":
+        # the first access may still meet the reset; answered, it returns the cleared limit
+        stimulus.limits = {}
+        read_limit(stimulus, port, "G", "tag=oneof:0")
+        stimulus.poll(STATUS, 0x7, 0x0, 2000)
+        stimulus.poll(LINK_STATUS, 0xFF, 0xFF, 3000)
+        for other in range(8):
+            for limit in STORM_OFFSET:
+                read_limit(stimulus, other, limit)
+            stimulus.read(stat_register(other, 17), "tag=value:00000000")
+    else:
+        read_limit(stimulus, port, "G")
+        read_limit(stimulus, port, "U")
+    end = stimulus.mark(f"storm_reset_{domain}_done")
+    if domain == "rx":
+        stimulus.allow("loss", start, end, src=port)
+    else:
+        stimulus.allow("loss", start, end)
+        stimulus.allow("no_learn", start, end)
+    if domain in ("core", "tx"):
+        stimulus.allow("tx_er", start, end)
+    if domain == "core":
+        stimulus.allow("refused", start, end)
+        stimulus.meta["checks"].append("no_counters")
+    stimulus.drain()
+    if domain == "core":
+        restore_ports(stimulus)
+        for (other, limit), word in sorted(written.items()):
+            write_limit(stimulus, other, limit, *register_fields(word))
+            read_limit(stimulus, other, limit)
 
 
 def step_wait(stimulus, args):

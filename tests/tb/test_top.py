@@ -9,6 +9,7 @@ import json
 import os
 import shutil
 import sys
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -17,13 +18,15 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check  # noqa: E402
 import run  # noqa: E402
+from stimulus import ROUTER  # noqa: E402
 from swmodel import trace as trace_model  # noqa: E402
 
 CASES = sorted(path.stem for path in run.CASES.glob("tb_*.txt") if path.stem != "tb_fixture")
 
 # cases whose logs the checks of the checker reuse, by fixture
 CASE_OF_FIXTURE = {"smoke_directory": "tb_smoke", "resets_run": "tb_resets", "flood_run": "tb_flood",
-                   "linerate_run": "tb_linerate"}
+                   "linerate_run": "tb_linerate", "storm_run": "tb_storm", "stormline_run": "tb_stormline",
+                   "stormwrite_run": "tb_stormwrite", "stormreset_run": "tb_stormreset"}
 
 
 def long_run(config):
@@ -428,3 +431,162 @@ def test_checker_finds_flood_fault(flood_run, tmp_path, fault, expected):
     before = set(problems)
     new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
     assert any(expected in text for text in new), "\n".join(new[:10])
+
+
+# flood limits: what the storm cases exercise, and the checker against planted faults
+
+def case_fixture(case):
+    @pytest.fixture(scope="session")
+    def fixture(results):
+        return results[case]
+    return fixture
+
+
+storm_run = case_fixture("tb_storm")
+stormline_run = case_fixture("tb_stormline")
+stormwrite_run = case_fixture("tb_stormwrite")
+stormreset_run = case_fixture("tb_stormreset")
+
+
+def judges_by_limit(result):
+    """Counts of PASS and DROP lines by port and limit."""
+    counts = {}
+    for port, lines in result.judges.items():
+        for line in lines:
+            counts.setdefault((port, line["limit"]), Counter())[line["result"]] += 1
+    return counts
+
+
+def test_storm_exercised(storm_run):
+    result = storm_run[0]
+    counts = judges_by_limit(result)
+    # both limits of every port pass some floods and drop others
+    for port in range(8):
+        for limit in "GU":
+            assert counts[(port, limit)]["PASS"] and counts[(port, limit)]["DROP"], (port, limit)
+    # hits outside the VLAN judged on the three ports of VLAN 10
+    outside = {result.stimulus_frames[line["ident"]]["port"] for lines in result.judges.values() for line in lines
+               if line.get("ident") and result.stimulus_frames[line["ident"]]["bytes"][:6] == ROUTER.to_bytes(6, "big")}
+    assert outside == {0, 1, 6}
+    assert result.bound_windows >= 16
+
+
+def test_stormline_exercised(stormline_run):
+    result = stormline_run[0]
+    phase = result.meta["linerate"][0]
+    for port in range(8):
+        sent = [i for i in range(phase["first"], phase["last"] + 1) if result.stimulus_frames[i]["port"] == port]
+        lines = [line for line in result.judges[port] if phase["first"] <= line.get("ident", 0) <= phase["last"]]
+        # every broadcast of the storm judged, some dropped, none lost before its judge
+        assert len(lines) == len(sent) >= 620 and {line["charge"] for line in lines} == {64}
+        assert any(line["result"] == "DROP" for line in lines)
+        assert result.counts[port]["5"] == 0
+    elapsed = max(s["end"] for s in result.sent.values()) - min(result.sent[i]["start"] for i in range(
+        phase["first"], phase["last"] + 1))
+    assert elapsed >= 400000.0
+
+
+def test_stormwrite_exercised(stormwrite_run):
+    result = stormwrite_run[0]
+    # the writes of every written limit in the trace, and drops under burst zero and rate zero, passes
+    # while disabled
+    seen = Counter()
+    settings = {}
+    for line in result.storm_parsed:
+        if line["op"] == "WRITE":
+            settings[(line["port"], line["limit"])] = (line["enable"], line["rate"], line["burst"])
+        elif line["op"] == "JUDGE":
+            enable, rate, burst = settings.get((line["port"], line["limit"]), (0, 0, 0))
+            state = "off" if not enable else "burst0" if burst == 0 else "rate0" if rate == 0 else "on"
+            seen[(line["port"], line["limit"], state, line["result"])] += 1
+    for port, limit in {(p, l) for p, l, _, _ in seen if p < 4}:
+        assert seen[(port, limit, "burst0", "DROP")] and not seen[(port, limit, "burst0", "PASS")]
+        assert seen[(port, limit, "rate0", "DROP")] and seen[(port, limit, "off", "PASS")]
+        assert seen[(port, limit, "on", "PASS")] and seen[(port, limit, "on", "DROP")]
+    assert sum(len(writes) for writes in result.limit_writes.values()) >= 16 + 72
+
+
+def test_stormreset_exercised(stormreset_run):
+    result = stormreset_run[0]
+    assert result.clears == 2
+    # limits active before the core reset and written again after it
+    for epoch in (0, 1):
+        assert any(line["epoch"] == epoch and line["result"] == "DROP"
+                   for lines in result.judges.values() for line in lines), epoch
+    reads = [t for t in result.transfers if t["kind"] == "r" and t["address"] == 0x2000 + 32 * 3 + 17]
+    assert reads and reads[0]["value"] == 0
+
+
+def drop_of(result):
+    """A dropped frame and a port of its flood mask."""
+    for lines in result.judges.values():
+        for line in lines:
+            if line["result"] == "DROP" and line.get("ident"):
+                stimulus = result.stimulus_frames[line["ident"]]
+                port = stimulus["port"]
+                members = result.configs[-1].vlans[10 if port in (0, 1) else 20].members
+                if port in (0, 1, 3, 4) and stimulus["bytes"][:6] == b"\xff" * 6:
+                    return line, next(p for p in range(8) if members >> p & 1 and p != port)
+    raise AssertionError("the run drops no broadcast of an access port")
+
+
+@pytest.mark.parametrize("fault, expected", [
+    ("missing", "missing flood limit trace storm.txt"),
+    ("garbled", "flood limit trace disagrees"),
+    ("drop_to_pass", "flood limit trace disagrees"),
+    ("pass_to_drop", ("but left port", "flood limit trace disagrees")),
+    ("dropped_leaves", "was dropped by its group limit"),
+    ("unjudged", ("has no JUDGE line", "judges no flood frame")),
+    ("charge", ("charges frame", "judges no flood frame", "has no JUDGE line")),
+    ("limit", ("judges frame", "judges no flood frame", "has no JUDGE line")),
+    ("counter", "counter 17"),
+    ("bound", "more than B + k R"),
+    ("clear", "CLEAR lines"),
+])
+def test_checker_finds_storm_fault(storm_run, tmp_path, fault, expected):
+    result, problems, directory = storm_run
+
+    def change(target):
+        trace = target / "storm.txt"
+        if fault == "missing":
+            trace.unlink()
+        elif fault == "garbled":
+            edit_lines(trace, lambda lines: lines[:5] + ["7 JUDGE 3 G"] + lines[5:])
+        elif fault == "clear":
+            edit_lines(trace, lambda lines: lines + ["0 CLEAR"])
+        elif fault == "dropped_leaves":
+            line, port = drop_of(result)
+            wire = result.stimulus_frames[line["ident"]]["bytes"]
+            copy = f"recv 2000000.0 2000600.0 {len(wire)} 0 {wire.hex()}"
+            edit_lines(target / f"port{port}.log", lambda lines: lines + [copy])
+        elif fault == "counter":
+            def bump(lines):
+                index = next(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2011"])
+                fields = lines[index].split()
+                fields[5] = f"{int(fields[5], 16) + 1:08x}"
+                lines[index] = " ".join(fields)
+                return lines
+            edit_lines(target / "spi.log", bump)
+        else:
+            def edit(lines):
+                if fault == "bound":
+                    # the last write of port 0's group limit traced with rate and burst 0, so that
+                    # every later pass exceeds the bound
+                    index = max(i for i, text in enumerate(lines) if text.split()[1:4] == ["WRITE", "0", "G"])
+                    return replace_field(replace_field(lines, index, 5, "0"), index, 6, "0")
+                wanted = "DROP" if fault == "drop_to_pass" else "PASS"
+                index = next(i for i, text in enumerate(lines) if text.split()[1:4] == ["JUDGE", "3", "G"]
+                             and text.split()[5] == wanted and i > len(lines) // 2)
+                if fault == "unjudged":
+                    return lines[:index] + lines[index + 1:]
+                if fault == "charge":
+                    return replace_field(lines, index, 4, str(int(lines[index].split()[4]) + 1))
+                if fault == "limit":
+                    return replace_field(lines, index, 3, "U")
+                return replace_field(lines, index, 5, "PASS" if wanted == "DROP" else "DROP")
+            edit_lines(trace, edit)
+
+    before = set(problems)
+    new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
+    wanted = expected if isinstance(expected, tuple) else (expected,)
+    assert any(w in text for text in new for w in wanted), "\n".join(new[:10])

@@ -50,9 +50,11 @@ PORTS = 8
 QUEUE_HIGH_PCP = 4
 LIMIT_NAMES = {"G": "group", "U": "unknown-unicast"}
 
-# judges of one port are matched to its frames by the alignment of least cost, keeping
-# the matches within this cost of the best and at most this many of them at each frame
-ALIGN_SLACK = 2
+# judges of one port are matched to its frames by the alignment of least cost, in which an
+# error costs ALIGN_ERROR; the matches within ALIGN_SLACK of the best are kept, at most
+# ALIGN_WIDTH of them at each frame
+ALIGN_ERROR = 4
+ALIGN_SLACK = 2 * ALIGN_ERROR
 ALIGN_WIDTH = 512
 # problems of one kind reported for each port before they are only counted
 REPORT_EACH = 10
@@ -712,7 +714,11 @@ class Run:
                 self.frame_outcomes[ident] = set(outcomes[low:high + 1])
 
     def flood_limits_of(self, ident, stimulus, sent):
-        """Limits that can judge a good frame, with None when it may also go unjudged."""
+        """Limits that can judge a good frame, with None when it may also go unjudged.
+
+        Also the limits whose flooded mask holds exactly the ports that the
+        frame left, which a passed frame of that limit would leave.
+        """
         port = stimulus["port"]
         lookup_keys, _, _ = self.requests.get(ident, (set(), set(), False))
         delivered = {entry["port"] for entry in self.delivered.get(ident, [])}
@@ -733,15 +739,16 @@ class Run:
             for act, hit_port in outcomes:
                 decision = config.decision(port, classification, act == "HIT", hit_port)
                 options.append((storm_model.flood_limit(classification, decision), decision.mask))
+        mask = sum(1 << p for p in delivered)
+        fits = {limit for limit, flooded in options if flooded == mask}
         # a frame that left the switch reached its decision, with a mask that holds every copy
         if delivered:
-            options = [(limit, mask) for limit, mask in options
-                       if all(mask >> p & 1 for p in delivered)] or options
-            return {limit for limit, _ in options}
+            options = [(limit, flooded) for limit, flooded in options if flooded & mask == mask] or options
+            return {limit for limit, _ in options}, fits
         limits = {limit for limit, _ in options}
-        if self.lost_allowed(sent, port, None) or ident in self.meta.get("ecc_frames", []):
+        if self.lost_allowed(sent, port, None):
             limits.add(None)
-        return limits
+        return limits, fits
 
     def align_judges(self):
         """Each port's flood frames matched to its JUDGE lines, both in the order they were taken."""
@@ -754,9 +761,9 @@ class Run:
             sent = self.sent.get(ident)
             if sent is None or receive_verdict(stimulus, sent):
                 continue
-            limits = self.flood_limits_of(ident, stimulus, sent)
+            limits, fits = self.flood_limits_of(ident, stimulus, sent)
             if limits - {None}:
-                frames[stimulus["port"]].append((sent["start"], ident, limits, len(stimulus["bytes"])))
+                frames[stimulus["port"]].append((sent["start"], ident, limits, fits, len(stimulus["bytes"])))
         for port in range(PORTS):
             self.align_port(port, sorted(frames[port]), self.judges[port])
 
@@ -765,46 +772,50 @@ class Run:
 
         A frame that must be judged and has no line, a line with no frame, a
         line of another limit or charge and a dropped frame that left the
-        switch each cost one. The alignment is kept as the JUDGE line index
-        reached after each frame with its cost and the step that led there.
+        switch are errors. A passed frame whose copies are not its flooded
+        mask costs less, so that of two frames that may or may not have been
+        judged the one that was flooded takes the line. After each frame the
+        alignment keeps the JUDGE lines it may have reached, with their cost
+        and the step that led there.
         """
-        def cost_of(line, limits, charge, delivered):
-            return ((line["limit"] not in limits) + (line["charge"] != charge) +
-                    (line["result"] == "DROP" and delivered))
+        def cost_of(line, limits, fits, charge, delivered):
+            if line["limit"] not in limits or line["charge"] != charge:
+                return ALIGN_ERROR
+            if line["result"] == "DROP":
+                return ALIGN_ERROR if delivered else 0
+            return 0 if line["limit"] in fits else 1
 
         def skip_lines(reached, back):
-            # a line taken by no frame, at most the slack beyond the best cost
-            best = min(cost for cost, _ in reached.values())
+            # lines taken by no frame, up to the slack beyond the best cost
+            best = min(reached.values())
             for index in sorted(reached):
-                cost = reached[index][0]
-                while cost < best + ALIGN_SLACK and index < len(lines):
-                    if index + 1 in reached and reached[index + 1][0] <= cost + 1:
-                        break
-                    reached[index + 1] = (cost + 1, None)
+                cost = reached[index] + ALIGN_ERROR
+                while cost <= best + ALIGN_SLACK and index < len(lines) and reached.get(index + 1, cost + 1) > cost:
+                    reached[index + 1] = cost
                     back[index + 1] = (index, "line")
-                    index, cost = index + 1, cost + 1
-            kept = sorted(reached, key=lambda index: (reached[index][0], -index))[:ALIGN_WIDTH]
-            return {index: reached[index] for index in kept if reached[index][0] <= best + ALIGN_SLACK}
+                    index, cost = index + 1, cost + ALIGN_ERROR
+            kept = sorted(reached, key=lambda index: (reached[index], -index))[:ALIGN_WIDTH]
+            return {index: reached[index] for index in kept if reached[index] <= best + ALIGN_SLACK}
 
         back = {}
-        reached = skip_lines({0: (0, None)}, back)
+        reached = skip_lines({0: 0}, back)
         steps = [back]
-        for _, ident, limits, charge in frames:
+        for _, ident, limits, fits, charge in frames:
             delivered = bool(self.delivered.get(ident))
             following = {}
             back = {}
-            for index, (cost, _) in reached.items():
-                options = [(index, cost + (None not in limits), "frame")]
+            for index, cost in reached.items():
+                options = [(index, cost + (0 if None in limits else ALIGN_ERROR), "frame")]
                 if index < len(lines):
-                    options.append((index + 1, cost + cost_of(lines[index], limits, charge, delivered), "match"))
+                    options.append((index + 1, cost + cost_of(lines[index], limits, fits, charge, delivered), "match"))
                 for target, total, kind in options:
-                    if target not in following or total < following[target][0]:
-                        following[target] = (total, None)
+                    if total < following.get(target, total + 1):
+                        following[target] = total
                         back[target] = (index, kind)
             reached = skip_lines(following, back)
             steps.append(back)
 
-        index = min(reached, key=lambda index: (reached[index][0] + len(lines) - index, -index))
+        index = min(reached, key=lambda index: (reached[index] + ALIGN_ERROR * (len(lines) - index), -index))
         matched = {}
         for number in range(len(frames), 0, -1):
             previous, kind = steps[number][index]
@@ -822,7 +833,7 @@ class Run:
             if reports[kind] <= REPORT_EACH:
                 self.problem(text)
 
-        for number, (_, ident, limits, charge) in enumerate(frames):
+        for number, (_, ident, limits, _, charge) in enumerate(frames):
             names = "/".join(LIMIT_NAMES[limit] for limit in sorted(limits - {None}))
             if number not in matched:
                 if None not in limits:

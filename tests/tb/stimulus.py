@@ -1273,6 +1273,8 @@ def step_storm_reset(stimulus, args):
     else:
         read_limit(stimulus, port, "G")
         read_limit(stimulus, port, "U")
+        # the table's reset sweep drops every frame until it ends
+        stimulus.poll(STATUS, 0x7, 0x0, 2000)
     end = stimulus.mark(f"storm_reset_{domain}_done")
     if domain == "rx":
         stimulus.allow("loss", start, end, src=port)

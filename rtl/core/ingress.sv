@@ -88,6 +88,9 @@ module ingress
   logic [7:0][7:0]           done_mask;
   logic [7:0][47:0]          done_da, done_sa;
   logic [7:0]                add_table_drop, add_source_drop, add_outside, decision_room;
+  logic [7:0]                stat_valid, stat_ready;
+  logic [7:0][3:0]           stat_counter;
+  logic [7:0][10:0]          stat_amount;
 
   for (genvar p = 0; p < 8; p++) begin : port
     ingress_port classifier (
@@ -110,10 +113,24 @@ module ingress
       .done_sa(done_sa[p]),
       .add_table_drop(add_table_drop[p]), .add_source_drop(add_source_drop[p]),
       .add_outside(add_outside[p]), .decision_room(decision_room[p]),
-      .stat_valid(rx_stat_valid[p]), .stat_counter(rx_stat_counter[p]),
-      .stat_amount(rx_stat_amount[p]), .stat_ready(rx_stat_ready[p])
+      .stat_valid(stat_valid[p]), .stat_counter(stat_counter[p]),
+      .stat_amount(stat_amount[p]), .stat_ready(stat_ready[p])
     );
   end
+
+  // statistics increments wait in a register a port on their way to egress
+  assign stat_ready = ~rx_stat_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rx_stat_valid <= '0;
+    else     rx_stat_valid <= (rx_stat_valid & ~rx_stat_ready) | stat_valid & stat_ready;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 8; p++)
+      if (stat_valid[p] && stat_ready[p]) begin
+        rx_stat_counter[p] <= stat_counter[p];
+        rx_stat_amount[p]  <= stat_amount[p];
+      end
 
   // buffer writer
   // the grant is registered and excludes the port served in this cycle
@@ -167,8 +184,9 @@ module ingress
   logic [11:0] mgmt_addr;
   logic [17:0] mgmt_wdata;
   logic [7:0]  lookup_winner;
-  logic        l1_lookup, l1_read, l1_we, l2_lookup, l2_read;
-  logic [2:0]  l1_port, l2_port;
+  logic        l1_lookup, l1_read, l1_we, l2_lookup, l2_read, l3_lookup, l3_read;
+  logic [2:0]  l1_port, l2_port, l3_port;
+  logic [17:0] table_data;
   logic [11:0] l1_addr;
   logic [17:0] l1_wdata;
 
@@ -189,6 +207,8 @@ module ingress
       l1_we        <= 1'b0;
       l2_lookup    <= 1'b0;
       l2_read      <= 1'b0;
+      l3_lookup    <= 1'b0;
+      l3_read      <= 1'b0;
     end else begin
       lookup_grant <= vlan_slot ? 8'd0 : lookup_winner;
       mgmt_read    <= vlan_access;
@@ -198,6 +218,8 @@ module ingress
       l1_we        <= mgmt_we;
       l2_lookup    <= l1_lookup;
       l2_read      <= l1_read;
+      l3_lookup    <= l2_lookup;
+      l3_read      <= l2_read;
     end
 
   always_ff @(posedge clk) begin
@@ -216,17 +238,22 @@ module ingress
     l1_wdata   <= mgmt_wdata;
     l1_port    <= winner;
     l2_port    <= l1_port;
+    l3_port    <= l2_port;
   end
 
   vlan_table tenant_map (
     .clk,
     .a_en(l1_lookup || l1_read || l1_we), .a_we(l1_we), .a_addr(l1_addr), .a_wdata(l1_wdata),
-    .a_rdata(lookup_data),
+    .a_rdata(table_data),
     .b_en(vlan_rd_en), .b_addr(vlan_rd_vid), .b_rdata(vlan_rd_data)
   );
 
+  // The block RAM output has no register of its own, so port a is
+  // registered once before the classifiers, the answer and the recall use it.
+  always_ff @(posedge clk) lookup_data <= table_data;
+
   always_comb
-    for (int p = 0; p < 8; p++) lookup_done[p] = l2_lookup && l2_port == 3'(p);
+    for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
   // register slave
   logic reg_busy, reg_accept, reg_policy, reg_vlan;
@@ -256,8 +283,9 @@ module ingress
       policy_recall[policy_port] = 1'b1;
   end
 
+  // the write comes two cycles after the old entry is in lookup_data
   always_ff @(posedge clk)
-    if (l2_read)
+    if (l3_read)
       vlan_recall <= lookup_data[17:10] &
                      ~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
 
@@ -284,7 +312,7 @@ module ingress
           reg_rsp.rdata <= reg_policy ? policy_rdata : 32'd0;
         end
       end
-      if (l2_read && !reg_req.write) begin
+      if (l3_read && !reg_req.write) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.rdata <= {8'd0, lookup_data[17:10], 6'd0, lookup_data[9:0]};
       end
@@ -323,7 +351,6 @@ module ingress
   pending_t pending_head;
 
   assign table_ok     = table_ready && !flushing;
-  assign pending_any  = pending_write != pending_read;
   assign pending_head = pending[pending_read[PENDING_BITS-1:0]];
 
   // one completion every other cycle: a grant, then the mux of the granted record
@@ -424,13 +451,15 @@ module ingress
       pending[pending_write[PENDING_BITS-1:0]] <= '{desc: chosen_desc, mask: chosen_mask, seq: seq};
 
   // decision on the table response: stage a holds the pair, stage b the result
-  logic        a_valid, a_load, b_valid, b_advance, b_release, flush_pop;
+  // During a flush, stage a takes the pending entries without a response, and
+  // stage b releases them as table drops.
+  logic        a_valid, a_flush, a_load, b_valid, b_advance, b_release;
   pending_t    a_entry;
   table_rsp_t  a_rsp;
   logic        a_seq_ok, a_outside, a_release;
   logic [7:0]  a_mask;
-  logic        b_seq_error, b_source_drop, b_outside;
-  logic [7:0]  b_mask;
+  logic        b_table_drop, b_source_drop, b_outside;
+  logic [7:0]  b_mask, b_source, room, counted;
   desc_t       b_desc;
   logic        dec_release_valid;
   logic [10:0] dec_release_head;
@@ -443,39 +472,54 @@ module ingress
     a_seq_ok  = a_rsp.seq == a_entry.seq;
     a_outside = a_rsp.hit && (member & hit) == 8'd0;
     a_mask    = (a_rsp.hit && !a_outside ? hit : member) & member & ~source;
-    a_release = !a_seq_ok || a_mask == 8'd0;
+    a_release = a_flush || !a_seq_ok || a_mask == 8'd0;
   end
 
-  assign b_advance = b_valid && decision_room[b_desc.port] &&
+  // A port counted two cycles ago waits a cycle, because room is registered
+  // and does not yet show that count.
+  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 &&
                      (b_release ? !dec_release_valid : !enq_valid);
-  assign a_load    = rsp_valid && pending_any && !flushing && (!a_valid || !b_valid);
+  assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
-  assign flush_pop = flushing && pending_any && !a_valid && !b_valid && !dec_release_valid &&
-                     decision_room[pending_head.desc.port];
 
-  always_comb begin
-    add_table_drop  = '0;
-    add_source_drop = '0;
-    add_outside     = '0;
-    if (b_advance) begin
-      add_table_drop[b_desc.port]  = b_seq_error;
-      add_source_drop[b_desc.port] = b_source_drop;
-      add_outside[b_desc.port]     = b_outside;
+  // registered, from the pointers as they will be after this cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pending_any <= 1'b0;
+    else     pending_any <= pending_write + (PENDING_BITS+1)'(chosen_request) !=
+                            pending_read + (PENDING_BITS+1)'(a_load);
+
+  // The counts reach the classifiers a cycle after the decision and room
+  // shows them a cycle after that. Stage b is refilled only in the cycle
+  // after it empties, so the next decision of the port is at least two
+  // cycles later and counted covers the one count that room can miss.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      add_table_drop  <= '0;
+      add_source_drop <= '0;
+      add_outside     <= '0;
+      room            <= '0;
+      counted         <= '0;
+    end else begin
+      add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
+      add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
+      add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
+      room            <= decision_room;
+      counted         <= add_table_drop | add_source_drop | add_outside;
     end
-    if (flush_pop) add_table_drop[pending_head.desc.port] = 1'b1;
-  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       a_valid           <= 1'b0;
+      a_flush           <= 1'b0;
       a_entry           <= '0;
       a_rsp             <= '0;
       b_valid           <= 1'b0;
       b_release         <= 1'b0;
-      b_seq_error       <= 1'b0;
+      b_table_drop      <= 1'b0;
       b_source_drop     <= 1'b0;
       b_outside         <= 1'b0;
       b_mask            <= '0;
+      b_source          <= '0;
       b_desc            <= '0;
       pending_read      <= '0;
       flushing          <= 1'b0;
@@ -493,14 +537,16 @@ module ingress
         a_valid       <= 1'b0;
         b_valid       <= 1'b1;
         b_release     <= a_release;
-        b_seq_error   <= !a_seq_ok;
-        b_source_drop <= a_seq_ok && a_mask == 8'd0;
-        b_outside     <= a_seq_ok && a_outside;
+        b_table_drop  <= a_flush || !a_seq_ok;
+        b_source_drop <= !a_flush && a_seq_ok && a_mask == 8'd0;
+        b_outside     <= !a_flush && a_seq_ok && a_outside;
         b_mask        <= a_mask;
+        b_source      <= 8'd1 << a_entry.desc.port;
         b_desc        <= a_entry.desc;
       end
       if (a_load) begin
         a_valid      <= 1'b1;
+        a_flush      <= flushing;
         a_entry      <= pending_head;
         a_rsp        <= rsp;
         pending_read <= pending_read + 1'b1;
@@ -517,11 +563,6 @@ module ingress
       if (b_advance && b_release) begin
         dec_release_valid <= 1'b1;
         dec_release_head  <= b_desc.head;
-      end
-      if (flush_pop) begin
-        dec_release_valid <= 1'b1;
-        dec_release_head  <= pending_head.desc.head;
-        pending_read      <= pending_read + 1'b1;
       end
     end
 
@@ -558,8 +599,24 @@ module ingress
   assign port_down = port_closed;
 
 `ifndef SYNTHESIS
+  // recall of a VLAN write against the entry it replaces
+  logic [17:0] replaced;
+  logic [7:0]  recall_expected;
+
+  assign replaced        = tenant_map.entry[l1_addr];
+  assign recall_expected = replaced[17:10] & ~(replaced[9:0] == l1_wdata[9:0] ? l1_wdata[17:10] : 8'd0);
+
+  logic advanced;
+
   always_ff @(posedge clk) begin
-    if (a_valid && !b_valid && !a_seq_ok)
+    advanced <= b_advance;
+    if (!rst && advanced)
+      assert (!b_advance) else $error("ingress: decisions in successive cycles, a count can pass its room");
+    if (!rst && l1_we)
+      assert (vlan_recall == recall_expected)
+        else $error("ingress: VLAN %03x write recalls %02x, its old entry %05x needs %02x",
+                    l1_addr, vlan_recall, replaced, recall_expected);
+    if (a_valid && !a_flush && !b_valid && !a_seq_ok)
       $error("ingress: response seq %0d for request %0d", a_rsp.seq, a_entry.seq);
     if (rsp_pop && !a_load && !flushing)
       $error("ingress: response seq %0d with no request waiting", rsp.seq);

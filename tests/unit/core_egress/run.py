@@ -24,12 +24,14 @@ RTL = [
     "rtl/core/egress_queue.sv",
     "rtl/core/egress_reader.sv",
     "rtl/core/stats_ram.sv",
+    "rtl/core/ingress_arbiter.sv",
     "rtl/core/stats.sv",
     "rtl/core/egress.sv",
 ]
 
 CASES = ["reset_rebuild", "line_rate", "mixed_rate", "flood", "queue_limit", "priority", "tags",
-         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "release", "rx_stats"]
+         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "fifo_reset", "reset_counters", "release",
+         "rx_stats"]
 
 READER = "rtl/core/egress_reader.sv"
 FAULTS = [
@@ -50,6 +52,8 @@ FAULTS = [
     ("replace_as_insert", READER,
      "if (d5_trunk) d5_tag_op = d5_tagged ? REPLACE : INSERT;",
      "if (d5_trunk) d5_tag_op = INSERT;", ["tags"]),
+    ("cleared_not_counted", "rtl/core/egress.sv",
+     "2'(tx_cut[p] || tx_cleared[p])", "2'(tx_cut[p])", ["fifo_reset"]),
     ("low_queue_first", "rtl/core/egress_queue.sv",
      "high_empty[p] <= head_ptr[p][0] == tail_ptr[p][0];",
      "high_empty[p] <= head_ptr[p][1] != tail_ptr[p][1];", ["priority"]),
@@ -57,10 +61,18 @@ FAULTS = [
      "left < 12'(e1_cells) ||", "left <= 12'(e1_cells) ||", ["queue_limit"]),
     ("no_correction", "rtl/core/buffer.sv",
      "assign corrected[j] = row_d[j] ^ (single_d &&", "assign corrected[j] = row_d[j] ^ (1'b0 &&", ["ecc"]),
-    # a port's increments now come at least two cycles apart, so only the
-    # forwarding from the older write can be reached by the receive counters
+    # a port's increments come at least three cycles apart unless a register
+    # read holds one off, so the receive counters reach the forwarding from
+    # the two older writes but not from the newest
     ("no_forwarding", "rtl/core/stats_ram.sv",
      "else if (a2_from_w2) base = w2_data;", "else if (1'b0)       base = w2_data;", ["rx_stats"]),
+    ("granted_port_not_masked", "rtl/core/stats.sv",
+     ".request(wait_valid & ~rx_grant)", ".request(wait_valid)", ["rx_stats"]),
+    ("no_forwarding_third", "rtl/core/stats_ram.sv",
+     "else if (a2_from_w3) base = w3_data;", "else if (1'b0)       base = w3_data;", ["rx_stats"]),
+    ("snapshot_keeps_bytes", "rtl/core/stats.sv",
+     "if (snap_take && take_port == 3'(p))\n          gather_bytes[p] <= bytes;",
+     "if (1'b0)\n          gather_bytes[p] <= bytes;", ["line_rate"]),
 ]
 
 

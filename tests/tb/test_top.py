@@ -488,17 +488,18 @@ def test_stormline_exercised(stormline_run):
 
 def test_stormwrite_exercised(stormwrite_run):
     result = stormwrite_run[0]
-    # the writes of every written limit in the trace, and drops under burst zero and rate zero, passes
-    # while disabled
+    # judges by the setting of their limit from the tick after its write on, when a lowered burst
+    # has cut the tokens: only drops under burst zero, drops under rate zero, passes while disabled
     seen = Counter()
     settings = {}
     for line in result.storm_parsed:
         if line["op"] == "WRITE":
-            settings[(line["port"], line["limit"])] = (line["enable"], line["rate"], line["burst"])
+            settings[(line["port"], line["limit"])] = (line["enable"], line["rate"], line["burst"], line["tick"])
         elif line["op"] == "JUDGE":
-            enable, rate, burst = settings.get((line["port"], line["limit"]), (0, 0, 0))
+            enable, rate, burst, tick = settings.get((line["port"], line["limit"]), (0, 0, 0, 0))
             state = "off" if not enable else "burst0" if burst == 0 else "rate0" if rate == 0 else "on"
-            seen[(line["port"], line["limit"], state, line["result"])] += 1
+            if line["tick"] > tick:
+                seen[(line["port"], line["limit"], state, line["result"])] += 1
     for port, limit in {(p, l) for p, l, _, _ in seen if p < 4}:
         assert seen[(port, limit, "burst0", "DROP")] and not seen[(port, limit, "burst0", "PASS")]
         assert seen[(port, limit, "rate0", "DROP")] and seen[(port, limit, "off", "PASS")]

@@ -1215,7 +1215,7 @@ def step_storm(stimulus, args):
 # burst under the tokens, lower and raise the rate, rate zero with a burst that the floods spend
 # within a few ticks, disable, enable from the burst a disabled bucket holds, burst zero, and
 # spare bits that must read back as zero
-REWRITES = ((1, 200, 3000, 0), (1, 200, 400, 0), (1, 20, 400, 0), (1, 900, 5000, 0), (1, 0, 1000, 0),
+REWRITES = ((1, 200, 3000, 0), (1, 200, 400, 0), (1, 20, 400, 0), (1, 900, 5000, 0), (1, 0, 400, 0),
             (0, 0, 5000, 0), (1, 50, 5000, 0), (1, 50, 0, 0), (1, 300, 1500, 0x1F))
 
 

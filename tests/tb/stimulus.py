@@ -9,7 +9,7 @@ that tb_top.sv reads and a JSON file of allowances for the checker.
 import json
 import random
 import sys
-from collections import Counter
+from collections import Counter, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -1098,6 +1098,9 @@ def step_fixture(stimulus, args):
 
 STORM_OFFSET = {"G": 4, "U": 5}
 FLOOD_KINDS = ("broadcast", "multicast", "unknown", "outside")
+# longest SPI access, and how far frames are queued ahead of the commands that overlap them
+SPI_NS = 6750
+LOOKAHEAD_NS = 400000
 
 
 def write_limit(stimulus, port, limit, enable, rate, burst, spare=0):
@@ -1170,7 +1173,8 @@ def storm_traffic(stimulus, args, duration_ns=None):
     pattern cycles the slots of each port (known, flood, self or a flood kind), and a flood
     slot takes one of kinds at random. Sources send back to back, or paced so that no output
     is oversubscribed whatever the decisions (paced=1). With duration_ns each port sends
-    until its wire time reaches it, else frames frames.
+    until its wire time reaches it, else frames frames. The frames are returned, not yet
+    queued, as (start on the wire, port, frame, identifier, gap) in the order of their start.
     """
     hosts = stimulus.topology.hosts(2)
     partner = partners(args)
@@ -1182,6 +1186,7 @@ def storm_traffic(stimulus, args, duration_ns=None):
     paced = args.get("paced", "0") == "1"
     count = int(stimulus.value(args.get("frames", "100")))
     sources = [int(p) for p in args.get("ports", "0,1,2,3,4,5,6,7").split(",")]
+    timed = []
     for port in sources:
         own = [h for h in hosts if h.port == port]
         known = [h for h in own if partner.get(port) in stimulus.topology.vlans[h.vid][1]]
@@ -1195,16 +1200,30 @@ def storm_traffic(stimulus, args, duration_ns=None):
             if slot != "known" and stimulus.random.random() < long_share:
                 length = stimulus.random.randint(high + 1, 1522 if host.tagged else 1518)
             gap = stimulus.paced_gap(host, length, 12) if paced else 12
-            stimulus.send(host, da, length, gap=gap)
+            ident = stimulus.new_ident()
+            frame = build_frame(ident, da, host.mac, length, vid=host.vid if host.tagged else None)
+            timed.append((wire * 8, port, frame, ident, gap))
             wire += 8 + length + gap
             index += 1
+    return deque(sorted(timed, key=lambda item: item[0]))
+
+
+def queue_frames(stimulus, timed, horizon_ns=None):
+    """Frames of a storm queued in the order of their start, up to horizon_ns into the storm.
+
+    A port model holds at most 1,024 frames and the command file waits while one is full,
+    so the ports are fed together and SPI commands go between the frames they overlap.
+    """
+    while timed and (horizon_ns is None or timed[0][0] < horizon_ns):
+        _, port, frame, ident, gap = timed.popleft()
+        stimulus.frame(port, frame, ident, gap=gap)
 
 
 def step_storm(stimulus, args):
     """Every port floods at line rate, mixed with known unicast as the pattern says."""
     name = stimulus.mark(args.get("mark", "storm"))
     first = stimulus.next_ident
-    storm_traffic(stimulus, args)
+    queue_frames(stimulus, storm_traffic(stimulus, args))
     if args.get("paced", "0") != "1":
         stimulus.meta.setdefault("linerate", []).append(
             {"name": name, "first": first, "last": stimulus.next_ident - 1})
@@ -1224,14 +1243,17 @@ def step_storm_write(stimulus, args):
     targets = [(port, limit) for port in (int(p) for p in stimulus.value(args.get("written", "0,1,2,3")).split(","))
                for limit in STORM_OFFSET]
     rounds = int(stimulus.value(args.get("rounds", "1")))
+    lead_ns = int(args.get("lead_ns", 20000))
     writes = rounds * len(REWRITES) * len(targets)
-    # every write takes 6 us of SPI, and the traffic outlasts them and the reads after them
-    duration_ns = (writes + 2 * len(targets)) * 6750 + int(args.get("lead_ns", 20000)) + 20000
+    # an SPI access takes at most 6.75 us, and the traffic outlasts the writes and the reads after them
+    duration_ns = (writes + 2 * len(targets)) * SPI_NS + lead_ns + 20000
     name = stimulus.mark("storm_write")
     first = stimulus.next_ident
-    storm_traffic(stimulus, args, duration_ns)
+    timed = storm_traffic(stimulus, args, duration_ns)
     stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
-    stimulus.wait(int(args.get("lead_ns", 20000)))
+    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
+    stimulus.wait(lead_ns)
+    elapsed = lead_ns
     for round_index in range(rounds):
         for step in range(len(REWRITES)):
             for number, (port, limit) in enumerate(targets):
@@ -1243,6 +1265,9 @@ def step_storm_write(stimulus, args):
                 write_limit(stimulus, port, limit, enable, rate, burst, spare)
                 if spare:
                     read_limit(stimulus, port, limit)
+                elapsed += SPI_NS * (2 if spare else 1)
+                queue_frames(stimulus, timed, elapsed + LOOKAHEAD_NS)
+    queue_frames(stimulus, timed)
     stimulus.mark("storm_write_done")
     for port, limit in targets:
         read_limit(stimulus, port, limit)
@@ -1255,7 +1280,7 @@ def step_storm_reset(stimulus, args):
     port = int(args.get("port", 2))
     bit = {"core": 0, "table": 1, "tx": 2, "rx": 8 + port}[domain]
     start = stimulus.mark(f"storm_reset_{domain}")
-    storm_traffic(stimulus, {**args, "paced": "1"})
+    queue_frames(stimulus, storm_traffic(stimulus, {**args, "paced": "1"}))
     stimulus.wait(int(args.get("after_ns", 3000)))
     stimulus.write(RESET_CTRL, 1 << bit)
     stimulus.wait(2000)

@@ -49,6 +49,8 @@ BUSY_GAP_NS = 1000.0
 PORTS = 8
 QUEUE_HIGH_PCP = 4
 LIMIT_NAMES = {"G": "group", "U": "unknown-unicast"}
+# refill tick of the flood limits, 800 core_clk cycles
+TICK_NS = 8000.0
 
 # judges of one port are matched to its frames by the alignment of least cost, in which an
 # error costs ALIGN_ERROR; the matches within ALIGN_SLACK of the best are kept, at most
@@ -605,7 +607,12 @@ class Run:
     # table operations against the frames
 
     def table_requests(self):
-        """Lookup keys, learn keys and uncertainty of the table requests of each good frame."""
+        """Lookup keys, learn keys and uncertainty of the table requests of each good frame.
+
+        A request is uncertain when the frame may be lost or classified under
+        more than one configuration, and its learn also inside a window where
+        learns may be held back.
+        """
         requests = {}
         for ident, stimulus in self.stimulus_frames.items():
             sent = self.sent.get(ident)
@@ -615,11 +622,11 @@ class Run:
             # the same configurations as the frame itself is judged under, from its first byte
             configs = self.configs_between(sent["start"] - WRITE_SETTLE_NS, sent["end"] + CLASSIFY_NS)
             accepted = [c for c in (config.classify(stimulus["port"], wire[:-4]) for config in configs) if c.accept]
-            uncertain = (len(configs) > 1 or self.lost_allowed(sent, stimulus["port"], None) or
-                         self.allowed("no_learn", sent["end"]))
+            lookup_uncertain = len(configs) > 1 or self.lost_allowed(sent, stimulus["port"], None)
+            uncertain = lookup_uncertain or self.allowed("no_learn", sent["end"])
             lookup_keys = {(c.tenant, c.da) for c in accepted if c.lookup}
             learn_keys = {(c.tenant, c.sa, stimulus["port"]) for c in accepted if c.learn}
-            requests[ident] = (lookup_keys, learn_keys, uncertain)
+            requests[ident] = (lookup_keys, learn_keys, uncertain, lookup_uncertain)
         return requests
 
     def check_table_traffic(self):
@@ -628,7 +635,7 @@ class Run:
         wanted_lookups = Counter()
         wanted_learns = Counter()
         loose = set()
-        for lookup_keys, learn_keys, uncertain in self.requests.values():
+        for lookup_keys, learn_keys, uncertain, _ in self.requests.values():
             for key in lookup_keys:
                 wanted_lookups[key] += 1
                 if uncertain:
@@ -697,7 +704,7 @@ class Run:
         """
         self.frame_outcomes = {}
         by_key = defaultdict(list)
-        for ident, (lookup_keys, _, uncertain) in self.requests.items():
+        for ident, (lookup_keys, _, _, uncertain) in self.requests.items():
             for key in lookup_keys:
                 by_key[key].append((self.sent[ident]["end"], ident, uncertain or len(lookup_keys) > 1))
         for key, frames in by_key.items():
@@ -720,7 +727,7 @@ class Run:
         frame left, which a passed frame of that limit would leave.
         """
         port = stimulus["port"]
-        lookup_keys, _, _ = self.requests.get(ident, (set(), set(), False))
+        lookup_keys = self.requests.get(ident, (set(),))[0]
         delivered = {entry["port"] for entry in self.delivered.get(ident, [])}
         options = []
         for config in self.configs_between(sent["start"] - WRITE_SETTLE_NS, sent["end"] + CLASSIFY_NS):
@@ -842,6 +849,7 @@ class Run:
                 continue
             line = lines[matched[number]]
             line["ident"] = ident
+            line["certain"] = None not in limits
             self.judged[ident] = line
             if line["limit"] not in limits:
                 report("limit", f"storm.txt line {line['line']} judges frame {ident} from port {port} on the "
@@ -858,6 +866,35 @@ class Run:
             if number > REPORT_EACH:
                 self.problem(f"port {port}: {number - REPORT_EACH} more flood limit problems of the kind "
                              f"'{kind}'")
+
+    def check_tick_times(self):
+        """Ticks of the judges against the times of their frames.
+
+        A frame is judged after its last byte and before its first copy
+        starts, so the start of the ticks after a CLEAR lies after the end of
+        every judged frame less (t + 1) ticks and before the first copy of
+        every passed frame less t ticks. Only frames that had to be judged
+        are used, and their bounds must meet in each stretch between CLEARs.
+        """
+        bounds = {}
+        for lines in self.judges.values():
+            for line in lines:
+                ident = line.get("ident")
+                if ident is None or not line["certain"]:
+                    continue
+                low, high = bounds.setdefault(line["epoch"], [(float("-inf"), None), (float("inf"), None)])
+                start = self.sent[ident]["end"] - TICK_NS * (line["tick"] + 1)
+                if start > low[0]:
+                    bounds[line["epoch"]][0] = (start, line)
+                copies = [entry["start"] for entry in self.delivered.get(ident, [])]
+                if copies and line["result"] == "PASS" and min(copies) - TICK_NS * line["tick"] < high[0]:
+                    bounds[line["epoch"]][1] = (min(copies) - TICK_NS * line["tick"], line)
+        for epoch, ((low, first), (high, second)) in sorted(bounds.items()):
+            if second is not None and low >= high:
+                self.problem(f"storm.txt ticks are not {TICK_NS / 1000:.0f} us apart: frame {first['ident']} "
+                             f"ended after tick {first['tick']} began (line {first['line']}), frame "
+                             f"{second['ident']} left before tick {second['tick'] + 1} (line {second['line']}), "
+                             f"{low - high:.0f} ns apart for one start of the ticks")
 
     def core_resets(self):
         """End times of the accepted writes that put core_clk into reset."""
@@ -1255,6 +1292,7 @@ class Run:
         self.check_table_traffic()
         self.check_limit_writes()
         self.check_flood_bounds()
+        self.check_tick_times()
         self.check_transfers()
         self.check_ways()
         self.check_egress_balance()

@@ -545,6 +545,7 @@ def drop_of(result):
     ("counter", "counter 17"),
     ("bound", "more than B + k R"),
     ("clear", "CLEAR lines"),
+    ("tick_period", "ticks are not 8 us apart"),
 ])
 def test_checker_finds_storm_fault(storm_run, tmp_path, fault, expected):
     result, problems, directory = storm_run
@@ -557,6 +558,13 @@ def test_checker_finds_storm_fault(storm_run, tmp_path, fault, expected):
             edit_lines(trace, lambda lines: lines[:5] + ["7 JUDGE 3 G"] + lines[5:])
         elif fault == "clear":
             edit_lines(trace, lambda lines: lines + ["0 CLEAR"])
+        elif fault == "tick_period":
+            # ticks counted a tenth faster than every 800 cycles from the first judge on
+            def faster(lines):
+                first = next(int(text.split()[0]) for text in lines if " JUDGE " in text)
+                return [" ".join([str(int(text.split()[0]) + max(0, int(text.split()[0]) - first) // 10)]
+                                 + text.split()[1:]) for text in lines]
+            edit_lines(trace, faster)
         elif fault == "dropped_leaves":
             line, port = drop_of(result)
             wire = result.stimulus_frames[line["ident"]]["bytes"]

@@ -283,11 +283,11 @@ def test_end_check_finds_planted_leak(tmp_path):
     planted = tmp_path / "rtl"
     shutil.copytree(run.ROOT / "rtl", planted)
     path = planted / "core" / "free_list.sv"
-    line = "assign ring_we    = state == REBUILD || walk_free;"
+    line = "else     free_valid <= state == REBUILD || walk_free;"
     text = path.read_text()
     assert text.count(line) == 1
     # cell 5 carries one of the first frames and is then never written back to the ring
-    path.write_text(text.replace(line, "assign ring_we    = state == REBUILD || walk_free && walk_cell != 11'd5;"))
+    path.write_text(text.replace(line, "else     free_valid <= state == REBUILD || walk_free && walk_cell != 11'd5;"))
     binary = run.build(rtl=planted)
     result, problems, directory = run.run_case(run.CASES / "tb_smoke.txt", binary=binary, label="-leak")
     ending = [text for text in problems if "at the end of the case" in text]

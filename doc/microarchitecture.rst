@@ -1375,14 +1375,14 @@ ring is read whenever fewer than three are held or on their way, judged on
 registered state alone, so the take of ingress, which is decided late in
 its cycle, does not reach the ring's pointers and count. ``alloc_valid``
 and the ring's empty flag are registered from the counts of the next cycle,
-so both start from flops. Once two cells
-are held or on their way and the ring holds a cell, a take in every cycle
-leaves at least two, so ``alloc_valid`` stays high until the ring and the
-prefetch registers are both empty. A simulation assertion checks this in
-every cycle. The walker's returned cell is registered before it is
-written to the ring. A cell returned to an empty list is offered seven
-cycles after the cycle in which the walker accepts its frame, when the
-egress reader leaves the link table free.
+so both start from flops. Once two cells are held or on their way and the
+ring holds a cell, a take in every cycle leaves at least two, so
+``alloc_valid`` stays high until the ring and the prefetch registers are
+both empty. A simulation assertion checks this in every cycle. The walker's
+returned cell is registered before it is written to the ring. A cell
+returned to an empty list is offered seven cycles after the cycle in which
+the walker accepts its frame, when the egress reader leaves the link table
+free.
 
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low

@@ -85,7 +85,9 @@ module ingress_tb;
         source_credit[p] = 0;
         continue;
       end
-      source_credit[p] += line_rate ? 5 : 64;
+      // an idle line saves no credit, so a frame sent later arrives at the wire rate
+      if (outbox[p].size() == 0) source_credit[p] = 0;
+      else source_credit[p] += line_rate ? 5 : 64;
       if (source_gap[p] > 0) begin
         if (source_credit[p] < source_gap[p]) continue;
         source_credit[p] -= source_gap[p];
@@ -139,6 +141,8 @@ module ingress_tb;
     bit          seen;
     logic [7:0]  mask;
     desc_t       desc;
+    int          flood;         // 0 none, 1 group limit, 2 unknown-unicast limit
+    bit          judged;
   } expect_t;
 
   expect_t expected [int];
@@ -146,6 +150,103 @@ module ingress_tb;
   int      expected_stats [8][16];
 
   initial for (int c = 0; c < CELLS; c++) free_list.push_back(c);
+
+  // flood limits: token buckets of the specification, refilled every 800 cycles from the end of reset
+
+  localparam int TICK = 800;
+  localparam int GROUP = 0;
+  localparam int UNKNOWN = 1;
+
+  typedef struct {
+    bit enable;
+    int rate;
+    int burst;
+    int tokens;
+  } limit_t;
+
+  limit_t limits [8][2];
+  int     limit_tick = 0;
+  int     reset_end = 0;
+  bit     gate_responses = 1'b0;
+  string  judge_log [8][2];
+  int     passed_bytes [8][2];
+  int     judges = 0;
+
+  always @(posedge clk) if (rst) reset_end = cycle + 1;
+
+  function automatic int tick_now();
+    return (cycle - reset_end) / TICK;
+  endfunction
+
+  function automatic int tick_phase();
+    return (cycle - reset_end) % TICK;
+  endfunction
+
+  function automatic void clear_limits();
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) begin
+        limits[p][l] = '{default: 0};
+        judge_log[p][l] = "";
+        passed_bytes[p][l] = 0;
+      end
+    limit_tick = 0;
+  endfunction
+
+  initial clear_limits();
+
+  function automatic void refill_limits();
+    for (; limit_tick < tick_now(); limit_tick++)
+      for (int p = 0; p < 8; p++)
+        for (int l = 0; l < 2; l++)
+          if (!limits[p][l].enable)
+            limits[p][l].tokens = limits[p][l].burst;
+          else if (limits[p][l].tokens + limits[p][l].rate > limits[p][l].burst)
+            limits[p][l].tokens = limits[p][l].burst;
+          else
+            limits[p][l].tokens += limits[p][l].rate;
+  endfunction
+
+  // A judge is taken a few cycles before its frame leaves stage b, and the
+  // refill sweep runs in the first 80 cycles of a tick. The reference judges
+  // at the enqueue or release, so it needs both away from the tick.
+  function automatic bit near_tick();
+    return tick_phase() < 120 || tick_phase() > TICK - 20;
+  endfunction
+
+  function automatic void judge_frame(input int id);
+    int  p = int'(expected[id].desc.port);
+    int  l = expected[id].flood - 1;
+    int  charge = int'(expected[id].desc.length) + 4;
+    bit  passed = 1'b1;
+    refill_limits();
+    if (limits[p][l].enable) begin
+      if (near_tick())
+        fail($sformatf("frame %0d judged at phase %0d of a tick, too close to the refill to predict", id, tick_phase()));
+      passed = limits[p][l].tokens >= charge;
+      if (passed) limits[p][l].tokens -= charge;
+    end
+    expected[id].judged = 1'b1;
+    judges++;
+    judge_log[p][l] = {judge_log[p][l], passed ? "P" : "D"};
+    if (passed) begin
+      passed_bytes[p][l] += charge;
+    end else begin
+      expected[id].expect_enqueue = 1'b0;
+      expected_stats[p][11]++;
+    end
+  endfunction
+
+  // the frame number is in bytes 16 to 19, the first word of the second row
+  function automatic void release_frame(input logic [10:0] head);
+    logic [132:0] row = buffer[int'(head) * 4 + 1];
+    int id = $isunknown(row[31:0]) ? -1 : int'(row[31:0]);
+    int cells = walk_free(head, "release");
+    if (id < 0 || !expected.exists(id) || expected[id].flood == 0 || expected[id].judged) return;
+    judge_frame(id);
+    if (expected[id].expect_enqueue) fail($sformatf("frame %0d released, but its limit passes it", id));
+    if (cells != (int'(expected[id].desc.length) + 63) / 64)
+      fail($sformatf("frame %0d of %0d bytes released %0d cells", id, expected[id].desc.length, cells));
+  endfunction
 
 
   function automatic int walk_free(input int head, input string what);
@@ -191,6 +292,10 @@ module ingress_tb;
     end else begin
       frame_t frame;
       expect_t e = expected[id];
+      if (e.flood != 0 && !e.judged) begin
+        judge_frame(id);
+        e = expected[id];
+      end
       if (!e.expect_enqueue) fail($sformatf("frame %0d enqueued but should be dropped", id));
       if (e.seen) fail($sformatf("frame %0d enqueued twice", id));
       if (e.mask != mask) fail($sformatf("frame %0d mask %02x, expected %02x", id, mask, e.mask));
@@ -226,6 +331,13 @@ module ingress_tb;
     mask = enq_mask;
     desc = enq_desc;
     stat_taken = rx_stat_valid & rx_stat_ready;
+    // the fifos, the buffer and the free list are in reset as well
+    if (rst) begin
+      popped = '0;
+      take = 1'b0;
+      write = 1'b0;
+      link = 1'b0;
+    end
     if (enqueued && (mask == 8'd0 || mask[desc.port])) fail($sformatf("enqueue mask %02x from port %0d", mask, desc.port));
     if (write && !cell_used[buf_waddr[12:2]]) fail($sformatf("row written to free cell %0d", buf_waddr[12:2]));
     if (link && (!cell_used[link_cell] || !cell_used[link_next])) fail("link written for a free cell");
@@ -246,7 +358,7 @@ module ingress_tb;
     end
     if (released) begin
       releases++;
-      void'(walk_free(head, "release"));
+      release_frame(head);
     end
     if (enqueued) begin
       enqueues++;
@@ -256,6 +368,11 @@ module ingress_tb;
     enq_ready     = $urandom_range(99) < ready_percent;
     rx_stat_ready = 8'($urandom);
     if (ready_percent == 100) rx_stat_ready = '1;
+    if (rst) begin
+      release_ready = 1'b0;
+      enq_ready     = 1'b0;
+      rx_stat_ready = '0;
+    end
   end
 
   // table model: programmed hits, responses in order after a delay
@@ -324,9 +441,10 @@ module ingress_tb;
       rx_valid[p] = rx_open[p] && rx_fifo[p].size() > 0;
       rx_word[p]  = rx_fifo[p].size() > 0 ? rx_fifo[p][0] : 36'd0;
     end
-    alloc_valid = free_list.size() > 0 && CELLS - free_list.size() < cell_limit;
+    alloc_valid = !rst && free_list.size() > 0 && CELLS - free_list.size() < cell_limit;
     alloc_cell  = free_list.size() > 0 ? 11'(free_list[0]) : 11'd0;
-    rsp_valid   = table_ready && !hold_responses && response_queue.size() > 0 && response_due[0] <= cycle;
+    rsp_valid   = !rst && table_ready && !hold_responses && response_queue.size() > 0 && response_due[0] <= cycle &&
+                  (!gate_responses || tick_phase() >= 150 && tick_phase() <= 700);
     rsp         = response_queue.size() > 0 ? response_queue[0] : '0;
   end
 
@@ -364,18 +482,32 @@ module ingress_tb;
 
   // register access
 
+  // a flood limit access waits behind at most one refill and one judge
+  localparam int LIMIT_ANSWER = 100;
+  int limit_answer_low = 1000;
+  int limit_answer_high = 0;
+
+  function automatic bit limit_register(input logic [15:0] addr);
+    return addr[15:7] == 9'h020 && addr[3:1] == 3'b010;
+  endfunction
+
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
+    int answer_limit = limit_register(addr) ? LIMIT_ANSWER : 32;
     @(posedge clk);
     #1;
     reg_req = '{valid: 1'b1, write: write, addr: addr, wdata: wdata};
     @(posedge clk);
     #1;
     reg_req.valid = 1'b0;
-    for (int wait_cycles = 0; wait_cycles < 32; wait_cycles++) begin
+    for (int wait_cycles = 0; wait_cycles < answer_limit; wait_cycles++) begin
       if (reg_rsp.ready) begin
         rdata = reg_rsp.rdata;
         error = reg_rsp.error;
+        if (limit_register(addr)) begin
+          if (wait_cycles + 1 < limit_answer_low)  limit_answer_low  = wait_cycles + 1;
+          if (wait_cycles + 1 > limit_answer_high) limit_answer_high = wait_cycles + 1;
+        end
         return;
       end
       @(posedge clk);
@@ -527,6 +659,8 @@ module ingress_tb;
         expected[id] = e;
         return;
       end
+      if (da[40])              e.flood = 1;
+      else if (!hit || outside) e.flood = 2;
     end
     e.expect_enqueue = 1'b1;
     e.mask = result;
@@ -557,11 +691,16 @@ module ingress_tb;
 
   task automatic check_results(input bit cells_back = 1'b1);
     for (int p = 0; p < 8; p++)
-      for (int n = 0; n < 11; n++)
+      for (int n = 0; n < 16; n++)
         if (stats[p][n] != expected_stats[p][n])
-          fail($sformatf("port %0d counter %0d is %0d, expected %0d", p, n, stats[p][n], expected_stats[p][n]));
-    foreach (expected[id])
-      if (expected[id].expect_enqueue && !expected[id].seen) fail($sformatf("frame %0d was not enqueued", id));
+          fail($sformatf("port %0d counter %0d is %0d, expected %0d", p, n > 10 ? n + 6 : n, stats[p][n],
+                         expected_stats[p][n]));
+    foreach (expected[id]) begin
+      if (expected[id].flood != 0 && !expected[id].judged)
+        fail($sformatf("flood frame %0d was neither enqueued nor released", id));
+      else if (expected[id].expect_enqueue && !expected[id].seen)
+        fail($sformatf("frame %0d was not enqueued", id));
+    end
     if (cells_back && free_list.size() != CELLS)
       fail($sformatf("%0d cells free after the traffic, expected %0d", free_list.size(), CELLS));
   endtask
@@ -874,8 +1013,8 @@ module ingress_tb;
     vlan_rd_en = 1'b0;
     if (vlan_rd_data != {8'h5a, 10'h3ff}) fail($sformatf("VLAN port b read %05x", vlan_rd_data));
     // unmapped addresses inside the ingress range
-    reg_access(1'b0, 16'h1004, 32'd0, value, error);
-    if (!error) fail("0x1004 answered without error");
+    reg_access(1'b0, 16'h1006, 32'd0, value, error);
+    if (!error) fail("0x1006 answered without error");
     reg_access(1'b1, 16'h1080, 32'd1, value, error);
     if (!error) fail("0x1080 answered without error");
   endtask
@@ -961,6 +1100,607 @@ module ingress_tb;
     check_results();
   endtask
 
+  // flood limit registers and the reference
+
+  localparam logic [47:0] BROADCAST = 48'hffff_ffff_ffff;
+  localparam logic [47:0] MULTICAST = 48'h0100_5e00_0001;
+
+  function automatic logic [15:0] limit_address(input int p, input int l);
+    return 16'h1004 + 16'(16 * p + l);
+  endfunction
+
+  function automatic logic [31:0] limit_value(input bit enable, input int rate, input int burst);
+    return {enable, 5'd0, 16'(burst), 10'(rate)};
+  endfunction
+
+  function automatic logic [31:0] limit_fields(input int p, input int l);
+    return limit_value(limits[p][l].enable, limits[p][l].rate, limits[p][l].burst);
+  endfunction
+
+  task automatic wait_window();
+    while (tick_phase() < 200 || tick_phase() > 500) step(1);
+  endtask
+
+  task automatic next_tick(input int ticks = 1, input int phase = 150);
+    int target = tick_now() + ticks;
+    while (tick_now() < target || tick_phase() < phase) step(1);
+  endtask
+
+  // writes a limit in the middle of a tick, so the reference can apply it between the refills
+  task automatic set_limit(input int p, input int l, input bit enable, input int rate, input int burst,
+                           input bit anywhere = 1'b0);
+    int tick;
+    if (!anywhere) wait_window();
+    tick = tick_now();
+    reg_write(limit_address(p, l), limit_value(enable, rate, burst));
+    if (!anywhere && tick_now() != tick) fail($sformatf("write of port %0d limit %0d answered a tick later", p, l));
+    refill_limits();
+    limits[p][l].enable = enable;
+    limits[p][l].rate   = rate;
+    limits[p][l].burst  = burst;
+  endtask
+
+  task automatic check_limit(input int p, input int l);
+    logic [31:0] value;
+    reg_read(limit_address(p, l), value);
+    if (value != limit_fields(p, l))
+      fail($sformatf("port %0d limit %0d reads %08x, expected %08x", p, l, value, limit_fields(p, l)));
+  endtask
+
+  // Frames are held at the table and answered together early in a chosen
+  // tick, so the reference knows the tick of every judge.
+  int held_requests;
+  int held_judges;
+
+  task automatic hold();
+    hold_responses = 1'b1;
+    held_requests  = requests;
+    held_judges    = judges;
+  endtask
+
+  task automatic answer_at(input int tick, input int frames, input int floods = -1);
+    if (floods < 0) floods = frames;
+    for (int c = 0; c < 20000 && requests - held_requests < frames; c++) step(1);
+    if (requests - held_requests != frames)
+      fail($sformatf("%0d of %0d held frames reached the table", requests - held_requests, frames));
+    if (tick_now() > tick) fail($sformatf("held frames complete in tick %0d, after tick %0d", tick_now(), tick));
+    while (tick_now() < tick || tick_phase() < 150) step(1);
+    hold_responses = 1'b0;
+    for (int c = 0; c < 2000 && judges - held_judges < floods; c++) step(1);
+    if (judges - held_judges != floods)
+      fail($sformatf("%0d of %0d held flood frames were judged", judges - held_judges, floods));
+  endtask
+
+  // frames of one port, held and answered together in the given tick
+  task automatic judge_burst(input int p, input logic [47:0] da, input int count, input int length, input int tick);
+    hold();
+    for (int i = 0; i < count; i++) send(p, da, station(100 + p), length);
+    answer_at(tick, count);
+  endtask
+
+  task automatic expect_judges(input int p, input int l, input string want);
+    if (judge_log[p][l] != want)
+      fail($sformatf("port %0d limit %0d judged %s, expected %s", p, l, judge_log[p][l], want));
+  endtask
+
+  // core reset: the fifos around the core close, the free list, table and
+  // counters start again, and the port registers and limits take their reset values
+  task automatic core_reset_start(input int length = 10);
+    #1;
+    rst = 1'b1;
+    rx_open = '0;
+    table_ready = 1'b0;
+    req_ready = 1'b0;
+    release_ready = 1'b0;
+    enq_ready = 1'b0;
+    rx_stat_ready = '0;
+    step(length);
+    for (int p = 0; p < 8; p++) begin
+      outbox[p].delete();
+      rx_fifo[p].delete();
+      source_word[p] = 0;
+      source_credit[p] = 0;
+      source_gap[p] = 0;
+      mode_shadow[p] = 4'b1010;
+      pvid_shadow[p] = 12'd1;
+      pcp_shadow[p]  = 3'd0;
+      for (int n = 0; n < 16; n++) begin
+        stats[p][n] = 0;
+        expected_stats[p][n] = 0;
+      end
+    end
+    free_list.delete();
+    for (int c = 0; c < CELLS; c++) begin
+      free_list.push_back(c);
+      cell_used[c] = 1'b0;
+    end
+    response_queue.delete();
+    response_due.delete();
+    expected.delete();
+    request_expected.delete();
+    clear_limits();
+    #1;
+  endtask
+
+  // ends the reset with a register access in the same cycle and returns its answer
+  task automatic core_reset_end(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output int answer);
+    rst = 1'b0;
+    reg_req = '{valid: 1'b1, write: write, addr: addr, wdata: wdata};
+    fork
+      begin
+        step(8);
+        rx_open = '1;
+        table_ready = 1'b1;
+        req_ready = 1'b1;
+      end
+    join_none
+    @(posedge clk);
+    #1;
+    reg_req.valid = 1'b0;
+    rdata = '0;
+    for (answer = 1; answer <= LIMIT_ANSWER; answer++) begin
+      if (reg_rsp.ready) begin
+        rdata = reg_rsp.rdata;
+        if (reg_rsp.error) fail($sformatf("access to %04x in the first cycle after reset refused", addr));
+        break;
+      end
+      @(posedge clk);
+      #1;
+    end
+    if (answer > LIMIT_ANSWER) fail($sformatf("access to %04x in the first cycle after reset not answered", addr));
+    step(10);
+  endtask
+
+  // flood limit cases
+
+  task automatic run_storm_refill();
+    int start, flood_start, flood_end;
+    base_config();
+    gate_responses = 1'b1;
+    // port 0 group limit at 100 Mb/s with a burst of 300 bytes
+    set_limit(0, GROUP, 1'b1, 100, 300);
+    start = tick_now();
+    // the bucket still holds the old burst, zero
+    judge_burst(0, BROADCAST, 1, 60, start);
+    // 100 tokens after one refill: 64 bytes pass and 36 are left
+    judge_burst(0, BROADCAST, 2, 60, start + 1);
+    // three more refills stop at the burst, which three frames of 100 bytes use exactly
+    judge_burst(0, BROADCAST, 4, 96, start + 4);
+    expect_judges(0, GROUP, "DPDPPPD");
+    // a lower burst cuts the bucket at the next refill, not at the write
+    next_tick(2, 150);
+    set_limit(0, GROUP, 1'b1, 100, 150);
+    judge_burst(0, BROADCAST, 1, 196, start + 6);
+    judge_burst(0, BROADCAST, 3, 60, start + 8);
+    expect_judges(0, GROUP, "DPDPPPDPPPD");
+    set_limit(0, GROUP, 1'b1, 100, 300);
+
+    // Port 0 floods at line rate for eleven ticks from 22 tokens, and more
+    // frames come in every tick than pass, so 64 * floor((22 + 11 * 100) / 64)
+    // bytes pass. Port 5 floods unknown unicast of random lengths against its
+    // own limit, and port 2 sends long frames below the highest rate against
+    // the largest burst, which must not wrap.
+    set_limit(5, UNKNOWN, 1'b1, 150, 1000);
+    set_limit(2, GROUP, 1'b0, 0, 65535);
+    next_tick(1, 200);
+    set_limit(2, GROUP, 1'b1, 1023, 65535);
+    for (int i = 0; i < 150; i++) send(0, BROADCAST, station(110), 60);
+    for (int i = 0; i < 70; i++) send(5, station(99), station(111), $urandom_range(60, 400));
+    for (int i = 0; i < 8; i++) send(2, MULTICAST, station(112), 1518);
+    flood_start = passed_bytes[0][GROUP];
+    next_tick(10, 760);
+    flood_end = passed_bytes[0][GROUP];
+    if (flood_end - flood_start != 64 * ((22 + 11 * 100) / 64))
+      fail($sformatf("port 0 passed %0d bytes in eleven ticks, expected %0d", flood_end - flood_start, 64 * ((22 + 11 * 100) / 64)));
+    if (outbox[0].size() == 0) fail("port 0 flood ended before the tenth tick");
+    settle();
+    if (passed_bytes[2][GROUP] != 8 * 1522) fail($sformatf("port 2 passed %0d bytes of its long frames", passed_bytes[2][GROUP]));
+    check_results();
+  endtask
+
+  task automatic run_storm_burst();
+    int start;
+    base_config();
+    gate_responses = 1'b1;
+    // port 1 unknown-unicast limit, a burst one byte short of a 100-byte frame
+    set_limit(1, UNKNOWN, 1'b1, 1023, 99);
+    start = tick_now();
+    for (int k = 1; k <= 3; k++) begin
+      judge_burst(1, station(99), 2, 96, start + k);
+    end
+    // a burst equal to the charge passes one frame a tick
+    set_limit(1, UNKNOWN, 1'b1, 1023, 100);
+    judge_burst(1, station(99), 3, 96, start + 4);
+    judge_burst(1, station(99), 2, 96, start + 5);
+    expect_judges(1, UNKNOWN, "DDDDDDPDDPD");
+    // the longest frame against bursts of its own charge and one byte less
+    set_limit(4, GROUP, 1'b1, 1023, 1522);
+    start = tick_now();
+    judge_burst(4, BROADCAST, 2, 1518, start + 4);
+    set_limit(4, GROUP, 1'b1, 1023, 1521);
+    start = tick_now();
+    judge_burst(4, BROADCAST, 2, 1518, start + 4);
+    expect_judges(4, GROUP, "PDDD");
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_rate_zero();
+    int start;
+    base_config();
+    gate_responses = 1'b1;
+    // 500 tokens from the disabled bucket, then no refill
+    set_limit(4, GROUP, 1'b0, 0, 500);
+    next_tick(1, 200);
+    set_limit(4, GROUP, 1'b1, 0, 500);
+    start = tick_now();
+    judge_burst(4, MULTICAST, 3, 96, start);
+    judge_burst(4, BROADCAST, 3, 96, start + 2);
+    judge_burst(4, BROADCAST, 2, 60, start + 5);
+    // written again with a rate: no tokens until the next refill
+    set_limit(4, GROUP, 1'b1, 200, 500);
+    start = tick_now();
+    judge_burst(4, BROADCAST, 1, 60, start);
+    judge_burst(4, BROADCAST, 4, 96, start + 1);
+    expect_judges(4, GROUP, "PPPPPDDDDPPDD");
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_burst_zero();
+    int start;
+    base_config();
+    gate_responses = 1'b1;
+    // trunk port 6, group limit at the highest rate and no burst; port 7, the same for unknown unicast
+    set_limit(6, GROUP, 1'b1, 1023, 0);
+    set_limit(7, UNKNOWN, 1'b1, 1023, 0);
+    start = tick_now();
+    for (int k = 1; k <= 3; k++) begin
+      hold();
+      for (int p = 6; p < 8; p++) begin
+        send(p, BROADCAST, station(100 + p), 60 + 100 * k, 1'b1, 12'd20, 3'd1);
+        send(p, MULTICAST, station(100 + p), 100, 1'b1, 12'd1, 3'd5);
+        send(p, station(99), station(100 + p), 300, 1'b1, 12'd20, 3'd0);
+      end
+      answer_at(start + 2 * k, 6);
+    end
+    expect_judges(6, GROUP, "DDDDDD");
+    expect_judges(6, UNKNOWN, "PPP");
+    expect_judges(7, GROUP, "PPPPPP");
+    expect_judges(7, UNKNOWN, "DDD");
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_disabled();
+    int tick;
+    base_config();
+    gate_responses = 1'b1;
+    table_port[{10'd5, station(1)}] = 1;
+    table_port[{10'd9, station(5)}] = 5;
+    table_port[{10'd5, station(6)}] = 6;
+    // every limit off, with fields that would drop nearly every frame
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) set_limit(p, l, 1'b0, 1, 64, 1'b1);
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < 6; p++) begin
+        int length = $urandom_range(60, 1518);
+        case (i % 5)
+          0: send(p, BROADCAST, station(100 + i), length);
+          1: send(p, MULTICAST, station(100 + i), length);
+          2: send(p, station(99), station(100 + i), length);
+          3: send(p, station(6), station(100 + i), length);
+          4: send(p, station(p < 4 ? 1 : 5), station(100 + i), length);
+        endcase
+      end
+    settle();
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++)
+        for (int i = 0; i < judge_log[p][l].len(); i++)
+          if (judge_log[p][l][i] != "P") begin
+            fail($sformatf("port %0d limit %0d judged %s while off", p, l, judge_log[p][l]));
+            break;
+          end
+    // judges of a limit that is off keep its tokens: enabled in the same tick with no rate, it passes one frame
+    wait_window();
+    tick = tick_now();
+    judge_burst(4, BROADCAST, 3, 60, tick);
+    set_limit(4, GROUP, 1'b1, 0, 64, 1'b1);
+    if (tick_now() != tick) fail("limit enabled a tick after the judges");
+    judge_burst(4, BROADCAST, 2, 60, tick_now() + 1);
+    if (judge_log[4][GROUP].substr(judge_log[4][GROUP].len() - 5, judge_log[4][GROUP].len() - 1) != "PPPPD")
+      fail($sformatf("port 4 group limit judged %s", judge_log[4][GROUP]));
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_classes();
+    int tick;
+    base_config();
+    gate_responses = 1'b1;
+    table_port[{10'd5, station(1)}] = 1;
+    table_port[{10'd5, station(6)}] = 6;
+    table_port[{10'd5, station(2)}] = 2;
+    table_port[{10'd5, station(3)}] = 3;
+    // port 2, vlan 10: group limit without tokens, then the unknown-unicast limit
+    for (int round = 0; round < 2; round++) begin
+      set_limit(2, GROUP, round == 0, 0, 0);
+      set_limit(2, UNKNOWN, round == 1, 0, 0);
+      hold();
+      send(2, BROADCAST, station(100), 60);
+      send(2, MULTICAST, station(101), 80);
+      send(2, station(99), station(102), 70);
+      send(2, station(6), station(103), 100);
+      send(2, station(1), station(104), 90);
+      send(2, station(2), station(105), 110);
+      send(2, station(1), 48'h0300_0000_0001, 60);
+      answer_at(tick_now() + 1, 7, 4);
+    end
+    expect_judges(2, GROUP, "DDPP");
+    expect_judges(2, UNKNOWN, "PPDD");
+    // a broadcast in a VLAN with no other member is a source drop
+    set_vlan(12'd50, 10'd11, 8'h02);
+    set_port(1, 1'b0, 12'd50, 3'd0);
+    set_limit(1, GROUP, 1'b1, 0, 0);
+    set_limit(1, UNKNOWN, 1'b1, 0, 0);
+    send(1, BROADCAST, station(106), 60);
+    send(1, station(99), station(107), 60);
+    // a frame the table could not take
+    set_limit(3, GROUP, 1'b1, 0, 0);
+    settle();
+    table_ready = 1'b0;
+    table_down_expected = 1'b1;
+    send(3, BROADCAST, station(108), 60);
+    settle();
+    table_ready = 1'b1;
+    table_down_expected = 1'b0;
+    step(10);
+    // each class spends its own bucket: 300 group and 200 unknown-unicast tokens
+    set_limit(3, GROUP, 1'b0, 0, 300);
+    set_limit(3, UNKNOWN, 1'b0, 0, 200);
+    next_tick(1, 200);
+    set_limit(3, GROUP, 1'b1, 0, 300);
+    set_limit(3, UNKNOWN, 1'b1, 0, 200);
+    hold();
+    send(3, BROADCAST, station(110), 96);
+    send(3, station(99), station(111), 96);
+    send(3, MULTICAST, station(112), 96);
+    send(3, station(3), station(113), 96);
+    send(3, station(6), station(114), 96);
+    send(3, station(1), station(115), 96);
+    send(3, BROADCAST, station(116), 96);
+    send(3, station(98), station(117), 96);
+    send(3, BROADCAST, station(118), 96);
+    answer_at(tick_now() + 2, 9, 7);
+    expect_judges(1, GROUP, "");
+    expect_judges(1, UNKNOWN, "");
+    expect_judges(3, GROUP, "PPPD");
+    expect_judges(3, UNKNOWN, "PPD");
+    settle();
+    check_results();
+  endtask
+
+  // a write while a long frame of its port is received
+  task automatic midframe_write(input int p, input int l, input logic [47:0] da, input bit enable,
+                                input int rate, input int burst);
+    next_tick(1, 150);
+    send(p, da, station(100 + p), 1500);
+    step(150);
+    set_limit(p, l, enable, rate, burst);
+    if (outbox[p].size() == 0) fail($sformatf("port %0d frame complete before the write", p));
+    settle();
+  endtask
+
+  task automatic run_storm_write_midframe();
+    base_config();
+    gate_responses = 1'b1;
+    // port 0: limit without tokens, turned off during the frame
+    set_limit(0, GROUP, 1'b1, 0, 0);
+    midframe_write(0, GROUP, BROADCAST, 1'b0, 0, 0);
+    expect_judges(0, GROUP, "P");
+    // port 1: 1,000 tokens held while off, turned on during a frame of 1,504 bytes
+    set_limit(1, UNKNOWN, 1'b0, 0, 1000);
+    midframe_write(1, UNKNOWN, station(99), 1'b1, 0, 1000);
+    // a higher burst during the frame adds no tokens
+    midframe_write(1, UNKNOWN, station(99), 1'b1, 0, 2000);
+    expect_judges(1, UNKNOWN, "DD");
+    // and a rate during the frame adds none before the next refill
+    next_tick(1, 150);
+    send(1, station(98), station(102), 1500);
+    step(150);
+    set_limit(1, UNKNOWN, 1'b1, 1023, 2000);
+    settle();
+    expect_judges(1, UNKNOWN, "DDP");
+    check_results();
+  endtask
+
+  task automatic run_storm_write_judge();
+    int write_cycles [$];
+    int judge_cycles [$];
+    int met = 0;
+    int tick;
+    base_config();
+    gate_responses = 1'b1;
+    // port 4 group limit with 1,000 tokens and no refill
+    set_limit(4, GROUP, 1'b0, 0, 1000);
+    next_tick(1, 200);
+    set_limit(4, GROUP, 1'b1, 0, 1000);
+    set_limit(4, UNKNOWN, 1'b1, 0, 0);
+    hold();
+    for (int i = 0; i < 16; i++) send(4, BROADCAST, station(100), 96);
+    tick = tick_now() + 3;
+    // writes that change no judge meet the sixteen judges, before and after them
+    fork
+      answer_at(tick, 16);
+      begin
+        while (tick_now() < tick || tick_phase() < 140) step(1);
+        for (int i = 0; i < 24; i++) begin
+          write_cycles.push_back(cycle);
+          case (i % 3)
+            0: set_limit(4, GROUP, 1'b1, i == 21 ? 0 : 5 * i, i == 21 ? 1000 : 700 + 50 * i, 1'b1);
+            1: set_limit(4, UNKNOWN, 1'b1, i, 0, 1'b1);
+            2: set_limit(5, GROUP, 1'b0, i, 100 * i, 1'b1);
+          endcase
+        end
+      end
+      begin
+        int seen = judges;
+        for (int c = 0; c < 1500; c++) begin
+          if (judges != seen) judge_cycles.push_back(cycle);
+          seen = judges;
+          step(1);
+        end
+      end
+    join
+    expect_judges(4, GROUP, "PPPPPPPPPPDDDDDD");
+    foreach (write_cycles[w])
+      foreach (judge_cycles[j])
+        if (write_cycles[w] <= judge_cycles[j] && judge_cycles[j] - write_cycles[w] <= 8) begin
+          met++;
+          break;
+        end
+    $display("storm_write_judge: %0d of 24 writes issued within 8 cycles before a judge's outcome", met);
+    if (met == 0) fail("no write met a judge");
+    // the bucket is empty and the last write left no rate
+    judge_burst(4, BROADCAST, 2, 60, tick_now() + 1);
+    expect_judges(4, GROUP, "PPPPPPPPPPDDDDDDDD");
+    check_limit(4, GROUP);
+    check_limit(4, UNKNOWN);
+    check_limit(5, GROUP);
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_core_reset();
+    logic [31:0] value;
+    int answer;
+    base_config();
+    gate_responses = 1'b1;
+    set_limit(0, GROUP, 1'b1, 100, 300);
+    set_limit(1, UNKNOWN, 1'b1, 50, 200);
+    set_limit(2, GROUP, 1'b0, 10, 2000);
+    for (int i = 0; i < 40; i++) begin
+      send(0, BROADCAST, station(100), 60 + 8 * i);
+      send(1, station(99), station(101), 60);
+      send(2, MULTICAST, station(102), 100);
+    end
+    next_tick(2, 400);
+    // reset in mid-traffic, then a read in the first cycle after it
+    core_reset_start();
+    core_reset_end(1'b0, limit_address(0, GROUP), '0, value, answer);
+    $display("storm_core_reset: read in the first cycle after reset answered after %0d cycles", answer);
+    if (value != 32'd0) fail($sformatf("port 0 group limit reads %08x after reset", value));
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) check_limit(p, l);
+    base_config();
+    // the clear left no tokens: enabled before the first refill without a rate, nothing passes
+    if (tick_now() != 0) fail("configuration after reset took a tick");
+    set_limit(0, GROUP, 1'b1, 0, 300);
+    judge_burst(0, BROADCAST, 2, 60, tick_now() + 1);
+    // a limit off since the reset holds its burst after the first refill
+    set_limit(1, UNKNOWN, 1'b0, 0, 128);
+    next_tick(1, 200);
+    set_limit(1, UNKNOWN, 1'b1, 0, 128);
+    judge_burst(1, station(99), 3, 60, tick_now());
+    expect_judges(0, GROUP, "DD");
+    expect_judges(1, UNKNOWN, "PPD");
+    settle();
+    check_results();
+    // a write in the first cycle after a reset is kept
+    core_reset_start(3);
+    core_reset_end(1'b1, limit_address(2, GROUP), limit_value(1'b1, 5, 64), value, answer);
+    $display("storm_core_reset: write in the first cycle after reset answered after %0d cycles", answer);
+    limits[2][GROUP] = '{enable: 1'b1, rate: 5, burst: 64, tokens: 0};
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) check_limit(p, l);
+    base_config();
+    send(2, BROADCAST, station(105), 60);
+    settle();
+    check_results();
+  endtask
+
+  // cuts a long broadcast of port 3 by closing its receive fifo
+  task automatic cut_frame(input int closed_cycles);
+    send(3, BROADCAST, station(100), 1500, .predict(1'b0));
+    step(300);
+    if (outbox[3].size() == 0) fail("port 3 frame complete before the cut");
+    rx_open[3] = 1'b0;
+    expected_stats[3][5]++;
+    step(20);
+    rx_fifo[3].delete();
+    outbox[3].delete();
+    source_word[3] = 0;
+    step(closed_cycles);
+    rx_open[3] = 1'b1;
+  endtask
+
+  task automatic run_storm_rx_reset();
+    int tick;
+    base_config();
+    gate_responses = 1'b1;
+    // port 3 group limit full at 1,000 tokens, 50 Mb/s
+    set_limit(3, GROUP, 1'b0, 0, 1000);
+    next_tick(1, 200);
+    set_limit(3, GROUP, 1'b1, 50, 1000);
+    // judged, the cut frame would pass and spend tokens
+    cut_frame(100);
+    judge_burst(3, BROADCAST, 11, 96, tick_now() + 2);
+    // spent, cut, and closed for four ticks, which still refill the bucket
+    tick = tick_now();
+    cut_frame(4 * TICK);
+    judge_burst(3, BROADCAST, 6, 96, tick + 5);
+    expect_judges(3, GROUP, "PPPPPPPPPPDPPDDDD");
+    settle();
+    check_results();
+  endtask
+
+  task automatic run_storm_registers();
+    logic [31:0] value;
+    bit error;
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) check_limit(p, l);
+    // a different value in every register, then all read back
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++)
+        set_limit(p, l, (p + l) % 2, 1023 - 37 * (2 * p + l), 65535 - 4111 * (2 * p + l), 1'b1);
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) check_limit(p, l);
+    // every bit on its own, and the unused bits 30:26
+    for (int b = 0; b < 32; b++)
+      for (int l = 0; l < 2; l++) begin
+        logic [31:0] want = (32'd1 << b) & 32'h83ff_ffff;
+        reg_write(limit_address(7 - b % 8, l), 32'd1 << b);
+        reg_read(limit_address(7 - b % 8, l), value);
+        if (value != want) fail($sformatf("limit %04x written %08x reads %08x", limit_address(7 - b % 8, l), 32'd1 << b, value));
+      end
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) begin
+        reg_write(limit_address(p, l), 32'hffff_ffff);
+        reg_read(limit_address(p, l), value);
+        if (value != 32'h83ff_ffff) fail($sformatf("limit %04x written ffffffff reads %08x", limit_address(p, l), value));
+        limits[p][l] = '{enable: 1'b1, rate: 1023, burst: 65535, tokens: 0};
+      end
+    // offsets 6 to 15 answer an error and change nothing
+    for (int p = 0; p < 8; p++)
+      for (int offset = 6; offset < 16; offset++) begin
+        reg_access(1'b1, 16'h1000 + 16'(16 * p + offset), 32'd0, value, error);
+        if (!error) fail($sformatf("write of %04x answered without error", 16'h1000 + 16 * p + offset));
+        reg_access(1'b0, 16'h1000 + 16'(16 * p + offset), 32'd0, value, error);
+        if (!error) fail($sformatf("read of %04x answered without error", 16'h1000 + 16 * p + offset));
+      end
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 2; l++) check_limit(p, l);
+    // the port registers beside them keep their values
+    reg_read(16'h1030, value);
+    if (value != 32'h0000_000a) fail($sformatf("PORT_MODE reads %08x after the limit writes", value));
+    reg_read(16'h1071, value);
+    if (value != 32'd1) fail($sformatf("PORT_PVID reads %08x after the limit writes", value));
+    reg_read(16'h1013, value);
+    if (value != 32'h0100_0100) fail($sformatf("PORT_QUEUE_LIMIT reads %08x after the limit writes", value));
+    $display("storm_registers: limit registers answered in %0d to %0d cycles", limit_answer_low, limit_answer_high);
+  endtask
+
   initial begin
     rx_open = '0;
     link_up = '0;
@@ -997,6 +1737,17 @@ module ingress_tb;
       "registers":       run_registers();
       "seq_mismatch":    run_seq_mismatch();
       "recall":          run_recall();
+      "storm_refill":         run_storm_refill();
+      "storm_burst":          run_storm_burst();
+      "storm_rate_zero":      run_storm_rate_zero();
+      "storm_burst_zero":     run_storm_burst_zero();
+      "storm_disabled":       run_storm_disabled();
+      "storm_classes":        run_storm_classes();
+      "storm_write_midframe": run_storm_write_midframe();
+      "storm_write_judge":    run_storm_write_judge();
+      "storm_core_reset":     run_storm_core_reset();
+      "storm_rx_reset":       run_storm_rx_reset();
+      "storm_registers":      run_storm_registers();
       default:           fail({"unknown case ", scenario});
     endcase
     $display("%s: %0d enqueued, %0d released, %0d requests, %0d errors",

@@ -33,6 +33,8 @@ CASES = [
     "registers", "access_trunk", "priority_tagged", "policy_drops", "bad_frames", "runt",
     "table_not_ready", "table_reset", "pending_full", "outside_vlan", "dest_source", "link_down",
     "no_free_cell", "seq_mismatch", "recall", "line_rate", "mixed",
+    "storm_refill", "storm_burst", "storm_rate_zero", "storm_burst_zero", "storm_disabled", "storm_classes",
+    "storm_write_midframe", "storm_write_judge", "storm_core_reset", "storm_rx_reset", "storm_registers",
 ]
 
 # case, extra plusargs, text that must appear in the output

@@ -942,15 +942,20 @@ module egress_tb;
     expect_free_all();
   endtask
 
+  // receive-side code c is read as counter c, and code 11 as counter 17
+  function automatic int rx_counter(input int code);
+    return code == 11 ? 17 : code;
+  endfunction
+
   task automatic test_rx_stats();
-    int sums[8][11];
+    int sums[8][12];
     int cycle_count = 0;
     int value;
     bit error;
     default_policy();
     reset_core();
     wait_ready();
-    for (int p = 0; p < 8; p++) for (int n = 0; n < 11; n++) sums[p][n] = 0;
+    for (int p = 0; p < 8; p++) for (int n = 0; n < 12; n++) sums[p][n] = 0;
     // every port asks every cycle, so the arbiter is saturated
     fork
       begin
@@ -960,7 +965,7 @@ module egress_tb;
             if (stat_fired[p]) sums[p][rx_stat_counter[p]] += rx_stat_amount[p];
             if (!rx_stat_valid[p] || stat_fired[p]) begin
               rx_stat_valid[p]   <= 1'b1;
-              rx_stat_counter[p] <= 4'($urandom_range(0, 10));
+              rx_stat_counter[p] <= 4'($urandom_range(0, 11));
               rx_stat_amount[p]  <= 11'($urandom_range(1, 1522));
             end
           end
@@ -982,21 +987,80 @@ module egress_tb;
       begin
         // reads in the middle of the updates must still answer
         for (int k = 0; k < 10; k++) begin
-          reg_read(32'h2000 + 32 * (k % 8) + k % 11, value);
+          reg_read(32'h2000 + 32 * (k % 8) + rx_counter(k % 12), value);
           cycles(100);
         end
       end
     join
     cycles(20);
     for (int p = 0; p < 8; p++)
-      for (int n = 0; n < 11; n++) expect_counter(p, n, sums[p][n], "receive statistics");
+      for (int n = 0; n < 12; n++) expect_counter(p, rx_counter(n), sums[p][n], "receive statistics");
     // unmapped addresses in the egress range answer error
-    reg_access(0, 32'h2000 + 17, 0, value, error);
-    check(error, "counter 17 did not answer error");
+    reg_access(0, 32'h2000 + 18, 0, value, error);
+    check(error, "counter 18 did not answer error");
+    reg_access(0, 32'h2000 + 32 * 7 + 31, 0, value, error);
+    check(error, "counter 31 of port 7 did not answer error");
     reg_access(0, 32'h1105, 0, value, error);
     check(error, "0x1105 did not answer error");
     reg_access(0, 32'h2100, 0, value, error);
     check(error, "0x2100 did not answer error");
+    expect_free_all();
+  endtask
+
+  // every counter read while the clear after a core reset runs, from its first cycle, reads zero
+  task automatic test_stats_first_read();
+    int  value, waited, during_clear = 0;
+    time released;
+    default_policy();
+    set_vlan(90, 3, 8'hff);
+    reset_core();
+    wait_ready();
+    // counts in every receive counter of ports 6 and 7, and sent frames on both
+    for (int code = 0; code < 12; code++)
+      for (int p = 6; p < 8; p++) begin
+        @(negedge clk);
+        rx_stat_valid[p]   <= 1'b1;
+        rx_stat_counter[p] <= 4'(code);
+        rx_stat_amount[p]  <= 11'(100 + code);
+        do @(negedge clk); while (!stat_fired[p]);
+        rx_stat_valid[p] <= 1'b0;
+      end
+    for (int k = 0; k < 8; k++) submit(make_frame(60 + 10 * k, 1'b0, 90, 3, 0, k % 6, 8'hc0));
+    drain();
+    for (int p = 6; p < 8; p++) begin
+      for (int code = 0; code < 12; code++) expect_counter(p, rx_counter(code), 100 + code, "before the reset");
+      expect_counter(p, 11, 8, "before the reset");
+    end
+
+    // a read in the first cycle after the reset, of a counter the clear reaches late
+    @(negedge clk);
+    rst <= 1'b1;
+    cycles(8);
+    rst <= 1'b0;
+    released = $time;
+    reg_req.valid <= 1'b1;
+    reg_req.write <= 1'b0;
+    reg_req.addr  <= 16'h2000 + 16'(32 * 7 + 17);
+    @(negedge clk);
+    reg_req.valid <= 1'b0;
+    waited = 1;
+    while (!reg_rsp.ready && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(reg_rsp.ready && !reg_rsp.error, "counter read in the first cycle after reset not answered");
+    check(reg_rsp.rdata == 0, $sformatf("port 7 counter 17 reads %0d in the first cycle after reset", reg_rsp.rdata));
+    // then every counter of ports 7 and 6 in turn, most of them while the clear runs
+    for (int p = 7; p >= 6; p--)
+      for (int n = 0; n < 18; n++) begin
+        if ($time - released < 128 * 10) during_clear++;
+        read_counter(p, n, value);
+        check(value == 0, $sformatf("port %0d counter %0d reads %0d after reset", p, n, value));
+      end
+    $display("stats_first_read: first read answered after %0d cycles, %0d of 36 more reads issued within the clear",
+             waited, during_clear);
+    check(during_clear >= 18, "too few reads during the clear");
+    wait_ready();
     expect_free_all();
   endtask
 
@@ -1035,6 +1099,7 @@ module egress_tb;
     `RUN("link_down", test_link_down())
     `RUN("release", test_release())
     `RUN("rx_stats", test_rx_stats())
+    `RUN("stats_first_read", test_stats_first_read())
 
     $display("%0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", passed, failed);

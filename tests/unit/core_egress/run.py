@@ -29,7 +29,8 @@ RTL = [
 ]
 
 CASES = ["reset_rebuild", "line_rate", "mixed_rate", "flood", "queue_limit", "priority", "tags",
-         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "release", "rx_stats"]
+         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "release", "rx_stats",
+         "stats_first_read"]
 
 READER = "rtl/core/egress_reader.sv"
 FAULTS = [

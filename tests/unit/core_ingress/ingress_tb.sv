@@ -171,6 +171,9 @@ module ingress_tb;
   string  judge_log [8][2];
   int     passed_bytes [8][2];
   int     judges = 0;
+  // one limit whose frames are judged at any phase of the tick, checked by its totals
+  int     loose_port = -1;
+  int     loose_limit = -1;
 
   always @(posedge clk) if (rst) reset_end = cycle + 1;
 
@@ -213,13 +216,15 @@ module ingress_tb;
     return tick_phase() < 120 || tick_phase() > TICK - 20;
   endfunction
 
-  function automatic void judge_frame(input int id);
+  function automatic void judge_frame(input int id, input bit enqueued);
     int  p = int'(expected[id].desc.port);
     int  l = expected[id].flood - 1;
     int  charge = int'(expected[id].desc.length) + 4;
     bit  passed = 1'b1;
     refill_limits();
-    if (limits[p][l].enable) begin
+    if (p == loose_port && l == loose_limit) begin
+      passed = enqueued;
+    end else if (limits[p][l].enable) begin
       if (near_tick())
         fail($sformatf("frame %0d judged at phase %0d of a tick, too close to the refill to predict", id, tick_phase()));
       passed = limits[p][l].tokens >= charge;
@@ -242,7 +247,7 @@ module ingress_tb;
     int id = $isunknown(row[31:0]) ? -1 : int'(row[31:0]);
     int cells = walk_free(head, "release");
     if (id < 0 || !expected.exists(id) || expected[id].flood == 0 || expected[id].judged) return;
-    judge_frame(id);
+    judge_frame(id, 1'b0);
     if (expected[id].expect_enqueue) fail($sformatf("frame %0d released, but its limit passes it", id));
     if (cells != (int'(expected[id].desc.length) + 63) / 64)
       fail($sformatf("frame %0d of %0d bytes released %0d cells", id, expected[id].desc.length, cells));
@@ -293,7 +298,7 @@ module ingress_tb;
       frame_t frame;
       expect_t e = expected[id];
       if (e.flood != 0 && !e.judged) begin
-        judge_frame(id);
+        judge_frame(id, 1'b1);
         e = expected[id];
       end
       if (!e.expect_enqueue) fail($sformatf("frame %0d enqueued but should be dropped", id));
@@ -1296,6 +1301,28 @@ module ingress_tb;
     if (outbox[0].size() == 0) fail("port 0 flood ended before the tenth tick");
     settle();
     if (passed_bytes[2][GROUP] != 8 * 1522) fail($sformatf("port 2 passed %0d bytes of its long frames", passed_bytes[2][GROUP]));
+
+    // Answers no longer held, so port 0 is judged at every phase of the
+    // tick, next to the refill too, from 40 tokens and far below its burst.
+    // In the middle of tick n exactly 64 * floor((40 + n * 100) / 64) bytes
+    // have passed, whichever side of a refill each judge fell.
+    set_limit(0, GROUP, 1'b0, 0, 40);
+    next_tick(1, 200);
+    set_limit(0, GROUP, 1'b1, 100, 65535);
+    gate_responses = 1'b0;
+    loose_port = 0;
+    loose_limit = GROUP;
+    start = tick_now();
+    flood_start = passed_bytes[0][GROUP];
+    for (int i = 0; i < 150; i++) send(0, BROADCAST, station(120), 60);
+    for (int n = 1; n <= 10; n++) begin
+      next_tick(1, 400);
+      if (passed_bytes[0][GROUP] - flood_start != 64 * ((40 + n * 100) / 64))
+        fail($sformatf("port 0 passed %0d bytes by tick %0d, expected %0d", passed_bytes[0][GROUP] - flood_start, n,
+                       64 * ((40 + n * 100) / 64)));
+    end
+    if (outbox[0].size() == 0) fail("port 0 flood ended before the tenth tick");
+    settle();
     check_results();
   endtask
 

@@ -1330,17 +1330,16 @@ module ingress_tb;
     int start;
     base_config();
     gate_responses = 1'b1;
-    // port 1 unknown-unicast limit, a burst one byte short of a 100-byte frame
+    // port 1 unknown-unicast limit with a burst of 99 bytes: never a 100-byte frame, once a 99-byte one
     set_limit(1, UNKNOWN, 1'b1, 1023, 99);
     start = tick_now();
-    for (int k = 1; k <= 3; k++) begin
-      judge_burst(1, station(99), 2, 96, start + k);
-    end
+    for (int k = 1; k <= 3; k++) judge_burst(1, station(99), 2, 96, start + k);
+    judge_burst(1, station(99), 2, 95, start + 4);
     // a burst equal to the charge passes one frame a tick
     set_limit(1, UNKNOWN, 1'b1, 1023, 100);
-    judge_burst(1, station(99), 3, 96, start + 4);
-    judge_burst(1, station(99), 2, 96, start + 5);
-    expect_judges(1, UNKNOWN, "DDDDDDPDDPD");
+    judge_burst(1, station(99), 3, 96, start + 5);
+    judge_burst(1, station(99), 2, 96, start + 6);
+    expect_judges(1, UNKNOWN, "DDDDDDPDPDDPD");
     // the longest frame against bursts of its own charge and one byte less
     set_limit(4, GROUP, 1'b1, 1023, 1522);
     start = tick_now();
@@ -1362,15 +1361,16 @@ module ingress_tb;
     next_tick(1, 200);
     set_limit(4, GROUP, 1'b1, 0, 500);
     start = tick_now();
-    judge_burst(4, MULTICAST, 3, 96, start);
-    judge_burst(4, BROADCAST, 3, 96, start + 2);
+    judge_burst(4, MULTICAST, 3, 97, start);
+    judge_burst(4, BROADCAST, 2, 97, start + 2);
+    judge_burst(4, BROADCAST, 1, 92, start + 3);
     judge_burst(4, BROADCAST, 2, 60, start + 5);
     // written again with a rate: no tokens until the next refill
     set_limit(4, GROUP, 1'b1, 200, 500);
     start = tick_now();
     judge_burst(4, BROADCAST, 1, 60, start);
     judge_burst(4, BROADCAST, 4, 96, start + 1);
-    expect_judges(4, GROUP, "PPPPPDDDDPPDD");
+    expect_judges(4, GROUP, "PPPPDPDDDPPDD");
     settle();
     check_results();
   endtask

@@ -171,6 +171,7 @@ module ingress_tb;
   string  judge_log [8][2];
   int     passed_bytes [8][2];
   int     judges = 0;
+  int     judge_cycles [$];
   // one limit whose frames are judged at any phase of the tick, checked by its totals
   int     loose_port = -1;
   int     loose_limit = -1;
@@ -232,6 +233,7 @@ module ingress_tb;
     end
     expected[id].judged = 1'b1;
     judges++;
+    judge_cycles.push_back(cycle);
     judge_log[p][l] = {judge_log[p][l], passed ? "P" : "D"};
     if (passed) begin
       passed_bytes[p][l] += charge;
@@ -1544,7 +1546,6 @@ module ingress_tb;
 
   task automatic run_storm_write_judge();
     int write_cycles [$];
-    int judge_cycles [$];
     int met = 0;
     int tick;
     base_config();
@@ -1569,14 +1570,6 @@ module ingress_tb;
             1: set_limit(4, UNKNOWN, 1'b1, i, 0, 1'b1);
             2: set_limit(5, GROUP, 1'b0, i, 100 * i, 1'b1);
           endcase
-        end
-      end
-      begin
-        int seen = judges;
-        for (int c = 0; c < 1500; c++) begin
-          if (judges != seen) judge_cycles.push_back(cycle);
-          seen = judges;
-          step(1);
         end
       end
     join

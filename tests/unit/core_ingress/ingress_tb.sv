@@ -210,9 +210,9 @@ module ingress_tb;
             limits[p][l].tokens += limits[p][l].rate;
   endfunction
 
-  // A judge is taken a few cycles before its frame leaves stage b, and the
-  // refill sweep runs in the first 80 cycles of a tick. The reference judges
-  // at the enqueue or release, so it needs both away from the tick.
+  // A judge is taken a few cycles before its frame leaves stage b, and judges
+  // wait while the refill of a tick runs. The reference judges at the enqueue
+  // or release, so both must be well away from the tick.
   function automatic bit near_tick();
     return tick_phase() < 120 || tick_phase() > TICK - 20;
   endfunction

@@ -227,7 +227,8 @@ module ingress_tb;
     if (p == loose_port && l == loose_limit) begin
       passed = enqueued;
     end else if (limits[p][l].enable) begin
-      if (near_tick())
+      // with no rate and tokens within the burst the refill changes nothing
+      if (near_tick() && (limits[p][l].rate != 0 || limits[p][l].tokens > limits[p][l].burst))
         fail($sformatf("frame %0d judged at phase %0d of a tick, too close to the refill to predict", id, tick_phase()));
       passed = limits[p][l].tokens >= charge;
       if (passed) limits[p][l].tokens -= charge;
@@ -1622,6 +1623,30 @@ module ingress_tb;
     check_limit(4, GROUP);
     check_limit(4, UNKNOWN);
     check_limit(5, GROUP);
+
+    // Writes and judges that both wait through the refill of a tick are taken
+    // one at a time. The limit has no rate and a burst above its tokens, so
+    // the refill leaves it as it is and a judge may fall on either side.
+    set_limit(4, GROUP, 1'b0, 0, 1000);
+    next_tick(1, 200);
+    set_limit(4, GROUP, 1'b1, 0, 1000);
+    gate_responses = 1'b0;
+    hold();
+    for (int i = 0; i < 12; i++) send(4, BROADCAST, station(102), 96);
+    for (int c = 0; c < 20000 && requests - held_requests < 12; c++) step(1);
+    while (tick_phase() < 780) step(1);
+    fork
+      begin
+        hold_responses = 1'b0;
+        for (int c = 0; c < 2000 && judges - held_judges < 12; c++) step(1);
+      end
+      begin
+        while (tick_phase() < 790) step(1);
+        for (int i = 0; i < 8; i++) set_limit(4, GROUP, 1'b1, 0, 1000 + 100 * i, 1'b1);
+      end
+    join
+    expect_judges(4, GROUP, "PPPPPPPPPPDDDDDDDDPPPPPPPPPPDD");
+    check_limit(4, GROUP);
     settle();
     check_results();
   endtask
@@ -1753,6 +1778,8 @@ module ingress_tb;
     reg_read(16'h1013, value);
     if (value != 32'h0100_0100) fail($sformatf("PORT_QUEUE_LIMIT reads %08x after the limit writes", value));
     $display("storm_registers: limit registers answered in %0d to %0d cycles", limit_answer_low, limit_answer_high);
+    settle();
+    check_results();
   endtask
 
   initial begin

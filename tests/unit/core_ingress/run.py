@@ -26,6 +26,7 @@ RTL = [
     "rtl/core/ingress_port.sv",
     "rtl/core/port_policy.sv",
     "rtl/core/vlan_table.sv",
+    "rtl/core/ingress_storm.sv",
     "rtl/core/ingress.sv",
 ]
 
@@ -93,7 +94,7 @@ FAULTS = [
      "b_table_drop  <= !a_seq_ok;",
      ["table_reset"]),
     ("pending_room_ignored", TOP,
-     "else     pending_room <= (pending_write - pending_read) < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",
+     "else     pending_room <= pending_fill < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);",
      "else     pending_room <= 1'b1;",
      ["pending_full"]),
     ("chain_end_not_deferred", PORT,

@@ -31,7 +31,7 @@ RTL = [
 
 CASES = ["reset_rebuild", "line_rate", "mixed_rate", "flood", "queue_limit", "priority", "tags",
          "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "fifo_reset", "reset_counters", "release",
-         "rx_stats"]
+         "rx_stats", "stats_first_read"]
 
 READER = "rtl/core/egress_reader.sv"
 FAULTS = [

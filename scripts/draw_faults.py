@@ -24,6 +24,7 @@ GROUPS = {
     "top": re.compile(r"^rtl/top/\w+\.sv$"),
     "ingress": re.compile(r"^rtl/core/(ingress\w*|vlan_table|port_policy)\.sv$"),
     "toplevel": re.compile(r"^(rtl/top/switch_top|rtl/core/switch_core|rtl/core/core_regs)\.sv$"),
+    "storm": re.compile(r"^rtl/core/ingress_storm\.sv$"),
 }
 
 DEFAULT_COUNTS = {"constraints": 2, "flow": 1, "common": 1, "port": 2, "core": 2, "table": 3, "mgmt": 2,

@@ -953,18 +953,21 @@ module ingress_tb;
   endtask
 
   // Held responses released at once, so that decisions follow each other as
-  // fast as stage b allows, while port 6 sends no statistics. Every frame is
-  // an outside hit (counter 10), alternately released as a source drop
-  // (counter 9) and enqueued.
+  // fast as stage b allows, while port 6 sends no statistics. The frames are
+  // alternately an outside hit released as a source drop (counters 9 and 10)
+  // and a known destination enqueued, because a flooded frame would wait in
+  // stage b for its flood limit.
   task automatic run_decision_burst();
     int waited = 0;
-    int enqueued_before;
+    int released_before, enqueued_before;
     base_config();
     set_vlan(12'd50, 10'd5, 8'h40);
     table_port[{10'd5, station(0)}] = 0;
+    table_port[{10'd5, station(2)}] = 2;
     hold_responses = 1'b1;
     for (int i = 0; i < 24; i++)
-      send(6, station(0), station(100 + i), 60, 1'b1, i % 2 == 0 ? 12'd50 : 12'd20, 3'd1);
+      send(6, i % 2 == 0 ? station(0) : station(2), station(100 + i), 60, 1'b1,
+           i % 2 == 0 ? 12'd50 : 12'd20, 3'd1);
     while (requests < 24 && waited < 20000) begin
       step(1);
       waited++;
@@ -972,13 +975,15 @@ module ingress_tb;
     if (requests != 24) fail($sformatf("%0d requests waiting, expected 24", requests));
     step(20);
     stat_hold = 8'h40;
+    released_before = releases;
     enqueued_before = enqueues;
     hold_responses = 1'b0;
     step(400);
-    // The first count waits in the register toward egress, and the fourth
-    // released frame fills counter 10, which stops the decisions.
-    if (enqueues - enqueued_before != 3)
-      fail($sformatf("%0d frames enqueued with the counters held, expected 3", enqueues - enqueued_before));
+    // The first count waits in the register toward egress, and the seventh
+    // source drop fills counter 10, which stops the decisions.
+    if (releases - released_before != 7 || enqueues - enqueued_before != 6)
+      fail($sformatf("%0d frames released and %0d enqueued with the counters held, expected 7 and 6",
+                     releases - released_before, enqueues - enqueued_before));
     stat_hold = '0;
     settle();
     check_results();

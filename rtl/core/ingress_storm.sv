@@ -105,7 +105,8 @@ module ingress_storm (
   // Port A of the token RAM reads in the first cycle of an operation and
   // writes T + R or T - L in the last. Port B writes the burst, so the
   // refill min(B, T + R) is a choice of write port, not a multiplexer.
-  // No cycle reads an entry that is being written, which no_rw_check states.
+  // The data of a read that meets a write of its entry are never used,
+  // which no_rw_check tells synthesis.
   (* ram_style = "block", no_rw_check *) logic [15:0] tokens [0:15];
   (* ram_style = "block", no_rw_check *) limit_t      limits [0:15];
   logic [15:0] tokens_out;

@@ -101,5 +101,50 @@ and 3 and is missed by 0.08 MHz on seed 1. An earlier commit of the same
 logic (9d8f9a9, the wait term of `b_advance` written first) gave 112.64 MHz
 on seed 1, also on the egress admission path.
 
-Not run: the full device route (`make pnr`) with the change, seeds 4 and
-beyond, and the static-placer comparison against the heap placer.
+## The charge increment back in logic
+
+After this record the charge table was taken out of its block RAM again
+(e1bc52a). A block RAM that adds one to a 9-bit number only moves cells
+from one column of the budget to another, and it hides 14 cells that the
+change does need. The charge is now a 10-bit increment registered beside
+the entry's read. The limiter then takes 122 logic cells and 169
+flip-flops alone (189.9 MHz) and two block RAMs.
+
+The figures of the change as it stands were taken on main just before the
+limiter's merge (71dcbce, with every headroom commit before it) and just
+after the limiter, its tests and the increment (e739e89), each on a clean
+export. The whole design is `make synth pack`.
+
+| Unit | 71dcbce | e739e89 | Growth | FF growth |
+|---|---|---|---|---|
+| `ingress`, logic cells | 5,401 | 5,685 | 284 | 210 |
+| `switch_core`, logic cells | 15,703 | 15,929 | 226 | 215 |
+| `switch_top`, logic cells after packing | 37,181 | 37,443 | 262 | 215 |
+| `switch_top`, Yosys LUT4 + 2 CCU2C | 34,166 | 34,408 | 242 | 215 |
+| `ingress_port`, logic cells | 338 | 344 | 6 | 3 |
+
+```
+switch_top 71dcbce: TRELLIS_FF: 29123/83640  TRELLIS_COMB: 37181/83640  DP16KD: 154/208
+switch_top e739e89: TRELLIS_FF: 29338/83640  TRELLIS_COMB: 37443/83640  DP16KD: 156/208
+ingress    71dcbce: TRELLIS_FF:  5603/83640  TRELLIS_COMB:  5401/83640
+ingress    e739e89: TRELLIS_FF:  5813/83640  TRELLIS_COMB:  5685/83640
+```
+
+The whole design, which counts every cell of the change wherever it sits,
+grows by 262 logic cells and 215 flip-flops against the 270 and 429 of
+the tenth, and `switch_core` by 226. The flip-flop budget is met with a
+margin of half. `ingress` alone grew by 284 cells, 14 over the tenth. Its
+other logic did not change between the two commits beyond the lines of
+the limiter's wait and count, so the spread of 58 cells between the three
+measures is the remapping of unchanged logic that the trials above saw.
+The tenth is therefore met on the whole design with 8 cells to spare and
+missed on one of three measures, and no measure has a margin wider than
+the noise of synthesis.
+
+Out of context at 133 MHz, seed 1, `ingress` reached 149.0 MHz before and
+142.0 after, and `switch_core` 124.8 and 116.4, the latter on the egress
+admission and free-list paths of the table above.
+
+Not run: seeds 2 and 3 out of context for 71dcbce and e739e89, and the
+static-placer comparison against the heap placer. The full-device routes
+are in the route records of the release.

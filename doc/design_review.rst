@@ -303,6 +303,27 @@ Faults found during the work
        never left, less those cut), planted fault
        ``recall_drop_not_reported``; the egress balance check of
        ``tb_vlan``, which failed before the fix
+   * - F16
+     - A tx_clk reset cleared the frames still in a transmit FIFO, and they
+       were counted in no counter, so transmitted frames plus egress drops
+       fell short of the copies written for the port.
+     - low
+     - The port unit keeps the count of frames written and not yet
+       reported, and reports those left when the FIFO reopens into
+       "egress drops, link down or tx reset". A core_clk reset clears the
+       counters, so the frames it clears are not counted, as the
+       specification states.
+     - Port unit case ``reset_tx_count`` and the written-against-reported
+       balance in every port case; egress cases ``fifo_reset`` and
+       ``reset_counters``
+   * - F17
+     - The top-level checker took counters 11 and 12 of a recalled port
+       only as a floor, so a cut frame counted as sent passed.
+     - low
+     - Counters 11 and 12 are checked exactly on recalled ports too,
+       because recall discards count in 14 and the cut frame in 16.
+     - ``tb_vlan`` and ``tb_vlanfifo`` read counters 11 to 16 of the
+       recalled ports; a cut-as-sent fault, planted once by hand, failed both
 
 Review of the flood limits
 --------------------------

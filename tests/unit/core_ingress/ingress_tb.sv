@@ -1099,33 +1099,68 @@ module ingress_tb;
                kind, answer_low[kind], answer_high[kind], busy_cycles);
   endtask
 
-  // Held responses released at once, so that decisions follow each other as
-  // fast as stage b allows, while port 6 sends no statistics. Every frame is
-  // an outside hit (counter 10), alternately released as a source drop
-  // (counter 9) and enqueued.
+  // decision times at the outputs, where every ready is held high
+  bit log_decisions = 1'b0;
+  int decision_cycles [$];
+
+  always @(negedge clk)
+    if (log_decisions && (release_valid && release_ready || enq_valid && enq_ready))
+      decision_cycles.push_back(cycle);
+
+  // Held responses are released at once while port 6 sends no statistics, so
+  // that its decisions follow each other as fast as stage b allows. A known
+  // unicast frame (K) is enqueued and counts nothing. An outside hit in VLAN 50
+  // (S) is released as a source drop and counts in counters 9 and 10. No frame
+  // waits for a flood limit.
   task automatic run_decision_burst();
+    string pattern = "KSKSSKSSSSSKKSSKSKKSSSKS";
     int waited = 0;
-    int enqueued_before;
+    int enqueued_before, released_before;
+    int held_frames = 0;
+    int held_drops = 0;
     base_config();
     set_vlan(12'd50, 10'd5, 8'h40);
     table_port[{10'd5, station(0)}] = 0;
+    table_port[{10'd5, station(2)}] = 2;
     hold_responses = 1'b1;
-    for (int i = 0; i < 24; i++)
-      send(6, station(0), station(100 + i), 60, 1'b1, i % 2 == 0 ? 12'd50 : 12'd20, 3'd1);
-    while (requests < 24 && waited < 20000) begin
+    foreach (pattern[i])
+      if (pattern[i] == "K") send(6, station(2), station(100 + i), 60, 1'b1, 12'd20, 3'd1);
+      else                   send(6, station(0), station(100 + i), 60, 1'b1, 12'd50, 3'd1);
+    while (requests < pattern.len() && waited < 20000) begin
       step(1);
       waited++;
     end
-    if (requests != 24) fail($sformatf("%0d requests waiting, expected 24", requests));
+    if (requests != pattern.len()) fail($sformatf("%0d requests waiting, expected %0d", requests, pattern.len()));
     step(20);
     stat_hold = 8'h40;
     enqueued_before = enqueues;
+    released_before = releases;
+    log_decisions = 1'b1;
     hold_responses = 1'b0;
     step(400);
-    // The first count waits in the register toward egress, and the fourth
-    // released frame fills counter 10, which stops the decisions.
-    if (enqueues - enqueued_before != 3)
-      fail($sformatf("%0d frames enqueued with the counters held, expected 3", enqueues - enqueued_before));
+    log_decisions = 1'b0;
+
+    // The first S sends its counter 9 count into the register toward egress.
+    // Counter 10 keeps every count, and its 3-bit count fills and closes room
+    // at the seventh S.
+    foreach (pattern[i])
+      if (held_drops < 7) begin
+        held_frames++;
+        if (pattern[i] == "S") held_drops++;
+      end
+    if (decision_cycles.size() != held_frames || releases - released_before != held_drops ||
+        enqueues - enqueued_before != held_frames - held_drops)
+      fail($sformatf("%0d decisions (%0d enqueued, %0d released) with the counters held, expected %0d (%0d, %0d)",
+                     decision_cycles.size(), enqueues - enqueued_before, releases - released_before,
+                     held_frames, held_frames - held_drops, held_drops));
+
+    // A count holds the port's next decision a cycle beyond the two that
+    // stage b needs, because room shows it only three cycles after its decision.
+    for (int i = 1; i < decision_cycles.size() && i < held_frames; i++)
+      if (decision_cycles[i] - decision_cycles[i - 1] != (pattern[i - 1] == "S" ? 3 : 2))
+        fail($sformatf("decision %0d (%s) came %0d cycles after the one of %s, expected %0d", i,
+                       pattern.substr(i, i), decision_cycles[i] - decision_cycles[i - 1],
+                       pattern.substr(i - 1, i - 1), pattern[i - 1] == "S" ? 3 : 2));
     stat_hold = '0;
     settle();
     check_results();

@@ -310,6 +310,16 @@ the wire is cut in the same way, or finishes its padding and FCS when all
 its data were read, before the MAC itself is reset. Only a power-up reset
 (``core_por_rst`` synchronized into tx_clk) resets the MAC at once.
 
+The pops of both FIFOs are kept short because their enables reach every
+flop of the FIFO output stages. The MAC registers whether it may start or
+discard a frame in the next cycle (IDLE with the gap over and no skip, or
+IDLE, PAD or FCS with no skip), so a pop depends only on these two flops,
+the open flags, the frame FIFO occupancy, the head's discard bit and the
+recall's discard flag. A registered flag also stands for a frame on the
+wire that is not yet cut, and the byte counts and the CRC are cleared
+throughout IDLE rather than on the start. None of this moves a byte on the
+wire.
+
 Both ends of the transmit side number the frames modulo 128, the core end
 as it writes frame entries and the tx_clk end as the MAC takes them. A
 recall copies the core end's count, including a frame entry written in the

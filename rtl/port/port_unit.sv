@@ -258,7 +258,7 @@ module port_unit #(
       recall_left_next = recall_old ? recall_distance - 7'(frame_pop) : 7'd0;
       recall_any_next  = recall_old && !(frame_pop && recall_distance == 7'd1);
     end else begin
-      recall_left_next = recall_left - 7'(frame_pop && recall_any);
+      recall_left_next = frame_pop ? recall_left - 7'(recall_any) : recall_left;
       recall_any_next  = recall_any && !(frame_pop && recall_left == 7'd1);
     end
 

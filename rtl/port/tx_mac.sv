@@ -45,19 +45,17 @@ module tx_mac (
   // start and discard
   // A discarded frame is read out while the previous frame still sends its
   // padding, FCS and gap, so it costs no time on the wire when it fits.
-  logic reader_free, start, discard;
+  logic start, discard, may_start, may_discard;
 
-  assign reader_free = state == IDLE || state == PAD || state == FCS;
-  assign start       = state == IDLE && !skipping && fifo_open && frame_valid && !frame_discard &&
-                       gap == 0;
-  assign discard     = reader_free && !skipping && fifo_open && frame_valid && frame_discard;
+  assign start     = may_start && fifo_open && frame_valid && !frame_discard;
+  assign discard   = may_discard && fifo_open && frame_valid && frame_discard;
 
   assign frame_pop = start || discard;
   assign rd_pop    = rd_valid && fifo_open && ((state == DATA && word_done) || skipping);
 
   // a frame on the wire is cut when its FIFO closes or runs dry, or when it is recalled
-  logic cut, recalled, skip_rest;
-  assign recalled  = recall && state != IDLE && !abort;
+  logic cut, recalled, skip_rest, on_wire;
+  assign recalled  = recall && on_wire;
   assign cut       = (state == PREAMBLE && !fifo_open) || (state == DATA && !(fifo_open && rd_valid)) ||
                      recalled;
   assign skip_rest = recalled && fifo_open &&
@@ -70,6 +68,19 @@ module tx_mac (
   logic [5:0] payload_next;
   assign payload_next = (payload == 6'(MIN_PAYLOAD)) ? payload : payload + 1'b1;
 
+  // pop terms known a cycle ahead
+  // may_start stands for IDLE with no skip and no gap, and may_discard for
+  // IDLE, PAD or FCS with no skip, both for the next cycle. They keep the
+  // state, the gap and the skip off the path from the FIFO heads to the
+  // pops, and reset presets both.
+  logic skip_ends, skip_next, reader_free_next, may_start_next, may_discard_next;
+  assign skip_ends        = !fifo_open || (rd_valid && last_word);
+  assign skip_next        = discard || skip_rest || (skipping && !skip_ends);
+  assign reader_free_next = cut || (state == IDLE && !start) || state == PAD || state == FCS ||
+                            (state == DATA && word_done && last_word);
+  assign may_start_next   = state == IDLE && !frame_pop && gap <= 4'd1 && !skip_next;
+  assign may_discard_next = reader_free_next && !skip_next;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state      <= IDLE;
@@ -80,6 +91,9 @@ module tx_mac (
       crc        <= CRC_INIT;
       abort      <= 1'b0;
       skipping   <= 1'b0;
+      may_start  <= 1'b1;
+      may_discard <= 1'b1;
+      on_wire    <= 1'b0;
       frame_bytes <= '0;
       done       <= 1'b0;
       done_cut   <= 1'b0;
@@ -92,32 +106,37 @@ module tx_mac (
       tx_er   <= 1'b0;
       tx_data <= '0;
       done    <= 1'b0;
+      may_start   <= may_start_next;
+      may_discard <= may_discard_next;
       if (gap != 0) gap <= gap - 1'b1;
 
-      if (discard || skip_rest) skipping <= 1'b1;
-      else if (skipping && (!fifo_open || (rd_valid && last_word))) skipping <= 1'b0;
+      skipping <= skip_next;
 
       // the FCS of a cut frame starts at once, with TX_ER on every byte
       if (cut) begin
         state   <= FCS;
         count   <= 3'd1;
         abort   <= 1'b1;
+        on_wire <= 1'b0;
         tx_en   <= 1'b1;
         tx_er   <= 1'b1;
         tx_data <= fcs_byte;
         crc     <= {8'h00, crc[31:8]};
       end else case (state)
+        // The frame state is cleared all through IDLE, so only the state,
+        // the wire and on_wire wait for start.
         IDLE: begin
+          count       <= 3'd1;
+          byte_index  <= '0;
+          payload     <= '0;
+          crc         <= CRC_INIT;
+          abort       <= 1'b0;
+          frame_bytes <= '0;
           if (start) begin
-            state      <= PREAMBLE;
-            count      <= 3'd1;
-            byte_index <= '0;
-            payload    <= '0;
-            crc        <= CRC_INIT;
-            abort      <= 1'b0;
-            frame_bytes <= '0;
-            tx_en      <= 1'b1;
-            tx_data    <= 8'h55;
+            state   <= PREAMBLE;
+            on_wire <= 1'b1;
+            tx_en   <= 1'b1;
+            tx_data <= 8'h55;
           end
         end
 
@@ -161,6 +180,7 @@ module tx_mac (
           count   <= count + 1'b1;
           if (count == 3'd3) begin
             state <= IDLE;
+            on_wire <= 1'b0;
             gap   <= 4'(GAP);
             done  <= 1'b1;
             done_cut   <= abort;

@@ -64,7 +64,7 @@ FAULTS = [
      "if (silence == SILENCE_BITS'(LOSS_CYCLES)) down <= 1'b1;", "if (1'b0) down <= 1'b1;", ["watchdog"]),
     ("recall_queue_kept", "rtl/port/port_unit.sv", ".frame_discard (frame_discard || recall_any),",
      ".frame_discard (frame_discard),", ["recall"]),
-    ("recall_wire_kept", "rtl/port/tx_mac.sv", "assign recalled  = recall && state != IDLE && !abort;",
+    ("recall_wire_kept", "rtl/port/tx_mac.sv", "assign recalled  = recall && on_wire;",
      "assign recalled  = 1'b0;", ["recall"]),
     ("rx_fcs_ignored", "rtl/port/rx_mac.sv", "assign crc_ok = crc == CRC_RESIDUE;", "assign crc_ok = 1'b1;",
      ["errors"]),

@@ -29,7 +29,8 @@ module tx_mac (
   logic [1:0]  byte_index;
   logic [5:0]  payload;            // payload bytes so far, saturating at 60
   logic [3:0]  gap;
-  logic [31:0] crc;
+  logic [31:0] crc, crc_now;
+  logic        crc_owed;           // tx_data holds a byte not yet in crc
   logic        abort;
   logic        skipping;           // reading out a discarded frame
   logic [11:0] frame_bytes;        // data and padding sent so far
@@ -61,9 +62,14 @@ module tx_mac (
   assign skip_rest = recalled && fifo_open &&
                      (state == PREAMBLE || state == DATA && !(rd_valid && word_done && last_word));
 
+  // The CRC takes each byte from tx_data a cycle after it is sent, which
+  // keeps the head word's byte select out of the CRC logic. The byte still
+  // owed is added when the FCS is taken.
+  assign crc_now = crc_owed ? crc_byte(crc, tx_data) : crc;
+
   // A cut frame sends its FCS uninverted, so it can never check.
   logic [7:0] fcs_byte;
-  assign fcs_byte = (abort || cut) ? crc[7:0] : ~crc[7:0];
+  assign fcs_byte = (abort || cut) ? crc_now[7:0] : ~crc_now[7:0];
 
   logic [5:0] payload_next;
   assign payload_next = (payload == 6'(MIN_PAYLOAD)) ? payload : payload + 1'b1;
@@ -89,6 +95,7 @@ module tx_mac (
       payload    <= '0;
       gap        <= '0;
       crc        <= CRC_INIT;
+      crc_owed   <= 1'b0;
       abort      <= 1'b0;
       skipping   <= 1'b0;
       may_start  <= 1'b1;
@@ -106,6 +113,7 @@ module tx_mac (
       tx_er   <= 1'b0;
       tx_data <= '0;
       done    <= 1'b0;
+      crc_owed <= 1'b0;
       may_start   <= may_start_next;
       may_discard <= may_discard_next;
       if (gap != 0) gap <= gap - 1'b1;
@@ -121,7 +129,7 @@ module tx_mac (
         tx_en   <= 1'b1;
         tx_er   <= 1'b1;
         tx_data <= fcs_byte;
-        crc     <= {8'h00, crc[31:8]};
+        crc     <= {8'h00, crc_now[31:8]};
       end else case (state)
         // The frame state is cleared all through IDLE, so only the state,
         // the wire and on_wire wait for start.
@@ -150,7 +158,8 @@ module tx_mac (
         DATA: begin
           tx_en      <= 1'b1;
           tx_data    <= head_byte;
-          crc        <= crc_byte(crc, head_byte);
+          crc_owed   <= 1'b1;
+          crc        <= crc_now;
           payload    <= payload_next;
           frame_bytes <= frame_bytes + 1'b1;
           byte_index <= word_done ? 2'd0 : byte_index + 1'b1;
@@ -163,7 +172,8 @@ module tx_mac (
         PAD: begin
           tx_en   <= 1'b1;
           tx_data <= 8'h00;
-          crc     <= crc_byte(crc, 8'h00);
+          crc_owed <= 1'b1;
+          crc     <= crc_now;
           payload <= payload_next;
           frame_bytes <= frame_bytes + 1'b1;
           if (payload_next == 6'(MIN_PAYLOAD)) begin
@@ -176,7 +186,7 @@ module tx_mac (
           tx_en   <= 1'b1;
           tx_er   <= abort;
           tx_data <= fcs_byte;
-          crc     <= {8'h00, crc[31:8]};
+          crc     <= {8'h00, crc_now[31:8]};
           count   <= count + 1'b1;
           if (count == 3'd3) begin
             state <= IDLE;

@@ -53,8 +53,9 @@ TESTS = [
 FAULTS = [
     ("rx_truncated_bit", "rtl/port/rx_mac.sv", "assign status = {aborted || owe_status,",
      "assign status = {1'b0,", ["overflow"]),
-    ("tx_cut_fcs_kept", "rtl/port/tx_mac.sv", "assign fcs_byte = (abort || cut) ? crc[7:0] : ~crc[7:0];",
-     "assign fcs_byte = ~crc[7:0];", ["reset_core"]),
+    ("tx_cut_fcs_kept", "rtl/port/tx_mac.sv",
+     "assign fcs_byte = (abort || cut) ? crc_now[7:0] : ~crc_now[7:0];",
+     "assign fcs_byte = ~crc_now[7:0];", ["reset_core"]),
     ("tx_gap_short", "rtl/port/tx_mac.sv", "gap   <= 4'(GAP);", "gap   <= 4'(GAP - 1);", ["tx_rate"]),
     ("recall_drop_not_reported", "rtl/port/port_unit.sv",
      "else if (frame_pop && recall_any && !frame_discard && frame_read_open)", "else if (1'b0)", ["recall"]),

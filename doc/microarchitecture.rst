@@ -313,15 +313,16 @@ its data were read, before the MAC itself is reset. Only a power-up reset
 The pops of both FIFOs are kept short because their enables reach every
 flop of the FIFO output stages. The MAC registers whether it may start or
 discard a frame in the next cycle (IDLE with the gap over and no skip, or
-IDLE, PAD or FCS with no skip), so a pop depends only on these two flops,
-the open flags, the frame FIFO occupancy, the head's discard bit and the
-recall's discard flag. A registered flag also stands for a frame on the
-wire that is not yet cut, and the byte counts and the CRC are cleared
-throughout IDLE rather than on the start. The CRC takes each data or
-padding byte from the output register a cycle after it is sent, and the
-first FCS byte, or the FCS of a cut, adds the byte still owed. The byte
-select of the head word then feeds only the output register. None of this
-moves a byte on the wire.
+IDLE, PAD or FCS with no skip), so the frame FIFO pop depends only on
+these two flops, the open flags, the frame FIFO occupancy, the head's
+discard bit and the recall's discard flag. A registered flag also stands
+for a frame on the wire that is not yet cut, and the byte counts and the
+CRC are cleared throughout IDLE rather than on the start. The CRC takes
+each data or padding byte from the output register a cycle after it is
+sent, and the first FCS byte, or the FCS of a cut, adds the byte still
+owed. The byte select of the head word then feeds only the output
+register. The bytes on the wire and their timing are the same as without
+these registers.
 
 Both ends of the transmit side number the frames modulo 128, the core end
 as it writes frame entries and the tx_clk end as the MAC takes them. A

@@ -71,3 +71,17 @@ PASS pipeline_fault0: 699251 states, 11188016 rules fired, 133 s
 PASS set_ops_fault11: caught "tenant flush takes more operations", 9494 states, 96553 rules fired, 1 s
 PASS set_ops_fault12: caught "port flush takes more operations", 24086 states, 301454 rules fired, 4 s
 ```
+
+## Rerun for release 1.1
+
+The models and the table RTL they describe did not change for release
+1.1. `make model` ran once more on d3897a3 (the model files are those of
+the release 1.1 commit), after `make prerequisites` and the new rumur
+check, and exited with 0. All 13 lines passed with the same numbers of
+states and rules as above.
+
+```
+PASS set_ops_fault0: 67992 states, 1570134 rules fired, 7 s
+PASS pipeline_fault0: 699251 states, 11188016 rules fired, 66 s
+PASS set_ops_fault13: caught "dynamic entry left after its flush", 832 states, 3845 rules fired, 0 s
+```

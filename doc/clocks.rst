@@ -409,9 +409,10 @@ the end of this section.
 Routed delays
 ~~~~~~~~~~~~~
 
-The route of release 1.0 (seed 1) has 1,155 crossing endpoints, and every
-one is within its bound. The table gives the worst of each pair of domains,
-where ``rx_clk[p]`` stands for the eight receive clocks together. The
+The route of release 1.1 (ce3bf46, seed 1) has 1,155 crossing endpoints,
+and every one is within its bound. The table gives the worst of each pair
+of domains, where ``rx_clk[p]`` stands for the eight receive clocks
+together. The
 longest is the asynchronous assertion of a receive reset from the power-up
 reset in ``mgmt_clk``, which has no timing requirement of its own and is
 held to the bound all the same.
@@ -427,65 +428,65 @@ held to the bound all the same.
    * - ``core_clk``
      - ``mgmt_clk``
      - 63
-     - 3.85, reset
+     - 5.13, reset
      - 10
    * - ``core_clk``
      - ``rx_clk[p]``
      - 104
-     - 4.61, reset assertion
+     - 5.33, reset assertion
      - 8
    * - ``core_clk``
      - ``table_clk``
      - 140
-     - 1.91, level
+     - 2.38, reset
      - 10
    * - ``core_clk``
      - ``tx_clk``
      - 256
-     - 6.61, held data
+     - 6.72, held data
      - 8
    * - ``mgmt_clk``
      - ``core_clk``
      - 61
-     - 4.83, reset assertion
+     - 5.25, reset assertion
      - 10
    * - ``mgmt_clk``
      - ``rx_clk[p]``
      - 16
-     - 7.03, reset assertion
+     - 7.16, reset assertion
      - 8
    * - ``mgmt_clk``
      - ``table_clk``
      - 53
-     - 1.76, reset
+     - 3.54, reset
      - 12.5
    * - ``mgmt_clk``
      - ``tx_clk``
      - 11
-     - 5.62, reset assertion
+     - 6.11, reset assertion
      - 8
    * - ``rx_clk[p]``
      - ``core_clk``
      - 96
-     - 1.92, gray pointer
+     - 2.17, gray pointer
      - 8
    * - ``table_clk``
      - ``core_clk``
      - 25
-     - 2.73, reset
+     - 1.51, level
      - 10
    * - ``table_clk``
      - ``mgmt_clk``
      - 41
-     - 2.57, held data
+     - 2.15, level
      - 12.5
    * - ``tx_clk``
      - ``core_clk``
      - 288
-     - 4.67, reset
+     - 4.57, reset
      - 8
    * - ``tx_clk``
      - ``mgmt_clk``
      - 1
-     - 1.42, reset
+     - 0.97, reset
      - 8

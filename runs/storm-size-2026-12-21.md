@@ -123,6 +123,11 @@ export. The whole design is `make synth pack`.
 | `switch_top`, Yosys LUT4 + 2 CCU2C | 34,166 | 34,408 | 242 | 215 |
 | `ingress_port`, logic cells | 338 | 344 | 6 | 3 |
 
+Yosys counted the whole design at 28,602 LUT4, 2,782 CCU2C, 29,123 FF,
+139 DPR16X4 and 154 DP16KD before, and 28,786 LUT4, 2,811 CCU2C, 29,338
+FF, 139 DPR16X4 and 156 DP16KD after. The limits add no distributed RAM;
+the group bit fills a spare bit of the pending record's LUT RAM.
+
 ```
 switch_top 71dcbce: TRELLIS_FF: 29123/83640  TRELLIS_COMB: 37181/83640  DP16KD: 154/208
 switch_top e739e89: TRELLIS_FF: 29338/83640  TRELLIS_COMB: 37443/83640  DP16KD: 156/208

@@ -4,14 +4,16 @@ An eight-port gigabit multi-tenant Ethernet switch in SystemVerilog for one
 Lattice LFE5U-85F, speed grade 8, in the CABGA381 package. Eight RGMII
 ports at 2.5 V feed one shared 80 KiB buffer. Forwarding is by VLAN and by
 a MAC table of 16,384 entries in four banks, shared by 1,024 tenants, each
-with its own learn quota and hash salt. A microcontroller configures the
-switch over SPI and reaches the PHYs over MDIO.
+with its own learn quota and hash salt. Each port limits the broadcast and
+multicast frames and the unknown-unicast frames that it floods, with a
+token bucket for each. A microcontroller configures the switch over SPI
+and reaches the PHYs over MDIO.
 
 ## Documents
 
 | Manual | Contents |
 |---|---|
-| `doc/specification.rst` | forwarding, table operations, errors, resets, sizes and margins |
+| `doc/specification.rst` | forwarding, flood limits, table operations, errors, resets, sizes and margins |
 | `doc/interface.rst` | pins, SPI transfer, register map, outcome of requests that meet |
 | `doc/microarchitecture.rst` | units and their boundaries, FIFO words, table pipeline, hash, codes |
 | `doc/pins.rst` | pin and bank plan |
@@ -67,16 +69,20 @@ Full-size runs are make targets outside CI:
 
 `build/` holds every result and is not committed.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 65448eb. `make full` ran once on a fresh clone of it
-with an empty `build/` and passed every part
-(`runs/full-2026-12-21-65448eb.md`). Every clock is met on the committed
-seed 1 and on seeds 2 and 4, and the hold and crossing checks pass on all
-three; seed 3 misses core_clk
-(`runs/pnr-2026-12-21-65448eb.md`). Later commits change only documents
-and run records, except 2a13889, which counts the frames that a tx_clk
-reset clears from a transmit FIFO.
+Release 1.1 is commit ce3bf46. It adds the per-port flood limits
+(specification, section Flood limits; registers `PORT_STORM_GROUP` and
+`PORT_STORM_UNKNOWN`; counter 17), the core_clk headroom work, the count
+of frames that a tx_clk reset clears from a transmit FIFO, exact counters
+11 and 12 on recalled ports, `make prerequisites`, and a retimed transmit
+side of the port units. `make full` ran once on a fresh clone of it with
+an empty `build/` (`runs/full-2026-12-21-ce3bf46.md`), and the routes of
+its four seeds are in `runs/pnr-2026-12-21-ce3bf46.md`. The pins, PLL
+settings, clock targets and every line of `constraints/switch.lpf` are
+those of release 1.0. Later commits change only documents and run records.
+
+Release 1.0 is commit 65448eb (`runs/full-2026-12-21-65448eb.md`).
 
 ## Status
 
@@ -86,60 +92,68 @@ the placement.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`bash .ci/run`) | 402 passed, 0 failed in 9 min 40 s on an idle machine (14 min 17 s on 65448eb beside its full-size runs) | clean clone of b2da0eb, the release with its records |
-| Reference model tests | 190 pass | `tests/model`, 65448eb |
+| CI (`bash .ci/run`) | 500 passed, 0 failed in 10 min 50 s, the machine otherwise idle after its first minute | clean clone of ce3bf46, the release |
+| Reference model tests | 265 pass, 75 of them for the flood limits | `tests/model`, ce3bf46 |
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
-| Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run (at the model's two ways, two operations for a tenant flush and three for a port flush); every planted variant caught | 65448eb, `runs/model-flush-2026-12-21.md` |
+| Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
 | Pin plan against the device database | passes; fails on each of 15 bad LPFs | `tests/pins` |
-| Top-level testbench, short cases | 13 cases and the checker's fault tests, 45 tests, pass at 4,096 sets, model agrees with every table decision | CI on 65448eb |
-| Top-level testbench, long cases | 13 of 13 pass at 4,096 sets | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| Line rate, 64-byte frames | every port received 1,487,976 to 1,488,095 and sent 1,487,943 to 1,488,093 frames/s (99.99 to 100% of line time); 176,020 frames, none lost | `tb_linerate` long, 65448eb |
-| Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, 65448eb |
-| Line coverage of the top-level testbench | 96.8% of RTL lines (floor 90%) | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| Four-state run (Icarus) | no unknown control value after the resets | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| Planted faults | whole table of 21 rows: 19 caught, 2 shown equivalent and not run | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| Full-size route, release seed 1 | receive clocks 152.4 to 175.4 MHz, tx_clk 136.4, core_clk 100.2, table_clk 115.5, mgmt_clk 172.0 | 65448eb, `runs/pnr-2026-12-21-65448eb.md` |
-| Full-size route, four seeds | every clock met on seeds 1, 2 and 4; seed 3 core_clk 96.7 of 100 | 65448eb, `runs/pnr-2026-12-21-65448eb.md` |
-| Crossings and hold, seeds 1, 2 and 4 | on each, 1,155 crossing endpoints within bounds and no hold violation in 66,627 paths | 65448eb, `runs/pnr-2026-12-21-65448eb.md` |
-| Golden image route, seed 1 | every clock met (core_clk 101.9) | 65448eb, `runs/full-2026-12-21-65448eb.md` |
-| `switch_core` alone, 133 MHz target | 94.7 MHz | a81e240 RTL, `runs/pnr-2026-12-21-65448eb.md` |
+| Top-level testbench, short cases | 17 cases and the checker's fault tests, 65 tests, pass at 4,096 sets; the model agrees with every table decision and every flood-limit decision | CI on 4ced75a |
+| Top-level testbench, long cases | 17 of 17 pass at 4,096 sets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,095 frames/s (99.99 to 100% of line time); 176,020 frames, none lost | `tb_linerate` long, ce3bf46 |
+| Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, ce3bf46 |
+| Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, no frame lost before its judge (counters 5 and 7 zero), every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, ce3bf46 |
+| Flood limits, mixed traffic, rewrites and resets | `tb_storm`, `tb_stormwrite`, `tb_stormreset` long: 34,614 judges, 20,363 drops, 544 limit writes, every judge replayed through the model, no known unicast lost outside the reset windows | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Growth of the classifiers for the flood limits, tenth of 2,704 logic cells and 4,296 FF | whole design +262 logic cells and +215 FF, `switch_core` +226, `ingress` alone +284 (over by 14) | 71dcbce to e739e89, `runs/storm-size-2026-12-21.md` |
+| Line coverage of the top-level testbench | 97.4% of RTL lines (floor 90%); `ingress_storm` 100% | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Four-state run (Icarus) | no unknown control value after the resets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Planted faults | whole table of 23 rows: 21 caught (F022 and F023 in the flood limiter), 2 shown equivalent and not run | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Full-size route, release seed 1 | receive clocks 139.3 to 193.9 MHz, tx_clk 144.9, core_clk 110.6, table_clk 109.1, mgmt_clk 169.9 | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
+| Full-size route, four seeds | every clock met on all four seeds; core_clk 101.3 to 110.6 MHz, tx_clk 144.9 to 153.7, lowest receive clock 127.0 (seed 4) | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
+| Crossings and hold, seeds 1 to 4 | on each, 1,155 crossing endpoints within bounds and no hold violation in 68,402 paths | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
+| Golden image route, seed 1 | every clock met (core_clk 104.0, tx_clk 134.5) | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Full-size routes of the headroom work | core_clk met on every seed of 8c58ebd and 342cd37 (104.1 MHz or more); one receive or transmit clock missed on seed 3 of each, before the transmit retiming | `runs/pnr-2026-12-21-headroom.md` |
+| `switch_core` alone, 133 MHz target | 124.6 to 126.1 MHz on seeds 1 to 4 after the headroom work (d8cc776), 116.4 MHz on seed 1 with the flood limits (e739e89); 94.7 MHz at release 1.0 | `runs/core-ooc-2026-12-21.md`, `runs/storm-size-2026-12-21.md` |
+| `ingress_storm` alone, 133 MHz target | 189.9 MHz, 122 logic cells, 169 FF, 2 block RAMs | e1bc52a, `runs/storm-size-2026-12-21.md` |
 | MAC table alone, 107 MHz target | 113.0 MHz | 65448eb, `runs/table-ooc-2026-12-21.md` |
-| Egress alone, 133 MHz target | 138.8 MHz | 6540ad6, `runs/egress-ooc-recall-2026-12-21.md` |
-| Utilization | 28,704 LUT4, 2,598 CCU2C, 28,593 FF, 154 of 208 block RAMs, 2 PLLs, 121 I/O | Yosys on 65448eb |
+| Utilization | 28,248 LUT4, 2,807 CCU2C, 29,386 FF, 139 DPR16X4, 156 of 208 block RAMs, 2 PLLs, 121 I/O | Yosys on ce3bf46 |
 
 The estimate in the requirements was 46,200 LUTs and 148 block RAMs. The
-design uses fewer LUTs and six block RAMs more (the tenant word of the
-table takes five, and the egress descriptor store and reference counts five
-that the estimate did not hold); neither figure is a target.
+design uses fewer LUTs and eight block RAMs more (the tenant word of the
+table takes five, the egress descriptor store and reference counts five
+that the estimate did not hold, and the flood limiter two); neither
+figure is a target.
 
 ## Known issues
 
 Every missed target, failing or missing test, unbuilt part and known
 weakness, with its reason.
 
-1. **core_clk closes with little margin.** The release seed meets
-   core_clk at 100.2 MHz against 100, seeds 2 and 4 at 106.8 and 104.2,
-   and seed 3 misses at 96.7. `switch_core` alone reaches 94.7 MHz against
-   the out-of-context target of 133 MHz, well short of the third of
-   headroom over its clock that a unit should bring to the full device. The worst routed
-   paths are the statistics accumulator of the receive counters (seed 1),
-   the free list's ring count behind the ingress take (seed 3) and the
-   release of frames waiting for the table (seeds 2 and 4); the worst path
-   out of context is the recall compare on the unregistered output of the
-   VLAN table. They are described with their fixes in the route record and
-   are not in the release. With 2a13889 (17 flip-flops a port for the
-   count of cleared transmit frames) seeds 1, 2 and 4 miss core_clk at
-   94.3, 94.2 and 97.5 MHz on the same core paths, none of them through the
-   added logic (`runs/pnr-2026-12-21-2a13889.md`).
+1. **`switch_core` alone misses its out-of-context target.** It reaches
+   124.6 to 126.1 MHz on four seeds after the headroom work and 116.4 MHz
+   on seed 1 with the flood limits, against 133 MHz, the third of headroom
+   that a unit should bring to the full device. The remaining paths, 7.9
+   to 8.9 ns with about 6 ns of routing each, are the classifier's
+   receive-word handoff into the enables of its 128-bit row and slot, the
+   completion multiplexer, the egress admission and the free list's valid
+   flag routed across the unit (`runs/core-ooc-2026-12-21.md`,
+   `runs/storm-size-2026-12-21.md`). On the full device core_clk is met on
+   every seed of the release, at the figures of its route record.
 2. **I/O timing is budgeted on paper.** nextpnr times no I/O, and the
    simulation model of the input delay cell adds no delay. The RGMII,
    SPI and MDIO budgets in the I/O timing manual rest on data sheet figures
    marked as assumed. Nothing was measured on a board.
 3. **The golden-image fallback** can only be shown on a board and was not
    run. The flash layout is checked by reading the image back.
-4. **The per-port limits on broadcast and unknown-unicast floods** that the
-   requirements ask for after the first release are not built.
+4. **The growth of the classifiers is at the tenth.** The flood limits
+   add 262 logic cells to the whole design and 226 to `switch_core`,
+   within the 270 of a tenth of the eight classifiers, but 284 to `ingress`
+   alone, 14 over. Synthesis of the unchanged logic moves by up to 30
+   cells between runs, and no measure has a wider margin than that. The
+   first plan, with its buckets in LUT RAM and a refill by stamps, was
+   measured in its review at 479 to 505 cells and dropped; a charge table in a block RAM
+   saved 14 cells and was taken out again because it only moves cells into
+   a block RAM (`runs/storm-size-2026-12-21.md`).
 5. **The hold and crossing checks** are the project's own analysis of
    nextpnr's SDF. nextpnr models the global clock nets with zero delay,
    and jitter, pads and the internal write-to-read timing of dual-clock
@@ -183,3 +197,25 @@ weakness, with its reason.
 16. **MDC runs at mgmt_clk / 22** (2.27 MHz), not / 20, so that a fast
     oscillator cannot take its period below the 400 ns minimum of IEEE
     802.3 clause 22.
+17. **One counter takes the drops of both flood limits** of a port
+    (counter 17), for the size budget. Software cannot tell which limit
+    dropped a frame from the counters.
+18. **Multicast shares the group limit with broadcast,** because the
+    switch floods both alike and a limit of its own would not fit the
+    tenth. A limit set against broadcast storms also limits multicast
+    streams.
+19. **The flood limits are per port**, so on a trunk one tenant's flood
+    can spend the tokens of another tenant's frames on that port, as the
+    specification states.
+20. **The top-level checks of the flood limits have gaps.** A frame inside
+    a window where loss is allowed (a reset) may or may not have been
+    judged, so it is checked only against its copies. A tick series shifted
+    by a constant is not seen, and a wrong tick period only above about
+    0.5%. In `tb_stormline` the unknown-unicast limits are enabled but see
+    no traffic, and `tb_stormreset` sends paced traffic, not line rate. In
+    the ingress unit cases the judges are placed away from the refill of a
+    tick, which is checked there by totals and with rate zero.
+21. **`make ooc UNIT=port_unit` does not pack**, because nextpnr cannot
+    place the RGMII delay and DDR cells out of context. The transmit-side
+    retiming was timed out of context with plain flops in place of the pin
+    cells, and on the full device by the release routes.

@@ -97,7 +97,7 @@ the placement.
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
 | Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
 | Pin plan against the device database | passes; fails on each of 15 bad LPFs | `tests/pins` |
-| Top-level testbench, short cases | 17 cases and the checker's fault tests, 65 tests, pass at 4,096 sets; the model agrees with every table decision and every flood-limit decision | CI on 4ced75a |
+| Top-level testbench, short cases | 17 cases and the checker's fault tests, 65 tests, pass at 4,096 sets; the model agrees with every table decision and every flood-limit decision | CI on ce3bf46 |
 | Top-level testbench, long cases | 17 of 17 pass at 4,096 sets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
 | Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,095 frames/s (99.99 to 100% of line time); 176,020 frames, none lost | `tb_linerate` long, ce3bf46 |
 | Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, ce3bf46 |

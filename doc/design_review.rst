@@ -344,7 +344,7 @@ simulation experiments.
      - Severity
      - Fix
      - Test or run
-   * - S1
+   * - L1
      - Eight ports send 64-byte broadcasts at line rate, 95.24 frames for
        every 800-cycle tick, and every one is judged. At 8 to 9 cycles a
        judge plus 64 cycles of refill a tick, the limit unit falls behind
@@ -357,7 +357,7 @@ simulation experiments.
        microarchitecture manual derives P and S.
      - testbench case ``tb_stormline`` (counters 5 and 7 stay zero on
        every port)
-   * - S2
+   * - L2
      - A judge reads its bucket at cycle 799, the tick comes at 800, and
        the judge writes the bucket with the new tick's stamp, so the
        sweep skips it and one refill is lost; about 7% of ticks on a port
@@ -367,7 +367,7 @@ simulation experiments.
        judge in between, and a judge never straddles a tick.
      - ingress unit cases ``storm_refill``; trace replay in every top-
        level case
-   * - S3
+   * - L3
      - The first draft measured 357 logic cells for the limit unit alone
        and about 120 for the changes around it, against 270 for a tenth
        of the classifiers.
@@ -376,7 +376,7 @@ simulation experiments.
        spare bit of the pending record; the size is measured against the
        frozen baseline.
      - size record of the flood limits
-   * - S4
+   * - L4
      - A hit outside the VLAN that the unknown-unicast limit drops could
        be counted as a flooded hit, as a drop, or both, and the moment
        counter 17 changes was not stated.
@@ -384,7 +384,7 @@ simulation experiments.
      - Counter 10 counts every hit outside the VLAN, dropped or not, and
        counter 17 changes when counters 8 to 10 do.
      - ingress unit case ``storm_classes``; ``tb_storm``
-   * - S5
+   * - L5
      - A 200 Mb/s multicast stream shares the group limit with broadcast,
        so a limit set against ARP storms drops it.
      - medium
@@ -392,46 +392,46 @@ simulation experiments.
        its own needs a 48-bit compare and two more LUT RAMs in the
        pending record against the tenth. The limit is named for both.
      - ingress unit case ``storm_classes``
-   * - S6
+   * - L6
      - On a trunk, one tenant's broadcast storm spends the tokens that
        another tenant's ARP needs.
      - low
      - None; the limits are per port, as the requirements ask. The
        specification says so.
      - none
-   * - S7
+   * - L7
      - The statistics RAM clears one counter a cycle for 128 cycles after
        a core_clk reset, and a read in that time returns the old value
        (also in release 1.0).
      - medium
      - A read of a counter that the clear has not reached returns zero.
      - ingress unit case ``storm_core_reset``; statistics unit test
-   * - S8
+   * - L8
      - The table_clk, tx_clk and pulled-link cases were not tested with
        limits active.
      - medium
      - The reset case takes each domain with limits active.
      - testbench case ``tb_stormreset``
-   * - S9
+   * - L9
      - A write refilled the bucket, so software that rewrites a limit
        every second lets 52% more than its rate pass.
      - low
      - A write changes the fields only.
      - ingress unit case ``storm_write_judge``; ``tb_stormwrite``
-   * - S10
+   * - L10
      - Counter 17 cannot be read: the statistics decode accepts n <= 16,
        and n > 10 goes to the transmit-side RAM.
      - low
      - Both decodes take n = 17 to receive-side code 11.
      - every top-level case reads counter 17
-   * - S11
+   * - L11
      - One drop counter serves both limits, so software cannot tell which
        limit drops.
      - medium
      - None, for the tenth. The limit registers and the trace tell them
        apart in testing.
      - none
-   * - S12
+   * - L12
      - The core ingress alone reaches 122.1 MHz against its 133 MHz
        target before any change, so the limits start without headroom.
      - medium

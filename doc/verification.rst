@@ -191,6 +191,17 @@ the RTL run writes them from probes that the netlist does not have. A
 table decision of the netlist that differs from the RTL changes where or
 when a frame leaves, so it shows in the logs.
 
+The flood-limit trace (``storm.txt``) of the RTL run is copied in the same
+way, because the netlist has no writer for it either. The checker of the
+gate-level run therefore replays the RTL's judges through the model, not
+the netlist's. The netlist's own flood-limit decisions are checked only
+through the pin logs: a flooded frame that the netlist drops or passes
+where the RTL did not is missing from, or added to, a port log. The smoke
+case enables no limit, so every judge of both runs passes. A netlist fault
+in the token arithmetic, the tick or the refill that changes no decision
+of this case, a drop by an enabled limit and counter 17 are not checked
+at gate level.
+
 The netlist is simulated with Verilator together with the testbench, the
 ECP5 cell models of Yosys (``common_sim.vh`` and ``ccu2c_sim.vh``), the
 primitive models of ``sim/`` and two files of ``tests/release``. No RTL file

@@ -1317,15 +1317,17 @@ stays there until the answer, which is registered into ``b_wait`` and
 and counted under counter 17. A hit outside the VLAN counts under counter
 10 in both cases.
 
-Stage B advances only while a registered copy of its source port's
-``decision_room`` is high. The counts for counters 8 to 10 and 17 leave in
-registers and reach the classifier one cycle after the decision, and the
-registered ``decision_room`` shows them one cycle later still. Stage B is
-refilled in the cycle after it empties, never in the same one, so two
-decisions are at least two cycles apart and the copy misses at most the
-count of the port's previous decision. A port counted in that decision
-therefore waits one more cycle. An assertion checks the spacing in
-simulation.
+Stage B advances only while ``b_room`` is high. It is registered a cycle
+ahead from the ``decision_room`` of the port that stage B holds next, so the
+advance starts from flops beside stage B and not from the classifiers. The
+counts for counters 8 to 10 and 17 leave in registers and reach the
+classifier one cycle after the decision, and its ``decision_room`` shows
+them one cycle later still. Stage B is refilled in the cycle after it
+empties, never in the same one, so two decisions are at least two cycles
+apart and ``b_room`` misses at most the count of the port's previous
+decision. That count is kept as ``counted_valid`` and ``counted_port``, and
+a port counted in that decision waits one more cycle. An assertion checks
+the spacing in simulation.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B

@@ -473,7 +473,9 @@ module ingress
   logic [7:0]  a_mask;
   logic        b_table_drop, b_source_drop, b_outside;
   logic        b_flood, b_wait, b_unknown, judge_done, judge_pass;
-  logic [7:0]  b_mask, b_source, room, counted;
+  logic [7:0]  b_mask, b_source;
+  logic        b_room, counted_valid;
+  logic [2:0]  next_port, counted_port;
   desc_t       b_desc;
   logic        dec_release_valid;
   logic [10:0] dec_release_head;
@@ -490,10 +492,7 @@ module ingress
     a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
-  // A port counted two cycles ago waits a cycle, because room is registered
-  // and does not yet show that count.
-  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 && !b_wait &&
-                     (b_release ? !dec_release_valid : !enq_valid);
+  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
@@ -505,26 +504,33 @@ module ingress
     else     pending_any <= chosen_request || pending_fill > (PENDING_BITS+1)'(1) ||
                             pending_fill == (PENDING_BITS+1)'(1) && !a_load;
 
-  // The counts reach the classifiers a cycle after the decision and room
-  // shows them a cycle after that. Stage b is refilled only in the cycle
-  // after it empties, so the next decision of the port is at least two
-  // cycles later and counted covers the one count that room can miss.
+  // room of the port that stage b holds in the next cycle
+  // Registered, so that b_advance starts from flops beside stage b and not
+  // from the classifiers across the die. The counts reach the classifiers a cycle after the decision, and their
+  // decision_room shows them only a cycle after that. Stage b is refilled
+  // only in the cycle after it empties, so the next decision of the port is
+  // at least two cycles later, and the count still on its way is the only
+  // one that decision_room can miss.
+  assign next_port = a_valid && !b_valid ? a_entry.desc.port : b_desc.port;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       add_table_drop  <= '0;
       add_source_drop <= '0;
       add_outside     <= '0;
       add_storm       <= '0;
-      room            <= '0;
-      counted         <= '0;
+      counted_valid   <= 1'b0;
+      counted_port    <= '0;
+      b_room          <= 1'b0;
     end else begin
       add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
       add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
       add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
       // a flood frame is released only when its limit dropped it
       add_storm       <= b_advance && b_flood && b_release ? b_source : 8'd0;
-      room            <= decision_room;
-      counted         <= add_table_drop | add_source_drop | add_outside | add_storm;
+      counted_valid   <= b_advance && (b_table_drop || b_source_drop || b_outside || b_flood && b_release);
+      counted_port    <= b_desc.port;
+      b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port);
     end
 
   always_ff @(posedge clk or posedge rst)

@@ -1251,8 +1251,12 @@ The old entry is compared from the registered port A data, which leaves
 the recall ready a cycle before the write.
 In simulation an assertion checks at every VLAN write that the recall
 matches the entry the write replaces.
-A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
-changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
+The register slave of ``ingress`` decodes an access into flops in the
+cycle of ``reg_req.valid`` and acts on it in the next cycle, so the
+bridge's address reaches the lookup arbiter, the recall and the flood
+limiter only through those flops. The recall of a port register is compared
+in the same cycle, before the write. A ``PORT_MODE`` write that changes
+bit 0, or a ``PORT_PVID`` write that changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered
 ``tx_recall_busy`` of every port is low. The table gives the cycles from
@@ -1270,11 +1274,11 @@ busy time.
      - Recalls
      - Recalls nothing
    * - VLAN entry
-     - 20
-     - 11
+     - 21
+     - 12
    * - ``PORT_MODE`` or ``PORT_PVID``
-     - 14
-     - 5
+     - 15
+     - 6
 
 Completion
 ~~~~~~~~~~
@@ -1441,7 +1445,7 @@ which take 95.24 P + S = 635 cycles of the 720 that the throughput rule
 allows. A register access starts before any judge that is not yet running.
 The longest wait is that of an access which arrives at phase 796, as a
 judge starts, and which starts at phase 64 of the next tick, so a limit
-register is answered 5 to 72 cycles after ``reg_req.valid``.
+register is answered 6 to 73 cycles after ``reg_req.valid``.
 
 In simulation, ``+storm_trace=<file>`` makes the unit write one line for
 every judge and register write, in the order they are taken, and one

@@ -257,22 +257,26 @@ module ingress
     for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
   // register slave
+  // The access is decoded into flops in the cycle of reg_req.valid and acted
+  // on a cycle later, so the bridge's address reaches the lookup arbiter,
+  // the recall and the limit unit only through them. The bridge holds the
+  // request until the answer.
   logic        reg_busy, reg_accept, reg_policy, reg_vlan, reg_storm, storm_reg_done;
+  logic        take_vlan, take_storm, take_policy_read, take_error;
   logic [31:0] storm_rdata;
 
   assign reg_accept   = reg_req.valid && !reg_busy;
   assign reg_policy   = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:2] == 2'd0;
   assign reg_vlan     = reg_req.addr[15:12] == 4'h4;
   assign reg_storm    = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:1] == 3'b010;
-  assign policy_write = reg_accept && reg_policy && reg_req.write;
-  assign vlan_access  = reg_accept && reg_vlan;
+  assign vlan_access  = take_vlan;
   assign vlan_slot    = vlan_access || vlan_write_slot;
 
   // recall of frames checked under the old setting
   // A VLAN write reads the old entry first. Every port that loses the VLAN, or
   // all of its ports when the tenant changes, is recalled once the new entry is
   // in the table, and the write is answered only when those ports are done.
-  logic [7:0] vlan_recall, policy_recall, recall_busy_q;
+  logic [7:0] vlan_recall, policy_changes, policy_recall, recall_busy_q;
   logic [2:0] policy_port;
   logic       finishing;
   logic [1:0] finish_wait;
@@ -280,17 +284,35 @@ module ingress
   assign policy_port = reg_req.addr[6:4];
 
   always_comb begin
-    policy_recall = '0;
+    policy_changes = '0;
     if (reg_req.addr[1:0] == 2'd0 && reg_req.wdata[0] != port_trunk[policy_port] ||
         reg_req.addr[1:0] == 2'd1 && reg_req.wdata[11:0] != port_pvid[policy_port])
-      policy_recall[policy_port] = 1'b1;
+      policy_changes[policy_port] = 1'b1;
   end
+
+  // compared in the cycle of the access, before the write changes the port
+  always_ff @(posedge clk) policy_recall <= policy_changes;
 
   // the write comes two cycles after the old entry is in lookup_data
   always_ff @(posedge clk)
     if (l3_read)
       vlan_recall <= lookup_data[17:10] &
                      ~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      take_vlan        <= 1'b0;
+      take_storm       <= 1'b0;
+      policy_write     <= 1'b0;
+      take_policy_read <= 1'b0;
+      take_error       <= 1'b0;
+    end else begin
+      take_vlan        <= reg_accept && reg_vlan;
+      take_storm       <= reg_accept && reg_storm;
+      policy_write     <= reg_accept && reg_policy && reg_req.write;
+      take_policy_read <= reg_accept && reg_policy && !reg_req.write;
+      take_error       <= reg_accept && !reg_vlan && !reg_storm && !reg_policy;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -309,13 +331,11 @@ module ingress
       tx_recall       <= (l1_we ? vlan_recall : 8'd0) | (policy_write ? policy_recall : 8'd0);
       recall_busy_q   <= tx_recall_busy;
       if (reg_rsp.ready) reg_busy <= 1'b0;
-      if (reg_accept) begin
-        reg_busy <= 1'b1;
-        if (!reg_vlan && !reg_storm && !policy_write) begin
-          reg_rsp.ready <= 1'b1;
-          reg_rsp.error <= !reg_policy;
-          reg_rsp.rdata <= reg_policy ? policy_rdata : 32'd0;
-        end
+      if (reg_accept)    reg_busy <= 1'b1;
+      if (take_policy_read || take_error) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= take_error;
+        reg_rsp.rdata <= take_policy_read ? policy_rdata : 32'd0;
       end
       if (l3_read && !reg_req.write) begin
         reg_rsp.ready <= 1'b1;
@@ -607,7 +627,7 @@ module ingress
     .clk, .rst,
     .judge_valid(b_valid && b_wait), .judge_port(b_desc.port), .judge_unknown(b_unknown),
     .judge_length(b_desc.length), .judge_done, .judge_pass,
-    .reg_valid(reg_accept && reg_storm), .reg_write(reg_req.write), .reg_port(reg_req.addr[6:4]),
+    .reg_valid(take_storm), .reg_write(reg_req.write), .reg_port(reg_req.addr[6:4]),
     .reg_unknown(reg_req.addr[0]), .reg_wdata(reg_req.wdata), .reg_done(storm_reg_done),
     .reg_rdata(storm_rdata)
   );

@@ -1229,6 +1229,10 @@ the self-link that ends the chain follows as a separate grant of the same
 slot. A frame stops taking cells after 24 (1,536 bytes), because no good
 frame needs more. A frame that meets ``alloc_valid`` low or that limit
 closes its chain in the failing grant and drops the rest of its rows.
+The classifiers' take requests leave out ``alloc_valid``, which is ANDed
+once after the port multiplexer, so that the loop from the free list's
+flag through ``alloc_take`` back into the free list does not cross the
+classifiers.
 
 Tenant map
 ~~~~~~~~~~

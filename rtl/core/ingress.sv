@@ -145,7 +145,9 @@ module ingress
     if (rst) wr_grant <= '0;
     else     wr_grant <= wr_winner;
 
-  assign alloc_take = |(wr_grant & wr_take);
+  // alloc_valid enters the take here, beside the free list, and not through
+  // the classifiers
+  assign alloc_take = alloc_valid && |(wr_grant & wr_take);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -174,18 +174,21 @@ module ingress_port
   endfunction
 
   // buffer write of the slot
-  logic need_cell, cell_ok, fail;
+  logic need_cell, cell_room, cell_ok, fail;
 
   assign need_cell  = !slot_close && row_index[1:0] == 2'd0;
-  assign cell_ok    = alloc_valid && row_index < 7'(MAX_ROWS);
+  assign cell_room  = row_index < 7'(MAX_ROWS);
+  assign cell_ok    = alloc_valid && cell_room;
   assign fail       = need_cell && !cell_ok;
   // the grant arrives a cycle after the request, and a slot that lost its
   // link in between writes nothing
-  logic wr_active;
+  logic wr_active, cell_take;
 
   assign wr_active  = slot_valid && (slot_close || open_q);
   assign wr_request = wr_active;
-  assign wr_take    = wr_active && need_cell && cell_ok;
+  assign cell_take  = wr_active && need_cell && cell_ok;
+  // alloc_valid is left out of the take, and ingress adds it after the port mux
+  assign wr_take    = wr_active && need_cell && cell_room;
 
   always_comb begin
     wr_buf_we    = wr_active && !slot_close && !fail;
@@ -342,7 +345,7 @@ module ingress_port
             end else begin
               row_index <= row_index + 7'd1;
             end
-            if (wr_take) begin
+            if (cell_take) begin
               current_cell <= alloc_cell;
               if (row_index == 7'd0) begin
                 head       <= alloc_cell;

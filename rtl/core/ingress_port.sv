@@ -121,47 +121,32 @@ module ingress_port
   // receive fifo word
   logic       word_status, word_first;
   logic [1:0] word_bytes_m1;
-  logic       rx_here;
 
   assign word_status   = rx_word[35];
   assign word_first    = rx_word[34];
   assign word_bytes_m1 = rx_word[33:32];
-  assign rx_here       = rx_valid & open_q;
 
+  // pop of the receive fifo
+  // The status bit chooses between two terms of the classifier's flops, and
+  // the FIFO's valid flag and head word meet them in a single gate, which
+  // keeps the loop from the FIFO through the pop back into the FIFO short.
+  logic take_status, take_data;
   logic start_frame, take_word, end_frame, handoff, handoff_last, stray;
 
-  always_comb begin
-    start_frame  = 1'b0;
-    take_word    = 1'b0;
-    end_frame    = 1'b0;
-    handoff      = 1'b0;
-    handoff_last = 1'b0;
-    stray        = 1'b0;
-    if (rx_here) begin
-      if (!busy) begin
-        if (word_status || word_first) start_frame = 1'b1;
-        else                           stray       = 1'b1;
-        end_frame = word_status;
-      end else if (receiving) begin
-        if (word_status) begin
-          if (row_words == 3'd0) begin
-            end_frame = 1'b1;
-          end else if (!slot_valid) begin
-            end_frame    = 1'b1;
-            handoff      = 1'b1;
-            handoff_last = 1'b1;
-          end
-        end else if (row_words != 3'd4) begin
-          take_word = 1'b1;
-        end else if (!slot_valid) begin
-          take_word = 1'b1;
-          handoff   = 1'b1;
-        end
-      end
-    end
-  end
+  assign take_status = open_q && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+  assign take_data   = open_q && (!busy || receiving && (row_words != 3'd4 || !slot_valid));
+  assign rx_pop      = rx_valid && (word_status ? take_status : take_data);
 
-  assign rx_pop = start_frame | take_word | end_frame | stray;
+  // what the popped word does
+  always_comb begin
+    start_frame  = rx_pop && !busy && (word_status || word_first);
+    stray        = rx_pop && !busy && !word_status && !word_first;
+    end_frame    = rx_pop && word_status;
+    take_word    = rx_pop && busy && !word_status;
+    // a full row, or the last part row, moves into a free slot
+    handoff_last = end_frame && busy && row_words != 3'd0;
+    handoff      = handoff_last || take_word && row_words == 3'd4;
+  end
 
   // header of the first row
   logic [127:0] row_flat;

@@ -257,7 +257,6 @@ module ingress_port
       row_tail_m1   <= '0;
       slot_valid    <= 1'b0;
       slot_close    <= 1'b0;
-      slot_data     <= '0;
       slot_bytes_m1 <= '0;
       slot_last     <= 1'b0;
       busy          <= 1'b0;
@@ -315,7 +314,6 @@ module ingress_port
           if (!discard) begin
             slot_valid    <= 1'b1;
             slot_close    <= 1'b0;
-            slot_data     <= row_flat;
             slot_bytes_m1 <= {row_words[1:0] - 2'd1, row_tail_m1};
             slot_last     <= handoff_last;
           end
@@ -347,6 +345,12 @@ module ingress_port
 
       if (done_grant) busy <= 1'b0;
     end
+
+  // A free slot follows the row, so that its data take the handed-off row
+  // without an enable from the receive FIFO's flags.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             slot_data <= '0;
+    else if (!slot_valid) slot_data <= row_flat;
 
   // classification
   logic priority_tagged;

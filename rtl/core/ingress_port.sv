@@ -137,15 +137,21 @@ module ingress_port
   assign take_data   = open_q && (!busy || receiving && (row_words != 3'd4 || !slot_valid));
   assign rx_pop      = rx_valid && (word_status ? take_status : take_data);
 
-  // what the popped word does
+  // what the word does
+  // Each term is taken from the valid flag, the word and flops alone, not
+  // from the pop, which keeps the enables of the row and the header short.
+  logic rx_here;
+
+  assign rx_here = rx_valid && open_q;
+
   always_comb begin
-    start_frame  = rx_pop && !busy && (word_status || word_first);
-    stray        = rx_pop && !busy && !word_status && !word_first;
-    end_frame    = rx_pop && word_status;
-    take_word    = rx_pop && busy && !word_status;
+    start_frame  = rx_here && !busy && (word_status || word_first);
+    stray        = rx_here && !busy && !word_status && !word_first;
+    end_frame    = rx_here && word_status && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+    take_word    = rx_here && !word_status && receiving && (row_words != 3'd4 || !slot_valid);
     // a full row, or the last part row, moves into a free slot
-    handoff_last = end_frame && busy && row_words != 3'd0;
-    handoff      = handoff_last || take_word && row_words == 3'd4;
+    handoff_last = rx_here && word_status && receiving && row_words != 3'd0 && !slot_valid;
+    handoff      = rx_here && receiving && !slot_valid && (word_status ? row_words != 3'd0 : row_words == 3'd4);
   end
 
   // header of the first row

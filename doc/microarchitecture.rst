@@ -1435,9 +1435,10 @@ on entries that the clear has just zeroed, and changes none of them.
 The sum T + R or T - L is one 17-bit carry chain and the compare of B with
 T + R a second one. Because the refill writes either T + R or the burst
 through two ports of the token RAM, the choice between them is made by the
-write enables. The register slave of ``ingress`` takes ``reg_rdata`` as
-the default of its answer data, because it is zero outside the answer to a
-read.
+write enables. ``reg_rdata`` is zero outside the answer to a read, and so
+are the VLAN entry and the port register that the register slave of
+``ingress`` registers for its own answers, so the answer data are the OR of
+the three.
 
 A judged frame enters stage B in cycle 0 of its judge, because the request
 is ``b_valid`` and ``b_wait``. The answer is registered into stage B at the

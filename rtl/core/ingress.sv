@@ -255,6 +255,13 @@ module ingress
   // registered once before the classifiers, the answer and the recall use it.
   always_ff @(posedge clk) lookup_data <= table_data;
 
+  // the entry of a management read, zero in every other cycle
+  logic [17:0] vlan_rdata;
+
+  always_ff @(posedge clk)
+    if (l2_read && !reg_req.write) vlan_rdata <= table_data;
+    else                           vlan_rdata <= '0;
+
   always_comb
     for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
@@ -326,9 +333,11 @@ module ingress
       finishing       <= 1'b0;
       finish_wait     <= '0;
     end else begin
-      // the limit unit's answer data are zero but in the cycle of its answer
+      // Every source of answer data is zero outside its own answer, so the
+      // data are their OR and need no choice.
       reg_rsp         <= '0;
-      reg_rsp.rdata   <= storm_rdata;
+      reg_rsp.rdata   <= storm_rdata | {8'd0, vlan_rdata[17:10], 6'd0, vlan_rdata[9:0]} |
+                         (take_policy_read ? policy_rdata : 32'd0);
       vlan_write_slot <= l2_read && reg_req.write;
       tx_recall       <= (l1_we ? vlan_recall : 8'd0) | (policy_write ? policy_recall : 8'd0);
       recall_busy_q   <= tx_recall_busy;
@@ -337,11 +346,9 @@ module ingress
       if (take_policy_read || take_error) begin
         reg_rsp.ready <= 1'b1;
         reg_rsp.error <= take_error;
-        reg_rsp.rdata <= take_policy_read ? policy_rdata : 32'd0;
       end
       if (l3_read && !reg_req.write) begin
         reg_rsp.ready <= 1'b1;
-        reg_rsp.rdata <= {8'd0, lookup_data[17:10], 6'd0, lookup_data[9:0]};
       end
       if (storm_reg_done) reg_rsp.ready <= 1'b1;
 

@@ -535,28 +535,31 @@ module ingress
 
   // room of the port that stage b holds in the next cycle
   // Registered, so that b_advance starts from flops beside stage b and not
-  // from the classifiers across the die. The counts reach the classifiers a cycle after the decision, and their
-  // decision_room shows them only a cycle after that. Stage b is refilled
-  // only in the cycle after it empties, so the next decision of the port is
-  // at least two cycles later, and the count still on its way is the only
-  // one that decision_room can miss.
+  // from the classifiers across the die. The counts reach the classifiers a
+  // cycle after the decision, and their decision_room shows them only a
+  // cycle after that. Stage b is refilled only in the cycle after it
+  // empties, so the next decision of the port is at least two cycles later,
+  // and the count still on its way is the only one that decision_room can
+  // miss.
   assign next_port = a_valid && !b_valid ? a_entry.desc.port : b_desc.port;
+
+  // The counts are zero but in the cycle after a decision, and their reset
+  // is synchronous, so that the reset and that zero share the flops' own
+  // reset input and each count is the source port's flop.
+  always_ff @(posedge clk) begin
+    add_table_drop  <= !rst && b_advance && b_table_drop  ? b_source : 8'd0;
+    add_source_drop <= !rst && b_advance && b_source_drop ? b_source : 8'd0;
+    add_outside     <= !rst && b_advance && b_outside     ? b_source : 8'd0;
+    // a flood frame is released only when its limit dropped it
+    add_storm       <= !rst && b_advance && b_flood && b_release ? b_source : 8'd0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      add_table_drop  <= '0;
-      add_source_drop <= '0;
-      add_outside     <= '0;
-      add_storm       <= '0;
       counted_valid   <= 1'b0;
       counted_port    <= '0;
       b_room          <= 1'b0;
     end else begin
-      add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
-      add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
-      add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
-      // a flood frame is released only when its limit dropped it
-      add_storm       <= b_advance && b_flood && b_release ? b_source : 8'd0;
       counted_valid   <= b_advance && (b_table_drop || b_source_drop || b_outside || b_flood && b_release);
       counted_port    <= b_desc.port;
       b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port);

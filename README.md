@@ -103,7 +103,7 @@ the placement.
 | Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, ce3bf46 |
 | Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, no frame lost before its judge (counters 5 and 7 zero), every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, ce3bf46 |
 | Flood limits, mixed traffic, rewrites and resets | `tb_storm`, `tb_stormwrite`, `tb_stormreset` long: 34,614 judges, 20,363 drops, 544 limit writes, every judge replayed through the model, no known unicast lost outside the reset windows | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Growth of the classifiers for the flood limits, tenth of 2,704 logic cells and 4,296 FF | whole design +262 logic cells and +215 FF, `switch_core` +226, `ingress` alone +284 (over by 14) | 71dcbce to e739e89, `runs/storm-size-2026-12-21.md` |
+| Growth of the classifiers for the flood limits, tenth of 2,704 logic cells and 4,296 FF | `ingress` alone +176 logic cells and +230 FF, `switch_core` +121; whole design +296 and +235 FF against a base with the same port units (over by 26) | 71dcbce to f6978c5, `runs/storm-growth-2026-12-22.md` |
 | Line coverage of the top-level testbench | 97.4% of RTL lines (floor 90%); `ingress_storm` 100% | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
 | Four-state run (Icarus) | no unknown control value after the resets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
 | Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
@@ -131,10 +131,11 @@ weakness, with its reason.
 
 1. **`switch_core` alone misses its out-of-context target.** It reaches
    124.6 to 126.1 MHz on four seeds after the headroom work and 116.4 MHz
-   on seed 1 with the flood limits, against 133 MHz, the third of headroom
-   that a unit should bring to the full device. The remaining paths, 7.9
-   to 8.9 ns with about 6 ns of routing each, are the classifier's
-   receive-word handoff into the enables of its 128-bit row and slot, the
+   on seed 1 with the flood limits (115.6 MHz on f6978c5), against 133
+   MHz, the third of headroom that a unit should bring to the full device.
+   The remaining paths, 7.9 to 8.9 ns with about 6 ns of routing each, are
+   the classifier's receive-word handoff into the enables of its 128-bit
+   row (the slot takes its own flag as enable since 7ee3538), the
    completion multiplexer, the egress admission and the free list's valid
    flag routed across the unit (`runs/core-ooc-2026-12-21.md`,
    `runs/storm-size-2026-12-21.md`). On the full device core_clk is met on
@@ -145,15 +146,19 @@ weakness, with its reason.
    marked as assumed. Nothing was measured on a board.
 3. **The golden-image fallback** can only be shown on a board and was not
    run. The flash layout is checked by reading the image back.
-4. **The growth of the classifiers is at the tenth.** The flood limits
-   add 262 logic cells to the whole design and 226 to `switch_core`,
-   within the 270 of a tenth of the eight classifiers, but 284 to `ingress`
-   alone, 14 over. Synthesis of the unchanged logic moves by up to 30
-   cells between runs, and no measure has a wider margin than that. The
-   first plan, with its buckets in LUT RAM and a refill by stamps, was
-   measured in its review at 479 to 505 cells and dropped; a charge table in a block RAM
-   saved 14 cells and was taken out again because it only moves cells into
-   a block RAM (`runs/storm-size-2026-12-21.md`).
+4. **The growth of the whole design is over the tenth.** With the
+   answer data, the stage B room, the register decode and the decision
+   counts reworked, the flood limits add 176 logic cells to `ingress`
+   alone and 121 to `switch_core` (203 and 216 against 71dcbce with the
+   same reworks), within the 270 of a tenth of the eight classifiers. The
+   whole design, measured against a base with the limit files of 71dcbce
+   and the port units of the branch, grows by 296, 26 over, and the cuts
+   that take 108 cells out of `ingress` alone take 11 out of it
+   (`runs/storm-growth-2026-12-22.md`). The first plan, with its buckets
+   in LUT RAM and a refill by stamps, was measured in its review at 479
+   to 505 cells and dropped; a charge table in a block RAM saved 14 cells
+   and was taken out again because it only moves cells into a block RAM
+   (`runs/storm-size-2026-12-21.md`).
 5. **The hold and crossing checks** are the project's own analysis of
    nextpnr's SDF. nextpnr models the global clock nets with zero delay,
    and jitter, pads and the internal write-to-read timing of dual-clock

@@ -1330,7 +1330,10 @@ ahead from the ``decision_room`` of the port that stage B holds next, so the
 advance starts from flops beside stage B and not from the classifiers. The
 counts for counters 8 to 10 and 17 leave in registers and reach the
 classifier one cycle after the decision, and its ``decision_room`` shows
-them one cycle later still. Stage B is refilled in the cycle after it
+them one cycle later still. Those registers take a synchronous reset,
+which shares the flop's reset input with the zero outside a decision, so
+each is the source port's flop. The domain reset lasts long enough to
+clear them before it ends. Stage B is refilled in the cycle after it
 empties, never in the same one, so two decisions are at least two cycles
 apart and ``b_room`` misses at most the count of the port's previous
 decision. That count is kept as ``counted_valid`` and ``counted_port``, and

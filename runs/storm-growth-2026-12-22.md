@@ -84,6 +84,22 @@ sits around `b_advance`, which the flood wait widened and which decides all
 32 decision counts. The two cuts there, 9c0d374 and f6978c5, took 20 and
 27 cells out.
 
+The same trials on f6978c5 show how differently the whole design takes
+the limits:
+
+| Trial of f6978c5 | `ingress` alone | Step | Whole design | Step |
+|---|---|---|---|---|
+| as committed | 5,577 | | 36,878 | |
+| limiter replaced by the same two flops | 5,457 | 120 | 36,697 | 181 |
+| and no frame marked as a flood | 5,450 | 7 | 36,680 | 17 |
+| base without the limits (like-for-like) | 5,374 | 76 | 36,582 | 98 |
+| as committed, fourth drop count's input held at zero | 5,575 | 2 | 36,817 | 61 |
+
+The last trial removes no logic that Yosys can prove unused (the count's
+flops stay), yet it moves the whole design by 61 cells and `ingress`
+alone by 2. The whole design moves by tens of cells with changes that
+`ingress` alone barely sees.
+
 ## What was cut
 
 | Commit | Change | `ingress` trial |
@@ -251,7 +267,10 @@ before. No case was changed.
   base, over the tenth of 270 and the aim of 240. The limiter (about 120
   cells with its four carry chains) and the fourth drop count of the
   classifiers (about 56) are the floor of this design, and the rest
-  appears only in the flattened whole design.
+  appears only in the flattened whole design. The whole design moved by
+  61 cells in a trial that `ingress` alone saw as 2, so its excess of 26
+  can neither be confirmed nor ruled out as the limits' own cost, and it
+  stands as a miss.
 - The row enables of the handoff path still depend on the receive FIFO.
 - Not run: full-size routes on seeds 2 to 4, the crossing and hold checks,
   the long top-level cases, the four-state and gate-level release checks,

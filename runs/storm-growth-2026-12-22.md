@@ -62,7 +62,9 @@ Per-submodule figures are from Yosys alone with the hierarchy kept
 
 With the hierarchy kept, the limits of e10673b cost 104 cells in the
 limiter, 56 in the classifiers (7 LUT4 and 3 flip-flops each for the
-fourth drop count) and 30 in the top level. The flat `ingress` of `make
+fourth drop count) and 30 in the top level. Of the top level, the group
+bit of the pending record fills a spare bit of its LUT RAM (68 bits in
+17 LUT RAMs of 32 x 4) and costs no cell, and completion is unchanged. The flat `ingress` of `make
 ooc` grew by 268 in the same units (284 logic cells after packing), so
 flattening lost about 80 cells of the sharing it found in 71dcbce. To find them, parts of e10673b were switched off one at
 a time in flat trials:

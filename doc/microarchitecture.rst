@@ -1229,6 +1229,10 @@ the self-link that ends the chain follows as a separate grant of the same
 slot. A frame stops taking cells after 24 (1,536 bytes), because no good
 frame needs more. A frame that meets ``alloc_valid`` low or that limit
 closes its chain in the failing grant and drops the rest of its rows.
+The classifiers' take requests leave out ``alloc_valid``, which is ANDed
+once after the port multiplexer, so that the loop from the free list's
+flag through ``alloc_take`` back into the free list does not cross the
+classifiers.
 
 Tenant map
 ~~~~~~~~~~
@@ -1251,8 +1255,12 @@ The old entry is compared from the registered port A data, which leaves
 the recall ready a cycle before the write.
 In simulation an assertion checks at every VLAN write that the recall
 matches the entry the write replaces.
-A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
-changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
+The register slave of ``ingress`` decodes an access into flops in the
+cycle of ``reg_req.valid`` and acts on it in the next cycle, so the
+bridge's address reaches the lookup arbiter, the recall and the flood
+limiter only through those flops. The recall of a port register is compared
+in the same cycle, before the write. A ``PORT_MODE`` write that changes
+bit 0, or a ``PORT_PVID`` write that changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered
 ``tx_recall_busy`` of every port is low. The table gives the cycles from
@@ -1270,11 +1278,11 @@ busy time.
      - Recalls
      - Recalls nothing
    * - VLAN entry
-     - 20
-     - 11
+     - 21
+     - 12
    * - ``PORT_MODE`` or ``PORT_PVID``
-     - 14
-     - 5
+     - 15
+     - 6
 
 Completion
 ~~~~~~~~~~
@@ -1317,15 +1325,20 @@ stays there until the answer, which is registered into ``b_wait`` and
 and counted under counter 17. A hit outside the VLAN counts under counter
 10 in both cases.
 
-Stage B advances only while a registered copy of its source port's
-``decision_room`` is high. The counts for counters 8 to 10 and 17 leave in
-registers and reach the classifier one cycle after the decision, and the
-registered ``decision_room`` shows them one cycle later still. Stage B is
-refilled in the cycle after it empties, never in the same one, so two
-decisions are at least two cycles apart and the copy misses at most the
-count of the port's previous decision. A port counted in that decision
-therefore waits one more cycle. An assertion checks the spacing in
-simulation.
+Stage B advances only while ``b_room`` is high. It is registered a cycle
+ahead from the ``decision_room`` of the port that stage B holds next, so the
+advance starts from flops beside stage B and not from the classifiers. The
+counts for counters 8 to 10 and 17 leave in registers and reach the
+classifier one cycle after the decision, and its ``decision_room`` shows
+them one cycle later still. Those registers take a synchronous reset,
+which shares the flop's reset input with the zero outside a decision, so
+each is the source port's flop. The domain reset lasts long enough to
+clear them before it ends. Stage B is refilled in the cycle after it
+empties, never in the same one, so two decisions are at least two cycles
+apart and ``b_room`` misses at most the count of the port's previous
+decision. That count is kept as ``counted_valid`` and ``counted_port``, and
+a port counted in that decision waits one more cycle. An assertion checks
+the spacing in simulation.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B
@@ -1425,9 +1438,10 @@ on entries that the clear has just zeroed, and changes none of them.
 The sum T + R or T - L is one 17-bit carry chain and the compare of B with
 T + R a second one. Because the refill writes either T + R or the burst
 through two ports of the token RAM, the choice between them is made by the
-write enables. The register slave of ``ingress`` takes ``reg_rdata`` as
-the default of its answer data, because it is zero outside the answer to a
-read.
+write enables. ``reg_rdata`` is zero outside the answer to a read, and so
+are the VLAN entry and the port register that the register slave of
+``ingress`` registers for its own answers, so the answer data are the OR of
+the three.
 
 A judged frame enters stage B in cycle 0 of its judge, because the request
 is ``b_valid`` and ``b_wait``. The answer is registered into stage B at the
@@ -1439,7 +1453,7 @@ which take 95.24 P + S = 635 cycles of the 720 that the throughput rule
 allows. A register access starts before any judge that is not yet running.
 The longest wait is that of an access which arrives at phase 796, as a
 judge starts, and which starts at phase 64 of the next tick, so a limit
-register is answered 5 to 72 cycles after ``reg_req.valid``.
+register is answered 6 to 73 cycles after ``reg_req.valid``.
 
 In simulation, ``+storm_trace=<file>`` makes the unit write one line for
 every judge and register write, in the order they are taken, and one

@@ -1585,7 +1585,13 @@ ring is read whenever fewer than three are held or on their way, judged on
 registered state alone, so the take of ingress, which is decided late in
 its cycle, does not reach the ring's pointers and count. ``alloc_valid``
 and the ring's empty flag are registered from the counts of the next cycle,
-so both start from flops. Once two cells are held or on their way and the
+so both start from flops. Both outcomes of a take (the next count, the next
+``alloc_valid`` and the next content of each prefetch register) are formed
+from registers, and the take only selects one. The cell read from the ring,
+which comes from a block RAM without an output register, enters only the
+last gate of its prefetch register. The core reset clears ``alloc_valid``
+asynchronously, so no take completes in any cycle of the reset, and the
+reset does not pass through ingress's take. Once two cells are held or on their way and the
 ring holds a cell, a take in every cycle leaves at least two, so
 ``alloc_valid`` stays high until the ring and the prefetch registers are
 both empty. A simulation assertion checks this in every cycle. The walker's

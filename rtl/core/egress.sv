@@ -58,11 +58,11 @@ module egress (
   logic        ready;
   logic [10:0] free_count;
 
-  // no handshake completes in a cycle of reset, also the first one
-  logic       alloc_valid_raw, enq_ready_raw, release_ready_raw;
+  // no handshake completes in a cycle of reset, also the first one, and the
+  // free list clears alloc_valid asynchronously for that
+  logic       enq_ready_raw, release_ready_raw;
   logic [7:0] tx_push_raw, rx_stat_ready_raw;
 
-  assign alloc_valid   = alloc_valid_raw && !rst;
   assign enq_ready     = enq_ready_raw && !rst;
   assign release_ready = release_ready_raw && !rst;
   assign tx_push       = rst ? '0 : tx_push_raw;
@@ -113,7 +113,7 @@ module egress (
     .clk          (clk),
     .rst          (rst),
     .ready        (ready),
-    .alloc_valid  (alloc_valid_raw),
+    .alloc_valid  (alloc_valid),
     .alloc_cell   (alloc_cell),
     .alloc_take   (alloc_take),
     .link_we      (link_we),

@@ -69,29 +69,51 @@ module free_list (
 
   assign take          = alloc_take && alloc_valid;
   assign alloc_cell    = prefetch[0];
-  assign prefetch_next = prefetch_count - 2'(take) + 2'(in_flight);
   assign ring_re       = ready && ring_any && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
+
+  // Both outcomes of a take are prepared from registers and kept as nets of
+  // their own, so the take, which comes late, passes at most two gates and
+  // the cell read from the ring, which comes from a block RAM without an
+  // output register, only the last gate of its slot.
+  (* keep *) logic [1:0]       count_keep, count_taken;
+  (* keep *) logic             valid_keep, valid_taken;
+  (* keep *) logic [2:0]       load_keep, load_taken, load;
+  (* keep *) logic [2:0][10:0] stay;
+
+  assign count_keep    = prefetch_count + 2'(in_flight);
+  assign count_taken   = prefetch_count - 2'd1 + 2'(in_flight);
+  assign valid_keep    = prefetch_count != 2'd0 || in_flight;
+  assign valid_taken   = 3'(prefetch_count) + 3'(in_flight) >= 3'd2;
+  assign prefetch_next = take ? count_taken : count_keep;
+
+  always_comb
+    for (int i = 0; i < 3; i++) begin
+      load_keep[i]  = in_flight && prefetch_count == 2'(i);
+      load_taken[i] = in_flight && prefetch_count == 2'(i + 1);
+      load[i]       = take ? load_taken[i] : load_keep[i];
+      stay[i]       = take ? prefetch[i < 2 ? i + 1 : 2] : prefetch[i];
+    end
+
+  // A reset clears alloc_valid at once, so no take completes in any cycle of
+  // reset and the reset stays out of the take's cone.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) alloc_valid <= 1'b0;
+    else     alloc_valid <= take ? valid_taken : valid_keep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= '0;
       in_flight      <= 1'b0;
-      alloc_valid    <= 1'b0;
     end else begin
       prefetch_count <= prefetch_next;
       in_flight      <= ring_re;
-      alloc_valid    <= prefetch_next != 2'd0;
     end
 
     // for BUF_FREE only, one cycle old
     free_count <= ring_count + 11'(free_valid) + 11'(prefetch_count) + 11'(in_flight);
 
     // shift out on a take, and put the cell read from the ring behind the rest
-    if (take) begin
-      prefetch[0] <= prefetch[1];
-      prefetch[1] <= prefetch[2];
-    end
-    if (in_flight) prefetch[prefetch_count - 2'(take)] <= ring_q;
+    for (int i = 0; i < 3; i++) prefetch[i] <= load[i] ? ring_q : stay[i];
   end
 
   // rebuild after reset, then the walker

@@ -23,8 +23,8 @@ FAULTS = [
     # a ring read judged on registered state alone needs three places
     ("two_places", "3'(prefetch_count) + 3'(in_flight) < 3'd3;", "3'(prefetch_count) + 3'(in_flight) < 3'd2;",
      ["drain", "churn"]),
-    ("arrival_ignores_take", "if (in_flight) prefetch[prefetch_count - 2'(take)] <= ring_q;",
-     "if (in_flight) prefetch[prefetch_count] <= ring_q;", ["drain", "churn"]),
+    ("arrival_ignores_take", "load[i]       = take ? load_taken[i] : load_keep[i];",
+     "load[i]       = load_keep[i];", ["drain", "churn"]),
     ("walk_stops_at_head", "if (link_reg == walk_cell) begin", "if (1'b1) begin", ["churn"]),
     ("ring_any_misses_write", "ring_count == 11'd0 && ring_we;", "1'b0;", ["refill", "churn"]),
 ]

@@ -80,7 +80,12 @@ The read end presents its head from a two-word output stage. The stage
 takes words from the RAM by its own registered occupancy, so ``rd_pop``
 never reaches the RAM address, and the consumer reads a flop instead of
 the block RAM output. A FIFO of depth 2^n therefore holds 2^n + 2 words,
-and a word needs one read clock more to appear.
+and a word needs one read clock more to appear. ``rd_valid`` is a flop as
+well. It is registered from the occupancy of the next cycle and the first
+stage of the far reset synchronizer, which the second stage samples on the
+same edge, so it falls together with ``rd_open`` and the consumer's pop does
+not wait on the far reset. A simulation assertion checks that it equals
+``rd_open`` and a non-empty output stage in every cycle.
 
 Port unit and core
 ------------------

@@ -122,16 +122,26 @@ module async_fifo #(parameter int WIDTH = 36, parameter int DEPTH_BITS = 9,
   logic [WIDTH-1:0] out_head, out_next;
   logic             out_take;
 
-  assign head_valid = rd_open && rd_end.nonempty;
-  assign rd_take    = head_valid && out_count != 2'd2;
-  assign rd_valid   = rd_open && out_count != 2'd0;
-  assign rd_data    = out_head;
-  assign out_take   = rd_pop && rd_valid;
+  logic [1:0]       out_count_next;
 
+  assign head_valid     = rd_open && rd_end.nonempty;
+  assign rd_take        = head_valid && out_count != 2'd2;
+  assign rd_data        = out_head;
+  assign out_take       = rd_pop && rd_valid;
+  assign out_count_next = rd_clear ? 2'd0 : out_count + rd_take - out_take;
+
+  // rd_valid is rd_open && out_count != 0 from a flop, so the consumer's
+  // pop does not wait on the far reset. It samples the first far reset
+  // stage through one gate, as the second stage samples it directly, and
+  // therefore closes on the same edge as rd_open.
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst)        out_count <= '0;
-    else if (rd_clear) out_count <= '0;
-    else               out_count <= out_count + rd_take - out_take;
+    if (rd_rst) begin
+      out_count <= '0;
+      rd_valid  <= 1'b0;
+    end else begin
+      out_count <= out_count_next;
+      rd_valid  <= !rd_far_reset[0] && out_count_next != 2'd0;
+    end
 
   always_ff @(posedge rd_clk) begin
     if (out_take) out_head <= out_count == 2'd2 ? out_next : read_word;
@@ -167,6 +177,12 @@ module async_fifo #(parameter int WIDTH = 36, parameter int DEPTH_BITS = 9,
     if (rd_rst)        rd_far_gray_meta <= '0;
     else if (rd_clear) rd_far_gray_meta <= '0;
     else               rd_far_gray_meta <= wr_end.gray;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge rd_clk)
+    if (!rd_rst) assert (rd_valid == (rd_open && out_count != 2'd0))
+      else $error("async_fifo: rd_valid does not match the output stage");
+`endif
 
   // storage
   // Both kinds read the next head every cycle, so the RAM output register

@@ -241,7 +241,8 @@ is a read in ``table_clk``:
      - 615
 
 The margin is 145 ns, seven ``mgmt_clk`` cycles. The same path in
-``core_clk`` takes 520 ns. A testbench checks this budget directly: at SCK
+``core_clk`` takes 530 ns, because ``core_regs`` registers the request once
+more. A testbench checks this budget directly: at SCK
 10 MHz, with every register slave taking its full 32 cycles, no more than 38
 ``mgmt_clk`` cycles may pass from the rise of ``bus_req.valid`` to the rise
 of ``bus_rsp.ready``, and every read returns its data without the timeout

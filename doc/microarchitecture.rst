@@ -955,7 +955,13 @@ table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
 ``core_regs`` splits the register slave between them: 0x1000 to 0x10ff and
 0x4000 to 0x4fff go to ingress, 0x1100 to 0x11ff and 0x2000 to 0x2fff to
-egress, and every other address answers ``error``.
+egress, and every other address answers ``error``. It registers the request
+once for each unit and loads that copy only on an access to the unit, so
+each unit decodes from flops of its own and sees ``reg_req.valid`` one
+cycle after ``switch_core`` does. Egress answers its registers outside the
+statistics two cycles after its own ``reg_req.valid``, from copies of the
+free count, the queue cell counts and the link state that it registers
+beside its register slave in every cycle.
 
 .. code-block:: systemverilog
 
@@ -1608,7 +1614,7 @@ free.
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
-prefetched cells as they were one cycle before.
+prefetched cells as they were one cycle before the read is taken.
 
 The link table is written only by ingress through ``link_we``. Its read
 port is shared by the egress reader, which always wins, and the walker,

@@ -17,11 +17,31 @@ module core_regs
   assign to_ingress = reg_req.addr[15:8] == 8'h10 || reg_req.addr[15:12] == 4'h4;
   assign to_egress  = reg_req.addr[15:8] == 8'h11 || reg_req.addr[15:12] == 4'h2;
 
+  // Each side gets its own registered copy of the request, loaded only by a
+  // request to that side, so the address decode of either slave starts from
+  // flops of its own and the fields stay stable until its next request.
+  logic     ingress_valid, egress_valid;
+  reg_req_t ingress_held, egress_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ingress_valid <= 1'b0;
+      egress_valid  <= 1'b0;
+    end else begin
+      ingress_valid <= reg_req.valid && to_ingress;
+      egress_valid  <= reg_req.valid && to_egress;
+    end
+
+  always_ff @(posedge clk) begin
+    if (reg_req.valid && to_ingress) ingress_held <= reg_req;
+    if (reg_req.valid && to_egress)  egress_held  <= reg_req;
+  end
+
   always_comb begin
-    ingress_req       = reg_req;
-    ingress_req.valid = reg_req.valid && to_ingress;
-    egress_req        = reg_req;
-    egress_req.valid  = reg_req.valid && to_egress;
+    ingress_req       = ingress_held;
+    ingress_req.valid = ingress_valid;
+    egress_req        = egress_held;
+    egress_req.valid  = egress_valid;
   end
 
   // every other address answers at once with an error

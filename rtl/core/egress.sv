@@ -294,7 +294,7 @@ module egress (
   end
 
   // registers
-  typedef enum logic [1:0] {REG_IDLE, REG_STATS, REG_WAIT} reg_state_t;
+  typedef enum logic [1:0] {REG_IDLE, REG_ANSWER, REG_WAIT} reg_state_t;
 
   reg_state_t  reg_state;
   logic        reg_take;
@@ -304,6 +304,20 @@ module egress (
   assign addr     = reg_req.addr;
   assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd17;
   assign reg_take = reg_req.valid && reg_state == REG_IDLE;
+
+  // The answer sources in other units are copied here in every cycle, and
+  // a read is answered a cycle after it is taken, so no route from the free
+  // list, the queues or ingress ends in the answer multiplexer. The request
+  // fields stay stable until the answer.
+  logic [7:0]  open_copy;
+  logic [10:0] free_copy;
+  logic [21:0] queue_copy;
+
+  always_ff @(posedge clk) begin
+    open_copy  <= ~port_closed;
+    free_copy  <= free_count;
+    queue_copy <= {queue_cells[addr[2:0]][0], queue_cells[addr[2:0]][1]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -327,23 +341,27 @@ module egress (
             reg_rsp.error    <= 1'b0;
             reg_rsp.rdata    <= '0;
           end else begin
-            reg_rsp.ready <= 1'b1;
-            reg_rsp.error <= 1'b0;
-            reg_rsp.rdata <= '0;
-            case (addr)
-              16'h1100: reg_rsp.rdata <= {24'd0, ~port_closed};
-              16'h1101: reg_rsp.rdata <= 32'(free_count);
-              16'h1102: reg_rsp.rdata <= ecc_single_count;
-              16'h1103: reg_rsp.rdata <= ecc_double_count;
-              16'h1104: begin
-                reg_rsp.rdata <= inject;
-                if (reg_req.write) inject <= reg_req.wdata & 32'h8000_ffff;
-              end
-              16'h1108, 16'h1109, 16'h110a, 16'h110b, 16'h110c, 16'h110d, 16'h110e, 16'h110f:
-                reg_rsp.rdata <= {5'd0, queue_cells[addr[2:0]][0], 5'd0, queue_cells[addr[2:0]][1]};
-              default: reg_rsp.error <= 1'b1;
-            endcase
+            reg_state <= REG_ANSWER;
           end
+        end
+        REG_ANSWER: begin
+          reg_rsp.ready <= 1'b1;
+          reg_rsp.error <= 1'b0;
+          reg_rsp.rdata <= '0;
+          reg_state     <= REG_IDLE;
+          case (addr)
+            16'h1100: reg_rsp.rdata <= {24'd0, open_copy};
+            16'h1101: reg_rsp.rdata <= 32'(free_copy);
+            16'h1102: reg_rsp.rdata <= ecc_single_count;
+            16'h1103: reg_rsp.rdata <= ecc_double_count;
+            16'h1104: begin
+              reg_rsp.rdata <= inject;
+              if (reg_req.write) inject <= reg_req.wdata & 32'h8000_ffff;
+            end
+            16'h1108, 16'h1109, 16'h110a, 16'h110b, 16'h110c, 16'h110d, 16'h110e, 16'h110f:
+              reg_rsp.rdata <= {5'd0, queue_copy[21:11], 5'd0, queue_copy[10:0]};
+            default: reg_rsp.error <= 1'b1;
+          endcase
         end
         REG_WAIT: if (stats_rd_valid) begin
           reg_rsp.ready <= 1'b1;

@@ -1630,10 +1630,11 @@ reference count that reached zero, a frame admitted by no port, and
 Admission and queues
 ~~~~~~~~~~~~~~~~~~~~
 
-An enqueue is taken in one cycle, decided in the next and written in the
-third, and ``enq_ready`` stays low until it is written, so at most one
-enqueue is accepted every three cycles (33 M a second against 11.9 M
-frames a second at most). A frame goes to the high queue when its PCP is 4
+An enqueue is taken in one cycle. In the next, both queues of every port
+are judged and the results registered, in the third the frame's queue is
+picked and the admission registered, and in the fourth it is written.
+``enq_ready`` stays low until the write, so at most one enqueue is accepted
+every four cycles (25 M a second against 11.9 M frames a second at most). A frame goes to the high queue when its PCP is 4
 or above. Port ``p`` admits it when all of these hold:
 
 * ``p`` is in ``enq_mask``, ``port_closed[p]`` is low and ``tx_open[p]``
@@ -1782,7 +1783,7 @@ same pipeline, also where it holds zero. Each port is taken once every 56
 cycles. A register read of a transmit counter waits for the one cycle in
 seven that the scan leaves free. A counter read through the registers can
 therefore lag its events by about 60 cycles. An accumulator gets at most
-one reader event a cycle, one admission event every three cycles and one
+one reader event a cycle, one admission event every four cycles and one
 port unit report every 12 cycles (a recall discard, 15 tx_clk cycles
 apart), so the 8-bit ones cannot overflow between visits, and the testbench
 asserts that none passes 127.

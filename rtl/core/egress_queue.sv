@@ -54,7 +54,7 @@ module egress_queue (
                                head_ptr[p][1] != tail_ptr[p][1];
   end
 
-  // cells left under each limit, one cycle old; an enqueue is decided at least two
+  // cells left under each limit, one cycle old; an enqueue is judged at least two
   // cycles after the previous one was written, and a pop only makes the room larger
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -63,43 +63,48 @@ module egress_queue (
     end
   end
 
-  // admission
-  logic              e1_valid, e2_valid;
-  switch_pkg::desc_t e1_desc, e2_desc;
-  logic [7:0]        e1_mask;
-  logic [5:0]        e1_cells, e2_cells;
-  logic              e1_low, e2_low;
-  logic [7:0]        e2_admit;
+  // admission: taken, judged against both queues, decided, written
+  logic              e1_valid, e2_valid, e3_valid;
+  switch_pkg::desc_t e1_desc, e2_desc, e3_desc;
+  logic [7:0]        e1_mask, e2_mask;
+  logic [5:0]        e1_cells, e2_cells, e3_cells;
+  logic              e1_low, e2_low, e3_low;
+  logic [7:0][1:0]   short, e2_short;
+  logic [7:0]        e2_closed;
+  logic [7:0]        e3_admit;
 
-  assign enq_ready = ready && !e1_valid && !e2_valid && !none_valid;
+  assign enq_ready = ready && !e1_valid && !e2_valid && !e3_valid && !none_valid;
 
-  logic [7:0] admit, refuse_limit, refuse_closed;
-
-  // both queues are judged and e1_low picks one last, which keeps its
-  // fanout off the compares
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      logic [1:0] short;
+  // Both queues of every port are judged and registered before the queue is
+  // picked, so neither the compares nor the pick meet the fanout of e1_low.
+  always_comb
+    for (int p = 0; p < 8; p++)
       for (int q = 0; q < 2; q++) begin
         logic [11:0] left;
         logic [9:0]  entries;
-        left     = room[p][q];
-        entries  = tail_ptr[p][q] - head_ptr[p][q];
-        short[q] = left[11] || left < 12'(e1_cells) || entries == 10'(DEPTH);
+        left        = room[p][q];
+        entries     = tail_ptr[p][q] - head_ptr[p][q];
+        short[p][q] = left[11] || left < 12'(e1_cells) || entries == 10'(DEPTH);
       end
-      refuse_closed[p] = e1_mask[p] && (port_closed[p] || !tx_open[p]);
-      refuse_limit[p]  = e1_mask[p] && !refuse_closed[p] && short[e1_low];
-      admit[p]         = e1_mask[p] && !refuse_closed[p] && !refuse_limit[p];
+
+  logic [7:0] admit, refuse_limit, refuse_closed;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      refuse_closed[p] = e2_mask[p] && e2_closed[p];
+      refuse_limit[p]  = e2_mask[p] && !e2_closed[p] && e2_short[p][e2_low];
+      admit[p]         = e2_mask[p] && !e2_closed[p] && !e2_short[p][e2_low];
     end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
+      e3_valid <= 1'b0;
     end else begin
       e1_valid <= enq_valid && enq_ready;
       e2_valid <= e1_valid;
+      e3_valid <= e2_valid;
     end
 
     if (enq_valid && enq_ready) begin
@@ -109,21 +114,28 @@ module egress_queue (
       e1_low   <= enq_desc.pcp < 3'd4;
     end
 
-    e2_desc  <= e1_desc;
-    e2_cells <= e1_cells;
-    e2_low   <= e1_low;
-    e2_admit <= e1_valid ? admit : '0;
-    drop_limit  <= e1_valid ? refuse_limit : '0;
-    drop_closed <= e1_valid ? refuse_closed : '0;
+    e2_desc   <= e1_desc;
+    e2_mask   <= e1_mask;
+    e2_cells  <= e1_cells;
+    e2_low    <= e1_low;
+    e2_short  <= short;
+    e2_closed <= port_closed | ~tx_open;
+
+    e3_desc     <= e2_desc;
+    e3_cells    <= e2_cells;
+    e3_low      <= e2_low;
+    e3_admit    <= e2_valid ? admit : '0;
+    drop_limit  <= e2_valid ? refuse_limit : '0;
+    drop_closed <= e2_valid ? refuse_closed : '0;
   end
 
   // frame admitted by no port
   always_ff @(posedge clk) begin
     if (rst) begin
       none_valid <= 1'b0;
-    end else if (e2_valid && e2_admit == '0) begin
+    end else if (e3_valid && e3_admit == '0) begin
       none_valid <= 1'b1;
-      none_head  <= e2_desc.head;
+      none_head  <= e3_desc.head;
     end else if (none_ready) begin
       none_valid <= 1'b0;
     end
@@ -180,9 +192,9 @@ module egress_queue (
         for (int q = 0; q < 2; q++) begin
           logic [10:0] cells;
           cells = queue_cells[p][q];
-          if (e2_admit[p] && e2_low == q[0]) begin
+          if (e3_admit[p] && e3_low == q[0]) begin
             tail_ptr[p][q] <= tail_ptr[p][q] + 10'd1;
-            cells = cells + 11'(e2_cells);
+            cells = cells + 11'(e3_cells);
           end
           if (pop_en && pop_port == 3'(p) && pop_low == q[0]) head_ptr[p][q] <= head_ptr[p][q] + 10'd1;
           if (p3_valid && p3_port == 3'(p) && p3_low == q[0]) cells = cells - 11'(p3_cells);
@@ -203,7 +215,7 @@ module egress_queue (
     assign raddr = {high_empty[p], head_ptr[p][high_empty[p]][8:0]};
 
     always_ff @(posedge clk) begin
-      if (e2_admit[p]) mem[{e2_low, tail_ptr[p][e2_low][8:0]}] <= {e2_desc.has_tag, e2_cells, e2_desc.head};
+      if (e3_admit[p]) mem[{e3_low, tail_ptr[p][e3_low][8:0]}] <= {e3_desc.has_tag, e3_cells, e3_desc.head};
       if (re) queue_q[p] <= mem[raddr];
     end
   end
@@ -213,8 +225,8 @@ module egress_queue (
   logic [35:0] desc_q;
 
   always_ff @(posedge clk) begin
-    if (e2_valid && e2_admit != '0)
-      desc_mem[e2_desc.head] <= {e2_desc.length, e2_desc.vid, e2_desc.tenant, e2_desc.pcp};
+    if (e3_valid && e3_admit != '0)
+      desc_mem[e3_desc.head] <= {e3_desc.length, e3_desc.vid, e3_desc.tenant, e3_desc.pcp};
     if (desc_rd_en) desc_q <= desc_mem[desc_rd_head];
   end
 
@@ -236,7 +248,7 @@ module egress_queue (
 
   always_comb begin
     admitted = '0;
-    for (int p = 0; p < 8; p++) admitted += 4'(e2_admit[p]);
+    for (int p = 0; p < 8; p++) admitted += 4'(e3_admit[p]);
   end
 
   // the enqueue write wins the port, and a decrement waits for the next free cycle
@@ -247,8 +259,8 @@ module egress_queue (
   logic [3:0]  enq_count;
 
   always_ff @(posedge clk) begin
-    enq_write <= !rst && e2_valid && e2_admit != '0;
-    enq_head  <= e2_desc.head;
+    enq_write <= !rst && e3_valid && e3_admit != '0;
+    enq_head  <= e3_desc.head;
     enq_count <= admitted;
   end
 
@@ -300,14 +312,14 @@ module egress_queue (
     if (!rst && count_write && !count_loaded && !count_wait)
       assert (ref_reg != 4'd0) else $error("egress_queue: copy done for frame %0d with no copies", count_head);
     for (int p = 0; p < 8; p++)
-      if (e2_admit[p] && pop_en && pop_port == 3'(p))
-        assert ({e2_low, tail_ptr[p][e2_low][8:0]} != {high_empty[p], head_ptr[p][high_empty[p]][8:0]})
+      if (e3_admit[p] && pop_en && pop_port == 3'(p))
+        assert ({e3_low, tail_ptr[p][e3_low][8:0]} != {high_empty[p], head_ptr[p][high_empty[p]][8:0]})
           else $error("egress_queue: queue slot of port %0d read while written", p);
     if (!rst && pop_en)
       assert (head_ptr[pop_port][pop_low] != tail_ptr[pop_port][pop_low])
         else $error("egress_queue: pop from an empty queue of port %0d", pop_port);
-    if (e2_valid && e2_admit != '0 && desc_rd_en)
-      assert (e2_desc.head != desc_rd_head) else $error("egress_queue: descriptor read while written");
+    if (e3_valid && e3_admit != '0 && desc_rd_en)
+      assert (e3_desc.head != desc_rd_head) else $error("egress_queue: descriptor read while written");
     if (ref_we && done_valid && done_ready)
       assert (ref_waddr != done_head) else $error("egress_queue: reference count read while written");
     if (!rst && enq_valid && enq_ready)

@@ -72,9 +72,9 @@ module free_list (
   assign ring_re       = ready && ring_any && 3'(prefetch_count) + 3'(in_flight) < 3'd3;
 
   // Both outcomes of a take are prepared from registers and kept as nets of
-  // their own, so the take, which comes late, passes at most two gates and
-  // the cell read from the ring, which comes from a block RAM without an
-  // output register, only the last gate of its slot.
+  // their own, so the late take only selects between them, and the cell
+  // read from the ring, which comes from a block RAM without an output
+  // register, meets only the last gate of its slot.
   (* keep *) logic [1:0]       count_keep, count_taken;
   (* keep *) logic             valid_keep, valid_taken;
   (* keep *) logic [2:0]       load_keep, load_taken, load;

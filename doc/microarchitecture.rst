@@ -80,7 +80,12 @@ The read end presents its head from a two-word output stage. The stage
 takes words from the RAM by its own registered occupancy, so ``rd_pop``
 never reaches the RAM address, and the consumer reads a flop instead of
 the block RAM output. A FIFO of depth 2^n therefore holds 2^n + 2 words,
-and a word needs one read clock more to appear.
+and a word needs one read clock more to appear. ``rd_valid`` is a flop as
+well. It is registered from the occupancy of the next cycle and the first
+stage of the far reset synchronizer, which the second stage samples on the
+same edge, so it falls together with ``rd_open`` and the consumer's pop does
+not wait on the far reset. A simulation assertion checks that it equals
+``rd_open`` and a non-empty output stage in every cycle.
 
 Port unit and core
 ------------------
@@ -950,7 +955,13 @@ table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
 ``core_regs`` splits the register slave between them: 0x1000 to 0x10ff and
 0x4000 to 0x4fff go to ingress, 0x1100 to 0x11ff and 0x2000 to 0x2fff to
-egress, and every other address answers ``error``.
+egress, and every other address answers ``error``. It registers the request
+once for each unit and loads that copy only on an access to the unit, so
+each unit decodes from flops of its own and sees ``reg_req.valid`` one
+cycle after ``switch_core`` does. Egress answers its registers outside the
+statistics two cycles after its own ``reg_req.valid``, from copies of the
+free count, the queue cell counts and the link state that it registers
+beside its register slave in every cycle.
 
 .. code-block:: systemverilog
 
@@ -1599,7 +1610,13 @@ ring is read whenever fewer than three are held or on their way, judged on
 registered state alone, so the take of ingress, which is decided late in
 its cycle, does not reach the ring's pointers and count. ``alloc_valid``
 and the ring's empty flag are registered from the counts of the next cycle,
-so both start from flops. Once two cells are held or on their way and the
+so both start from flops. Both outcomes of a take (the next count, the next
+``alloc_valid`` and the next content of each prefetch register) are formed
+from registers, and the take only selects one. The cell read from the ring,
+which comes from a block RAM without an output register, enters only the
+last gate of its prefetch register. The core reset clears ``alloc_valid``
+asynchronously, so no take completes in any cycle of the reset, and the
+reset does not pass through ingress's take. Once two cells are held or on their way and the
 ring holds a cell, a take in every cycle leaves at least two, so
 ``alloc_valid`` stays high until the ring and the prefetch registers are
 both empty. A simulation assertion checks this in every cycle. The walker's
@@ -1611,7 +1628,7 @@ free.
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
-prefetched cells as they were one cycle before.
+prefetched cells as they were one cycle before the read is taken.
 
 The link table is written only by ingress through ``link_we``. Its read
 port is shared by the egress reader, which always wins, and the walker,
@@ -1627,10 +1644,11 @@ reference count that reached zero, a frame admitted by no port, and
 Admission and queues
 ~~~~~~~~~~~~~~~~~~~~
 
-An enqueue is taken in one cycle, decided in the next and written in the
-third, and ``enq_ready`` stays low until it is written, so at most one
-enqueue is accepted every three cycles (33 M a second against 11.9 M
-frames a second at most). A frame goes to the high queue when its PCP is 4
+An enqueue is taken in one cycle. In the next, both queues of every port
+are judged and the results registered, in the third the frame's queue is
+picked and the admission registered, and in the fourth it is written.
+``enq_ready`` stays low until the write, so at most one enqueue is accepted
+every four cycles (25 M a second against 11.9 M frames a second at most). A frame goes to the high queue when its PCP is 4
 or above. Port ``p`` admits it when all of these hold:
 
 * ``p`` is in ``enq_mask``, ``port_closed[p]`` is low and ``tx_open[p]``
@@ -1779,7 +1797,7 @@ same pipeline, also where it holds zero. Each port is taken once every 56
 cycles. A register read of a transmit counter waits for the one cycle in
 seven that the scan leaves free. A counter read through the registers can
 therefore lag its events by about 60 cycles. An accumulator gets at most
-one reader event a cycle, one admission event every three cycles and one
+one reader event a cycle, one admission event every four cycles and one
 port unit report every 12 cycles (a recall discard, 15 tx_clk cycles
 apart), so the 8-bit ones cannot overflow between visits, and the testbench
 asserts that none passes 127.

@@ -324,6 +324,22 @@ Faults found during the work
        because recall discards count in 14 and the cut frame in 16.
      - ``tb_vlan`` and ``tb_vlanfifo`` read counters 11 to 16 of the
        recalled ports; a cut-as-sent fault, planted once by hand, failed both
+   * - F18
+     - A limit register is taken only from phase 64 of the 800-cycle tick,
+       so an access that arrives at phase 0 waits 64 cycles and is answered
+       73 core_clk cycles after ``ingress`` sees it. With the handshake and
+       the registered request of ``core_regs`` the answer of a read reaches
+       mgmt_clk about 840 ns after its last address bit by this
+       arithmetic, past the 760 ns that the turnaround byte leaves at
+       10 MHz. A read that arrives in about the first eight cycles of a
+       tick (1% of reads) then returns zero with status bit 4. Writes have
+       1.28 us and are not affected.
+     - medium
+     - None yet. A read could be served from the limit RAM's read port in
+       the cycles that the sweep leaves free, or the window shortened to
+       the sweep's last write at phase 49; both change the limiter's
+       cycle-exact unit cases. Listed in the known issues.
+     - Found by reading; no test reads a limit register at phase 0
 
 Review of the flood limits
 --------------------------

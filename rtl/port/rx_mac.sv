@@ -31,6 +31,7 @@ module rx_mac (
   logic        owe_status;         // a cut frame still needs its truncated status
   logic        status_due;         // status word follows the last data word
   logic [10:0] lost;               // frames dropped whole since the last status word
+  logic        capped;             // length past the cap, a flop beside length
 
   // byte stream
   logic frame_byte, frame_end, start;
@@ -66,8 +67,9 @@ module rx_mac (
   logic        payload_capped;
 
   // Data of an oversize frame stops at the cap, so one bad frame cannot fill
-  // the FIFO. Its status word still follows.
-  assign payload_capped = length > 11'(MAX_LENGTH + 4);
+  // the FIFO. Its status word still follows. The compare is kept as a flop,
+  // because it feeds the FIFO's write enable.
+  assign payload_capped = capped;
 
   assign data_event   = (word_full || word_last) && !aborted && !payload_capped;
   assign status_event = status_due;
@@ -119,6 +121,7 @@ module rx_mac (
       owe_status    <= 1'b0;
       status_due    <= 1'b0;
       lost          <= '0;
+      capped        <= 1'b0;
     end else begin
       case (state)
         IDLE:     if (start) state <= FRAME;
@@ -134,6 +137,7 @@ module rx_mac (
       if (start) begin
         crc           <= CRC_INIT;
         length        <= '0;
+        capped        <= 1'b0;
         rx_error      <= 1'b0;
         held_count    <= '0;
         word_fill     <= '0;
@@ -146,6 +150,7 @@ module rx_mac (
       if (frame_byte) begin
         crc    <= crc_byte(crc, rx_data);
         length <= (length == 11'h7ff) ? length : length + 1'b1;
+        if (length == 11'(MAX_LENGTH + 4)) capped <= 1'b1;
         if (rx_er) rx_error <= 1'b1;
         held   <= {rx_data, held[3:1]};
         if (held_count != 3'd4) held_count <= held_count + 1'b1;
@@ -177,5 +182,11 @@ module rx_mac (
       if (status_pushed)                       lost <= 11'(lost_whole);
       else if (lost_whole && lost != 11'd2046) lost <= lost + 1'b1;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (capped == (length > 11'(MAX_LENGTH + 4)))
+      else $error("rx_mac: cap flag %0d at length %0d", capped, length);
+`endif
 
 endmodule

@@ -438,3 +438,122 @@ simulation experiments.
      - The core_clk headroom work comes first, and the judge answer
        enters the decision stage from a flop.
      - ``make ooc`` records of switch_core and ingress
+
+Review of the tenant counters
+-----------------------------
+
+The counters of each tenant change the architecture, so their plan was
+reviewed before design work against the requirements and the manuals and
+RTL of release 1.1. Three passes were made, one on ordinary operation, one
+on limits, errors, resets and configuration changes, and one on the
+budgets of events, cycles, cells and block RAMs. Each pass read the plan
+against the requirements and the RTL and worked its cases through by
+hand. Nothing was simulated or synthesized for the review. The last column
+names the test or run that the plan asks for, and none of them has been
+written or run at this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The plan pushed the tenant of each copy into a ring at the egress
+       reader's done and billed each sent report to the oldest entry. The
+       done can wait behind free-list walks (72 cycles for a frame of 24
+       cells, about 150 behind several ports), while the sent report of a
+       64-byte copy to an idle port arrives about 68 cycles after its last
+       word. The report then found the ring empty and billed a stale
+       tenant.
+     - high
+     - Every transmit report carries the tenant of its frame. The frame
+       FIFO of the port unit holds the tenant, and the sent, cut and
+       discard reports return it.
+     - top-level line-rate case with mixed lengths and many tenants; unit
+       case of reports from every port in one cycle
+   * - T2
+     - A recall cuts the frame on the wire and discards the next one
+       within about 3 core_clk cycles, and the discard report arrives
+       first. Eight ports recalled together give 8 reports in one cycle
+       and 8 more 3 cycles later. One waiting register a port and a round
+       robin of 10 sources lost a report, and the ring then billed every
+       later frame of the port to the tenant of the frame before it.
+     - high
+     - Reports carry their tenant, so their order does not matter. Each
+       port has a sent and cut register and a discard register, the ports
+       are served first, and their spacing of 12 core_clk cycles is
+       derived against a round robin of 8.
+     - unit case of a cut and a discard in one cycle on every port;
+       top-level case that moves a VLAN of all ports to another tenant
+       under 64-byte traffic
+   * - T3
+     - A tx_clk reset clears up to 36 copies a port (14-word copies), 288
+       in all, which cannot be reported one a cycle within the 2 us and
+       67 cycles that the plan allowed. New reports then waited behind
+       them and were lost.
+     - high
+     - Cleared reports wait for the unit's ready, port by port. The drain
+       bound is derived (8.64 us at a third of the pipeline), and counter
+       16 and the transmit identity are stated 10 us after the reset.
+     - top-level tx_clk reset in mid-traffic; unit case with cleared
+       reports held on every port
+   * - T4
+     - A recall in the cycle of a copy's last word counts the copy twice.
+       The egress reader counts it in counter 14 from its recall flag, and
+       the port unit's mark includes it too, so it is discarded or cut and
+       counted again.
+     - medium
+     - The reader takes the outcome of a copy from the discard bit
+       written with its last word.
+     - egress unit case with the recall in the cycle of the last word;
+       transmit identity in the top-level cases
+   * - T5
+     - A cut report does not tell a recall cut from a reset cut, so the
+       planned split of cuts between a check class and a fault class
+       cannot be made.
+     - low
+     - Every cut counts in ``TX_DROP_LOST``, as every cut counts in port
+       counter 16.
+     - top-level recall and tx_clk reset cases
+   * - T6
+     - A command during the sweep of 1,024 cycles after a core_clk reset,
+       answered only once performed, exceeds the 64-cycle limit of the
+       SPI answer.
+     - medium
+     - The write is answered at once, and the command stays busy until
+       the sweep ends.
+     - unit case of a command in the first cycle after the reset;
+       top-level core_clk reset case
+   * - T7
+     - The estimate of 1,500 flip-flops left out the registered read and
+       the two older sums of each row bit, four registers a bit in all.
+     - low
+     - The estimate is restated as about 3,200 flip-flops and 2,300 logic
+       cells.
+     - size record of the unit
+   * - T8
+     - New hold terms on ``b_advance``, the completion grant,
+       ``enq_ready`` and the reader's done handshake would lengthen paths
+       that are already the longest of ``switch_core``.
+     - medium
+     - Every hold comes from a flop of ``tenant_stats`` into the last
+       gate, as ``room`` and ``counted`` do in stage B, and ``ingress``,
+       ``egress`` and ``switch_core`` are timed alone again.
+     - out-of-context runs of the units
+   * - T9
+     - The plan bounded a transmit FIFO at 34 copies, but the smallest
+       copy is 14 words, so a FIFO holds 36.
+     - low
+     - The drain bound uses 36.
+     - arithmetic of the specification, section Tenant counters
+   * - T10
+     - The descriptor's length leaves out the FCS, so ``RX_BYTES`` taken
+       from it would bill 60 bytes for a 64-byte frame.
+     - low
+     - ``RX_BYTES`` adds the length of the receive status word, which is
+       the descriptor's length plus 4, asserted in simulation.
+     - top-level comparison of ``RX_BYTES`` with the model

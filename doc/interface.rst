@@ -107,8 +107,9 @@ transfer.
    * - 0
      - previous access refused, its domain was in reset
    * - 1
-     - previous access to an unmapped address, or a tenant write refused
-       as the table registers below describe
+     - previous access to an unmapped address, a tenant write refused as
+       the table registers below describe, or a write to the tenant
+       counters refused as section Tenant counters describes
    * - 2
      - previous command byte unknown, or the transfer ended early
    * - 3
@@ -329,6 +330,22 @@ clears every limit. A read returns the fields written.
      - 0
      - 10:0 cells in the low-priority queue of port p, 26:16 in its
        high-priority queue
+   * - 0x2100
+     - ``TENANT_STATS_CMD``
+     - RW
+     - 0
+     - write: 9:0 tenant, 16 clear, and a snapshot starts; read: 9:0 and
+       16 of the last command, 31 busy
+   * - 0x2120 + 2n
+     - ``TENANT_STATS_LO``
+     - RO
+     - 0
+     - 31:0 bits 31:0 of tenant counter n of the snapshot, n = 0 to 12
+   * - 0x2121 + 2n
+     - ``TENANT_STATS_HI``
+     - RO
+     - 0
+     - the bits of tenant counter n above bit 31, from bit 0
 
 ``QUEUE_CELLS`` counts the cells of the frames waiting in a port's queues,
 the figure that ``PORT_QUEUE_LIMIT`` is compared with. A frame leaves the
@@ -431,8 +448,10 @@ discards from the transmit FIFO are taken in tx_clk as well, when the MAC
 reads each one out, and reach counter 14 through a toggle of their own. The
 frames that a tx_clk reset clears are those written to the FIFO and not yet
 reported sent, cut or discarded when the FIFO reopens. They are added to
-counter 16 after the reset, and the counter holds all of them 2 us after the
-transmit domain leaves reset (``STATUS`` bit 2 clear).
+counter 16 after the reset, and the counter holds all of them 10 us after the
+transmit domain leaves reset (``STATUS`` bit 2 clear). The specification
+derives this bound in section Tenant counters, because the same reports
+reach the tenant counters.
 
 A core_clk reset clears the counters, so nothing that it clears from the
 transmit FIFOs is counted. No event from before it reaches a counter after
@@ -447,6 +466,122 @@ member mask, reset zero. A VLAN with an empty mask is not in use. A write
 of a VLAN entry, ``PORT_MODE`` or ``PORT_PVID`` can recall ports, as the
 specification describes in section Recall of checked frames, and is
 answered only when the recall is complete.
+
+Tenant counters
+^^^^^^^^^^^^^^^
+
+The counters of a tenant are read through a snapshot. A write to
+``TENANT_STATS_CMD`` names the tenant in bits 9:0 and, with bit 16 set,
+also clears its counters. The command takes both rows of the tenant at one
+instant, as the specification describes in section Tenant counters, and
+loads its thirteen counters into the data words about 6 cycles after the
+write. Busy (bit 31) reads one from the write until the data words hold the
+new snapshot, and until then they return the previous snapshot whole.
+Bits 9:0 and 16 read back the last command that was accepted.
+
+.. list-table:: Data words of the snapshot
+   :header-rows: 1
+
+   * - n
+     - Counter
+     - ``TENANT_STATS_LO``
+     - ``TENANT_STATS_HI``
+     - Bits of the high word
+   * - 0
+     - ``RX_FRAMES``
+     - 0x2120
+     - 0x2121
+     - 7:0
+   * - 1
+     - ``RX_BYTES``
+     - 0x2122
+     - 0x2123
+     - 14:0
+   * - 2
+     - ``FORWARDED``
+     - 0x2124
+     - 0x2125
+     - 7:0
+   * - 3
+     - ``COPIES``
+     - 0x2126
+     - 0x2127
+     - 10:0
+   * - 4
+     - ``DROP_FLOOD``
+     - 0x2128
+     - 0x2129
+     - 7:0
+   * - 5
+     - ``DROP_BUFFER``
+     - 0x212a
+     - 0x212b
+     - 7:0
+   * - 6
+     - ``DROP_TABLE``
+     - 0x212c
+     - 0x212d
+     - 7:0
+   * - 7
+     - ``DROP_FILTER``
+     - 0x212e
+     - 0x212f
+     - 7:0
+   * - 8
+     - ``TX_FRAMES``
+     - 0x2130
+     - 0x2131
+     - 7:0
+   * - 9
+     - ``TX_BYTES``
+     - 0x2132
+     - 0x2133
+     - 14:0
+   * - 10
+     - ``TX_DROP_QUEUE``
+     - 0x2134
+     - 0x2135
+     - 10:0
+   * - 11
+     - ``TX_DROP_CHECK``
+     - 0x2136
+     - 0x2137
+     - 10:0
+   * - 12
+     - ``TX_DROP_LOST``
+     - 0x2138
+     - 0x2139
+     - 10:0
+
+The high word holds counter bits 32 and up from its bit 0, and reads zero
+above the counter's width. A ``TENANT_STATS_CMD`` write while busy reads
+one is refused. It is answered with an error, which sets status bit 1, and
+changes neither the command nor the snapshot. A write to a data word, and
+any access to another address from 0x2100 to 0x213f, is answered with an
+error as well.
+
+Every access is answered within the 32 cycles of the register slaves'
+rule. A command write is answered at once, also while the sweep after a
+core_clk reset runs, and the command then stays busy until the sweep has
+ended and it has been performed. Outside the sweep, busy has cleared
+before any later SPI transfer can read it.
+
+.. list-table:: Tenant counter registers and the reset of one domain
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - core_clk
+     - ``TENANT_STATS_CMD`` and every data word read zero. The counters of
+       every tenant are cleared by a sweep of 1,024 cycles from the end of
+       the reset, and a command written meanwhile waits for its end, as
+       section Requests that meet gives.
+   * - rx_clk[p], table_clk, tx_clk
+     - None on the registers. The frames and copies that the reset drops
+       are counted as the specification gives, and a command is performed
+       at once, also in the first cycle after the reset ends.
+   * - mgmt_clk
+     - None. A command in progress completes and its snapshot is kept.
 
 Table (table_clk), 0x5000 to 0x6fff
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,6 +844,19 @@ Requests that meet
        recalled port after that
    * - such a write while the transmit domain is in reset
      - taken at once; the transmit FIFOs are empty, so nothing is recalled
+   * - ``TENANT_STATS_CMD`` write and a counter event of the same tenant
+       in one cycle
+     - the command is granted first and the event in the next cycle, so
+       the event is not in the snapshot and is counted in the row, after
+       the clear when bit 16 is set
+   * - ``TENANT_STATS_CMD`` write while busy reads one
+     - refused with status bit 1, the command and the snapshot are kept
+   * - read of a tenant data word while busy reads one
+     - the word of the previous snapshot
+   * - ``TENANT_STATS_CMD`` write during the sweep after a core_clk reset,
+       or in the first cycle after that reset ends
+     - answered at once and busy until the sweep ends, then performed with
+       zeros in the snapshot, because no event is granted during the sweep
 
 Configuration flash
 -------------------

@@ -200,6 +200,10 @@ ends the frame with an inverted FCS.
      - out, in, in
      - core_clk
      - transmit FIFO write side, ``tx_ready`` is not full
+   * - ``tx_tenant[9:0]``
+     - in
+     - core_clk
+     - tenant of the frame, taken with its last word
    * - ``rx_open``, ``tx_open``
      - out
      - core_clk
@@ -216,30 +220,36 @@ ends the frame with an inverted FCS.
      - out
      - core_clk
      - one-cycle pulses for the LEDs
-   * - ``tx_sent``, ``tx_cut``, ``tx_sent_bytes[11:0]``
+   * - ``tx_sent``, ``tx_cut``, ``tx_sent_bytes[11:0]``,
+       ``tx_done_tenant[9:0]``
      - out
      - core_clk
      - one-cycle pulse for each frame the transmit MAC finished, sent
-       whole or cut, with the bytes of a sent frame from DA to FCS
-   * - ``tx_recall_drop``
+       whole or cut, with the bytes of a sent frame from DA to FCS and the
+       tenant of the frame
+   * - ``tx_recall_drop``, ``tx_recall_drop_tenant[9:0]``
      - out
      - core_clk
      - one-cycle pulse for each frame that a recall made the MAC read out
-       unsent, through a toggle and a two-flop synchronizer
-   * - ``tx_cleared``
-     - out
+       unsent, through a toggle and a two-flop synchronizer, with the
+       tenant of the frame
+   * - ``tx_cleared``, ``tx_cleared_tenant[9:0]``, ``tx_cleared_ready``
+     - out, out, in
      - core_clk
      - one-cycle pulse for each frame that a reset cleared from the
-       transmit FIFO, never beside ``tx_sent`` or ``tx_cut``
+       transmit FIFO, never beside ``tx_sent`` or ``tx_cut``, with the
+       tenant of the frame; a frame is offered only while
+       ``tx_cleared_ready`` is high
 
 ``rx_activity`` pulses when the core pops a status word and
 ``tx_activity`` when it pushes the last word of a frame without the
 discard bit.
 
 The transmit MAC reports each frame in the cycle of its last FCS byte,
-with its byte count and whether it was cut. The port unit inverts a toggle
-and holds the report in a register marked ``crossing_held``, and core_clk
-takes the report when the synchronized toggle changes, so ``tx_sent`` or
+with its byte count, its tenant and whether it was cut. The port unit
+inverts a toggle and holds the report (23 bits) in a register marked
+``crossing_held``, and core_clk takes the report when the synchronized
+toggle changes, so ``tx_sent`` or
 ``tx_cut`` pulses about three core_clk cycles after the frame left. Two
 reports are at least 17 tx_clk cycles apart (a frame cut in its preamble,
 four FCS bytes and the gap), which leaves the held word stable until it is
@@ -295,8 +305,9 @@ is dropped without a status word, and counted in the status word that
 follows (bits 26:16).
 
 The transmit side has a second FIFO of 64 entries in distributed RAM
-beside the data FIFO. It receives one entry, the discard bit, with every
-last word, and ``tx_ready`` and ``tx_open`` are the AND of both FIFOs. The
+beside the data FIFO. It receives one entry, the discard bit and the
+frame's tenant (11 bits), with every last word, and ``tx_ready`` and
+``tx_open`` are the AND of both FIFOs. The
 MAC starts a frame when an entry is present, the gap is over and both read
 ends are open, so frames leave back to back with exactly 12 idle bytes. A
 discarded frame is read out one word a cycle while the frame before it
@@ -341,10 +352,13 @@ arrives, at most 9 cycles after ``tx_recall`` at the nominal clocks. While
 either end of the frame FIFO is closed the counts, the toggles and the
 busy flag are cleared, because a reset of the FIFO has dropped every frame.
 
-Each old frame that the MAC reads out unsent inverts a toggle in tx_clk,
-which core_clk takes through two flops and turns into a
-``tx_recall_drop`` pulse. A frame is read out whole at one word a cycle,
-so two such reports are at least 15 tx_clk cycles apart. A frame whose
+Each old frame that the MAC reads out unsent inverts a toggle in tx_clk
+and puts its tenant into a held word of its own, also marked
+``crossing_held``. The core end takes the toggle through two flops and
+turns it into a ``tx_recall_drop`` pulse with the held tenant. A frame is
+read out whole at one word a cycle, so two such reports are at least 15
+tx_clk cycles apart and the held word is stable until it is taken. A
+frame whose
 last word already carries the discard bit is not reported, because the
 egress reader has counted it. Like the transmit report, this toggle is
 cleared only by the power-up reset.
@@ -360,12 +374,23 @@ until the MAC is reset, then the toggle's synchronizer), and every tx_clk
 reset lasts at least 1.28 us, so none is left in flight at the reopening.
 A frame whose padding the delayed MAC reset stops has no report and is
 counted as cleared too. The count moves into a second one, which the port
-unit empties as one ``tx_cleared`` pulse a cycle. It skips each cycle in
-which the transmit report toggle has changed, so ``tx_cleared`` never
-meets ``tx_sent`` or ``tx_cut`` and the egress adds at most one of them to
-counter 16. A core reset clears both counts with the counters. A report
-that finds no frame outstanding, or that arrives in the cycle the FIFO
-reopens, is an error in simulation.
+unit empties one frame at a time. It offers a frame in every cycle in
+which ``tx_cleared_ready`` is high and the transmit report toggle has not
+changed, and ``tx_cleared`` pulses when a frame is taken. ``tx_cleared``
+therefore never meets ``tx_sent`` or ``tx_cut``, and the egress adds at
+most one of them to counter 16. A core reset clears both counts with the
+counters. A report that finds no frame outstanding, or that arrives in the
+cycle the FIFO reopens, is an error in simulation.
+
+The tenants of the cleared frames come from a ring of 64 entries in
+distributed RAM at the core end. The core end writes the tenant of every
+frame that it writes without the discard bit into the ring, at a count of
+those frames that only a core reset clears. Reports come back in the
+order in which the frames were written, so the k frames outstanding at the
+reopening are the last k written, and the ring reads them back from the
+count less k. At most 60 frames are outstanding (the 58 of the frame FIFO,
+one on the wire and one recall discard), so the ring of 64 still holds
+each of them.
 
 Core and table
 --------------
@@ -944,13 +969,15 @@ The check width formula gives 8 for ``K`` = 64 and 9 for ``K`` = 135.
 Core boundary
 -------------
 
-``switch_core`` holds two units in core_clk. ``ingress`` gathers the
+``switch_core`` holds three units in core_clk. ``ingress`` gathers the
 receive FIFO words, classifies and stores each frame, and talks to the MAC
 table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
-``core_regs`` splits the register slave between them: 0x1000 to 0x10ff and
-0x4000 to 0x4fff go to ingress, 0x1100 to 0x11ff and 0x2000 to 0x2fff to
-egress, and every other address answers ``error``.
+``tenant_stats`` keeps the tenant counters from the events of the other
+two and the transmit reports of the port units. ``core_regs`` splits the
+register slave between them: 0x1000 to 0x10ff and 0x4000 to 0x4fff go to
+ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff and the rest of
+0x2000 to 0x2fff to egress, and every other address answers ``error``.
 
 .. code-block:: systemverilog
 
@@ -1289,6 +1316,13 @@ register. A good, accepted frame with all its cells sends a request while
 ``table_ready`` is high and no flush is running, and otherwise it is
 released and counted under counter 8.
 
+A good, accepted frame that completion releases gives its receive event
+to ``tenant_stats`` on index 0, as ``DROP_BUFFER`` when it lacked a cell
+and as ``DROP_TABLE`` otherwise. The round robin grants a frame only while
+``rx_ready[0]`` is high. That input is a flop of ``tenant_stats`` and is
+low until the sweep after a core reset has ended, so completion waits for
+the sweep and no event is lost.
+
 ``req_push`` is ``req_ready`` and ``table_ready`` with a held request, and
 a held request is dropped when ``table_ready`` falls. ``seq`` counts
 requests and wraps at 256. At most 32 requests wait for a response. The
@@ -1326,6 +1360,14 @@ decisions are at least two cycles apart and the copy misses at most the
 count of the port's previous decision. A port counted in that decision
 therefore waits one more cycle. An assertion checks the spacing in
 simulation.
+
+Every frame that leaves stage B gives its receive event on index 1. An
+enqueued frame counts in ``FORWARDED`` with the number of ports in
+``enq_mask`` as its copies. A released frame counts in ``DROP_TABLE``
+after a flush or a ``seq`` mismatch, in ``DROP_FLOOD`` when its limit
+dropped it, and in ``DROP_FILTER`` when its mask is empty. ``b_advance``
+also requires ``rx_ready[1]``, a flop of ``tenant_stats``, which enters
+its last gate beside ``room`` and ``counted``.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B
@@ -1633,6 +1675,14 @@ descriptor fields used at dequeue (``length``, ``vid``, ``tenant`` and
 cell is set to the number of admitting ports. A frame that no port admits
 goes straight to the walker.
 
+An enqueue with refusals also gives one transmit event to
+``tenant_stats`` in the decision cycle (stage e1), with the descriptor's
+tenant and the number of ports refused by the limit (``TX_DROP_QUEUE``)
+and by a closed port (``TX_DROP_LOST``). The refusals are known only in
+that cycle, so an enqueue is taken only while ``tenant_stats`` has room
+for its event. The room is the ``enq_ready`` flop of ``tenant_stats``,
+which enters the last gate of ``enq_ready`` of the queues.
+
 A pop takes the high queue when a registered copy of its state shows a
 frame, so a high frame written in the cycle before a pop can wait for the
 next pop of that port.
@@ -1698,7 +1748,9 @@ is high. The tag is the fourth word of the frame:
 The tag word carries TPID 0x8100, the descriptor's PCP, DEI 0 and the
 descriptor's VID, so a priority-tagged frame leaves a trunk port with its
 classified VID. The egress reader does not count frames it writes to the
-transmit FIFO. Counters 11 and 12 take the ``tx_sent`` reports of the port
+transmit FIFO, and it passes the descriptor's tenant to the port unit with
+the last word of each copy (``tx_tenant``). Counters 11 and 12 take the
+``tx_sent`` reports of the port
 units, and counter 12 adds the length on the wire from DA to FCS, with
 padding to 64 bytes, that the MAC counted. A ``tx_cut`` or ``tx_cleared``
 report adds one to counter 16, and a ``tx_recall_drop`` report one to
@@ -1740,7 +1792,17 @@ configuration changes. The recall covers the frame a port has in hand, and
 the port unit covers the frames already complete in its transmit FIFO. A
 frame whose last word is written in the cycle of ``tx_recall[p]`` has no
 discard bit, but the port unit's mark includes it, so the port unit
-discards it (counter 14) or cuts it on the wire (counter 16).
+discards it (counter 14) or cuts it on the wire (counter 16). The reader
+therefore takes the outcome of a copy from the discard bit written with its
+last word, and not from the recall, which it registers only at the end of
+that cycle. The copy is then counted once, by the port unit.
+
+Every copy that the reader counts in counter 14 is also a ``TX_DROP_CHECK``
+event of its tenant, and every copy that it counts in counter 15 or 16 a
+``TX_DROP_LOST`` event. The done handshake of such a copy, which hands it
+to the reference count, also waits for the ``reader_ready`` flop of
+``tenant_stats``. A copy written whole without the discard bit gives no
+reader event, because the port unit reports it.
 
 Statistics
 ~~~~~~~~~~
@@ -1776,3 +1838,273 @@ after that ``rx_stat_ready`` is low for every port whose wait register is
 full. A register read issued while the sweep runs answers zero, because no
 update is taken before the sweep ends, so every counter is then zero, also
 one that the sweep has not yet reached.
+
+Tenant counters
+---------------
+
+``tenant_stats`` keeps the receive and transmit rows of the 1,024 tenants.
+It runs in core_clk inside ``switch_core`` and takes the receive events of
+ingress, the transmit events of egress and the transmit reports of the
+port units. Each row has a read-modify-write pipeline of its own, and a
+snapshot command passes through both.
+
+.. list-table:: Block RAMs of ``tenant_stats``
+   :header-rows: 1
+
+   * - Row
+     - Counters
+     - Bits
+     - Block RAMs
+   * - receive
+     - 0 to 7
+     - 330
+     - 19 of 1,024 x 18 (342 bits)
+   * - transmit
+     - 8 to 12
+     - 216
+     - 12 of 1,024 x 18
+
+The address of a row is its tenant. Port B of each block RAM reads and
+port A writes.
+
+Boundary
+~~~~~~~~
+
+``switch_pkg`` defines the receive event.
+
+.. code-block:: systemverilog
+
+   typedef enum logic [2:0] {
+     RX_FORWARDED = 3'd0, RX_DROP_FLOOD = 3'd1, RX_DROP_BUFFER = 3'd2,
+     RX_DROP_TABLE = 3'd3, RX_DROP_FILTER = 3'd4
+   } rx_class_t;
+
+   typedef struct packed {
+     logic [TENANT_BITS-1:0] tenant;
+     logic [10:0]            bytes;
+     rx_class_t              class_;
+     logic [2:0]             copies;
+   } rx_event_t;
+
+   module tenant_stats #(
+     parameter int FRAME_BITS = 40,
+     parameter int BYTE_BITS  = 47,
+     parameter int COPY_BITS  = 43
+   ) (
+     input  logic                        clk,            // core_clk
+     input  logic                        rst,
+     output logic                        ready,          // sweep done
+     input  logic [1:0]                  rx_valid,       // completion, stage B
+     output logic [1:0]                  rx_ready,
+     input  switch_pkg::rx_event_t [1:0] rx_event,
+     input  logic                        enq_valid,
+     output logic                        enq_ready,
+     input  logic [9:0]                  enq_tenant,
+     input  logic [2:0]                  enq_queue,
+     input  logic [2:0]                  enq_lost,
+     input  logic                        reader_valid,
+     output logic                        reader_ready,
+     input  logic [9:0]                  reader_tenant,
+     input  logic                        reader_check,
+     input  logic [7:0]                  sent_valid,
+     input  logic [7:0][11:0]            sent_bytes,
+     input  logic [7:0]                  cut_valid,
+     input  logic [7:0][9:0]             done_tenant,
+     input  logic [7:0]                  discard_valid,
+     input  logic [7:0][9:0]             discard_tenant,
+     input  logic [7:0]                  cleared_valid,
+     output logic [7:0]                  cleared_ready,
+     input  logic [7:0][9:0]             cleared_tenant,
+     input  switch_pkg::reg_req_t        reg_req,
+     output switch_pkg::reg_rsp_t        reg_rsp
+   );
+
+The widths of the frame, byte and copy counters are parameters, so that a
+unit test can reach a wrap. ``rx_ready``, ``enq_ready``, ``reader_ready``
+and ``cleared_ready`` are flops, and a source hands over its event in a
+cycle in which both valid and ready are high. The sent, cut and discard
+reports are one-cycle pulses that cannot wait.
+
+.. list-table:: Events and the counters they add to
+   :header-rows: 1
+
+   * - Source
+     - Counters
+   * - ``rx_event`` of class ``RX_FORWARDED``
+     - ``RX_FRAMES`` + 1, ``RX_BYTES`` + ``bytes``, ``FORWARDED`` + 1,
+       ``COPIES`` + ``copies``
+   * - ``rx_event`` of any other class
+     - ``RX_FRAMES`` + 1, ``RX_BYTES`` + ``bytes``, the counter of the
+       class + 1
+   * - ``sent_valid[p]``
+     - ``TX_FRAMES`` + 1, ``TX_BYTES`` + ``sent_bytes[p]``
+   * - ``cut_valid[p]``, ``discard_valid[p]``, ``cleared_valid[p]``
+     - ``TX_DROP_LOST`` + 1
+   * - ``enq_valid``
+     - ``TX_DROP_QUEUE`` + ``enq_queue``, ``TX_DROP_LOST`` + ``enq_lost``
+   * - ``reader_valid``
+     - ``TX_DROP_CHECK`` + 1 when ``reader_check`` is set, else
+       ``TX_DROP_LOST`` + 1
+
+``bytes`` is the frame's length from DA to FCS, which for a classified
+frame is the stored length plus 4. Ingress asserts in simulation that it
+equals the length field of the frame's receive status word.
+
+Register slave
+~~~~~~~~~~~~~~
+
+The unit decodes 0x2100 to 0x213f and answers as every register slave of
+the core does. A ``TENANT_STATS_CMD`` write that is not refused is
+answered at once and loads the command register, which sets busy. The
+data words are read from 546 snapshot flops through a multiplexer of 26
+words. Writes to them, and accesses to every other address of the range,
+are answered with an error.
+
+Pipelines
+~~~~~~~~~
+
+Both pipelines take one event a cycle and have the same stages. Cycle
+numbers count from the grant G.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work done in the cycle, registered at its end
+   * - G
+     - grant
+     - the chosen event is registered, with its tenant and increments
+   * - G+1
+     - R
+     - the registered tenant addresses port B of every block RAM of the
+       row
+   * - G+2
+     - D
+     - the block RAM output is registered, and no logic follows it in
+       this cycle
+   * - G+3
+     - A
+     - the operand is chosen by the forwarding rule below, the increments
+       are added, and the sums are registered
+   * - G+4
+     - W
+     - the sums are written through port A at the tenant
+
+An event reads its row at the end of G+1 and does not see the writes of
+the three events granted just before it. The event granted at G-1 is in W
+while this event is in A, and its sum is in the W register. The events
+granted at G-2 and G-3 wrote their sums at the end of G+2 and G+1, after
+the read or in the same edge, and each pipeline keeps those two sums and
+their tenants in two older registers. In A, the operand is the newest of
+the three sums whose tenant matches the event's, and the row read at D
+when none matches. Every event therefore sees every earlier event of its
+tenant in grant order. Each row bit has four registers (the read, the sum
+and two older sums), and the longest path of the unit runs from the sum
+registers through the forwarding multiplexer into a 47-bit carry chain in
+stage A.
+
+A snapshot command is granted in both pipelines in the same cycle and
+adds nothing. The snapshot flops take its operands at the end of A, and
+busy clears then, about 6 cycles after the write. With clear set, the sum
+that the command writes, and that later events of the tenant forward, is
+zero. The unit keeps a behavioural shadow of every counter in simulation
+and compares it with each snapshot, which checks the forwarding rule.
+
+After a core reset a sweep writes zeros into both rows at one tenant a
+cycle for 1,024 cycles. ``ready`` and every ready output stay low, and no
+event or command is granted, until the sweep ends. No port unit report can
+arrive during the sweep, because the core reset also resets the transmit
+FIFOs at both ends and egress writes none of them before the free list is
+rebuilt, 1,280 cycles after the reset.
+
+Receive sources
+~~~~~~~~~~~~~~~
+
+Completion (index 0) gives the event of a classified frame that it
+releases without a table request, and stage B of the decision (index 1)
+the event of every frame that it enqueues or releases. Each has a waiting
+register, and ``rx_ready`` is the complement of its full flag. The
+receive pipeline grants in a fixed order: a command, then the sweep, then
+stage B, then completion. Stage B decides at most every other cycle, so
+completion is never starved. Eight ports at line rate give 8 events in
+67.2 cycles, which keeps the pipeline at most 12 % busy.
+
+Transmit sources
+~~~~~~~~~~~~~~~~
+
+Each port has a register for its sent and cut reports and one for its
+discard reports, with the tenant that came with the report. These
+registers cannot hold a report back, so they are served first, in a round
+robin over the eight ports. Where both registers of a port hold a report,
+the discard register is served first. The cleared reports come next, in a
+round robin over the ports, and then the enqueue and the reader.
+
+.. list-table:: Transmit grant order
+   :header-rows: 1
+
+   * - Order
+     - Source
+     - Held back by
+   * - 1
+     - snapshot command
+     - the sweep
+   * - 2
+     - sweep after a core reset
+     -
+   * - 3
+     - sent, cut and discard registers, round robin over the ports
+     - nothing
+   * - 4
+     - cleared reports, round robin over the ports
+     - ``cleared_ready``
+   * - 5
+     - enqueue and reader
+     - ``enq_ready``, ``reader_ready``
+
+A port's sent and cut reports are at least 17 tx_clk cycles apart (13.6
+core_clk cycles) and its discards at least 15 (12 core_clk cycles), and a
+MAC sends or discards one frame at a time. A port therefore asks for at
+most one grant in 12 cycles, except where a recall cuts the frame on the
+wire and discards the frame behind it within about 3 cycles. Eight ports
+use at most 8 / 12 = 0.67 of the pipeline, which leaves at least a third to
+the cleared reports, the enqueue and the reader. The round robin comes back
+to a port within 8 grants, 9 cycles when a command takes one, so a discard
+is served before the next discard of its port 12 cycles later, and a sent
+or cut report alone before the next one 13.6 cycles later. A cut that meets
+the discards of a recall waits while they take the port's turns. They are
+at least 12 cycles apart and the turns at most 9, so at most four discards
+go ahead of the cut, which is served within 45 cycles. The next sent or cut
+report of that port needs the gap and a whole frame on the wire, 84 tx_clk
+cycles (67.2 core_clk cycles), unless a second recall or a reset cuts that
+frame early, and either of those is a register write at least one SPI
+transfer later. The unit asserts in simulation that no report register is
+overwritten before it is taken and that a sent and a cut report of one port
+never come in one cycle.
+
+A tx_clk reset clears at most 36 copies a port, 288 in all, whose reports
+then take at least a third of the pipeline, so they drain within 864
+cycles (8.64 us), as the specification derives. While they drain, the
+enqueue and the reader get only the cycles that the reports leave, and
+an enqueue or a dropped copy waits for them.
+
+Tenant of a copy
+~~~~~~~~~~~~~~~~
+
+The tenant reaches the transmit reports through the port unit, as
+section Port unit and core describes. The egress reader passes the
+descriptor's tenant with the last word of each copy (``tx_tenant``), the
+frame FIFO of the port unit keeps it beside the discard bit, and the
+transmit MAC takes it when it pops the frame. The sent and cut reports
+return it in their held word, a recall discard in a held word of its own,
+and a cleared frame from the ring of tenants at the core end. The frame
+FIFO grows from 4 DPR16X4 to 12 (64 entries of 11 bits) and the ring of 64
+tenants takes 12, so each port unit needs 20 more DPR16X4 by this count,
+160 in all.
+
+The size of the unit is estimated at about 2,300 logic cells and 3,200
+flip-flops, most of them the four registers of each row bit and the 546
+snapshot flops. The unit has not yet been synthesized, so no measured size
+or timing is given here. Its target out of context is 133 MHz, and
+``ingress``, ``egress`` and ``switch_core`` are timed alone again once it
+is connected.

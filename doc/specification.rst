@@ -256,9 +256,13 @@ drops, VLAN or tenant check at dequeue". The frame that a recall cuts on
 the wire is counted as "egress drops, link down or tx reset", with every
 other frame cut on the wire with TX_ER. The older frames that the recall
 discards from the transmit FIFO are counted as "egress drops, VLAN or
-tenant check at dequeue" too, each when the transmit MAC reads it out. A
-recall therefore leaves every copy queued for the port counted once, as
-transmitted or as one of the egress drops.
+tenant check at dequeue" too, each when the transmit MAC reads it out. The
+reader counts a copy in hand only when its last word went into the
+transmit FIFO with the discard bit. A copy whose last word is written in
+the cycle of the recall carries no discard bit and is one of the older
+frames of the port unit, which discards it or cuts it, so it is counted
+there alone. A recall therefore leaves every copy queued for the port
+counted once, as transmitted or as one of the egress drops.
 
 Egress tagging
 ~~~~~~~~~~~~~~
@@ -729,6 +733,269 @@ admits it. Each queue has its own cell limit (``PORT_QUEUE_LIMIT``, reset
 q + c does not exceed the limit. A frame of one VLAN can be admitted to
 some ports of its mask and refused by others.
 
+Tenant counters
+---------------
+
+Each of the 1,024 tenants has thirteen counters of its own, so that the
+traffic of a tenant can be billed also where a trunk carries several
+tenants. A receive row counts the frames that the tenant sends into the
+switch and a transmit row counts the copies of those frames on their way
+out. Both rows are kept in core_clk and read over SPI through a snapshot,
+whose registers are given in the interface manual, section Tenant
+counters.
+
+Frames and copies counted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is counted for the tenant of the VLAN that classified it, which is
+the tenant in its descriptor. Every copy of the frame is counted for that
+tenant up to the wire, also when the VLAN is given to another tenant while
+the copy waits.
+
+Only a classified frame has a tenant. It is a good frame (receive status
+bits 15:11 clear, not cut short) that the port policy accepts and whose
+VLAN has the receiving port as a member. A frame with a receive error, a
+frame refused by the port mode and a frame whose VLAN does not include the
+receiving port are counted in port counters 2 to 6 alone.
+
+Each classified frame changes the receive row of its tenant exactly once,
+by its final receive outcome.
+
+.. list-table:: Receive row
+   :header-rows: 1
+
+   * - n
+     - Counter
+     - Counts
+     - Bits
+   * - 0
+     - ``RX_FRAMES``
+     - classified frames
+     - 40
+   * - 1
+     - ``RX_BYTES``
+     - their bytes from DA to FCS as received, the length field of their
+       receive status words
+     - 47
+   * - 2
+     - ``FORWARDED``
+     - classified frames handed to the egress queues
+     - 40
+   * - 3
+     - ``COPIES``
+     - copies offered to the egress queues, the number of ports (1 to 7)
+       in the egress mask of each forwarded frame
+     - 43
+   * - 4
+     - ``DROP_FLOOD``
+     - frames dropped by the group or unknown-unicast limit of their port,
+       also counted in port counter 17
+     - 40
+   * - 5
+     - ``DROP_BUFFER``
+     - frames that found no free cell (port counter 7)
+     - 40
+   * - 6
+     - ``DROP_TABLE``
+     - frames dropped without a table decision, because the table was not
+       ready or in reset, or was flushed while the frame waited (port
+       counter 8)
+     - 40
+   * - 7
+     - ``DROP_FILTER``
+     - frames whose egress mask is empty once the receiving port is
+       removed (port counter 9)
+     - 40
+
+Every snapshot of a receive row satisfies
+
+   ``RX_FRAMES`` = ``FORWARDED`` + ``DROP_FLOOD`` + ``DROP_BUFFER`` +
+   ``DROP_TABLE`` + ``DROP_FILTER``.
+
+A flooded frame (broadcast, multicast, unknown unicast or a hit outside
+the VLAN) counts once in ``FORWARDED`` and adds every port of its mask to
+``COPIES``. A known unicast frame adds one copy.
+
+Each copy changes the transmit row of its descriptor's tenant once, by
+its final outcome.
+
+.. list-table:: Transmit row
+   :header-rows: 1
+
+   * - n
+     - Counter
+     - Counts
+     - Bits
+   * - 8
+     - ``TX_FRAMES``
+     - copies whose last FCS byte the transmit MAC sent without TX_ER
+       (port counter 11)
+     - 40
+   * - 9
+     - ``TX_BYTES``
+     - their bytes on the wire from DA to FCS, with padding (port counter
+       12)
+     - 47
+   * - 10
+     - ``TX_DROP_QUEUE``
+     - copies refused at enqueue by the queue's cell limit (port counter
+       13)
+     - 43
+   * - 11
+     - ``TX_DROP_CHECK``
+     - copies that the egress reader counts in port counter 14, dropped
+       by the check at dequeue or discarded in hand after a recall or a
+       change of the port's mode or PVID
+     - 43
+   * - 12
+     - ``TX_DROP_LOST``
+     - copies lost after the core decided to send them, listed below
+     - 43
+
+A copy is counted in ``TX_DROP_LOST`` when it is
+
+* refused at enqueue, or dropped by the egress reader, because the port
+  was closed or its transmit FIFO in reset,
+* read with an uncorrectable buffer row,
+* cut on the wire by a recall or by a reset,
+* discarded from the transmit FIFO by a recall, or
+* cleared from the transmit FIFO by a tx_clk reset.
+
+Once the traffic has drained, and at least 10 us after the end of any
+tx_clk reset, every transmit row satisfies
+
+   ``COPIES`` = ``TX_FRAMES`` + ``TX_DROP_QUEUE`` + ``TX_DROP_CHECK`` +
+   ``TX_DROP_LOST``.
+
+The traffic has drained when every ``QUEUE_CELLS`` reads zero,
+``BUF_FREE`` reads 1,280 and no copy is left in a transmit FIFO or on a
+wire. While traffic runs, the right-hand side falls short by the copies
+in the queues, in the egress reader, in the transmit FIFOs and on the
+wires.
+
+Widths
+~~~~~~
+
+A counter wraps at its width. The widths are chosen so that no counter
+wraps within 24 hours (86,400 s) at the highest rate that one tenant can
+reach, which is every port at line rate for that tenant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Highest rate
+     - In 24 hours
+     - Bits
+     - Wrap at the earliest
+   * - frames (n = 0, 2, 4 to 8)
+     - 8 x 1,488,095 = 11.905 M frames/s of 64 bytes
+     - 1.0286e12
+     - 40 (1.0995e12)
+     - 25.7 hours
+   * - bytes (n = 1, 9)
+     - 8 x 125e6 x 1,522 / 1,542 = 987.0 MB/s
+     - 8.528e13
+     - 47 (1.407e14)
+     - 39.6 hours
+   * - copies (n = 3, 10 to 12)
+     - 7 x 11.905 M = 83.3 M copies/s
+     - 7.2e12
+     - 43 (8.796e12)
+     - 29.3 hours
+
+Every frame drop class is bounded by the frames received, and sent frames
+by the eight transmitters, which give the same rate. The byte rate is that
+of frames of 1,522 bytes on a wire slot of 1,542 (1,518 on 1,538 without a
+tag). A forwarded frame adds at most seven copies, and every copy drop
+class is bounded by the copies.
+
+Organisation
+~~~~~~~~~~~~
+
+A row is stored at the tenant's address across block RAMs of 1,024 x 18,
+each holding 18 of its bits. The receive row has 330 counter bits in 19
+block RAMs (342 bits, 12 of them spare) and the transmit row 216 bits in
+12. The counters add 31 block RAMs to the 156 that the synthesis of
+release 1.1 uses (``runs/full-2026-12-21-ce3bf46.md``), which makes 187 of
+the 208 of the device.
+
+Each row has a read-modify-write pipeline of its own that takes one event
+a cycle. An event names its tenant and the amounts that it adds to the
+row. The events of a tenant are applied in the order in which they are
+granted, and each event adds to the result of every event granted before
+it.
+
+Receive events come from ingress, one for each classified frame. A frame
+that is released without a table request (no free cell, or the table not
+ready) gives its event when it completes, and every other frame when the
+decision on its table answer is made. Transmit events come from the
+enqueue (copies refused), from the egress reader (copies dropped) and
+from each port unit (copies sent, cut, discarded by a recall or cleared by
+a reset). Every event carries the tenant of its copy, so the order in
+which the sources report does not change a count. A source whose event
+cannot be taken at once waits, except the sent, cut and discard reports of
+the port units, which are served first. No event is lost.
+
+At line rate there is at most one receive event for each classified
+frame, 11.9 M events/s, and the transmit events are the 11.9 M copies/s
+that eight transmitters can send plus the drops. A pipeline takes 100 M
+events/s, so the receive pipeline is at most 12 % busy.
+
+Snapshot and read-and-clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads the counters of a tenant by a command that takes both of
+its rows at one instant into a snapshot. The snapshot holds every event
+granted before the command and none granted after it, so the receive
+identity holds in it exactly. A command can also clear the two rows. The
+clear writes zeros in place of the counts that the snapshot holds, and an
+event granted after the command adds to those zeros, so no event is lost
+between the read and the clear. The snapshot stays in place until the next
+command completes, so every word read between two commands comes from the
+same snapshot.
+
+Domain resets
+~~~~~~~~~~~~~
+
+.. list-table:: Tenant counters and the reset of one domain
+   :header-rows: 1
+
+   * - Domain
+     - Effect on the counters
+   * - core_clk
+     - Every counter of every tenant is cleared by a sweep of one tenant a
+       cycle. The sweep takes 1,024 cycles and ends within the 1,280
+       cycles in which the free list is rebuilt. Ingress completes no frame
+       until the sweep ends, so no event is lost. Frames received meanwhile
+       wait in the receive FIFOs, at most 10.24 us of traffic (1,280
+       bytes) against the 2 KiB of a FIFO. A command waits for the end of
+       the sweep and then reads zeros.
+   * - rx_clk[p]
+     - The frame being received is not classified and is not counted for
+       a tenant.
+   * - table_clk
+     - Frames dropped while the table is not ready or runs its sweep are
+       counted in ``DROP_TABLE`` of their tenant.
+   * - tx_clk
+     - Copies dropped by the egress reader while the transmit FIFO is in
+       reset, cut on the wire by the reset and cleared from the FIFO are
+       counted in ``TX_DROP_LOST``. The cleared copies are counted once the
+       FIFO has reopened, all of them within 10 us of the end of the
+       reset.
+   * - mgmt_clk
+     - None. A command in progress completes and its snapshot is kept.
+
+The bound of 10 us after a tx_clk reset comes from the number of copies
+that the reset can clear. The smallest copy in a transmit FIFO is 14
+words, a tagged frame of 64 bytes stored as 60 and sent to an access port
+without its tag (56 bytes). A FIFO of 514 words therefore holds at most 36
+copies, and one reset clears at most 288 on the eight ports. Their
+reports get at least a third of the transmit pipeline, so they are counted
+within 864 cycles (8.64 us), and within 2.9 us when no other event takes
+the pipeline. Port counter 16 takes the same reports, so it holds every
+cleared frame by the same bound.
+
 Errors
 ------
 
@@ -829,7 +1096,8 @@ within 8 cycles of the slower clock after the later release.
        egress reader drops the frames it takes for the ports and counts
        them as "egress drops, link down or tx reset". The frames that the
        reset clears from each FIFO are counted there too, once the FIFO
-       has reopened.
+       has reopened, and all of them within 10 us of the end of the reset
+       (see `Tenant counters`_).
    * - mgmt_clk
      - The SPI slave, the MDIO master, the interrupt logic and the mgmt
        ends of the handshakes are reset. An SPI transfer in progress is

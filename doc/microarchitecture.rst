@@ -238,8 +238,8 @@ ends the frame with an inverted FCS.
      - core_clk
      - one-cycle pulse for each frame that a reset cleared from the
        transmit FIFO, never beside ``tx_sent`` or ``tx_cut``, with the
-       tenant of the frame; a frame is offered only while
-       ``tx_cleared_ready`` is high
+       tenant of the frame, offered only while ``tx_cleared_ready`` is
+       high
 
 ``rx_activity`` pulses when the core pops a status word and
 ``tx_activity`` when it pushes the last word of a frame without the
@@ -882,12 +882,17 @@ mgmt_clk synchronizes and turns back into an event.
      input  logic [7:0]                tx_ready,
      output logic [7:0]                tx_push,
      output logic [7:0][35:0]          tx_word,
+     output logic [7:0][9:0]           tx_tenant,      // with the last word
      input  logic [7:0]                tx_open,
      input  logic [7:0]                tx_sent,        // frames the transmit MACs finished
      input  logic [7:0]                tx_cut,
      input  logic [7:0][11:0]          tx_sent_bytes,
+     input  logic [7:0][9:0]           tx_done_tenant,
      input  logic [7:0]                tx_recall_drop, // frames a recall discarded from the FIFO
+     input  logic [7:0][9:0]           tx_recall_drop_tenant,
      input  logic [7:0]                tx_cleared,     // frames a reset cleared from the FIFO
+     input  logic [7:0][9:0]           tx_cleared_tenant,
+     output logic [7:0]                tx_cleared_ready,
      output logic [7:0]                tx_recall,      // one cycle, after the VLAN or port write
      input  logic [7:0]                tx_recall_busy,
      input  logic [7:0]                link_up,
@@ -1008,6 +1013,7 @@ ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff and the rest of
      input  logic [7:0]                tx_ready,
      output logic [7:0]                tx_push,
      output logic [7:0][35:0]          tx_word,
+     output logic [7:0][9:0]           tx_tenant,      // with the last word
      input  logic [7:0]                tx_open,
      input  logic [7:0]                tx_sent,        // frames the transmit MACs finished
      input  logic [7:0]                tx_cut,

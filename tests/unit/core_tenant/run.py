@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Build and run the tenant counter testbench in Verilator, one process per case.
+
+The reference model in the testbench follows every event driven. A snapshot
+taken in traffic must lie between the events surely granted before its command
+and those taken up to its cycle, and one taken once the sources are drained
+must match exactly. Each planted fault is a textual change to a copy of
+one RTL file, and the run passes only if every clean case passes and every
+planted fault fails at least one of its cases.
+"""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "common"))
+
+from verilator_run import ROOT, Tally, plant, simulate  # noqa: E402
+
+BUILD = ROOT / "build" / "core_tenant" / "unit"
+PACKAGE = "rtl/common/switch_pkg.sv"
+ROW = "rtl/core/tenant_row.sv"
+STATS = "rtl/core/tenant_stats.sv"
+RTL = [PACKAGE, "rtl/core/ingress_arbiter.sv", ROW, STATS]
+
+NARROW = {"FRAME_BITS": 6, "BYTE_BITS": 8, "COPY_BITS": 7}
+CASES = [
+    ("hazard_single", 1, None),
+    ("hazard_alternate", 1, None),
+    ("hazard_bits", 1, None),
+    ("clear", 1, None),
+    ("clear", 2, None),
+    ("reports", 1, None),
+    ("registers", 1, None),
+    ("reset", 1, None),
+    ("meet", 1, None),
+    ("wrap", 1, NARROW),
+    ("high_words", 1, None),
+]
+
+FAULTS = [
+    ("forward_oldest", ROW, "a_fwd_row   <= match_w ? w_sum : o_sum;", "a_fwd_row   <= match_o ? o_sum : w_sum;",
+     ["hazard_single", "hazard_alternate"]),
+    ("no_newest_forward", ROW, "assign operand = a_from_w ? w_sum : a_from_old ? a_fwd_row : a_row;",
+     "assign operand = a_from_old ? a_fwd_row : a_row;", ["hazard_single"]),
+    ("match_short_of_one_bit", ROW, "assign match_o = o_valid && o_tenant == d_tenant;",
+     "assign match_o = o_valid && o_tenant[8:0] == d_tenant[8:0];", ["hazard_bits"]),
+    ("clear_writes_sum", ROW, "w_sum    <= a_clear ? '0 : sum;", "w_sum    <= a_clear && !a_command ? '0 : sum;",
+     ["clear"]),
+    ("discard_register_overwritten", STATS, "if (discard_valid[p]) discard_held[p] <= discard_tenant[p];",
+     "if (discard_valid[p] || sent_new[p]) discard_held[p] <= discard_tenant[p];", ["reports"]),
+    ("busy_command_taken", STATS, "if (busy) begin", "if (1'b0) begin", ["reset"]),
+]
+
+
+def run_case(binary, case, seed):
+    return simulate(binary, [f"+case={case}", f"+verilator+seed+{seed}"], (case, "reset:"))
+
+
+# The testbench inlines into one large C++ file, which builds four times faster without optimization.
+def build_set(name, files, widths, defines=()):
+    directory = BUILD / name
+    directory.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-TIMESCALEMOD", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+               "--top-module", "tenant_stats_tb", "--Mdir", str(directory), "-o", "sim"]
+    command += [f"-G{key}={value}" for key, value in (widths or {}).items()]
+    command += [f"+define+{define}" for define in defines]
+    command += [str(files[path]) for path in RTL] + [str(HERE / "tenant_stats_tb.sv")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:], result.stderr[-3000:])
+        return None
+    return directory / "sim"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--no-faults", action="store_true", help="skip the planted faults")
+    parser.add_argument("--jobs", type=int, default=3, help="cases run side by side")
+    parser.add_argument("--rtl-root", type=pathlib.Path, default=ROOT,
+                        help="tree holding rtl/, the checkout itself unless given")
+    parser.add_argument("--case", action="append", help="run only these cases")
+    arguments = parser.parse_args()
+
+    files = {path: arguments.rtl_root / path for path in RTL}
+    missing = [str(path) for path in files.values() if not path.exists()]
+    tally = Tally()
+    if missing:
+        tally.record("sources", False, "missing " + ", ".join(missing))
+        return tally.finish()
+
+    cases = [entry for entry in CASES if not arguments.case or entry[0] in arguments.case]
+    builds = {None if widths is None else tuple(sorted(widths.items())) for _, _, widths in cases}
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        made = pool.map(lambda key: build_set("clean" if key is None else "clean_narrow", files,
+                                              dict(key) if key else None), builds)
+        binaries = dict(zip(builds, made))
+
+    def clean(entry):
+        case, seed, widths = entry
+        binary = binaries[None if widths is None else tuple(sorted(widths.items()))]
+        if binary is None:
+            return False, "build failed"
+        return run_case(binary, case, seed)
+
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        for (case, seed, _), result in zip(cases, pool.map(clean, cases)):
+            tally.record(f"{case} seed {seed}", *result)
+    if arguments.no_faults:
+        return tally.finish()
+
+    # The shadow compare inside the unit is left out of the planted builds, so that
+    # a fault counts as caught only when the testbench's own checks see it.
+    def planted(fault):
+        name, path, old, new, fault_cases = fault
+        copy = plant(str(files[path].resolve()), old, new, BUILD / "faults" / name)
+        if copy is None:
+            return False, "pattern not found exactly once"
+        binary = build_set(f"fault_{name}", dict(files, **{path: copy}), None, ["SYNTHESIS"])
+        if binary is None:
+            return False, "build failed"
+        failing = [case for case in fault_cases if not run_case(binary, case, 1)[0]]
+        return bool(failing), f"caught by {', '.join(failing)}" if failing else "every case still passed"
+
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        for fault, result in zip(FAULTS, pool.map(planted, FAULTS)):
+            tally.record(f"fault {fault[0]} caught", *result)
+
+    return tally.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

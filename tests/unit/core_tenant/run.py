@@ -42,16 +42,18 @@ CASES = [
 ]
 
 FAULTS = [
-    ("forward_oldest", ROW, "a_fwd_row   <= match_w ? w_sum : o_sum;", "a_fwd_row   <= match_o ? o_sum : w_sum;",
-     ["hazard_single", "hazard_alternate"]),
-    ("no_newest_forward", ROW, "assign operand = a_from_w ? w_sum : a_from_old ? a_fwd_row : a_row;",
-     "assign operand = a_from_old ? a_fwd_row : a_row;", ["hazard_single"]),
-    ("match_short_of_one_bit", ROW, "assign match_o = o_valid && o_tenant == d_tenant;",
-     "assign match_o = o_valid && o_tenant[8:0] == d_tenant[8:0];", ["hazard_bits"]),
+    ("forward_oldest", ROW, "a_fwd_row   <= match_w ? w_sum : match_o ? o_sum : '0;",
+     "a_fwd_row   <= match_o ? o_sum : match_w ? w_sum : '0;", ["hazard_single", "hazard_alternate"]),
+    ("no_newest_forward", ROW, "assign operand = a_from_w ? w_sum : a_row | a_fwd_row;",
+     "assign operand = a_row | a_fwd_row;", ["hazard_single"]),
+    ("match_short_of_one_bit", ROW, "assign same_w = w_valid && w_tenant == grant_tenant;",
+     "assign same_w = w_valid && w_tenant[8:0] == grant_tenant[8:0];", ["hazard_bits"]),
     ("clear_writes_sum", ROW, "w_sum    <= a_clear ? '0 : sum;", "w_sum    <= a_clear && !a_command ? '0 : sum;",
      ["clear"]),
-    ("discard_register_overwritten", STATS, "if (discard_valid[p]) discard_held[p] <= discard_tenant[p];",
-     "if (discard_valid[p] || sent_new[p]) discard_held[p] <= discard_tenant[p];", ["reports"]),
+    ("discard_held_overwritten", STATS, "      if (!discard_stays[p]) begin\n        discard_held[p]",
+     "      if (1'b1) begin\n        discard_held[p]", ["reports"]),
+    ("second_discard_dropped", STATS, "discard_next_wait[p] <= discard_next_wait[p] || discard_valid[p];",
+     "discard_next_wait[p] <= discard_next_wait[p];", ["reports"]),
     ("busy_command_taken", STATS, "if (busy) begin", "if (1'b0) begin", ["reset"]),
 ]
 

@@ -510,7 +510,8 @@ module tenant_stats_tb;
     end
     if (!ready) return;
     next = cycle + 1;
-    // bursts: 1 sent and discard on every port, 2 cut and discard on one, 3 discard on every port, 4 cut on every port
+    // bursts: 1 sent and discard on every port, 2 cut and discard on one, 3 discard on every port, 4 cut on
+    // every port, 5 cut and discard on every port
     if (burst_kind != 0) begin
       for (int p = 0; p < 8; p++) begin
         if (burst_kind == 2 && p != burst_port) continue;
@@ -806,6 +807,18 @@ module tenant_stats_tb;
     idle(3);
     burst_kind = 3;
     idle(40);
+
+    // a recall that discards the frames behind the cut one at the minimum spacing
+    burst_kind = 5;
+    for (int i = 0; i < 3; i++) begin
+      idle(12);
+      burst_kind = 3;
+    end
+    idle(40);
+    burst_kind = 1;
+    idle(12);
+    burst_kind = 3;
+    idle(40);
     snapshot(tenants[0], 1'b0, "after bursts");
 
     // minimum spacing on every port with the holdable sources behind
@@ -936,7 +949,7 @@ module tenant_stats_tb;
     idle(400);
     drain();
     final_snapshots();
-    $display("reset: %0d events taken while ready was low", taken_unready);
+    check(taken_unready == 0, $sformatf("%0d events taken while ready was low", taken_unready));
   endtask
 
   // each source alone with an event in the cycle of a command

@@ -50,8 +50,7 @@ compare of the oversize cap, a carry chain, through the data event into
 the receive FIFO's write enable (8.14 ns, 5.76 ns of it routing). The
 placement moved with the new core logic. 248f928 keeps that compare as a
 flop beside the length (with an assertion that the two agree), which
-takes the carry chain off the enable. Seeds 1 and 4 of 248f928 are in the
-route record of the next release.
+takes the carry chain off the enable. Its routes are below.
 
 ## `switch_core` alone
 
@@ -71,3 +70,20 @@ flag and word (`runs/storm-growth-2026-12-22.md`). Seeds 3 and 4 of
 `switch_core` alone were not run.
 
 The placement of seed 2 is in `img/pnr-23e68b1-seed2.png`.
+
+## Routes of 248f928
+
+The same commands on a clean export of 248f928, which adds only the
+receive MAC's cap flop and a review row:
+
+| Seed | core_clk (MHz) | tx_clk | table_clk | mgmt_clk | lowest receive clock | All met | Crossings | Hold |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 110.61 | 158.08 | 103.67 | 172.35 | 131.35 | yes | 1,155 endpoints, 0 failing | 68,825 paths, 0 violations |
+| 2 | 109.27 | 152.25 | 109.84 | 166.86 | 136.48 | yes | 1,155, 0 failing | 68,825, 0 |
+| 3 | 114.80 | 154.37 | 108.92 | 168.75 | 148.63 | yes | 1,155, 0 failing | 68,825, 0 |
+| 4 | 117.97 | 155.16 | 108.53 | 156.20 | 142.47 | yes | 1,155, 0 failing | 68,825, 0 |
+
+Every clock is met on all four seeds, with crossings and hold passing on
+each. Port 1's receive clock on seed 1 went from 122.80 to 159.69 MHz. The
+lowest core_clk margin is 9.3% (seed 2), against 1.3% on seed 4 of release
+1.1.

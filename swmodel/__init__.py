@@ -100,6 +100,28 @@ swmodel.storm
         go back only at a CLEAR and every JUDGE agrees with the model.
     python -m swmodel.storm FILE replays a flood-limit trace file.
 
+swmodel.tenant
+    TenantCounters(frame_bits=40, byte_bits=47, copy_bits=43): the
+        receive and transmit rows of every tenant, each counter wrapping at
+        its width. receive(t, length, rx_class, copies) with rx_class one
+        of RX_CLASSES, transmit(t, kind, length=0, count=1) with kind one of
+        TX_EVENTS, enqueue(t, queue, closed), snapshot(t, clear=False),
+        row(t), reset().
+    NAMES and WIDTHS of counters 0 to 12, receive_increments(),
+    transmit_increments(), receive_identity(values, bits),
+    transmit_identity(values, bits) (modulo the narrowest width in each),
+    command_word(t, clear), command_fields(word) -> (t, clear, busy),
+    data_address(n, high), data_field(address), data_words(values),
+    values_of(words), which fails on a missing word or bits above a
+    counter's width.
+    Ledger: frames whose outcome is known in part, each as candidates of
+        independent parts of options (option(t, increments, earliest,
+        latest), NOTHING). bounds(scope, start, end, clear) gives the least
+        and most that the sum of each counter over the tenants of scope,
+        and the sums of SUMS, can read at a snapshot taken in [start, end]
+        after the clear window; linked() the groups of tenants that share
+        a frame.
+
 swmodel.fill
     python -m swmodel.fill --trials 100 --seed 1 reports the fill at the
     first failed learn.

@@ -19,6 +19,7 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 from swmodel import storm as storm_model  # noqa: E402
+from swmodel import tenant as tenant_model  # noqa: E402
 from swmodel import trace as trace_model  # noqa: E402
 from swmodel.forwarding import Forwarding, PortPolicy, fcs  # noqa: E402
 from swmodel.table import MacTable  # noqa: E402
@@ -37,6 +38,19 @@ WRITE_SETTLE_NS = 2000.0
 CLASSIFY_NS = 4000.0
 # a frame leaves the egress reader at most this long before its first byte on the wire
 DEQUEUE_NS = 40000.0
+# a recall drops the copies in the transmit FIFO and in the reader, of any VLAN, which can have
+# waited this long after the end of their frame behind a full queue
+RECALL_REACH_NS = 200000.0
+# the receive outcome of a frame reaches the tenant counters at most this long after its last byte
+RX_EVENT_NS = 6000.0
+# a sent or cut report reaches them at most this long after the copy's last byte on the wire
+TX_REPORT_NS = 1000.0
+# frames cleared by a tx_clk reset are counted within this time after a drain
+CLEARED_NS = 10000.0
+# a register write is performed no earlier than this before its transfer ends
+WRITE_EARLY_NS = 500.0
+# the sweep of the tenant counters after a core_clk reset, 1,024 cycles and a margin
+SWEEP_NS = 12000.0
 # a write that fails the check at dequeue recalls the transmit FIFOs before it is answered,
 # so a copy that starts later than this after the transfer must pass under the new setting
 RECALL_NS = WRITE_SETTLE_NS
@@ -373,6 +387,7 @@ class Run:
 
     def analyse_frames(self):
         self.raced = []
+        self.ledger = tenant_model.Ledger()
         self.queue_losses = defaultdict(list)
         self.expected_copies = defaultdict(int)
         self.delivered = defaultdict(list)
@@ -410,6 +425,16 @@ class Run:
         return (self.allowed("loss", sent["start"], source=source, destination=destination) or
                 self.allowed("loss", sent["end"], source=source, destination=destination))
 
+    def recall_may_drop(self, sent, destination):
+        """A recall of the port between the end of the frame and RECALL_REACH_NS later can drop its copy."""
+        for item in self.allow:
+            if item["kind"] != "recall_drop" or item.get("dst") != destination:
+                continue
+            span = self.window(item)
+            if span is not None and span[0] <= sent["end"] + RECALL_REACH_NS and sent["end"] <= span[1]:
+                return True
+        return False
+
     def check_frame(self, ident, stimulus, sent):
         port = stimulus["port"]
         wire = stimulus["bytes"]
@@ -425,6 +450,7 @@ class Run:
 
         verdict = receive_verdict(stimulus, sent)
         if verdict:
+            # a frame that the receive MAC drops has no tenant
             counts[RECEIVE_COUNTERS[verdict]] += 1
             for entry in deliveries:
                 self.problem(f"frame {ident} from port {port} ({verdict}) must be dropped, "
@@ -444,8 +470,10 @@ class Run:
                              f"but left port {entry['port']}")
             return
         certain = len(accepted) == len(classes) and len(configs) == 1
+        owners = []
         if len(accepted) < len(classes):
             counts["6?"] += 1
+            owners.append([[tenant_model.NOTHING]])
         candidates = [(config, c) for config, c in zip(configs, classes) if c.accept]
         chosen = candidates[0]
         if len(candidates) > 1:
@@ -453,9 +481,11 @@ class Run:
             # a write that lands while the frame is classified can apply to it or not, so the frame is
             # judged under the configuration that explains its copies with the fewest problems
             scores = []
+            outcomes = []
             for config, classification in candidates:
                 problems, before, copies = len(self.problems), Counter(counts), dict(self.expected_copies)
-                self.judge_frame(ident, port, wire, body, deliveries, sent, counts, certain, config, classification)
+                outcomes.append(self.judge_frame(ident, port, wire, body, deliveries, sent, counts, certain, config,
+                                                 classification))
                 scores.append(len(self.problems) - problems)
                 del self.problems[problems:]
                 counts.clear()
@@ -466,9 +496,40 @@ class Run:
                     entry.pop("classification", None)
                     entry.pop("source", None)
             chosen = candidates[scores.index(min(scores))]
-        self.judge_frame(ident, port, wire, body, deliveries, sent, counts, certain, *chosen)
+            owners += [outcome for outcome, score in zip(outcomes, scores) if score == min(scores)]
+        outcome = self.judge_frame(ident, port, wire, body, deliveries, sent, counts, certain, *chosen)
+        if len(candidates) == 1:
+            owners.append(outcome)
+        self.ledger.add(owners)
 
     def judge_frame(self, ident, port, wire, body, deliveries, sent, counts, certain, config, classification):
+        """Judge one classification of a frame; return its tenant outcome as a list of parts for the ledger."""
+        owner = classification.tenant
+        lost = self.lost_allowed(sent, port, None)
+        decided = (sent["end"], sent["end"] + RX_EVENT_NS)
+        unknown = (sent["end"], self.settled_after(sent["end"]))
+
+        def received(rx_class, copies=0):
+            # a frame that may have been lost can also be uncounted or dropped without a decision
+            options = [tenant_model.option(owner, tenant_model.receive_increments(len(wire), rx_class, copies),
+                                           *decided)]
+            if lost:
+                options += [tenant_model.NOTHING] + [
+                    tenant_model.option(owner, tenant_model.receive_increments(len(wire), name), *decided)
+                    for name in ("DROP_BUFFER", "DROP_TABLE")]
+            return options
+
+        def transmitted(entry):
+            if entry["flags"] & MON_TX_ER:
+                return tenant_model.option(owner, tenant_model.transmit_increments("cut"), entry["end"],
+                                           entry["end"] + TX_REPORT_NS)
+            # the bytes seen on the wire, also for a copy too short to be sent, which is a problem of its own
+            return tenant_model.option(owner, {tenant_model.TX_FRAMES: 1, tenant_model.TX_BYTES: entry["length"]},
+                                       entry["end"], entry["end"] + TX_REPORT_NS)
+
+        def dropped(*kinds, window=unknown):
+            return [tenant_model.option(owner, tenant_model.transmit_increments(kind), *window) for kind in kinds]
+
         # table outcome
         if classification.lookup:
             outcomes = self.lookup_outcomes.get((classification.tenant, classification.da), set())
@@ -489,6 +550,7 @@ class Run:
             if number > 1:
                 self.problem(f"frame {ident} from port {port} left port {destination} {number} times")
         delivered_set = set(received_ports)
+        strays = [[transmitted(entry)] for entry in deliveries]
 
         if not masks:
             if deliveries:
@@ -498,7 +560,9 @@ class Run:
             elif not self.lost_allowed(sent, port, None):
                 self.problem(f"frame {ident} from port {port} (tenant {classification.tenant}, "
                              f"DA {classification.da:012x}) was never looked up and never left")
-            return
+            return [[tenant_model.NOTHING] + [
+                tenant_model.option(owner, tenant_model.receive_increments(len(wire), name), *decided)
+                for name in ("DROP_BUFFER", "DROP_TABLE")]] + strays
 
         # the outcome that explains the deliveries best
         def port_set(mask):
@@ -516,34 +580,49 @@ class Run:
             for destination in sorted(delivered_set):
                 self.problem(f"frame {ident} from port {port} was dropped by its {LIMIT_NAMES[judge['limit']]} "
                              f"limit (storm.txt line {judge['line']}) but left port {destination}")
-            return
+            return [received("DROP_FLOOD")] + strays
+        outcome = [received("FORWARDED", len(expected)) if expected else received("DROP_FILTER")]
 
         for destination in sorted(delivered_set - expected):
             self.problem(f"frame {ident} from port {port} (VLAN {classification.vid}, tenant "
                          f"{classification.tenant}) left port {destination}, expected "
                          f"{sorted(expected) or 'none'}")
+            outcome += [[transmitted(entry)] for entry in deliveries if entry["port"] == destination]
         for destination in sorted(expected):
             self.expected_copies[destination] += 1
             if destination in delivered_set:
+                outcome += [[transmitted(entry)] for entry in deliveries if entry["port"] == destination]
                 continue
-            if self.lost_allowed(sent, port, destination) or ident in self.meta.get("ecc_frames", []):
+            if self.lost_allowed(sent, port, destination):
+                outcome.append([tenant_model.NOTHING] + dropped("queue", "check", "lost"))
+                continue
+            if ident in self.meta.get("ecc_frames", []):
+                outcome.append(dropped("lost"))
                 continue
             if self.allowed("queue_full", sent["end"], destination=destination):
                 self.queue_losses[destination].append(sent["end"])
+                outcome.append(dropped("queue", window=decided))
                 continue
-            # a configuration change that fails the check at dequeue drops the copy
+            if self.recall_may_drop(sent, destination):
+                outcome.append(dropped("check", "lost"))
+                continue
+            # a configuration change that fails the check at dequeue drops the copy, in the reader or,
+            # once it is in the transmit FIFO, by the recall
             later = self.configs_between(sent["end"], self.end_time if self.finished else sent["end"])
             if any(c.dequeue_check(destination, classification.vid, classification.tenant)
                    for c in later):
+                outcome.append(dropped("check", "lost"))
                 continue
             self.problem(f"frame {ident} from port {port} (VLAN {classification.vid}, "
                          f"{len(wire)} bytes, sent at {sent['start']:.1f} ns) never left port {destination}")
+            outcome.append([tenant_model.NOTHING] + dropped("queue", "check", "lost"))
 
         for entry in deliveries:
             if entry["port"] in expected:
                 self.check_copy(ident, port, body, classification, entry)
         if not certain and deliveries:
             counts["uncertain"] += 1
+        return outcome
 
     def check_copy(self, ident, port, body, classification, entry):
         destination = entry["port"]
@@ -723,13 +802,19 @@ class Run:
     def flood_limits_of(self, ident, stimulus, sent):
         """Limits that can judge a good frame, with None when it may also go unjudged.
 
-        Also the limits whose flooded mask holds exactly the ports that the
-        frame left, which a passed frame of that limit would leave.
+        Also the limits whose flooded mask holds the ports that the frame
+        left, which a passed frame of that limit would leave, and at most
+        other ports whose copy a later change of configuration or an allowed
+        loss can have dropped.
         """
         port = stimulus["port"]
         lookup_keys = self.requests.get(ident, (set(),))[0]
         delivered = {entry["port"] for entry in self.delivered.get(ident, [])}
+        mask = sum(1 << p for p in delivered)
+        later = self.configs_between(sent["end"], self.end_time)
         options = []
+        fits = set()
+        classified = []
         for config in self.configs_between(sent["start"] - WRITE_SETTLE_NS, sent["end"] + CLASSIFY_NS):
             classification = config.classify(port, stimulus["bytes"][:-4])
             if not classification.accept:
@@ -741,13 +826,24 @@ class Run:
                 outcomes = self.lookup_outcomes.get(key, set())
                 if lookup_keys == {key}:
                     outcomes = self.frame_outcomes.get(ident, outcomes)
-            if not outcomes:
+            classified.append((config, classification, outcomes))
+        # a frame that reached the table was looked up, so a classification whose key the trace never
+        # looked up did not apply unless every one is in that state or the frame may have been lost
+        looked_up = any(outcomes for _, _, outcomes in classified)
+        for config, classification, outcomes in classified:
+            if not outcomes and (not looked_up or self.lost_allowed(sent, port, None)):
                 options.append((None, 0))
             for act, hit_port in outcomes:
                 decision = config.decision(port, classification, act == "HIT", hit_port)
-                options.append((storm_model.flood_limit(classification, decision), decision.mask))
-        mask = sum(1 << p for p in delivered)
-        fits = {limit for limit, flooded in options if flooded == mask}
+                limit = storm_model.flood_limit(classification, decision)
+                options.append((limit, decision.mask))
+                missing = [p for p in range(PORTS) if (decision.mask & ~mask) >> p & 1]
+                if decision.mask & mask == mask and all(
+                        self.lost_allowed(sent, port, p) or self.recall_may_drop(sent, p) or
+                        any(c.dequeue_check(p, classification.vid, classification.tenant) for c in later)
+                        for p in missing):
+                    fits.add(limit)
+        fits |= {limit for limit, flooded in options if flooded == mask}
         # a frame that left the switch reached its decision, with a mask that holds every copy
         if delivered:
             options = [(limit, flooded) for limit, flooded in options if flooded & mask == mask] or options
@@ -1163,6 +1259,144 @@ class Run:
                 self.problem(f"entry {item['mac']:012x} of tenant {item['tenant']} ({item['kind']} set "
                              f"{item['set']}) is no longer held at the end")
 
+    # tenant counters
+
+    def find_drains(self):
+        # a drain ends where the next command starts
+        self.drain_ends = [following[0] for (_, text), following in zip(self.commands, self.commands[1:])
+                           if text.startswith("drain ")]
+
+    def settled_after(self, time):
+        """Time by which every outcome of a frame that ended at this time has been counted."""
+        for end in self.drain_ends:
+            if end >= time:
+                return end + CLEARED_NS
+        return self.end_time + CLEARED_NS
+
+    def tenant_clears(self):
+        """Each core_clk reset as (start, end), from the write that asserts it to the end of its sweep."""
+        windows = []
+        start = None
+        for transfer in self.transfers:
+            if transfer["kind"] != "w" or transfer["bits"] != 0 or transfer["flags"] != 0 or \
+                    transfer["address"] != 0x0004:
+                continue
+            if transfer["value"] & 1 and start is None:
+                start = transfer["end"] - WRITE_EARLY_NS
+            elif not transfer["value"] & 1 and start is not None:
+                windows.append((start, transfer["end"] + WRITE_SETTLE_NS + SWEEP_NS))
+                start = None
+        if start is not None:
+            windows.append((start, float("inf")))
+        return windows
+
+    def tenant_snapshots(self):
+        """Snapshots read over SPI: a command write, reads of its busy bit, then the data words."""
+        snapshots = []
+        current = None
+        for transfer in self.transfers:
+            address = transfer["address"]
+            if transfer["kind"] == "w" and address == tenant_model.COMMAND:
+                owner, clear, _ = tenant_model.command_fields(transfer["value"])
+                current = {"tenant": owner, "clear": clear, "write": transfer, "ready": None, "busy": 0,
+                           "kind": (transfer["tag"] or "").partition(":")[2], "words": {}}
+                snapshots.append(current)
+            elif transfer["kind"] != "r" or current is None or transfer["flags"] != 0:
+                continue
+            elif address == tenant_model.COMMAND:
+                if current["ready"] is not None:
+                    continue
+                if transfer["value"] >> tenant_model.BUSY_BIT & 1:
+                    current["busy"] += 1
+                else:
+                    current["ready"] = transfer
+            elif tenant_model.data_field(address) is not None and current["ready"] is not None:
+                current["words"].setdefault(address, transfer["value"])
+        return snapshots
+
+    def compare_tenant(self, name, values, least, most):
+        for index, label in enumerate(tenant_model.CHECKED):
+            if not least[index] <= values[index] <= most[index]:
+                wanted = f"{least[index]}" if least[index] == most[index] else f"{least[index]} to {most[index]}"
+                self.problem(f"{name}: {label} reads {values[index]}, model {wanted}")
+
+    def check_tenant_counters(self):
+        """Snapshots of the tenant counters against the ledger of the frames, and the identities.
+
+        A read-and-clear restarts a tenant's row, so each snapshot is taken
+        with the values of the earlier cleared snapshots of its tenant added,
+        which gives the count since the last core_clk reset.
+        """
+        self.tenant_reads = {}
+        self.tenant_snapshot_count = 0
+        self.snapshots = []
+        if "tenant_stats" not in self.meta["checks"]:
+            return
+        clears = self.tenant_clears()
+        carried = {}
+        self.snapshots = self.tenant_snapshots()
+        for snapshot in self.snapshots:
+            write = snapshot["write"]
+            owner = snapshot["tenant"]
+            name = f"tenant {owner} at {write['start']:.0f} ns"
+            if write["flags"] != 0:
+                self.problem(f"{name}: TENANT_STATS_CMD write answered with flags {write['flags']}")
+                continue
+            ready = snapshot["ready"]
+            if ready is None:
+                self.problem(f"{name}: TENANT_STATS_CMD never read back with busy clear")
+                continue
+            if tenant_model.command_fields(ready["value"])[:2] != (owner, snapshot["clear"]):
+                self.problem(f"{name}: TENANT_STATS_CMD reads {ready['value']:#010x} after a write of "
+                             f"{write['value']:#010x}")
+            try:
+                values = tenant_model.values_of(snapshot["words"])
+            except ValueError as error:
+                self.problem(f"{name}: {error}")
+                continue
+            self.tenant_snapshot_count += 1
+            snapshot["values"] = values
+            if not tenant_model.receive_identity(values):
+                self.problem(f"{name}: RX_FRAMES {values[0]} is not the sum of FORWARDED and the drops "
+                             f"({', '.join(str(values[n]) for n in tenant_model.RX_OUTCOMES)})")
+            if snapshot["kind"] == "sweep" and any(values):
+                self.problem(f"{name}: a command during the sweep after a core_clk reset returned "
+                             f"{values}, not zeros")
+
+            epoch = max((number for number, (start, _) in enumerate(clears) if start < write["end"]), default=None)
+            if carried.get(owner, (epoch,))[0] != epoch:
+                del carried[owner]
+            earlier = carried.get(owner, (epoch, (0,) * tenant_model.COUNTERS))[1]
+            total = tuple(value + before for value, before in zip(values, earlier))
+            if snapshot["clear"]:
+                carried[owner] = (epoch, total)
+            # performed between the end of the write and its arrival in core_clk, or when busy clears
+            # after a command that waited for the sweep
+            end = ready["end"] if snapshot["busy"] else write["end"] + WRITE_SETTLE_NS
+            least, most = self.ledger.bounds({owner}, write["end"] - WRITE_EARLY_NS, end,
+                                             None if epoch is None else clears[epoch])
+            self.compare_tenant(name + (" with its earlier clears" if any(earlier) else ""),
+                                tenant_model.checked_values(total), least, most)
+            if snapshot["kind"] == "end":
+                if not tenant_model.transmit_identity(total):
+                    self.problem(f"{name}: COPIES {total[tenant_model.COPIES]} after the drain is not the sum "
+                                 f"of the transmit outcomes "
+                                 f"({', '.join(str(total[n]) for n in tenant_model.TX_OUTCOMES)})")
+                self.tenant_reads[owner] = total
+
+        needed = set(self.meta.get("tenants", [])) | self.ledger.tenants()
+        for owner in sorted(needed - set(self.tenant_reads)):
+            self.problem(f"the counters of tenant {owner} were not read completely at the end of the case")
+
+        # a frame that may belong to any of several tenants counts exactly in their sum
+        for group in self.ledger.linked():
+            if not set(group) <= set(self.tenant_reads):
+                continue
+            total = tuple(sum(self.tenant_reads[owner][n] for owner in group) for n in range(tenant_model.COUNTERS))
+            least, most = self.ledger.bounds(group, clear=clears[-1] if clears else None)
+            self.compare_tenant(f"tenants {', '.join(map(str, group))} together at the end",
+                                tenant_model.checked_values(total), least, most)
+
     def check_egress_balance(self):
         for port, reads in self.egress_reads.items():
             if all(n in reads for n in (11, 13, 14, 15, 16)):
@@ -1288,6 +1522,7 @@ class Run:
         self.requests = self.table_requests()
         self.replay_trace()
         self.replay_storm()
+        self.find_drains()
         self.analyse_frames()
         self.check_table_traffic()
         self.check_limit_writes()
@@ -1296,6 +1531,7 @@ class Run:
         self.check_transfers()
         self.check_ways()
         self.check_egress_balance()
+        self.check_tenant_counters()
         self.check_recalls()
         self.check_queue_losses()
         self.check_line_rate()
@@ -1313,6 +1549,10 @@ class Run:
                 for port, ((rx_rate, rx_share), (tx_rate, tx_share)) in enumerate(by_port):
                     lines.append(f"  port {port}: received {rx_rate:>11,.0f} {100 * rx_share:6.2f}%, "
                                  f"transmitted {tx_rate:>11,.0f} {100 * tx_share:6.2f}%")
+            if getattr(self, "tenant_snapshot_count", 0):
+                lines.append(f"tenant counters: {self.tenant_snapshot_count} snapshots, "
+                             f"{len(self.tenant_reads)} tenants read at the end, "
+                             f"{len(self.ledger.linked())} groups of tenants checked together")
             if self.storm_lines is not None:
                 judges = [line for lines in self.judges.values() for line in lines]
                 drops = sum(line["result"] == "DROP" for line in judges)

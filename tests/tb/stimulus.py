@@ -7,6 +7,7 @@ that tb_top.sv reads and a JSON file of allowances for the checker.
 """
 
 import json
+import os
 import random
 import sys
 from collections import Counter, deque
@@ -19,6 +20,7 @@ if str(ROOT) not in sys.path:
 from swmodel.forwarding import fcs  # noqa: E402
 from swmodel.hashing import set_index  # noqa: E402
 from swmodel.storm import register_fields, register_word  # noqa: E402
+from swmodel.tenant import COMMAND as TENANT_STATS_CMD, BUSY_BIT, COUNTERS, command_word, data_address  # noqa: E402
 
 ETHERTYPE = 0x88B5
 MAGIC = b"TB"
@@ -29,6 +31,8 @@ ROUTER_PORT = 2
 MULTICAST_BASE = 0x01005E000000
 # destinations that no frame ever carries as its source, so they are never learned
 UNKNOWN_BASE = 0x02BB00000000
+# tenants of the trunks topology after the first, taken in turn
+ROUND_TENANTS = (0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 512, 1023)
 
 # registers
 ID = 0x0000
@@ -58,6 +62,8 @@ TABLE_ECC_SINGLE = 0x500B
 TABLE_ECC_DOUBLE = 0x500C
 TABLE_ECC_INJECT = 0x500D
 FLUSH_STATUS = 0x500F
+
+TENANT_STATS = os.environ.get("TB_TENANT_STATS", "") not in ("", "0")
 
 
 def port_register(port, offset):
@@ -124,6 +130,21 @@ class Topology:
             self.ports = {0: ("access", 10), 1: ("access", 10), 2: ("access", 11),
                           3: ("access", 20), 4: ("access", 20), 5: ("access", 30),
                           6: ("trunk", 10), 7: ("trunk", 20)}
+        elif name == "trunks":
+            # every pair of ports carries one VLAN of each tenant: 700, then a round of tenants whose
+            # numbers differ in one bit
+            owners = (700,) + ROUND_TENANTS
+            self.tenants = {owner: ((0x5EED0000 ^ owner * 0x9E3779B1) & 0xFFFFFFFF, 256) for owner in owners}
+            for number, owner in enumerate(owners):
+                for pair in range(4):
+                    self.vlans[100 * (number + 1) + pair] = (owner, [2 * pair, 2 * pair + 1])
+            self.ports = {port: ("trunk", 100 + port // 2) for port in range(8)}
+        elif name == "wide":
+            # one VLAN of all eight ports, and a second tenant on the trunks
+            self.tenants = {5: (0x5A5A0005, 64), 9: (0x13579BDF, 64), 40: (0x2468ACE0, 64)}
+            self.vlans = {10: (5, list(range(8))), 20: (9, [6, 7])}
+            self.ports = {port: ("access", 10) for port in range(6)}
+            self.ports.update({6: ("trunk", 10), 7: ("trunk", 10)})
         elif name == "pairs":
             self.tenants = {1: (0x11110001, 256), 2: (0x22220002, 256), 3: (0x33330003, 256),
                             4: (0x44440004, 256)}
@@ -164,6 +185,7 @@ class Stimulus:
         self.salts = {}
         self.pending_ns = [0.0] * 8
         self.limits = {}
+        self.tenants = set()
 
     # commands
 
@@ -178,13 +200,16 @@ class Stimulus:
         if hasattr(self, "configuration") and 0x1000 <= address < 0x7000:
             self.configuration = [item for item in self.configuration if item[0] != address]
             self.configuration.append((address, value & 0xFFFFFFFF))
+        # every tenant that a VLAN in use was given is read at the end
+        if 0x4000 <= address < 0x5000 and value >> 16 & 0xFF:
+            self.tenants.add(value & 0x3FF)
         self.emit(f"w {address:04x} {value & 0xFFFFFFFF:08x}" + (f" {note}" if note else ""))
 
     def read(self, address, tag=""):
         self.emit(f"r {address:04x}" + (f" {tag}" if tag else ""))
 
-    def poll(self, address, mask, value, limit_us):
-        self.emit(f"poll {address:04x} {mask:08x} {value:08x} {limit_us}")
+    def poll(self, address, mask, value, limit_us, note=""):
+        self.emit(f"poll {address:04x} {mask:08x} {value:08x} {limit_us}" + (f" {note}" if note else ""))
 
     def wait(self, ns):
         self.emit(f"wait {int(ns)}")
@@ -363,6 +388,17 @@ def trace_sync(stimulus):
     """An entry read by bank and set, so the checker can place the next reads in the trace."""
     stimulus.write(ENTRY_CMD, 3 << 28, "tag=trace_sync")
     stimulus.poll(ENTRY_STATUS, 0x3, 0x2, 200)
+
+
+def read_tenant_stats(stimulus, tenant, kind, clear=False):
+    """A snapshot of one tenant's counters: the command, its busy bit polled clear, and the 26 data words."""
+    if not TENANT_STATS:
+        return
+    stimulus.write(TENANT_STATS_CMD, command_word(tenant, clear), f"tag=tenant_stats:{kind}")
+    stimulus.poll(TENANT_STATS_CMD, 1 << BUSY_BIT, 0, 200)
+    for counter in range(COUNTERS):
+        stimulus.read(data_address(counter))
+        stimulus.read(data_address(counter, True))
 
 
 def step_counters(stimulus, args):
@@ -947,9 +983,15 @@ def step_mgmt(stimulus, args):
     stimulus.meta["checks"].append("phy_reset_kept")
 
 
-def recalled(stimulus, start, done, ports):
-    """A write between the marks recalls the ports: a copy on the wire may be cut with TX_ER."""
+def recalled(stimulus, start, done, ports, change=None):
+    """A write between the marks recalls the ports: a copy on the wire may be cut with TX_ER.
+
+    The recall acts on the whole port, so a copy of another VLAN that waits
+    in the port's transmit FIFO when the write lands is dropped too.
+    """
     stimulus.allow("tx_er", start, done)
+    for port in ports:
+        stimulus.allow("recall_drop", change or start, done, dst=port)
     stimulus.meta.setdefault("recalled_ports", []).extend(ports)
 
 
@@ -975,7 +1017,7 @@ def step_r5(stimulus, args):
     stimulus.drain()
     stimulus.allow("config_race", change, done)
     stimulus.allow("loss", "r5", done, dst=7)
-    recalled(stimulus, "r5", done, [7])
+    recalled(stimulus, "r5", done, [7], change)
 
 
 def step_vlan_reassign(stimulus, args):
@@ -994,7 +1036,7 @@ def step_vlan_reassign(stimulus, args):
     done = stimulus.mark("reassign_done")
     stimulus.drain()
     stimulus.allow("config_race", change, done)
-    recalled(stimulus, "reassign", done, [5, 7])
+    recalled(stimulus, "reassign", done, [5, 7], change)
 
 
 def step_vlan_fifo(stimulus, args):
@@ -1020,7 +1062,7 @@ def step_vlan_fifo(stimulus, args):
     stimulus.drain(limit_us=int(stimulus.value(args.get("limit_us", "2000"))))
     end = stimulus.mark("vlanfifo_end")
     stimulus.allow("loss", start, end, dst=target.port)
-    recalled(stimulus, start, done, [5, 6, 7])
+    recalled(stimulus, start, done, [5, 6, 7], change)
     stimulus.meta.setdefault("recalls", []).append(
         {"port": target.port, "vid": vid, "tenant": tenant, "from": change, "to": done})
 
@@ -1274,6 +1316,27 @@ def step_storm_write(stimulus, args):
     stimulus.drain(limit_us=int(args.get("limit_us", 4000)))
 
 
+def allow_reset(stimulus, domain, port, start, end, copies_only=False):
+    """What a domain reset between the marks may do to the traffic.
+
+    With copies_only a tx_clk reset loses only copies, and every frame is
+    still received and decided as usual.
+    """
+    if domain == "rx":
+        stimulus.allow("loss", start, end, src=port)
+    elif domain == "tx" and copies_only:
+        for other in range(8):
+            stimulus.allow("loss", start, end, dst=other)
+    else:
+        stimulus.allow("loss", start, end)
+        stimulus.allow("no_learn", start, end)
+    if domain in ("core", "tx"):
+        stimulus.allow("tx_er", start, end)
+    if domain == "core":
+        stimulus.allow("refused", start, end)
+        stimulus.meta["checks"].append("no_counters")
+
+
 def step_storm_reset(stimulus, args):
     """A domain reset in mid-traffic with the flood limits active, then a limit read at once."""
     domain = args["domain"]
@@ -1302,22 +1365,154 @@ def step_storm_reset(stimulus, args):
         # the table's reset sweep drops every frame until it ends
         stimulus.poll(STATUS, 0x7, 0x0, 2000)
     end = stimulus.mark(f"storm_reset_{domain}_done")
-    if domain == "rx":
-        stimulus.allow("loss", start, end, src=port)
-    else:
-        stimulus.allow("loss", start, end)
-        stimulus.allow("no_learn", start, end)
-    if domain in ("core", "tx"):
-        stimulus.allow("tx_er", start, end)
-    if domain == "core":
-        stimulus.allow("refused", start, end)
-        stimulus.meta["checks"].append("no_counters")
+    allow_reset(stimulus, domain, port, start, end)
     stimulus.drain()
     if domain == "core":
         restore_ports(stimulus)
         for (other, limit), word in sorted(written.items()):
             write_limit(stimulus, other, limit, *register_fields(word))
             read_limit(stimulus, other, limit)
+
+
+# tenant counters
+
+# a snapshot read over SPI: the command, one poll and the 26 data words
+SNAPSHOT_NS = (2 * COUNTERS + 2) * SPI_NS
+# longest stay of a copy in the switch under paced traffic, with a margin
+DEQUEUE_WAIT_NS = 45000
+TENANT_SLOTS = ("known", "broadcast", "unknown", "multicast")
+
+
+def step_tenant_line(stimulus, args):
+    """64-byte frames back to back on every port of the trunks topology, each to its partner port.
+
+    With tenants=one every frame belongs to tenant 700. With tenants=many each
+    port takes the other tenants in turn, and every frame is a known unicast,
+    a broadcast, an unknown unicast or a multicast, which a VLAN of two ports
+    delivers to the partner port alone, so no output is oversubscribed.
+    """
+    count = int(stimulus.value(args.get("frames", "60")))
+    many = args.get("tenants", "one") == "many"
+    ppm = [int(value) for value in args.get("ppm", "0,0,0,0,0,0,0,0").split(",")]
+    for port, value in enumerate(ppm):
+        stimulus.emit(f"ppm {port} {value}")
+    name = stimulus.mark(args.get("mark", "tenant_line"))
+    hosts = stimulus.topology.hosts(2)
+    first = stimulus.next_ident
+    for index in range(count):
+        for port in range(8):
+            owner = ROUND_TENANTS[(index + port) % len(ROUND_TENANTS)] if many else 700
+            own = [h for h in hosts if h.port == port and tenant_of(stimulus, h.vid) == owner]
+            host = own[index % len(own)]
+            slot = stimulus.random.choice(TENANT_SLOTS) if many else "known"
+            if slot == "known":
+                da = stimulus.random.choice(peers(hosts, host)).mac
+            elif slot == "broadcast":
+                da = BROADCAST
+            elif slot == "multicast":
+                da = MULTICAST_BASE | stimulus.random.randrange(1 << 23)
+            else:
+                stimulus.unknown = getattr(stimulus, "unknown", 0) + 1
+                da = UNKNOWN_BASE | port << 24 | stimulus.unknown
+            stimulus.send(host, da, 64, gap=12)
+    stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
+    stimulus.drain(limit_us=int(args.get("limit_us", 20000)))
+    for port in range(8):
+        stimulus.emit(f"ppm {port} 0")
+
+
+def snapshots_in_traffic(stimulus, timed, reads, elapsed):
+    """Snapshots (tenant, kind, clear) read one after the other while the frames of a storm go on queueing."""
+    for tenant, kind, clear in reads:
+        read_tenant_stats(stimulus, tenant, kind, clear)
+        elapsed += SNAPSHOT_NS
+        queue_frames(stimulus, timed, elapsed + LOOKAHEAD_NS)
+    return elapsed
+
+
+def step_tenant_clear(stimulus, args):
+    """Read-and-clear of the tenants in turn while every port sends; keep names the reads without clear."""
+    tenants = [int(t) for t in args.get("tenants", "5,9,40").split(",")]
+    reads = int(stimulus.value(args.get("reads", "6")))
+    keep = {int(n) for n in args.get("keep", "").split(",") if n}
+    lead_ns = int(args.get("lead_ns", 20000))
+    plan = [(tenants[n % len(tenants)], "mid", n not in keep) for n in range(reads)]
+    stimulus.mark("tenant_clear")
+    timed = storm_traffic(stimulus, {**args, "paced": "1"}, lead_ns + reads * SNAPSHOT_NS + 20000)
+    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
+    stimulus.wait(lead_ns)
+    snapshots_in_traffic(stimulus, timed, plan, lead_ns)
+    queue_frames(stimulus, timed)
+    stimulus.mark("tenant_clear_done")
+    stimulus.drain()
+
+
+def step_tenant_move(stimulus, args):
+    """A VLAN given to another tenant and back in mid-traffic, both tenants read right after each write."""
+    vid = int(args.get("vid", 10))
+    tenants = [stimulus.topology.vlans[vid][0], int(args.get("tenant", 40))]
+    members = stimulus.topology.vlans[vid][1]
+    moves = int(stimulus.value(args.get("moves", "1")))
+    lead_ns = int(args.get("lead_ns", 30000))
+    start = stimulus.mark("tenant_move")
+    # a broadcast of its own length ahead of each port's storm spreads the sources over the pacing
+    # period, so that the wires are busy when the write lands and the recall cuts frames on them
+    hosts = stimulus.topology.hosts(2)
+    for port in range(8):
+        host = next(h for h in hosts if h.port == port and h.vid == vid)
+        stimulus.send(host, BROADCAST, 64 + 72 * port)
+    timed = storm_traffic(stimulus, {**args, "paced": "1"},
+                          lead_ns + moves * (SPI_NS + 2 * SNAPSHOT_NS) + 20000)
+    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
+    stimulus.wait(lead_ns)
+    elapsed = lead_ns
+    for move in range(moves):
+        owner = tenants[(move + 1) % 2]
+        change = stimulus.mark(f"tenant_move_{move}")
+        stimulus.write(vlan_register(vid), owner | sum(1 << p for p in members) << 16)
+        stimulus.topology.vlans[vid] = (owner, members)
+        done = stimulus.mark(f"tenant_move_{move}_done")
+        stimulus.allow("config_race", change, done)
+        recalled(stimulus, start, done, members, change)
+        elapsed = snapshots_in_traffic(stimulus, timed, [(tenant, "mid", False) for tenant in tenants],
+                                       elapsed + SPI_NS)
+    queue_frames(stimulus, timed)
+    stimulus.drain()
+
+
+def step_tenant_reset(stimulus, args):
+    """A domain reset in mid-traffic between two snapshots of a tenant, the second as soon as SPI allows.
+
+    After a core_clk reset the second command meets the sweep of the tenant
+    counters, so it must return zeros.
+    """
+    domain = args["domain"]
+    port = int(args.get("port", 2))
+    bit = {"core": 0, "table": 1, "tx": 2, "rx": 8 + port}[domain]
+    tenant = int(args.get("tenant", 5))
+    lead_ns = int(args.get("after_ns", 20000))
+    stimulus.mark(f"tenant_reset_{domain}")
+    timed = storm_traffic(stimulus, {**args, "paced": "1"},
+                          lead_ns + 2 * SNAPSHOT_NS + DEQUEUE_WAIT_NS + 3 * SPI_NS + 20000)
+    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
+    stimulus.wait(lead_ns)
+    read_tenant_stats(stimulus, tenant, "mid")
+    # frames that ended before the mark have left the switch when the reset comes
+    start = stimulus.mark(f"tenant_reset_{domain}_window")
+    stimulus.wait(DEQUEUE_WAIT_NS)
+    stimulus.write(RESET_CTRL, 1 << bit)
+    stimulus.wait(2000)
+    stimulus.write(RESET_CTRL, 0)
+    read_tenant_stats(stimulus, tenant, "sweep" if domain == "core" else "mid")
+    queue_frames(stimulus, timed)
+    stimulus.poll(STATUS, 0x7, 0x0, 2000)
+    if domain == "core":
+        stimulus.poll(LINK_STATUS, 0xFF, 0xFF, 3000)
+    end = stimulus.mark(f"tenant_reset_{domain}_done")
+    allow_reset(stimulus, domain, port, start, end, copies_only=True)
+    stimulus.drain()
+    if domain == "core":
+        restore_ports(stimulus)
 
 
 def step_wait(stimulus, args):
@@ -1332,6 +1527,11 @@ def step_end(stimulus, args):
         for port in range(8):
             stimulus.read(QUEUE_CELLS + port, f"tag=end_queue:{port}")
         stimulus.meta["checks"].append("end_idle")
+        if TENANT_STATS:
+            for tenant in sorted(stimulus.tenants):
+                read_tenant_stats(stimulus, tenant, "end")
+            stimulus.meta["tenants"] = sorted(stimulus.tenants)
+            stimulus.meta["checks"].append("tenant_stats")
     if args.get("links", "1") == "1":
         stimulus.read(LINK_STATUS, "tag=value:000000ff")
     stimulus.read(ID)

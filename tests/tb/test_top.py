@@ -18,7 +18,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check  # noqa: E402
 import run  # noqa: E402
-from stimulus import ROUTER  # noqa: E402
+from stimulus import ROUND_TENANTS, ROUTER  # noqa: E402
+from swmodel import tenant as tenant_model  # noqa: E402
 from swmodel import trace as trace_model  # noqa: E402
 
 CASES = sorted(path.stem for path in run.CASES.glob("tb_*.txt") if path.stem != "tb_fixture")
@@ -26,7 +27,9 @@ CASES = sorted(path.stem for path in run.CASES.glob("tb_*.txt") if path.stem != 
 # cases whose logs the checks of the checker reuse, by fixture
 CASE_OF_FIXTURE = {"smoke_directory": "tb_smoke", "resets_run": "tb_resets", "flood_run": "tb_flood",
                    "linerate_run": "tb_linerate", "storm_run": "tb_storm", "stormline_run": "tb_stormline",
-                   "stormwrite_run": "tb_stormwrite", "stormreset_run": "tb_stormreset"}
+                   "stormwrite_run": "tb_stormwrite", "stormreset_run": "tb_stormreset",
+                   "tenantline_run": "tb_tenantline", "tenantclear_run": "tb_tenantclear",
+                   "tenantmove_run": "tb_tenantmove", "tenantreset_run": "tb_tenantreset"}
 
 
 def long_run(config):
@@ -601,3 +604,153 @@ def test_checker_finds_storm_fault(storm_run, tmp_path, fault, expected):
     new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
     wanted = expected if isinstance(expected, tuple) else (expected,)
     assert any(w in text for text in new for w in wanted), "\n".join(new[:10])
+
+
+# tenant counters: what the cases exercise, and the checker against planted faults
+
+tenantline_run = case_fixture("tb_tenantline")
+tenantclear_run = case_fixture("tb_tenantclear")
+tenantmove_run = case_fixture("tb_tenantmove")
+tenantreset_run = case_fixture("tb_tenantreset")
+
+
+def snapshots_of(result, kind=None):
+    return [snapshot for snapshot in result.snapshots if "values" in snapshot and kind in (None, snapshot["kind"])]
+
+
+def test_tenantline_exercised(tenantline_run):
+    result = tenantline_run[0]
+    assert {name for name, _ in result.line_rates()} == {"one_tenant", "many_tenants"}
+    assert set(result.tenant_reads) == {700, *ROUND_TENANTS}
+    for owner, values in result.tenant_reads.items():
+        least, most = result.ledger.bounds({owner})
+        assert least == most == tenant_model.checked_values(values), owner
+        # every flood of a VLAN of two ports leaves one copy
+        assert values[tenant_model.COPIES] == values[tenant_model.FORWARDED] > 0
+    # every frame of the first phase belongs to tenant 700, every one of the second to the round
+    phases = {phase["name"]: phase["last"] - phase["first"] + 1 for phase in result.meta["linerate"]}
+    assert result.tenant_reads[700][tenant_model.RX_FRAMES] >= phases["one_tenant"]
+    assert sum(result.tenant_reads[owner][tenant_model.RX_FRAMES] for owner in ROUND_TENANTS) >= \
+        phases["many_tenants"]
+
+
+def test_tenantclear_exercised(tenantclear_run):
+    result = tenantclear_run[0]
+    cleared = [s for s in snapshots_of(result, "mid") if s["clear"]]
+    kept = [s for s in snapshots_of(result, "mid") if not s["clear"]]
+    assert len(cleared) >= 5 and kept
+    assert all(s["values"][tenant_model.RX_FRAMES] for s in cleared)
+    # the end reads hold only what came after each tenant's last clear, and the totals are exact
+    for owner, total in result.tenant_reads.items():
+        end = next(s for s in reversed(snapshots_of(result, "end")) if s["tenant"] == owner)
+        assert end["values"] != total
+        least, most = result.ledger.bounds({owner})
+        assert least == most == tenant_model.checked_values(total), owner
+
+
+def test_tenantmove_exercised(tenantmove_run):
+    result = tenantmove_run[0]
+    assert result.ledger.linked() == [(5, 40)]
+    # the first write recalls every port with a frame on its wire and more in its transmit FIFO
+    first = result.marks["tenant_move_0"]
+    reads = {}
+    for transfer in result.transfers:
+        if transfer["kind"] == "r" and 0x2000 <= transfer["address"] < 0x2100 and transfer["start"] > first:
+            reads.setdefault(transfer["address"] >> 5 & 7, {})[transfer["address"] & 31] = transfer["value"]
+    assert len(reads) == 8
+    assert all(reads[port][16] >= 1 and reads[port][14] >= 1 for port in range(8)), reads
+    together = [sum(result.tenant_reads[owner][n] for owner in (5, 40)) for n in range(tenant_model.COUNTERS)]
+    assert together[tenant_model.TX_DROP_LOST] >= 8
+
+
+def test_tenantreset_exercised(tenantreset_run):
+    result = tenantreset_run[0]
+    mids = snapshots_of(result, "mid")
+    sweep = snapshots_of(result, "sweep")
+    assert len(mids) == 7 and len(sweep) == 1
+    # the snapshot after the table reset counts the frames dropped in its sweep, the one after the
+    # tx_clk reset the copies it cut or cleared
+    after = {snapshot["write"]["start"]: snapshot for snapshot in mids}
+    for domain, counter in (("table", tenant_model.DROP_TABLE), ("tx", tenant_model.TX_DROP_LOST)):
+        snapshot = after[min(t for t in after if t > result.marks[f"tenant_reset_{domain}_window"] + 40000)]
+        assert snapshot["values"][counter] > 0, domain
+    # the command after the core_clk reset waited for the sweep
+    assert sweep[0]["busy"] >= 1
+
+
+def tenant_write_index(lines, owner, kind="end"):
+    return max(i for i, line in enumerate(lines) if line.split()[3:5] == ["w", "2100"] and
+               int(line.split()[5], 16) & 0x3FF == owner)
+
+
+def change_tenant_word(lines, owner, address, change):
+    """Change the value read from one data word of the owner's last snapshot."""
+    start = tenant_write_index(lines, owner)
+    index = next(i for i in range(start, len(lines)) if lines[i].split()[3:5] == ["r", f"{address:04x}"])
+    return replace_field(lines, index, 5, f"{change(int(lines[index].split()[5], 16)):08x}")
+
+
+@pytest.mark.parametrize("fault, expected", [
+    ("frames", ("RX_FRAMES reads", "is not the sum of FORWARDED")),
+    ("bytes", "TX_BYTES reads"),
+    ("lost", ("TX_DROP_LOST reads", "sum of the transmit outcomes")),
+    ("high", "has bits set above bit 39"),
+    ("missing", "counters of tenant 9 were not read completely"),
+    ("word", "counters of tenant 9 were not read completely"),
+    ("busy", "never read back with busy clear"),
+    ("command", "TENANT_STATS_CMD reads"),
+])
+def test_checker_finds_tenant_fault(smoke_directory, tmp_path, fault, expected):
+    def change(target):
+        def edit(lines):
+            if fault == "frames":
+                return change_tenant_word(lines, 5, 0x2120, lambda value: value + 1)
+            if fault == "bytes":
+                return change_tenant_word(lines, 40, 0x2132, lambda value: value - 4)
+            if fault == "lost":
+                return change_tenant_word(lines, 9, 0x2138, lambda value: value + 1)
+            if fault == "high":
+                return change_tenant_word(lines, 5, 0x2121, lambda value: value | 0x100)
+            start = tenant_write_index(lines, 9)
+            if fault == "missing":
+                following = next((i for i in range(start + 1, len(lines))
+                                  if lines[i].split()[3:5] == ["w", "2100"]), len(lines))
+                return lines[:start] + lines[following:]
+            if fault == "word":
+                index = next(i for i in range(start, len(lines)) if lines[i].split()[3:5] == ["r", "2131"])
+                return lines[:index] + lines[index + 1:]
+            polls = [i for i in range(start + 1, len(lines)) if lines[i].split()[3:5] == ["r", "2100"]]
+            if fault == "busy":
+                for index in polls:
+                    replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) | 1 << 31:08x}")
+                return lines
+            return replace_field(lines, polls[0], 5, f"{int(lines[polls[0]].split()[5], 16) ^ 1:08x}")
+        edit_lines(target / "spi.log", edit)
+
+    before = set(check.check(smoke_directory)[1])
+    new = [text for text in mutated(smoke_directory, tmp_path, fault, change) if text not in before]
+    wanted = expected if isinstance(expected, tuple) else (expected,)
+    assert any(w in text for text in new for w in wanted), "\n".join(new[:10])
+
+
+@pytest.mark.parametrize("fault, expected", [
+    # one read-and-clear short by a frame leaves the sum of the reads short at the end
+    ("cleared", "with its earlier clears: TX_FRAMES reads"),
+    ("sweep", "during the sweep after a core_clk reset"),
+])
+def test_checker_finds_tenant_clear_fault(tenantclear_run, tenantreset_run, tmp_path, fault, expected):
+    result, problems, directory = tenantclear_run if fault == "cleared" else tenantreset_run
+
+    def change(target):
+        def edit(lines):
+            kind = "mid" if fault == "cleared" else "sweep"
+            snapshot = next(s for s in snapshots_of(result, kind) if fault == "sweep" or s["clear"])
+            start = next(i for i, line in enumerate(lines) if line.split()[3:5] == ["w", "2100"] and
+                         abs(float(line.split()[1]) - snapshot["write"]["start"]) < 1)
+            index = next(i for i in range(start, len(lines)) if lines[i].split()[3:5] == ["r", "2130"])
+            return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) + 1:08x}")
+        edit_lines(target / "spi.log", edit)
+
+    before = set(problems)
+    new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
+    assert any(expected in text for text in new), "\n".join(new[:10])

@@ -509,23 +509,26 @@ class Run:
         decided = (sent["end"], sent["end"] + RX_EVENT_NS)
         unknown = (sent["end"], self.settled_after(sent["end"]))
 
+        def undecided():
+            # uncounted, or dropped for want of a cell or of a table answer
+            return [tenant_model.NOTHING] + [
+                tenant_model.option(owner, tenant_model.receive_increments(len(wire), name), *decided)
+                for name in ("DROP_BUFFER", "DROP_TABLE")]
+
         def received(rx_class, copies=0):
-            # a frame that may have been lost can also be uncounted or dropped without a decision
             options = [tenant_model.option(owner, tenant_model.receive_increments(len(wire), rx_class, copies),
                                            *decided)]
-            if lost:
-                options += [tenant_model.NOTHING] + [
-                    tenant_model.option(owner, tenant_model.receive_increments(len(wire), name), *decided)
-                    for name in ("DROP_BUFFER", "DROP_TABLE")]
-            return options
+            return options + undecided() if lost else options
 
         def transmitted(entry):
+            # the report follows the copy's last byte, and the window opens at its first to stay clear of
+            # the monitor's own delay
+            window = (entry["start"], entry["end"] + TX_REPORT_NS)
             if entry["flags"] & MON_TX_ER:
-                return tenant_model.option(owner, tenant_model.transmit_increments("cut"), entry["end"],
-                                           entry["end"] + TX_REPORT_NS)
+                return tenant_model.option(owner, tenant_model.transmit_increments("cut"), *window)
             # the bytes seen on the wire, also for a copy too short to be sent, which is a problem of its own
             return tenant_model.option(owner, {tenant_model.TX_FRAMES: 1, tenant_model.TX_BYTES: entry["length"]},
-                                       entry["end"], entry["end"] + TX_REPORT_NS)
+                                       *window)
 
         def dropped(*kinds, window=unknown):
             return [tenant_model.option(owner, tenant_model.transmit_increments(kind), *window) for kind in kinds]
@@ -560,9 +563,7 @@ class Run:
             elif not self.lost_allowed(sent, port, None):
                 self.problem(f"frame {ident} from port {port} (tenant {classification.tenant}, "
                              f"DA {classification.da:012x}) was never looked up and never left")
-            return [[tenant_model.NOTHING] + [
-                tenant_model.option(owner, tenant_model.receive_increments(len(wire), name), *decided)
-                for name in ("DROP_BUFFER", "DROP_TABLE")]] + strays
+            return [undecided()] + strays
 
         # the outcome that explains the deliveries best
         def port_set(mask):

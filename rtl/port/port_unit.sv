@@ -1,6 +1,7 @@
 module port_unit #(
   parameter int LOSS_CYCLES = 800,
-  parameter int UP_CYCLES   = 100_000
+  parameter int UP_CYCLES   = 100_000,
+  parameter int TENANT_BITS = 10
 ) (
   input  logic        rgmii_rxc,
   input  logic        rgmii_rx_ctl,
@@ -20,6 +21,7 @@ module port_unit #(
   output logic        tx_ready,
   input  logic        tx_push,
   input  logic [35:0] tx_word,
+  input  logic [TENANT_BITS-1:0] tx_tenant,   // with the last word of a frame
   output logic        rx_open,
   output logic        tx_open,
   input  logic        tx_recall,
@@ -30,8 +32,12 @@ module port_unit #(
   output logic        tx_sent,
   output logic        tx_cut,
   output logic [11:0] tx_sent_bytes,
+  output logic [TENANT_BITS-1:0] tx_done_tenant,
   output logic        tx_recall_drop,    // a frame discarded from the transmit FIFO by a recall
-  output logic        tx_cleared         // a frame that a reset cleared from the transmit FIFO
+  output logic [TENANT_BITS-1:0] tx_discard_tenant,
+  output logic        tx_cleared,        // a frame that a reset cleared from the transmit FIFO
+  output logic [TENANT_BITS-1:0] tx_cleared_tenant,
+  input  logic        tx_cleared_ready
 );
 
   // receive clock and its reset
@@ -128,11 +134,13 @@ module port_unit #(
 
   // transmit path
   // The frame FIFO carries one entry per complete frame, with its discard
-  // bit, so the MAC can start a frame only when all of it has arrived.
+  // bit and tenant, so the MAC can start a frame only when all of it has
+  // arrived.
   logic        data_ready, data_open, frame_ready, frame_open, frame_push;
   logic        tx_data_valid, tx_data_pop, tx_data_open;
   logic [35:0] tx_data_word;
   logic        frame_valid, frame_discard, frame_pop, frame_read_open;
+  logic [TENANT_BITS-1:0] frame_tenant;
 
   // The core pushes against a registered ready that keeps eight words of
   // room, and the push is registered here, so neither FIFO's write logic
@@ -140,7 +148,8 @@ module port_unit #(
   // after the level it was granted on, which the room covers.
   logic        push_held;
   logic [35:0] word_held;
-  logic        ready_held;
+  logic [TENANT_BITS-1:0] tenant_held;
+  logic        ready_held, clear_idle;
   logic [9:0]  data_level;
   logic [6:0]  frame_level;
 
@@ -154,11 +163,13 @@ module port_unit #(
       ready_held <= 1'b0;
     end else begin
       push_held  <= tx_push && ready_held;
-      ready_held <= data_open && frame_open && data_level <= 10'd504 && frame_level <= 7'd56;
+      ready_held <= data_open && frame_open && data_level <= 10'd504 && frame_level <= 7'd56 && clear_idle;
     end
 
-  always_ff @(posedge core_clk)
-    word_held <= tx_word;
+  always_ff @(posedge core_clk) begin
+    word_held   <= tx_word;
+    tenant_held <= tx_tenant;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk)
@@ -182,18 +193,18 @@ module port_unit #(
     .rd_open  (tx_data_open)
   );
 
-  async_fifo #(.WIDTH(1), .DEPTH_BITS(6), .DISTRIBUTED(1)) frame_fifo (
+  async_fifo #(.WIDTH(TENANT_BITS + 1), .DEPTH_BITS(6), .DISTRIBUTED(1)) frame_fifo (
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),
     .wr_push  (frame_push),
-    .wr_data  (word_held[35]),
+    .wr_data  ({tenant_held, word_held[35]}),
     .wr_ready (frame_ready),
     .wr_open  (frame_open),
     .wr_level (frame_level),
     .rd_clk   (tx_clk),
     .rd_rst   (tx_rst),
     .rd_valid (frame_valid),
-    .rd_data  (frame_discard),
+    .rd_data  ({frame_tenant, frame_discard}),
     .rd_pop   (frame_pop),
     .rd_open  (frame_read_open)
   );
@@ -294,13 +305,15 @@ module port_unit #(
   logic [7:0]  tx_data;
   logic        done, done_cut;
   logic [11:0] done_bytes;
+  logic [TENANT_BITS-1:0] done_tenant;
 
-  tx_mac tx (
+  tx_mac #(.TENANT_BITS(TENANT_BITS)) tx (
     .clk           (tx_clk),
     .rst           (mac_rst),
     .fifo_open     (tx_data_open && frame_read_open),
     .frame_valid   (frame_valid),
     .frame_discard (frame_discard || recall_any),
+    .frame_tenant  (frame_tenant),
     .frame_pop     (frame_pop),
     .rd_valid      (tx_data_valid),
     .rd_data       (tx_data_word),
@@ -311,7 +324,8 @@ module port_unit #(
     .tx_data       (tx_data),
     .done          (done),
     .done_cut      (done_cut),
-    .done_bytes    (done_bytes)
+    .done_bytes    (done_bytes),
+    .done_tenant   (done_tenant)
   );
 
   rgmii_tx tx_pins (
@@ -330,14 +344,14 @@ module port_unit #(
   // ends are at least 17 tx_clk cycles apart, and the held word is read
   // three core_clk cycles after the toggle.
   logic        done_toggle, done_synced, done_seen;
-  (* crossing_held = "true" *) logic [12:0] done_held;
+  (* crossing_held = "true" *) logic [TENANT_BITS+12:0] done_held;
 
   always_ff @(posedge tx_clk or posedge tx_por_rst)
     if (tx_por_rst) done_toggle <= 1'b0;
     else if (done)  done_toggle <= !done_toggle;
 
   always_ff @(posedge tx_clk)
-    if (done) done_held <= {done_cut, done_bytes};
+    if (done) done_held <= {done_tenant, done_cut, done_bytes};
 
   sync_bits done_sync (.clk (core_clk), .rst (core_por_rst), .d (done_toggle), .q (done_synced));
 
@@ -352,19 +366,36 @@ module port_unit #(
       tx_cut    <= done_synced != done_seen && done_held[12];
     end
 
-  always_ff @(posedge core_clk)
-    tx_sent_bytes <= done_held[11:0];
+  always_ff @(posedge core_clk) begin
+    tx_sent_bytes  <= done_held[11:0];
+    tx_done_tenant <= done_held[TENANT_BITS+12:13];
+  end
 
   // frames that a recall discarded from the transmit FIFO, to core_clk
   // Each one is read out whole at a word a cycle, so two are at least 15
-  // tx_clk cycles apart. A frame whose discard bit the core set is counted
-  // by the egress reader and not here.
-  logic recall_drop_toggle, recall_drop_synced, recall_drop_seen;
+  // tx_clk cycles apart, and the held tenant is read three core_clk cycles
+  // after the toggle. The discard and the popped tenant are registered
+  // first, so the report adds no load to the pop. A frame whose discard bit
+  // the core set is counted by the egress reader and not here.
+  logic recall_drop, recall_drop_late, recall_drop_toggle, recall_drop_synced, recall_drop_seen;
+  logic [TENANT_BITS-1:0] popped_tenant;
+  (* crossing_held = "true" *) logic [TENANT_BITS-1:0] discard_held;
+
+  assign recall_drop = frame_pop && recall_any && !frame_discard && frame_read_open;
 
   always_ff @(posedge tx_clk or posedge tx_por_rst)
-    if (tx_por_rst) recall_drop_toggle <= 1'b0;
-    else if (frame_pop && recall_any && !frame_discard && frame_read_open)
-      recall_drop_toggle <= !recall_drop_toggle;
+    if (tx_por_rst) begin
+      recall_drop_late   <= 1'b0;
+      recall_drop_toggle <= 1'b0;
+    end else begin
+      recall_drop_late <= recall_drop;
+      if (recall_drop_late) recall_drop_toggle <= !recall_drop_toggle;
+    end
+
+  always_ff @(posedge tx_clk) begin
+    popped_tenant <= frame_tenant;
+    if (recall_drop_late) discard_held <= popped_tenant;
+  end
 
   sync_bits recall_drop_sync (.clk (core_clk), .rst (core_por_rst), .d (recall_drop_toggle),
                               .q (recall_drop_synced));
@@ -372,11 +403,14 @@ module port_unit #(
   always_ff @(posedge core_clk or posedge core_por_rst)
     if (core_por_rst) begin
       recall_drop_seen <= 1'b0;
-      tx_recall_drop      <= 1'b0;
+      tx_recall_drop   <= 1'b0;
     end else begin
       recall_drop_seen <= recall_drop_synced;
-      tx_recall_drop      <= recall_drop_synced != recall_drop_seen;
+      tx_recall_drop   <= recall_drop_synced != recall_drop_seen;
     end
+
+  always_ff @(posedge core_clk)
+    tx_discard_tenant <= discard_held;
 
   // frames that a reset cleared from the transmit FIFO
   // A frame written without the discard bit is outstanding until the
@@ -384,12 +418,38 @@ module port_unit #(
   // outstanding when the write end reopens after a reset was cleared, because
   // the last report of a frame taken before the reset arrives within about
   // 0.2 us and a commanded reset lasts at least 1.28 us. The cleared frames
-  // are then reported one a cycle, never beside a transmit report.
-  logic       frame_written, write_open_seen, report_now, clear_now;
-  logic [6:0] frames_outstanding, frames_cleared;
+  // are then offered one at a time, never beside a transmit report, and each
+  // is reported in a cycle in which tx_cleared_ready is high.
+  logic       frame_written, write_open_seen, reopened, report_now;
+  logic [6:0] frames_outstanding, frames_cleared, cleared_left, cleared_next;
+  logic       clear_offer;
 
-  assign report_now = done_synced != done_seen;
-  assign clear_now  = frames_cleared != '0 && !report_now;
+  assign report_now   = done_synced != done_seen;
+  assign reopened     = frame_open && !write_open_seen;
+  assign tx_cleared   = clear_offer && tx_cleared_ready;
+  assign cleared_left = frames_cleared - 7'(tx_cleared);
+  assign cleared_next = reopened ? cleared_left + frames_outstanding : cleared_left;
+  assign clear_idle   = frames_cleared == '0 && write_open_seen;
+
+  // tenants of the frames written
+  // Outstanding frames are always the last ones written, so a ring indexed
+  // by a count that a FIFO reset does not clear holds them. The write end
+  // stays not ready from the reopening until every cleared frame has been
+  // reported, so the count stands still while they are read back in the
+  // order they were written.
+  localparam int RING_BITS = 6;
+
+  logic [TENANT_BITS-1:0] written_tenant;
+  logic [TENANT_BITS-1:0] written_tenants [1 << RING_BITS];
+  logic [RING_BITS-1:0]   ring_write, clear_index;
+
+  always_ff @(posedge core_clk)
+    if (frame_written) written_tenants[ring_write] <= written_tenant;
+
+  always_ff @(posedge core_clk) begin
+    written_tenant    <= tenant_held;
+    tx_cleared_tenant <= written_tenants[clear_index + RING_BITS'(tx_cleared)];
+  end
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -397,19 +457,21 @@ module port_unit #(
       write_open_seen    <= 1'b0;
       frames_outstanding <= '0;
       frames_cleared     <= '0;
-      tx_cleared         <= 1'b0;
+      clear_offer        <= 1'b0;
+      ring_write         <= '0;
+      clear_index        <= '0;
     end else begin
       frame_written   <= frame_push && frame_ready && !word_held[35];
       write_open_seen <= frame_open;
-      tx_cleared      <= clear_now;
-      if (frame_open && !write_open_seen) begin
-        frames_cleared     <= frames_cleared - 7'(clear_now) + frames_outstanding;
+      frames_cleared  <= cleared_next;
+      clear_offer     <= cleared_left != '0 && !report_now;
+      ring_write      <= ring_write + RING_BITS'(frame_written);
+      clear_index     <= ring_write - cleared_next[RING_BITS-1:0];
+      if (reopened)
         frames_outstanding <= '0;
-      end else begin
-        frames_cleared     <= frames_cleared - 7'(clear_now);
+      else
         frames_outstanding <= frames_outstanding + 7'(frame_written) - 7'(tx_sent || tx_cut) -
                               7'(tx_recall_drop);
-      end
     end
 
 `ifndef SYNTHESIS
@@ -418,8 +480,28 @@ module port_unit #(
     if (!core_rst) begin
       if (8'(frames_outstanding) + 8'(frame_written) < 8'(tx_sent || tx_cut) + 8'(tx_recall_drop))
         $error("port_unit: a transmit report without an outstanding frame");
-      if (frame_open && !write_open_seen && (tx_sent || tx_cut || tx_recall_drop))
+      if (reopened && (tx_sent || tx_cut || tx_recall_drop))
         $error("port_unit: a transmit report as the FIFO reopens");
+    end
+
+  // the read-back must stay within the frames written and still in the ring
+  int frames_written_total;
+
+  always_ff @(posedge core_clk)
+    if (core_rst) frames_written_total <= 0;
+    else          frames_written_total <= frames_written_total + int'(frame_written);
+
+  always_ff @(posedge core_clk)
+    if (!core_rst) begin
+      if (frame_written && frames_cleared != '0)
+        $error("port_unit: a frame written while cleared frames are read back");
+      if (int'(frames_cleared) > frames_written_total || int'(frames_cleared) > (1 << RING_BITS))
+        $error("port_unit: %0d cleared frames to read back, %0d written", frames_cleared, frames_written_total);
+      if (int'(frames_outstanding) + int'(frames_cleared) > (1 << RING_BITS))
+        $error("port_unit: %0d frames outstanding or cleared overrun the ring",
+               int'(frames_outstanding) + int'(frames_cleared));
+      if (clear_offer && (tx_sent || tx_cut))
+        $error("port_unit: a cleared frame offered beside a transmit report");
     end
 `endif
 

@@ -1,9 +1,10 @@
-module tx_mac (
+module tx_mac #(parameter int TENANT_BITS = 10) (
   input  logic        clk,
   input  logic        rst,
   input  logic        fifo_open,     // data and frame FIFOs both open
   input  logic        frame_valid,   // a complete frame is in the FIFO
   input  logic        frame_discard,
+  input  logic [TENANT_BITS-1:0] frame_tenant,
   output logic        frame_pop,
   input  logic        rd_valid,
   input  logic [35:0] rd_data,
@@ -14,7 +15,8 @@ module tx_mac (
   output logic [7:0]  tx_data,
   output logic        done,          // last FCS byte of a frame leaves
   output logic        done_cut,      // that frame was cut and sent with TX_ER
-  output logic [11:0] done_bytes     // its bytes from the DA to the FCS
+  output logic [11:0] done_bytes,    // its bytes from the DA to the FCS
+  output logic [TENANT_BITS-1:0] done_tenant
 );
 
   import ethernet_crc_pkg::*;
@@ -34,6 +36,7 @@ module tx_mac (
   logic        abort;
   logic        skipping;           // reading out a discarded frame
   logic [11:0] frame_bytes;        // data and padding sent so far
+  logic [TENANT_BITS-1:0] tenant;
 
   // current byte of the head word
   logic [7:0] head_byte;
@@ -105,6 +108,8 @@ module tx_mac (
       done       <= 1'b0;
       done_cut   <= 1'b0;
       done_bytes <= '0;
+      done_tenant <= '0;
+      tenant     <= '0;
       tx_en      <= 1'b0;
       tx_er      <= 1'b0;
       tx_data    <= '0;
@@ -131,8 +136,9 @@ module tx_mac (
         tx_data <= fcs_byte;
         crc     <= {8'h00, crc_now[31:8]};
       end else case (state)
-        // The frame state is cleared all through IDLE, so only the state,
-        // the wire and on_wire wait for start.
+        // The frame state is cleared all through IDLE, and the tenant of the
+        // head frame taken, so only the state, the wire and on_wire wait for
+        // start.
         IDLE: begin
           count       <= 3'd1;
           byte_index  <= '0;
@@ -140,6 +146,7 @@ module tx_mac (
           crc         <= CRC_INIT;
           abort       <= 1'b0;
           frame_bytes <= '0;
+          tenant      <= frame_tenant;
           if (start) begin
             state   <= PREAMBLE;
             on_wire <= 1'b1;
@@ -195,6 +202,7 @@ module tx_mac (
             done  <= 1'b1;
             done_cut   <= abort;
             done_bytes <= frame_bytes + 12'd4;
+            done_tenant <= tenant;
           end
         end
 

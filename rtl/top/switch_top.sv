@@ -76,7 +76,7 @@ module switch_top #(
   logic [7:0][11:0]  tx_sent_bytes;
 
   for (genvar p = 0; p < 8; p++) begin : port
-    port_unit unit (
+    port_unit #(.TENANT_BITS(TENANT_BITS)) unit (
       .rgmii_rxc    (rgmii_rxc[p]),
       .rgmii_rx_ctl (rgmii_rx_ctl[p]),
       .rgmii_rxd    (rgmii_rxd[4*p +: 4]),
@@ -95,6 +95,7 @@ module switch_top #(
       .tx_ready     (tx_ready[p]),
       .tx_push      (tx_push[p]),
       .tx_word      (tx_word[p]),
+      .tx_tenant    ('0),
       .rx_open      (rx_open[p]),
       .tx_open      (tx_open[p]),
       .tx_recall    (tx_recall[p]),
@@ -105,8 +106,12 @@ module switch_top #(
       .tx_sent      (tx_sent[p]),
       .tx_cut       (tx_cut[p]),
       .tx_sent_bytes (tx_sent_bytes[p]),
+      .tx_done_tenant (),
       .tx_recall_drop  (tx_recall_drop[p]),
-      .tx_cleared   (tx_cleared[p])
+      .tx_discard_tenant (),
+      .tx_cleared   (tx_cleared[p]),
+      .tx_cleared_tenant (),
+      .tx_cleared_ready (1'b1)
     );
   end
 

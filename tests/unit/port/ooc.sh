@@ -1,6 +1,6 @@
 #!/bin/sh
 # Out-of-context place and route of the receive MAC, the transmit MAC and
-# the receive FIFO, each at its clock target. Exits non-zero if a run fails
+# the FIFOs, each at its clock target. Exits non-zero if a run fails
 # or a clock misses its target.
 set -eu
 
@@ -52,5 +52,9 @@ run rx_fifo async_fifo rtl/common/async_fifo.sv
 
 printf 'ctx.addClock("wr_clk", 133)\nctx.addClock("rd_clk", 167)\n' > $out/tx_fifo.clocks.py
 run tx_fifo async_fifo rtl/common/async_fifo.sv
+
+# the frame FIFO beside it, with the discard bit and the tenant
+printf 'ctx.addClock("wr_clk", 133)\nctx.addClock("rd_clk", 167)\n' > $out/frame_fifo.clocks.py
+run frame_fifo async_fifo -G WIDTH=11 -G DEPTH_BITS=6 -G DISTRIBUTED=1 rtl/common/async_fifo.sv
 
 exit $status

@@ -37,9 +37,11 @@ module port_unit_tb;
   logic [35:0] rx_word;
   logic        tx_ready, tx_push = 0;
   logic [35:0] tx_word = '0;
+  logic [9:0]  tx_tenant = '0;
   logic        rx_open, tx_open, link_up, rx_activity, tx_activity;
-  logic        tx_sent, tx_cut, tx_recall_drop, tx_cleared;
+  logic        tx_sent, tx_cut, tx_recall_drop, tx_cleared, tx_cleared_ready = 1;
   logic [11:0] tx_sent_bytes;
+  logic [9:0]  tx_done_tenant, tx_discard_tenant, tx_cleared_tenant;
   logic        tx_recall = 0, tx_recall_busy;
 
   port_unit #(.LOSS_CYCLES(LOSS_CYCLES), .UP_CYCLES(UP_CYCLES)) dut (.*);
@@ -139,12 +141,17 @@ module port_unit_tb;
 
   // recall is the number of the recall that made a frame old, zero while it is not
   typedef struct {
-    bytes_t payload;
-    bit     discard;
-    int     recall;
+    bytes_t     payload;
+    bit         discard;
+    int         recall;
+    logic [9:0] tenant;
   } tx_frame_t;
 
   tx_frame_t tx_pending[$];
+
+  function automatic tx_frame_t frame_of(input bytes_t payload, input bit discard);
+    return '{payload, discard, 0, 10'($urandom)};
+  endfunction
 
   function automatic bit same(input bytes_t a, input bytes_t b);
     if (a.size() != b.size()) return 0;
@@ -196,7 +203,7 @@ module port_unit_tb;
     end
     // a frame popped just after a reset may still be one from before it
     if (!rx_window_hold && $realtime > last_reset + 100.0) rx_reset_window = 0;
-    if (good && loopback) tx_pending.push_back('{payload, 1'b0, 0});
+    if (good && loopback) tx_pending.push_back(frame_of(payload, 1'b0));
   endtask
 
   always @(posedge core_clk) begin
@@ -280,6 +287,7 @@ module port_unit_tb;
       tx_word[33:32] = 2'((remaining > 4 ? 4 : remaining) - 1);
       tx_word[34]    = remaining <= 4;
       tx_word[35]    = remaining <= 4 && tx_frame.discard;
+      tx_tenant      = remaining <= 4 ? tx_frame.tenant : 10'($urandom);
     end
   end
 
@@ -419,7 +427,12 @@ module port_unit_tb;
     if (tx_cleared) reported_cleared++;
     if (tx_sent && tx_cut) fail("a frame reported as sent and as cut");
     if (tx_cleared && (tx_sent || tx_cut)) fail("a cleared frame reported beside a sent or cut one");
+    if (tx_cleared && !tx_cleared_ready) fail("a cleared frame reported while not ready");
   end
+
+  int cleared_ready_percent = 100;
+
+  always @(negedge core_clk) tx_cleared_ready <= $urandom_range(99) < cleared_ready_percent;
 
   // frames written without the discard bit against every report of them
   // The last word goes into the FIFO in the cycle after its push, if the write
@@ -427,18 +440,47 @@ module port_unit_tb;
   // restart with it, and a report after it for a frame written before it fails.
   int written_live = 0, reported_live = 0;
   bit last_word_pushed = 0;
+  logic [9:0] last_tenant;
+
+  // Tenants of the frames written, oldest first. Frames leave the FIFO in
+  // this order, so a sent, cut or cleared report names the oldest one. A
+  // recall discard is reported before the end of the frame on the wire ahead
+  // of it, so it may name the second oldest.
+  logic [9:0] outstanding_tenants[$];
+  int         tenants_checked = 0;
+
+  task automatic take_tenant(input string kind, input logic [9:0] tenant, input int depth);
+    for (int i = 0; i < depth && i < outstanding_tenants.size(); i++)
+      if (outstanding_tenants[i] == tenant) begin
+        outstanding_tenants.delete(i);
+        tenants_checked++;
+        return;
+      end
+    if (outstanding_tenants.size() == 0) fail($sformatf("%s report of tenant %0d with no frame outstanding", kind, tenant));
+    else fail($sformatf("%s report of tenant %0d, oldest frames outstanding are of tenants %p", kind, tenant,
+                        outstanding_tenants[0:(depth < outstanding_tenants.size() ? depth : outstanding_tenants.size()) - 1]));
+  endtask
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       written_live     = 0;
       reported_live    = 0;
       last_word_pushed = 0;
+      outstanding_tenants.delete();
+      tenants_checked  = 0;
     end else begin
-      if (last_word_pushed && tx_open) written_live++;
+      if (last_word_pushed && tx_open) begin
+        written_live++;
+        outstanding_tenants.push_back(last_tenant);
+      end
       last_word_pushed = tx_push && tx_ready && tx_word[34] && !tx_word[35];
+      last_tenant      = tx_tenant;
       reported_live += int'(tx_sent) + int'(tx_cut) + int'(tx_recall_drop) + int'(tx_cleared);
       if (reported_live > written_live)
         fail($sformatf("%0d frames reported sent, cut or dropped, only %0d written", reported_live, written_live));
+      if (tx_sent || tx_cut) take_tenant(tx_sent ? "sent" : "cut", tx_done_tenant, 1);
+      if (tx_recall_drop) take_tenant("discard", tx_discard_tenant, 2);
+      if (tx_cleared) take_tenant("cleared", tx_cleared_tenant, 1);
     end
   end
 
@@ -590,7 +632,7 @@ module port_unit_tb;
           bit discard;
           discard = n % 7 == 3;
           discarded += discard;
-          tx_pending.push_back('{random_payload(n % 5 == 0 ? 20 + n % 40 : 60, n), discard, 0});
+          tx_pending.push_back(frame_of(random_payload(n % 5 == 0 ? 20 + n % 40 : 60, n), discard));
         end
         wait_rx_drained(400_000);
         expect_count("good frames transmitted", tx_good, 300 - discarded);
@@ -604,15 +646,15 @@ module port_unit_tb;
         for (int round = 0; round < 40; round++) begin
           push_percent = round % 4 == 3 ? 5 : 100;
           for (int n = 0; n < 12; n++)
-            tx_pending.push_back('{random_payload(60 + $urandom_range(round % 2 ? 1400 : 200), frame_id++),
-                                   1'b0, 0});
+            tx_pending.push_back(frame_of(random_payload(60 + $urandom_range(round % 2 ? 1400 : 200),
+                                                         frame_id++), 1'b0));
           #(1000 + $urandom_range(round % 3 == 0 ? 30000 : 4000));
           if (round % 5 == 1) wait_tx_mid_frame();
           recall_once();
         end
         // new frames behind the last recall let the monitor pass the old ones
         push_percent = 100;
-        for (int n = 0; n < 4; n++) tx_pending.push_back('{random_payload(60, frame_id++), 1'b0, 0});
+        for (int n = 0; n < 4; n++) tx_pending.push_back(frame_of(random_payload(60, frame_id++), 1'b0));
         pushed = frame_id;
         wait_rx_drained(5_000_000);
         foreach (tx_expected[i])
@@ -629,7 +671,7 @@ module port_unit_tb;
       "tx_slow": begin
         loopback     = 0;
         push_percent = 8;
-        for (int n = 0; n < 60; n++) tx_pending.push_back('{random_payload(60 + $urandom_range(400), n), 1'b0, 0});
+        for (int n = 0; n < 60; n++) tx_pending.push_back(frame_of(random_payload(60 + $urandom_range(400), n), 1'b0));
         wait_rx_drained(2_000_000);
         expect_count("good frames transmitted", tx_good, 60);
       end
@@ -639,11 +681,13 @@ module port_unit_tb;
         // discard bit, and resets tx_clk while one of them is on the wire. Every
         // frame without the discard bit that neither left on the wire nor was
         // discarded by a recall must be reported cleared within 100 cycles of the
-        // FIFO reopening.
+        // FIFO reopening. Odd rounds take a report in one cycle of 10 and have
+        // four new frames waiting at the reopening, and wait 1,500 cycles.
         loopback           = 0;
         tx_cut_needs_error = 0;
         for (int round = 0; round < 8; round++) begin
           int frames, written_before, good_before, cut_before, dropped_before, cleared_before, expected;
+          cleared_ready_percent = round % 2 ? 10 : 100;
           frames         = 8 + 4 * round;
           written_before = written_live;
           good_before    = tx_good;
@@ -651,20 +695,21 @@ module port_unit_tb;
           dropped_before = reported_recall_drop;
           cleared_before = reported_cleared;
           for (int n = 0; n < frames; n++)
-            tx_pending.push_back('{random_payload(round % 2 ? 60 + $urandom_range(300) : 60, frame_id++),
-                                   round >= 4 && n % 5 == 2, 0});
+            tx_pending.push_back(frame_of(random_payload(round % 2 ? 60 + $urandom_range(300) : 60, frame_id++),
+                                          round >= 4 && n % 5 == 2));
           // a recall in one round, with frames queued behind it
           if (round == 6) begin
             #3000;
             recall_once();
-            for (int n = 0; n < 10; n++) tx_pending.push_back('{random_payload(100, frame_id++), 1'b0, 0});
+            for (int n = 0; n < 10; n++) tx_pending.push_back(frame_of(random_payload(100, frame_id++), 1'b0));
           end
           while (tx_pending.size() > 0 || tx_busy) @(negedge core_clk);
           repeat (4) @(negedge core_clk);
           wait_tx_mid_frame();
           pulse(2, 1300 + $urandom_range(1000));
+          if (round % 2) for (int n = 0; n < 4; n++) tx_pending.push_back(frame_of(random_payload(60, frame_id++), 1'b0));
           while (!tx_open) @(negedge core_clk);
-          repeat (100) @(negedge core_clk);
+          repeat (round % 2 ? 1500 : 100) @(negedge core_clk);
           expected = (written_live - written_before) - (tx_good - good_before) - (tx_cut_seen - cut_before) -
                      (reported_recall_drop - dropped_before);
           expect_count($sformatf("round %0d: frames reported cleared", round), reported_cleared - cleared_before,
@@ -680,6 +725,8 @@ module port_unit_tb;
         int which;
         which = test == "reset_rx" ? 0 : test == "reset_core" ? 1 : 2;
         tx_cut_needs_error = which != 2;
+        // cleared frames are taken slowly while new ones wait to be written
+        if (which == 2) cleared_ready_percent = 20;
         send_frames(1500, 64, 400);
         for (int round = 0; round < 6; round++) begin
           #(3000 + $urandom_range(20000));
@@ -758,13 +805,14 @@ module port_unit_tb;
     expect_count("bytes sent as reported", reported_bytes, tx_good_bytes);
     expect_count("frames cut as reported", reported_cut, tx_cut_seen);
     expect_count("frames sent, cut, recalled or cleared against frames written", reported_live, written_live);
+    expect_count("reports checked against the tenant of their frame", tenants_checked, reported_live);
     if (test == "reset_core") expect_count("frames reported cleared by core resets", reported_cleared, 0);
 
     if (rx_expected.size() != 0 && test != "watchdog" && test != "overflow" && test.substr(0, 5) != "reset_")
       fail($sformatf("%0d frames never received", rx_expected.size()));
-    $display("port_unit %s rx %.4f ns: sent %0d, rx good %0d bad %0d truncated %0d, tx good %0d cut %0d cleared %0d, gaps %0d..%0d, %0d errors",
+    $display("port_unit %s rx %.4f ns: sent %0d, rx good %0d bad %0d truncated %0d, tx good %0d cut %0d cleared %0d, tenants %0d, gaps %0d..%0d, %0d errors",
              test, rx_period, frames_sent, rx_good, rx_bad, rx_truncated, tx_good, tx_cut_seen, reported_cleared,
-             tx_min_gap, tx_max_gap, errors);
+             tenants_checked, tx_min_gap, tx_max_gap, errors);
     if (errors == 0) $display("PASS");
     else $display("FAIL");
     $finish;

@@ -80,7 +80,12 @@ The read end presents its head from a two-word output stage. The stage
 takes words from the RAM by its own registered occupancy, so ``rd_pop``
 never reaches the RAM address, and the consumer reads a flop instead of
 the block RAM output. A FIFO of depth 2^n therefore holds 2^n + 2 words,
-and a word needs one read clock more to appear.
+and a word needs one read clock more to appear. ``rd_valid`` is a flop as
+well. It is registered from the occupancy of the next cycle and the first
+stage of the far reset synchronizer, which the second stage samples on the
+same edge, so it falls together with ``rd_open`` and the consumer's pop does
+not wait on the far reset. A simulation assertion checks that it equals
+``rd_open`` and a non-empty output stage in every cycle.
 
 Port unit and core
 ------------------
@@ -950,7 +955,13 @@ table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
 ``core_regs`` splits the register slave between them: 0x1000 to 0x10ff and
 0x4000 to 0x4fff go to ingress, 0x1100 to 0x11ff and 0x2000 to 0x2fff to
-egress, and every other address answers ``error``.
+egress, and every other address answers ``error``. It registers the request
+once for each unit and loads that copy only on an access to the unit, so
+each unit decodes from flops of its own and sees ``reg_req.valid`` one
+cycle after ``switch_core`` does. Egress answers its registers outside the
+statistics two cycles after its own ``reg_req.valid``, from copies of the
+free count, the queue cell counts and the link state that it registers
+beside its register slave in every cycle.
 
 .. code-block:: systemverilog
 
@@ -1229,6 +1240,10 @@ the self-link that ends the chain follows as a separate grant of the same
 slot. A frame stops taking cells after 24 (1,536 bytes), because no good
 frame needs more. A frame that meets ``alloc_valid`` low or that limit
 closes its chain in the failing grant and drops the rest of its rows.
+The classifiers' take requests leave out ``alloc_valid``, which is ANDed
+once after the port multiplexer, so that the loop from the free list's
+flag through ``alloc_take`` back into the free list does not cross the
+classifiers.
 
 Tenant map
 ~~~~~~~~~~
@@ -1251,8 +1266,12 @@ The old entry is compared from the registered port A data, which leaves
 the recall ready a cycle before the write.
 In simulation an assertion checks at every VLAN write that the recall
 matches the entry the write replaces.
-A ``PORT_MODE`` write that changes bit 0, or a ``PORT_PVID`` write that
-changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
+The register slave of ``ingress`` decodes an access into flops in the
+cycle of ``reg_req.valid`` and acts on it in the next cycle, so the
+bridge's address reaches the lookup arbiter, the recall and the flood
+limiter only through those flops. The recall of a port register is compared
+in the same cycle, before the write. A ``PORT_MODE`` write that changes
+bit 0, or a ``PORT_PVID`` write that changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered
 ``tx_recall_busy`` of every port is low. The table gives the cycles from
@@ -1270,11 +1289,11 @@ busy time.
      - Recalls
      - Recalls nothing
    * - VLAN entry
-     - 20
-     - 11
+     - 21
+     - 12
    * - ``PORT_MODE`` or ``PORT_PVID``
-     - 14
-     - 5
+     - 15
+     - 6
 
 Completion
 ~~~~~~~~~~
@@ -1317,15 +1336,20 @@ stays there until the answer, which is registered into ``b_wait`` and
 and counted under counter 17. A hit outside the VLAN counts under counter
 10 in both cases.
 
-Stage B advances only while a registered copy of its source port's
-``decision_room`` is high. The counts for counters 8 to 10 and 17 leave in
-registers and reach the classifier one cycle after the decision, and the
-registered ``decision_room`` shows them one cycle later still. Stage B is
-refilled in the cycle after it empties, never in the same one, so two
-decisions are at least two cycles apart and the copy misses at most the
-count of the port's previous decision. A port counted in that decision
-therefore waits one more cycle. An assertion checks the spacing in
-simulation.
+Stage B advances only while ``b_room`` is high. It is registered a cycle
+ahead from the ``decision_room`` of the port that stage B holds next, so the
+advance starts from flops beside stage B and not from the classifiers. The
+counts for counters 8 to 10 and 17 leave in registers and reach the
+classifier one cycle after the decision, and its ``decision_room`` shows
+them one cycle later still. Those registers take a synchronous reset,
+which shares the flop's reset input with the zero outside a decision, so
+each is the source port's flop. The domain reset lasts long enough to
+clear them before it ends. Stage B is refilled in the cycle after it
+empties, never in the same one, so two decisions are at least two cycles
+apart and ``b_room`` misses at most the count of the port's previous
+decision. That count is kept as ``counted_valid`` and ``counted_port``, and
+a port counted in that decision waits one more cycle. An assertion checks
+the spacing in simulation.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B
@@ -1425,9 +1449,10 @@ on entries that the clear has just zeroed, and changes none of them.
 The sum T + R or T - L is one 17-bit carry chain and the compare of B with
 T + R a second one. Because the refill writes either T + R or the burst
 through two ports of the token RAM, the choice between them is made by the
-write enables. The register slave of ``ingress`` takes ``reg_rdata`` as
-the default of its answer data, because it is zero outside the answer to a
-read.
+write enables. ``reg_rdata`` is zero outside the answer to a read, and so
+are the VLAN entry and the port register that the register slave of
+``ingress`` registers for its own answers, so the answer data are the OR of
+the three.
 
 A judged frame enters stage B in cycle 0 of its judge, because the request
 is ``b_valid`` and ``b_wait``. The answer is registered into stage B at the
@@ -1439,7 +1464,7 @@ which take 95.24 P + S = 635 cycles of the 720 that the throughput rule
 allows. A register access starts before any judge that is not yet running.
 The longest wait is that of an access which arrives at phase 796, as a
 judge starts, and which starts at phase 64 of the next tick, so a limit
-register is answered 5 to 72 cycles after ``reg_req.valid``.
+register is answered 6 to 73 cycles after ``reg_req.valid``.
 
 In simulation, ``+storm_trace=<file>`` makes the unit write one line for
 every judge and register write, in the order they are taken, and one
@@ -1585,7 +1610,13 @@ ring is read whenever fewer than three are held or on their way, judged on
 registered state alone, so the take of ingress, which is decided late in
 its cycle, does not reach the ring's pointers and count. ``alloc_valid``
 and the ring's empty flag are registered from the counts of the next cycle,
-so both start from flops. Once two cells are held or on their way and the
+so both start from flops. Both outcomes of a take (the next count, the next
+``alloc_valid`` and the next content of each prefetch register) are formed
+from registers, and the take only selects one. The cell read from the ring,
+which comes from a block RAM without an output register, enters only the
+last gate of its prefetch register. The core reset clears ``alloc_valid``
+asynchronously, so no take completes in any cycle of the reset, and the
+reset does not pass through ingress's take. Once two cells are held or on their way and the
 ring holds a cell, a take in every cycle leaves at least two, so
 ``alloc_valid`` stays high until the ring and the prefetch registers are
 both empty. A simulation assertion checks this in every cycle. The walker's
@@ -1597,7 +1628,7 @@ free.
 After a core reset the ring is written with cells 0 to 1,279, one a
 cycle, and ``alloc_valid``, ``enq_ready`` and ``release_ready`` stay low
 until the 1,280 writes are done. ``BUF_FREE`` counts the ring and the
-prefetched cells as they were one cycle before.
+prefetched cells as they were one cycle before the read is taken.
 
 The link table is written only by ingress through ``link_we``. Its read
 port is shared by the egress reader, which always wins, and the walker,
@@ -1613,10 +1644,11 @@ reference count that reached zero, a frame admitted by no port, and
 Admission and queues
 ~~~~~~~~~~~~~~~~~~~~
 
-An enqueue is taken in one cycle, decided in the next and written in the
-third, and ``enq_ready`` stays low until it is written, so at most one
-enqueue is accepted every three cycles (33 M a second against 11.9 M
-frames a second at most). A frame goes to the high queue when its PCP is 4
+An enqueue is taken in one cycle. In the next, both queues of every port
+are judged and the results registered, in the third the frame's queue is
+picked and the admission registered, and in the fourth it is written.
+``enq_ready`` stays low until the write, so at most one enqueue is accepted
+every four cycles (25 M a second against 11.9 M frames a second at most). A frame goes to the high queue when its PCP is 4
 or above. Port ``p`` admits it when all of these hold:
 
 * ``p`` is in ``enq_mask``, ``port_closed[p]`` is low and ``tx_open[p]``
@@ -1765,7 +1797,7 @@ same pipeline, also where it holds zero. Each port is taken once every 56
 cycles. A register read of a transmit counter waits for the one cycle in
 seven that the scan leaves free. A counter read through the registers can
 therefore lag its events by about 60 cycles. An accumulator gets at most
-one reader event a cycle, one admission event every three cycles and one
+one reader event a cycle, one admission event every four cycles and one
 port unit report every 12 cycles (a recall discard, 15 tx_clk cycles
 apart), so the 8-bit ones cannot overflow between visits, and the testbench
 asserts that none passes 127.

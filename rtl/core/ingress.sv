@@ -145,7 +145,9 @@ module ingress
     if (rst) wr_grant <= '0;
     else     wr_grant <= wr_winner;
 
-  assign alloc_take = |(wr_grant & wr_take);
+  // alloc_valid enters the take here, beside the free list, and not through
+  // the classifiers
+  assign alloc_take = alloc_valid && |(wr_grant & wr_take);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -253,26 +255,37 @@ module ingress
   // registered once before the classifiers, the answer and the recall use it.
   always_ff @(posedge clk) lookup_data <= table_data;
 
+  // the entry of a management read, zero in every other cycle
+  logic [17:0] vlan_rdata;
+
+  always_ff @(posedge clk)
+    if (l2_read && !reg_req.write) vlan_rdata <= table_data;
+    else                           vlan_rdata <= '0;
+
   always_comb
     for (int p = 0; p < 8; p++) lookup_done[p] = l3_lookup && l3_port == 3'(p);
 
   // register slave
+  // The access is decoded into flops in the cycle of reg_req.valid and acted
+  // on a cycle later, so the bridge's address reaches the lookup arbiter,
+  // the recall and the limit unit only through them. The bridge holds the
+  // request until the answer.
   logic        reg_busy, reg_accept, reg_policy, reg_vlan, reg_storm, storm_reg_done;
+  logic        take_vlan, take_storm, take_policy_read, take_error;
   logic [31:0] storm_rdata;
 
   assign reg_accept   = reg_req.valid && !reg_busy;
   assign reg_policy   = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:2] == 2'd0;
   assign reg_vlan     = reg_req.addr[15:12] == 4'h4;
   assign reg_storm    = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:1] == 3'b010;
-  assign policy_write = reg_accept && reg_policy && reg_req.write;
-  assign vlan_access  = reg_accept && reg_vlan;
+  assign vlan_access  = take_vlan;
   assign vlan_slot    = vlan_access || vlan_write_slot;
 
   // recall of frames checked under the old setting
   // A VLAN write reads the old entry first. Every port that loses the VLAN, or
   // all of its ports when the tenant changes, is recalled once the new entry is
   // in the table, and the write is answered only when those ports are done.
-  logic [7:0] vlan_recall, policy_recall, recall_busy_q;
+  logic [7:0] vlan_recall, policy_changes, policy_recall, recall_busy_q;
   logic [2:0] policy_port;
   logic       finishing;
   logic [1:0] finish_wait;
@@ -280,17 +293,35 @@ module ingress
   assign policy_port = reg_req.addr[6:4];
 
   always_comb begin
-    policy_recall = '0;
+    policy_changes = '0;
     if (reg_req.addr[1:0] == 2'd0 && reg_req.wdata[0] != port_trunk[policy_port] ||
         reg_req.addr[1:0] == 2'd1 && reg_req.wdata[11:0] != port_pvid[policy_port])
-      policy_recall[policy_port] = 1'b1;
+      policy_changes[policy_port] = 1'b1;
   end
+
+  // compared in the cycle of the access, before the write changes the port
+  always_ff @(posedge clk) policy_recall <= policy_changes;
 
   // the write comes two cycles after the old entry is in lookup_data
   always_ff @(posedge clk)
     if (l3_read)
       vlan_recall <= lookup_data[17:10] &
                      ~(lookup_data[9:0] == mgmt_wdata[9:0] ? mgmt_wdata[17:10] : 8'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      take_vlan        <= 1'b0;
+      take_storm       <= 1'b0;
+      policy_write     <= 1'b0;
+      take_policy_read <= 1'b0;
+      take_error       <= 1'b0;
+    end else begin
+      take_vlan        <= reg_accept && reg_vlan;
+      take_storm       <= reg_accept && reg_storm;
+      policy_write     <= reg_accept && reg_policy && reg_req.write;
+      take_policy_read <= reg_accept && reg_policy && !reg_req.write;
+      take_error       <= reg_accept && !reg_vlan && !reg_storm && !reg_policy;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -302,24 +333,22 @@ module ingress
       finishing       <= 1'b0;
       finish_wait     <= '0;
     end else begin
-      // the limit unit's answer data are zero but in the cycle of its answer
+      // Every source of answer data is zero outside its own answer, so the
+      // data are their OR and need no choice.
       reg_rsp         <= '0;
-      reg_rsp.rdata   <= storm_rdata;
+      reg_rsp.rdata   <= storm_rdata | {8'd0, vlan_rdata[17:10], 6'd0, vlan_rdata[9:0]} |
+                         (take_policy_read ? policy_rdata : 32'd0);
       vlan_write_slot <= l2_read && reg_req.write;
       tx_recall       <= (l1_we ? vlan_recall : 8'd0) | (policy_write ? policy_recall : 8'd0);
       recall_busy_q   <= tx_recall_busy;
       if (reg_rsp.ready) reg_busy <= 1'b0;
-      if (reg_accept) begin
-        reg_busy <= 1'b1;
-        if (!reg_vlan && !reg_storm && !policy_write) begin
-          reg_rsp.ready <= 1'b1;
-          reg_rsp.error <= !reg_policy;
-          reg_rsp.rdata <= reg_policy ? policy_rdata : 32'd0;
-        end
+      if (reg_accept)    reg_busy <= 1'b1;
+      if (take_policy_read || take_error) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.error <= take_error;
       end
       if (l3_read && !reg_req.write) begin
         reg_rsp.ready <= 1'b1;
-        reg_rsp.rdata <= {8'd0, lookup_data[17:10], 6'd0, lookup_data[9:0]};
       end
       if (storm_reg_done) reg_rsp.ready <= 1'b1;
 
@@ -473,7 +502,9 @@ module ingress
   logic [7:0]  a_mask;
   logic        b_table_drop, b_source_drop, b_outside;
   logic        b_flood, b_wait, b_unknown, judge_done, judge_pass;
-  logic [7:0]  b_mask, b_source, room, counted;
+  logic [7:0]  b_mask, b_source;
+  logic        b_room, counted_valid;
+  logic [2:0]  next_port, counted_port;
   desc_t       b_desc;
   logic        dec_release_valid;
   logic [10:0] dec_release_head;
@@ -490,10 +521,7 @@ module ingress
     a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
-  // A port counted two cycles ago waits a cycle, because room is registered
-  // and does not yet show that count.
-  assign b_advance = b_valid && (b_source & room & ~counted) != 8'd0 && !b_wait &&
-                     (b_release ? !dec_release_valid : !enq_valid);
+  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
@@ -505,26 +533,36 @@ module ingress
     else     pending_any <= chosen_request || pending_fill > (PENDING_BITS+1)'(1) ||
                             pending_fill == (PENDING_BITS+1)'(1) && !a_load;
 
-  // The counts reach the classifiers a cycle after the decision and room
-  // shows them a cycle after that. Stage b is refilled only in the cycle
-  // after it empties, so the next decision of the port is at least two
-  // cycles later and counted covers the one count that room can miss.
+  // room of the port that stage b holds in the next cycle
+  // Registered, so that b_advance starts from flops beside stage b and not
+  // from the classifiers across the die. The counts reach the classifiers a
+  // cycle after the decision, and their decision_room shows them only a
+  // cycle after that. Stage b is refilled only in the cycle after it
+  // empties, so the next decision of the port is at least two cycles later,
+  // and the count still on its way is the only one that decision_room can
+  // miss.
+  assign next_port = a_valid && !b_valid ? a_entry.desc.port : b_desc.port;
+
+  // The counts are zero but in the cycle after a decision, and their reset
+  // is synchronous, so that the reset and that zero share the flops' own
+  // reset input and each count is the source port's flop.
+  always_ff @(posedge clk) begin
+    add_table_drop  <= !rst && b_advance && b_table_drop  ? b_source : 8'd0;
+    add_source_drop <= !rst && b_advance && b_source_drop ? b_source : 8'd0;
+    add_outside     <= !rst && b_advance && b_outside     ? b_source : 8'd0;
+    // a flood frame is released only when its limit dropped it
+    add_storm       <= !rst && b_advance && b_flood && b_release ? b_source : 8'd0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      add_table_drop  <= '0;
-      add_source_drop <= '0;
-      add_outside     <= '0;
-      add_storm       <= '0;
-      room            <= '0;
-      counted         <= '0;
+      counted_valid   <= 1'b0;
+      counted_port    <= '0;
+      b_room          <= 1'b0;
     end else begin
-      add_table_drop  <= b_advance && b_table_drop  ? b_source : 8'd0;
-      add_source_drop <= b_advance && b_source_drop ? b_source : 8'd0;
-      add_outside     <= b_advance && b_outside     ? b_source : 8'd0;
-      // a flood frame is released only when its limit dropped it
-      add_storm       <= b_advance && b_flood && b_release ? b_source : 8'd0;
-      room            <= decision_room;
-      counted         <= add_table_drop | add_source_drop | add_outside | add_storm;
+      counted_valid   <= b_advance && (b_table_drop || b_source_drop || b_outside || b_flood && b_release);
+      counted_port    <= b_desc.port;
+      b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -601,7 +639,7 @@ module ingress
     .clk, .rst,
     .judge_valid(b_valid && b_wait), .judge_port(b_desc.port), .judge_unknown(b_unknown),
     .judge_length(b_desc.length), .judge_done, .judge_pass,
-    .reg_valid(reg_accept && reg_storm), .reg_write(reg_req.write), .reg_port(reg_req.addr[6:4]),
+    .reg_valid(take_storm), .reg_write(reg_req.write), .reg_port(reg_req.addr[6:4]),
     .reg_unknown(reg_req.addr[0]), .reg_wdata(reg_req.wdata), .reg_done(storm_reg_done),
     .reg_rdata(storm_rdata)
   );

@@ -121,47 +121,38 @@ module ingress_port
   // receive fifo word
   logic       word_status, word_first;
   logic [1:0] word_bytes_m1;
-  logic       rx_here;
 
   assign word_status   = rx_word[35];
   assign word_first    = rx_word[34];
   assign word_bytes_m1 = rx_word[33:32];
-  assign rx_here       = rx_valid & open_q;
 
+  // pop of the receive fifo
+  // The status bit chooses between two terms of the classifier's flops, and
+  // the FIFO's valid flag and head word meet them in a single gate, which
+  // keeps the loop from the FIFO through the pop back into the FIFO short.
+  logic take_status, take_data;
   logic start_frame, take_word, end_frame, handoff, handoff_last, stray;
 
-  always_comb begin
-    start_frame  = 1'b0;
-    take_word    = 1'b0;
-    end_frame    = 1'b0;
-    handoff      = 1'b0;
-    handoff_last = 1'b0;
-    stray        = 1'b0;
-    if (rx_here) begin
-      if (!busy) begin
-        if (word_status || word_first) start_frame = 1'b1;
-        else                           stray       = 1'b1;
-        end_frame = word_status;
-      end else if (receiving) begin
-        if (word_status) begin
-          if (row_words == 3'd0) begin
-            end_frame = 1'b1;
-          end else if (!slot_valid) begin
-            end_frame    = 1'b1;
-            handoff      = 1'b1;
-            handoff_last = 1'b1;
-          end
-        end else if (row_words != 3'd4) begin
-          take_word = 1'b1;
-        end else if (!slot_valid) begin
-          take_word = 1'b1;
-          handoff   = 1'b1;
-        end
-      end
-    end
-  end
+  assign take_status = open_q && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+  assign take_data   = open_q && (!busy || receiving && (row_words != 3'd4 || !slot_valid));
+  assign rx_pop      = rx_valid && (word_status ? take_status : take_data);
 
-  assign rx_pop = start_frame | take_word | end_frame | stray;
+  // what the word does
+  // Each term is taken from the valid flag, the word and flops alone, not
+  // from the pop, which keeps the enables of the row and the header short.
+  logic rx_here;
+
+  assign rx_here = rx_valid && open_q;
+
+  always_comb begin
+    start_frame  = rx_here && !busy && (word_status || word_first);
+    stray        = rx_here && !busy && !word_status && !word_first;
+    end_frame    = rx_here && word_status && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+    take_word    = rx_here && !word_status && receiving && (row_words != 3'd4 || !slot_valid);
+    // a full row, or the last part row, moves into a free slot
+    handoff_last = rx_here && word_status && receiving && row_words != 3'd0 && !slot_valid;
+    handoff      = rx_here && receiving && !slot_valid && (word_status ? row_words != 3'd0 : row_words == 3'd4);
+  end
 
   // header of the first row
   logic [127:0] row_flat;
@@ -174,18 +165,21 @@ module ingress_port
   endfunction
 
   // buffer write of the slot
-  logic need_cell, cell_ok, fail;
+  logic need_cell, cell_room, cell_ok, fail;
 
   assign need_cell  = !slot_close && row_index[1:0] == 2'd0;
-  assign cell_ok    = alloc_valid && row_index < 7'(MAX_ROWS);
+  assign cell_room  = row_index < 7'(MAX_ROWS);
+  assign cell_ok    = alloc_valid && cell_room;
   assign fail       = need_cell && !cell_ok;
   // the grant arrives a cycle after the request, and a slot that lost its
   // link in between writes nothing
-  logic wr_active;
+  logic wr_active, cell_take;
 
   assign wr_active  = slot_valid && (slot_close || open_q);
   assign wr_request = wr_active;
-  assign wr_take    = wr_active && need_cell && cell_ok;
+  assign cell_take  = wr_active && need_cell && cell_ok;
+  // alloc_valid is left out of the take, and ingress adds it after the port mux
+  assign wr_take    = wr_active && need_cell && cell_room;
 
   always_comb begin
     wr_buf_we    = wr_active && !slot_close && !fail;
@@ -269,7 +263,6 @@ module ingress_port
       row_tail_m1   <= '0;
       slot_valid    <= 1'b0;
       slot_close    <= 1'b0;
-      slot_data     <= '0;
       slot_bytes_m1 <= '0;
       slot_last     <= 1'b0;
       busy          <= 1'b0;
@@ -327,7 +320,6 @@ module ingress_port
           if (!discard) begin
             slot_valid    <= 1'b1;
             slot_close    <= 1'b0;
-            slot_data     <= row_flat;
             slot_bytes_m1 <= {row_words[1:0] - 2'd1, row_tail_m1};
             slot_last     <= handoff_last;
           end
@@ -342,7 +334,7 @@ module ingress_port
             end else begin
               row_index <= row_index + 7'd1;
             end
-            if (wr_take) begin
+            if (cell_take) begin
               current_cell <= alloc_cell;
               if (row_index == 7'd0) begin
                 head       <= alloc_cell;
@@ -359,6 +351,12 @@ module ingress_port
 
       if (done_grant) busy <= 1'b0;
     end
+
+  // A free slot follows the row, so that its data take the handed-off row
+  // without an enable from the receive FIFO's flags.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             slot_data <= '0;
+    else if (!slot_valid) slot_data <= row_flat;
 
   // classification
   logic priority_tagged;

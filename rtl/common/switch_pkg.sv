@@ -119,4 +119,20 @@ package switch_pkg;
     return h[11:0] ^ h[23:12] ^ {4'b0, h[31:24]};
   endfunction
 
+  // tenant counter events
+  typedef enum logic [2:0] {
+    RX_FORWARDED   = 3'd0,
+    RX_DROP_FLOOD  = 3'd1,
+    RX_DROP_BUFFER = 3'd2,
+    RX_DROP_TABLE  = 3'd3,
+    RX_DROP_FILTER = 3'd4
+  } rx_class_t;
+
+  typedef struct packed {
+    logic [TENANT_BITS-1:0] tenant;
+    logic [10:0]            bytes;
+    rx_class_t              outcome;
+    logic [2:0]             copies;
+  } rx_event_t;
+
 endpackage

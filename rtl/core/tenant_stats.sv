@@ -1,0 +1,490 @@
+module tenant_stats
+  import switch_pkg::*;
+#(
+  parameter int FRAME_BITS = 40,
+  parameter int BYTE_BITS  = 47,
+  parameter int COPY_BITS  = 43
+) (
+  input  logic                        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                        rst,            // also the asynchronous reset of the arbiters
+  /* verilator lint_on SYNCASYNCNET */
+  output logic                        ready,
+
+  input  logic [1:0]                  rx_valid,
+  output logic [1:0]                  rx_ready,
+  input  rx_event_t [1:0]             rx_event,
+
+  input  logic                        enq_valid,
+  output logic                        enq_ready,
+  input  logic [TENANT_BITS-1:0]      enq_tenant,
+  input  logic [2:0]                  enq_queue,
+  input  logic [2:0]                  enq_lost,
+  input  logic                        reader_valid,
+  output logic                        reader_ready,
+  input  logic [TENANT_BITS-1:0]      reader_tenant,
+  input  logic                        reader_check,
+
+  input  logic [7:0]                  sent_valid,
+  input  logic [7:0][11:0]            sent_bytes,
+  input  logic [7:0]                  cut_valid,
+  input  logic [7:0][TENANT_BITS-1:0] done_tenant,
+  input  logic [7:0]                  discard_valid,
+  input  logic [7:0][TENANT_BITS-1:0] discard_tenant,
+  input  logic [7:0]                  cleared_valid,
+  output logic [7:0]                  cleared_ready,
+  input  logic [7:0][TENANT_BITS-1:0] cleared_tenant,
+
+  input  reg_req_t                    reg_req,
+  output reg_rsp_t                    reg_rsp
+);
+
+  localparam int RX_COUNTERS = 8;
+  localparam int TX_COUNTERS = 5;
+  localparam int INC_BITS    = 12;
+  localparam int RX_WIDTH [RX_COUNTERS] = '{FRAME_BITS, BYTE_BITS, FRAME_BITS, COPY_BITS,
+                                            FRAME_BITS, FRAME_BITS, FRAME_BITS, FRAME_BITS};
+  localparam int TX_WIDTH [TX_COUNTERS] = '{FRAME_BITS, BYTE_BITS, COPY_BITS, COPY_BITS, COPY_BITS};
+  localparam int RX_BITS = 6 * FRAME_BITS + BYTE_BITS + COPY_BITS;
+  localparam int TX_BITS = FRAME_BITS + BYTE_BITS + 3 * COPY_BITS;
+
+  typedef logic [RX_COUNTERS-1:0][INC_BITS-1:0] rx_increment_t;
+  typedef logic [TX_COUNTERS-1:0][INC_BITS-1:0] tx_increment_t;
+
+  // clear sweep after reset
+  logic                   sweeping;
+  logic [TENANT_BITS-1:0] sweep_tenant;
+  logic [3:0]             sweep_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping     <= 1'b1;
+      sweep_tenant <= '0;
+      sweep_tail   <= '0;
+      ready        <= 1'b0;
+    end else begin
+      if (sweeping) begin
+        sweep_tenant <= sweep_tenant + 1'b1;
+        if (&sweep_tenant) sweeping <= 1'b0;
+      end
+      // the last cleared row is written four cycles after its grant
+      sweep_tail <= {sweep_tail[2:0], sweeping};
+      ready      <= !sweeping && sweep_tail == '0;
+    end
+  end
+
+  // grants of this cycle
+  logic       take_command;
+  logic [1:0] take_rx;
+  logic [7:0] take_sent, take_discard, take_cleared;
+  logic       take_enq, take_reader;
+
+  // receive waiting registers
+  logic [1:0]      rx_wait;
+  rx_event_t [1:0] rx_held;
+  logic [1:0]      rx_ready_q;
+
+  assign rx_ready = rst ? '0 : rx_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_wait    <= '0;
+      rx_ready_q <= '0;
+    end else begin
+      rx_wait    <= (rx_wait & ~take_rx) | (rx_valid & rx_ready_q);
+      rx_ready_q <= {2{ready}} & ~((rx_wait & ~take_rx) | (rx_valid & rx_ready_q));
+    end
+    for (int i = 0; i < 2; i++)
+      if (rx_valid[i] && rx_ready_q[i]) rx_held[i] <= rx_event[i];
+  end
+
+  // transmit reports, one register each that the port cannot hold
+  logic [7:0]                  sent_wait, sent_cut, discard_wait, discard_first;
+  logic [7:0][TENANT_BITS-1:0] sent_tenant, discard_held;
+  logic [7:0][11:0]            sent_amount;
+  logic [7:0]                  sent_new, sent_stays, discard_stays;
+
+  assign sent_new      = sent_valid | cut_valid;
+  assign sent_stays    = sent_wait & ~take_sent;
+  assign discard_stays = discard_wait & ~take_discard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_wait     <= '0;
+      discard_wait  <= '0;
+      discard_first <= '0;
+    end else begin
+      sent_wait    <= sent_stays | sent_new;
+      discard_wait <= discard_stays | discard_valid;
+      // the older of the two registers of a port is served first
+      for (int p = 0; p < 8; p++)
+        if (discard_valid[p] && !sent_new[p])      discard_first[p] <= !sent_stays[p];
+        else if (sent_new[p] && !discard_valid[p]) discard_first[p] <= discard_stays[p];
+        else if (sent_new[p] && discard_valid[p])  discard_first[p] <= 1'b1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (sent_new[p]) begin
+        sent_cut[p]    <= !sent_valid[p];
+        sent_tenant[p] <= done_tenant[p];
+        sent_amount[p] <= sent_bytes[p];
+      end
+      if (discard_valid[p]) discard_held[p] <= discard_tenant[p];
+    end
+  end
+
+  // holdable transmit sources
+  logic [7:0]                  cleared_wait, cleared_ready_q;
+  logic [7:0][TENANT_BITS-1:0] cleared_held;
+  logic                        enq_wait, enq_ready_q, reader_wait, reader_ready_q;
+  logic [TENANT_BITS-1:0]      enq_held_tenant, reader_held_tenant;
+  logic [2:0]                  enq_held_queue, enq_held_lost;
+  logic                        reader_held_check;
+
+  assign cleared_ready = rst ? '0 : cleared_ready_q;
+  assign enq_ready     = enq_ready_q && !rst;
+  assign reader_ready  = reader_ready_q && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_wait    <= '0;
+      cleared_ready_q <= '0;
+      enq_wait        <= 1'b0;
+      enq_ready_q     <= 1'b0;
+      reader_wait     <= 1'b0;
+      reader_ready_q  <= 1'b0;
+    end else begin
+      cleared_wait    <= (cleared_wait & ~take_cleared) | (cleared_valid & cleared_ready_q);
+      cleared_ready_q <= {8{ready}} & ~((cleared_wait & ~take_cleared) | (cleared_valid & cleared_ready_q));
+      enq_wait        <= (enq_wait && !take_enq) || (enq_valid && enq_ready_q);
+      enq_ready_q     <= ready && !((enq_wait && !take_enq) || (enq_valid && enq_ready_q));
+      reader_wait     <= (reader_wait && !take_reader) || (reader_valid && reader_ready_q);
+      reader_ready_q  <= ready && !((reader_wait && !take_reader) || (reader_valid && reader_ready_q));
+    end
+    for (int p = 0; p < 8; p++)
+      if (cleared_valid[p] && cleared_ready_q[p]) cleared_held[p] <= cleared_tenant[p];
+    if (enq_valid && enq_ready_q) begin
+      enq_held_tenant <= enq_tenant;
+      enq_held_queue  <= enq_queue;
+      enq_held_lost   <= enq_lost;
+    end
+    if (reader_valid && reader_ready_q) begin
+      reader_held_tenant <= reader_tenant;
+      reader_held_check  <= reader_check;
+    end
+  end
+
+  // snapshot command
+  logic                   command_pending, busy, command_clear;
+  logic [TENANT_BITS-1:0] command_tenant;
+  logic                   snapshot_load;
+
+  // round robin over ports, each port masked in the cycle after its grant
+  logic [7:0] report_request, cleared_request, report_pick, cleared_pick, report_last, cleared_last;
+  logic       report_any, cleared_any, report_advance, cleared_advance;
+  logic       reader_turn, open;
+
+  assign open         = ready && !sweeping;
+  assign take_command = open && command_pending;
+  assign report_request  = (sent_wait | discard_wait) & ~report_last;
+  assign cleared_request = cleared_wait & ~cleared_last;
+  assign report_any      = |report_request;
+  assign cleared_any     = |cleared_request;
+
+  assign report_advance  = open && !command_pending && report_any;
+  assign cleared_advance = open && !command_pending && !report_any && cleared_any;
+
+  ingress_arbiter report_arbiter (
+    .clk, .rst, .request(report_request), .advance(report_advance),
+    .grant(report_pick)
+  );
+
+  ingress_arbiter cleared_arbiter (
+    .clk, .rst, .request(cleared_request), .advance(cleared_advance),
+    .grant(cleared_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_last  <= '0;
+      cleared_last <= '0;
+      reader_turn  <= 1'b0;
+    end else begin
+      report_last  <= take_sent | take_discard;
+      cleared_last <= take_cleared;
+      if (take_reader || take_enq) reader_turn <= !take_reader;
+    end
+  end
+
+  // receive choice
+  always_comb begin
+    take_rx = '0;
+    if (open && !command_pending) begin
+      if (rx_wait[1])      take_rx[1] = 1'b1;
+      else if (rx_wait[0]) take_rx[0] = 1'b1;
+    end
+  end
+
+  // transmit choice
+  always_comb begin
+    take_sent    = '0;
+    take_discard = '0;
+    take_cleared = '0;
+    take_enq     = 1'b0;
+    take_reader  = 1'b0;
+    if (open && !command_pending) begin
+      if (report_any) begin
+        take_discard = report_pick & discard_wait & (~sent_wait | discard_first);
+        take_sent    = report_pick & ~take_discard;
+      end else if (cleared_any) begin
+        take_cleared = cleared_pick;
+      end else if (reader_wait && (reader_turn || !enq_wait)) begin
+        take_reader = 1'b1;
+      end else begin
+        take_enq = enq_wait;
+      end
+    end
+  end
+
+  // granted events
+  logic                   rx_grant_valid, tx_grant_valid, grant_clear, grant_command;
+  logic [TENANT_BITS-1:0] rx_grant_tenant, tx_grant_tenant;
+  rx_increment_t          rx_grant_increment;
+  tx_increment_t          tx_grant_increment;
+
+  always_ff @(posedge clk) begin
+    rx_event_t              taken;
+    logic [TENANT_BITS-1:0] tenant;
+    tx_increment_t          increment;
+
+    // receive row
+    taken = take_rx[1] ? rx_held[1] : rx_held[0];
+    rx_grant_tenant    <= sweeping ? sweep_tenant : take_command ? command_tenant : taken.tenant;
+    rx_grant_increment <= '0;
+    if (|take_rx) begin
+      rx_grant_increment[0] <= INC_BITS'(1);
+      rx_grant_increment[1] <= INC_BITS'(taken.bytes);
+      rx_grant_increment[2] <= INC_BITS'(taken.outcome == RX_FORWARDED);
+      rx_grant_increment[3] <= taken.outcome == RX_FORWARDED ? INC_BITS'(taken.copies) : '0;
+      rx_grant_increment[4] <= INC_BITS'(taken.outcome == RX_DROP_FLOOD);
+      rx_grant_increment[5] <= INC_BITS'(taken.outcome == RX_DROP_BUFFER);
+      rx_grant_increment[6] <= INC_BITS'(taken.outcome == RX_DROP_TABLE);
+      rx_grant_increment[7] <= INC_BITS'(taken.outcome == RX_DROP_FILTER);
+    end
+
+    // transmit row
+    tenant    = '0;
+    increment = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (take_sent[p]) begin
+        tenant       |= sent_tenant[p];
+        increment[0] |= INC_BITS'(!sent_cut[p]);
+        increment[1] |= sent_cut[p] ? '0 : sent_amount[p];
+        increment[4] |= INC_BITS'(sent_cut[p]);
+      end
+      if (take_discard[p]) begin
+        tenant       |= discard_held[p];
+        increment[4] |= INC_BITS'(1);
+      end
+      if (take_cleared[p]) begin
+        tenant       |= cleared_held[p];
+        increment[4] |= INC_BITS'(1);
+      end
+    end
+    if (take_reader) begin
+      tenant       |= reader_held_tenant;
+      increment[3] |= INC_BITS'(reader_held_check);
+      increment[4] |= INC_BITS'(!reader_held_check);
+    end
+    if (take_enq) begin
+      tenant       |= enq_held_tenant;
+      increment[2] |= INC_BITS'(enq_held_queue);
+      increment[4] |= INC_BITS'(enq_held_lost);
+    end
+    tx_grant_tenant    <= sweeping ? sweep_tenant : take_command ? command_tenant : tenant;
+    tx_grant_increment <= increment;
+
+    grant_clear   <= sweeping || take_command && command_clear;
+    grant_command <= take_command;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_grant_valid <= 1'b0;
+      tx_grant_valid <= 1'b0;
+    end else begin
+      rx_grant_valid <= sweeping || take_command || |take_rx;
+      tx_grant_valid <= sweeping || take_command ||
+                        |{take_sent, take_discard, take_cleared, take_reader, take_enq};
+    end
+  end
+
+  // counter rows
+  logic [RX_BITS-1:0] rx_snapshot;
+  logic [TX_BITS-1:0] tx_snapshot;
+  logic               tx_snapshot_load;
+
+  tenant_row #(
+    .COUNTERS (RX_COUNTERS),
+    .WIDTH    (RX_WIDTH),
+    .INC_BITS (INC_BITS),
+    .ROW_BITS (RX_BITS)
+  ) u_rx_row (
+    .clk             (clk),
+    .rst             (rst),
+    .grant_valid     (rx_grant_valid),
+    .grant_tenant    (rx_grant_tenant),
+    .grant_increment (rx_grant_increment),
+    .grant_clear     (grant_clear),
+    .grant_command   (grant_command),
+    .snapshot_load   (snapshot_load),
+    .snapshot        (rx_snapshot)
+  );
+
+  tenant_row #(
+    .COUNTERS (TX_COUNTERS),
+    .WIDTH    (TX_WIDTH),
+    .INC_BITS (INC_BITS),
+    .ROW_BITS (TX_BITS)
+  ) u_tx_row (
+    .clk             (clk),
+    .rst             (rst),
+    .grant_valid     (tx_grant_valid),
+    .grant_tenant    (tx_grant_tenant),
+    .grant_increment (tx_grant_increment),
+    .grant_clear     (grant_clear),
+    .grant_command   (grant_command),
+    .snapshot_load   (tx_snapshot_load),
+    .snapshot        (tx_snapshot)
+  );
+
+  // snapshot words, counter n at its offset in the rows
+  logic [12:0][63:0] counter_value;
+
+  always_comb begin
+    int low;
+    low = 0;
+    for (int n = 0; n < RX_COUNTERS; n++) begin
+      counter_value[n] = '0;
+      for (int b = 0; b < RX_WIDTH[n]; b++) counter_value[n][b] = rx_snapshot[low + b];
+      low += RX_WIDTH[n];
+    end
+    low = 0;
+    for (int n = 0; n < TX_COUNTERS; n++) begin
+      counter_value[RX_COUNTERS + n] = '0;
+      for (int b = 0; b < TX_WIDTH[n]; b++) counter_value[RX_COUNTERS + n][b] = tx_snapshot[low + b];
+      low += TX_WIDTH[n];
+    end
+  end
+
+  // registers
+  logic [5:0] offset;
+  logic       in_range, is_command, is_data;
+  logic       read_pending, read_high;
+  logic [3:0] read_counter;
+
+  assign offset     = reg_req.addr[5:0];
+  assign in_range   = reg_req.addr[15:6] == 10'h084;
+  assign is_command = in_range && offset == 6'h00;
+  assign is_data    = in_range && offset >= 6'h20 && offset <= 6'h39;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_rsp         <= '0;
+      read_pending    <= 1'b0;
+      command_pending <= 1'b0;
+      busy            <= 1'b0;
+      command_clear   <= 1'b0;
+      command_tenant  <= '0;
+    end else begin
+      reg_rsp.ready <= 1'b0;
+      read_pending  <= 1'b0;
+
+      if (take_command) command_pending <= 1'b0;
+      if (snapshot_load) busy <= 1'b0;
+
+      if (reg_req.valid) begin
+        reg_rsp.ready <= !(is_data && !reg_req.write);
+        reg_rsp.error <= 1'b0;
+        reg_rsp.rdata <= '0;
+        if (is_command) begin
+          reg_rsp.rdata <= {busy, 14'd0, command_clear, 6'd0, command_tenant};
+          if (reg_req.write) begin
+            if (busy) begin
+              reg_rsp.error <= 1'b1;
+            end else begin
+              command_tenant  <= reg_req.wdata[TENANT_BITS-1:0];
+              command_clear   <= reg_req.wdata[16];
+              command_pending <= 1'b1;
+              busy            <= 1'b1;
+            end
+          end
+        end else if (is_data && !reg_req.write) begin
+          read_pending <= 1'b1;
+          read_counter <= offset[4:1];
+          read_high    <= offset[0];
+        end else begin
+          reg_rsp.error <= 1'b1;
+        end
+      end
+
+      if (read_pending) begin
+        reg_rsp.ready <= 1'b1;
+        reg_rsp.rdata <= read_high ? counter_value[read_counter][63:32] : counter_value[read_counter][31:0];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // shadow counters, changed in grant order
+  longint unsigned shadow [TENANTS][RX_COUNTERS + TX_COUNTERS];
+  longint unsigned expected [RX_COUNTERS + TX_COUNTERS];
+  longint unsigned mask [RX_COUNTERS + TX_COUNTERS];
+
+  initial begin
+    for (int n = 0; n < RX_COUNTERS; n++) mask[n] = (64'd1 << RX_WIDTH[n]) - 1;
+    for (int n = 0; n < TX_COUNTERS; n++) mask[RX_COUNTERS + n] = (64'd1 << TX_WIDTH[n]) - 1;
+    for (int t = 0; t < TENANTS; t++)
+      for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++) shadow[t][n] = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (rx_grant_valid) begin
+        if (grant_command)
+          for (int n = 0; n < RX_COUNTERS; n++) expected[n] <= shadow[rx_grant_tenant][n];
+        for (int n = 0; n < RX_COUNTERS; n++)
+          shadow[rx_grant_tenant][n] <= grant_clear ? '0 :
+            (shadow[rx_grant_tenant][n] + 64'(rx_grant_increment[n])) & mask[n];
+      end
+      if (tx_grant_valid) begin
+        if (grant_command)
+          for (int n = 0; n < TX_COUNTERS; n++) expected[RX_COUNTERS + n] <= shadow[tx_grant_tenant][RX_COUNTERS + n];
+        for (int n = 0; n < TX_COUNTERS; n++)
+          shadow[tx_grant_tenant][RX_COUNTERS + n] <= grant_clear ? '0 :
+            (shadow[tx_grant_tenant][RX_COUNTERS + n] + 64'(tx_grant_increment[n])) & mask[RX_COUNTERS + n];
+      end
+
+      if (snapshot_load)
+        for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++)
+          if (counter_value[n] != expected[n])
+            $error("tenant_stats: snapshot counter %0d reads %0d, the shadow holds %0d",
+                   n, counter_value[n], expected[n]);
+      if (snapshot_load != tx_snapshot_load)
+        $error("tenant_stats: the two rows took the snapshot in different cycles");
+    end
+  end
+
+  // reports that cannot be held
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int p = 0; p < 8; p++) begin
+        if (sent_valid[p] && cut_valid[p])
+          $error("tenant_stats: port %0d reported a sent and a cut frame in one cycle", p);
+        if (sent_new[p] && sent_stays[p])
+          $error("tenant_stats: the sent or cut report of port %0d was overwritten", p);
+        if (discard_valid[p] && discard_stays[p])
+          $error("tenant_stats: the discard report of port %0d was overwritten", p);
+      end
+`endif
+
+endmodule

@@ -178,70 +178,84 @@ module tenant_stats
   logic [TENANT_BITS-1:0] command_tenant;
   logic                   snapshot_load;
 
-  // round robin over ports, each port masked in the cycle after its grant
-  logic [7:0] report_request, cleared_request, report_pick, cleared_pick, report_last, cleared_last;
-  logic       report_any, cleared_any, report_advance, cleared_advance;
-  logic       reader_turn, open;
+  // The transmit choice is registered a cycle ahead of the grant, so the
+  // arbiters and the data multiplexer each have a cycle. A register stays full
+  // until its grant, so its data are still there when the choice is used, and
+  // the choice leaves out what is being granted in its own cycle.
+  logic [7:0] report_request, cleared_request, report_pick, cleared_pick;
+  logic [7:0] next_sent, next_discard, next_cleared;
+  logic       report_any, cleared_any, next_enq, next_reader, next_command;
+  logic       reader_turn, open, choose;
 
-  assign open         = ready && !sweeping;
-  assign take_command = open && command_pending;
-  assign report_request  = (sent_wait | discard_wait) & ~report_last;
-  assign cleared_request = cleared_wait & ~cleared_last;
+  assign open   = ready && !sweeping;
+  assign choose = open && !(command_pending && !take_command);
+
+  assign report_request  = (sent_wait | discard_wait) & ~(take_sent | take_discard);
+  assign cleared_request = cleared_wait & ~take_cleared;
   assign report_any      = |report_request;
   assign cleared_any     = |cleared_request;
 
-  assign report_advance  = open && !command_pending && report_any;
-  assign cleared_advance = open && !command_pending && !report_any && cleared_any;
-
   ingress_arbiter report_arbiter (
-    .clk, .rst, .request(report_request), .advance(report_advance),
-    .grant(report_pick)
+    .clk, .rst, .request(report_request), .advance(choose && report_any), .grant(report_pick)
   );
 
   ingress_arbiter cleared_arbiter (
-    .clk, .rst, .request(cleared_request), .advance(cleared_advance),
+    .clk, .rst, .request(cleared_request), .advance(choose && !report_any && cleared_any),
     .grant(cleared_pick)
   );
 
+  // a command goes before every event chosen after it was written
+  assign next_command = open && command_pending && !take_command;
+
+  always_comb begin
+    logic reader_free, enq_free;
+    reader_free  = reader_wait && !take_reader;
+    enq_free     = enq_wait && !take_enq;
+    next_sent    = '0;
+    next_discard = '0;
+    next_cleared = '0;
+    next_enq     = 1'b0;
+    next_reader  = 1'b0;
+    if (choose) begin
+      if (report_any) begin
+        next_discard = report_pick & discard_wait & (~sent_wait | discard_first);
+        next_sent    = report_pick & ~next_discard;
+      end else if (cleared_any) begin
+        next_cleared = cleared_pick;
+      end else if (reader_free && (reader_turn || !enq_free)) begin
+        next_reader = 1'b1;
+      end else begin
+        next_enq = enq_free;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      report_last  <= '0;
-      cleared_last <= '0;
+      take_command <= 1'b0;
+      take_sent    <= '0;
+      take_discard <= '0;
+      take_cleared <= '0;
+      take_enq     <= 1'b0;
+      take_reader  <= 1'b0;
       reader_turn  <= 1'b0;
     end else begin
-      report_last  <= take_sent | take_discard;
-      cleared_last <= take_cleared;
-      if (take_reader || take_enq) reader_turn <= !take_reader;
+      take_command <= next_command;
+      take_sent    <= next_sent;
+      take_discard <= next_discard;
+      take_cleared <= next_cleared;
+      take_enq     <= next_enq;
+      take_reader  <= next_reader;
+      if (next_reader || next_enq) reader_turn <= !next_reader;
     end
   end
 
   // receive choice
   always_comb begin
     take_rx = '0;
-    if (open && !command_pending) begin
+    if (open && !take_command) begin
       if (rx_wait[1])      take_rx[1] = 1'b1;
       else if (rx_wait[0]) take_rx[0] = 1'b1;
-    end
-  end
-
-  // transmit choice
-  always_comb begin
-    take_sent    = '0;
-    take_discard = '0;
-    take_cleared = '0;
-    take_enq     = 1'b0;
-    take_reader  = 1'b0;
-    if (open && !command_pending) begin
-      if (report_any) begin
-        take_discard = report_pick & discard_wait & (~sent_wait | discard_first);
-        take_sent    = report_pick & ~take_discard;
-      end else if (cleared_any) begin
-        take_cleared = cleared_pick;
-      end else if (reader_wait && (reader_turn || !enq_wait)) begin
-        take_reader = 1'b1;
-      end else begin
-        take_enq = enq_wait;
-      end
     end
   end
 

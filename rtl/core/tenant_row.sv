@@ -31,12 +31,14 @@ module tenant_row #(
   (* no_rw_check *) logic [ROW_BITS-1:0] mem [0:1023];
   logic [ROW_BITS-1:0] read_q;
 
-  // The read of an event misses the writes of the three events granted just
-  // before it: the one at W with it at A, and the two written at the edges
-  // that ended its D and R cycles. Their sums are forwarded instead. In D the
-  // tenant is compared with the events at A, W and the one written last, and
-  // the older two are merged into fwd_row, so A picks among three: w_sum
-  // (k1, newest), fwd_row, or the registered read.
+  // An event is granted in G, reads its row in R, has the read registered in
+  // D, adds in A and is written in W. The read misses the three events granted
+  // just before it: the one in W beside its A, and the two written at the
+  // edges that close its D and R cycles (the block RAM returns the old word
+  // for a write at the edge of the read). Their sums are forwarded instead,
+  // the newest first. D compares its tenant with the events in A, in W and the
+  // one written last, and merges the older two sums into a_fwd_row, so A
+  // chooses among w_sum, a_fwd_row and the registered read.
   logic                              d_valid, d_clear, d_command;
   logic [9:0]                        d_tenant;
   logic [COUNTERS-1:0][INC_BITS-1:0] d_increment;

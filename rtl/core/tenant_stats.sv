@@ -73,7 +73,7 @@ module tenant_stats
     end
   end
 
-  // grants of this cycle
+  // sources granted in this cycle
   logic       take_command;
   logic [1:0] take_rx;
   logic [7:0] take_sent, take_discard, take_cleared;
@@ -84,6 +84,7 @@ module tenant_stats
   rx_event_t [1:0] rx_held;
   logic [1:0]      rx_ready_q;
 
+  // no handshake completes in a cycle of reset
   assign rx_ready = rst ? '0 : rx_ready_q;
 
   always_ff @(posedge clk) begin
@@ -204,7 +205,7 @@ module tenant_stats
     .grant(cleared_pick)
   );
 
-  // a command goes before every event chosen after it was written
+  // a pending command keeps the next cycle free of events, and both rows take it there
   assign next_command = open && command_pending && !take_command;
 
   always_comb begin

@@ -36,9 +36,11 @@ module tenant_row #(
   // just before it: the one in W beside its A, and the two written at the
   // edges that close its D and R cycles (the block RAM returns the old word
   // for a write at the edge of the read). Their sums are forwarded instead,
-  // the newest first. D compares its tenant with the events in A, in W and the
-  // one written last, and merges the older two sums into a_fwd_row, so A
-  // chooses among w_sum, a_fwd_row and the registered read.
+  // the newest first. R compares its tenant with the events in D, A and W,
+  // which are in A, W and just written when it reaches D. D keeps the newer of
+  // the two older sums in a_fwd_row, and either a_row or a_fwd_row is cleared
+  // by the synchronous reset of its flops, so A chooses between w_sum and
+  // their OR in one LUT a bit.
   logic                              d_valid, d_clear, d_command;
   logic [9:0]                        d_tenant;
   logic [COUNTERS-1:0][INC_BITS-1:0] d_increment;
@@ -47,18 +49,17 @@ module tenant_row #(
   logic [9:0]                        a_tenant;
   logic [COUNTERS-1:0][INC_BITS-1:0] a_increment;
   logic [ROW_BITS-1:0]               a_row, a_fwd_row;
-  logic                              a_from_w, a_from_old;
+  logic                              a_from_w;
 
   logic                              w_valid;
   logic [9:0]                        w_tenant;
   logic [ROW_BITS-1:0]               w_sum;
 
-  logic                              o_valid;
-  logic [9:0]                        o_tenant;
   logic [ROW_BITS-1:0]               o_sum;
 
   logic [ROW_BITS-1:0]               operand, sum;
-  logic                              match_a, match_w, match_o;
+  logic                              same_d, same_a, same_w;
+  logic                              match_a, match_w, match_o, match_older;
 
   // R and W
   always_ff @(posedge clk) begin
@@ -66,16 +67,24 @@ module tenant_row #(
     if (w_valid) mem[w_tenant] <= w_sum;
   end
 
-  // D
-  assign match_a = a_valid && a_tenant == d_tenant;
-  assign match_w = w_valid && w_tenant == d_tenant;
-  assign match_o = o_valid && o_tenant == d_tenant;
+  // hazard compare in R
+  assign same_d = d_valid && d_tenant == grant_tenant;
+  assign same_a = a_valid && a_tenant == grant_tenant;
+  assign same_w = w_valid && w_tenant == grant_tenant;
 
   always_ff @(posedge clk) begin
-    a_row       <= read_q;
-    a_fwd_row   <= match_w ? w_sum : o_sum;
+    match_a     <= same_d;
+    match_w     <= same_a;
+    match_o     <= same_w;
+    match_older <= same_a || same_w;
+  end
+
+  // D
+
+  always_ff @(posedge clk) begin
+    a_row       <= match_older ? '0 : read_q;
+    a_fwd_row   <= match_w ? w_sum : match_o ? o_sum : '0;
     a_from_w    <= match_a;
-    a_from_old  <= match_w || match_o;
     a_tenant    <= d_tenant;
     a_increment <= d_increment;
     a_clear     <= d_clear;
@@ -83,7 +92,7 @@ module tenant_row #(
   end
 
   // A
-  assign operand = a_from_w ? w_sum : a_from_old ? a_fwd_row : a_row;
+  assign operand = a_from_w ? w_sum : a_row | a_fwd_row;
 
   for (genvar c = 0; c < COUNTERS; c++) begin : add
     localparam int LOW = offset(c);
@@ -94,7 +103,6 @@ module tenant_row #(
     w_sum    <= a_clear ? '0 : sum;
     w_tenant <= a_tenant;
     o_sum    <= w_sum;
-    o_tenant <= w_tenant;
     d_tenant    <= grant_tenant;
     d_increment <= grant_increment;
     d_clear     <= grant_clear;
@@ -106,14 +114,12 @@ module tenant_row #(
       d_valid       <= 1'b0;
       a_valid       <= 1'b0;
       w_valid       <= 1'b0;
-      o_valid       <= 1'b0;
       snapshot_load <= 1'b0;
       snapshot      <= '0;
     end else begin
       d_valid       <= grant_valid;
       a_valid       <= d_valid;
       w_valid       <= a_valid;
-      o_valid       <= w_valid;
       snapshot_load <= a_valid && a_command;
       if (a_valid && a_command) snapshot <= operand;
     end

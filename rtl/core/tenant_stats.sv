@@ -99,9 +99,13 @@ module tenant_stats
       if (rx_valid[i] && rx_ready_q[i]) rx_held[i] <= rx_event[i];
   end
 
-  // transmit reports, one register each that the port cannot hold
-  logic [7:0]                  sent_wait, sent_cut, discard_wait, discard_first;
-  logic [7:0][TENANT_BITS-1:0] sent_tenant, discard_held;
+  // transmit reports that the port cannot hold
+  // A recall cuts the frame on the wire and discards the frames behind it at
+  // 12-cycle spacing, on every port at once. Sixteen waiting reports take up
+  // to 16 cycles of the round robin, so a port's discards wait in a queue of
+  // two, and its sent or cut report in a register of its own.
+  logic [7:0]                  sent_wait, sent_cut, discard_wait, discard_first, discard_next_wait;
+  logic [7:0][TENANT_BITS-1:0] sent_tenant, discard_held, discard_next;
   logic [7:0][11:0]            sent_amount;
   logic [7:0]                  sent_new, sent_stays, discard_stays;
 
@@ -111,17 +115,29 @@ module tenant_stats
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_wait     <= '0;
-      discard_wait  <= '0;
-      discard_first <= '0;
+      sent_wait         <= '0;
+      discard_wait      <= '0;
+      discard_next_wait <= '0;
+      discard_first     <= '0;
     end else begin
-      sent_wait    <= sent_stays | sent_new;
-      discard_wait <= discard_stays | discard_valid;
-      // the older of the two registers of a port is served first
-      for (int p = 0; p < 8; p++)
-        if (discard_valid[p] && !sent_new[p])      discard_first[p] <= !sent_stays[p];
+      sent_wait <= sent_stays | sent_new;
+      for (int p = 0; p < 8; p++) begin
+        if (discard_stays[p]) begin
+          discard_next_wait[p] <= discard_next_wait[p] || discard_valid[p];
+        end else if (discard_next_wait[p]) begin
+          discard_wait[p]      <= 1'b1;
+          discard_next_wait[p] <= discard_valid[p];
+        end else begin
+          discard_wait[p] <= discard_valid[p];
+        end
+
+        // the older of a port's sent report and its first discard is served first
+        if (!discard_stays[p] && discard_next_wait[p]) discard_first[p] <= 1'b1;
+        else if (discard_valid[p] && !sent_new[p] && !discard_stays[p])
+          discard_first[p] <= !sent_stays[p];
         else if (sent_new[p] && !discard_valid[p]) discard_first[p] <= discard_stays[p];
-        else if (sent_new[p] && discard_valid[p])  discard_first[p] <= 1'b1;
+        else if (sent_new[p] && discard_valid[p] && !discard_stays[p]) discard_first[p] <= 1'b1;
+      end
     end
     for (int p = 0; p < 8; p++) begin
       if (sent_new[p]) begin
@@ -129,7 +145,12 @@ module tenant_stats
         sent_tenant[p] <= done_tenant[p];
         sent_amount[p] <= sent_bytes[p];
       end
-      if (discard_valid[p]) discard_held[p] <= discard_tenant[p];
+      if (!discard_stays[p]) begin
+        discard_held[p] <= discard_next_wait[p] ? discard_next[p] : discard_tenant[p];
+        if (discard_next_wait[p]) discard_next[p] <= discard_tenant[p];
+      end else if (discard_valid[p]) begin
+        discard_next[p] <= discard_tenant[p];
+      end
     end
   end
 
@@ -497,8 +518,8 @@ module tenant_stats
           $error("tenant_stats: port %0d reported a sent and a cut frame in one cycle", p);
         if (sent_new[p] && sent_stays[p])
           $error("tenant_stats: the sent or cut report of port %0d was overwritten", p);
-        if (discard_valid[p] && discard_stays[p])
-          $error("tenant_stats: the discard report of port %0d was overwritten", p);
+        if (discard_valid[p] && discard_stays[p] && discard_next_wait[p])
+          $error("tenant_stats: a third discard report of port %0d while two wait", p);
       end
 `endif
 

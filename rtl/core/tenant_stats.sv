@@ -226,7 +226,7 @@ module tenant_stats
     .grant(cleared_pick)
   );
 
-  // a pending command keeps the next cycle free of events, and both rows take it there
+  // a pending command keeps both choices idle until both rows have taken it
   assign next_command = open && command_pending && !take_command;
 
   always_comb begin
@@ -275,7 +275,7 @@ module tenant_stats
   // receive choice
   always_comb begin
     take_rx = '0;
-    if (open && !take_command) begin
+    if (open && !command_pending) begin
       if (rx_wait[1])      take_rx[1] = 1'b1;
       else if (rx_wait[0]) take_rx[0] = 1'b1;
     end

@@ -5,6 +5,7 @@ module egress (
   input  logic [7:0]              tx_ready,
   output logic [7:0]              tx_push,
   output logic [7:0][35:0]        tx_word,
+  output logic [7:0][9:0]         tx_tenant,
   input  logic [7:0]              tx_open,
   input  logic [7:0]              tx_sent,
   input  logic [7:0]              tx_cut,
@@ -52,7 +53,18 @@ module egress (
   output logic [7:0]              rx_stat_ready,
 
   input  logic [7:0]              port_closed,
-  input  logic [7:0]              tx_recall
+  input  logic [7:0]              tx_recall,
+
+  // copies refused at enqueue and copies dropped by the reader, for the tenant counters
+  output logic                    refused_valid,
+  input  logic                    refused_ready,
+  output logic [9:0]              refused_tenant,
+  output logic [2:0]              refused_limit,
+  output logic [2:0]              refused_closed,
+  output logic                    drop_valid,
+  input  logic                    drop_ready,
+  output logic [9:0]              drop_tenant,
+  output logic                    drop_check
 );
 
   logic        ready;
@@ -160,6 +172,11 @@ module egress (
     .port_queue_limit (port_queue_limit),
     .drop_limit       (drop_limit),
     .drop_closed      (drop_closed),
+    .refused_valid    (refused_valid),
+    .refused_ready    (refused_ready),
+    .refused_tenant   (refused_tenant),
+    .refused_limit    (refused_limit),
+    .refused_closed   (refused_closed),
     .none_valid       (none_valid),
     .none_head        (none_head),
     .none_ready       (none_ready),
@@ -225,7 +242,12 @@ module egress (
     .tx_ready       (tx_ready),
     .tx_push        (tx_push_raw),
     .tx_word        (tx_word),
+    .tx_tenant      (tx_tenant),
     .tx_open        (tx_open),
+    .drop_valid     (drop_valid),
+    .drop_ready     (drop_ready),
+    .drop_tenant    (drop_tenant),
+    .drop_check     (drop_check),
     .stat_sent      (),
     .stat_bytes     (),
     .stat_vlan      (stat_vlan),

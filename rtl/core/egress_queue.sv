@@ -15,6 +15,12 @@ module egress_queue (
   output logic [7:0]            drop_limit,
   output logic [7:0]            drop_closed,
 
+  output logic                  refused_valid,  // copies refused at enqueue, for their tenant's counters
+  input  logic                  refused_ready,
+  output logic [9:0]            refused_tenant,
+  output logic [2:0]            refused_limit,
+  output logic [2:0]            refused_closed,
+
   output logic                  none_valid,
   output logic [10:0]           none_head,
   input  logic                  none_ready,
@@ -73,7 +79,9 @@ module egress_queue (
   logic [7:0]        e2_closed;
   logic [7:0]        e3_admit;
 
-  assign enq_ready = ready && !e1_valid && !e2_valid && !e3_valid && !none_valid;
+  // An enqueue is taken only while the tenant counters can take its
+  // refusals, so the report three cycles later is always taken.
+  assign enq_ready = ready && !e1_valid && !e2_valid && !e3_valid && !none_valid && refused_ready;
 
   // Both queues of every port are judged and registered before the queue is
   // picked, so neither the compares nor the pick meet the fanout of e1_low.
@@ -127,6 +135,19 @@ module egress_queue (
     e3_admit    <= e2_valid ? admit : '0;
     drop_limit  <= e2_valid ? refuse_limit : '0;
     drop_closed <= e2_valid ? refuse_closed : '0;
+  end
+
+  // refusals of the frame, a cycle after they are decided
+  assign refused_valid  = e3_valid && (drop_limit | drop_closed) != '0;
+  assign refused_tenant = e3_desc.tenant;
+
+  always_comb begin
+    refused_limit  = '0;
+    refused_closed = '0;
+    for (int p = 0; p < 8; p++) begin
+      refused_limit  += 3'(drop_limit[p]);
+      refused_closed += 3'(drop_closed[p]);
+    end
   end
 
   // frame admitted by no port
@@ -325,6 +346,8 @@ module egress_queue (
     if (!rst && enq_valid && enq_ready)
       assert (enq_mask != '0 && !enq_mask[enq_desc.port])
         else $error("egress_queue: enqueue mask %b from port %0d", enq_mask, enq_desc.port);
+    if (!rst && refused_valid && !refused_ready)
+      $error("egress_queue: refusals found the tenant counters busy");
   end
 `endif
 

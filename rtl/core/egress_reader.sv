@@ -43,7 +43,13 @@ module egress_reader (
   input  logic [7:0]            tx_ready,
   output logic [7:0]            tx_push,
   output logic [7:0][35:0]      tx_word,
+  output logic [7:0][9:0]       tx_tenant,
   input  logic [7:0]            tx_open,
+
+  output logic                  drop_valid,     // a copy dropped here, for its tenant's counters
+  input  logic                  drop_ready,
+  output logic [9:0]            drop_tenant,
+  output logic                  drop_check,     // dropped by the check, else lost
 
   output logic [7:0]            stat_sent,
   output logic [7:0][11:0]      stat_bytes,
@@ -93,6 +99,8 @@ module egress_reader (
   logic [7:0]              recheck;
   logic [7:0]              checked_trunk;
   logic [7:0][11:0]        checked_pvid;
+  logic [7:0][9:0]         tenant;
+  logic [7:0]              written_stale, written_bad;
   outcome_t [7:0]          outcome;
   logic [7:0][1:0]         in_flight;
 
@@ -128,6 +136,7 @@ module egress_reader (
   logic [6:0]  d6_rows;
   tag_op_t     d6_tag_op;
   logic        d7_valid, d7_pass, d7_closed, d7_trunk;
+  logic [9:0]  d7_tenant;
   logic [2:0]  d7_port;
   logic [10:0] d7_head;
   logic [6:0]  d7_rows;
@@ -226,6 +235,7 @@ module egress_reader (
     d7_port           <= d6_port;
     d7_head           <= d6_head;
     d7_pass           <= d6_pass;
+    d7_tenant         <= d6_tenant;
     d7_closed         <= d6_closed;
     d7_trunk          <= d6_trunk;
     d7_pvid           <= d6_pvid;
@@ -361,6 +371,7 @@ module egress_reader (
     assign word_last_of_row[p] = word_index[p] == count - 3'd1;
     assign tx_push[p]          = word_push[p];
     assign tx_word[p]          = {last && (bad[p] || stale[p]), last, bytes_m1, word};
+    assign tx_tenant[p]        = tenant[p];
   end
 
   // copies done, round robin
@@ -375,7 +386,9 @@ module egress_reader (
 
   // one copy done waits in a register for the reference counts, and its port moves on;
   // ports are offered in turn, one a cycle, which keeps the grant off the long paths
-  assign done_onehot = done_valid ? '0 : done_scan & done_request_q;
+  // A copy is done only while the tenant counters can take its drop, so the
+  // drop report a cycle later is always taken.
+  assign done_onehot = (done_valid || !drop_ready) ? '0 : done_scan & done_request_q;
   assign done_take   = done_onehot != '0;
 
   always_ff @(posedge clk) begin
@@ -405,12 +418,16 @@ module egress_reader (
     end
     ecc_double <= done_take && outcome[done_port] == ECC;
     stat_bytes <= wire_bytes;
+    drop_valid  <= done_take && outcome[done_port] != SENT;
+    drop_tenant <= tenant[done_port];
+    drop_check  <= outcome[done_port] == VLAN;
     if (rst) begin
       stat_sent  <= '0;
       stat_vlan  <= '0;
       stat_ecc   <= '0;
       stat_down  <= '0;
       ecc_double <= 1'b0;
+      drop_valid <= 1'b0;
     end
   end
 
@@ -482,6 +499,14 @@ module egress_reader (
         // a frame being written when it is recalled ends with the discard bit
         if (recall[p] && (state[p] == SEND || state[p] == DRAIN)) stale[p] <= 1'b1;
 
+        // The outcome follows the discard bit written with the last word. A
+        // recall after it is left to the port unit, which discards or cuts
+        // the copy and reports it.
+        if (word_push[p] && tx_word[p][34]) begin
+          written_stale[p] <= stale[p];
+          written_bad[p]   <= bad[p];
+        end
+
         case (state[p])
           IDLE: if (dequeue_onehot[p]) begin
             state[p]   <= DEQUEUE;
@@ -491,7 +516,8 @@ module egress_reader (
           DEQUEUE: if (!decided) begin
             if (recall[p]) recheck[p] <= 1'b1;
           end else begin
-            head[p] <= d7_head;
+            head[p]   <= d7_head;
+            tenant[p] <= d7_tenant;
             if (d7_closed) begin
               outcome[p] <= DOWN;
               state[p]   <= DONE;
@@ -528,9 +554,9 @@ module egress_reader (
             if (!tx_open[p]) begin
               state[p] <= ABORT;
             end else if (in_flight[p] == '0 && slot_count[p] == '0) begin
-              if (stale[p])    outcome[p] <= VLAN;
-              else if (bad[p]) outcome[p] <= ECC;
-              else             outcome[p] <= SENT;
+              if (written_stale[p])    outcome[p] <= VLAN;
+              else if (written_bad[p]) outcome[p] <= ECC;
+              else                     outcome[p] <= SENT;
               state[p]   <= DONE;
             end
           end
@@ -550,6 +576,7 @@ module egress_reader (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && d5_valid) assert (d5_length >= 11'd17) else $error("egress_reader: frame of %0d bytes", d5_length);
+    if (!rst && drop_valid && !drop_ready) $error("egress_reader: a drop report found the tenant counters busy");
     for (int p = 0; p < 8; p++)
       if (!rst && rd_valid && return_port == 3'(p) && state[p] != ABORT)
         assert (slot_count[p] != 2'd2 || word_push[p] && word_last_of_row[p])

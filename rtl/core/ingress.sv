@@ -53,7 +53,12 @@ module ingress
   input  logic [7:0]             rx_stat_ready,
   output logic [7:0]             port_closed,
   output logic [7:0]             tx_recall,
-  input  logic [7:0]             tx_recall_busy
+  input  logic [7:0]             tx_recall_busy,
+
+  // outcomes of classified frames for the tenant counters: 0 completion, 1 decision
+  output logic [1:0]             tenant_valid,
+  input  logic [1:0]             tenant_ready,
+  output rx_event_t [1:0]        tenant_event
 );
 
   localparam int PENDING_BITS = 5;
@@ -83,7 +88,8 @@ module ingress
   logic [17:0]               lookup_data;
   logic                      table_ok;
   logic [7:0]                done_valid, done_grant, done_eligible, done_table_drop;
-  logic [7:0]                done_request, done_cells;
+  logic [7:0]                done_request, done_cells, done_buffer_drop;
+  logic [7:0][10:0]          done_length;
   desc_t [7:0]               done_desc;
   logic [7:0][7:0]           done_mask;
   logic [7:0][47:0]          done_da, done_sa;
@@ -109,6 +115,7 @@ module ingress
       .lookup_request(lookup_request[p]), .lookup_vid(lookup_vid[p]),
       .lookup_grant(lookup_grant[p]), .lookup_done(lookup_done[p]), .lookup_data,
       .done_valid(done_valid[p]), .done_request(done_request[p]), .done_cells(done_cells[p]),
+      .done_buffer_drop(done_buffer_drop[p]), .done_length(done_length[p]),
       .done_grant(done_grant[p]), .done_table_drop(done_table_drop[p]),
       .done_desc(done_desc[p]), .done_mask(done_mask[p]), .done_da(done_da[p]),
       .done_sa(done_sa[p]),
@@ -391,6 +398,10 @@ module ingress
   assign pending_head = pending[pending_read[PENDING_BITS-1:0]];
 
   // one completion every other cycle: a grant, then the mux of the granted record
+  // A record is granted only while the tenant counters can take its outcome
+  // in the next cycle. Their ready falls only after they take an outcome, so
+  // it stays high in normal traffic, and it holds the completions during the
+  // counters' clear after a reset.
   logic request_open, release_open, choosing;
 
   assign choosing     = |chosen;
@@ -399,7 +410,7 @@ module ingress
 
   always_comb
     for (int p = 0; p < 8; p++)
-      done_eligible[p] = done_valid[p] && !choosing &&
+      done_eligible[p] = done_valid[p] && !choosing && tenant_ready[0] &&
                          (done_request[p] && table_ok ? request_open :
                           done_cells[p] ? release_open : 1'b1);
 
@@ -417,19 +428,21 @@ module ingress
     else     pending_room <= pending_fill < (PENDING_BITS+1)'((1 << PENDING_BITS) - 1);
 
   // the classifier sees its grant in the cycle its record is read
-  logic [7:0] kind_request, kind_release;
+  logic [7:0] kind_request, kind_release, kind_buffer_drop;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      chosen          <= '0;
-      kind_request    <= '0;
-      kind_release    <= '0;
-      done_table_drop <= '0;
+      chosen           <= '0;
+      kind_request     <= '0;
+      kind_release     <= '0;
+      kind_buffer_drop <= '0;
+      done_table_drop  <= '0;
     end else begin
-      chosen          <= done_winner;
-      kind_request    <= done_request & {8{table_ok}};
-      kind_release    <= done_cells & ~(done_request & {8{table_ok}});
-      done_table_drop <= done_request & {8{!table_ok}};
+      chosen           <= done_winner;
+      kind_request     <= done_request & {8{table_ok}};
+      kind_release     <= done_cells & ~(done_request & {8{table_ok}});
+      kind_buffer_drop <= done_buffer_drop;
+      done_table_drop  <= done_request & {8{!table_ok}};
     end
 
   assign done_grant     = chosen;
@@ -437,27 +450,37 @@ module ingress
   assign chosen_release = |(chosen & kind_release);
 
   desc_t       chosen_desc;
+  logic [10:0] chosen_length;
   logic [7:0]  chosen_mask;
   logic [47:0] chosen_da, chosen_sa;
   logic        chosen_learn_enable, chosen_learn_priority;
 
   always_comb begin
-    chosen_desc  = '0;
-    chosen_mask  = '0;
-    chosen_da    = '0;
-    chosen_sa    = '0;
+    chosen_desc   = '0;
+    chosen_length = '0;
+    chosen_mask   = '0;
+    chosen_da     = '0;
+    chosen_sa     = '0;
     chosen_learn_enable   = 1'b0;
     chosen_learn_priority = 1'b0;
     for (int p = 0; p < 8; p++)
       if (chosen[p]) begin
-        chosen_desc  |= done_desc[p];
-        chosen_mask  |= done_mask[p];
-        chosen_da    |= done_da[p];
-        chosen_sa    |= done_sa[p];
+        chosen_desc   |= done_desc[p];
+        chosen_length |= done_length[p];
+        chosen_mask   |= done_mask[p];
+        chosen_da     |= done_da[p];
+        chosen_sa     |= done_sa[p];
         chosen_learn_enable   |= learn_enable[p];
         chosen_learn_priority |= learn_priority[p];
       end
   end
+
+  // classified frames released at completion
+  assign tenant_valid[0]          = (chosen & (kind_buffer_drop | done_table_drop)) != '0;
+  assign tenant_event[0].tenant   = chosen_desc.tenant;
+  assign tenant_event[0].bytes    = chosen_length;
+  assign tenant_event[0].outcome  = (chosen & done_table_drop) != '0 ? RX_DROP_TABLE : RX_DROP_BUFFER;
+  assign tenant_event[0].copies   = '0;
 
   assign req_push = request_held && req_ready && table_ready;
 
@@ -521,7 +544,8 @@ module ingress
     a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
-  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid);
+  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid) &&
+                     tenant_ready[1];
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
@@ -634,6 +658,23 @@ module ingress
       end
     end
 
+  // outcome of each decision, taken as it advances; the descriptor length
+  // leaves out the FCS
+  logic [2:0] b_copies;
+
+  always_comb begin
+    b_copies = '0;
+    for (int p = 0; p < 8; p++) b_copies += 3'(b_mask[p]);
+  end
+
+  assign tenant_valid[1]         = b_advance;
+  assign tenant_event[1].tenant  = b_desc.tenant;
+  assign tenant_event[1].bytes   = b_desc.length + 11'd4;
+  assign tenant_event[1].outcome = !b_release    ? RX_FORWARDED :
+                                   b_table_drop  ? RX_DROP_TABLE :
+                                   b_source_drop ? RX_DROP_FILTER : RX_DROP_FLOOD;
+  assign tenant_event[1].copies  = b_release ? 3'd0 : b_copies;
+
   // flood limits
   ingress_storm storm (
     .clk, .rst,
@@ -698,6 +739,8 @@ module ingress
       $error("ingress: response seq %0d for request %0d", a_rsp.seq, a_entry.seq);
     if (rsp_pop && !a_load && !flushing)
       $error("ingress: response seq %0d with no request waiting", rsp.seq);
+    if (!rst && (tenant_valid & ~tenant_ready) != '0)
+      $error("ingress: an outcome %b found the tenant counters busy", tenant_valid & ~tenant_ready);
   end
 `endif
 

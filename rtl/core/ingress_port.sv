@@ -39,6 +39,8 @@ module ingress_port
   output logic                   done_valid,
   output logic                   done_request,
   output logic                   done_cells,
+  output logic                   done_buffer_drop,   // a classified frame that found no free cell
+  output logic [10:0]            done_length,        // DA to FCS, from the status word
   input  logic                   done_grant,
   input  logic                   done_table_drop,
   output desc_t                  done_desc,
@@ -239,15 +241,19 @@ module ingress_port
   // stable for the completion mux one cycle after its grant
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      done_valid   <= 1'b0;
-      done_request <= 1'b0;
-      done_cells   <= 1'b0;
+      done_valid       <= 1'b0;
+      done_request     <= 1'b0;
+      done_cells       <= 1'b0;
+      done_buffer_drop <= 1'b0;
     end else begin
-      done_valid   <= busy && !receiving && !slot_valid && stat_pending == '0 && !done_grant &&
-                      (class_state == CLASS_IDLE || class_state == CLASS_DONE);
-      done_request <= status_good && accept && !nocell;
-      done_cells   <= head_valid;
+      done_valid       <= busy && !receiving && !slot_valid && stat_pending == '0 && !done_grant &&
+                          (class_state == CLASS_IDLE || class_state == CLASS_DONE);
+      done_request     <= status_good && accept && !nocell;
+      done_cells       <= head_valid;
+      done_buffer_drop <= status_good && accept && nocell;
     end
+
+  assign done_length = status[10:0];
 
   assign done_desc = '{head: head, length: stored_bytes, vid: vid, tenant: tenant, pcp: pcp,
                        has_tag: tag_present, port: port_number};
@@ -459,6 +465,15 @@ module ingress_port
       if (drops[i] == '1) decision_room = 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // the tenant counters take a classified frame's bytes from its descriptor as well
+  always_ff @(posedge clk)
+    if (done_grant && status_good && accept)
+      assert (status[10:0] == stored_bytes + 11'd4)
+        else $error("ingress_port: port %0d status length %0d, descriptor length %0d", port_number, status[10:0],
+                    stored_bytes);
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -10,12 +10,17 @@ module switch_core
   input  logic [7:0]                tx_ready,
   output logic [7:0]                tx_push,
   output logic [7:0][35:0]          tx_word,
+  output logic [7:0][TENANT_BITS-1:0] tx_tenant,
   input  logic [7:0]                tx_open,
   input  logic [7:0]                tx_sent,
   input  logic [7:0]                tx_cut,
   input  logic [7:0][11:0]          tx_sent_bytes,
+  input  logic [7:0][TENANT_BITS-1:0] tx_done_tenant,
   input  logic [7:0]                tx_recall_drop,
+  input  logic [7:0][TENANT_BITS-1:0] tx_discard_tenant,
   input  logic [7:0]                tx_cleared,
+  input  logic [7:0][TENANT_BITS-1:0] tx_cleared_tenant,
+  output logic [7:0]                tx_cleared_ready,
   output logic [7:0]                tx_recall,
   input  logic [7:0]                tx_recall_busy,
   input  logic [7:0]                link_up,
@@ -32,11 +37,11 @@ module switch_core
   output logic [2:0]                irq_toggle
 );
 
-  reg_req_t ingress_req, egress_req;
-  reg_rsp_t ingress_rsp, egress_rsp;
+  reg_req_t ingress_req, egress_req, tenant_req;
+  reg_rsp_t ingress_rsp, egress_rsp, tenant_rsp;
 
   core_regs regs (
-    .clk, .rst, .reg_req, .reg_rsp, .ingress_req, .ingress_rsp, .egress_req, .egress_rsp
+    .clk, .rst, .reg_req, .reg_rsp, .ingress_req, .ingress_rsp, .egress_req, .egress_rsp, .tenant_req, .tenant_rsp
   );
 
   // boundary between the halves
@@ -64,6 +69,11 @@ module switch_core
   logic [7:0][3:0]     rx_stat_counter;
   logic [7:0][10:0]    rx_stat_amount;
   logic [7:0]          port_closed;
+  logic [1:0]          rx_count_valid, rx_count_ready;
+  rx_event_t [1:0]     rx_count_event;
+  logic                refused_valid, refused_ready, drop_valid, drop_ready, drop_check;
+  logic [9:0]          refused_tenant, drop_tenant;
+  logic [2:0]          refused_limit, refused_closed;
 
   ingress receive (
     .clk, .rst,
@@ -77,12 +87,14 @@ module switch_core
     .vlan_rd_en, .vlan_rd_vid, .vlan_rd_data,
     .port_trunk, .port_pvid, .port_queue_limit,
     .rx_stat_valid, .rx_stat_counter, .rx_stat_amount, .rx_stat_ready,
-    .port_closed, .tx_recall, .tx_recall_busy
+    .port_closed, .tx_recall, .tx_recall_busy,
+    .tenant_valid(rx_count_valid), .tenant_ready(rx_count_ready), .tenant_event(rx_count_event)
   );
 
   egress transmit (
     .clk, .rst,
-    .tx_ready, .tx_push, .tx_word, .tx_open, .tx_sent, .tx_cut, .tx_sent_bytes, .tx_recall_drop, .tx_cleared,
+    .tx_ready, .tx_push, .tx_word, .tx_tenant, .tx_open, .tx_sent, .tx_cut, .tx_sent_bytes, .tx_recall_drop,
+    .tx_cleared,
     .reg_req(egress_req), .reg_rsp(egress_rsp), .irq_toggle(irq_toggle[1:0]),
     .alloc_valid, .alloc_cell, .alloc_take, .link_we, .link_cell, .link_next,
     .buf_we, .buf_waddr, .buf_wdata, .buf_wbytes_m1, .buf_wlast,
@@ -91,7 +103,38 @@ module switch_core
     .vlan_rd_en, .vlan_rd_vid, .vlan_rd_data,
     .port_trunk, .port_pvid, .port_queue_limit,
     .rx_stat_valid, .rx_stat_counter, .rx_stat_amount, .rx_stat_ready,
-    .port_closed, .tx_recall
+    .port_closed, .tx_recall,
+    .refused_valid, .refused_ready, .refused_tenant, .refused_limit, .refused_closed,
+    .drop_valid, .drop_ready, .drop_tenant, .drop_check
+  );
+
+  // tenant counters
+  tenant_stats tenants (
+    .clk, .rst,
+    .ready          (),
+    .rx_valid       (rx_count_valid),
+    .rx_ready       (rx_count_ready),
+    .rx_event       (rx_count_event),
+    .enq_valid      (refused_valid),
+    .enq_ready      (refused_ready),
+    .enq_tenant     (refused_tenant),
+    .enq_queue      (refused_limit),
+    .enq_lost       (refused_closed),
+    .reader_valid   (drop_valid),
+    .reader_ready   (drop_ready),
+    .reader_tenant  (drop_tenant),
+    .reader_check   (drop_check),
+    .sent_valid     (tx_sent),
+    .sent_bytes     (tx_sent_bytes),
+    .cut_valid      (tx_cut),
+    .done_tenant    (tx_done_tenant),
+    .discard_valid  (tx_recall_drop),
+    .discard_tenant (tx_discard_tenant),
+    .cleared_valid  (tx_cleared),
+    .cleared_ready  (tx_cleared_ready),
+    .cleared_tenant (tx_cleared_tenant),
+    .reg_req        (tenant_req),
+    .reg_rsp        (tenant_rsp)
   );
 
 endmodule

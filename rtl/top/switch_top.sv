@@ -72,8 +72,9 @@ module switch_top #(
   logic [7:0][35:0]  rx_word, tx_word;
   logic [7:0]        tx_ready, tx_push, tx_open, tx_recall, tx_recall_busy;
   logic [7:0]        link_up, rx_activity, tx_activity;
-  logic [7:0]        tx_sent, tx_cut, tx_recall_drop, tx_cleared;
+  logic [7:0]        tx_sent, tx_cut, tx_recall_drop, tx_cleared, tx_cleared_ready;
   logic [7:0][11:0]  tx_sent_bytes;
+  logic [7:0][TENANT_BITS-1:0] tx_tenant, tx_done_tenant, tx_discard_tenant, tx_cleared_tenant;
 
   for (genvar p = 0; p < 8; p++) begin : port
     port_unit #(.TENANT_BITS(TENANT_BITS)) unit (
@@ -95,7 +96,7 @@ module switch_top #(
       .tx_ready     (tx_ready[p]),
       .tx_push      (tx_push[p]),
       .tx_word      (tx_word[p]),
-      .tx_tenant    ('0),
+      .tx_tenant    (tx_tenant[p]),
       .rx_open      (rx_open[p]),
       .tx_open      (tx_open[p]),
       .tx_recall    (tx_recall[p]),
@@ -106,12 +107,12 @@ module switch_top #(
       .tx_sent      (tx_sent[p]),
       .tx_cut       (tx_cut[p]),
       .tx_sent_bytes (tx_sent_bytes[p]),
-      .tx_done_tenant (),
+      .tx_done_tenant (tx_done_tenant[p]),
       .tx_recall_drop  (tx_recall_drop[p]),
-      .tx_discard_tenant (),
+      .tx_discard_tenant (tx_discard_tenant[p]),
       .tx_cleared   (tx_cleared[p]),
-      .tx_cleared_tenant (),
-      .tx_cleared_ready (1'b1)
+      .tx_cleared_tenant (tx_cleared_tenant[p]),
+      .tx_cleared_ready (tx_cleared_ready[p])
     );
   end
 
@@ -135,12 +136,17 @@ module switch_top #(
     .tx_ready    (tx_ready),
     .tx_push     (tx_push),
     .tx_word     (tx_word),
+    .tx_tenant   (tx_tenant),
     .tx_open     (tx_open),
     .tx_sent     (tx_sent),
     .tx_cut      (tx_cut),
     .tx_sent_bytes (tx_sent_bytes),
+    .tx_done_tenant (tx_done_tenant),
     .tx_recall_drop (tx_recall_drop),
+    .tx_discard_tenant (tx_discard_tenant),
     .tx_cleared  (tx_cleared),
+    .tx_cleared_tenant (tx_cleared_tenant),
+    .tx_cleared_ready (tx_cleared_ready),
     .tx_recall   (tx_recall),
     .tx_recall_busy (tx_recall_busy),
     .link_up     (link_up),

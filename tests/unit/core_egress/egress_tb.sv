@@ -55,6 +55,10 @@ module egress_tb;
   logic [7:0][10:0]  rx_stat_amount;
   logic [7:0]        port_closed;
   logic [7:0]        tx_recall = '0;
+  logic [7:0][9:0]   tx_tenant;
+  logic              refused_valid, refused_ready = 1'b0, drop_valid, drop_ready = 1'b0, drop_check;
+  logic [9:0]        refused_tenant, drop_tenant;
+  logic [2:0]        refused_limit, refused_closed;
 
   egress dut (.*);
 
@@ -237,6 +241,62 @@ module egress_tb;
     return heads[f.id];
   endfunction
 
+  // tenant counters: ready falls only in the cycle after a report is taken,
+  // and a taken report waits a random time
+  int   tenant_take_percent = 100;
+  bit   refused_wait = 0, drop_wait = 0;
+  int   limit_refusals[int], closed_refusals[int], check_drops[int], lost_drops[int];
+  int   cleared_reports = 0;
+
+  always @(posedge clk) begin
+    bit refused_next, drop_next;
+    check(!(refused_valid && !refused_ready) && !(drop_valid && !drop_ready),
+          "a report offered to the tenant counters while not ready");
+    if (refused_valid && refused_ready && !rst) begin
+      check(refused_limit != '0 || refused_closed != '0, "a refusal report without refusals");
+      limit_refusals[int'(refused_tenant)]  += int'(refused_limit);
+      closed_refusals[int'(refused_tenant)] += int'(refused_closed);
+    end
+    if (drop_valid && drop_ready && !rst) begin
+      if (drop_check) check_drops[int'(drop_tenant)]++;
+      else            lost_drops[int'(drop_tenant)]++;
+    end
+    cleared_reports += $countones(tx_cleared);
+    refused_next = refused_wait && $urandom_range(99) >= tenant_take_percent || refused_valid && refused_ready;
+    drop_next    = drop_wait && $urandom_range(99) >= tenant_take_percent || drop_valid && drop_ready;
+    refused_wait <= refused_next && !rst;
+    drop_wait    <= drop_next && !rst;
+    refused_ready <= !refused_next && !rst;
+    drop_ready    <= !drop_next && !rst;
+  end
+
+  function automatic int total(ref int counts[int]);
+    int sum = 0;
+    foreach (counts[t]) sum += counts[t];
+    return sum;
+  endfunction
+
+  // The reports to the tenant counters against the port counters after a
+  // drain. The port model reports no recall discard and no cut.
+  task automatic check_tenant_reports(input string what);
+    int sums [17];
+    for (int n = 13; n <= 16; n++) begin
+      sums[n] = 0;
+      for (int p = 0; p < 8; p++) begin
+        int value;
+        read_counter(p, n, value);
+        sums[n] += value;
+      end
+    end
+    check(total(limit_refusals) == sums[13],
+          $sformatf("%s: %0d queue-limit refusals reported, counter 13 sums to %0d", what, total(limit_refusals), sums[13]));
+    check(total(check_drops) == sums[14],
+          $sformatf("%s: %0d check drops reported, counter 14 sums to %0d", what, total(check_drops), sums[14]));
+    check(total(lost_drops) + total(closed_refusals) + cleared_reports == sums[15] + sums[16],
+          $sformatf("%s: %0d lost and %0d closed reported, %0d cleared, counters 15 and 16 sum to %0d", what,
+                    total(lost_drops), total(closed_refusals), cleared_reports, sums[15] + sums[16]));
+  endtask
+
   // transmit FIFO and wire model
   bit   blocked[8];
   int   fifo_words[8];
@@ -277,7 +337,7 @@ module egress_tb;
         check(w[34] || w[33:32] == 2'd3, $sformatf("short word inside a frame on port %0d", p));
         if (w[34]) begin
           fifo_bytes[p].push_back(w[35] ? 0 : rx_bytes[p].size() < 60 ? 64 : rx_bytes[p].size() + 4);
-          frame_done(p, w[35]);
+          frame_done(p, w[35], int'(tx_tenant[p]));
           fifo_frames[p].push_back(partial_words[p]);
           partial_words[p] = 0;
         end
@@ -316,7 +376,7 @@ module egress_tb;
     end
   end
 
-  function automatic void frame_done(int p, bit discard);
+  function automatic void frame_done(int p, bit discard, int tenant);
     int   id, source;
     byte  want[$];
     Frame f;
@@ -327,7 +387,11 @@ module egress_tb;
       discards[p]++;
       if (got.size() >= 12) begin
         id = {got[8], got[9], got[10], got[11]};
-        if (frames.exists(id)) frames[id].discarded[p] = 1'b1;
+        if (frames.exists(id)) begin
+          frames[id].discarded[p] = 1'b1;
+          check(tenant == frames[id].tenant,
+                $sformatf("port %0d: frame %0d of tenant %0d written with tenant %0d", p, id, frames[id].tenant, tenant));
+        end
       end
       return;
     end
@@ -341,6 +405,8 @@ module egress_tb;
       return;
     end
     f = frames[id];
+    check(tenant == f.tenant,
+          $sformatf("port %0d: frame %0d of tenant %0d written with tenant %0d", p, id, f.tenant, tenant));
     check(!(recall_window[p] && f.tenant == recall_old_tenant[p]),
           $sformatf("port %0d: frame %0d of tenant %0d completed after the recall", p, id, f.tenant));
     check(f.mask[p], $sformatf("port %0d: frame %0d not for this port (mask %b)", p, id, f.mask));
@@ -422,6 +488,11 @@ module egress_tb;
     write_queue = {};
     enq_queue = {};
     cells_held = 0;
+    limit_refusals.delete();
+    closed_refusals.delete();
+    check_drops.delete();
+    lost_drops.delete();
+    cleared_reports = 0;
   endtask
 
   task automatic wait_ready();
@@ -683,6 +754,8 @@ module egress_tb;
     drain();
     check(received[3] == 12, $sformatf("queue limit: %0d of 12 admitted frames sent", received[3]));
     check_tx_counters("queue limit");
+    check_tenant_reports("queue limit");
+    check(limit_refusals[2] == 18, $sformatf("queue limit: %0d refusals of tenant 2 reported", limit_refusals[2]));
     expect_free_all();
   endtask
 
@@ -750,6 +823,8 @@ module egress_tb;
     drain();
     check(received[2] == 0, $sformatf("VLAN reassigned: %0d frames left port 2", received[2]));
     expect_counter(2, 14, 10, "VLAN reassigned");
+    check_tenant_reports("VLAN reassigned");
+    check(check_drops[5] == 10, $sformatf("VLAN reassigned: %0d check drops of tenant 5 reported", check_drops[5]));
     expect_free_all();
   endtask
 
@@ -802,6 +877,8 @@ module egress_tb;
     drain();
     check(received[4] == 0, $sformatf("PVID change: %0d frames left port 4", received[4]));
     expect_counter(4, 14, 38, "PVID change");
+    check_tenant_reports("mode change");
+    check(check_drops[1] == 38, $sformatf("mode change: %0d check drops of tenant 1 reported", check_drops[1]));
     expect_free_all();
   endtask
 
@@ -809,6 +886,7 @@ module egress_tb;
   // port 2, and the recall follows the table write in the same cycle
   task automatic test_recall();
     int total = 0;
+    tenant_take_percent = 30;
     default_policy();
     set_vlan(60, 5, 8'b0000_0101);
     reset_core();
@@ -840,6 +918,37 @@ module egress_tb;
     end
     check(discards[2] > 0, "no frame in hand was discarded by a recall");
     expect_counter(2, 14, total - received[2], "recall");
+    check_tenant_reports("recall");
+    expect_free_all();
+  endtask
+
+  // A recall taken in the cycle of a copy's last word, which the word carries
+  // without the discard bit: the reader counts the copy sent and leaves it to
+  // the port unit, whose recall mark includes it.
+  task automatic test_recall_last_word();
+    int rounds = 12;
+    default_policy();
+    set_vlan(60, 5, 8'b0000_0101);
+    reset_core();
+    wait_ready();
+    for (int round = 0; round < rounds; round++) begin
+      int waited = 0;
+      submit(make_frame(64 + 97 * round, 1'b1, 60, 5, 0, 0, 8'b0000_0100));
+      while (!(tx_push[2] && tx_word[2][34]) && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(waited < 20000, "recall in the last-word cycle: the last word never came");
+      tx_recall[2] = 1'b1;
+      @(negedge clk);
+      tx_recall[2] = 1'b0;
+      drain();
+    end
+    check(received[2] == rounds, $sformatf("recall in the last-word cycle: %0d of %0d copies written whole",
+                                           received[2], rounds));
+    expect_counter(2, 14, 0, "recall in the last-word cycle");
+    check_tenant_reports("recall in the last-word cycle");
+    check(check_drops.size() == 0, "recall in the last-word cycle: a check drop reported");
     expect_free_all();
   endtask
 
@@ -884,11 +993,14 @@ module egress_tb;
     check(discards[5] == 1 && discards[6] == 1 && discards[7] == 1, "ECC double: flooded copies not all discarded");
     reg_read(32'h1103, value);
     check(value == 4, $sformatf("BUF_ECC_DOUBLE is %0d, expected 4", value));
+    check_tenant_reports("ECC");
+    check(lost_drops[3] == 4, $sformatf("ECC: %0d lost copies of tenant 3 reported", lost_drops[3]));
     expect_free_all();
   endtask
 
   task automatic test_link_down();
     int queued, value;
+    tenant_take_percent = 20;
     default_policy();
     set_vlan(80, 3, 8'hff);
     port_queue_limit[6] = {11'd128, 11'd128};
@@ -929,6 +1041,10 @@ module egress_tb;
     read_counter(7, 16, value);
     check(value >= 1 && value + received[7] == 4,
           $sformatf("tx closed: counter 16 is %0d with %0d received of 4", value, received[7]));
+    check_tenant_reports("link down");
+    check(limit_refusals[3] == 44 && closed_refusals[3] == 6,
+          $sformatf("link down: %0d queue-limit and %0d closed refusals of tenant 3 reported, expected 44 and 6",
+                    limit_refusals[3], closed_refusals[3]));
     expect_free_all();
   endtask
 
@@ -963,6 +1079,7 @@ module egress_tb;
     expect_counter(5, 16, 60 - sent, "FIFO reset");
     check(early == 60 - sent, $sformatf("FIFO reset: counter 16 is %0d 2 us after the reset, expected %0d", early,
                                         60 - sent));
+    check_tenant_reports("FIFO reset");
     expect_free_all();
   endtask
 
@@ -1163,6 +1280,7 @@ module egress_tb;
       if (only == "all" || only == name) begin \
         int errors_before = errors; \
         test_name = name; \
+        tenant_take_percent = 100; \
         body; \
         if (errors == errors_before) begin passed++; $display("pass  %s", name); end \
         else begin failed++; $display("FAIL  %s", name); end \
@@ -1178,6 +1296,7 @@ module egress_tb;
     `RUN("vlan_reassigned", test_vlan_reassigned())
     `RUN("mode_change", test_mode_change())
     `RUN("recall", test_recall())
+    `RUN("recall_last_word", test_recall_last_word())
     `RUN("ecc", test_ecc())
     `RUN("link_down", test_link_down())
     `RUN("fifo_reset", test_fifo_reset())

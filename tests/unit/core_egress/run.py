@@ -30,7 +30,7 @@ RTL = [
 ]
 
 CASES = ["reset_rebuild", "line_rate", "mixed_rate", "flood", "queue_limit", "priority", "tags",
-         "vlan_reassigned", "mode_change", "recall", "ecc", "link_down", "fifo_reset", "reset_counters", "release",
+         "vlan_reassigned", "mode_change", "recall", "recall_last_word", "ecc", "link_down", "fifo_reset", "reset_counters", "release",
          "rx_stats", "stats_first_read"]
 
 READER = "rtl/core/egress_reader.sv"
@@ -46,6 +46,16 @@ FAULTS = [
     ("recall_in_hand_kept", READER,
      "end else if (!d7_pass || recheck[p] || recall[p]) begin", "end else if (!d7_pass || recheck[p]) begin",
      ["recall"]),
+    ("outcome_from_stale", READER,
+     "if (written_stale[p])    outcome[p] <= VLAN;",
+     "if (stale[p])            outcome[p] <= VLAN;", ["recall_last_word"]),
+    ("done_not_held", READER,
+     "assign done_onehot = (done_valid || !drop_ready) ? '0 : done_scan & done_request_q;",
+     "assign done_onehot = done_valid ? '0 : done_scan & done_request_q;", ["link_down"]),
+    ("enqueue_not_held", "rtl/core/egress_queue.sv",
+     "!none_valid && refused_ready;", "!none_valid;", ["link_down"]),
+    ("tenant_of_last_frame", READER,
+     "tenant[p] <= d7_tenant;", "tenant[p] <= tenant[p];", ["recall"]),
     ("recall_not_stale", READER,
      "if (recall[p] && (state[p] == SEND || state[p] == DRAIN)) stale[p] <= 1'b1;",
      "if (1'b0) stale[p] <= 1'b1;", ["recall"]),

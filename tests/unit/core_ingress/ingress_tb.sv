@@ -38,6 +38,8 @@ module ingress_tb;
   logic [7:0][10:0] rx_stat_amount;
   logic [7:0]       port_closed;
   logic [7:0]       tx_recall, tx_recall_busy;
+  logic [1:0]       tenant_valid, tenant_ready = '0;
+  rx_event_t [1:0]  tenant_event;
 
   ingress dut (.*);
 
@@ -136,6 +138,66 @@ module ingress_tb;
   logic [7:0]  stat_hold = '0;
   int          releases = 0;
   int          enqueues = 0;
+
+  // tenant counters: ready falls only in the cycle after an outcome is taken,
+  // and in one case for the clear after a core reset, and a taken outcome
+  // waits a random time; decision_burst has counters that are always ready
+  localparam int TENANT_SWEEP = 1030;
+
+  logic [1:0]  tenant_wait = '0;
+  int          tenant_sweep = 0, tenant_sweep_length = 0;
+  int          tenant_take_percent = 100;
+  bit          tenant_always_ready = 1'b0;
+  int          outcomes [5];
+  int          forwarded_copies = 0, enqueued_copies = 0;
+  int          tenant_enqueues = 0;
+  rx_event_t   forwarded [$];
+
+  always @(posedge clk) begin
+    logic [1:0] wait_next;
+    for (int i = 0; i < 2; i++) begin
+      wait_next[i] = tenant_wait[i] && $urandom_range(99) >= tenant_take_percent ||
+                     tenant_valid[i] && tenant_ready[i];
+      if (tenant_valid[i] && !tenant_ready[i]) fail($sformatf("outcome %0d offered while not ready", i));
+      if (tenant_valid[i] && tenant_ready[i] && !rst) begin
+        outcomes[int'(tenant_event[i].outcome)]++;
+        if (tenant_event[i].outcome == RX_FORWARDED) begin
+          forwarded.push_back(tenant_event[i]);
+          forwarded_copies += int'(tenant_event[i].copies);
+        end else if (tenant_event[i].copies != 0) begin
+          fail($sformatf("dropped frame of tenant %0d with %0d copies", tenant_event[i].tenant,
+                         tenant_event[i].copies));
+        end
+        if (i == 0 && tenant_event[i].outcome != RX_DROP_BUFFER && tenant_event[i].outcome != RX_DROP_TABLE)
+          fail($sformatf("completion outcome %s", tenant_event[i].outcome.name()));
+      end
+    end
+    if (rst) begin
+      tenant_sweep = tenant_sweep_length;
+      wait_next    = '0;
+    end else if (tenant_sweep > 0) begin
+      tenant_sweep--;
+    end
+    if (tenant_always_ready) wait_next = '0;
+    tenant_wait  <= wait_next;
+    tenant_ready <= rst || tenant_sweep > 0 ? '0 : ~wait_next;
+  end
+
+  // a forwarded outcome against the enqueue it precedes
+  task automatic check_forwarded(input logic [7:0] mask, input desc_t desc);
+    rx_event_t outcome;
+    tenant_enqueues++;
+    enqueued_copies += $countones(mask);
+    if (forwarded.size() == 0) begin
+      fail($sformatf("frame at %0d enqueued without a forwarded outcome", desc.head));
+      return;
+    end
+    outcome = forwarded.pop_front();
+    if (outcome.tenant != desc.tenant || int'(outcome.copies) != $countones(mask) ||
+        outcome.bytes != desc.length + 11'd4)
+      fail($sformatf("forwarded outcome of tenant %0d, %0d copies, %0d bytes for tenant %0d, mask %02x, %0d bytes",
+                     outcome.tenant, outcome.copies, outcome.bytes, desc.tenant, mask, desc.length + 11'd4));
+  endtask
 
   typedef struct {
     bit          expect_enqueue;
@@ -372,6 +434,7 @@ module ingress_tb;
     if (enqueued) begin
       enqueues++;
       check_enqueue(mask, desc);
+      check_forwarded(mask, desc);
     end
     release_ready = $urandom_range(99) < ready_percent;
     enq_ready     = $urandom_range(99) < ready_percent;
@@ -713,6 +776,27 @@ module ingress_tb;
     end
     if (cells_back && free_list.size() != CELLS)
       fail($sformatf("%0d cells free after the traffic, expected %0d", free_list.size(), CELLS));
+    check_outcomes();
+  endtask
+
+  // every outcome for the tenant counters against the port counters
+  task automatic check_outcomes();
+    int sums [16];
+    for (int n = 0; n < 16; n++) begin
+      sums[n] = 0;
+      for (int p = 0; p < 8; p++) sums[n] += stats[p][n];
+    end
+    if (outcomes[RX_DROP_BUFFER] != sums[7] || outcomes[RX_DROP_TABLE] != sums[8] ||
+        outcomes[RX_DROP_FILTER] != sums[9] || outcomes[RX_DROP_FLOOD] != sums[11])
+      fail($sformatf("outcomes buffer %0d table %0d filter %0d flood %0d, port counters 7, 8, 9, 17 sum to %0d %0d %0d %0d",
+                     outcomes[RX_DROP_BUFFER], outcomes[RX_DROP_TABLE], outcomes[RX_DROP_FILTER], outcomes[RX_DROP_FLOOD],
+                     sums[7], sums[8], sums[9], sums[11]));
+    if (outcomes[RX_FORWARDED] != tenant_enqueues || forwarded_copies != enqueued_copies || forwarded.size() != 0)
+      fail($sformatf("%0d forwarded outcomes with %0d copies, %0d enqueues with %0d copies",
+                     outcomes[RX_FORWARDED], forwarded_copies, tenant_enqueues, enqueued_copies));
+    $display("%s: outcomes forwarded %0d (%0d copies), flood %0d, buffer %0d, table %0d, filter %0d", scenario,
+             outcomes[RX_FORWARDED], forwarded_copies, outcomes[RX_DROP_FLOOD], outcomes[RX_DROP_BUFFER],
+             outcomes[RX_DROP_TABLE], outcomes[RX_DROP_FILTER]);
   endtask
 
   // scenarios
@@ -947,6 +1031,39 @@ module ingress_tb;
     check_results();
   endtask
 
+  // The tenant counters take outcomes slowly, and after a core reset they
+  // clear themselves for 1,030 cycles, during which no frame completes.
+  task automatic run_tenant_hold();
+    logic [31:0] value;
+    int answer, requests_before, releases_before;
+    base_config();
+    tenant_take_percent = 10;
+    table_port[{10'd5, station(1)}] = 1;
+    table_ready = 1'b0;
+    table_down_expected = 1'b1;
+    for (int i = 0; i < 16; i++) send(i % 4, station(99), station(100 + i), 60 + 13 * i);
+    settle();
+    table_ready = 1'b1;
+    table_down_expected = 1'b0;
+    step(10);
+    for (int i = 0; i < 40; i++) send(i % 8, i % 3 != 0 ? station(1) : station(99), station(200 + i), 60 + 7 * i);
+    settle();
+    check_results();
+    tenant_sweep_length = TENANT_SWEEP;
+    core_reset_start();
+    core_reset_end(1'b0, 16'h1030, '0, value, answer);
+    base_config();
+    requests_before = requests;
+    releases_before = releases;
+    for (int i = 0; i < 24; i++) send(i % 8, station(99), station(300 + i), 60 + 11 * i);
+    while (tenant_sweep > 0) step(1);
+    if (requests != requests_before || releases != releases_before || tenant_enqueues != 0)
+      fail($sformatf("%0d requests and %0d releases while the tenant counters clear", requests - requests_before,
+                     releases - releases_before));
+    settle();
+    check_results();
+  endtask
+
   task automatic run_line_rate(input int frames);
     set_vlan(12'd1, 10'd3, 8'hff);
     for (int p = 0; p < 8; p++) table_port[{10'd3, station(p)}] = p;
@@ -962,6 +1079,7 @@ module ingress_tb;
   task automatic run_mixed(input int frames);
     base_config();
     ready_percent = 70;
+    tenant_take_percent = 30;
     for (int n = 0; n < 8; n++) begin
       table_port[{10'd5, station(n)}] = n;
       table_port[{10'd9, station(n)}] = n;
@@ -1118,6 +1236,7 @@ module ingress_tb;
     int enqueued_before, released_before;
     int held_frames = 0;
     int held_drops = 0;
+    tenant_always_ready = 1'b1;
     base_config();
     set_vlan(12'd50, 10'd5, 8'h40);
     table_port[{10'd5, station(0)}] = 0;
@@ -1286,6 +1405,11 @@ module ingress_tb;
         expected_stats[p][n] = 0;
       end
     end
+    for (int n = 0; n < 5; n++) outcomes[n] = 0;
+    forwarded.delete();
+    forwarded_copies = 0;
+    enqueued_copies  = 0;
+    tenant_enqueues  = 0;
     free_list.delete();
     for (int c = 0; c < CELLS; c++) begin
       free_list.push_back(c);
@@ -1516,6 +1640,7 @@ module ingress_tb;
 
   task automatic run_storm_classes();
     int tick;
+    tenant_take_percent = 30;
     base_config();
     gate_responses = 1'b1;
     table_port[{10'd5, station(1)}] = 1;
@@ -1853,6 +1978,7 @@ module ingress_tb;
       "registers":       run_registers();
       "seq_mismatch":    run_seq_mismatch();
       "decision_burst":  run_decision_burst();
+      "tenant_hold":     run_tenant_hold();
       "recall":          run_recall();
       "storm_refill":         run_storm_refill();
       "storm_burst":          run_storm_burst();

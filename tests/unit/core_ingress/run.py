@@ -33,7 +33,7 @@ RTL = [
 CASES = [
     "registers", "access_trunk", "priority_tagged", "policy_drops", "bad_frames", "runt",
     "table_not_ready", "table_reset", "pending_full", "outside_vlan", "dest_source", "link_down",
-    "no_free_cell", "seq_mismatch", "recall", "decision_burst", "line_rate", "mixed",
+    "no_free_cell", "seq_mismatch", "recall", "decision_burst", "tenant_hold", "line_rate", "mixed",
     "storm_refill", "storm_burst", "storm_rate_zero", "storm_burst_zero", "storm_disabled", "storm_classes",
     "storm_write_midframe", "storm_write_judge", "storm_core_reset", "storm_rx_reset", "storm_registers",
 ]
@@ -123,6 +123,23 @@ FAULTS = [
      "end else if (recall_busy_q == '0) begin",
      "end else begin",
      ["recall"]),
+
+    ("completion_not_held", TOP,
+     "done_eligible[p] = done_valid[p] && !choosing && tenant_ready[0] &&",
+     "done_eligible[p] = done_valid[p] && !choosing &&",
+     ["tenant_hold"]),
+    ("decision_not_held", TOP,
+     "(b_release ? !dec_release_valid : !enq_valid) &&\n                     tenant_ready[1];",
+     "(b_release ? !dec_release_valid : !enq_valid);",
+     ["tenant_hold", "mixed"]),
+    ("one_copy_counted", TOP,
+     "assign tenant_event[1].copies  = b_release ? 3'd0 : b_copies;",
+     "assign tenant_event[1].copies  = b_release ? 3'd0 : 3'd1;",
+     ["access_trunk"]),
+    ("buffer_drop_as_table", TOP,
+     "(chosen & done_table_drop) != '0 ? RX_DROP_TABLE : RX_DROP_BUFFER;",
+     "RX_DROP_TABLE;",
+     ["no_free_cell"]),
 ]
 
 

@@ -80,8 +80,12 @@ module egress_queue (
   logic [7:0]        e3_admit;
 
   // An enqueue is taken only while the tenant counters can take its
-  // refusals, so the report three cycles later is always taken.
-  assign enq_ready = ready && !e1_valid && !e2_valid && !e3_valid && !none_valid && refused_ready;
+  // refusals three cycles later. Their ready falls only in the cycle after
+  // they take a report, so ready in the last cycle without a report means
+  // ready now and until the report, as no other enqueue is in flight.
+  logic refused_room;
+
+  assign enq_ready = ready && !e1_valid && !e2_valid && !e3_valid && !none_valid && refused_room;
 
   // Both queues of every port are judged and registered before the queue is
   // picked, so neither the compares nor the pick meet the fanout of e1_low.
@@ -106,10 +110,12 @@ module egress_queue (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e1_valid <= 1'b0;
-      e2_valid <= 1'b0;
-      e3_valid <= 1'b0;
+      e1_valid     <= 1'b0;
+      e2_valid     <= 1'b0;
+      e3_valid     <= 1'b0;
+      refused_room <= 1'b0;
     end else begin
+      refused_room <= refused_ready && !refused_valid;
       e1_valid <= enq_valid && enq_ready;
       e2_valid <= e1_valid;
       e3_valid <= e2_valid;

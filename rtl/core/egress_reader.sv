@@ -386,9 +386,13 @@ module egress_reader (
 
   // one copy done waits in a register for the reference counts, and its port moves on;
   // ports are offered in turn, one a cycle, which keeps the grant off the long paths
-  // A copy is done only while the tenant counters can take its drop, so the
-  // drop report a cycle later is always taken.
-  assign done_onehot = (done_valid || !drop_ready) ? '0 : done_scan & done_request_q;
+  // A copy is done only while the tenant counters can take its drop report
+  // in the next cycle. Their ready falls only in the cycle after they take a
+  // report, so ready in the last cycle without a report means ready now, and
+  // that is registered here beside the scan.
+  logic drop_room;
+
+  assign done_onehot = (done_valid || !drop_room) ? '0 : done_scan & done_request_q;
   assign done_take   = done_onehot != '0;
 
   always_ff @(posedge clk) begin
@@ -397,7 +401,9 @@ module egress_reader (
       done_port      <= '0;
       done_valid     <= 1'b0;
       done_request_q <= '0;
+      drop_room      <= 1'b0;
     end else begin
+      drop_room      <= drop_ready && !drop_valid;
       done_request_q <= done_request & ~done_onehot;
       done_scan      <= {done_scan[6:0], done_scan[7]};
       done_port      <= done_port + 3'd1;

@@ -398,19 +398,14 @@ module ingress
   assign pending_head = pending[pending_read[PENDING_BITS-1:0]];
 
   // one completion every other cycle: a grant, then the mux of the granted record
-  // A record is granted only while the tenant counters can take its outcome
-  // in the next cycle. Their ready falls only after they take an outcome, so
-  // it stays high in normal traffic, and it holds the completions during the
-  // counters' clear after a reset.
-  logic request_open, release_open, choosing;
+  logic request_open, release_open, completion_open;
 
-  assign choosing     = |chosen;
   assign request_open = table_ok && !request_held && pending_room;
   assign release_open = !comp_release_valid;
 
   always_comb
     for (int p = 0; p < 8; p++)
-      done_eligible[p] = done_valid[p] && !choosing && tenant_ready[0] &&
+      done_eligible[p] = done_valid[p] && completion_open &&
                          (done_request[p] && table_ok ? request_open :
                           done_cells[p] ? release_open : 1'b1);
 
@@ -419,6 +414,16 @@ module ingress
   ingress_arbiter done_arbiter (
     .clk, .rst, .request(done_eligible), .advance(1'b1), .grant(done_winner)
   );
+
+  // No record is granted in the cycle after a grant, and none while the
+  // tenant counters could not take its outcome in the next cycle. Their ready
+  // falls only in the cycle after they take an outcome and during their clear
+  // after a reset, so ready in the last cycle without an outcome taken then
+  // means ready now. Both terms are registered here, so the counters' ready
+  // and the OR of the grants stay out of the eligibility.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) completion_open <= 1'b0;
+    else     completion_open <= done_winner == '0 && tenant_ready[0] && !tenant_valid[0];
 
   assign pending_fill = pending_write - pending_read;
 
@@ -544,8 +549,7 @@ module ingress
     a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
-  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid) &&
-                     tenant_ready[1];
+  assign b_advance = b_valid && b_room && !b_wait && (b_release ? !dec_release_valid : !enq_valid);
   assign a_load    = pending_any && (flushing || rsp_valid) && (!a_valid || !b_valid);
   assign rsp_pop   = rsp_valid && (a_load || !pending_any || flushing);
 
@@ -564,7 +568,9 @@ module ingress
   // cycle after that. Stage b is refilled only in the cycle after it
   // empties, so the next decision of the port is at least two cycles later,
   // and the count still on its way is the only one that decision_room can
-  // miss.
+  // miss. The tenant counters' ready is taken into the room as well: it
+  // falls only in the cycle after they take an outcome, and stage b is empty
+  // in that cycle, so ready a cycle ago means ready at any decision.
   assign next_port = a_valid && !b_valid ? a_entry.desc.port : b_desc.port;
 
   // The counts are zero but in the cycle after a decision, and their reset
@@ -586,7 +592,8 @@ module ingress
     end else begin
       counted_valid   <= b_advance && (b_table_drop || b_source_drop || b_outside || b_flood && b_release);
       counted_port    <= b_desc.port;
-      b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port);
+      b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port) &&
+                         tenant_ready[1];
     end
 
   always_ff @(posedge clk or posedge rst)

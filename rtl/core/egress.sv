@@ -5,6 +5,7 @@ module egress (
   input  logic [7:0]              tx_ready,
   output logic [7:0]              tx_push,
   output logic [7:0][35:0]        tx_word,
+  output logic [7:0][9:0]         tx_tenant,
   input  logic [7:0]              tx_open,
   input  logic [7:0]              tx_sent,
   input  logic [7:0]              tx_cut,
@@ -52,17 +53,28 @@ module egress (
   output logic [7:0]              rx_stat_ready,
 
   input  logic [7:0]              port_closed,
-  input  logic [7:0]              tx_recall
+  input  logic [7:0]              tx_recall,
+
+  // copies refused at enqueue and copies dropped by the reader, for the tenant counters
+  output logic                    refused_valid,
+  input  logic                    refused_ready,
+  output logic [9:0]              refused_tenant,
+  output logic [2:0]              refused_limit,
+  output logic [2:0]              refused_closed,
+  output logic                    drop_valid,
+  input  logic                    drop_ready,
+  output logic [9:0]              drop_tenant,
+  output logic                    drop_check
 );
 
   logic        ready;
   logic [10:0] free_count;
 
-  // no handshake completes in a cycle of reset, also the first one
-  logic       alloc_valid_raw, enq_ready_raw, release_ready_raw;
+  // no handshake completes in a cycle of reset, also the first one, and the
+  // free list clears alloc_valid asynchronously for that
+  logic       enq_ready_raw, release_ready_raw;
   logic [7:0] tx_push_raw, rx_stat_ready_raw;
 
-  assign alloc_valid   = alloc_valid_raw && !rst;
   assign enq_ready     = enq_ready_raw && !rst;
   assign release_ready = release_ready_raw && !rst;
   assign tx_push       = rst ? '0 : tx_push_raw;
@@ -113,7 +125,7 @@ module egress (
     .clk          (clk),
     .rst          (rst),
     .ready        (ready),
-    .alloc_valid  (alloc_valid_raw),
+    .alloc_valid  (alloc_valid),
     .alloc_cell   (alloc_cell),
     .alloc_take   (alloc_take),
     .link_we      (link_we),
@@ -160,6 +172,11 @@ module egress (
     .port_queue_limit (port_queue_limit),
     .drop_limit       (drop_limit),
     .drop_closed      (drop_closed),
+    .refused_valid    (refused_valid),
+    .refused_ready    (refused_ready),
+    .refused_tenant   (refused_tenant),
+    .refused_limit    (refused_limit),
+    .refused_closed   (refused_closed),
     .none_valid       (none_valid),
     .none_head        (none_head),
     .none_ready       (none_ready),
@@ -225,7 +242,12 @@ module egress (
     .tx_ready       (tx_ready),
     .tx_push        (tx_push_raw),
     .tx_word        (tx_word),
+    .tx_tenant      (tx_tenant),
     .tx_open        (tx_open),
+    .drop_valid     (drop_valid),
+    .drop_ready     (drop_ready),
+    .drop_tenant    (drop_tenant),
+    .drop_check     (drop_check),
     .stat_sent      (),
     .stat_bytes     (),
     .stat_vlan      (stat_vlan),
@@ -294,7 +316,7 @@ module egress (
   end
 
   // registers
-  typedef enum logic [1:0] {REG_IDLE, REG_STATS, REG_WAIT} reg_state_t;
+  typedef enum logic [1:0] {REG_IDLE, REG_ANSWER, REG_WAIT} reg_state_t;
 
   reg_state_t  reg_state;
   logic        reg_take;
@@ -304,6 +326,20 @@ module egress (
   assign addr     = reg_req.addr;
   assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd17;
   assign reg_take = reg_req.valid && reg_state == REG_IDLE;
+
+  // The answer sources in other units are copied here in every cycle, and
+  // a read is answered a cycle after it is taken, so no route from the free
+  // list, the queues or ingress ends in the answer multiplexer. The request
+  // fields stay stable until the answer.
+  logic [7:0]  open_copy;
+  logic [10:0] free_copy;
+  logic [21:0] queue_copy;
+
+  always_ff @(posedge clk) begin
+    open_copy  <= ~port_closed;
+    free_copy  <= free_count;
+    queue_copy <= {queue_cells[addr[2:0]][0], queue_cells[addr[2:0]][1]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -327,23 +363,27 @@ module egress (
             reg_rsp.error    <= 1'b0;
             reg_rsp.rdata    <= '0;
           end else begin
-            reg_rsp.ready <= 1'b1;
-            reg_rsp.error <= 1'b0;
-            reg_rsp.rdata <= '0;
-            case (addr)
-              16'h1100: reg_rsp.rdata <= {24'd0, ~port_closed};
-              16'h1101: reg_rsp.rdata <= 32'(free_count);
-              16'h1102: reg_rsp.rdata <= ecc_single_count;
-              16'h1103: reg_rsp.rdata <= ecc_double_count;
-              16'h1104: begin
-                reg_rsp.rdata <= inject;
-                if (reg_req.write) inject <= reg_req.wdata & 32'h8000_ffff;
-              end
-              16'h1108, 16'h1109, 16'h110a, 16'h110b, 16'h110c, 16'h110d, 16'h110e, 16'h110f:
-                reg_rsp.rdata <= {5'd0, queue_cells[addr[2:0]][0], 5'd0, queue_cells[addr[2:0]][1]};
-              default: reg_rsp.error <= 1'b1;
-            endcase
+            reg_state <= REG_ANSWER;
           end
+        end
+        REG_ANSWER: begin
+          reg_rsp.ready <= 1'b1;
+          reg_rsp.error <= 1'b0;
+          reg_rsp.rdata <= '0;
+          reg_state     <= REG_IDLE;
+          case (addr)
+            16'h1100: reg_rsp.rdata <= {24'd0, open_copy};
+            16'h1101: reg_rsp.rdata <= 32'(free_copy);
+            16'h1102: reg_rsp.rdata <= ecc_single_count;
+            16'h1103: reg_rsp.rdata <= ecc_double_count;
+            16'h1104: begin
+              reg_rsp.rdata <= inject;
+              if (reg_req.write) inject <= reg_req.wdata & 32'h8000_ffff;
+            end
+            16'h1108, 16'h1109, 16'h110a, 16'h110b, 16'h110c, 16'h110d, 16'h110e, 16'h110f:
+              reg_rsp.rdata <= {5'd0, queue_copy[21:11], 5'd0, queue_copy[10:0]};
+            default: reg_rsp.error <= 1'b1;
+          endcase
         end
         REG_WAIT: if (stats_rd_valid) begin
           reg_rsp.ready <= 1'b1;

@@ -39,6 +39,8 @@ module ingress_port
   output logic                   done_valid,
   output logic                   done_request,
   output logic                   done_cells,
+  output logic                   done_buffer_drop,   // a classified frame that found no free cell
+  output logic [10:0]            done_length,        // DA to FCS, from the status word
   input  logic                   done_grant,
   input  logic                   done_table_drop,
   output desc_t                  done_desc,
@@ -121,47 +123,38 @@ module ingress_port
   // receive fifo word
   logic       word_status, word_first;
   logic [1:0] word_bytes_m1;
-  logic       rx_here;
 
   assign word_status   = rx_word[35];
   assign word_first    = rx_word[34];
   assign word_bytes_m1 = rx_word[33:32];
-  assign rx_here       = rx_valid & open_q;
 
+  // pop of the receive fifo
+  // The status bit chooses between two terms of the classifier's flops, and
+  // the FIFO's valid flag and head word meet them in a single gate, which
+  // keeps the loop from the FIFO through the pop back into the FIFO short.
+  logic take_status, take_data;
   logic start_frame, take_word, end_frame, handoff, handoff_last, stray;
 
-  always_comb begin
-    start_frame  = 1'b0;
-    take_word    = 1'b0;
-    end_frame    = 1'b0;
-    handoff      = 1'b0;
-    handoff_last = 1'b0;
-    stray        = 1'b0;
-    if (rx_here) begin
-      if (!busy) begin
-        if (word_status || word_first) start_frame = 1'b1;
-        else                           stray       = 1'b1;
-        end_frame = word_status;
-      end else if (receiving) begin
-        if (word_status) begin
-          if (row_words == 3'd0) begin
-            end_frame = 1'b1;
-          end else if (!slot_valid) begin
-            end_frame    = 1'b1;
-            handoff      = 1'b1;
-            handoff_last = 1'b1;
-          end
-        end else if (row_words != 3'd4) begin
-          take_word = 1'b1;
-        end else if (!slot_valid) begin
-          take_word = 1'b1;
-          handoff   = 1'b1;
-        end
-      end
-    end
-  end
+  assign take_status = open_q && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+  assign take_data   = open_q && (!busy || receiving && (row_words != 3'd4 || !slot_valid));
+  assign rx_pop      = rx_valid && (word_status ? take_status : take_data);
 
-  assign rx_pop = start_frame | take_word | end_frame | stray;
+  // what the word does
+  // Each term is taken from the valid flag, the word and flops alone, not
+  // from the pop, which keeps the enables of the row and the header short.
+  logic rx_here;
+
+  assign rx_here = rx_valid && open_q;
+
+  always_comb begin
+    start_frame  = rx_here && !busy && (word_status || word_first);
+    stray        = rx_here && !busy && !word_status && !word_first;
+    end_frame    = rx_here && word_status && (!busy || receiving && (row_words == 3'd0 || !slot_valid));
+    take_word    = rx_here && !word_status && receiving && (row_words != 3'd4 || !slot_valid);
+    // a full row, or the last part row, moves into a free slot
+    handoff_last = rx_here && word_status && receiving && row_words != 3'd0 && !slot_valid;
+    handoff      = rx_here && receiving && !slot_valid && (word_status ? row_words != 3'd0 : row_words == 3'd4);
+  end
 
   // header of the first row
   logic [127:0] row_flat;
@@ -174,18 +167,21 @@ module ingress_port
   endfunction
 
   // buffer write of the slot
-  logic need_cell, cell_ok, fail;
+  logic need_cell, cell_room, cell_ok, fail;
 
   assign need_cell  = !slot_close && row_index[1:0] == 2'd0;
-  assign cell_ok    = alloc_valid && row_index < 7'(MAX_ROWS);
+  assign cell_room  = row_index < 7'(MAX_ROWS);
+  assign cell_ok    = alloc_valid && cell_room;
   assign fail       = need_cell && !cell_ok;
   // the grant arrives a cycle after the request, and a slot that lost its
   // link in between writes nothing
-  logic wr_active;
+  logic wr_active, cell_take;
 
   assign wr_active  = slot_valid && (slot_close || open_q);
   assign wr_request = wr_active;
-  assign wr_take    = wr_active && need_cell && cell_ok;
+  assign cell_take  = wr_active && need_cell && cell_ok;
+  // alloc_valid is left out of the take, and ingress adds it after the port mux
+  assign wr_take    = wr_active && need_cell && cell_room;
 
   always_comb begin
     wr_buf_we    = wr_active && !slot_close && !fail;
@@ -245,15 +241,19 @@ module ingress_port
   // stable for the completion mux one cycle after its grant
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      done_valid   <= 1'b0;
-      done_request <= 1'b0;
-      done_cells   <= 1'b0;
+      done_valid       <= 1'b0;
+      done_request     <= 1'b0;
+      done_cells       <= 1'b0;
+      done_buffer_drop <= 1'b0;
     end else begin
-      done_valid   <= busy && !receiving && !slot_valid && stat_pending == '0 && !done_grant &&
-                      (class_state == CLASS_IDLE || class_state == CLASS_DONE);
-      done_request <= status_good && accept && !nocell;
-      done_cells   <= head_valid;
+      done_valid       <= busy && !receiving && !slot_valid && stat_pending == '0 && !done_grant &&
+                          (class_state == CLASS_IDLE || class_state == CLASS_DONE);
+      done_request     <= status_good && accept && !nocell;
+      done_cells       <= head_valid;
+      done_buffer_drop <= status_good && accept && nocell;
     end
+
+  assign done_length = status[10:0];
 
   assign done_desc = '{head: head, length: stored_bytes, vid: vid, tenant: tenant, pcp: pcp,
                        has_tag: tag_present, port: port_number};
@@ -269,7 +269,6 @@ module ingress_port
       row_tail_m1   <= '0;
       slot_valid    <= 1'b0;
       slot_close    <= 1'b0;
-      slot_data     <= '0;
       slot_bytes_m1 <= '0;
       slot_last     <= 1'b0;
       busy          <= 1'b0;
@@ -327,7 +326,6 @@ module ingress_port
           if (!discard) begin
             slot_valid    <= 1'b1;
             slot_close    <= 1'b0;
-            slot_data     <= row_flat;
             slot_bytes_m1 <= {row_words[1:0] - 2'd1, row_tail_m1};
             slot_last     <= handoff_last;
           end
@@ -342,7 +340,7 @@ module ingress_port
             end else begin
               row_index <= row_index + 7'd1;
             end
-            if (wr_take) begin
+            if (cell_take) begin
               current_cell <= alloc_cell;
               if (row_index == 7'd0) begin
                 head       <= alloc_cell;
@@ -359,6 +357,12 @@ module ingress_port
 
       if (done_grant) busy <= 1'b0;
     end
+
+  // A free slot follows the row, so that its data take the handed-off row
+  // without an enable from the receive FIFO's flags.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             slot_data <= '0;
+    else if (!slot_valid) slot_data <= row_flat;
 
   // classification
   logic priority_tagged;
@@ -461,6 +465,15 @@ module ingress_port
       if (drops[i] == '1) decision_room = 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // the tenant counters take a classified frame's bytes from its descriptor as well
+  always_ff @(posedge clk)
+    if (done_grant && status_good && accept)
+      assert (status[10:0] == stored_bytes + 11'd4)
+        else $error("ingress_port: port %0d status length %0d, descriptor length %0d", port_number, status[10:0],
+                    stored_bytes);
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -1331,7 +1331,7 @@ class Run:
         self.tenant_reads = {}
         self.tenant_snapshot_count = 0
         self.snapshots = []
-        if "tenant_stats" not in self.meta["checks"]:
+        if "end_idle" not in self.meta["checks"]:
             return
         clears = self.tenant_clears()
         carried = {}

@@ -7,7 +7,6 @@ that tb_top.sv reads and a JSON file of allowances for the checker.
 """
 
 import json
-import os
 import random
 import sys
 from collections import Counter, deque
@@ -62,8 +61,6 @@ TABLE_ECC_SINGLE = 0x500B
 TABLE_ECC_DOUBLE = 0x500C
 TABLE_ECC_INJECT = 0x500D
 FLUSH_STATUS = 0x500F
-
-TENANT_STATS = os.environ.get("TB_TENANT_STATS", "") not in ("", "0")
 
 
 def port_register(port, offset):
@@ -392,8 +389,6 @@ def trace_sync(stimulus):
 
 def read_tenant_stats(stimulus, tenant, kind, clear=False):
     """A snapshot of one tenant's counters: the command, its busy bit polled clear, and the 26 data words."""
-    if not TENANT_STATS:
-        return
     stimulus.write(TENANT_STATS_CMD, command_word(tenant, clear), f"tag=tenant_stats:{kind}")
     stimulus.poll(TENANT_STATS_CMD, 1 << BUSY_BIT, 0, 200)
     for counter in range(COUNTERS):
@@ -1527,11 +1522,9 @@ def step_end(stimulus, args):
         for port in range(8):
             stimulus.read(QUEUE_CELLS + port, f"tag=end_queue:{port}")
         stimulus.meta["checks"].append("end_idle")
-        if TENANT_STATS:
-            for tenant in sorted(stimulus.tenants):
-                read_tenant_stats(stimulus, tenant, "end")
-            stimulus.meta["tenants"] = sorted(stimulus.tenants)
-            stimulus.meta["checks"].append("tenant_stats")
+        for tenant in sorted(stimulus.tenants):
+            read_tenant_stats(stimulus, tenant, "end")
+        stimulus.meta["tenants"] = sorted(stimulus.tenants)
     if args.get("links", "1") == "1":
         stimulus.read(LINK_STATUS, "tag=value:000000ff")
     stimulus.read(ID)

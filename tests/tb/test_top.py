@@ -285,20 +285,38 @@ def test_checker_finds_late_copy(results, tmp_path):
 
 # a cell that never returns to the free list must fail the end-of-case check
 
-def test_end_check_finds_planted_leak(tmp_path):
+def planted_smoke(tmp_path, name, line, replacement, label):
+    """tb_smoke on a copy of the RTL with one line of rtl/NAME replaced."""
     planted = tmp_path / "rtl"
     shutil.copytree(run.ROOT / "rtl", planted)
-    path = planted / "core" / "free_list.sv"
-    line = "else     free_valid <= state == REBUILD || walk_free;"
+    path = planted / name
     text = path.read_text()
     assert text.count(line) == 1
-    # cell 5 carries one of the first frames and is then never written back to the ring
-    path.write_text(text.replace(line, "else     free_valid <= state == REBUILD || walk_free && walk_cell != 11'd5;"))
+    path.write_text(text.replace(line, replacement))
     binary = run.build(rtl=planted)
-    result, problems, directory = run.run_case(run.CASES / "tb_smoke.txt", binary=binary, label="-leak")
+    return run.run_case(run.CASES / "tb_smoke.txt", binary=binary, label=label)
+
+
+def test_end_check_finds_planted_leak(tmp_path):
+    # cell 5 carries one of the first frames and is then never written back to the ring
+    result, problems, directory = planted_smoke(
+        tmp_path, "core/free_list.sv", "else     free_valid <= state == REBUILD || walk_free;",
+        "else     free_valid <= state == REBUILD || walk_free && walk_cell != 11'd5;", "-leak")
     ending = [text for text in problems if "at the end of the case" in text]
     assert ending == ["BUF_FREE reads 1279 at the end of the case, expected 1280"], \
         "\n".join(problems[:20])
+
+
+def test_tenant_check_finds_planted_length(tmp_path):
+    # the decided frames billed without their FCS, as the descriptor length counts them
+    result, problems, directory = planted_smoke(
+        tmp_path, "core/ingress.sv", "assign tenant_event[1].bytes   = b_desc.length + 11'd4;",
+        "assign tenant_event[1].bytes   = b_desc.length;", "-length")
+    short = {int(text.split()[1]) for text in problems if "RX_BYTES reads" in text}
+    assert short == {5, 9, 40}, "\n".join(problems[:20])
+    for owner, values in result.tenant_reads.items():
+        least, _ = result.ledger.bounds({owner})
+        assert values[tenant_model.RX_BYTES] == least[tenant_model.RX_BYTES] - 4 * values[tenant_model.RX_FRAMES]
 
 
 # the full-size table: every decision of the line-rate case replayed, and the flood case

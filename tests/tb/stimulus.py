@@ -205,8 +205,8 @@ class Stimulus:
     def read(self, address, tag=""):
         self.emit(f"r {address:04x}" + (f" {tag}" if tag else ""))
 
-    def poll(self, address, mask, value, limit_us, note=""):
-        self.emit(f"poll {address:04x} {mask:08x} {value:08x} {limit_us}" + (f" {note}" if note else ""))
+    def poll(self, address, mask, value, limit_us):
+        self.emit(f"poll {address:04x} {mask:08x} {value:08x} {limit_us}")
 
     def wait(self, ns):
         self.emit(f"wait {int(ns)}")

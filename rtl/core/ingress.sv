@@ -420,10 +420,11 @@ module ingress
   // falls only in the cycle after they take an outcome and during their clear
   // after a reset, so ready in the last cycle without an outcome taken then
   // means ready now. Both terms are registered here, so the counters' ready
-  // and the OR of the grants stay out of the eligibility.
+  // and the OR of the grants stay out of the eligibility. The arbiter grants
+  // whenever a record is eligible, so the eligibility stands for its grant.
   always_ff @(posedge clk or posedge rst)
     if (rst) completion_open <= 1'b0;
-    else     completion_open <= done_winner == '0 && tenant_ready[0] && !tenant_valid[0];
+    else     completion_open <= done_eligible == '0 && tenant_ready[0] && !tenant_valid[0];
 
   assign pending_fill = pending_write - pending_read;
 

@@ -125,8 +125,8 @@ FAULTS = [
      ["recall"]),
 
     ("completion_not_held", TOP,
-     "done_winner == '0 && tenant_ready[0] && !tenant_valid[0];",
-     "done_winner == '0;",
+     "done_eligible == '0 && tenant_ready[0] && !tenant_valid[0];",
+     "done_eligible == '0;",
      ["tenant_hold"]),
     ("decision_not_held", TOP,
      "counted_port == next_port) &&\n                         tenant_ready[1];",

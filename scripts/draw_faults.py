@@ -25,6 +25,7 @@ GROUPS = {
     "ingress": re.compile(r"^rtl/core/(ingress\w*|vlan_table|port_policy)\.sv$"),
     "toplevel": re.compile(r"^(rtl/top/switch_top|rtl/core/switch_core|rtl/core/core_regs)\.sv$"),
     "storm": re.compile(r"^rtl/core/ingress_storm\.sv$"),
+    "tenant": re.compile(r"^rtl/core/tenant_\w+\.sv$"),
 }
 
 DEFAULT_COUNTS = {"constraints": 2, "flow": 1, "common": 1, "port": 2, "core": 2, "table": 3, "mgmt": 2,
@@ -46,6 +47,7 @@ CHECKS = [
     (r"rtl/core/(buffer|buffer_ram|egress|egress_queue|egress_reader|free_list|stats|stats_ram)\.sv", EGRESS),
     (r"rtl/core/(ingress|ingress_port|ingress_arbiter|ingress_storm|port_policy|vlan_table)\.sv",
      "python3 tests/unit/core_ingress/run.py --no-faults --jobs 1"),
+    (r"rtl/core/tenant_\w+\.sv", "python3 tests/unit/core_tenant/run.py --no-faults --jobs 2"),
     (r"rtl/table/\w+\.sv", "python3 tests/unit/table/run.py --no-faults --jobs 1"),
     (r"rtl/top/switch_top\.sv|rtl/core/(switch_core|core_regs)\.sv", TOP_LEVEL),
     (r"rtl/port/\w+\.sv", "python3 tests/unit/port/run.py"),

@@ -464,9 +464,8 @@ RTL of release 1.1. Three passes were made, one on ordinary operation, one
 on limits, errors, resets and configuration changes, and one on the
 budgets of events, cycles, cells and block RAMs. Each pass read the plan
 against the requirements and the RTL and worked its cases through by
-hand. Nothing was simulated or synthesized for the review. The last column
-names the test or run that the plan asks for, and none of them has been
-written or run at this revision.
+hand. Nothing was simulated or synthesized for the review. Rows T11 to
+T13 were found later, while the unit and its tests were written.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +488,10 @@ written or run at this revision.
      - Every transmit report carries the tenant of its frame. The frame
        FIFO of the port unit holds the tenant, and the sent, cut and
        discard reports return it.
-     - top-level line-rate case with mixed lengths and many tenants; unit
-       case of reports from every port in one cycle
+     - ``tb_tenantline`` (64-byte line rate, one tenant, then 13 tenants
+       round robin with floods, every count exact); unit case ``reports``
+       (reports of all eight ports in one cycle); the port unit testbench
+       checks every report against the tenant of its frame
    * - T2
      - A recall cuts the frame on the wire and discards the next one
        within about 3 core_clk cycles, and the discard report arrives
@@ -503,9 +504,9 @@ written or run at this revision.
        port has a sent and cut register and a discard register, the ports
        are served first, and their spacing of 12 core_clk cycles is
        derived against a round robin of 8.
-     - unit case of a cut and a discard in one cycle on every port;
-       top-level case that moves a VLAN of all ports to another tenant
-       under 64-byte traffic
+     - unit case ``reports`` (a cut and a discard on every port in one
+       cycle, then discards every 12 cycles); ``tb_tenantmove`` (VLAN 10 of
+       all eight ports moved to another tenant under 64-byte floods)
    * - T3
      - A tx_clk reset clears up to 36 copies a port (14-word copies), 288
        in all, which cannot be reported one a cycle within the 2 us and
@@ -515,8 +516,9 @@ written or run at this revision.
      - Cleared reports wait for the unit's ready, port by port. The drain
        bound is derived (8.64 us at a third of the pipeline), and counter
        16 and the transmit identity are stated 10 us after the reset.
-     - top-level tx_clk reset in mid-traffic; unit case with cleared
-       reports held on every port
+     - ``tb_tenantreset`` (tx_clk reset in mid-traffic, then a read);
+       unit case ``reports`` (36 cleared reports a port held by ready); the
+       port unit's read-back assertions
    * - T4
      - A recall in the cycle of a copy's last word counts the copy twice.
        The egress reader counts it in counter 14 from its recall flag, and
@@ -525,8 +527,10 @@ written or run at this revision.
      - medium
      - The reader takes the outcome of a copy from the discard bit
        written with its last word.
-     - egress unit case with the recall in the cycle of the last word;
-       transmit identity in the top-level cases
+     - egress unit case ``recall_last_word`` (counter 14 reads 12 after 12
+       such recalls under the old rule, 0 under the new); the long
+       ``tb_tenantmove`` on the RTL of release 1.1 read transmitted plus
+       egress drops of port 3 as 1,989 for 1,988 copies, and passes now
    * - T5
      - A cut report does not tell a recall cut from a reset cut, so the
        planned split of cuts between a check class and a fault class
@@ -534,7 +538,8 @@ written or run at this revision.
      - low
      - Every cut counts in ``TX_DROP_LOST``, as every cut counts in port
        counter 16.
-     - top-level recall and tx_clk reset cases
+     - ``tb_tenantmove`` and ``tb_tenantreset`` (cut copies in
+       ``TX_DROP_LOST``)
    * - T6
      - A command during the sweep of 1,024 cycles after a core_clk reset,
        answered only once performed, exceeds the 64-cycle limit of the
@@ -542,15 +547,18 @@ written or run at this revision.
      - medium
      - The write is answered at once, and the command stays busy until
        the sweep ends.
-     - unit case of a command in the first cycle after the reset;
-       top-level core_clk reset case
+     - unit case ``reset`` (a command in the first cycle after reset is
+       answered at once, stays busy through the sweep and returns zeros);
+       ``tb_tenantreset`` (the read after the core_clk reset waits on busy
+       and returns zeros)
    * - T7
      - The estimate of 1,500 flip-flops left out the registered read and
        the two older sums of each row bit, four registers a bit in all.
      - low
      - The estimate is restated as about 3,200 flip-flops and 2,300 logic
        cells.
-     - size record of the unit
+     - ``runs/tenant-unit-2026-12-22.md``: 2,926 logic cells and 3,557
+       flip-flops alone, over the restated estimate
    * - T8
      - New hold terms on ``b_advance``, the completion grant,
        ``enq_ready`` and the reader's done handshake would lengthen paths
@@ -559,7 +567,10 @@ written or run at this revision.
      - Every hold comes from a flop of ``tenant_stats`` into the last
        gate, as ``room`` and ``counted`` do in stage B, and ``ingress``,
        ``egress`` and ``switch_core`` are timed alone again.
-     - out-of-context runs of the units
+     - ``runs/tenant-integration-2026-12-22.md``: each hold is a flop of
+       its producer, asserted in simulation; ``ingress`` and ``egress``
+       alone meet 133 MHz, ``switch_core`` alone is slower, on block RAM
+       reads (README, known issues)
    * - T9
      - The plan bounded a transmit FIFO at 34 copies, but the smallest
        copy is 14 words, so a FIFO holds 36.
@@ -572,4 +583,33 @@ written or run at this revision.
      - low
      - ``RX_BYTES`` adds the length of the receive status word, which is
        the descriptor's length plus 4, asserted in simulation.
-     - top-level comparison of ``RX_BYTES`` with the model
+     - the ingress assertion on every classified frame; a planted fault
+       that bills decided frames without their FCS fails ``tb_smoke`` on
+       ``RX_BYTES``
+   * - T11
+     - In an eight-port recall the cut and discard reports of every port
+       wait together, sixteen reports, and the round robin took up to 16
+       cycles to serve a port's second register, while a port's next
+       discard comes 12 cycles after its first. The discard register was
+       overwritten.
+     - high
+     - A port's discards wait in a queue of two; the assertion fires on a
+       third.
+     - unit case ``reports``; planted fault ``second_discard_dropped``
+   * - T12
+     - A receive event that waited when a command arrived was taken before
+       the command and counted in its snapshot, against the rule that an
+       event of the command's own cycle is left out, which the transmit
+       events kept.
+     - medium
+     - The receive choice waits while a command is pending, as the
+       transmit choice does.
+     - unit case ``meet`` (failed before the fix)
+   * - T13
+     - Two recalls of every port within 14 cycles would put 32 reports
+       into the round robin at once.
+     - low
+     - None. A recall while the port's last one is in flight is an error
+       of the port unit, and recalls come from SPI writes at least 5.9 us
+       apart.
+     - the port unit's assertion on a recall while one is in flight

@@ -2071,12 +2071,15 @@ completion is never starved. Eight ports at line rate give 8 events in
 Transmit sources
 ~~~~~~~~~~~~~~~~
 
-Each port has a register for its sent and cut reports and one for its
-discard reports, with the tenant that came with the report. These
-registers cannot hold a report back, so they are served first, in a round
-robin over the eight ports. Where both registers of a port hold a report,
-the discard register is served first. The cleared reports come next, in a
-round robin over the ports, and then the enqueue and the reader.
+Each port has a register for its sent and cut reports and a queue of two
+for its discard reports, each with the tenant that came with the report.
+These cannot hold a report back, so they are served first, in a round
+robin over the eight ports. Where a port holds both kinds, the older report
+is served first, and a discard that moves up in the queue goes before the
+sent or cut report. The cleared reports come next, in a round robin over
+the ports, and then the enqueue and the reader. The transmit choice is
+registered a cycle ahead of its grant, and a port just granted is left out
+of the next choice.
 
 .. list-table:: Transmit grant order
    :header-rows: 1
@@ -2107,18 +2110,19 @@ most one grant in 12 cycles, except where a recall cuts the frame on the
 wire and discards the frame behind it within about 3 cycles. Eight ports
 use at most 8 / 12 = 0.67 of the pipeline, which leaves at least a third to
 the cleared reports, the enqueue and the reader. The round robin comes back
-to a port within 8 grants, 9 cycles when a command takes one, so a discard
-is served before the next discard of its port 12 cycles later, and a sent
-or cut report alone before the next one 13.6 cycles later. A cut that meets
-the discards of a recall waits while they take the port's turns. They are
-at least 12 cycles apart and the turns at most 9, so at most four discards
-go ahead of the cut, which is served within 45 cycles. The next sent or cut
-report of that port needs the gap and a whole frame on the wire, 84 tx_clk
-cycles (67.2 core_clk cycles), unless a second recall or a reset cuts that
-frame early, and either of those is a register write at least one SPI
-transfer later. The unit asserts in simulation that no report register is
-overwritten before it is taken and that a sent and a cut report of one port
-never come in one cycle.
+to a port within 8 grants when every port waits. In an eight-port recall
+each port holds a cut and a discard, sixteen reports, which take up to 16
+cycles, longer than the 12 cycles to a port's next discard, so a port's
+discards wait in a queue of two. The backlog of 16 drains at the third of
+the pipeline that eight ports at one grant in 12 cycles leave free, and no
+queue holds more than two. A sent or cut report alone is served before the
+next one 13.6 cycles later. The next sent or cut report after a cut needs
+the gap and a whole frame on the wire, 84 tx_clk cycles (67.2 core_clk
+cycles), unless a second recall or a reset cuts that frame early, and
+either of those is a register write at least one SPI transfer later. The
+unit asserts in simulation that no sent or cut register is overwritten
+before it is taken, that no third discard arrives while two wait, and that
+a sent and a cut report of one port never come in one cycle.
 
 A tx_clk reset clears at most 36 copies a port, 288 in all, whose reports
 then take at least a third of the pipeline, so they drain within 864

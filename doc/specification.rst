@@ -994,7 +994,10 @@ copies, and one reset clears at most 288 on the eight ports. Their
 reports get at least a third of the transmit pipeline, so they are counted
 within 864 cycles (8.64 us), and within 2.9 us when no other event takes
 the pipeline. Port counter 16 takes the same reports, so it holds every
-cleared frame by the same bound.
+cleared frame by the same bound. A port's transmit FIFO takes no new frame
+until the port's cleared frames have been reported, so a port restarts
+after a tx_clk reset up to 36 report grants later than it did in release
+1.1.
 
 Errors
 ------

@@ -2073,13 +2073,17 @@ Transmit sources
 
 Each port has a register for its sent and cut reports and a queue of two
 for its discard reports, each with the tenant that came with the report.
-These cannot hold a report back, so they are served first, in a round
-robin over the eight ports. Where a port holds both kinds, the older report
-is served first, and a discard that moves up in the queue goes before the
-sent or cut report. The cleared reports come next, in a round robin over
-the ports, and then the enqueue and the reader. The transmit choice is
-registered a cycle ahead of its grant, and a port just granted is left out
-of the next choice.
+These cannot hold a report back, so they are served first. The ports are
+offered two at a time, p and p + 4, in a scan of four steps that moves with
+every choice and stands still while a command holds the choice. Where both
+ports of a pair wait, the one that lost the last tie goes first. Where a
+port holds both kinds, the older report is served first, and a discard that
+moves up in the queue goes before the sent or cut report. The cleared
+reports of the offered pair come next, and then the enqueue and the reader.
+The transmit choice is registered a cycle ahead of its grant, and a port
+just granted is left out of the next choice. An arbiter over all eight
+ports put eight gates and the width of the core into the loop from one
+grant to the next, and missed core_clk on the full device.
 
 .. list-table:: Transmit grant order
    :header-rows: 1
@@ -2094,10 +2098,10 @@ of the next choice.
      - sweep after a core reset
      -
    * - 3
-     - sent, cut and discard registers, round robin over the ports
+     - sent, cut and discard registers of the offered pair of ports
      - nothing
    * - 4
-     - cleared reports, round robin over the ports
+     - cleared reports of the offered pair
      - ``cleared_ready``
    * - 5
      - enqueue and reader
@@ -2109,9 +2113,10 @@ MAC sends or discards one frame at a time. A port therefore asks for at
 most one grant in 12 cycles, except where a recall cuts the frame on the
 wire and discards the frame behind it within about 3 cycles. Eight ports
 use at most 8 / 12 = 0.67 of the pipeline, which leaves at least a third to
-the cleared reports, the enqueue and the reader. The round robin comes back
-to a port within 8 grants when every port waits. In an eight-port recall
-each port holds a cut and a discard, sixteen reports, which take up to 16
+the cleared reports, the enqueue and the reader. The scan offers a port
+every 4 choices and gives it the grant at least every 8, and a port with a
+report of each kind has both taken within 12. In an eight-port recall each
+port holds a cut and a discard, sixteen reports, which take up to 16
 cycles, longer than the 12 cycles to a port's next discard, so a port's
 discards wait in a queue of two. The backlog of 16 drains at the third of
 the pipeline that eight ports at one grant in 12 cycles leave free, and no

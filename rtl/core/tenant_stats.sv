@@ -6,9 +6,7 @@ module tenant_stats
   parameter int COPY_BITS  = 43
 ) (
   input  logic                        clk,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic                        rst,            // also the asynchronous reset of the arbiters
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic                        rst,
   output logic                        ready,
 
   input  logic [1:0]                  rx_valid,
@@ -162,7 +160,9 @@ module tenant_stats
   logic [2:0]                  enq_held_queue, enq_held_lost;
   logic                        reader_held_check;
 
-  assign cleared_ready = rst ? '0 : cleared_ready_q;
+  // The port units' core ends are in reset with the unit, so this ready needs
+  // no reset gate, and the reset tree stays out of their cleared counts.
+  assign cleared_ready = cleared_ready_q;
   assign enq_ready     = enq_ready_q && !rst;
   assign reader_ready  = reader_ready_q && !rst;
 
@@ -201,30 +201,54 @@ module tenant_stats
   logic                   snapshot_load;
 
   // The transmit choice is registered a cycle ahead of the grant, so the
-  // arbiters and the data multiplexer each have a cycle. A register stays full
+  // choice and the data multiplexer each have a cycle. A register stays full
   // until its grant, so its data are still there when the choice is used, and
   // the choice leaves out what is being granted in its own cycle.
-  logic [7:0] report_request, cleared_request, report_pick, cleared_pick;
-  logic [7:0] next_sent, next_discard, next_cleared;
+  // The ports are offered in turn, two a cycle (p and p + 4), much as the
+  // reader offers its done copies: a round robin over eight spread ports put
+  // eight gates and the width of the die into the loop from a take back to
+  // the next one. A pair is offered every 4 choices and the port that lost
+  // the last tie wins the next, so a port is served within 8 choices, and a
+  // port with a report of each kind within 12, inside the 12 cycles between
+  // its discards and the 14 between its sent or cut reports.
+  logic [7:0] report_request, cleared_request, report_here, cleared_here, offered;
+  logic [7:0] next_sent, next_discard, next_cleared, report_pick, cleared_pick;
+  logic [3:0] scan, high_first;
   logic       report_any, cleared_any, next_enq, next_reader, next_command;
   logic       reader_turn, open, choose;
 
   assign open   = ready && !sweeping;
   assign choose = open && !(command_pending && !take_command);
 
+  assign offered         = {scan, scan};
   assign report_request  = (sent_wait | discard_wait) & ~(take_sent | take_discard);
   assign cleared_request = cleared_wait & ~take_cleared;
-  assign report_any      = |report_request;
-  assign cleared_any     = |cleared_request;
+  assign report_here     = offered & report_request;
+  assign cleared_here    = offered & cleared_request;
+  assign report_any      = |report_here;
+  assign cleared_any     = |cleared_here;
 
-  ingress_arbiter report_arbiter (
-    .clk, .rst, .request(report_request), .advance(choose && report_any), .grant(report_pick)
-  );
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      report_pick[i]      = report_here[i] && !(report_here[i + 4] && high_first[i]);
+      report_pick[i + 4]  = report_here[i + 4] && !report_pick[i];
+      cleared_pick[i]     = cleared_here[i] && !(cleared_here[i + 4] && high_first[i]);
+      cleared_pick[i + 4] = cleared_here[i + 4] && !cleared_pick[i];
+    end
 
-  ingress_arbiter cleared_arbiter (
-    .clk, .rst, .request(cleared_request), .advance(choose && !report_any && cleared_any),
-    .grant(cleared_pick)
-  );
+  // the scan waits while a command holds the choice, so no pair loses its turn
+  always_ff @(posedge clk)
+    if (rst) begin
+      scan       <= 4'b1;
+      high_first <= '0;
+    end else if (choose) begin
+      scan <= {scan[2:0], scan[3]};
+      for (int i = 0; i < 4; i++)
+        if (report_here[i] && report_here[i + 4])
+          high_first[i] <= report_any && report_pick[i];
+        else if (cleared_here[i] && cleared_here[i + 4] && !report_any)
+          high_first[i] <= cleared_pick[i];
+    end
 
   // a pending command keeps both choices idle until both rows have taken it
   assign next_command = open && command_pending && !take_command;

@@ -443,6 +443,10 @@ module port_unit #(
   logic [TENANT_BITS-1:0] written_tenants [1 << RING_BITS];
   logic [RING_BITS-1:0]   ring_write, clear_index;
 
+  // The count stands still while cleared frames are read back, so the next
+  // one to read is taken from flops and not from this cycle's count.
+  assign clear_index = ring_write - frames_cleared[RING_BITS-1:0];
+
   always_ff @(posedge core_clk)
     if (frame_written) written_tenants[ring_write] <= written_tenant;
 
@@ -459,14 +463,12 @@ module port_unit #(
       frames_cleared     <= '0;
       clear_offer        <= 1'b0;
       ring_write         <= '0;
-      clear_index        <= '0;
     end else begin
       frame_written   <= frame_push && frame_ready && !word_held[35];
       write_open_seen <= frame_open;
       frames_cleared  <= cleared_next;
       clear_offer     <= cleared_left != '0 && !report_now;
       ring_write      <= ring_write + RING_BITS'(frame_written);
-      clear_index     <= ring_write - cleared_next[RING_BITS-1:0];
       if (reopened)
         frames_outstanding <= '0;
       else

@@ -310,19 +310,23 @@ the end of this section.
    * - ``core_clk``
      - ``tx_clk``
      - transmit FIFO words, count of complete frames
-     - dual-clock FIFO 512 x 36, gray pointers and gray count
+     - dual-clock FIFO 512 x 36, gray pointers and gray count; the frame
+       FIFO (64 x 11 in distributed RAM) holds each frame's discard bit
+       and tenant
      - 8 ns
    * - ``tx_clk``
      - ``core_clk``
-     - frames sent or cut by the transmit MAC, with their byte count
-     - toggle, two-flop synchronizer, word held stable from one frame end
-       to the next
+     - frames sent or cut by the transmit MAC, with their byte count and
+       tenant
+     - toggle, two-flop synchronizer, word of 23 bits held stable from one
+       frame end to the next
      - 8 ns
    * - ``tx_clk``
      - ``core_clk``
-     - frames that a recall discarded from the transmit FIFO
-     - toggle, two-flop synchronizer, discards at least 15 ``tx_clk``
-       cycles apart
+     - frames that a recall discarded from the transmit FIFO, with their
+       tenant
+     - toggle, two-flop synchronizer, tenant of 10 bits held stable,
+       discards at least 15 ``tx_clk`` cycles apart
      - 8 ns
    * - ``core_clk``
      - ``tx_clk``

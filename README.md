@@ -6,14 +6,15 @@ ports at 2.5 V feed one shared 80 KiB buffer. Forwarding is by VLAN and by
 a MAC table of 16,384 entries in four banks, shared by 1,024 tenants, each
 with its own learn quota and hash salt. Each port limits the broadcast and
 multicast frames and the unknown-unicast frames that it floods, with a
-token bucket for each. A microcontroller configures the switch over SPI
-and reaches the PHYs over MDIO.
+token bucket for each. The traffic of each tenant is counted on receive
+and on transmit, with its drops by cause, for billing. A microcontroller
+configures the switch over SPI and reaches the PHYs over MDIO.
 
 ## Documents
 
 | Manual | Contents |
 |---|---|
-| `doc/specification.rst` | forwarding, flood limits, table operations, errors, resets, sizes and margins |
+| `doc/specification.rst` | forwarding, flood limits, tenant counters, table operations, errors, resets, sizes and margins |
 | `doc/interface.rst` | pins, SPI transfer, register map, outcome of requests that meet |
 | `doc/microarchitecture.rst` | units and their boundaries, FIFO words, table pipeline, hash, codes |
 | `doc/pins.rst` | pin and bank plan |
@@ -69,20 +70,36 @@ Full-size runs are make targets outside CI:
 
 `build/` holds every result and is not committed.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit ce3bf46. It adds the per-port flood limits
-(specification, section Flood limits; registers `PORT_STORM_GROUP` and
-`PORT_STORM_UNKNOWN`; counter 17), the core_clk headroom work, the count
-of frames that a tx_clk reset clears from a transmit FIFO, exact counters
-11 and 12 on recalled ports, `make prerequisites`, and a retimed transmit
-side of the port units. `make full` ran once on a fresh clone of it with
-an empty `build/` (`runs/full-2026-12-21-ce3bf46.md`), and the routes of
-its four seeds are in `runs/pnr-2026-12-21-ce3bf46.md`. The pins, PLL
-settings, clock targets and every line of `constraints/switch.lpf` are
-those of release 1.0. Later commits change only documents and run records.
+Release 1.2 is commit 9f26cc7. It adds the traffic counters of each of
+the 1,024 tenants (specification, section Tenant counters): received
+frames and bytes, frames forwarded and the copies they made, receive drops
+by flood limit, lack of buffer, table and filtering, and sent frames and
+bytes with transmit drops by queue limit, check at dequeue and loss after
+the send decision, with the identities between them. They are read over
+SPI through a snapshot of one tenant, with or without a clear:
 
-Release 1.0 is commit 65448eb (`runs/full-2026-12-21-65448eb.md`).
+| Address | Register | Access |
+|---|---|---|
+| 0x2100 | `TENANT_STATS_CMD`: 9:0 tenant, 16 clear, 31 busy | RW |
+| 0x2120 + 2n | `TENANT_STATS_LO` of counter n (n = 0 to 12) | RO |
+| 0x2121 + 2n | `TENANT_STATS_HI` of counter n | RO |
+
+The release also carries the cuts of the release 1.1 review: the worst
+core_clk paths of its routes, the growth of the classifiers for the flood
+limits measured again and cut (`runs/storm-growth-2026-12-22.md`), and
+a recall in the cycle of a copy's last word no longer counted twice in
+counter 14 (review row T4). `make full` ran once on a fresh clone of it
+with an empty `build/` (`runs/full-2026-12-22-9f26cc7.md`), and the routes
+of its four seeds are in `runs/pnr-2026-12-22-9f26cc7.md`. The pins, PLL
+settings, clock targets, the floorplan script and every line of
+`constraints/switch.lpf` are those of release 1.1 (`git diff ce3bf46 --
+constraints` is empty). Later commits change only documents and run
+records.
+
+Release 1.1 is commit ce3bf46 (`runs/full-2026-12-21-ce3bf46.md`), and
+release 1.0 is 65448eb (`runs/full-2026-12-21-65448eb.md`).
 
 ## Status
 
@@ -92,54 +109,59 @@ the placement.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`bash .ci/run`) | 500 passed, 0 failed in 10 min 50 s, the machine otherwise idle after its first minute | clean clone of ce3bf46, the release |
-| Reference model tests | 265 pass, 75 of them for the flood limits | `tests/model`, ce3bf46 |
+| CI (`bash .ci/run`) | 544 passed, 0 failed in 18 min 45 s, with `make full` running beside it on the same machine | clean clone of 9f26cc7, the release |
+| Reference model tests | 288 pass, 75 of them for the flood limits and 23 for the tenant counters | `tests/model`, 9f26cc7 |
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
-| Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
+| Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught; not run again for release 1.2, whose table is unchanged | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
 | Pin plan against the device database | passes; fails on each of 15 bad LPFs | `tests/pins` |
-| Top-level testbench, short cases | 17 cases and the checker's fault tests, 65 tests, pass at 4,096 sets; the model agrees with every table decision and every flood-limit decision | CI on ce3bf46 |
-| Top-level testbench, long cases | 17 of 17 pass at 4,096 sets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,095 frames/s (99.99 to 100% of line time); 176,020 frames, none lost | `tb_linerate` long, ce3bf46 |
-| Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, ce3bf46 |
-| Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, no frame lost before its judge (counters 5 and 7 zero), every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, ce3bf46 |
-| Flood limits, mixed traffic, rewrites and resets | `tb_storm`, `tb_stormwrite`, `tb_stormreset` long: 34,614 judges, 20,363 drops, 544 limit writes, every judge replayed through the model, no known unicast lost outside the reset windows | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
+| Top-level testbench, short cases | 21 cases and the checker's fault tests, 84 tests, pass at 4,096 sets; the model agrees with every table decision, every flood-limit decision and every snapshot of the tenant counters, and both identities hold | CI on 9f26cc7 |
+| Top-level testbench, long cases | 21 of 21 pass at 4,096 sets | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,094 frames/s (99.99 to 100% of line time); 176,020 frames, none lost | `tb_linerate` long, 9f26cc7 |
+| Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, 9f26cc7 |
+| Tenant counters at line rate | 64-byte frames on all eight ports, 160,208 frames, first of one tenant, then of 13 tenants round robin with floods: every counter of every tenant exact against the model, both identities held, every port received at 99.99 to 100% and sent at 99.98 to 100% of line time | `tb_tenantline` long, 9f26cc7 |
+| Tenant counters, read-and-clear, moves and resets | `tb_tenantclear` long: 48 read-and-clears in mid-traffic, each tenant's reads add up to the model's total; `tb_tenantmove` long: VLAN 10 of all eight ports moved to another tenant under 64-byte floods, copies recalled on every port; `tb_tenantreset` long: core_clk, receive, transmit and table resets in mid-traffic, each followed by a snapshot as soon as SPI allows | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, 9f26cc7 |
+| Flood limits, mixed traffic, rewrites and resets | `tb_storm`, `tb_stormwrite`, `tb_stormreset` long: 34,615 judges, 20,379 drops, 544 limit writes, every judge replayed through the model | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
 | Growth of the classifiers for the flood limits, tenth of 2,704 logic cells and 4,296 FF | `ingress` alone +176 logic cells and +230 FF, `switch_core` +121; whole design +296 and +235 FF against a base with the same port units (over by 26) | 71dcbce to f6978c5, `runs/storm-growth-2026-12-22.md` |
-| Line coverage of the top-level testbench | 97.4% of RTL lines (floor 90%); `ingress_storm` 100% | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Four-state run (Icarus) | no unknown control value after the resets | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Planted faults | whole table of 23 rows: 21 caught (F022 and F023 in the flood limiter), 2 shown equivalent and not run | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Full-size route, release seed 1 | receive clocks 139.3 to 193.9 MHz, tx_clk 144.9, core_clk 110.6, table_clk 109.1, mgmt_clk 169.9 | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
-| Full-size route, four seeds | every clock met on all four seeds; core_clk 101.3 to 110.6 MHz, tx_clk 144.9 to 153.7, lowest receive clock 127.0 (seed 4) | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
-| Crossings and hold, seeds 1 to 4 | on each, 1,155 crossing endpoints within bounds and no hold violation in 68,402 paths | ce3bf46, `runs/pnr-2026-12-21-ce3bf46.md` |
-| Golden image route, seed 1 | every clock met (core_clk 104.0, tx_clk 134.5) | ce3bf46, `runs/full-2026-12-21-ce3bf46.md` |
-| Full-size routes of the headroom work | core_clk met on every seed of 8c58ebd and 342cd37 (104.1 MHz or more); one receive or transmit clock missed on seed 3 of each, before the transmit retiming | `runs/pnr-2026-12-21-headroom.md` |
-| `switch_core` alone, 133 MHz target | 124.6 to 126.1 MHz on seeds 1 to 4 after the headroom work (d8cc776), 116.4 MHz on seed 1 with the flood limits (e739e89); 94.7 MHz at release 1.0 | `runs/core-ooc-2026-12-21.md`, `runs/storm-size-2026-12-21.md` |
+| Line coverage of the top-level testbench | 97.5% of RTL lines (floor 90%); `tenant_stats` 97.3%, `tenant_row` 90.5% | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Four-state run (Icarus) | no unknown control value after the resets | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Planted faults | whole table of 24 rows: 22 caught (F024 in the tenant counter unit), 2 shown equivalent and not run | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| Full-size route, release seed 1 | receive clocks 147.3 to 176.3 MHz, tx_clk 138.5, core_clk 111.0, table_clk 104.1, mgmt_clk 176.7 | 9f26cc7, `runs/pnr-2026-12-22-9f26cc7.md` |
+@@SEEDS@@
+| Full-size routes of the core_clk path work | every clock met on all four seeds of 248f928 (core_clk 109.3 to 118.0 MHz), with crossings and hold passing on each | `runs/pnr-2026-12-22-core-paths.md` |
+| `switch_core` alone, 133 MHz target | 127.68 and 129.18 MHz on seeds 1 and 2 after the path work (23e68b1); 122.67 and 121.64 with the tenant counters (de3ce86); 124.6 to 126.1 at release 1.1's headroom work | `runs/pnr-2026-12-22-core-paths.md`, `runs/tenant-integration-2026-12-22.md` |
+| `tenant_stats` alone, 133 MHz target | 158.48 and 160.72 MHz on seeds 1 and 2, 2,313 LUT4, 284 CCU2C, 3,621 FF, 31 block RAMs, 2,943 logic cells | 9f26cc7, `runs/tenant-unit-2026-12-22.md` |
 | `ingress_storm` alone, 133 MHz target | 189.9 MHz, 122 logic cells, 169 FF, 2 block RAMs | e1bc52a, `runs/storm-size-2026-12-21.md` |
 | MAC table alone, 107 MHz target | 113.0 MHz | 65448eb, `runs/table-ooc-2026-12-21.md` |
-| Utilization | 28,248 LUT4, 2,807 CCU2C, 29,386 FF, 139 DPR16X4, 156 of 208 block RAMs, 2 PLLs, 121 I/O | Yosys on ce3bf46 |
+| Utilization | 31,436 LUT4, 3,103 CCU2C, 34,529 FF, 299 DPR16X4, 187 of 208 block RAMs, 2 PLLs, 121 I/O; 41,729 logic cells after packing | Yosys and nextpnr on 9f26cc7 |
 
 The estimate in the requirements was 46,200 LUTs and 148 block RAMs. The
-design uses fewer LUTs and eight block RAMs more (the tenant word of the
+design uses fewer LUTs and 39 block RAMs more (the tenant word of the
 table takes five, the egress descriptor store and reference counts five
-that the estimate did not hold, and the flood limiter two); neither
-figure is a target.
+that the estimate did not hold, the flood limiter two and the tenant
+counters 31, which came after the estimate); neither figure is a target.
 
 ## Known issues
 
 Every missed target, failing or missing test, unbuilt part and known
 weakness, with its reason.
 
-1. **`switch_core` alone misses its out-of-context target.** It reaches
-   124.6 to 126.1 MHz on four seeds after the headroom work and 116.4 MHz
-   on seed 1 with the flood limits (115.6 MHz on f6978c5), against 133
-   MHz, the third of headroom that a unit should bring to the full device.
-   The remaining paths, 7.9 to 8.9 ns with about 6 ns of routing each, are
-   the classifier's receive-word handoff into the enables of its 128-bit
-   row (the slot takes its own flag as enable since 7ee3538), the
-   completion multiplexer, the egress admission and the free list's valid
-   flag routed across the unit (`runs/core-ooc-2026-12-21.md`,
-   `runs/storm-size-2026-12-21.md`). On the full device core_clk is met on
-   every seed of the release, at the figures of its route record.
+1. **`switch_core` alone misses its out-of-context target.** Three rounds
+   of work raised it from 94.7 MHz (release 1.0) to 124.6 to 126.1 MHz
+   (headroom work, d8cc776) and, after the flood limits had taken it to
+   116.4, to 127.68 and 129.18 MHz on seeds 1 and 2 (the path work of
+   23e68b1, `runs/pnr-2026-12-22-core-paths.md`), against 133 MHz. The
+   tenant counters take it to 122.67 and 121.64 MHz (de3ce86,
+   `runs/tenant-integration-2026-12-22.md`), so the unit lowers the figure
+   that it should have kept. The worst paths are block RAM reads routed
+   across the unit: the VLAN table into `lookup_data` and the egress
+   reader, and a tenant row into its register. A fabric register behind
+   each row's block RAM (branch work recorded in
+   `runs/tenant-unit-2026-12-22.md`) made the unit alone faster but
+   `switch_core` slower (114.72 and 118.44 MHz) with 1,165 more flops, and
+   was not kept. The full device closes at the figures of the route
+   record of release 1.2.
 2. **I/O timing is budgeted on paper.** nextpnr times no I/O, and the
    simulation model of the input delay cell adds no delay. The RGMII,
    SPI and MDIO budgets in the I/O timing manual rest on data sheet figures
@@ -172,11 +194,14 @@ weakness, with its reason.
    up to 5,100 bytes or 41 us of traffic at line rate, as the
    specification states.
 8. **Frames cleared by a transmit FIFO reset are counted after it.** A
-   tx_clk reset adds the frames it cleared to counter 16 only once the FIFO
-   reopens, within 2 us. The count is exact only because every tx_clk
-   reset lasts at least 1.28 us, and the last report of a frame taken before
-   it arrives within about 0.2 us. Frames cleared by a core_clk reset are
-   not counted, because that reset clears the counters.
+   tx_clk reset adds the frames it cleared to counter 16 and to
+   `TX_DROP_LOST` of their tenants only once the FIFO reopens, one report
+   at a time as the tenant counters take them, within 10 us by the
+   arithmetic of the specification. The port takes no new frame until its
+   cleared frames are reported. The count is exact only because every
+   tx_clk reset lasts at least 1.28 us, and the last report of a frame
+   taken before it arrives within about 0.2 us. Frames cleared by a
+   core_clk reset are not counted, because that reset clears the counters.
 9. **A discarded transmit frame longer than 16 words** delays the next
    frame on the wire by the extra words.
 10. **Learns wait during a flush.** The learns of the tenant or port under
@@ -224,3 +249,30 @@ weakness, with its reason.
     place the RGMII delay and DDR cells out of context. The transmit-side
     retiming was timed out of context with plain flops in place of the pin
     cells, and on the full device by the release routes.
+22. **A read of a flood-limit register can answer late.** The limit unit
+    takes register accesses only from phase 64 of its 800-cycle tick, so a
+    read that arrives in about the first eight cycles of a tick is answered
+    after the 760 ns that the SPI turnaround leaves, by the arithmetic of
+    review row F18, and returns zero with status bit 4. No test reads a
+    limit register at that phase. Writes have 1.28 us and are not affected.
+23. **The top-level checks of the tenant counters have gaps.** No case runs
+    out of buffer cells, so `DROP_BUFFER` is checked exactly only in the
+    unit testbench. For copies that a recall drops, the top-level checker
+    holds only the total of `TX_DROP_CHECK` and `TX_DROP_LOST` exact, not
+    their split. Inside a reset window a count is checked against a range,
+    hundreds of frames wide. The time windows of those ranges (a receive
+    outcome within 6 us of the last byte, a copy's report within 1 us, a
+    snapshot 0.5 us before to 2 us after its write) are the testbench's
+    own figures. A command in the first cycle after a reset cannot be
+    placed through SPI and is tested in the unit testbench only.
+24. **The report service of the tenant counters rests on arithmetic.** A
+    port's sent or cut report and its two discards are served within the
+    spacing of its reports by the bounds of the microarchitecture manual,
+    section Transmit sources, and the unit asserts that none is
+    overwritten, in simulation only. A port that reported faster than the
+    transmit MAC can would lose a report without a sign in the hardware.
+25. **The tenant counters are large.** The unit takes 31 block RAMs (187 of
+    208 in all) and about 2,900 logic cells and 3,600 flip-flops alone, and
+    the whole design grew by about 5,000 logic cells with the tenant carried
+    through the port units, against an estimate of 2,300. Neither figure
+    is a target.

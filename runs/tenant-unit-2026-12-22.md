@@ -114,3 +114,46 @@ core_clk cycles between two sent or cut reports of a port, but with less
 than a cycle to spare. A port's second register waits for a second pass of
 the round robin, so it is not served within 8 cycles. The overwrite
 assertion is the check for this case.
+
+## Changes after this record
+
+The margin above was closed in the unit itself. A port's discards now wait
+in a queue of two (f2aa93b), because sixteen reports of an eight-port
+recall can take 16 cycles against the 12 cycles between a port's
+discards. The unit testbench from the plan then found a receive event of
+the command's own cycle counted in the snapshot (case `meet`), fixed in
+8ebf644.
+
+On the full device the first integration (1926c58) missed core_clk on
+seeds 1 and 4 (98.15 and 84.82 MHz). Seed 4's worst path was this unit's
+round robin over the eight ports' report registers, from a take through
+eight gates and 11.8 ns spread over the width of the core back into the
+arbiter's pointer. 9f26cc7 offers the ports two at a time (p and p + 4) in
+a scan that moves with every choice and stands still while a command holds
+the choice. A pair comes every 4 choices and the port that lost the last
+tie wins the next. A scan of one port a cycle was tried first and failed
+the unit cases `clear` and `wrap`: a visit lost to a command let a third
+discard arrive, and a port holding a report of each kind waited 16 cycles
+against the 14 between its sent reports. The scan of pairs passes every
+case.
+
+A fabric register behind each row's block RAM, with a fourth forwarded sum,
+was tried on a branch (5c3a47b) against the block RAM read that limited
+`switch_core` alone on seed 2. It raised the unit alone from 152.02 to
+166.81 MHz on seed 1 but lowered `switch_core` alone from 122.67 to 114.72
+MHz on seed 1 and from 121.64 to 118.44 on seed 2, with 1,165 more flops,
+because the worst paths there lie outside the unit (the VLAN table's read
+into the egress reader and the register request into the port policy). It
+was not kept.
+
+The unit of the release, `make ooc UNIT=tenant_stats FREQ=133` on a clean
+export of 9f26cc7:
+
+| Seed | Fmax (MHz) | LUT4 | CCU2C | FF | DP16KD | Logic cells |
+|---|---|---|---|---|---|---|
+| 1 | 158.48 | 2,313 | 284 | 3,621 | 31 | 2,943 |
+| 2 | 160.72 | 2,313 | 284 | 3,621 | 31 | 2,943 |
+
+```
+seed 1: u_tx_row.mem DOB16 -> u_tx_row.a_row, 4.26 ns logic (the block RAM's clock to output), 2.05 ns routing
+```

@@ -128,7 +128,10 @@ the placement.
 | Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
 | Planted faults | whole table of 24 rows: 22 caught (F024 in the tenant counter unit), 2 shown equivalent and not run | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
 | Full-size route, release seed 1 | receive clocks 147.3 to 176.3 MHz, tx_clk 138.5, core_clk 111.0, table_clk 104.1, mgmt_clk 176.7 | 9f26cc7, `runs/pnr-2026-12-22-9f26cc7.md` |
-@@SEEDS@@
+| Full-size route, four seeds | every clock met on all four seeds; core_clk 111.0 to 117.9 MHz, tx_clk 134.4 to 155.5, lowest receive clock 140.4 (seed 2) | 9f26cc7, `runs/pnr-2026-12-22-9f26cc7.md` |
+| Crossings and hold, seeds 1 to 4 | on each, 1,395 crossing endpoints within bounds and no hold violation in 82,446 paths | 9f26cc7, `runs/pnr-2026-12-22-9f26cc7.md` |
+| Golden image route, seed 1 | every clock met (core_clk 112.3, tx_clk 136.4) | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
+| First integration of the tenant counters | core_clk missed on seeds 1 and 4 (98.15 and 84.82 MHz), fixed at its three causes in 9f26cc7 | 1926c58, `runs/pnr-2026-12-22-9f26cc7.md` |
 | Full-size routes of the core_clk path work | every clock met on all four seeds of 248f928 (core_clk 109.3 to 118.0 MHz), with crossings and hold passing on each | `runs/pnr-2026-12-22-core-paths.md` |
 | `switch_core` alone, 133 MHz target | 127.68 and 129.18 MHz on seeds 1 and 2 after the path work (23e68b1); 122.67 and 121.64 with the tenant counters (de3ce86); 124.6 to 126.1 at release 1.1's headroom work | `runs/pnr-2026-12-22-core-paths.md`, `runs/tenant-integration-2026-12-22.md` |
 | `tenant_stats` alone, 133 MHz target | 158.48 and 160.72 MHz on seeds 1 and 2, 2,313 LUT4, 284 CCU2C, 3,621 FF, 31 block RAMs, 2,943 logic cells | 9f26cc7, `runs/tenant-unit-2026-12-22.md` |
@@ -272,7 +275,8 @@ weakness, with its reason.
     overwritten, in simulation only. A port that reported faster than the
     transmit MAC can would lose a report without a sign in the hardware.
 25. **The tenant counters are large.** The unit takes 31 block RAMs (187 of
-    208 in all) and about 2,900 logic cells and 3,600 flip-flops alone, and
-    the whole design grew by about 5,000 logic cells with the tenant carried
-    through the port units, against an estimate of 2,300. Neither figure
-    is a target.
+    208 in all), 2,943 logic cells and 3,621 flip-flops alone, against the
+    plan's estimate of 2,300 cells, and the whole design grew from 36,822
+    to 41,729 logic cells after packing (23e68b1 to 9f26cc7) with the
+    tenant carried through the port units. Routing a seed now takes about
+    40 minutes with five routes side by side. Neither size is a target.

@@ -109,7 +109,7 @@ the placement.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`bash .ci/run`) | 544 passed, 0 failed in 18 min 45 s, with `make full` running beside it on the same machine | clean clone of 9f26cc7, the release |
+| CI (`bash .ci/run`) | 544 passed, 0 failed in 13 min 51 s on an otherwise idle machine; 18 min 45 s with `make full` beside it | clean clones of bd43b97 (the release's RTL, tests and flow, with its records) and of 9f26cc7 |
 | Reference model tests | 288 pass, 75 of them for the flood limits and 23 for the tenant counters | `tests/model`, 9f26cc7 |
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
 | Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught; not run again for release 1.2, whose table is unchanged | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |

@@ -92,9 +92,11 @@ package switch_pkg;
     logic [31:0] wdata;
   } reg_req_t;
 
+  // refused answers as if the domain were in reset
   typedef struct packed {
     logic        ready;
     logic        error;
+    logic        refused;
     logic [31:0] rdata;
   } reg_rsp_t;
 
@@ -125,7 +127,8 @@ package switch_pkg;
     RX_DROP_FLOOD  = 3'd1,
     RX_DROP_BUFFER = 3'd2,
     RX_DROP_TABLE  = 3'd3,
-    RX_DROP_FILTER = 3'd4
+    RX_DROP_FILTER = 3'd4,
+    RX_DROP_POLICE = 3'd5
   } rx_class_t;
 
   typedef struct packed {

@@ -63,6 +63,6 @@ module core_regs
     if (ingress_rsp.ready)     reg_rsp = ingress_rsp;
     else if (egress_rsp.ready) reg_rsp = egress_rsp;
     else if (tenant_rsp.ready) reg_rsp = tenant_rsp;
-    else                       reg_rsp = '{ready: unmapped_ready, error: unmapped_ready, rdata: 32'd0};
+    else                       reg_rsp = '{ready: unmapped_ready, error: unmapped_ready, refused: 1'b0, rdata: 32'd0};
 
 endmodule

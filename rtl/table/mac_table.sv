@@ -404,6 +404,8 @@ module mac_table #(
   logic tenant_write_now;
   assign tenant_write_now = tenant_access && access_write && tenant_field <= 2'd1;
 
+  assign reg_rsp.refused = 1'b0;
+
   always_ff @(posedge clk) begin
     reg_rsp.ready <= 1'b0;
     reg_rsp.error <= 1'b0;

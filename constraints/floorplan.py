@@ -104,7 +104,8 @@ print(f"floorplan: {constrained} cells constrained, {mixed} groups left free acr
 ram_regions = {
     "buffer_ram": ((22, 22, 75, 46), ("core.transmit.u_buffer.", "core.transmit.u_free_list.")),
     "table_ram": ((4, 70, 84, 82), ("mac_table.pipe.g_bank[",)),
-    "tenant_ram": ((87, 70, 120, 82), ("core.tenants.u_rx_row.", "core.tenants.u_tx_row.")),
+    "tenant_rx_ram": ((87, 70, 120, 82), ("core.tenants.u_rx_row.",)),
+    "tenant_tx_ram": ((87, 46, 120, 46), ("core.tenants.u_tx_row.",)),
 }
 ram_sites = []
 for bel in ctx.getBels():

@@ -116,7 +116,7 @@ Core and table
 --------------
 
 The logic of the core, the buffer, the table and the management unit has
-no region and takes the middle of the device between the port strips. Three
+no region and takes the middle of the device between the port strips. Four
 groups of block RAMs are kept in regions of their own, because each is read
 as one wide word and the placer spread them over all four block RAM rows
 (Y22, Y46, Y70 and Y82, 52 sites each), so that their words crossed the
@@ -141,16 +141,26 @@ release 1.2 (route record of ef570f8 of 2026-12-23).
      - Y70 and Y82
      - 72
      - the 68 block RAMs of the four table banks
-   * - ``tenant_ram``
+   * - ``tenant_rx_ram``
      - X87 to X120
      - Y70 and Y82
      - 32
-     - the 31 block RAMs of the two tenant rows
+     - the 24 block RAMs of the receive row of the tenant counters
+   * - ``tenant_tx_ram``
+     - X87 to X120
+     - Y46
+     - 16
+     - the 12 block RAMs of the transmit row of the tenant counters
+
+The two tenant rows shared one region of 32 sites until the receive row
+grew from 19 to 24 block RAMs with the policer's counters. Each row is read
+as one word of its own, so the transmit row moved to the row of sites
+below, beside the receive row and outside the region of the buffer.
 
 The script counts the sites of each region and stops when a group has no
 block RAM or more block RAMs than sites. The other block RAMs (VLAN table,
 queues, statistics, port FIFOs, table salts and tenant words, flood
-limiter) are placed freely. The table runs in its own clock and the core
+limiter, policer) are placed freely. The table runs in its own clock and the core
 has no region, because its worst paths run inside it and not out to the
 ports.
 

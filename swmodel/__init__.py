@@ -100,6 +100,26 @@ swmodel.storm
         go back only at a CLEAR and every JUDGE agrees with the model.
     python -m swmodel.storm FILE replays a flood-limit trace file.
 
+swmodel.police
+    Policer(): buckets[t] (Bucket: enable, rate, burst, tokens in 1/32
+        byte, tick) for 1,024 tenants, tick. reset(tick=0) disables every
+        tenant with zero fields and tokens, advance(tick) applies every
+        refill up to and including tick, judge(t, charge) -> (passed,
+        tokens after), write(t, offset, value) -> False when refused,
+        read(t, offset) -> word as answered, tokens(t).
+    register_word(offset, **fields), register_fields(offset, word).
+    bound_ok(passes, rate, burst, written=None): the (cycle, charge)
+        passes of one enabled tenant carry at most B + R t / 8 + R / 32 +
+        1,522 bytes over every run, counted from the tick after written.
+    refill_spread(R, J), small_burst_loss(R, B, J, L=1522) (f, ValueError
+        when B <= Delta), lossless_burst(R, J, L=1522), rate_limits(R, B,
+        t, f=0) -> (lower, upper) and tick_passes(R, B, t, cycles), with
+        times in ns, as exact fractions.
+    parse_line(line) -> dict, replay(lines) -> Replay (mismatches, judges
+        with their USE, reads, clears, and drops, drop_bytes and
+        port_drops from the USE DROP lines since the last CLEAR).
+    python -m swmodel.police FILE replays a policer trace file.
+
 swmodel.tenant
     TenantCounters(frame_bits=40, byte_bits=47, copy_bits=43): the
         receive and transmit rows of every tenant, each counter wrapping at

@@ -127,7 +127,7 @@ swmodel.tenant
         of RX_CLASSES, transmit(t, kind, length=0, count=1) with kind one of
         TX_EVENTS, enqueue(t, queue, closed), snapshot(t, clear=False),
         row(t), reset().
-    NAMES and WIDTHS of counters 0 to 12, receive_increments(),
+    NAMES and WIDTHS of counters 0 to 14, receive_increments(),
     transmit_increments(), receive_identity(values, bits),
     transmit_identity(values, bits) (modulo the narrowest width in each),
     command_word(t, clear), command_fields(word) -> (t, clear, busy),

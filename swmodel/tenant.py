@@ -8,18 +8,19 @@ BYTE_BITS = 47
 COPY_BITS = 43
 
 NAMES = ("RX_FRAMES", "RX_BYTES", "FORWARDED", "COPIES", "DROP_FLOOD", "DROP_BUFFER", "DROP_TABLE",
-         "DROP_FILTER", "TX_FRAMES", "TX_BYTES", "TX_DROP_QUEUE", "TX_DROP_CHECK", "TX_DROP_LOST")
+         "DROP_FILTER", "TX_FRAMES", "TX_BYTES", "TX_DROP_QUEUE", "TX_DROP_CHECK", "TX_DROP_LOST", "DROP_POLICE",
+         "DROP_POLICE_BYTES")
 (RX_FRAMES, RX_BYTES, FORWARDED, COPIES, DROP_FLOOD, DROP_BUFFER, DROP_TABLE, DROP_FILTER,
- TX_FRAMES, TX_BYTES, TX_DROP_QUEUE, TX_DROP_CHECK, TX_DROP_LOST) = range(len(NAMES))
+ TX_FRAMES, TX_BYTES, TX_DROP_QUEUE, TX_DROP_CHECK, TX_DROP_LOST, DROP_POLICE, DROP_POLICE_BYTES) = range(len(NAMES))
 COUNTERS = len(NAMES)
 KINDS = ("frame", "byte", "frame", "copy", "frame", "frame", "frame", "frame", "frame", "byte", "copy", "copy",
-         "copy")
+         "copy", "frame", "byte")
 
 # rx_class_t of switch_pkg, in the order of its encoding
-RX_CLASSES = ("FORWARDED", "DROP_FLOOD", "DROP_BUFFER", "DROP_TABLE", "DROP_FILTER")
+RX_CLASSES = ("FORWARDED", "DROP_FLOOD", "DROP_BUFFER", "DROP_TABLE", "DROP_FILTER", "DROP_POLICE")
 RX_CLASS_COUNTER = {"FORWARDED": FORWARDED, "DROP_FLOOD": DROP_FLOOD, "DROP_BUFFER": DROP_BUFFER,
-                    "DROP_TABLE": DROP_TABLE, "DROP_FILTER": DROP_FILTER}
-RX_OUTCOMES = (FORWARDED, DROP_FLOOD, DROP_BUFFER, DROP_TABLE, DROP_FILTER)
+                    "DROP_TABLE": DROP_TABLE, "DROP_FILTER": DROP_FILTER, "DROP_POLICE": DROP_POLICE}
+RX_OUTCOMES = (FORWARDED, DROP_POLICE, DROP_FLOOD, DROP_BUFFER, DROP_TABLE, DROP_FILTER)
 TX_OUTCOMES = (TX_FRAMES, TX_DROP_QUEUE, TX_DROP_CHECK, TX_DROP_LOST)
 
 # transmit events by source: sent and cut reports of the MAC, a recall discard, a frame cleared
@@ -48,7 +49,8 @@ def receive_increments(length, rx_class, copies=0):
     """Counters that the final receive outcome of a classified frame adds to, as {counter: amount}.
 
     length is the frame as received, DA to FCS. A forwarded frame offers
-    1 to 7 copies, every other class none.
+    1 to 7 copies, every other class none. A frame dropped by its
+    tenant's policer adds its length to DROP_POLICE_BYTES too.
     """
     if rx_class not in RX_CLASS_COUNTER:
         raise ValueError(f"unknown receive class {rx_class!r}")
@@ -59,6 +61,8 @@ def receive_increments(length, rx_class, copies=0):
     if rx_class != "FORWARDED" and copies:
         raise ValueError(f"a frame of class {rx_class} offers no copies")
     increments = {RX_FRAMES: 1, RX_BYTES: length, RX_CLASS_COUNTER[rx_class]: 1}
+    if rx_class == "DROP_POLICE":
+        increments[DROP_POLICE_BYTES] = length
     if copies:
         increments[COPIES] = copies
     return increments
@@ -126,7 +130,10 @@ def modulus(counters, bits):
 
 
 def receive_identity(values, bits=WIDTHS):
-    """RX_FRAMES = FORWARDED + DROP_FLOOD + DROP_BUFFER + DROP_TABLE + DROP_FILTER, at every snapshot."""
+    """RX_FRAMES = FORWARDED + DROP_POLICE + DROP_FLOOD + DROP_BUFFER + DROP_TABLE + DROP_FILTER, at every snapshot.
+
+    The sides are compared modulo 2^40, the width of each of these counters.
+    """
     wrap = modulus((RX_FRAMES,) + RX_OUTCOMES, bits)
     return (values[RX_FRAMES] - sum(values[n] for n in RX_OUTCOMES)) % wrap == 0
 
@@ -178,7 +185,7 @@ def data_words(values, bits=WIDTHS):
 
 
 def values_of(words, bits=WIDTHS):
-    """Counter values from the 26 data words {address: word}.
+    """Counter values from the 30 data words {address: word}.
 
     ValueError names a missing word, or a high word with bits set above its
     counter's width, which must read zero.
@@ -197,7 +204,7 @@ def values_of(words, bits=WIDTHS):
 
 # ranges of the counters where the outcome of a frame is known only in part
 
-SUMS = {"RX_DROPS": (DROP_FLOOD, DROP_BUFFER, DROP_TABLE, DROP_FILTER),
+SUMS = {"RX_DROPS": (DROP_POLICE, DROP_FLOOD, DROP_BUFFER, DROP_TABLE, DROP_FILTER),
         "TX_DROPS": (TX_DROP_QUEUE, TX_DROP_CHECK, TX_DROP_LOST)}
 CHECKED = NAMES + tuple(SUMS)
 SUM_INDEX = tuple(SUMS.values())

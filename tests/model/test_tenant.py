@@ -1,13 +1,18 @@
 import math
 import random
+import re
+from pathlib import Path
 
 import pytest
 
 from swmodel import tenant
-from swmodel.tenant import (COPIES, DROP_BUFFER, DROP_FILTER, DROP_FLOOD, DROP_TABLE, FORWARDED, NAMES, RX_BYTES,
-                            RX_FRAMES, TX_BYTES, TX_DROP_CHECK, TX_DROP_LOST, TX_DROP_QUEUE, TX_FRAMES, NOTHING,
-                            Ledger, TenantCounters, command_fields, command_word, data_address, data_field,
-                            data_words, option, receive_identity, transmit_identity, values_of)
+from swmodel.tenant import (COPIES, COUNTERS, DROP_BUFFER, DROP_FILTER, DROP_FLOOD, DROP_POLICE, DROP_POLICE_BYTES,
+                            DROP_TABLE, FORWARDED, NAMES, RX_BYTES, RX_FRAMES, TX_BYTES, TX_DROP_CHECK, TX_DROP_LOST,
+                            TX_DROP_QUEUE, TX_FRAMES, NOTHING, Ledger, TenantCounters, command_fields, command_word,
+                            data_address, data_field, data_words, option, receive_identity, transmit_identity,
+                            values_of)
+
+PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "common" / "switch_pkg.sv"
 
 
 def checked(name):
@@ -17,8 +22,9 @@ def checked(name):
 # widths and events
 
 def test_widths_follow_the_counter_kinds():
-    assert tenant.WIDTHS == (40, 47, 40, 43, 40, 40, 40, 40, 40, 47, 43, 43, 43)
+    assert tenant.WIDTHS == (40, 47, 40, 43, 40, 40, 40, 40, 40, 47, 43, 43, 43, 40, 47)
     assert tenant.widths(6, 8, 7)[RX_BYTES] == 8
+    assert tenant.widths(6, 8, 7)[DROP_POLICE] == 6 and tenant.widths(6, 8, 7)[DROP_POLICE_BYTES] == 8
     assert tenant.widths(6, 8, 7)[TX_DROP_LOST] == 7
 
 
@@ -27,12 +33,21 @@ def test_receive_classes():
     for name, counter in (("DROP_FLOOD", DROP_FLOOD), ("DROP_BUFFER", DROP_BUFFER), ("DROP_TABLE", DROP_TABLE),
                           ("DROP_FILTER", DROP_FILTER)):
         assert tenant.receive_increments(1522, name) == {RX_FRAMES: 1, RX_BYTES: 1522, counter: 1}
-    assert tenant.RX_CLASSES.index("DROP_FILTER") == 4
+    assert tenant.receive_increments(700, "DROP_POLICE") == {RX_FRAMES: 1, RX_BYTES: 700, DROP_POLICE: 1,
+                                                             DROP_POLICE_BYTES: 700}
+    assert (NAMES[13], NAMES[14]) == ("DROP_POLICE", "DROP_POLICE_BYTES")
+
+
+def test_receive_classes_follow_the_package():
+    encoding = dict(re.findall(r"RX_(\w+)\s*=\s*3'd(\d)", PACKAGE.read_text()))
+    assert len(encoding) == len(tenant.RX_CLASSES)
+    assert {name: int(code) for name, code in encoding.items()} == {
+        name: code for code, name in enumerate(tenant.RX_CLASSES)}
 
 
 @pytest.mark.parametrize("length, rx_class, copies", [
     (64, "FORWARDED", 0), (64, "FORWARDED", 8), (64, "DROP_TABLE", 1), (63, "DROP_FLOOD", 0),
-    (1523, "FORWARDED", 1), (64, "DROP_SOURCE", 0),
+    (1523, "FORWARDED", 1), (64, "DROP_SOURCE", 0), (64, "DROP_POLICE", 1), (1523, "DROP_POLICE", 0),
 ])
 def test_receive_event_out_of_range(length, rx_class, copies):
     with pytest.raises(ValueError):
@@ -60,7 +75,7 @@ def test_rows_of_tenants_are_separate():
     assert counters.row(5)[:4] == (1, 100, 1, 2)
     assert counters.row(5)[TX_FRAMES:TX_BYTES + 1] == (1, 100)
     assert counters.row(9)[TX_DROP_QUEUE] == 2 and counters.row(9)[TX_DROP_LOST] == 1
-    assert counters.row(1023) == (0,) * 13
+    assert counters.row(1023) == (0,) * COUNTERS
     with pytest.raises(ValueError):
         counters.row(1024)
 
@@ -78,6 +93,11 @@ def test_wrap_at_each_width():
     assert row[COPIES] == 1
     counters.add(7, {RX_BYTES: (1 << 47) - row[RX_BYTES]})
     assert counters.row(7)[RX_BYTES] == 0
+
+    counters.add(8, {DROP_POLICE: (1 << 40) - 1, DROP_POLICE_BYTES: (1 << 47) - 100})
+    counters.receive(8, 1522, "DROP_POLICE")
+    assert counters.row(8)[DROP_POLICE] == 0
+    assert counters.row(8)[DROP_POLICE_BYTES] == 1422
 
 
 def test_wrap_of_narrow_counters_and_the_identities():
@@ -116,11 +136,11 @@ def test_read_and_clear():
             model.transmit(tenant_id, "sent", length)
         if step % 37 == 0:
             reads.append((tenant_id, counters.snapshot(tenant_id, clear=True)))
-            assert counters.row(tenant_id) == (0,) * 13
+            assert counters.row(tenant_id) == (0,) * COUNTERS
     for tenant_id in (0, 1, 512, 1023):
         final = counters.snapshot(tenant_id)
         assert counters.row(tenant_id) == final
-        summed = [sum(values[n] for owner, values in reads if owner == tenant_id) + final[n] for n in range(13)]
+        summed = [sum(values[n] for owner, values in reads if owner == tenant_id) + final[n] for n in range(COUNTERS)]
         assert tuple(summed) == total.row(tenant_id)
 
 
@@ -129,7 +149,7 @@ def test_reset_clears_every_tenant():
     counters.receive(1, 64, "DROP_TABLE")
     counters.transmit(2, "cut")
     counters.reset()
-    assert counters.snapshot(1) == counters.snapshot(2) == (0,) * 13
+    assert counters.snapshot(1) == counters.snapshot(2) == (0,) * COUNTERS
 
 
 # identities
@@ -151,32 +171,61 @@ def test_identities_find_a_lost_outcome():
     assert not transmit_identity(broken)
 
 
+def test_receive_identity_with_policed_frames():
+    counters = TenantCounters()
+    for length in (64, 1522, 700):
+        counters.receive(4, length, "DROP_POLICE")
+    counters.receive(4, 64, "FORWARDED", 1)
+    counters.receive(4, 64, "DROP_TABLE")
+    row = counters.row(4)
+    assert (row[RX_FRAMES], row[DROP_POLICE], row[DROP_POLICE_BYTES], row[RX_BYTES]) == (5, 3, 2286, 2414)
+    assert receive_identity(row)
+    broken = list(row)
+    broken[DROP_POLICE] -= 1
+    assert not receive_identity(broken)
+    # the byte counter is not a term of the identity
+    broken = list(row)
+    broken[DROP_POLICE_BYTES] += 1
+    assert receive_identity(broken)
+
+    # every term wraps at 2^40
+    counters.add(4, {RX_FRAMES: (1 << 40) - 5, DROP_POLICE: (1 << 40) - 5})
+    row = counters.row(4)
+    assert row[RX_FRAMES] == 0 and row[DROP_POLICE] == (1 << 40) - 2
+    assert receive_identity(row)
+
+
 # registers
 
 def test_register_words_round_trip():
     values = tuple((1 << width) - 1 - n for n, width in enumerate(tenant.WIDTHS))
     words = data_words(values)
-    assert len(words) == 26 and min(words) == 0x2120 and max(words) == 0x2139
+    assert len(words) == 30 and min(words) == 0x2120 and max(words) == 0x213D
     assert words[0x2121] == 0xFF and words[0x2123] == 0x7FFF
+    assert (words[0x213A], words[0x213B]) == (0xFFFF_FFF2, 0xFF)
+    assert (words[0x213C], words[0x213D]) == (0xFFFF_FFF1, 0x7FFF)
     assert values_of(words) == values
 
 
 def test_bits_above_the_width_are_an_error():
-    words = data_words((0,) * 13)
-    words[data_address(RX_FRAMES, True)] = 0x100
-    with pytest.raises(ValueError, match="above bit 39"):
-        values_of(words)
-    words = data_words((0,) * 13)
-    del words[data_address(TX_DROP_LOST)]
-    with pytest.raises(ValueError, match="TX_DROP_LOST"):
-        values_of(words)
+    for counter, high, bit in ((RX_FRAMES, 0x100, 39), (DROP_POLICE, 0x100, 39), (DROP_POLICE_BYTES, 0x8000, 46)):
+        words = data_words((0,) * COUNTERS)
+        words[data_address(counter, True)] = high
+        with pytest.raises(ValueError, match=f"{NAMES[counter]} high word .* above bit {bit}"):
+            values_of(words)
+    for counter in (TX_DROP_LOST, DROP_POLICE_BYTES):
+        words = data_words((0,) * COUNTERS)
+        del words[data_address(counter, True)]
+        with pytest.raises(ValueError, match=f"{NAMES[counter]} was not read"):
+            values_of(words)
 
 
 def test_command_and_data_fields():
     assert command_word(1023, clear=True) == 0x103FF
     assert command_fields(0x8001_0005) == (5, 1, 1)
     assert data_field(0x2120) == (0, 0) and data_field(0x2139) == (12, 1)
-    assert data_field(0x213A) is None and data_field(0x2100) is None
+    assert data_field(0x213A) == (13, 0) and data_field(0x213D) == (14, 1)
+    assert data_field(0x213E) is None and data_field(0x2100) is None
     with pytest.raises(ValueError):
         command_word(1024)
 
@@ -218,6 +267,18 @@ def test_ledger_ranges_of_a_lost_frame_and_of_either_drop():
     assert (least[checked("TX_DROPS")], most[checked("TX_DROPS")]) == (1, 2)
 
 
+def test_ledger_frame_forwarded_or_policed():
+    ledger = Ledger()
+    policed = option(5, tenant.receive_increments(1000, "DROP_POLICE"), 0, 100)
+    ledger.add([[[forwarded(5, 1000, 2, 0), policed]]])
+    ledger.add([[[policed]]])
+    least, most = ledger.bounds({5})
+    assert (least[RX_FRAMES], most[RX_FRAMES]) == (2, 2)
+    assert (least[DROP_POLICE], most[DROP_POLICE]) == (1, 2)
+    assert (least[DROP_POLICE_BYTES], most[DROP_POLICE_BYTES]) == (1000, 2000)
+    assert (least[checked("RX_DROPS")], most[checked("RX_DROPS")]) == (1, 2)
+
+
 def test_ledger_frame_of_either_tenant():
     ledger = Ledger()
     ledger.add([[[forwarded(5, 64, 1, 0)], [sent(5, 64, 0)]],
@@ -253,6 +314,6 @@ def test_ledger_snapshot_window_and_clear():
 
 def test_names_and_checked_sums():
     assert NAMES[TX_DROP_QUEUE] == "TX_DROP_QUEUE"
-    assert tenant.CHECKED[13:] == ("RX_DROPS", "TX_DROPS")
-    values = tenant.checked_values(tuple(range(13)))
-    assert values[13] == 4 + 5 + 6 + 7 and values[14] == 10 + 11 + 12
+    assert tenant.CHECKED[15:] == ("RX_DROPS", "TX_DROPS")
+    values = tenant.checked_values(tuple(range(15)))
+    assert values[15] == 13 + 4 + 5 + 6 + 7 and values[16] == 10 + 11 + 12

@@ -91,6 +91,20 @@ def test_refill_comes_before_the_judges_of_its_tick():
     assert policer.judge(5, 64) == (True, 5952 - 2048)
 
 
+def test_judge_after_a_tick_boundary_sees_the_refill():
+    policer = enabled(8000, 1522)
+    assert policer.judge(5, 1522) == (True, 0)
+    assert policer.judge(5, 1000) == (True, -32_000)
+    policer.advance(3)
+    assert policer.judge(5, 64) == (False, -8000)
+    assert policer.judge(5, 1000) == (False, -8000)
+    policer.advance(4)
+    assert policer.tokens(5) == 0
+    assert policer.judge(5, 64) == (True, -2048)
+    policer.advance(5)
+    assert policer.tokens(5) == 5952
+
+
 def test_rate_zero_is_never_refilled():
     policer = enabled(0, 2000)
     assert policer.judge(5, 1522) == (True, 15_296)
@@ -394,7 +408,8 @@ def test_ports_together_pass_two_judges_a_burst():
     bursts = [judges[n:n + 8] for n in range(0, len(judges), 8)]
     passed = {cycle for cycle, _ in passes}
     assert len(bursts) > 80 and all(len(burst) == 8 for burst in bursts)
-    assert all(sum(cycle in passed for cycle, _, _ in burst) == 2 for burst in bursts)
+    # the judges at T = 1,522 and T = 0 bytes, the first two of each burst
+    assert all([cycle in passed for cycle, _, _ in burst] == [True, True] + [False] * 6 for burst in bursts)
     # two frames of 1,522 bytes every 12.336 us, 1,974 Mb/s
     assert round(len(passes) * 1522 * 8 / (len(bursts) * 12.336)) == 1974
 

@@ -331,9 +331,10 @@ class Replay:
     """Outcome of a replay.
 
     mismatches is empty when the trace and the model agree. judges holds
-    every JUDGE line parsed, with its line number under 'line' and its USE
-    line under 'use' (None for a release or a request never used). reads
-    holds the READ lines and clears the CLEAR lines. drops, drop_bytes
+    every JUDGE line parsed, with its line number under 'line', its text
+    under 'text' and its USE line under 'use' (None for a release or a
+    request never used). reads holds the READ lines and clears the CLEAR
+    lines, in the same form. drops, drop_bytes
     (by tenant) and port_drops (by port) count the USE DROP lines since
     the last CLEAR, each with the charge of its JUDGE line.
     """

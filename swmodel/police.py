@@ -334,7 +334,8 @@ class Replay:
     every JUDGE line parsed, with its line number under 'line', its text
     under 'text' and its USE line under 'use' (None for a release or a
     request never used). reads holds the READ lines and clears the CLEAR
-    lines, in the same form. drops, drop_bytes
+    lines, in the same form, and cleared the JUDGE and DISCARD lines left
+    unpaired by a core_clk reset. drops, drop_bytes
     (by tenant) and port_drops (by port) count the USE DROP lines since
     the last CLEAR, each with the charge of its JUDGE line.
     """
@@ -344,6 +345,7 @@ class Replay:
         self.judges = []
         self.reads = []
         self.clears = []
+        self.cleared = []
         self.restart()
 
     def restart(self):
@@ -366,8 +368,10 @@ def replay(lines):
     pending index, whose tenant, port and, unless it is DISCARD, verdict
     it must repeat. A DISCARD may come first, because a flush can retire
     an entry before its verdict is written, and then waits for the next
-    JUDGE of that index. A request or a DISCARD left unpaired at a CLEAR
-    or at the end of the trace is a mismatch.
+    JUDGE of that index. A request or a DISCARD left unpaired at the end
+    of the trace is a mismatch. One left unpaired at a CLEAR is not, because
+    the core_clk reset ahead of every CLEAR empties the pending entries
+    without retiring them, and it is kept in cleared.
     """
     result = Replay()
     policer = Policer()
@@ -391,12 +395,18 @@ def replay(lines):
             result.drop_bytes[use["tenant"]] += judge["charge"]
             result.port_drops[use["port"]] += 1
 
-    def close(reason):
+    def close(reason, at_reset=False):
         for judges in waiting.values():
             for judge in judges:
-                mismatch(judge, f"request of pending index {judge['index']} has no USE {reason}")
+                if at_reset:
+                    result.cleared.append(judge)
+                else:
+                    mismatch(judge, f"request of pending index {judge['index']} has no USE {reason}")
         for use in early.values():
-            mismatch(use, f"DISCARD of pending index {use['index']} has no JUDGE {reason}")
+            if at_reset:
+                result.cleared.append(use)
+            else:
+                mismatch(use, f"DISCARD of pending index {use['index']} has no JUDGE {reason}")
         waiting.clear()
         early.clear()
 
@@ -416,7 +426,7 @@ def replay(lines):
         if op == "CLEAR":
             if cycle != SWEEP_CYCLES - 1:
                 mismatch(fields, f"CLEAR in cycle {cycle}, not in the last cycle of the sweep, {SWEEP_CYCLES - 1}")
-            close(f"before the CLEAR at line {line_number}")
+            close(f"before the CLEAR at line {line_number}", at_reset=True)
             policer.reset(tick)
             result.restart()
             result.clears.append(fields)

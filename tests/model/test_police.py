@@ -578,7 +578,7 @@ def test_drops_are_counted_from_use_lines_since_the_clear():
     ("police_trace_bad_verdict.txt", 8, "trace PASS -2048, model DROP -2048"),
     ("police_trace_bad_tokens.txt", 45, "trace PASS 1, model PASS 0"),
     ("police_trace_bad_tick.txt", 15, "tick 64 is not cycle 1590 / 25 = 63"),
-    ("police_trace_bad_nouse.txt", 19, "request of pending index 8 has no USE before the CLEAR at line 43"),
+    ("police_trace_bad_nouse.txt", 45, "request of pending index 0 has no USE by the end of the trace"),
     ("police_trace_bad_use.txt", 14, "USE DROP, its JUDGE at line 12 says PASS"),
     ("police_trace_bad_cycle.txt", 34, "goes back from tick 76 cycle 1902 to tick 76 cycle 1901 without a CLEAR"),
 ])
@@ -673,9 +673,18 @@ def test_use_without_a_judge():
         "line 3: second DISCARD of pending index 3 before its JUDGE, the first at line 2: "
         "'41 1031 USE 5 0 3 DISCARD'"]
     # a use of a request judged before the clear is not paired after it
-    assert replay(trace("41 1030 JUDGE 5 0 64 REQUEST 3 PASS 0", "40 1023 CLEAR",
-                        "41 1030 USE 5 0 3 PASS")).mismatches[1:] == [
+    result = replay(trace("41 1030 JUDGE 5 0 64 REQUEST 3 PASS 0", "40 1023 CLEAR",
+                          "41 1030 USE 5 0 3 PASS"))
+    assert result.mismatches == [
         "line 4: USE PASS of pending index 3 with no JUDGE waiting: '41 1030 USE 5 0 3 PASS'"]
+    assert [entry["line"] for entry in result.cleared] == [2]
+
+
+def test_a_core_reset_clears_unpaired_requests_and_discards():
+    result = replay(trace("41 1030 JUDGE 5 0 64 REQUEST 3 PASS 0", "41 1032 USE 5 1 4 DISCARD",
+                          "40 1023 CLEAR", "41 1040 READ 5 0 0"))
+    assert result.mismatches == []
+    assert [entry["op"] for entry in result.cleared] == ["JUDGE", "USE"]
 
 
 @pytest.mark.parametrize("order", [("use", "judge"), ("judge", "use")])

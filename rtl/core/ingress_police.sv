@@ -1,0 +1,390 @@
+module ingress_police (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        judge_valid,
+  input  logic [9:0]  judge_tenant,
+  input  logic [2:0]  judge_port,
+  input  logic [10:0] judge_charge,
+  input  logic        judge_request,
+  input  logic [4:0]  judge_index,
+  output logic        verdict_valid,
+  output logic [4:0]  verdict_index,
+  output logic        verdict_pass,
+
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_tenant,
+  input  logic [1:0]  reg_offset,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_done,
+  output logic        reg_error,
+  output logic        reg_refused,
+  output logic [31:0] reg_rdata,
+  output logic        sweeping
+);
+
+  localparam int RATE_MAX = 8000;
+  localparam int BURST_MIN = 1522;
+
+  typedef struct packed {
+    logic        enable;
+    logic [20:0] burst;
+    logic [12:0] rate;
+  } fields_t;
+
+  typedef struct packed {
+    logic [26:0] tokens;
+    logic [11:0] stamp;
+  } bucket_t;
+
+  typedef struct packed {
+    logic [2:0]  port;
+    logic [10:0] charge;
+    logic        request;
+    logic [4:0]  index;
+  } frame_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       judge;
+    logic       access;
+    logic [9:0] tenant;
+    frame_t     frame;
+  } op_t;
+
+  // tick counters
+  // The lead count is three cycles ahead, so that stage E sees the tick of
+  // the operation's stage J. The others are its delayed copies.
+  logic [4:0]  lead_phase;
+  logic [11:0] lead_tick, tick_plus2, tick_next, tick_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lead_phase <= 5'd3;
+      lead_tick  <= '0;
+      tick_plus2 <= '0;
+      tick_next  <= '0;
+      tick_now   <= '0;
+    end else begin
+      lead_phase <= lead_phase == 5'd24 ? 5'd0 : lead_phase + 5'd1;
+      if (lead_phase == 5'd24) lead_tick <= lead_tick + 12'd1;
+      tick_plus2 <= lead_tick;
+      tick_next  <= tick_plus2;
+      tick_now   <= tick_next;
+    end
+
+  // sweep after reset
+  logic [9:0] sweep_tenant;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sweeping     <= 1'b1;
+      sweep_tenant <= '0;
+    end else if (sweeping) begin
+      sweep_tenant <= sweep_tenant + 10'd1;
+      if (&sweep_tenant) sweeping <= 1'b0;
+    end
+
+  // register accesses
+  // Only one access is outstanding, so its fields are held here from
+  // reg_valid until its answer and no stage carries them.
+  logic        reg_pending, reject, open_phase, issue_reg, issue_scrub;
+  logic        held_write;
+  logic [1:0]  held_offset;
+  logic [9:0]  held_tenant;
+  logic [31:0] held_wdata;
+
+  always_comb
+    if (reg_write)
+      case (reg_offset)
+        2'd0:    reject = reg_wdata > 32'(RATE_MAX);
+        2'd1:    reject = reg_wdata[30:21] != '0 || reg_wdata[31] && reg_wdata[20:0] < 21'(BURST_MIN);
+        default: reject = 1'b1;
+      endcase
+    else
+      reject = reg_offset == 2'd3;
+
+  always_ff @(posedge clk)
+    if (reg_valid) begin
+      held_write  <= reg_write;
+      held_offset <= reg_offset;
+      held_tenant <= reg_tenant;
+      held_wdata  <= reg_wdata;
+    end
+
+  // issue
+  // Register accesses and scrubs stay out of issue phases 18 and 19, whose
+  // stage J falls on the last or the first cycle of a tick. A judge next to
+  // one of them then takes effect in the same tick.
+  logic       scrub_due;
+  logic [9:0] scrub_tenant;
+
+  assign open_phase  = lead_phase != 5'd21 && lead_phase != 5'd22;
+  assign issue_reg   = reg_pending && open_phase && !judge_valid;
+  assign issue_scrub = scrub_due && open_phase && !judge_valid && !reg_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scrub_due    <= 1'b0;
+      scrub_tenant <= '0;
+    end else begin
+      if (!sweeping && lead_phase == 5'd2) scrub_due <= 1'b1;
+      else if (issue_scrub)               scrub_due <= 1'b0;
+      if (issue_scrub) scrub_tenant <= scrub_tenant + 10'd1;
+    end
+
+  // stage registers
+  op_t     r_op, d_op, e_op, m_op, c_op, j_op, w_op;
+  op_t     i_op;
+  fields_t fields_read, e_fields, e_fields_new, written_fields;
+  bucket_t bucket_read;
+  logic    e_from_write;
+
+  always_comb begin
+    i_op.valid  = judge_valid || issue_reg || issue_scrub;
+    i_op.judge  = judge_valid;
+    i_op.access = issue_reg;
+    i_op.tenant = judge_valid ? judge_tenant : issue_reg ? held_tenant : scrub_tenant;
+    i_op.frame  = '{port: judge_port, charge: judge_charge, request: judge_request, index: judge_index};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      r_op <= '0;
+      d_op <= '0;
+      e_op <= '0;
+      m_op <= '0;
+      c_op <= '0;
+      j_op <= '0;
+      w_op <= '0;
+    end else begin
+      r_op <= i_op;
+      d_op <= r_op;
+      e_op <= d_op;
+      m_op <= e_op;
+      c_op <= m_op;
+      j_op <= c_op;
+      w_op <= j_op;
+    end
+
+  // field and token RAMs
+  // Port B reads in stage R. Port A takes the sweep, the field write of a
+  // register write in its stage E and the token write of every operation in
+  // stage W.
+  logic       e_write, fields_we, bucket_we;
+  logic [9:0] fields_addr, bucket_addr;
+  fields_t    fields_write;
+  bucket_t    bucket_write;
+
+  logic [26:0] w_tokens;
+  logic [11:0] w_stamp;
+
+  assign e_write      = e_op.valid && e_op.access && held_write;
+  assign fields_we    = sweeping || e_write;
+  assign fields_addr  = sweeping ? sweep_tenant : e_op.tenant;
+  assign fields_write = sweeping ? '0 : e_fields_new;
+  assign bucket_we    = sweeping || w_op.valid;
+  assign bucket_addr  = sweeping ? sweep_tenant : w_op.tenant;
+  assign bucket_write = sweeping ? '{tokens: '0, stamp: tick_now} : '{tokens: w_tokens, stamp: w_stamp};
+
+  registered_ram #(.ADDR_BITS(10), .WIDTH($bits(fields_t)), .A_READ(1'b0)) fields_ram (
+    .clk,
+    .a_en(fields_we), .a_we(1'b1), .a_addr(fields_addr), .a_wdata(fields_write), .a_rdata(),
+    .b_en(1'b1), .b_addr(r_op.tenant), .b_rdata(fields_read)
+  );
+
+  registered_ram #(.ADDR_BITS(10), .WIDTH($bits(bucket_t)), .A_READ(1'b0)) bucket_ram (
+    .clk,
+    .a_en(bucket_we), .a_we(1'b1), .a_addr(bucket_addr), .a_wdata(bucket_write), .a_rdata(),
+    .b_en(1'b1), .b_addr(r_op.tenant), .b_rdata(bucket_read)
+  );
+
+  // fields of a register write in flight
+  // The write changes the field RAM at the end of its stage E, when the old
+  // word of the other field has been read. The two operations issued after it
+  // read the RAM too early and take the written fields instead.
+  always_ff @(posedge clk)
+    e_from_write <= (e_write || m_op.valid && m_op.access && held_write) && d_op.tenant == held_tenant;
+
+  always_ff @(posedge clk)
+    if (e_write) written_fields <= e_fields_new;
+
+  // stage E
+  logic [11:0] e_gap;
+  logic        e_zero;
+  logic [27:0] e_room, e_cap_less_rate;
+
+  assign e_fields = e_from_write ? written_fields : fields_read;
+
+  always_comb begin
+    e_fields_new = e_fields;
+    if (e_write && held_offset == 2'd0) e_fields_new.rate = held_wdata[12:0];
+    if (e_write && held_offset == 2'd1) begin
+      e_fields_new.burst  = held_wdata[20:0];
+      e_fields_new.enable = held_wdata[31];
+    end
+  end
+
+  assign e_gap           = lead_tick - bucket_read.stamp;
+  assign e_zero          = lead_tick == bucket_read.stamp;
+  assign e_room          = {2'b0, e_fields.burst, 5'd0} - {bucket_read.tokens[26], bucket_read.tokens};
+  assign e_cap_less_rate = {2'b0, e_fields_new.burst, 5'd0} - 28'(e_fields_new.rate);
+
+  // stage M
+  logic [12:0] m_rate;
+  logic [11:0] m_gap;
+  logic        m_zero, m_enable;
+  logic [26:0] m_tokens;
+  logic [27:0] m_room, m_cap_less_rate;
+  logic [20:0] m_burst;
+  fields_t     m_fields_new;
+
+  always_ff @(posedge clk) begin
+    m_rate          <= e_fields.rate;
+    m_gap           <= e_gap;
+    m_zero          <= e_zero;
+    m_enable        <= e_fields.enable;
+    m_tokens        <= bucket_read.tokens;
+    m_room          <= e_room;
+    m_burst         <= e_fields.burst;
+    m_fields_new    <= e_fields_new;
+    m_cap_less_rate <= e_cap_less_rate;
+  end
+
+  // stage C
+  // R e is compared with 32 B - T while it is added to T, so the cap costs no
+  // second carry chain in series.
+  logic [24:0] c_product;
+  logic        c_zero, c_enable;
+  logic [26:0] c_tokens, c_refilled;
+  logic [27:0] c_room, c_cap_less_rate;
+  logic [20:0] c_burst;
+  fields_t     c_fields_new;
+
+  always_ff @(posedge clk) begin
+    c_product       <= m_rate * m_gap;
+    c_zero          <= m_zero;
+    c_enable        <= m_enable;
+    c_tokens        <= m_tokens;
+    c_room          <= m_room;
+    c_burst         <= m_burst;
+    c_fields_new    <= m_fields_new;
+    c_cap_less_rate <= m_cap_less_rate;
+  end
+
+  always_comb
+    if (c_zero)                                          c_refilled = c_tokens;
+    else if ($signed({3'b0, c_product}) >= $signed(c_room)) c_refilled = {1'b0, c_burst, 5'd0};
+    else                                                 c_refilled = c_tokens + 27'(c_product);
+
+  // newest result of the same tenant in flight
+  // Select 0 is the stage J result one cycle ahead, 1 to 5 the older results.
+  logic [4:0][9:0]  older_tenant;
+  logic [4:0]       older_valid, older_tick_bit;
+  logic [4:0][26:0] older_tokens, older_next;
+  logic [5:0]       hit, c_select, j_select;
+
+  always_comb begin
+    hit[0] = j_op.valid && j_op.tenant == c_op.tenant;
+    hit[1] = w_op.valid && w_op.tenant == c_op.tenant;
+    for (int k = 0; k < 4; k++) hit[k + 2] = older_valid[k] && older_tenant[k] == c_op.tenant;
+    for (int k = 0; k < 6; k++) c_select[k] = hit[k] && (hit & ((6'd1 << k) - 6'd1)) == '0;
+  end
+
+  // stage J
+  logic        j_enable;
+  logic [26:0] j_refilled, base, result;
+  logic [27:0] j_cap_less_rate;
+  fields_t     j_fields_new;
+  logic        j_pass;
+
+  always_ff @(posedge clk) begin
+    j_select        <= c_select;
+    j_enable        <= c_enable;
+    j_refilled      <= c_refilled;
+    j_fields_new    <= c_fields_new;
+    j_cap_less_rate <= c_cap_less_rate;
+  end
+
+  always_comb begin
+    base = j_select == '0 ? j_refilled : '0;
+    base |= {27{j_select[0]}} & w_tokens;
+    for (int k = 0; k < 5; k++) base |= {27{j_select[k + 1]}} & older_tokens[k];
+  end
+
+  assign j_pass = !j_enable || !base[26];
+
+  always_comb
+    if (!j_fields_new.enable || !j_enable) result = {1'b0, j_fields_new.burst, 5'd0};
+    else if (j_op.judge && j_pass)         result = {base[26:5] - 22'(j_op.frame.charge), base[4:0]};
+    else                                   result = base;
+
+  assign verdict_valid = j_op.valid && j_op.judge && j_op.frame.request;
+  assign verdict_index = j_op.frame.index;
+  assign verdict_pass  = j_pass;
+
+  // stage W
+  logic        w_tick_bit;
+  logic [27:0] w_cap_less_rate;
+  fields_t     w_fields_new;
+  logic [26:0] w_next;
+  logic [31:0] answer;
+
+  always_ff @(posedge clk) begin
+    w_tokens        <= result;
+    w_stamp         <= tick_now;
+    w_tick_bit      <= tick_now[0];
+    w_fields_new    <= j_fields_new;
+    w_cap_less_rate <= j_cap_less_rate;
+  end
+
+  assign w_next = $signed({w_tokens[26], w_tokens}) >= $signed(w_cap_less_rate) ?
+                  {1'b0, w_fields_new.burst, 5'd0} : w_tokens + 27'(w_fields_new.rate);
+
+  always_comb
+    case (held_offset)
+      2'd0:    answer = 32'(w_fields_new.rate);
+      2'd1:    answer = {w_fields_new.enable, 10'd0, w_fields_new.burst};
+      default: answer = 32'($signed(w_tokens));
+    endcase
+
+  // older results
+  // A result that crosses a tick boundary at an edge is replaced by its own
+  // refill N, also as it leaves stage W.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) older_valid <= '0;
+    else     older_valid <= {older_valid[3:0], w_op.valid};
+
+  always_ff @(posedge clk) begin
+    older_tenant[0]   <= w_op.tenant;
+    older_tokens[0]   <= w_tick_bit != tick_next[0] ? w_next : w_tokens;
+    older_next[0]     <= w_next;
+    older_tick_bit[0] <= tick_next[0];
+    for (int k = 1; k < 5; k++) begin
+      older_tenant[k]   <= older_tenant[k - 1];
+      older_tokens[k]   <= older_tick_bit[k - 1] != tick_next[0] ? older_next[k - 1] : older_tokens[k - 1];
+      older_next[k]     <= older_next[k - 1];
+      older_tick_bit[k] <= tick_next[0];
+    end
+  end
+
+  // answers
+  // Refused and rejected accesses are answered at once and never issued.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reg_pending <= 1'b0;
+      reg_done    <= 1'b0;
+      reg_error   <= 1'b0;
+      reg_refused <= 1'b0;
+      reg_rdata   <= '0;
+    end else begin
+      if (reg_valid && !sweeping && !reject) reg_pending <= 1'b1;
+      else if (issue_reg)                    reg_pending <= 1'b0;
+      reg_done    <= reg_valid && (sweeping || reject) || w_op.valid && w_op.access;
+      reg_refused <= reg_valid && sweeping;
+      reg_error   <= reg_valid && !sweeping && reject;
+      reg_rdata   <= w_op.valid && w_op.access && !held_write ? answer : '0;
+    end
+
+endmodule

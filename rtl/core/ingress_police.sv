@@ -88,8 +88,10 @@ module ingress_police (
 
   // register accesses
   // Only one access is outstanding, so its fields are held here from
-  // reg_valid until its answer and no stage carries them.
-  logic        reg_pending, reject, open_phase, issue_reg, issue_scrub;
+  // reg_valid until its answer and no stage carries them. An access can
+  // issue in the cycle it is taken, which keeps its wait within four cycles
+  // when a judge falls on each side of phases 18 and 19.
+  logic        reg_pending, reject, accepted, waiting, open_phase, issue_reg, issue_scrub;
   logic        held_write;
   logic [1:0]  held_offset;
   logic [9:0]  held_tenant;
@@ -120,9 +122,11 @@ module ingress_police (
   logic       scrub_due;
   logic [9:0] scrub_tenant;
 
+  assign accepted    = reg_valid && !sweeping && !reject;
+  assign waiting     = reg_pending || accepted;
   assign open_phase  = lead_phase != 5'd21 && lead_phase != 5'd22;
-  assign issue_reg   = reg_pending && open_phase && !judge_valid;
-  assign issue_scrub = scrub_due && open_phase && !judge_valid && !reg_pending;
+  assign issue_reg   = waiting && open_phase && !judge_valid;
+  assign issue_scrub = scrub_due && open_phase && !judge_valid && !waiting;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -145,8 +149,8 @@ module ingress_police (
     i_op.valid  = judge_valid || issue_reg || issue_scrub;
     i_op.judge  = judge_valid;
     i_op.access = issue_reg;
-    i_op.tenant = judge_valid ? judge_tenant : issue_reg ? held_tenant : scrub_tenant;
-    i_op.frame  = '{port: judge_port, charge: judge_charge, request: judge_request, index: judge_index};
+    i_op.tenant = judge_valid ? judge_tenant : issue_reg ? reg_tenant : scrub_tenant;
+    i_op.frame  = {judge_port, judge_charge, judge_request, judge_index};
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -186,7 +190,7 @@ module ingress_police (
   assign fields_write = sweeping ? '0 : e_fields_new;
   assign bucket_we    = sweeping || w_op.valid;
   assign bucket_addr  = sweeping ? sweep_tenant : w_op.tenant;
-  assign bucket_write = sweeping ? '{tokens: '0, stamp: tick_now} : '{tokens: w_tokens, stamp: w_stamp};
+  assign bucket_write = sweeping ? {27'd0, tick_now} : {w_tokens, w_stamp};
 
   registered_ram #(.ADDR_BITS(10), .WIDTH($bits(fields_t)), .A_READ(1'b0)) fields_ram (
     .clk,
@@ -342,12 +346,16 @@ module ingress_police (
   assign w_next = $signed({w_tokens[26], w_tokens}) >= $signed(w_cap_less_rate) ?
                   {1'b0, w_fields_new.burst, 5'd0} : w_tokens + 27'(w_fields_new.rate);
 
-  always_comb
-    case (held_offset)
-      2'd0:    answer = 32'(w_fields_new.rate);
-      2'd1:    answer = {w_fields_new.enable, 10'd0, w_fields_new.burst};
-      default: answer = 32'($signed(w_tokens));
+  function automatic logic [31:0] register_word(input logic [1:0] offset, input fields_t fields,
+                                                input logic [26:0] tokens);
+    case (offset)
+      2'd0:    return 32'(fields.rate);
+      2'd1:    return {fields.enable, 10'd0, fields.burst};
+      default: return 32'($signed(tokens));
     endcase
+  endfunction
+
+  assign answer = register_word(held_offset, w_fields_new, w_tokens);
 
   // older results
   // A result that crosses a tick boundary at an edge is replaced by its own
@@ -379,12 +387,237 @@ module ingress_police (
       reg_refused <= 1'b0;
       reg_rdata   <= '0;
     end else begin
-      if (reg_valid && !sweeping && !reject) reg_pending <= 1'b1;
-      else if (issue_reg)                    reg_pending <= 1'b0;
+      reg_pending <= waiting && !issue_reg;
       reg_done    <= reg_valid && (sweeping || reject) || w_op.valid && w_op.access;
       reg_refused <= reg_valid && sweeping;
       reg_error   <= reg_valid && !sweeping && reject;
       reg_rdata   <= w_op.valid && w_op.access && !held_write ? answer : '0;
     end
+
+`ifndef SYNTHESIS
+  // trace
+  // trace_cycle counts core_clk cycles from the end of the last reset and no
+  // logic uses it.
+  int    trace_fd = 0;
+  int    trace_cycle, trace_tick;
+  string trace_path;
+
+  initial
+    if ($value$plusargs("police_trace=%s", trace_path)) begin
+      trace_fd = $fopen(trace_path, "w");
+      if (trace_fd == 0) $display("ERROR police trace %s cannot be opened", trace_path);
+    end
+
+  assign trace_tick = trace_cycle / 25;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) trace_cycle <= 0;
+    else     trace_cycle <= trace_cycle + 1;
+
+  // ingress calls this from stage A as it retires a pending entry
+  task automatic trace_use(input int tenant, input int port, input int index, input string verdict);
+    if (trace_fd != 0) begin
+      $fwrite(trace_fd, "%0d %0d USE %0d %0d %0d %s\n", trace_tick, trace_cycle, tenant, port, index, verdict);
+      $fflush(trace_fd);
+    end
+  endtask
+
+  function automatic string index_text(input frame_t frame);
+    return frame.request ? $sformatf("%0d", frame.index) : "-";
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && trace_fd != 0) begin
+      if (j_op.valid && j_op.judge)
+        $fwrite(trace_fd, "%0d %0d JUDGE %0d %0d %0d %s %s %s %0d\n", trace_tick, trace_cycle, j_op.tenant,
+                j_op.frame.port, j_op.frame.charge, j_op.frame.request ? "REQUEST" : "RELEASE",
+                index_text(j_op.frame), j_pass ? "PASS" : "DROP", $signed(result));
+      if (j_op.valid && j_op.access && !held_write)
+        $fwrite(trace_fd, "%0d %0d READ %0d %0d %0d\n", trace_tick, trace_cycle, j_op.tenant, held_offset,
+                register_word(held_offset, j_fields_new, result));
+      if (j_op.valid && j_op.access && held_write && held_offset == 2'd0)
+        $fwrite(trace_fd, "%0d %0d RATE %0d %0d\n", trace_tick, trace_cycle, j_op.tenant, j_fields_new.rate);
+      if (j_op.valid && j_op.access && held_write && held_offset == 2'd1)
+        $fwrite(trace_fd, "%0d %0d BURST %0d %0d %0d\n", trace_tick, trace_cycle, j_op.tenant,
+                j_fields_new.enable, j_fields_new.burst);
+      if (sweeping && &sweep_tenant)
+        $fwrite(trace_fd, "%0d %0d CLEAR\n", trace_tick, trace_cycle);
+      if (j_op.valid || sweeping && &sweep_tenant) $fflush(trace_fd);
+    end
+
+  final if (trace_fd != 0) $fclose(trace_fd);
+
+  // shadow
+  // Every bucket is kept by the rule, refilled at the first cycle of every
+  // tick, and each operation in stage J is compared with it.
+  localparam int GAP_MAX = 1025;
+
+  fields_t     shadow_fields [1024];
+  int          shadow_tokens [1024];
+  int          shadow_written [1024];
+  logic [31:0] expected_answer;
+  logic        expected_error, expected_refused, access_open;
+  int          access_age;
+
+  task automatic shadow_clear();
+    for (int t = 0; t < 1024; t++) begin
+      shadow_fields[t]  = '0;
+      shadow_tokens[t]  = 0;
+      shadow_written[t] = 0;
+    end
+  endtask
+
+  task automatic shadow_refill();
+    fields_t fields;
+    for (int t = 0; t < 1024; t++) begin
+      fields = shadow_fields[t];
+      if (!fields.enable || shadow_tokens[t] + int'(fields.rate) > 32 * int'(fields.burst))
+        shadow_tokens[t] = 32 * int'(fields.burst);
+      else
+        shadow_tokens[t] = shadow_tokens[t] + int'(fields.rate);
+      if (trace_tick - shadow_written[t] > GAP_MAX)
+        $error("ingress_police: tenant %0d not written since tick %0d, now tick %0d", t, shadow_written[t],
+               trace_tick);
+    end
+  endtask
+
+  task automatic shadow_operate();
+    int      t, tokens;
+    fields_t fields;
+    logic    pass;
+    t      = int'(j_op.tenant);
+    tokens = shadow_tokens[t];
+    fields = shadow_fields[t];
+    pass   = 1'b1;
+    if (j_op.judge) begin
+      pass = !fields.enable || tokens >= 0;
+      if (fields.enable && pass) tokens -= 32 * int'(j_op.frame.charge);
+      if (pass != j_pass)
+        $error("ingress_police: tenant %0d judged %s, the rule gives %s", t, j_pass ? "PASS" : "DROP",
+               pass ? "PASS" : "DROP");
+    end else if (j_op.access && !held_write) begin
+      expected_answer = register_word(held_offset, fields, 27'(tokens));
+    end else if (j_op.access && held_offset == 2'd0) begin
+      fields.rate = held_wdata[12:0];
+    end else if (j_op.access) begin
+      if (!(fields.enable && held_wdata[31])) tokens = 32 * int'(held_wdata[20:0]);
+      fields.burst  = held_wdata[20:0];
+      fields.enable = held_wdata[31];
+    end
+    if (!fields.enable) tokens = 32 * int'(fields.burst);
+    if (tokens != int'($signed(result)))
+      $error("ingress_police: tenant %0d left %0d tokens, the rule gives %0d", t, $signed(result), tokens);
+    if (fields != j_fields_new)
+      $error("ingress_police: tenant %0d fields %h, the rule gives %h", t, j_fields_new, fields);
+    if (trace_tick - shadow_written[t] > GAP_MAX)
+      $error("ingress_police: tenant %0d written in tick %0d after tick %0d", t, trace_tick, shadow_written[t]);
+    shadow_tokens[t]  = tokens;
+    shadow_fields[t]  = fields;
+    shadow_written[t] = trace_tick;
+  endtask
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) shadow_clear();
+    else begin
+      if (trace_cycle % 25 == 0) shadow_refill();
+      if (trace_cycle < 1024) begin
+        shadow_fields[trace_cycle]  <= '0;
+        shadow_tokens[trace_cycle]  <= 0;
+        shadow_written[trace_cycle] <= trace_tick;
+      end
+      if (j_op.valid) shadow_operate();
+    end
+
+  // answers against the rule of the registers
+  function automatic logic rule_rejects(input logic write, input logic [1:0] offset, input logic [31:0] word);
+    if (!write) return offset == 2'd3;
+    if (offset == 2'd0) return word > 32'd8000;
+    if (offset == 2'd1) return word[30:21] != 0 || word[31] && int'(word[20:0]) < 1522;
+    return 1'b1;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      access_open <= 1'b0;
+      access_age  <= 0;
+    end else begin
+      if (reg_valid) begin
+        if (access_open) $error("ingress_police: access taken before the answer of the last one");
+        access_open      <= 1'b1;
+        access_age       <= 0;
+        expected_refused <= trace_cycle < 1024;
+        expected_error   <= trace_cycle >= 1024 && rule_rejects(reg_write, reg_offset, reg_wdata);
+      end else if (access_open) begin
+        access_age <= access_age + 1;
+      end
+      if (issue_reg && !reg_valid && access_age > 3)
+        $error("ingress_police: access issued %0d cycles after it was taken", access_age + 1);
+      if (reg_done) begin
+        access_open <= 1'b0;
+        if (!access_open)
+          $error("ingress_police: answer without an access");
+        if (access_age + 1 > 16)
+          $error("ingress_police: access answered %0d cycles after it was taken", access_age + 1);
+        if (reg_refused != expected_refused || reg_error != expected_error)
+          $error("ingress_police: answer refused %b error %b, the rule gives %b %b", reg_refused, reg_error,
+                 expected_refused, expected_error);
+        if (reg_rdata != (!held_write && !reg_refused && !reg_error ? expected_answer : 32'd0))
+          $error("ingress_police: read of offset %0d answered %h, the rule gives %h", held_offset, reg_rdata,
+                 expected_answer);
+      end
+    end
+
+  // pipeline checks
+  // Crossings count the tick boundaries that each older result has met.
+  logic       judge_last;
+  logic [4:0] older_crossings, older_twice;
+  logic [11:0] c_gap, m_tick, c_tick, j_tick;
+
+  always_ff @(posedge clk) begin
+    c_gap  <= m_gap;
+    m_tick <= lead_tick;
+    c_tick <= m_tick;
+    j_tick <= c_tick;
+    older_crossings[0] <= w_tick_bit != tick_next[0];
+    older_twice[0]     <= 1'b0;
+    for (int k = 1; k < 5; k++) begin
+      older_crossings[k] <= older_crossings[k - 1] || older_tick_bit[k - 1] != tick_next[0];
+      older_twice[k]     <= older_twice[k - 1] || older_crossings[k - 1] && older_tick_bit[k - 1] != tick_next[0];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) judge_last <= 1'b0;
+    else     judge_last <= judge_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst) begin
+      if (judge_valid && judge_last)
+        $error("ingress_police: judges in consecutive cycles");
+      if (judge_valid && sweeping)
+        $error("ingress_police: judge of tenant %0d during the sweep", judge_tenant);
+      if (sweeping != trace_cycle < 1024)
+        $error("ingress_police: sweep flag %b in cycle %0d", sweeping, trace_cycle);
+      if (judge_valid && (judge_charge < 11'd64 || judge_charge > 11'd1522))
+        $error("ingress_police: judge with charge %0d", judge_charge);
+      if (issue_scrub && sweeping)
+        $error("ingress_police: scrub issued during the sweep");
+      if (scrub_due && !issue_scrub && lead_phase == 5'd2 && !sweeping)
+        $error("ingress_police: scrub of tenant %0d not issued in its tick", scrub_tenant);
+      if (lead_phase != 5'((trace_cycle + 3) % 25) || lead_tick != 12'((trace_cycle + 3) / 25))
+        $error("ingress_police: tick phase %0d in cycle %0d", lead_phase, trace_cycle);
+      if (j_op.valid && j_tick != tick_now)
+        $error("ingress_police: stage J in tick %0d refilled to tick %0d", tick_now, j_tick);
+      if (j_op.valid && w_op.valid && w_tick_bit != tick_now[0])
+        $error("ingress_police: operations one cycle apart in different ticks");
+      if (j_op.valid && j_select[0] && w_tick_bit != tick_now[0])
+        $error("ingress_police: stage J result forwarded across a tick boundary");
+      for (int k = 0; k < 5; k++)
+        if (j_op.valid && j_select[k + 1] && older_twice[k])
+          $error("ingress_police: forwarded result %0d met two tick boundaries", k);
+      if (c_op.valid && c_select == '0 && c_gap > 12'(GAP_MAX))
+        $error("ingress_police: tenant %0d refilled over %0d ticks", c_op.tenant, c_gap);
+    end
+`endif
 
 endmodule

@@ -277,52 +277,55 @@ module ingress_police (
     c_cap_less_rate <= m_cap_less_rate;
   end
 
-  always_comb
-    if (c_zero)                                          c_refilled = c_tokens;
-    else if ($signed({3'b0, c_product}) >= $signed(c_room)) c_refilled = {1'b0, c_burst, 5'd0};
-    else                                                 c_refilled = c_tokens + 27'(c_product);
+  // A zero gap gives a zero product, so only the cap needs the flag.
+  logic c_cap;
+
+  assign c_cap      = !c_zero && $signed({3'b0, c_product}) >= $signed(c_room);
+  assign c_refilled = c_cap ? {1'b0, c_burst, 5'd0} : c_tokens + 27'(c_product);
 
   // newest result of the same tenant in flight
-  // Select 0 is the stage J result one cycle ahead, 1 to 5 the older results.
+  // Sources of stage J, one-hot: 0 the stage J result one cycle ahead, 1 to
+  // 5 the older results, 6 the refilled RAM word and 7 the full bucket of a
+  // tenant disabled after the operation or enabled by it.
   logic [4:0][9:0]  older_tenant;
   logic [4:0]       older_valid, older_tick_bit;
   logic [4:0][26:0] older_tokens, older_next;
-  logic [5:0]       hit, c_select, j_select;
+  logic [5:0]       hit, c_pick;
+  logic [7:0]       j_select;
+  logic             c_full;
 
   always_comb begin
     hit[0] = j_op.valid && j_op.tenant == c_op.tenant;
     hit[1] = w_op.valid && w_op.tenant == c_op.tenant;
     for (int k = 0; k < 4; k++) hit[k + 2] = older_valid[k] && older_tenant[k] == c_op.tenant;
-    for (int k = 0; k < 6; k++) c_select[k] = hit[k] && (hit & ((6'd1 << k) - 6'd1)) == '0;
+    for (int k = 0; k < 6; k++) c_pick[k] = hit[k] && (hit & ((6'd1 << k) - 6'd1)) == '0;
   end
 
+  assign c_full = !c_fields_new.enable || !c_enable;
+
   // stage J
-  logic        j_enable;
   logic [26:0] j_refilled, base, result;
   logic [27:0] j_cap_less_rate;
   fields_t     j_fields_new;
-  logic        j_pass;
+  logic        j_subtract, j_pass;
 
   always_ff @(posedge clk) begin
-    j_select        <= c_select;
-    j_enable        <= c_enable;
+    j_select        <= c_full ? 8'h80 : {1'b0, c_pick == '0, c_pick};
+    j_subtract      <= c_op.judge && !c_full;
     j_refilled      <= c_refilled;
     j_fields_new    <= c_fields_new;
     j_cap_less_rate <= c_cap_less_rate;
   end
 
   always_comb begin
-    base = j_select == '0 ? j_refilled : '0;
-    base |= {27{j_select[0]}} & w_tokens;
+    base = {27{j_select[0]}} & w_tokens;
     for (int k = 0; k < 5; k++) base |= {27{j_select[k + 1]}} & older_tokens[k];
+    base |= {27{j_select[6]}} & j_refilled;
+    base |= {27{j_select[7]}} & {1'b0, j_fields_new.burst, 5'd0};
   end
 
-  assign j_pass = !j_enable || !base[26];
-
-  always_comb
-    if (!j_fields_new.enable || !j_enable) result = {1'b0, j_fields_new.burst, 5'd0};
-    else if (j_op.judge && j_pass)         result = {base[26:5] - 22'(j_op.frame.charge), base[4:0]};
-    else                                   result = base;
+  assign j_pass = !base[26];
+  assign result = j_subtract && j_pass ? {base[26:5] - 22'(j_op.frame.charge), base[4:0]} : base;
 
   assign verdict_valid = j_op.valid && j_op.judge && j_op.frame.request;
   assign verdict_index = j_op.frame.index;
@@ -615,7 +618,7 @@ module ingress_police (
       for (int k = 0; k < 5; k++)
         if (j_op.valid && j_select[k + 1] && older_twice[k])
           $error("ingress_police: forwarded result %0d met two tick boundaries", k);
-      if (c_op.valid && c_select == '0 && c_gap > 12'(GAP_MAX))
+      if (c_op.valid && c_pick == '0 && c_gap > 12'(GAP_MAX))
         $error("ingress_police: tenant %0d refilled over %0d ticks", c_op.tenant, c_gap);
     end
 `endif

@@ -544,17 +544,6 @@ module ingress_police (
       access_open <= 1'b0;
       access_age  <= 0;
     end else begin
-      if (reg_valid) begin
-        if (access_open) $error("ingress_police: access taken before the answer of the last one");
-        access_open      <= 1'b1;
-        access_age       <= 0;
-        expected_refused <= trace_cycle < 1024;
-        expected_error   <= trace_cycle >= 1024 && rule_rejects(reg_write, reg_offset, reg_wdata);
-      end else if (access_open) begin
-        access_age <= access_age + 1;
-      end
-      if (issue_reg && !reg_valid && access_age > 3)
-        $error("ingress_police: access issued %0d cycles after it was taken", access_age + 1);
       if (reg_done) begin
         access_open <= 1'b0;
         if (!access_open)
@@ -568,6 +557,16 @@ module ingress_police (
           $error("ingress_police: read of offset %0d answered %h, the rule gives %h", held_offset, reg_rdata,
                  expected_answer);
       end
+      if (access_open) access_age <= access_age + 1;
+      if (reg_valid) begin
+        if (access_open && !reg_done) $error("ingress_police: access taken before the answer of the last one");
+        access_open      <= 1'b1;
+        access_age       <= 0;
+        expected_refused <= trace_cycle < 1024;
+        expected_error   <= trace_cycle >= 1024 && rule_rejects(reg_write, reg_offset, reg_wdata);
+      end
+      if (issue_reg && !reg_valid && access_age > 3)
+        $error("ingress_police: access issued %0d cycles after it was taken", access_age + 1);
     end
 
   // pipeline checks

@@ -46,7 +46,7 @@ has two or three LUT levels in front of the chain and one after it, and
 routing is about two thirds of its delay. The worst path of seed 3 is the
 refill N of stage W into the first older forwarding register.
 
-Three further changes were placed with the same Yosys and nextpnr commands
+Four further changes were placed with the same Yosys and nextpnr commands
 on copies of the unit and were not kept, because none gained on the seeds
 run:
 
@@ -55,6 +55,7 @@ run:
 | three kept copies of the stage J select, and the tick crossing of stage W from a register | | 156.37 | |
 | as above, with the full bucket chosen in stage C (seven sources in stage J) | 163.32 | 154.06 | |
 | carry select in stage J (an 11-bit subtraction and the high bits less one) | 158.28 | 155.30 | 147.97 |
+| a kept copy of the stage J result that feeds only the multiplexer | 163.08 | 157.51 | 165.54 |
 
 The unit has 1,076 logic cells and 1,187 flip-flops against the plan's
 estimate of 760 and 1,210. Five block RAMs and one multiplier are used as

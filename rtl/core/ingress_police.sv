@@ -87,10 +87,10 @@ module ingress_police (
     end
 
   // register accesses
-  // Only one access is outstanding, so its fields are held here from
-  // reg_valid until its answer and no stage carries them. An access can
+  // One access is outstanding at a time. Its fields are held here from
+  // reg_valid until its answer, and no stage carries them. An access can
   // issue in the cycle it is taken, which keeps its wait within four cycles
-  // when a judge falls on each side of phases 18 and 19.
+  // when judges fall on both sides of phases 18 and 19.
   logic        reg_pending, reject, accepted, waiting, open_phase, issue_reg, issue_scrub;
   logic        held_write;
   logic [1:0]  held_offset;
@@ -257,8 +257,8 @@ module ingress_police (
   end
 
   // stage C
-  // R e is compared with 32 B - T while it is added to T, so the cap costs no
-  // second carry chain in series.
+  // R e is compared with 32 B - T while it is added to T, which keeps one
+  // carry chain in depth.
   logic [24:0] c_product;
   logic        c_zero, c_enable;
   logic [26:0] c_tokens, c_refilled;
@@ -277,7 +277,7 @@ module ingress_police (
     c_cap_less_rate <= m_cap_less_rate;
   end
 
-  // A zero gap gives a zero product, so only the cap needs the flag.
+  // A zero gap gives a zero product, and only the cap test needs the flag.
   logic c_cap;
 
   assign c_cap      = !c_zero && $signed({3'b0, c_product}) >= $signed(c_room);

@@ -38,14 +38,21 @@ module tenant_stats
   output logic                        irq_toggle
 );
 
-  localparam int RX_COUNTERS = 8;
+  localparam int RX_COUNTERS = 10;
   localparam int TX_COUNTERS = 5;
+  localparam int COUNTERS    = RX_COUNTERS + TX_COUNTERS;
   localparam int INC_BITS    = 12;
   localparam int RX_WIDTH [RX_COUNTERS] = '{FRAME_BITS, BYTE_BITS, FRAME_BITS, COPY_BITS,
-                                            FRAME_BITS, FRAME_BITS, FRAME_BITS, FRAME_BITS};
+                                            FRAME_BITS, FRAME_BITS, FRAME_BITS, FRAME_BITS,
+                                            FRAME_BITS, BYTE_BITS};
   localparam int TX_WIDTH [TX_COUNTERS] = '{FRAME_BITS, BYTE_BITS, COPY_BITS, COPY_BITS, COPY_BITS};
-  localparam int RX_BITS = 6 * FRAME_BITS + BYTE_BITS + COPY_BITS;
+  localparam int RX_BITS = 7 * FRAME_BITS + 2 * BYTE_BITS + COPY_BITS;
   localparam int TX_BITS = FRAME_BITS + BYTE_BITS + 3 * COPY_BITS;
+
+  // DROP_POLICE and DROP_POLICE_BYTES sit at the end of the receive row but
+  // are numbered after the transmit counters, so each slot names its counter.
+  localparam int RX_NUMBER [RX_COUNTERS] = '{0, 1, 2, 3, 4, 5, 6, 7, 13, 14};
+  localparam int TX_NUMBER [TX_COUNTERS] = '{8, 9, 10, 11, 12};
 
   typedef logic [RX_COUNTERS-1:0][INC_BITS-1:0] rx_increment_t;
   typedef logic [TX_COUNTERS-1:0][INC_BITS-1:0] tx_increment_t;
@@ -336,6 +343,8 @@ module tenant_stats
       rx_grant_increment[5] <= INC_BITS'(taken.outcome == RX_DROP_BUFFER);
       rx_grant_increment[6] <= INC_BITS'(taken.outcome == RX_DROP_TABLE);
       rx_grant_increment[7] <= INC_BITS'(taken.outcome == RX_DROP_FILTER);
+      rx_grant_increment[8] <= INC_BITS'(taken.outcome == RX_DROP_POLICE);
+      rx_grant_increment[9] <= taken.outcome == RX_DROP_POLICE ? INC_BITS'(taken.bytes) : '0;
     end
 
     // transmit row
@@ -425,21 +434,21 @@ module tenant_stats
   );
 
   // snapshot words, counter n at its offset in the rows
-  logic [12:0][63:0] counter_value;
+  logic [COUNTERS-1:0][63:0] counter_value;
 
   always_comb begin
     int low;
     low = 0;
-    for (int n = 0; n < RX_COUNTERS; n++) begin
-      counter_value[n] = '0;
-      for (int b = 0; b < RX_WIDTH[n]; b++) counter_value[n][b] = rx_snapshot[low + b];
-      low += RX_WIDTH[n];
+    for (int s = 0; s < RX_COUNTERS; s++) begin
+      counter_value[RX_NUMBER[s]] = '0;
+      for (int b = 0; b < RX_WIDTH[s]; b++) counter_value[RX_NUMBER[s]][b] = rx_snapshot[low + b];
+      low += RX_WIDTH[s];
     end
     low = 0;
-    for (int n = 0; n < TX_COUNTERS; n++) begin
-      counter_value[RX_COUNTERS + n] = '0;
-      for (int b = 0; b < TX_WIDTH[n]; b++) counter_value[RX_COUNTERS + n][b] = tx_snapshot[low + b];
-      low += TX_WIDTH[n];
+    for (int s = 0; s < TX_COUNTERS; s++) begin
+      counter_value[TX_NUMBER[s]] = '0;
+      for (int b = 0; b < TX_WIDTH[s]; b++) counter_value[TX_NUMBER[s]][b] = tx_snapshot[low + b];
+      low += TX_WIDTH[s];
     end
   end
 
@@ -454,7 +463,7 @@ module tenant_stats
   assign in_range   = reg_req.addr[15:6] == 10'h084;
   assign is_command = in_range && offset == 6'h00;
   assign is_error   = in_range && offset == 6'h01;
-  assign is_data    = in_range && offset >= 6'h20 && offset <= 6'h39;
+  assign is_data    = in_range && offset >= 6'h20 && offset <= 6'h3d;
 
   // lost reports, sticky until written with ones
   // A loss in the cycle of the clearing write wins, as in IRQ_STATUS. The
@@ -521,41 +530,53 @@ module tenant_stats
 
 `ifndef SYNTHESIS
   // shadow counters, changed in grant order
-  longint unsigned shadow [TENANTS][RX_COUNTERS + TX_COUNTERS];
-  longint unsigned expected [RX_COUNTERS + TX_COUNTERS];
-  longint unsigned mask [RX_COUNTERS + TX_COUNTERS];
+  longint unsigned shadow [TENANTS][COUNTERS];
+  longint unsigned expected [COUNTERS];
+  longint unsigned mask [COUNTERS];
 
   initial begin
-    for (int n = 0; n < RX_COUNTERS; n++) mask[n] = (64'd1 << RX_WIDTH[n]) - 1;
-    for (int n = 0; n < TX_COUNTERS; n++) mask[RX_COUNTERS + n] = (64'd1 << TX_WIDTH[n]) - 1;
+    for (int s = 0; s < RX_COUNTERS; s++) mask[RX_NUMBER[s]] = (64'd1 << RX_WIDTH[s]) - 1;
+    for (int s = 0; s < TX_COUNTERS; s++) mask[TX_NUMBER[s]] = (64'd1 << TX_WIDTH[s]) - 1;
     for (int t = 0; t < TENANTS; t++)
-      for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++) shadow[t][n] = '0;
+      for (int n = 0; n < COUNTERS; n++) shadow[t][n] = '0;
+  end
+
+  // grants by counter number
+  logic [COUNTERS-1:0]                  counter_valid;
+  logic [COUNTERS-1:0][TENANT_BITS-1:0] counter_tenant;
+  logic [COUNTERS-1:0][INC_BITS-1:0]    counter_increment;
+
+  always_comb begin
+    for (int s = 0; s < RX_COUNTERS; s++)
+      {counter_valid[RX_NUMBER[s]], counter_tenant[RX_NUMBER[s]], counter_increment[RX_NUMBER[s]]} =
+        {rx_grant_valid, rx_grant_tenant, rx_grant_increment[s]};
+    for (int s = 0; s < TX_COUNTERS; s++)
+      {counter_valid[TX_NUMBER[s]], counter_tenant[TX_NUMBER[s]], counter_increment[TX_NUMBER[s]]} =
+        {tx_grant_valid, tx_grant_tenant, tx_grant_increment[s]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (rx_grant_valid) begin
-        if (grant_command)
-          for (int n = 0; n < RX_COUNTERS; n++) expected[n] <= shadow[rx_grant_tenant][n];
-        for (int n = 0; n < RX_COUNTERS; n++)
-          shadow[rx_grant_tenant][n] <= grant_clear ? '0 :
-            (shadow[rx_grant_tenant][n] + 64'(rx_grant_increment[n])) & mask[n];
-      end
-      if (tx_grant_valid) begin
-        if (grant_command)
-          for (int n = 0; n < TX_COUNTERS; n++) expected[RX_COUNTERS + n] <= shadow[tx_grant_tenant][RX_COUNTERS + n];
-        for (int n = 0; n < TX_COUNTERS; n++)
-          shadow[tx_grant_tenant][RX_COUNTERS + n] <= grant_clear ? '0 :
-            (shadow[tx_grant_tenant][RX_COUNTERS + n] + 64'(tx_grant_increment[n])) & mask[RX_COUNTERS + n];
-      end
+      for (int n = 0; n < COUNTERS; n++)
+        if (counter_valid[n]) begin
+          if (grant_command) expected[n] <= shadow[counter_tenant[n]][n];
+          shadow[counter_tenant[n]][n] <= grant_clear ? '0 :
+            (shadow[counter_tenant[n]][n] + 64'(counter_increment[n])) & mask[n];
+        end
 
       if (snapshot_load)
-        for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++)
+        for (int n = 0; n < COUNTERS; n++)
           if (counter_value[n] != expected[n])
             $error("tenant_stats: snapshot counter %0d reads %0d, the shadow holds %0d",
                    n, counter_value[n], expected[n]);
       if (snapshot_load != tx_snapshot_load)
         $error("tenant_stats: the two rows took the snapshot in different cycles");
+
+      // receive identity
+      if (snapshot_load && FRAME_BITS'(counter_value[2] + counter_value[13] + counter_value[4] +
+                                       counter_value[5] + counter_value[6] + counter_value[7])
+                           != FRAME_BITS'(counter_value[0]))
+        $error("tenant_stats: RX_FRAMES %0d is not the sum of the receive outcomes", counter_value[0]);
     end
   end
 

@@ -51,14 +51,40 @@ a6823e5 seed 2: u_rx_row.snapshot -> reg_rsp,                    1.29 ns logic, 
 ```
 
 The new counters add 548 logic cells and 483 flip-flops against the 350
-and 435 of the estimate. The flip-flops are the 87 snapshot bits, the four
-fabric registers of each new row bit and the two new increments through
-the stages. The 44 new CCU2C are the 40-bit and 47-bit adders. The rest of
-the cells are the wider read multiplexer (30 words in place of 26) and the
-row registers of D, which choose between the read and two forwarded sums.
+and 435 of the estimate. The flip-flops are exactly the 87 snapshot bits,
+four fabric registers for each of the 87 new row bits, and the 12 bits of
+the two new increments (1 and 11) in the grant register and stages Q, D
+and A. The 44 new CCU2C are the 40-bit and 47-bit adders, 88 logic cells.
+The other cells were not attributed one by one. They grow with the row in
+the choice of D between the read and two forwarded sums, the choice of Q
+and the read multiplexer of 30 words in place of 26.
 The worst path of seed 1 now runs from the grant tenant of the receive
 row through its compare with stage A into `q_match_older`. The grant
 tenant also drives the address of all 24 block RAMs of the row.
+
+## switch_core out of context
+
+`make ooc UNIT=switch_core FREQ=133 SEED=n`, the base and the new commit
+side by side. `switch_core` misses 133 MHz before and after the change, as
+the known issues of the README record.
+
+| Commit | Logic cells | FF | DP16KD | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|
+| 742fa52, before | 20,093 | 16,697 | 97 | 125.83 / 130.48 |
+| a6823e5 | 20,618 | 17,180 | 102 | 124.70 / 124.55 |
+
+```
+742fa52 seed 1: receive.tenant_map.ram.slice[1].ram DOA0 -> receive.vlan_recall,          1.82 ns logic, 6.13 ns routing (7.95 ns)
+742fa52 seed 2: receive.port[3].classifier handoff -> receive.port[3].classifier.row CE,  1.65 ns logic, 6.01 ns routing (7.66 ns)
+a6823e5 seed 1: transmit.u_free_list.ring_mem.0.0 DOB6 -> transmit.u_free_list.prefetch,  4.44 ns logic, 3.58 ns routing (8.02 ns)
+a6823e5 seed 2: transmit.u_stats.u_rx.mem.0.0 DOB1 -> transmit.u_stats.u_rx.read_reg,     4.26 ns logic, 3.77 ns routing (8.03 ns)
+```
+
+The change costs `switch_core` 1.13 MHz on seed 1 and 5.93 MHz on seed 2.
+Neither new worst path is in the tenant rows. Both are block RAM reads
+without an output register (the free list ring and the receive RAM of the
+port statistics). How the five added block RAMs moved them was not
+examined.
 
 ## Checks
 
@@ -79,6 +105,7 @@ counters in its model and identities, passed all fifteen cases, the
 narrow widths of `wrap` included. The same copy failed case `clear` when
 counter 14 took the bytes of every event.
 
-Not run: `switch_core` and the whole device with the new row, the
-top-level testbench and the other unit runners. The receive row now spreads
-over 24 block RAMs, and its read into `switch_core` is not yet timed.
+Not run: the whole device with the new row, the top-level testbench and
+the other unit runners. No path of the tenant rows is the worst path of
+`switch_core` on the seeds above, and nextpnr reports only the worst path,
+so the margin of the wider receive row inside `switch_core` is not known.

@@ -17,7 +17,7 @@ module core_regs
   logic unmapped_ready;
 
   // the tenant counters take 0x2100 to 0x213f out of the egress range
-  assign to_ingress = reg_req.addr[15:8] == 8'h10 || reg_req.addr[15:12] == 4'h4;
+  assign to_ingress = reg_req.addr[15:8] == 8'h10 || reg_req.addr[15:12] == 4'h3 || reg_req.addr[15:12] == 4'h4;
   assign to_tenant  = reg_req.addr[15:6] == 10'h084;
   assign to_egress  = (reg_req.addr[15:8] == 8'h11 || reg_req.addr[15:12] == 4'h2) && !to_tenant;
 

@@ -22,6 +22,7 @@ module ingress
   input  reg_req_t               reg_req,
   output reg_rsp_t               reg_rsp,
   output logic                   irq_link,
+  output logic                   police_sweeping,
 
   input  logic                   alloc_valid,
   input  logic [10:0]            alloc_cell,
@@ -93,7 +94,7 @@ module ingress
   desc_t [7:0]               done_desc;
   logic [7:0][7:0]           done_mask;
   logic [7:0][47:0]          done_da, done_sa;
-  logic [7:0]                add_table_drop, add_source_drop, add_outside, add_storm;
+  logic [7:0]                add_table_drop, add_source_drop, add_outside, add_storm, add_police;
   logic [7:0]                decision_room;
   logic [7:0]                stat_valid, stat_ready;
   logic [7:0][3:0]           stat_counter;
@@ -120,7 +121,8 @@ module ingress
       .done_desc(done_desc[p]), .done_mask(done_mask[p]), .done_da(done_da[p]),
       .done_sa(done_sa[p]),
       .add_table_drop(add_table_drop[p]), .add_source_drop(add_source_drop[p]),
-      .add_outside(add_outside[p]), .add_storm(add_storm[p]), .decision_room(decision_room[p]),
+      .add_outside(add_outside[p]), .add_storm(add_storm[p]), .add_police(add_police[p]),
+      .decision_room(decision_room[p]),
       .stat_valid(stat_valid[p]), .stat_counter(stat_counter[p]),
       .stat_amount(stat_amount[p]), .stat_ready(stat_ready[p])
     );
@@ -270,14 +272,16 @@ module ingress
   // on a cycle later, so the bridge's address reaches the lookup arbiter,
   // the recall and the limit unit only through them. The bridge holds the
   // request until the answer.
-  logic        reg_busy, reg_accept, reg_policy, reg_vlan, reg_storm, storm_reg_done;
-  logic        take_vlan, take_storm, take_policy_read, take_error;
-  logic [31:0] storm_rdata;
+  logic        reg_busy, reg_accept, reg_policy, reg_vlan, reg_storm, reg_police, storm_reg_done;
+  logic        take_vlan, take_storm, take_police, take_policy_read, take_error;
+  logic        police_reg_done, police_reg_error, police_reg_refused;
+  logic [31:0] storm_rdata, police_rdata;
 
   assign reg_accept   = reg_req.valid && !reg_busy;
   assign reg_policy   = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:2] == 2'd0;
   assign reg_vlan     = reg_req.addr[15:12] == 4'h4;
   assign reg_storm    = reg_req.addr[15:7] == 9'h020 && reg_req.addr[3:1] == 3'b010;
+  assign reg_police   = reg_req.addr[15:12] == 4'h3;
   assign vlan_access  = take_vlan;
   assign vlan_slot    = vlan_access || vlan_write_slot;
 
@@ -312,15 +316,17 @@ module ingress
     if (rst) begin
       take_vlan        <= 1'b0;
       take_storm       <= 1'b0;
+      take_police      <= 1'b0;
       policy_write     <= 1'b0;
       take_policy_read <= 1'b0;
       take_error       <= 1'b0;
     end else begin
       take_vlan        <= reg_accept && reg_vlan;
       take_storm       <= reg_accept && reg_storm;
+      take_police      <= reg_accept && reg_police;
       policy_write     <= reg_accept && reg_policy && reg_req.write;
       take_policy_read <= reg_accept && reg_policy && !reg_req.write;
-      take_error       <= reg_accept && !reg_vlan && !reg_storm && !reg_policy;
+      take_error       <= reg_accept && !reg_vlan && !reg_storm && !reg_police && !reg_policy;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -336,7 +342,7 @@ module ingress
       // Every source of answer data is zero outside its own answer, so the
       // data are their OR and need no choice.
       reg_rsp         <= '0;
-      reg_rsp.rdata   <= storm_rdata | {8'd0, vlan_rdata[17:10], 6'd0, vlan_rdata[9:0]} |
+      reg_rsp.rdata   <= storm_rdata | police_rdata | {8'd0, vlan_rdata[17:10], 6'd0, vlan_rdata[9:0]} |
                          (take_policy_read ? policy_rdata : 32'd0);
       vlan_write_slot <= l2_read && reg_req.write;
       tx_recall       <= (l1_we ? vlan_recall : 8'd0) | (policy_write ? policy_recall : 8'd0);
@@ -351,6 +357,11 @@ module ingress
         reg_rsp.ready <= 1'b1;
       end
       if (storm_reg_done) reg_rsp.ready <= 1'b1;
+      if (police_reg_done) begin
+        reg_rsp.ready   <= 1'b1;
+        reg_rsp.error   <= police_reg_error;
+        reg_rsp.refused <= police_reg_refused;
+      end
 
       // the busy flags of the ports rise within three cycles of the recall
       if (policy_write || l1_we) begin
@@ -415,9 +426,11 @@ module ingress
   // means ready now. Both terms are registered here, so the counters' ready
   // and the OR of the grants stay out of the eligibility. The arbiter grants
   // whenever a record is eligible, so the eligibility stands for its grant.
+  // The policer's sweep closes completion too. The counters' clear covers the
+  // same cycles, but the policer must never take a judge while it sweeps.
   always_ff @(posedge clk or posedge rst)
     if (rst) completion_open <= 1'b0;
-    else     completion_open <= done_eligible == '0 && tenant_ready[0] && !tenant_valid[0];
+    else     completion_open <= !police_sweeping && done_eligible == '0 && tenant_ready[0] && !tenant_valid[0];
 
   assign pending_fill = pending_write - pending_read;
 
@@ -481,6 +494,29 @@ module ingress
   assign tenant_event[0].outcome  = (chosen & done_table_drop) != '0 ? RX_DROP_TABLE : RX_DROP_BUFFER;
   assign tenant_event[0].copies   = '0;
 
+  // tenant policer
+  // Every classified frame is judged on the completion mux, a request and a
+  // frame released with its outcome alike. The verdict of a request waits in
+  // the store at its pending index until stage a pairs it with the answer.
+  logic                    verdict_valid, verdict_pass;
+  logic [PENDING_BITS-1:0] verdict_index;
+  logic                    verdict_drop [0:(1 << PENDING_BITS) - 1];
+
+  ingress_police police (
+    .clk, .rst,
+    .judge_valid(chosen_request || tenant_valid[0]), .judge_tenant(chosen_desc.tenant),
+    .judge_port(chosen_desc.port), .judge_charge(chosen_length), .judge_request(chosen_request),
+    .judge_index(pending_write[PENDING_BITS-1:0]),
+    .verdict_valid, .verdict_index, .verdict_pass,
+    .reg_valid(take_police), .reg_write(reg_req.write), .reg_tenant(reg_req.addr[11:2]),
+    .reg_offset(reg_req.addr[1:0]), .reg_wdata(reg_req.wdata), .reg_done(police_reg_done),
+    .reg_error(police_reg_error), .reg_refused(police_reg_refused), .reg_rdata(police_rdata),
+    .sweeping(police_sweeping)
+  );
+
+  always_ff @(posedge clk)
+    if (verdict_valid) verdict_drop[verdict_index] <= !verdict_pass;
+
   assign req_push = request_held && req_ready && table_ready;
 
   // a request chosen while the table falls is not held, and its pending entry is flushed
@@ -520,9 +556,9 @@ module ingress
   logic        a_valid, a_flush, a_load, b_valid, b_advance, b_release;
   pending_t    a_entry;
   table_rsp_t  a_rsp;
-  logic        a_seq_ok, a_outside, a_release, a_flood;
+  logic        a_seq_ok, a_outside, a_release, a_flood, a_drop;
   logic [7:0]  a_mask;
-  logic        b_table_drop, b_source_drop, b_outside;
+  logic        b_table_drop, b_police_drop, b_source_drop, b_outside;
   logic        b_flood, b_wait, b_unknown, judge_done, judge_pass;
   logic [7:0]  b_mask, b_source;
   logic        b_room, counted_valid;
@@ -539,7 +575,7 @@ module ingress
     a_seq_ok  = a_rsp.seq == a_entry.seq;
     a_outside = a_rsp.hit && (member & hit) == 8'd0;
     a_mask    = (a_rsp.hit && !a_outside ? hit : member) & member & ~source;
-    a_release = a_flush || !a_seq_ok || a_mask == 8'd0;
+    a_release = a_flush || !a_seq_ok || a_mask == 8'd0 || a_drop;
     a_flood   = !a_release && !(a_rsp.hit && !a_outside);
   end
 
@@ -576,6 +612,7 @@ module ingress
     add_outside     <= !rst && b_advance && b_outside     ? b_source : 8'd0;
     // a flood frame is released only when its limit dropped it
     add_storm       <= !rst && b_advance && b_flood && b_release ? b_source : 8'd0;
+    add_police      <= !rst && b_advance && b_police_drop ? b_source : 8'd0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -584,7 +621,8 @@ module ingress
       counted_port    <= '0;
       b_room          <= 1'b0;
     end else begin
-      counted_valid   <= b_advance && (b_table_drop || b_source_drop || b_outside || b_flood && b_release);
+      counted_valid   <= b_advance && (b_table_drop || b_police_drop || b_source_drop || b_outside ||
+                                       b_flood && b_release);
       counted_port    <= b_desc.port;
       b_room          <= decision_room[next_port] && !(counted_valid && counted_port == next_port) &&
                          tenant_ready[1];
@@ -596,9 +634,11 @@ module ingress
       a_flush           <= 1'b0;
       a_entry           <= '0;
       a_rsp             <= '0;
+      a_drop            <= 1'b0;
       b_valid           <= 1'b0;
       b_release         <= 1'b0;
       b_table_drop      <= 1'b0;
+      b_police_drop     <= 1'b0;
       b_source_drop     <= 1'b0;
       b_outside         <= 1'b0;
       b_flood           <= 1'b0;
@@ -628,7 +668,8 @@ module ingress
         b_valid       <= 1'b1;
         b_release     <= a_release;
         b_table_drop  <= a_flush || !a_seq_ok;
-        b_source_drop <= !a_flush && a_seq_ok && a_mask == 8'd0;
+        b_police_drop <= !a_flush && a_seq_ok && a_drop;
+        b_source_drop <= !a_flush && a_seq_ok && !a_drop && a_mask == 8'd0;
         b_outside     <= !a_flush && a_seq_ok && a_outside;
         b_flood       <= a_flood;
         b_wait        <= a_flood;
@@ -642,6 +683,7 @@ module ingress
         a_flush      <= flushing;
         a_entry      <= pending_head;
         a_rsp        <= rsp;
+        a_drop       <= verdict_drop[pending_read[PENDING_BITS-1:0]];
         pending_read <= pending_read + 1'b1;
       end
 
@@ -673,6 +715,7 @@ module ingress
   assign tenant_event[1].bytes   = b_desc.length + 11'd4;
   assign tenant_event[1].outcome = !b_release    ? RX_FORWARDED :
                                    b_table_drop  ? RX_DROP_TABLE :
+                                   b_police_drop ? RX_DROP_POLICE :
                                    b_source_drop ? RX_DROP_FILTER : RX_DROP_FLOOD;
   assign tenant_event[1].copies  = b_release ? 3'd0 : b_copies;
 
@@ -743,6 +786,43 @@ module ingress
     if (!rst && (tenant_valid & ~tenant_ready) != '0)
       $error("ingress: an outcome %b found the tenant counters busy", tenant_valid & ~tenant_ready);
   end
+
+  // verdicts in the store
+  // An entry's bit is cleared when completion writes the entry and set by
+  // its verdict. Stage a must find it set whenever it pairs the entry with an
+  // answer, while a flushed entry may be retired before its verdict.
+  logic [(1 << PENDING_BITS) - 1:0] verdict_known;
+  logic [PENDING_BITS-1:0]          a_index;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) verdict_known <= '0;
+    else begin
+      if (chosen_request) verdict_known[pending_write[PENDING_BITS-1:0]] <= 1'b0;
+      if (verdict_valid)  verdict_known[verdict_index] <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (a_load) a_index <= pending_read[PENDING_BITS-1:0];
+    if (!rst && a_load && !flushing)
+      assert (verdict_known[pending_read[PENDING_BITS-1:0]])
+        else $error("ingress: pending entry %0d paired with an answer before its verdict",
+                    pending_read[PENDING_BITS-1:0]);
+    if (!rst && a_valid && !b_valid)
+      police.trace_use(int'(a_entry.desc.tenant), int'(a_entry.desc.port), int'(a_index),
+                       a_flush || !a_seq_ok ? "DISCARD" : a_drop ? "DROP" : "PASS");
+  end
+
+  // answer time of the policer
+  int police_wait;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) police_wait <= -1;
+    else if (reg_accept && reg_police) police_wait <= 0;
+    else if (police_wait >= 0) begin
+      police_wait <= reg_rsp.ready ? -1 : police_wait + 1;
+      assert (police_wait < 16)
+        else $error("ingress: policer access %04x not answered within 16 cycles", reg_req.addr);
+    end
 `endif
 
 endmodule

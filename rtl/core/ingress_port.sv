@@ -52,6 +52,7 @@ module ingress_port
   input  logic                   add_source_drop,
   input  logic                   add_outside,
   input  logic                   add_storm,
+  input  logic                   add_police,
   output logic                   decision_room,
   output logic                   stat_valid,
   output logic [3:0]             stat_counter,
@@ -114,7 +115,7 @@ module ingress_port
   // statistics
   logic [8:0]  stat_pending;
   logic [10:0] stat_length, stat_errors;
-  logic [3:0][2:0] drops;
+  logic [4:0][2:0] drops;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) open_q <= 1'b0;
@@ -431,37 +432,38 @@ module ingress_port
 
   // statistics increments
   // The frame's own counters 0 to 8 go first, lowest first. Table drops,
-  // source drops, hits outside the VLAN and flood-limit drops (codes 8 to 11)
-  // come from the decision and wait in a 3-bit count each. The amount and the
-  // clear of a pending bit look only at the frame's own code.
+  // source drops, hits outside the VLAN, flood-limit drops and policer drops
+  // (codes 8 to 12) come from the decision and wait in a 3-bit count each.
+  // The amount and the clear of a pending bit look only at the frame's own
+  // code.
   logic [3:0] own_code;
-  logic [1:0] drop_code;
-  logic [3:0] drop_add, drop_any, drop_sent;
+  logic [2:0] drop_code;
+  logic [4:0] drop_add, drop_any, drop_sent;
   logic       own_any, sent, sent_own;
 
-  assign drop_add = {add_storm, add_outside, add_source_drop, add_table_drop};
+  assign drop_add = {add_police, add_storm, add_outside, add_source_drop, add_table_drop};
   assign own_any  = stat_pending != '0;
 
   always_comb begin
     own_code = '0;
     for (int n = 8; n >= 0; n--) if (stat_pending[n]) own_code = 4'(n);
     drop_code = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = 4; i >= 0; i--) begin
       drop_any[i] = drops[i] != '0;
-      if (drop_any[i]) drop_code = 2'(i);
+      if (drop_any[i]) drop_code = 3'(i);
     end
   end
 
   assign stat_valid   = own_any || drop_any != '0;
-  assign stat_counter = own_any ? own_code : {2'b10, drop_code};
+  assign stat_counter = own_any ? own_code : {1'b1, drop_code};
   assign stat_amount  = own_code == 4'd1 ? stat_length : own_code == 4'd5 ? stat_errors : 11'd1;
   assign sent         = stat_valid && stat_ready;
   assign sent_own     = sent && own_any;
 
   always_comb begin
     decision_room = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      drop_sent[i] = sent && !own_any && drop_code == 2'(i);
+    for (int i = 0; i < 5; i++) begin
+      drop_sent[i] = sent && !own_any && drop_code == 3'(i);
       if (drops[i] == '1) decision_room = 1'b0;
     end
   end
@@ -489,7 +491,7 @@ module ingress_port
       end else if (sent_own) begin
         stat_pending[own_code] <= 1'b0;
       end
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 5; i++)
         if (drop_add[i] && !drop_sent[i])      drops[i] <= drops[i] + 3'd1;
         else if (drop_sent[i] && !drop_add[i]) drops[i] <= drops[i] - 3'd1;
     end

@@ -22,7 +22,7 @@ module stats (
   output logic [31:0]      rd_data
 );
 
-  // receive counters 0 to 10 and 17, one increment a cycle, round robin over ports
+  // receive counters 0 to 10, 17 and 18, one increment a cycle, round robin over ports
   logic [7:0] rx_winner, rx_grant;
   logic       rx_add_ready, rx_take, rx_move;
   logic       rx_rd_en, tx_rd_en;
@@ -98,10 +98,10 @@ module stats (
   assign rx_rd_en = rx_rd_pending;
   assign tx_rd_en = tx_rd_pending && !out_valid;
 
-  // counter 17 is kept in the receive RAM under code 11
+  // counters 17 and 18 are kept in the receive RAM under codes 11 and 12
   logic rd_rx;
 
-  assign rd_rx = rd_counter <= 5'd10 || rd_counter == 5'd17;
+  assign rd_rx = rd_counter <= 5'd10 || rd_counter == 5'd17 || rd_counter == 5'd18;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,7 +117,7 @@ module stats (
     end
     if (rd_en) begin
       rd_port_q    <= rd_port;
-      rd_counter_q <= rd_counter == 5'd17 ? 5'd11 : rd_counter;
+      rd_counter_q <= rd_counter == 5'd17 ? 5'd11 : rd_counter == 5'd18 ? 5'd12 : rd_counter;
     end
   end
 

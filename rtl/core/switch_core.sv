@@ -34,7 +34,8 @@ module switch_core
   output logic [7:0]                port_down,
   input  reg_req_t                  reg_req,
   output reg_rsp_t                  reg_rsp,
-  output logic [3:0]                irq_toggle
+  output logic [3:0]                irq_toggle,
+  output logic                      police_sweeping
 );
 
   reg_req_t ingress_req, egress_req, tenant_req;
@@ -79,7 +80,7 @@ module switch_core
     .clk, .rst,
     .rx_valid, .rx_word, .rx_pop, .rx_open, .link_up,
     .req_push, .req, .req_ready, .rsp_valid, .rsp, .rsp_pop, .table_ready, .port_down,
-    .reg_req(ingress_req), .reg_rsp(ingress_rsp), .irq_link(irq_toggle[2]),
+    .reg_req(ingress_req), .reg_rsp(ingress_rsp), .irq_link(irq_toggle[2]), .police_sweeping,
     .alloc_valid, .alloc_cell, .alloc_take, .link_we, .link_cell, .link_next,
     .buf_we, .buf_waddr, .buf_wdata, .buf_wbytes_m1, .buf_wlast,
     .release_valid, .release_head, .release_ready,

@@ -9,6 +9,7 @@ module mgmt_regs #(
 
   // status, raw from other domains
   input  logic                 core_rst,
+  input  logic                 core_sweeping,
   input  logic                 table_rst,
   input  logic                 table_ready,
   input  logic                 tx_rst,
@@ -54,15 +55,15 @@ module mgmt_regs #(
   } reg_addr_t;
 
   // status synchronizers
-  logic       core_in_reset, table_in_reset, table_swept, tx_in_reset;
+  logic       core_in_reset, core_in_sweep, table_in_reset, table_swept, tx_in_reset;
   logic       pll_a_sync, pll_b_sync;
   logic [7:0] link_sync;
 
-  sync_bits #(.WIDTH(14), .STAGES(2)) status_sync (
+  sync_bits #(.WIDTH(15), .STAGES(2)) status_sync (
     .clk (clk),
     .rst (rst),
-    .d   ({core_rst, table_rst, table_ready, tx_rst, pll_a_locked, pll_b_locked, link_up}),
-    .q   ({core_in_reset, table_in_reset, table_swept, tx_in_reset, pll_a_sync, pll_b_sync,
+    .d   ({core_rst, core_sweeping, table_rst, table_ready, tx_rst, pll_a_locked, pll_b_locked, link_up}),
+    .q   ({core_in_reset, core_in_sweep, table_in_reset, table_swept, tx_in_reset, pll_a_sync, pll_b_sync,
            link_sync})
   );
 
@@ -178,7 +179,7 @@ module mgmt_regs #(
     case (offset)
       REG_ID:         read_value = ID_VALUE;
       REG_STATUS:     read_value = {16'h0, link_sync, 3'b000, pll_b_sync, pll_a_sync, tx_in_reset,
-                                    table_in_reset || !table_swept, core_in_reset};
+                                    table_in_reset || !table_swept, core_in_reset || core_in_sweep};
       REG_IRQ_STATUS: read_value = {23'h0, irq_status};
       REG_IRQ_ENABLE: read_value = {23'h0, irq_enable};
       REG_RESET_CTRL: read_value = {16'h0, rx_reset, 5'b00000, domain_reset};

@@ -31,7 +31,7 @@ module reg_bridge (
 
   assign page     = bus_req.addr[15:12];
   assign to_mgmt  = bus_req.addr[15:8] == 8'h00;
-  assign to_core  = page == 4'h1 || page == 4'h2 || page == 4'h4;
+  assign to_core  = page == 4'h1 || page == 4'h2 || page == 4'h3 || page == 4'h4;
   assign to_table = page == 4'h5 || page == 4'h6;
   assign unmapped = !(to_mgmt || to_core || to_table);
 

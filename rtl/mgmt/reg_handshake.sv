@@ -28,6 +28,7 @@ module reg_handshake #(
   (* crossing_held = "true" *) logic [15:0] held_addr;
   (* crossing_held = "true" *) logic [31:0] held_wdata;
   (* crossing_held = "true" *) logic        answer_error;
+  (* crossing_held = "true" *) logic        answer_refused;
   (* crossing_held = "true" *) logic [31:0] answer_rdata;
   logic        req_toggle, ack_toggle;
 
@@ -85,8 +86,10 @@ module reg_handshake #(
           if (ack_sync == req_toggle) begin
             pending <= 1'b0;
             done    <= 1'b1;
-            error   <= answer_error;
-            rdata   <= answer_error ? 32'h0 : answer_rdata;
+            // a slave's refusal is reported as the far end in reset is
+            error   <= answer_error && !answer_refused;
+            refused <= answer_refused;
+            rdata   <= answer_error || answer_refused ? 32'h0 : answer_rdata;
           end else if (wait_count == 7'(TIMEOUT - 2)) begin
             pending <= 1'b0;
             orphan  <= 1'b1;
@@ -132,8 +135,9 @@ module reg_handshake #(
 
   always_ff @(posedge target_clk) begin
     if (target_rsp.ready && busy && !stale && !far_reset) begin
-      answer_error <= target_rsp.error;
-      answer_rdata <= target_rsp.rdata;
+      answer_error   <= target_rsp.error;
+      answer_refused <= target_rsp.refused;
+      answer_rdata   <= target_rsp.rdata;
     end
   end
 

@@ -131,6 +131,7 @@ module switch_top #(
   reg_req_t   core_reg_req;
   reg_rsp_t   core_reg_rsp;
   logic [3:0] core_irq_toggle;
+  logic       police_sweeping;
 
   switch_core core (
     .clk         (core_clk),
@@ -166,7 +167,8 @@ module switch_top #(
     .port_down   (port_down),
     .reg_req     (core_reg_req),
     .reg_rsp     (core_reg_rsp),
-    .irq_toggle  (core_irq_toggle)
+    .irq_toggle  (core_irq_toggle),
+    .police_sweeping (police_sweeping)
   );
 
   // table FIFOs
@@ -293,6 +295,7 @@ module switch_top #(
     .reg_req           (mgmt_reg_req),
     .reg_rsp           (mgmt_reg_rsp),
     .core_rst          (core_rst[9]),
+    .core_sweeping     (police_sweeping),
     .table_rst         (table_rst),
     .table_ready       (table_ready),
     .tx_rst            (tx_rst[8]),

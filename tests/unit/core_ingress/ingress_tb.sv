@@ -17,7 +17,7 @@ module ingress_tb;
   logic [7:0]       port_down;
   reg_req_t         reg_req;
   reg_rsp_t         reg_rsp;
-  logic             irq_link;
+  logic             irq_link, police_sweeping;
   logic             alloc_valid, alloc_take, link_we, buf_we, buf_wlast;
   logic [10:0]      alloc_cell, link_cell, link_next;
   logic [12:0]      buf_waddr;

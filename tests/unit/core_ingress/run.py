@@ -28,6 +28,7 @@ RTL = [
     "rtl/core/registered_ram.sv",
     "rtl/core/vlan_table.sv",
     "rtl/core/ingress_storm.sv",
+    "rtl/core/ingress_police.sv",
     "rtl/core/ingress.sv",
 ]
 

@@ -33,7 +33,7 @@ BUILD = ROOT / "build" / "core_storm" / "unit" / f"run-{os.getpid()}"
 RTL = ["rtl/core/ingress_storm.sv"]
 INGRESS_RTL = ["rtl/common/switch_pkg.sv", "rtl/core/ingress_arbiter.sv", "rtl/core/ingress_port.sv",
                "rtl/core/port_policy.sv", "rtl/core/registered_ram.sv", "rtl/core/vlan_table.sv",
-               "rtl/core/ingress_storm.sv",
+               "rtl/core/ingress_storm.sv", "rtl/core/ingress_police.sv",
                "rtl/core/ingress.sv"]
 
 INGRESS_CASES = ["ingress_sweep", "ingress_reset"]

@@ -792,6 +792,7 @@ module ingress
   // its verdict. Stage a must find it set whenever it pairs the entry with an
   // answer, while a flushed entry may be retired before its verdict.
   logic [(1 << PENDING_BITS) - 1:0] verdict_known;
+  logic [PENDING_BITS-1:0]          a_index;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) verdict_known <= '0;
@@ -801,10 +802,14 @@ module ingress
     end
 
   always_ff @(posedge clk) begin
+    if (a_load) a_index <= pending_read[PENDING_BITS-1:0];
     if (!rst && a_load && !flushing)
       assert (verdict_known[pending_read[PENDING_BITS-1:0]])
         else $error("ingress: pending entry %0d paired with an answer before its verdict",
                     pending_read[PENDING_BITS-1:0]);
+    if (!rst && a_valid && !b_valid)
+      police.trace_use(int'(a_entry.desc.tenant), int'(a_entry.desc.port), int'(a_index),
+                       a_flush || !a_seq_ok ? "DISCARD" : a_drop ? "DROP" : "PASS");
   end
 
   // answer time of the policer

@@ -127,6 +127,8 @@ the Yosys counts.
 | `ingress` | 742fa52 | 5,639 | 5,837 | 7 | 0 | 144.95 / 136.43 |
 | `ingress` | f48b0cc | 6,799 | 7,061 | 12 | 1 | 145.43 / 134.46 |
 | `switch_core` | f0c6b4a | 20,096 | 16,697 | 97 | 0 | 123.33 / 124.56 |
+| `switch_core` | 742fa52 | 20,093 | 16,697 | 97 | 0 | 125.83 / 130.48 |
+| `switch_core` | a6823e5, tenant counters 13 and 14 | 20,618 | 17,180 | 102 | 0 | 124.70 / 124.55 |
 | `switch_core` | f48b0cc | 21,791 | 18,408 | 107 | 1 | 114.72 / 114.68 |
 
 ```
@@ -141,13 +143,18 @@ switch_core f48b0cc seed 2: police.fields_ram DOB8 -> police.fields_ram DIA8,   
 the classifiers' completion flops through the completion mux and the choice
 of stage I into the unit's stage R register, eight LUT stages deep.
 
-`switch_core` falls from 123.33 / 124.56 to 114.72 / 114.68 MHz. On seed 1
-the worst path is the one of f0c6b4a seed 1, from the held request of
-`core_regs` through the port policy compare into the reset of the recall
-flops, with the same seven LUTs and 0.61 ns more routing. The unit's
-register slave reads the same held request fields (`reg_req.addr`, `wdata`,
-`write`), so their loads grow, and `switch_core` grows by 1,695 logic
-cells, 1,711 flops and ten block RAMs, which spreads the placement.
+`switch_core` falls from 123.33 / 124.56 MHz on f0c6b4a to 114.72 / 114.68
+MHz. The rows of 742fa52 and a6823e5 are from the record of the policer
+counters in the tenant receive row, placed on the same day, and the
+counters alone cost 1.13 and 5.93 MHz there. The rest of the loss, 10.0
+and 9.9 MHz against a6823e5, comes with the policer and its connection. On
+seed 1 the worst path is the one of f0c6b4a seed 1, from the held request
+of `core_regs` through the port policy compare into the reset of the
+recall flops, with the same seven LUTs and 0.61 ns more routing. The
+unit's register slave reads the same held request fields (`reg_req.addr`,
+`wdata`, `write`), so their loads grow, and `switch_core` grows by 1,173
+logic cells, 1,228 flops and five block RAMs against a6823e5, which
+spreads the placement.
 
 On seed 2 the worst path is inside the policer. A register write reads its
 tenant's fields from port B of the field RAM, merges the new field in stage

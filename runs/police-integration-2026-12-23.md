@@ -59,6 +59,9 @@ its bound lowered to 8 cycles in the probe of section `Register path`:
 | `python3 tests/unit/core_storm/run.py --jobs 1` | f48b0cc | 25 passed |
 | `python3 tests/unit/mgmt/run.py --jobs 1` | f48b0cc | 49 passed, 2 failed |
 | `python3 tests/unit/core_tenant/run.py --jobs 1` | f48b0cc | 34 passed |
+| `python3 tests/unit/core_ingress/run.py --no-faults --jobs 2` | 4385ce1 | 24 passed, the same 7 failed |
+| `python3 tests/unit/mgmt/run.py --jobs 2` | 4385ce1 | 49 passed, the same 2 failed |
+| `python3 tests/unit/core_storm/run.py --jobs 2` | 4385ce1 | 25 passed |
 | `python -m swmodel.police` on the traces of eight ingress unit cases | f48b0cc, `swmodel/police.py` of 3708c70 | 0 mismatches in 513 judges |
 
 The top-level suite fails on the policer of cd60b5a and later because its

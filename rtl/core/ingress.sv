@@ -289,22 +289,34 @@ module ingress
   // A VLAN write reads the old entry first. Every port that loses the VLAN, or
   // all of its ports when the tenant changes, is recalled once the new entry is
   // in the table, and the write is answered only when those ports are done.
-  logic [7:0] vlan_recall, policy_changes, policy_recall, recall_busy_q;
-  logic [2:0] policy_port;
-  logic       finishing;
-  logic [1:0] finish_wait;
+  logic [7:0]  vlan_recall, policy_recall, recall_busy_q;
+  logic [2:0]  policy_port, old_port;
+  logic [1:0]  old_offset;
+  logic        old_trunk;
+  logic [11:0] old_pvid, new_value;
+  logic        finishing;
+  logic [1:0]  finish_wait;
 
   assign policy_port = reg_req.addr[6:4];
 
-  always_comb begin
-    policy_changes = '0;
-    if (reg_req.addr[1:0] == 2'd0 && reg_req.wdata[0] != port_trunk[policy_port] ||
-        reg_req.addr[1:0] == 2'd1 && reg_req.wdata[11:0] != port_pvid[policy_port])
-      policy_changes[policy_port] = 1'b1;
+  // The port's old setting is taken in the cycle of the access and compared
+  // in the cycle of the write, before the write changes the port. The compare
+  // starts from these flops and not from the core decoder's request, which
+  // lies across the die.
+  always_ff @(posedge clk) begin
+    old_port   <= policy_port;
+    old_offset <= reg_req.addr[1:0];
+    old_trunk  <= port_trunk[policy_port];
+    old_pvid   <= port_pvid[policy_port];
+    new_value  <= reg_req.wdata[11:0];
   end
 
-  // compared in the cycle of the access, before the write changes the port
-  always_ff @(posedge clk) policy_recall <= policy_changes;
+  always_comb begin
+    policy_recall = '0;
+    if (old_offset == 2'd0 && new_value[0] != old_trunk ||
+        old_offset == 2'd1 && new_value != old_pvid)
+      policy_recall[old_port] = 1'b1;
+  end
 
   // the write comes two cycles after the old entry is in lookup_data
   always_ff @(posedge clk)
@@ -769,12 +781,26 @@ module ingress
   assign replaced        = tenant_map.entry[l1_addr];
   assign recall_expected = replaced[17:10] & ~(replaced[9:0] == l1_wdata[9:0] ? l1_wdata[17:10] : 8'd0);
 
+  // recall of a port policy write against the setting it replaces
+  logic [7:0] policy_expected;
+
+  always_comb begin
+    policy_expected = '0;
+    if (reg_req.addr[1:0] == 2'd0 && reg_req.wdata[0] != port_trunk[policy_port] ||
+        reg_req.addr[1:0] == 2'd1 && reg_req.wdata[11:0] != port_pvid[policy_port])
+      policy_expected[policy_port] = 1'b1;
+  end
+
   logic advanced;
 
   always_ff @(posedge clk) begin
     advanced <= b_advance;
     if (!rst && advanced)
       assert (!b_advance) else $error("ingress: decisions in successive cycles, a count can pass its room");
+    if (!rst && policy_write)
+      assert (policy_recall == policy_expected)
+        else $error("ingress: port policy write %04x recalls %02x, the held request needs %02x",
+                    reg_req.addr, policy_recall, policy_expected);
     if (!rst && l1_we)
       assert (vlan_recall == recall_expected)
         else $error("ingress: VLAN %03x write recalls %02x, its old entry %05x needs %02x",

@@ -44,6 +44,32 @@ def simulate(binary, arguments, prefixes, timeout=900):
     return passed, "\n    ".join(summary[-4:]) if summary else (result.stdout + result.stderr)[-500:]
 
 
+def run_bench(command, timeout):
+    """Run one case of a testbench that prints PASS; None on a time-out, else
+    (passed, output, its stdout lines, the simulator's error lines)."""
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None
+    output = result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assertions = [line for line in output.splitlines() if "%Error" in line or "%Fatal" in line]
+    passed = (result.returncode == 0 and "PASS" in lines and not assertions
+              and not any(line.startswith("ERROR") for line in lines))
+    return passed, output, lines, assertions
+
+
+def caught_by_checks(run, cases):
+    """Cases in which a planted change fails the testbench's own checks; run(case) gives their messages."""
+    caught, first = [], ""
+    for case in cases:
+        own = run(case)
+        if own:
+            caught.append(case)
+            first = first or own[0]
+    return bool(caught), f"caught by {', '.join(caught)}: {first}" if caught else "every case still passed"
+
+
 def plant(path, old, new, directory):
     """Copy of an RTL file with one change, or None if the text is not found exactly once."""
     text = (ROOT / path).read_text()

@@ -23,7 +23,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "common"))
 
-from verilator_run import ROOT, Tally, plant, simulate  # noqa: E402
+from verilator_run import ROOT, Tally, caught_by_checks, plant, run_bench, simulate  # noqa: E402
 
 sys.path.insert(0, str(ROOT))
 
@@ -167,15 +167,10 @@ def run_case(binary, case, folder, seed=1, timeout=900):
     # the unit's own checks report without stopping, so that the testbench's checks see every case through
     command = [str(binary), f"+case={case}", f"+verilator+seed+{seed}", f"+storm_trace={trace}",
                f"+tb_log={log}", "+verilator+error+limit+1000000"]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
+    ran = run_bench(command, timeout)
+    if ran is None:
         return False, "time-out", "", ["time-out"]
-    output = result.stdout + result.stderr
-    lines = result.stdout.splitlines()
-    assertions = [line for line in output.splitlines() if "%Error" in line or "%Fatal" in line]
-    passed = (result.returncode == 0 and "PASS" in lines and not assertions
-              and not any(line.startswith("ERROR") for line in lines))
+    passed, output, lines, assertions = ran
     problems = []
     if trace.exists():
         problems = compare(trace.read_text().splitlines(keepends=True), log)
@@ -310,13 +305,7 @@ def main():
         if binary is None:
             return False, "build failed"
         # caught only by the testbench's checks, not by the unit's own
-        caught, first = [], ""
-        for case in fault_cases:
-            _, _, _, own = run_case(binary, case, BUILD / f"rtl-{name}")
-            if own:
-                caught.append(case)
-                first = first or own[0]
-        return bool(caught), f"caught by {', '.join(caught)}: {first}" if caught else "every case still passed"
+        return caught_by_checks(lambda case: run_case(binary, case, BUILD / f"rtl-{name}")[3], fault_cases)
 
     with ThreadPoolExecutor(arguments.jobs) as pool:
         for fault, result in zip(RTL_FAULTS, pool.map(planted_rtl, RTL_FAULTS)):

@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "coverage"
 FLOOR = 90.0
+# units whose own figure is reported beside the total
+UNITS = ["rtl/core/ingress_police.sv"]
 
 
 def parse_info(path):
@@ -64,18 +66,19 @@ def summarize(files):
 
 
 def report(rows, empty, floor=FLOOR, least=8):
-    """Print the table and return (total percentage, pass)."""
+    """Print the table and return (total percentage, pass, units of UNITS missing from it)."""
     found = sum(row[1] for row in rows)
     hit = sum(row[2] for row in rows)
     if found == 0:
         print("FAIL: no RTL line in the coverage data")
-        return 0.0, False
+        return 0.0, False, list(UNITS)
     total = 100.0 * hit / found
     width = max(len(row[0]) for row in rows)
     print(f"{'file':<{width}}  {'lines':>6}  {'hit':>6}  {'cover':>7}")
     for name, lines, covered in rows:
         print(f"{name:<{width}}  {lines:>6}  {covered:>6}  {100.0 * covered / lines:>6.1f}%")
     print(f"{'total':<{width}}  {found:>6}  {hit:>6}  {total:>6.1f}%")
+    missing = unit_figures(rows, total)
     print()
     print("least covered:")
     for name, lines, covered in sorted(rows, key=lambda row: row[2] / row[1])[:least]:
@@ -86,7 +89,21 @@ def report(rows, empty, floor=FLOOR, least=8):
             print(f"  {name}")
     passed = total >= floor
     print(f"{'PASS' if passed else 'FAIL'}: line coverage {total:.1f}% against a floor of {floor:.0f}%")
-    return total, passed
+    return total, passed, missing
+
+
+def unit_figures(rows, total):
+    """Print the line coverage of each unit of UNITS beside the total; return the units missing from the data."""
+    found = {name: (lines, hit) for name, lines, hit in rows}
+    missing = []
+    for name in UNITS:
+        if name not in found:
+            print(f"FAIL: {name} is not in the coverage data")
+            missing.append(name)
+            continue
+        lines, hit = found[name]
+        print(f"{name}: line coverage {100.0 * hit / lines:.1f}% of {lines} lines, total {total:.1f}%")
+    return missing
 
 
 def excluded_regions():
@@ -162,7 +179,8 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
-    total, passed = report(rows, empty)
+    total, passed, missing = report(rows, empty)
+    failures += [f"{name} has no lines in the coverage data" for name in missing]
     excluded = excluded_regions()
     if excluded:
         failures.append("coverage switched off in the RTL at " + ", ".join(excluded))

@@ -30,8 +30,22 @@ def test_coverage_passes_at_full_cover():
 def test_coverage_fails_below_floor():
     result = coverage(CASES / "release_coverage_low.info")
     assert result.returncode == 1
-    assert "62.5% is below 90%" in result.stdout
+    assert "56.2% is below 90%" in result.stdout
     assert "tests/tb" not in result.stdout
+
+
+def test_coverage_reports_the_policer_beside_the_total():
+    result = coverage(CASES / "release_coverage_full.info")
+    assert "rtl/core/ingress_police.sv: line coverage 100.0% of 4 lines, total 100.0%" in result.stdout
+    result = coverage(CASES / "release_coverage_low.info")
+    assert "rtl/core/ingress_police.sv: line coverage 50.0% of 8 lines, total 56.2%" in result.stdout
+
+
+def test_coverage_fails_without_the_policer():
+    result = coverage(CASES / "release_coverage_no_police.info")
+    assert result.returncode == 1
+    assert "FAIL: rtl/core/ingress_police.sv is not in the coverage data" in result.stdout
+    assert "100.0%" in result.stdout
 
 
 def test_coverage_fails_on_unparsed_line():

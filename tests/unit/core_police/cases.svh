@@ -253,10 +253,24 @@
     for (int t = 400; t < 404; t++) read_fields(t);
   endtask
 
+  // Reads of every tenant but the idle ones, one after another until the
+  // cycle given. They keep the unit's own check of the gap since a write
+  // quiet for the other tenants, which would otherwise report a thousand
+  // tenants a tick when the scrub is planted out.
+  task automatic read_round(input int last_cycle, input int idle [5]);
+    int tenant = 0;
+    while (since_reset < last_cycle) begin
+      bit skip = 1'b0;
+      foreach (idle[i]) skip |= idle[i] == tenant;
+      if (!skip) read(tenant, 2);
+      tenant = (tenant + 1) % TENANTS;
+    end
+  endtask
+
   // the largest and smallest fields, and buckets left longer than the range of the stamp
   task automatic case_extremes();
     int tokens, last;
-    int idle [5] = '{11, 12, 14, 0, 1023};
+    int idle [5] = '{12, 11, 14, 0, 1023};
     wait_cycle(SWEEP);
 
     // rate 0 passes its burst and then drops every frame
@@ -285,12 +299,13 @@
     last = since_reset;
     judge_run(1023, 1, 1522);
     last = last + 2 + STAGE_J;
+    read_round(last + 1025 * TICK - 2 - STAGE_J - 2 * ANSWER_BOUND, idle);
     wait_cycle(last + 1025 * TICK - 2 - STAGE_J);
     judge_run(1023, 1, 64);
     for (int t = 11; t <= 14; t++) read(t, 2);
 
     // idle for longer than the 4,096 ticks of the stamp
-    idle_ticks(4200);
+    read_round(since_reset + 4200 * TICK, idle);
     expect_tokens(13, 32 * BURST_MIN);
     foreach (idle[i]) read(idle[i], 2);
     judge_run(12, 10, 1522);

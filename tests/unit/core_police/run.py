@@ -23,7 +23,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "common"))
 
-from verilator_run import ROOT, Tally, caught_by_checks, plant, run_bench  # noqa: E402
+from verilator_run import ROOT, Tally, caught_by_checks, run_bench  # noqa: E402
 
 sys.path.insert(0, str(ROOT))
 
@@ -58,8 +58,65 @@ FAULTS = [
     ("late_sweeping", "sweep", "sweeping low during the reset"),
 ]
 
-# planted changes of the unit: fault, text, its replacement, cases of which one must fail
-RTL_FAULTS = []
+# Changes planted in one copy of the unit, each switched on at run time by
+# +planted=<number>, its place in RTL_FAULTS counted from 1, so that a single
+# build serves them all. Each pair is a text of the unit and its
+# replacement, in which {name} stands for the test that the change of that
+# name is on.
+RTL_FAULTS = [
+    ("forwarding_distance", ["phase", "write_judge"]),
+    ("tick_bit_of_stage_w", ["phase"]),
+    ("tick_bit_of_older", ["phase", "dense"]),
+    ("tick_of_24", ["spacing"]),
+    ("tick_of_26", ["spacing"]),
+    ("scrub_stopped", ["extremes"]),
+    ("refusal_ends_early", ["sweep"]),
+    ("refusal_ends_late", ["sweep"]),
+    ("cap_at_zero_gap", ["writes", "write_judge"]),
+    ("stage_e_without_lead", ["phase"]),
+]
+
+# the refusal window ends one cycle early at the sweep's last tenant, or one cycle late on a copy of its flag
+REFUSING = "({refusal_ends_early} ? sweeping && !(&sweep_tenant) : {refusal_ends_late} ? sweep_late : sweeping)"
+TICK_END = "({tick_of_24} ? 5'd23 : {tick_of_26} ? 5'd25 : 5'd24)"
+LEAD = "({stage_e_without_lead} ? tick_now : lead_tick)"
+
+CHANGES = [
+    ("logic [9:0] sweep_tenant;",
+     "logic [9:0] sweep_tenant;\n  int planted = 0;\n  logic sweep_late;\n\n"
+     "  initial void'($value$plusargs(\"planted=%d\", planted));\n\n"
+     "  always_ff @(posedge clk or posedge rst)\n    if (rst) sweep_late <= 1'b1;\n    else     sweep_late <= sweeping;"),
+    ("for (int k = 0; k < 4; k++) hit[k + 2]", "for (int k = 0; k < ({forwarding_distance} ? 3 : 4); k++) hit[k + 2]"),
+    ("older_tokens[0]   <= w_tick_bit != tick_next[0] ? w_next : w_tokens;",
+     "older_tokens[0]   <= w_tick_bit != tick_next[0] && !{tick_bit_of_stage_w} ? w_next : w_tokens;"),
+    ("older_tokens[k]   <= older_tick_bit[k - 1] != tick_next[0] ?",
+     "older_tokens[k]   <= older_tick_bit[k - 1] != tick_next[0] && !{tick_bit_of_older} ?"),
+    ("lead_phase <= lead_phase == 5'd24 ? 5'd0 : lead_phase + 5'd1;\n      if (lead_phase == 5'd24)",
+     f"lead_phase <= lead_phase == {TICK_END} ? 5'd0 : lead_phase + 5'd1;\n      if (lead_phase == {TICK_END})"),
+    ("if (!sweeping && lead_phase == 5'd2) scrub_due <= 1'b1;",
+     "if (!{scrub_stopped} && !sweeping && lead_phase == 5'd2) scrub_due <= 1'b1;"),
+    ("assign accepted    = reg_valid && !sweeping && !reject;", f"assign accepted    = reg_valid && !{REFUSING} && !reject;"),
+    ("reg_done    <= reg_valid && (sweeping || reject)", f"reg_done    <= reg_valid && ({REFUSING} || reject)"),
+    ("reg_refused <= reg_valid && sweeping;", f"reg_refused <= reg_valid && {REFUSING};"),
+    ("reg_error   <= reg_valid && !sweeping && reject;", f"reg_error   <= reg_valid && !{REFUSING} && reject;"),
+    ("assign c_cap      = !c_zero && ", "assign c_cap      = (!c_zero || {cap_at_zero_gap}) && "),
+    ("assign e_gap           = lead_tick - bucket_read.stamp;\n  assign e_zero          = lead_tick == bucket_read.stamp;",
+     f"assign e_gap           = {LEAD} - bucket_read.stamp;\n  assign e_zero          = {LEAD} == bucket_read.stamp;"),
+]
+
+
+def planted_copy(source, directory):
+    """The unit with every change in place behind its switch, or None and a message."""
+    tests = {name: f"(planted == {number})" for number, (name, _) in enumerate(RTL_FAULTS, 1)}
+    text = source.read_text()
+    for old, new in CHANGES:
+        if text.count(old) != 1:
+            return None, f"planted text not found exactly once: {old!r}"
+        text = text.replace(old, new.format(**tests))
+    copy = directory / source.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text)
+    return copy, ""
 
 
 def build(name, files):
@@ -225,16 +282,18 @@ def compare_epoch(number, epoch, ops):
 def drop_counts(epoch):
     """Frames, bytes and port frames dropped by the policer, from the uses of one epoch."""
     drops, drop_bytes, port_drops = {}, {}, {}
+    judges = iter(epoch["judges"])
+    latest, upcoming = {}, next(judges, None)
     for use in epoch["uses"]:
-        if use["verdict"] != "DROP":
+        while upcoming is not None and upcoming["cycle"] < use["cycle"]:
+            if upcoming["request"]:
+                latest[upcoming["index"]] = upcoming
+            upcoming = next(judges, None)
+        judge = latest.get(use["index"])
+        if use["verdict"] != "DROP" or judge is None:
             continue
-        judged = [judge for judge in epoch["judges"]
-                  if judge["request"] and judge["index"] == use["index"] and judge["cycle"] < use["cycle"]]
-        if not judged:
-            continue
-        tenant = judged[-1]["tenant"]
-        drops[tenant] = drops.get(tenant, 0) + 1
-        drop_bytes[tenant] = drop_bytes.get(tenant, 0) + judged[-1]["charge"]
+        drops[judge["tenant"]] = drops.get(judge["tenant"], 0) + 1
+        drop_bytes[judge["tenant"]] = drop_bytes.get(judge["tenant"], 0) + judge["charge"]
         port_drops[use["port"]] = port_drops.get(use["port"], 0) + 1
     return drops, drop_bytes, port_drops
 
@@ -286,14 +345,15 @@ def compare(trace, log_path):
     return problems
 
 
-def run_case(binary, case, folder, fault=None, seed=1, timeout=300):
+def run_case(binary, case, folder, fault=None, seed=1, timeout=300, extra=()):
     folder.mkdir(parents=True, exist_ok=True)
-    stem = f"{case}-{fault}" if fault else case
+    stem = "-".join([case] + ([fault] if fault else []) + [word.strip("+") for word in extra])
     trace = folder / f"{stem}.trace"
     log = folder / f"{stem}.log"
     # the unit's own checks report without stopping, so that the testbench's checks see every case through
     command = [str(binary), f"+case={case}", f"+verilator+seed+{seed}", f"+police_trace={trace}",
                f"+tb_log={log}", "+verilator+error+limit+1000000"] + ([f"+tb_fault={fault}"] if fault else [])
+    command += list(extra)
     ran = run_bench(command, timeout)
     if ran is None:
         return False, "time-out", "time-out", ["time-out"]
@@ -433,20 +493,25 @@ def main():
             for fault, result in zip(FAULTS, pool.map(planted, FAULTS)):
                 tally.record(f"fault {fault[0]} caught ({fault[2]})", *result)
 
-        def planted_rtl(fault):
-            name, old, new, fault_cases = fault
-            copy = plant(str((arguments.rtl_root / UNIT).resolve()), old, new, BUILD / f"rtl-{name}" / "source")
-            if copy is None:
-                return False, "planted text not found exactly once"
-            faulty = build(f"rtl-{name}", [arguments.rtl_root / path for path in RTL[:-1]] + [copy])
-            if faulty is None:
-                return False, "build failed"
-            # caught only by the testbench's checks, not by the unit's own
-            return caught_by_checks(lambda case: run_case(faulty, case, BUILD / f"rtl-{name}")[3], fault_cases)
+        copy, message = planted_copy((arguments.rtl_root / UNIT).resolve(), BUILD / "planted" / "source")
+        faulty = build("planted", [arguments.rtl_root / path for path in RTL[:-1]] + [copy]) if copy else None
+        if faulty is None:
+            tally.record("planted copy", False, message or "build failed")
+        else:
+            # with every change switched off the copy must pass, or a change it catches proves nothing
+            passed, detail, _, _ = run_case(faulty, "phase", BUILD / "planted", extra=["+planted=0"])
+            tally.record("planted copy with every change off", passed, detail)
 
-        with ThreadPoolExecutor(arguments.jobs) as pool:
-            for fault, result in zip(RTL_FAULTS, pool.map(planted_rtl, RTL_FAULTS)):
-                tally.record(f"planted {fault[0]} caught", *result)
+            def planted_rtl(number):
+                fault_cases = RTL_FAULTS[number - 1][1]
+                # caught only by the testbench's checks, not by the unit's own
+                return caught_by_checks(lambda case: run_case(faulty, case, BUILD / "planted",
+                                                              extra=[f"+planted={number}"])[3], fault_cases)
+
+            numbers = range(1, len(RTL_FAULTS) + 1)
+            with ThreadPoolExecutor(arguments.jobs) as pool:
+                for number, result in zip(numbers, pool.map(planted_rtl, numbers)):
+                    tally.record(f"planted {RTL_FAULTS[number - 1][0]} caught", *result)
 
     if not arguments.keep:
         shutil.rmtree(BUILD, ignore_errors=True)

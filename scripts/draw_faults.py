@@ -26,6 +26,7 @@ GROUPS = {
     "toplevel": re.compile(r"^(rtl/top/switch_top|rtl/core/switch_core|rtl/core/core_regs)\.sv$"),
     "storm": re.compile(r"^rtl/core/ingress_storm\.sv$"),
     "tenant": re.compile(r"^rtl/core/tenant_\w+\.sv$"),
+    "police": re.compile(r"^rtl/core/ingress_police\.sv$"),
 }
 
 DEFAULT_COUNTS = {"constraints": 2, "flow": 1, "common": 1, "port": 2, "core": 2, "table": 3, "mgmt": 2,
@@ -48,6 +49,7 @@ CHECKS = [
     (r"rtl/core/(ingress|ingress_port|ingress_arbiter|ingress_storm|port_policy|vlan_table|registered_ram)\.sv",
      "python3 tests/unit/core_ingress/run.py --no-faults --jobs 1"),
     (r"rtl/core/tenant_\w+\.sv", "python3 tests/unit/core_tenant/run.py --no-faults --jobs 2"),
+    (r"rtl/core/ingress_police\.sv", "python3 tests/unit/core_police/run.py --no-faults --jobs 1"),
     (r"rtl/table/\w+\.sv", "python3 tests/unit/table/run.py --no-faults --jobs 1"),
     (r"rtl/top/switch_top\.sv|rtl/core/(switch_core|core_regs)\.sv", TOP_LEVEL),
     (r"rtl/port/\w+\.sv", "python3 tests/unit/port/run.py"),

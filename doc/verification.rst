@@ -88,11 +88,14 @@ Points in ``sim/`` and ``tests/`` are left out, and no unit testbench
 contributes.
 
 The report lists every RTL file with its lines, the lines hit and the
-percentage, then the total, the least covered files and the RTL files that
-have no coverage point at all. The check fails when the total is below 90%,
-when a case fails its checker, when a case writes no coverage file, when a
-``coverage_off`` pragma appears in ``rtl/``, or when a line of the LCOV file
-cannot be parsed.
+percentage, then the total with the figure of ``ingress_police`` beside it,
+the least covered files and the RTL files that have no coverage point at
+all. The figure of the policer is taken from the same merged data as the
+total. The check fails when the total is below 90%, when
+``rtl/core/ingress_police.sv`` has no line in the data, when a case fails
+its checker, when a case writes no coverage file, when a ``coverage_off``
+pragma appears in ``rtl/``, or when a line of the LCOV file cannot be
+parsed.
 
 Verilator places line points on procedural blocks and their branches. A
 continuous assignment and a primitive instance have none, so purely

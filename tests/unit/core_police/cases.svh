@@ -73,13 +73,31 @@
   task automatic case_phase();
     int firsts [5] = '{18, 18, 17, 19, 16};
     int rates [5] = '{RATE_MAX, RATE_MAX, 4000, 1000, 1};
+    int base;
     wait_cycle(SWEEP);
+
+    // A full bucket at R = 8,000 and B = 1,522: 64 bytes at issue phase 2
+    // leave 46,656, 1,522 bytes at phase 18 leave -2,048 in the last cycle of
+    // the tick, and 64 bytes at phase 20 see -2,048 + 8,000 and pass.
+    configure(99, RATE_MAX, BURST_MIN);
+    for (int round = 0; round < 4; round++) begin
+      idle_ticks(8);
+      wait_phase(0);
+      base = since_reset;
+      plan(base + 2, 99, 64);
+      plan(base + 18, 99, 1522);
+      plan(base + 20 + 2 * (round % 3), 99, 64);
+      verdict_expected[base + 20 + 2 * (round % 3)] = 1'b1;
+      quiet();
+      wait_phase(0);
+      expect_tokens(99, 32 * BURST_MIN - 2048 - 48704 + RATE_MAX - 2048 + RATE_MAX);
+    end
+
     for (int t = 100; t < 160; t++) configure(t, rates[t % 5], t % 4 == 0 ? 3000 : BURST_MIN);
     for (int round = 0; round < 300; round++) begin
       int t = 100 + round % 60;
       int first = firsts[round % 5];
       int follow = first + 2 + (round / 5) % 5;
-      int base;
       wait_phase(0);
       base = since_reset;
 

@@ -229,6 +229,8 @@ module police_tb;
   } judge_t;
 
   judge_t in_flight [$];
+  // verdicts that a case knows, by the cycle of the judge
+  bit     verdict_expected [int];
   int     judges = 0, passes = 0, requests = 0, last_judge = -100;
 
   // pending entries of ingress, retired by the stage A of this testbench
@@ -259,6 +261,7 @@ module police_tb;
       if (access_valid >= 0) fail("reset with an access in flight");
       access_valid = -1;
       in_flight.delete();
+      verdict_expected.delete();
       foreach (busy[i]) busy[i] = 1'b0;
       last_judge = -100;
       // the reset is asynchronous, so sweeping is high at the first edge after rst rises
@@ -318,6 +321,12 @@ module police_tb;
             if (j.enable_known == 0 && !seen_verdict_pass)
               fail($sformatf("request of disabled tenant %0d judged in cycle %0d dropped", j.tenant,
                              since_reset - STAGE_J));
+            if (verdict_expected.exists(since_reset - STAGE_J)) begin
+              if (seen_verdict_pass != verdict_expected[since_reset - STAGE_J])
+                fail($sformatf("request of tenant %0d judged in cycle %0d given %s", j.tenant, since_reset - STAGE_J,
+                               verdict));
+              verdict_expected.delete(since_reset - STAGE_J);
+            end
             if (busy[j.index] && entry[j.index].judged == since_reset - STAGE_J) begin
               entry[j.index].known = 1'b1;
               entry[j.index].pass = seen_verdict_pass;

@@ -416,7 +416,7 @@
       random_fields(tenant);
       traffic = 1'b1;
       step($urandom_range(3 * TICK));
-      core_reset($urandom_range(1, 20));
+      core_reset($urandom_range(1, 20), 1'b1, round % 2 == 0);
       sweep_access(round, tenant);
       wait_cycle(SWEEP);
       sweep_access(round, tenant);

@@ -421,6 +421,7 @@ module police_tb;
       judge_request = 1'b0;
       if (rst) begin
         planned.delete();
+        next_random = 0;
         continue;
       end
       retire();
@@ -511,14 +512,15 @@ module police_tb;
     while (planned.size() > 0 || in_flight.size() > 0) step();
   endtask
 
-  // Every judged request is retired before the reset, because the pending
-  // entries of ingress vanish in it without a USE line. One request planned
-  // just before the reset is still in the pipeline and must leave no trace.
-  task automatic core_reset(input int cycles, input bit request_in_flight = 1'b1);
+  // The pending entries of ingress vanish in a reset without a USE line, as
+  // those of a judged request do here unless the case retires them first.
+  // One request planned just before the reset is still in the pipeline and
+  // must leave no trace.
+  task automatic core_reset(input int cycles, input bit request_in_flight = 1'b1, input bit retired = 1'b1);
     int last;
-    requests_allowed = 1'b0;
+    requests_allowed = !retired;
     while (access_valid >= 0) step();
-    while (any_pending()) step();
+    while (retired && any_pending()) step();
     if (request_in_flight && since_reset >= SWEEP) begin
       last = since_reset + 3;
       plan(last, $urandom_range(TENANTS - 1), $urandom_range(64, 1522), 1'b1);

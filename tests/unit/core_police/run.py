@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run the tenant policer testbench in Verilator, one process per case.
-
-Each case writes the unit's trace and a log of the accesses, judges and
-uses that the testbench saw. The run replays every trace through
-swmodel.police and matches it line by line against the log. Faults planted
-in the testbench sit between the unit and the checks, and each must make
-its case fail with the message of the check that is meant to catch it.
-Changes planted in a copy of the unit must each be caught by the
-testbench's checks or the trace comparison, not by the unit's own
-assertions alone.
-"""
+"""Build and run the tenant policer testbench in Verilator, one process per case."""
 
 import argparse
 import os

@@ -1,18 +1,18 @@
 # Tenant policer unit testbench
 
-`tests/unit/core_police` tests `ingress_police` alone, on the RTL of 4499b5e
+`tests/unit/core_police` tests `ingress_police` alone, on the RTL of 16f9068
 and the model `swmodel.police` of 3708c70. Every case writes the unit's
 trace and the testbench's log. The runner replays the trace through the
 model and matches it line by line with the log, and the testbench checks
-the answers, the verdict outputs and `sweeping` itself. The run on 278b3ca,
+the answers, the verdict outputs and `sweeping` itself. The run on 9f5ab60,
 pinned to one core:
 
 ```
 taskset -c 3 python3 tests/unit/core_police/run.py --jobs 1
 phase: 612 judges, 612 requests, 567 passed; 612 uses, 42 drops
 extremes: 14397 accesses answered in 8 to 10 cycles, 0 refused, 0 errors
-sweep: 440 accesses answered in 1 to 10 cycles, 21 refused, 18 errors
-run took 60 s
+sweep: 450 accesses answered in 1 to 11 cycles, 21 refused, 25 errors
+run took 61 s
 51 passed, 0 failed
 ```
 
@@ -25,16 +25,30 @@ run took 60 s
 | writes | 1,745 | 338 | 736 | 0 | 57 |
 | refused | 206 | 41 | 375 | 0 | 84 |
 | extremes | 2,895 | 1,891 | 14,397 | 0 | 0 |
-| sweep | 118 | 46 | 440 | 21 | 18 |
+| sweep | 928 | 350 | 450 | 21 | 25 |
 | verdicts | 3,008 | 980 | 24 | 0 | 0 |
 | mixed | 7,314 | 2,090 | 2,789 | 0 | 314 |
 
-Every case passes, and so did seeds 2 to 6 of every case, run once outside
+Every case passes. Seeds 2 to 6 of every case passed too, run once outside
 the runner on 1040279, before the phase case gained its checks at the
-figures of review row P26. The other 41 checks are 14 tampered traces,
+figures of review row P26 and before the fix below. The other 41 checks are 14 tampered traces,
 16 testbench faults and the ten changes planted in the unit, each failed or
 caught with the message of its own check, and the planted copy with every
 change off, which passes.
+
+## Traffic after a reset
+
+The random judges of the testbench waited for a cycle count kept from the
+epoch before the last reset, so an epoch after a reset had no random judge
+until it reached the cycle at which the last epoch had stopped. Only the
+sweep case resets, and its mid-traffic resets ran with register accesses
+alone. The count now restarts with each reset, and half of those resets
+leave judged requests without a USE line, as a reset of ingress does.
+
+| Sweep case | Judges | Requests | Judged requests left at a reset |
+|---|---|---|---|
+| 278b3ca | 118 | 64 | none |
+| 9f5ab60 | 928 | 603 | at the three mid-traffic resets that leave them |
 
 ## Planted changes
 
@@ -46,7 +60,7 @@ which needs one build besides the clean one.
 | Runner | Builds | One core |
 |---|---|---|
 | a copy for each change | 11 | over 3 min 27 s, stopped with three left |
-| one copy with switches | 2 | 60 s |
+| one copy with switches | 2 | 61 s |
 
 The stopped scrub was first caught only because the simulation ended. The
 unit's own check of the gap since a write reports every tenant in every tick

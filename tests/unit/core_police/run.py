@@ -50,8 +50,8 @@ FAULTS = [
 
 # Changes planted in one copy of the unit, each switched on at run time by
 # +planted=<number>, its place in RTL_FAULTS counted from 1, so that a single
-# build serves them all. Each pair is a text of the unit and its
-# replacement, in which {name} stands for the test that the change of that
+# build serves them all. The pairs of CHANGES are texts of the unit and their
+# replacements, in which {name} stands for the test that the change of that
 # name is on.
 RTL_FAULTS = [
     ("forwarding_distance", ["phase", "write_judge"]),
@@ -112,7 +112,7 @@ def planted_copy(source, directory):
 def build(name, files):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
-    # the C++ is built without optimization, which halves the build and costs the short cases little
+    # the C++ is built without optimization, which shortens the build and costs the short cases little
     command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-TIMESCALEMOD", f"-I{HERE}", f"-I{HERE.parent / 'core_storm'}", "--top-module", "police_tb",
                "--Mdir", str(directory), "-o", "sim", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]

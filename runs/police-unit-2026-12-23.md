@@ -100,6 +100,21 @@ F026   CAUGHT     25 s  swap_logical       rtl/core/ingress_police.sv:330
     FAIL  spacing | ERROR 1034: verdict in cycle 1030 without a request in stage J
 ```
 
+## Line coverage of the unit by its cases
+
+The ten cases were run once more on 9b67501 from a build with
+`--coverage-line`, outside the runner, and their data merged and read by
+`scripts/coverage_report.py --info`:
+
+```
+rtl/core/ingress_police.sv: line coverage 99.0% of 288 lines, total 98.7%
+```
+
+The three lines missed are the case items of `register_word`, whose answer
+and trace values every read checks. Verilator gives them no hit, although
+the function runs for every read. This figure is the unit testbench's own
+and is not the release figure of the top-level testbench.
+
 ## Not checked
 
 The line coverage of the unit in the top-level run was not measured,

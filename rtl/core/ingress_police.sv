@@ -519,9 +519,18 @@ module ingress_police (
     shadow_written[t] = trace_tick;
   endtask
 
+  // Checks wait for the unit's first reset. At the top level core_clk runs
+  // before the reset tree first asserts rst, and the simulator starts every
+  // flop at zero, which no reset has set up.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) shadow_clear();
-    else begin
+    else if (reset_seen) begin
       if (trace_cycle % 25 == 0) shadow_refill();
       if (trace_cycle < 1024) begin
         shadow_fields[trace_cycle]  <= '0;
@@ -543,7 +552,7 @@ module ingress_police (
     if (rst) begin
       access_open <= 1'b0;
       access_age  <= 0;
-    end else begin
+    end else if (reset_seen) begin
       if (reg_done) begin
         access_open <= 1'b0;
         if (!access_open)
@@ -593,7 +602,7 @@ module ingress_police (
     else     judge_last <= judge_valid;
 
   always_ff @(posedge clk or posedge rst)
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       if (judge_valid && judge_last)
         $error("ingress_police: judges in consecutive cycles");
       if (judge_valid && sweeping)

@@ -5,15 +5,18 @@ The switch is an eight-port gigabit Ethernet bridge shared by up to 1,024
 tenants. Every VLAN belongs to one tenant, and a frame is only ever
 forwarded to ports of its own VLAN. Addresses are learned into one MAC
 table of 16,384 entries that all tenants share, each under its own learn
-quota and its own hash salt. Frames are stored once in an 80 KiB buffer and
-queued per egress port in two priorities. A microcontroller configures the
-switch and reads its counters over SPI.
+quota and its own hash salt. Each tenant can be policed to a committed
+rate by a token bucket that judges every frame it sends into the switch.
+Frames are stored once in an 80 KiB buffer and queued per egress port in
+two priorities. A microcontroller configures the switch and reads its
+counters over SPI.
 
-This manual gives the rules of forwarding, of the table and of the
-buffer, what each reset and each error does, and the sizes and margins
+This manual gives the rules of forwarding, of policing, of the table and of
+the buffer, what each reset and each error does, and the sizes and margins
 behind them. The pins, the SPI transfer and the registers are in the
 interface manual, and the unit boundaries, the hash, the entry layout, the
-codes and the table trace format are in the microarchitecture manual. The
+codes and the table trace format are in the microarchitecture manual, and
+the unit of the tenant policer with its trace in the policing manual. The
 Python package ``swmodel`` implements every rule of this manual and is the
 reference against which the RTL is checked.
 
@@ -172,13 +175,19 @@ port is then removed from the mask.
      - hit on port p, p not in M
      - M (flood), counted as "hits outside the VLAN, flooded"
 
-A flood frame then passes the flood limit of its port, as section `Flood
-limits`_ describes, or is dropped there. A hit outside the VLAN is counted
-also when its limit drops it.
+Three rules can then drop the frame, and the first that applies decides
+its outcome:
 
-A frame whose mask is empty after the source port is removed is dropped
-and counted as "dropped, destination is the source port". This covers a
-hit on the receiving port and a VLAN with no other member.
+#. A frame that the policer of its tenant has dropped (section `Tenant
+   policing`_) is dropped and counted as "dropped by tenant policer".
+#. A frame whose mask is empty after the source port is removed is
+   dropped and counted as "dropped, destination is the source port". This
+   covers a hit on the receiving port and a VLAN with no other member.
+#. A flood frame is judged by the flood limit of its port, as section
+   `Flood limits`_ describes, and passed or dropped there.
+
+A hit outside the VLAN is counted also when the policer or the flood limit
+drops the frame.
 
 A hit outside the VLAN happens when one address is learned in two VLANs of
 one tenant, for example a router on ports 0 and 2 of tenant 5 with VLAN 10
@@ -319,16 +328,20 @@ Frames judged
      - unknown-unicast limit of p
    * - unicast, hit on a port of the VLAN
      - none
-   * - mask empty once p is removed, dropped for the table, refused by
-       the port policy or VLAN, or received with an error
+   * - dropped by its tenant's policer, mask empty once p is removed,
+       dropped for the table, refused by the port policy or VLAN, or
+       received with an error
      - none
 
 Multicast shares the group limit with broadcast because the switch floods
 both alike to the VLAN. Every flood frame is judged exactly once, also when
 its limit is disabled. The limits are per port, so on a trunk the frames of
 every VLAN and tenant of the port share them, and one tenant's flood can
-spend the tokens of another. Where that matters, each tenant needs ports
-of its own.
+spend the tokens of another. A frame that its tenant's policer drops is not
+judged by a flood limit and spends none of its tokens, so the excess that
+a policer drops cannot empty the limit on which the other tenants of the
+port depend. Where the frames that the policers pass can still do so, each
+tenant needs ports of its own.
 
 Rate, burst and tokens
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -427,6 +440,133 @@ returns every cell of the frame and never cuts it.
 A link that goes down, a port flush and a recall leave the limits as they
 are. A frame that a limit passes is then admitted to the queues as any
 other frame.
+
+Tenant policing
+---------------
+
+Each of the 1,024 tenants has a token bucket with a committed rate R, a
+burst B and an enable, set in ``POLICE_RATE`` and ``POLICE_BURST``
+(interface manual, section Tenant policers). The bucket judges every
+classified frame of its tenant once, from every port, unicast and flooded
+alike, and a frame that finds too few tokens is dropped whole. Every
+tenant is disabled after a core_clk reset, and a disabled tenant passes
+every frame. The policing manual describes the unit and derives the bounds
+of this section.
+
+Frames judged
+~~~~~~~~~~~~~
+
+A frame is judged by the tenant in its descriptor, which is the tenant of
+its VLAN when it was classified. A frame classified before a write that
+gives its VLAN to another tenant is therefore judged and counted for the
+old tenant. Frames that are not classified (receive errors, frames refused
+by the port policy or the VLAN membership) have no tenant and are not
+judged. The charge L of a frame is its length from the DA to the FCS (64
+to 1,522 bytes), the bytes that ``RX_BYTES`` counts.
+
+A frame is judged when ingress completes it, before its table answer is
+used. A frame that completion releases, for want of a free cell or because
+the table is not ready, keeps that outcome whatever its verdict, and so
+does a frame whose request is flushed or answered with the wrong ``seq``.
+Every other frame is decided on its table answer, where a drop verdict
+comes first, as section `Decision`_ gives. A frame that passes has spent
+its charge whatever happens to it later, and a frame whose verdict is a
+drop has spent nothing.
+
+The policer thus meters a tenant ahead of the shared buffer, so a bucket
+depends only on the frames of its tenant. A tenant that offers more
+than R and loses a fraction q of its frames for want of a free cell
+forwards about (1 - q) R. A frame that the policer drops has already made
+its table request, so its source address is learned.
+
+Rate, burst and tokens
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Range
+     - Unit
+   * - rate R
+     - 13
+     - 0 to 8,000
+     - Mb/s
+   * - burst B
+     - 21
+     - 1,522 to 2,097,151 when enabled
+     - bytes
+   * - enable
+     - 1
+     -
+     -
+   * - tokens T
+     - 27, signed
+     - -48,704 to 67,108,832
+     - 1/32 byte
+
+A tick comes every 25 core_clk cycles (250 ns), counted from the end of the
+last core_clk reset. A rate of R Mb/s carries R/32 bytes in a tick, so the
+refill of a tick is R tokens of 1/32 byte and is not rounded. At the start
+of every tick each bucket is refilled:
+
+* an enabled tenant gets T = min(32 B, T + R),
+* a disabled tenant gets T = 32 B.
+
+A frame judged by an enabled tenant passes when T >= 0, and 32 L is then
+taken from T. Otherwise its verdict is a drop and T is unchanged. A frame
+judged by a disabled tenant passes and T stays at 32 B. The refill of a
+tick comes before every judge of that tick, and judges and register writes
+take effect one at a time in the order in which the unit takes them. The
+effect of each write on T is given in the policing manual, section
+Registers.
+
+Because a frame passes at T >= 0 rather than at T >= 32 L, the bucket can
+go below zero by one frame at most, to -48,704. This keeps a tenant whose
+burst is a single frame from losing the tokens of its wait for the next
+frame at the cap.
+
+Bounds
+~~~~~~
+
+Over any interval of t us that starts after the last write of a tenant's
+registers, the bytes of the frames that the tenant passes are at most
+
+   B + R t / 8 + R / 32 + 1,522 bytes,
+
+with R in Mb/s. The last two terms are one tick of refill and the one frame
+that the bucket can owe. For example, with R = 100 and B = 3,000 at most
+17,025 bytes pass in 1 ms.
+
+The refill and the charge are exact, so the long-run rate of a tenant that
+offers more than R falls short of R only by the tokens lost at the cap, and
+shares the frequency error of the oscillator. J is the spread, in ns, of
+the delays from the start of a frame at the pins to its judge, over the
+judges considered. Ports at line rate with frames of one length L lose no
+token at the cap, at any phase, when
+
+   B >= R (8 (L + 20) + J) / 8,000 + R / 32 bytes.
+
+The same burst, with L the longest frame, serves frames of mixed lengths
+while R is at most k x 1,000 x L_min / (L_min + 20) Mb/s for k ports, 762
+Mb/s a port when the shortest frame has 64 bytes.
+
+Below that burst the rate depends on the phases of the ports. Eight ports
+whose 1,522-byte frames arrive together pass 25.3% of R = 7,800 at B =
+1,522. For frames of one length L whose judges are evenly spaced within J,
+the bytes lost at the cap are at most the fraction
+
+   f = (L + Delta - B)^2 / (4 L (B - Delta))
+
+of the bytes passed, with Delta = R (250 + J) / 8,000 bytes. f is zero when
+B >= L + Delta, and nothing is bounded when B <= Delta. At L = B = 1,522, f
+stays below 1% while R (250 + J) is below 2.2 x 10^6. No bound is given for
+frames of mixed lengths at a burst below that of the previous paragraph.
+The policing manual, section Long-run rate, tabulates both bounds.
+
+A core_clk reset disables every tenant, clears the tokens and restarts the
+tick count. The resets of the other domains leave the buckets as they are.
 
 MAC table
 ---------
@@ -739,7 +879,7 @@ some ports of its mask and refused by others.
 Tenant counters
 ---------------
 
-Each of the 1,024 tenants has thirteen counters of its own, so that the
+Each of the 1,024 tenants has fifteen counters of its own, so that the
 traffic of a tenant can be billed also where a trunk carries several
 tenants. A receive row counts the frames that the tenant sends into the
 switch and a transmit row counts the copies of those frames on their way
@@ -809,11 +949,23 @@ by its final receive outcome.
      - frames whose egress mask is empty once the receiving port is
        removed (port counter 9)
      - 40
+   * - 13
+     - ``DROP_POLICE``
+     - frames dropped by the policer of their tenant (port counter 18)
+     - 40
+   * - 14
+     - ``DROP_POLICE_BYTES``
+     - the bytes of those frames from DA to FCS, the charge of each
+     - 47
 
 Every snapshot of a receive row satisfies
 
-   ``RX_FRAMES`` = ``FORWARDED`` + ``DROP_FLOOD`` + ``DROP_BUFFER`` +
-   ``DROP_TABLE`` + ``DROP_FILTER``.
+   ``RX_FRAMES`` = ``FORWARDED`` + ``DROP_POLICE`` + ``DROP_FLOOD`` +
+   ``DROP_BUFFER`` + ``DROP_TABLE`` + ``DROP_FILTER``
+
+modulo 2^40, the range of each of these counters. ``RX_BYTES`` less
+``DROP_POLICE_BYTES`` gives the bytes that the policer did not drop, which
+software can bill.
 
 A flooded frame (broadcast, multicast, unknown unicast or a hit outside
 the VLAN) counts once in ``FORWARDED`` and adds every port of its mask to
@@ -891,12 +1043,12 @@ reach, which is every port at line rate for that tenant.
      - In 24 hours
      - Bits
      - Wrap at the earliest
-   * - frames (n = 0, 2, 4 to 8)
+   * - frames (n = 0, 2, 4 to 8, 13)
      - 8 x 1,488,095 = 11.905 M frames/s of 64 bytes
      - 1.0286e12
      - 40 (1.0995e12)
      - 25.7 hours
-   * - bytes (n = 1, 9)
+   * - bytes (n = 1, 9, 14)
      - 8 x 125e6 x 1,522 / 1,542 = 987.0 MB/s
      - 8.528e13
      - 47 (1.407e14)
@@ -917,11 +1069,11 @@ Organisation
 ~~~~~~~~~~~~
 
 A row is stored at the tenant's address across block RAMs of 1,024 x 18,
-each holding 18 of its bits. The receive row has 330 counter bits in 19
-block RAMs (342 bits, 12 of them spare) and the transmit row 216 bits in
-12. The counters add 31 block RAMs to the 156 that the synthesis of
-release 1.1 uses (``runs/full-2026-12-21-ce3bf46.md``), which makes 187 of
-the 208 of the device.
+each holding 18 of its bits. The receive row has 417 counter bits in 24
+block RAMs (432 bits, 15 of them spare) and the transmit row 216 bits in
+12. The synthesis of 2d839c7, before the policer, uses 188 block RAMs with
+31 in the tenant counters. The five more of the receive row and the five of
+the tenant policer make an estimated 198 of the 208 of the device.
 
 Each row has a read-modify-write pipeline of its own that takes one event
 a cycle. An event names its tenant and the amounts that it adds to the
@@ -1090,8 +1242,8 @@ within 8 cycles of the slower clock after the later release.
        after the FIFO reopens.
    * - core_clk
      - The buffer, the queues, the pending table requests and the core
-       registers and statistics are cleared and the free list is rebuilt
-       with all 1,280 cells. The VLAN table is kept. Every receive FIFO,
+       registers and statistics are cleared, every tenant policer is
+       disabled, and the free list is rebuilt with all 1,280 cells. The VLAN table is kept. Every receive FIFO,
        transmit FIFO, the request and response FIFOs and the mgmt handshake
        to the core are reset at both ends. Frames received meanwhile are
        discarded by the receive MACs and not counted, because the counters
@@ -1123,9 +1275,10 @@ A transmit MAC whose FIFO is reset while a frame is on the wire asserts
 TX_ER and ends the frame with an inverted FCS, so the link partner drops
 it. The next frame starts only after the FIFO reopens.
 
-An SPI access to a domain in reset, or to the table while its sweep runs,
-is refused. It writes nothing, a read returns zero, and status bit 0 of
-the next transfer reports it. An access that starts after the domain's
+An SPI access to a domain in reset, to the table while its sweep runs, or
+to the policer registers while the policer's sweep after a core_clk reset
+runs, is refused. It writes nothing, a read returns zero, and status bit 0
+of the next transfer reports it. An access that starts after the domain's
 handshake has reopened is performed exactly once.
 
 ``phy_reset_n`` follows ``PHY_CTRL`` bit 0, which is 0 after configuration
@@ -1333,9 +1486,10 @@ The package ``swmodel`` (Python 3.11, standard library only) implements
 the hash and the codes (``swmodel.hashing``, ``swmodel.ecc``), every
 table operation and pass (``swmodel.table``), the replay of a table trace
 (``swmodel.trace``), and classification, the forwarding decision, the
-check at dequeue and egress tagging (``swmodel.forwarding``), and the
-flood limits with the replay of their trace (``swmodel.storm``). Its API is
-given in the package's docstring.
+check at dequeue and egress tagging (``swmodel.forwarding``), the
+flood limits with the replay of their trace (``swmodel.storm``), and the
+tenant policers with the replay of their trace (``swmodel.police``). Its
+API is given in the package's docstring.
 
 ``python -m swmodel.trace FILE`` replays a trace written by the RTL. It
 executes every operation on the model, first emptying any way that the
@@ -1354,6 +1508,12 @@ judge, and compares the result and the tokens of every judge with the
 model's. A line that does not parse, a tick that goes back without a
 ``CLEAR``, or a trace that does not begin with ``CLEAR`` is a mismatch.
 The trace format is in the microarchitecture manual.
+
+``python -m swmodel.police FILE`` replays a policer trace and exits
+non-zero on any mismatch. It applies the refills of every tick up to each
+line's tick, then the line, and compares every verdict, token count and
+value read with the model's. The policing manual, section Verification,
+gives its rules and the trace format.
 
 ``python -m swmodel.svcheck`` compares ``set_index`` and the SECDED
 encoder and decoder with ``switch_pkg::set_index``, ``secded_encode`` and

@@ -105,11 +105,13 @@ transfer.
    * - Bit
      - Meaning
    * - 0
-     - previous access refused, its domain was in reset
+     - previous access refused, its domain was in reset, or the policer
+       sweep after a core_clk reset ran (section Tenant policers)
    * - 1
      - previous access to an unmapped address, a tenant write refused as
-       the table registers below describe, or a write to the tenant
-       counters refused as section Tenant counters describes
+       the table registers below describe, a write to the tenant counters
+       refused as section Tenant counters describes, or a policer access
+       refused as section Tenant policers describes
    * - 2
      - previous command byte unknown, or the transfer ended early
    * - 3
@@ -189,7 +191,8 @@ Management (mgmt_clk), 0x0000 to 0x00ff
      - ``STATUS``
      - RO
      -
-     - 0 core in reset, 1 table in reset or sweeping, 2 tx in reset,
+     - 0 core in reset or policer sweeping, 1 table in reset or sweeping,
+       2 tx in reset,
        3 PLL A locked, 4 PLL B locked, 15:8 link up by port
    * - 0x0002
      - ``IRQ_STATUS``
@@ -236,8 +239,8 @@ master, the interrupt logic, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``MDIO_CMD``,
 ``SCRATCH`` and the management ends of the register handshakes. The other
 bits written with it take effect and are kept.
 
-Core (core_clk), 0x1000 to 0x2fff and 0x4000 to 0x4fff
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Core (core_clk), 0x1000 to 0x4fff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port p has its registers at 0x1000 + 16p.
 
@@ -378,7 +381,7 @@ of the register slaves.
      - ``TENANT_STATS_LO``
      - RO
      - 0
-     - 31:0 bits 31:0 of tenant counter n of the snapshot, n = 0 to 12
+     - 31:0 bits 31:0 of tenant counter n of the snapshot, n = 0 to 14
    * - 0x2121 + 2n
      - ``TENANT_STATS_HI``
      - RO
@@ -395,8 +398,8 @@ Statistics counters are at 0x2000 + 32p + n. They are 32 bits, read only,
 and wrap. Counters 0 to 10 count frames received on port p. Counters 0
 to 7 change once the core has read the frame's status word from the
 receive FIFO, and 8 to 10 once the frame's table answer is used or given
-up. Counter 17 counts frames received on port p as well and changes when
-counters 8 to 10 do. Counters 11 to 16 count copies of frames for port p,
+up. Counters 17 and 18 count frames received on port p as well and change
+when counters 8 to 10 do. Counters 11 to 16 count copies of frames for port p,
 each copy once.
 Bytes are counted from the DA to the FCS, with padding.
 
@@ -444,7 +447,7 @@ Bytes are counted from the DA to the FCS, with padding.
    * - 10
      - hits outside the VLAN, flooded
      - table hits on a port outside the frame's VLAN, also those that the
-       unknown-unicast limit then drops
+       unknown-unicast limit or the tenant's policer then drops
    * - 11
      - transmitted frames
      - frames whose last FCS byte the transmit MAC sent without TX_ER
@@ -471,6 +474,10 @@ Bytes are counted from the DA to the FCS, with padding.
    * - 17
      - dropped by flood limit
      - frames of port p that its group or unknown-unicast limit dropped
+   * - 18
+     - dropped by tenant policer
+     - frames of port p that the policer of their tenant dropped on their
+       table answer
 
 Every copy that the egress reader writes whole into the transmit FIFO is
 counted once. A copy written with the discard bit (a failed check or an
@@ -512,7 +519,7 @@ The counters of a tenant are read through a snapshot. A write to
 ``TENANT_STATS_CMD`` names the tenant in bits 9:0 and, with bit 16 set,
 also clears its counters. The command takes both rows of the tenant at one
 instant, as the specification describes in section Tenant counters, and
-loads its thirteen counters into the data words about 7 cycles after the
+loads its fifteen counters into the data words about 7 cycles after the
 write. Busy (bit 31) reads one from the write until the data words hold the
 new snapshot, and until then they return the previous snapshot whole.
 Bits 9:0 and 16 read back the last command that was accepted.
@@ -590,12 +597,22 @@ Bits 9:0 and 16 read back the last command that was accepted.
      - 0x2138
      - 0x2139
      - 10:0
+   * - 13
+     - ``DROP_POLICE``
+     - 0x213a
+     - 0x213b
+     - 7:0
+   * - 14
+     - ``DROP_POLICE_BYTES``
+     - 0x213c
+     - 0x213d
+     - 14:0
 
 The high word holds counter bits 32 and up from its bit 0, and reads zero
 above the counter's width. A ``TENANT_STATS_CMD`` write while busy reads
 one is refused. It is answered with an error, which sets status bit 1, and
 changes neither the command nor the snapshot. A write to a data word, and
-any access to an address from 0x2102 to 0x211f or from 0x213a to 0x213f,
+any access to an address from 0x2102 to 0x211f or from 0x213e to 0x213f,
 is answered with an error as well.
 
 ``TENANT_STATS_ERROR`` records a transmit report of a port unit that the
@@ -631,6 +648,73 @@ before any later SPI transfer can read it.
        at once, also in the first cycle after the reset ends.
    * - mgmt_clk
      - None. A command in progress completes and its snapshot is kept.
+
+Tenant policers
+^^^^^^^^^^^^^^^
+
+Tenant t has four policer registers at 0x3000 + 4t. The specification,
+section Tenant policing, gives the rule of the bucket, and the policing
+manual, section Registers, the effect of each write on the tokens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``POLICE_RATE``
+     - RW
+     - 0
+     - 12:0 rate R in Mb/s
+   * - 1
+     - ``POLICE_BURST``
+     - RW
+     - 0
+     - 20:0 burst B in bytes, 31 enable
+   * - 2
+     - ``POLICE_TOKENS``
+     - RO
+     - 0
+     - 31:0 tokens T in 1/32 byte, two's complement
+   * - 3
+     -
+     -
+     -
+     - answers with an error
+
+A write is refused when ``POLICE_RATE`` is above 8,000, when any of bits
+30:21 of ``POLICE_BURST`` is set, or when ``POLICE_BURST`` sets the enable
+with a burst below 1,522. A refused write changes nothing and is answered
+with an error, which sets status bit 1, and so are a write to
+``POLICE_TOKENS`` and any access to offset 3. No value wraps into its
+field. A write that clears the enable takes any burst, so the reset value
+can be written back. Reads return the fields as written, and
+``POLICE_TOKENS`` returns T at the tick of the read, after every judge
+taken before it, and 32 B for a disabled tenant.
+
+For 1,024 core_clk cycles after a core_clk reset ends, a sweep clears the
+fields and tokens of every tenant. An access that reaches the policer in
+that time is refused as one to a domain in reset. It writes nothing, a read
+returns zero, and status bit 0 of the next transfer reports it. ``STATUS``
+bit 0 reads one until the sweep has ended, so software that waits for it to
+clear after a reset finds the policer registers open. Every access is
+answered within 16 core_clk cycles of reaching the policer, inside the 32
+cycles of the register slaves' rule.
+
+.. list-table:: Policer registers and the reset of one domain
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - core_clk
+     - Every tenant is disabled with rate and burst zero, and accesses are
+       refused during the sweep, as above.
+   * - rx_clk[p], table_clk, tx_clk, mgmt_clk
+     - None. An access is performed also in the first cycle after the
+       reset ends.
 
 Table (table_clk), 0x5000 to 0x6fff
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,6 +1016,41 @@ Requests that meet
      - waits until the held write is applied, then performed; answered
        within 70 ``core_clk`` cycles for a read and 69 for a write, and a
        read of the same limit returns the held write's fields
+   * - policer register write and a judge of the same tenant in one cycle
+     - the judge sees the old fields and tokens, and the write takes
+       effect 1 to 4 cycles later
+   * - judge of a tenant 1 to 6 cycles after a policer write of it
+     - the judge sees the new fields and the tokens that the write left
+   * - two judges of one tenant two cycles apart
+     - the second sees the tokens that the first left
+   * - judge or access of a tenant 2 to 6 cycles after one that took
+       effect in the last cycle of a tick
+     - it sees that result refilled by one tick
+   * - ``POLICE_RATE`` or ``POLICE_BURST`` write in mid-traffic
+     - the tokens change as the policing manual, section Registers, gives
+   * - frame being received when a policer write comes
+     - judged at its completion with the fields then in force
+   * - VLAN given to another tenant while its frames are received
+     - a frame classified before the write is judged and counted for the
+       old tenant, and later frames for the new one
+   * - refused policer write (out of range, ``POLICE_TOKENS``, offset 3)
+     - error, status bit 1, nothing changed
+   * - policer access in cycles 0 to 1,023 after a core_clk reset ends,
+       the first and the last cycle of the sweep included
+     - refused with status bit 0, nothing written and a read returning
+       zero, and ``STATUS`` bit 0 reads one until the sweep has ended
+   * - policer access in cycle 1,024 after a core_clk reset ends, the first
+       after the sweep
+     - performed
+   * - judge of a frame whose request is chosen in the cycle in which
+       ``table_ready`` falls
+     - the request is flushed before its verdict is written, and the frame
+       counts as dropped for the table (counter 8, ``DROP_TABLE``)
+   * - first request after ``table_ready`` rises
+     - judged and decided as any other
+   * - policer access in the first cycle after a reset of rx_clk[p],
+       table_clk, tx_clk or mgmt_clk ends
+     - performed, because those resets leave the policer as it is
 
 Configuration flash
 -------------------

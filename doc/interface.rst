@@ -192,8 +192,7 @@ Management (mgmt_clk), 0x0000 to 0x00ff
      - RO
      -
      - 0 core in reset or policer sweeping, 1 table in reset or sweeping,
-       2 tx in reset,
-       3 PLL A locked, 4 PLL B locked, 15:8 link up by port
+       2 tx in reset, 3 PLL A locked, 4 PLL B locked, 15:8 link up by port
    * - 0x0002
      - ``IRQ_STATUS``
      - W1C

@@ -24,8 +24,9 @@ Source tree
        with its two FIFOs and the clock watchdog
    * - ``rtl/core``
      - ingress gather, parser and classifier, tenant map, port policy,
-       shared buffer, free list, buffer writer, decision, egress queues,
-       egress reader, statistics
+       flood limiter, tenant policer, shared buffer, free list, buffer
+       writer, decision, egress queues, egress reader, statistics, tenant
+       counters
    * - ``rtl/table``
      - hash, MAC table pipeline, quota and counts, aging scanner and
        flushes, management operations, reset sweep
@@ -935,8 +936,13 @@ one cycle per access and holds the other request fields until the answer.
 Every register slave answers each ``reg_req.valid`` with exactly one
 ``reg_rsp.ready`` within 32 cycles of its own clock, no earlier than the
 cycle of ``valid``, and sets ``reg_rsp.error`` for an address it does not
-decode. Interrupt sources are toggles: each event inverts one bit, which
-mgmt_clk synchronizes and turns back into an event.
+decode. A slave that sets ``reg_rsp.refused`` has written nothing and
+answers zero data, and the register handshake carries the bit back to the
+bridge, which reports the access as one to a domain in reset. Only the
+tenant policer refuses in this way, during its sweep after a core reset,
+and every other slave drives the bit low. Interrupt sources are toggles:
+each event inverts one bit, which mgmt_clk synchronizes and turns back into
+an event.
 
 .. code-block:: systemverilog
 
@@ -974,7 +980,8 @@ mgmt_clk synchronizes and turns back into an event.
      output logic [7:0]                port_down,
      input  switch_pkg::reg_req_t      reg_req,
      output switch_pkg::reg_rsp_t      reg_rsp,
-     output logic [3:0]                irq_toggle      // buffer single, buffer double, link change, tenant report lost
+     output logic [3:0]                irq_toggle,     // buffer single, buffer double, link change, tenant report lost
+     output logic                      police_sweeping // policer sweep after a core reset, set during the reset
    );
 
    module mac_table #(parameter int SET_BITS = 12,
@@ -1039,6 +1046,11 @@ mgmt_clk synchronizes and turns back into an event.
 
 The check width formula gives 8 for ``K`` = 64 and 9 for ``K`` = 135.
 
+``switch_top`` takes ``police_sweeping`` to the ``core_sweeping`` input of
+``mgmt_regs``, which synchronizes it with the other status levels.
+``STATUS`` bit 0 reads one while the core is in reset or the policer
+sweeps.
+
 Core boundary
 -------------
 
@@ -1048,8 +1060,8 @@ table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
 ``tenant_stats`` keeps the tenant counters from the events of the other
 two and the transmit reports of the port units. ``core_regs`` splits the
-register slave between them: 0x1000 to 0x10ff and 0x4000 to 0x4fff go to
-ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff and the rest of
+register slave between them: 0x1000 to 0x10ff, 0x3000 to 0x3fff and 0x4000
+to 0x4fff go to ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff and the rest of
 0x2000 to 0x2fff to egress, and every other address answers ``error``. It
 registers the request once for each unit and loads that copy only on an
 access to the unit, so each unit decodes from flops of its own and sees
@@ -1078,7 +1090,8 @@ the link state that it registers beside its register slave in every cycle.
      input  switch_pkg::reg_req_t      reg_req,
      output switch_pkg::reg_rsp_t      reg_rsp,
      output logic                      irq_link,       // toggle, link change
-     input  logic [7:0]                tx_recall_busy  // from the port units
+     input  logic [7:0]                tx_recall_busy, // from the port units
+     output logic                      police_sweeping
      // and every boundary signal of the table below
    );
 
@@ -1236,12 +1249,13 @@ port write by one cycle, so every read of the old setting lies before it.
 Statistics increments
 ~~~~~~~~~~~~~~~~~~~~~
 
-Ingress sends the receive counters 0 to 10 and 17 of the statistics map,
-counter 17 as code 11 of ``rx_stat_counter``. The amount is 1 for a frame
-counter and the frame length from the receive status word (DA to FCS) for
-counter 1. Each frame adds exactly one of the outcomes below to its port,
-plus counter 10 where a hit outside the VLAN was flooded or dropped by its
-flood limit. An
+Ingress sends the receive counters 0 to 10, 17 and 18 of the statistics
+map, counter 17 as code 11 and counter 18 as code 12 of
+``rx_stat_counter``. The amount is 1 for a frame counter and the frame
+length from the receive status word (DA to FCS) for counter 1. Each frame
+adds exactly one of the outcomes below to its port, plus counter 10 where a
+hit outside the VLAN was flooded, or dropped by its flood limit or its
+tenant's policer. An
 increment leaves ingress from a register of its port, which the
 classifier fills whenever it is empty, so ``rx_stat_valid`` and its data
 come from flops.
@@ -1262,6 +1276,8 @@ come from flops.
    * - good, table not ready, table reset while waiting, or a response
        with the wrong ``seq``
      - 0, 1, 8
+   * - good, dropped by its tenant's policer
+     - 0, 1, 18
    * - good, nothing left after the source port is removed
      - 0, 1, 9
    * - good, flooded and dropped by its flood limit
@@ -1278,10 +1294,12 @@ Ingress
 
 ``ingress`` has one classifier a port (``ingress_port``), the buffer writer,
 the tenant map with its arbiter, the port policy registers, the completion
-of received frames, the decision on the table response and the flood limiter
-(``ingress_storm``). The VLAN table (``vlan_table``) takes five block RAMs
-of 4,096 x 4 and the flood limiter three. The queue of frames waiting for a
-response is 32 entries of distributed RAM.
+of received frames, the decision on the table response, the flood limiter
+(``ingress_storm``) and the tenant policer (``ingress_police``, instance
+``police``). The VLAN table (``vlan_table``) takes five block RAMs of 4,096
+x 4, the flood limiter two and the tenant policer five. The queue of frames
+waiting for a response is 32 entries of distributed RAM, and so is the
+verdict store beside it.
 
 Classifier
 ~~~~~~~~~~
@@ -1414,6 +1432,15 @@ and as ``DROP_TABLE`` otherwise. The round robin grants a frame only while
 low until the sweep after a core reset has ended, so completion waits for
 the sweep and no event is lost.
 
+In the cycle after the grant, while the record is on the completion
+multiplexer (``chosen``), every good, accepted frame is judged by the
+tenant policer, also one that completion releases. The judge carries the
+frame's tenant, port and charge (the ``bytes`` of its receive event), and
+for a frame that makes a request its pending index. Judges are therefore at
+least two cycles apart, and the policer takes each in its cycle, with no
+ready. The policer's sweep after a core reset lasts as long as that of the
+tenant counters and starts in the same cycle, so no judge comes during it.
+
 ``req_push`` is ``req_ready`` and ``table_ready`` with a held request, and
 a held request is dropped when ``table_ready`` falls. ``seq`` counts
 requests and wraps at 256. At most 32 requests wait for a response. The
@@ -1432,9 +1459,17 @@ A response whose ``seq`` differs from the entry's releases the frame,
 counts counter 8 for its source port and stops the simulation with an
 assertion. A response with no pending entry is dropped.
 
+Stage A reads the verdict of the policer from the verdict store, at the
+pending index and with the pending entry. A drop verdict on an answer that
+stage A uses (its ``seq`` matches and no flush is running) releases the
+frame. The verdict comes from the store's output and enters the last gate
+of ``a_release``. Such a frame is counted under counter 18 and is neither
+a flood frame nor counted under counter 9, and a hit outside the VLAN still
+counts under counter 10.
+
 Stage A also marks a flood frame: its mask is not empty, its ``seq``
-matches, no flush is running, and the table did not hit a port of its
-member mask. The group bit of the pending entry selects the group limit,
+matches, no flush is running, its verdict is a pass, and the table did not
+hit a port of its member mask. The group bit of the pending entry selects the group limit,
 and its absence the unknown-unicast limit. A flood frame asks the flood
 limiter in its first cycle in stage B (``b_valid`` and ``b_wait``) and
 stays there until the answer, which is registered into ``b_wait`` and
@@ -1445,7 +1480,7 @@ and counted under counter 17. A hit outside the VLAN counts under counter
 Stage B advances only while ``b_room`` is high. It is registered a cycle
 ahead from the ``decision_room`` of the port that stage B holds next, so the
 advance starts from flops beside stage B and not from the classifiers. The
-counts for counters 8 to 10 and 17 leave in registers and reach the
+counts for counters 8 to 10, 17 and 18 leave in registers and reach the
 classifier one cycle after the decision, and its ``decision_room`` shows
 them one cycle later still. Those registers take a synchronous reset,
 which shares the flop's reset input with the zero outside a decision, so
@@ -1460,8 +1495,9 @@ the spacing in simulation.
 Every frame that leaves stage B gives its receive event on index 1. An
 enqueued frame counts in ``FORWARDED`` with the number of ports in
 ``enq_mask`` as its copies. A released frame counts in ``DROP_TABLE``
-after a flush or a ``seq`` mismatch, in ``DROP_FLOOD`` when its limit
-dropped it, and in ``DROP_FILTER`` when its mask is empty. ``b_advance``
+after a flush or a ``seq`` mismatch, in ``DROP_POLICE`` when its policer
+dropped it, in ``DROP_FLOOD`` when its limit dropped it, and in
+``DROP_FILTER`` when its mask is empty. ``b_advance``
 also requires ``rx_ready[1]``, a flop of ``tenant_stats``, which enters
 its last gate beside ``room`` and ``counted``.
 
@@ -1644,6 +1680,71 @@ were. Assertions stop the simulation when a tick ends without the sweep
 of all 16 entries, or when an operation is in flight during a sweep or the
 clear.
 
+Tenant policer
+~~~~~~~~~~~~~~
+
+``ingress_police`` keeps the bucket of every tenant, the fields (rate,
+burst and enable, 35 bits) in two block RAMs and the tokens with their
+stamps (39 bits) in three. Judges, register accesses and a scrub of one
+bucket a tick pass through one pipeline of eight stages, which refills a
+bucket to the tick of its operation with one ``MULT18X18D``. The policing
+manual, section Unit, gives the pipeline, the forwarding of the results in
+flight and the trace that the unit writes in simulation.
+
+.. list-table:: ``ingress_police`` ports besides ``clk`` and ``rst``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``judge_valid``
+     - in
+     - one-cycle pulse, in the cycle after a completion grant, never in
+       two cycles running and never while ``sweeping`` is high
+   * - ``judge_tenant[9:0]``, ``judge_port[2:0]``, ``judge_charge[10:0]``
+     - in
+     - the frame's tenant, source port and charge (DA to FCS, 64 to 1,522
+       bytes)
+   * - ``judge_request``, ``judge_index[4:0]``
+     - in
+     - the frame made a table request, and its pending index
+   * - ``verdict_valid``, ``verdict_index[4:0]``, ``verdict_pass``
+     - out
+     - the verdict of a judge with ``judge_request``, for one cycle in its
+       stage J, six cycles after ``judge_valid``
+   * - ``reg_valid``
+     - in
+     - one-cycle pulse of an accepted access to 0x3000 to 0x3fff
+   * - ``reg_write``, ``reg_tenant[9:0]``, ``reg_offset[1:0]``,
+       ``reg_wdata[31:0]``
+     - in
+     - the access, with the tenant from address bits 11:2 and the offset
+       from bits 1:0, stable until ``reg_done``
+   * - ``reg_done``
+     - out
+     - the answer, for one cycle, within 16 cycles of ``reg_valid``
+   * - ``reg_error``, ``reg_refused``
+     - out
+     - with ``reg_done``, a refused write or an access to offset 3
+       (status bit 1), and an access during the sweep (status bit 0)
+   * - ``reg_rdata[31:0]``
+     - out
+     - the register value with the ``reg_done`` of a performed read, zero
+       otherwise
+   * - ``sweeping``
+     - out
+     - set by ``rst`` and cleared once the sweep has written tenant 1,023,
+       ``police_sweeping`` of ``switch_core``
+
+The register slave of ``ingress`` turns ``reg_error`` and ``reg_refused``
+into ``reg_rsp.error`` and ``reg_rsp.refused``, and ORs ``reg_rdata`` into
+its answer data like the flood limiter's. The verdict store is a LUT RAM
+of 32 x 1 bits (two ``DPR16X4``) beside the pending entries.
+``verdict_valid`` writes ``verdict_pass`` at ``verdict_index``, and stage A
+reads the store with the entry. The policing manual, section Verdict store,
+shows that the verdict is in place before stage A can pair the entry with
+an answer.
+
 Link and FIFO loss
 ~~~~~~~~~~~~~~~~~~
 
@@ -1673,6 +1774,8 @@ the next first word are popped and dropped. ``port_closed`` and
      - 5
    * - ``reg_req.valid`` to ``reg_rsp.ready``, flood limit register
      - 5 to 72
+   * - ``reg_req.valid`` to ``reg_rsp.ready``, policer register
+     - at most 18
    * - ``reg_req.valid`` to ``reg_rsp.ready``, any other access
      - 1
 
@@ -1952,7 +2055,7 @@ Statistics
 ~~~~~~~~~~
 
 The receive counters 0 to 10 are at address ``{port, n}`` of the receive
-RAM, and counter 17 is at ``{port, 11}``. Each port's ``rx_stat`` request waits in a register of its own, and
+RAM, counter 17 is at ``{port, 11}`` and counter 18 at ``{port, 12}``. Each port's ``rx_stat`` request waits in a register of its own, and
 ``rx_stat_ready`` is the complement of its valid flag. A round robin over
 the waiting requests grants one a cycle. The grant is registered and moves
 its request into a held register in the next cycle, and the RAM takes it
@@ -2000,9 +2103,9 @@ snapshot command passes through both.
      - Bits
      - Block RAMs
    * - receive
-     - 0 to 7
-     - 330
-     - 19 of 1,024 x 18 (342 bits)
+     - 0 to 7, 13 and 14
+     - 417
+     - 24 of 1,024 x 18 (432 bits)
    * - transmit
      - 8 to 12
      - 216
@@ -2020,7 +2123,7 @@ Boundary
 
    typedef enum logic [2:0] {
      RX_FORWARDED = 3'd0, RX_DROP_FLOOD = 3'd1, RX_DROP_BUFFER = 3'd2,
-     RX_DROP_TABLE = 3'd3, RX_DROP_FILTER = 3'd4
+     RX_DROP_TABLE = 3'd3, RX_DROP_FILTER = 3'd4, RX_DROP_POLICE = 3'd5
    } rx_class_t;
 
    typedef struct packed {
@@ -2078,6 +2181,9 @@ reports are one-cycle pulses that cannot wait.
    * - ``rx_event`` of class ``RX_FORWARDED``
      - ``RX_FRAMES`` + 1, ``RX_BYTES`` + ``bytes``, ``FORWARDED`` + 1,
        ``COPIES`` + ``copies``
+   * - ``rx_event`` of class ``RX_DROP_POLICE``
+     - ``RX_FRAMES`` + 1, ``RX_BYTES`` + ``bytes``, ``DROP_POLICE`` + 1,
+       ``DROP_POLICE_BYTES`` + ``bytes``
    * - ``rx_event`` of any other class
      - ``RX_FRAMES`` + 1, ``RX_BYTES`` + ``bytes``, the counter of the
        class + 1
@@ -2101,7 +2207,7 @@ Register slave
 The unit decodes 0x2100 to 0x213f and answers as every register slave of
 the core does. A ``TENANT_STATS_CMD`` write that is not refused is
 answered at once and loads the command register, which sets busy. The
-data words are read from 546 snapshot flops through a multiplexer of 26
+data words are read from 633 snapshot flops through a multiplexer of 30
 words. Writes to them, and accesses to every other address of the range,
 are answered with an error.
 
@@ -2275,9 +2381,6 @@ FIFO grows from 4 DPR16X4 to 12 (64 entries of 11 bits) and the ring of 64
 tenants takes 12, so each port unit needs 20 more DPR16X4 by this count,
 160 in all.
 
-The size of the unit is estimated at about 2,300 logic cells and 3,200
-flip-flops, most of them the four registers of each row bit and the 546
-snapshot flops. The unit has not yet been synthesized, so no measured size
-or timing is given here. Its target out of context is 133 MHz, and
-``ingress``, ``egress`` and ``switch_core`` are timed alone again once it
-is connected.
+Most of the unit's flip-flops are the four registers of each row bit and
+the snapshot flops. Its target out of context is 133 MHz, and its measured
+size and timing are in the README, section Status.

@@ -1,20 +1,14 @@
 Tenant policing
 ===============
 
-This manual is the plan of the tenant policer of the next release. The unit
-is not yet built. Nothing in it has been synthesized or simulated, and
-every size and speed below is an estimate. The rules of the other manuals
-stay those of release 1.2 until the unit is built, and section `Changes to
-the other manuals`_ lists what it will change in them.
-
 Each of the 1,024 tenants has a token bucket with a committed rate R, a
 burst B and an enable. The bucket judges every classified frame of its
 tenant, from every port, unicast and flooded alike, and charges it the
 bytes that the frame adds to ``RX_BYTES``. A frame that finds too few
-tokens is dropped and counted in two new tenant counters, ``DROP_POLICE``
-for its frames and ``DROP_POLICE_BYTES`` for their bytes, and in a new
-counter of its receiving port. Every tenant is disabled after a core_clk
-reset, and a disabled tenant's frames all pass.
+tokens is dropped and counted in two tenant counters, ``DROP_POLICE`` for
+its frames and ``DROP_POLICE_BYTES`` for their bytes, and in counter 18 of
+its receiving port. Every tenant is disabled after a core_clk reset, and a
+disabled tenant's frames all pass.
 
 The buckets are kept by one unit, ``ingress_police``, inside ``ingress``.
 It judges a frame in the cycle in which completion takes the frame's
@@ -22,8 +16,8 @@ record, beside the frame's table request, and the verdict waits with the
 frame's pending entry until the decision on the table answer uses it. The
 policer holds nothing back. It takes every judge that completion offers,
 and no other unit waits for it. With every tenant disabled every verdict
-is a pass, and the switch forwards, counts and times every frame as release
-1.2 does, cycle for cycle.
+is a pass, and the switch forwards, counts and times every frame as it
+would without the policer.
 
 Frames judged
 -------------
@@ -220,8 +214,8 @@ line rate charges at least L_min / (8 (L_min + 20)) bytes a ns over any
 interval, less the time of one frame of the longest length and J. The same
 burst, with S of the longest frame, therefore serves mixed lengths as long
 as R is at most k x 1,000 x L_min / (L_min + 20) Mb/s for k ports, 762
-Mb/s a port when the shortest frame is 64 bytes. Above that rate the plan
-derives no burst for mixed lengths.
+Mb/s a port when the shortest frame is 64 bytes. Above that rate no burst is
+derived for mixed lengths.
 
 .. list-table:: Burst that loses nothing, frames at line rate, J = 0
    :header-rows: 1
@@ -266,8 +260,8 @@ and evenly spaced judges.
 Small bursts
 ^^^^^^^^^^^^
 
-Below the burst of the previous section the plan bounds the error of the
-rule only for frames of one length L whose judges fall at even spacing g
+Below the burst of the previous section the error of the rule is bounded
+only for frames of one length L whose judges fall at even spacing g
 within J, L / g being above R. Eight ports of one clock started 1,542 ns
 apart with frames of 1,522 bytes are such a case. Let r = R / 32 bytes, a
 = r g / 250 ns the mean refill between judges and s = L - a > 0 the excess
@@ -405,50 +399,27 @@ judge taken before it, and 32 B for a disabled tenant.
      - T = 32 B of the new burst, and every later frame passes.
 
 Rewriting a register with its own value changes nothing. Software that
-writes the fields periodically gains no tokens.
+writes the fields periodically gains no tokens. The interface manual,
+section Requests that meet, gives the outcome where an access meets a
+judge, a tick, a reset or the sweep.
 
 Counters
 --------
 
-``DROP_POLICE`` and ``DROP_POLICE_BYTES`` are tenant counters 13 and 14, in
-the receive row. Every snapshot of the receive row satisfies
+The drops of the policer are counted in tenant counters 13
+(``DROP_POLICE``) and 14 (``DROP_POLICE_BYTES``) of the receive row and in
+counter 18 of the receiving port. The specification, section Tenant
+counters, gives their widths and the receive identity that includes them,
+and the interface manual, section Register map, their addresses. Because
+the policer can drop every frame of a tenant, ``DROP_POLICE`` takes the
+highest frame rate of the tenant counters and has the 40 bits of the other
+frame counters. ``DROP_POLICE_BYTES`` has the 47 bits of ``RX_BYTES``, whose
+range it shares.
 
-   ``RX_FRAMES`` = ``FORWARDED`` + ``DROP_POLICE`` + ``DROP_FLOOD`` +
-   ``DROP_BUFFER`` + ``DROP_TABLE`` + ``DROP_FILTER``
-
-modulo 2^40, the range of each of these counters.
-
-Because the policer can drop every frame of a tenant, ``DROP_POLICE``
-takes the highest frame rate of the tenant counters, 11.905 M frames/s of
-64 bytes on eight ports. In 24 hours that is 1.0286 x 10^12 frames. The
-counter therefore has 40 bits (1.0995 x 10^12) and wraps after 25.7 hours
-at the earliest, like the other frame counters. ``DROP_POLICE_BYTES`` has
-the 47 bits of ``RX_BYTES``, whose range it shares.
-
-.. list-table:: New counters
-   :header-rows: 1
-
-   * - Counter
-     - Address
-     - Bits
-     - Counts
-   * - tenant counter 13, ``DROP_POLICE``
-     - ``TENANT_STATS_LO`` 0x213a, ``TENANT_STATS_HI`` 0x213b (7:0)
-     - 40
-     - classified frames of the tenant dropped by its policer
-   * - tenant counter 14, ``DROP_POLICE_BYTES``
-     - ``TENANT_STATS_LO`` 0x213c, ``TENANT_STATS_HI`` 0x213d (14:0)
-     - 47
-     - their bytes from DA to FCS, the charge of each
-   * - port counter 18, dropped by tenant policer
-     - 0x2000 + 32p + 18
-     - 32
-     - frames received on port p dropped by their tenant's policer
-
-Port counter 18 changes when counters 8 to 10 do. The statistics decode
-takes n = 18 to code 12 of the receive RAM, which has room for it. The
-receive event gains the class ``RX_DROP_POLICE`` (3'd5), which adds one to
-counter 13 and the event's bytes to counter 14.
+A frame that the policer drops gives a receive event of class
+``RX_DROP_POLICE`` (3'd5), which adds one to counter 13 and the event's
+bytes to counter 14. Port counter 18 changes when counters 8 to 10 do, and
+the statistics keep it at code 12 of the receive RAM.
 
 Unit
 ----
@@ -458,7 +429,8 @@ the tokens with their stamps in three more. Every operation passes through
 one pipeline: a judge, a register read or write, and a scrub that brings
 one bucket up to date. The pipeline takes one operation a cycle, reads the
 bucket early, refills it lazily to the operation's tick, decides, and
-writes it back seven cycles after the issue.
+writes it back seven cycles after the issue. The ports of the unit are
+listed in the microarchitecture manual, section Tenant policer.
 
 Lazy refill
 ~~~~~~~~~~~
@@ -683,55 +655,6 @@ one line whose tick and cycle may go back. Tokens are in 1/32 byte.
    * - ``<tick> <cycle> CLEAR``
      - when the sweep writes its last tenant, in cycle 1,023 and tick 40
 
-Requests that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - register write and a judge of the same tenant in one cycle
-     - The judge takes the cycle and sees the old fields and tokens. The
-       write is issued 1 to 4 cycles later.
-   * - judge of a tenant 1 to 6 cycles after a register write of it
-     - The judge sees the new fields and the tokens that the write left,
-       by forwarding.
-   * - two judges of one tenant two cycles apart
-     - The second sees the result of the first, by forwarding.
-   * - operation of a tenant 2 to 6 cycles after one that took effect in
-       the last cycle of a tick
-     - It sees that result refilled by one tick, by forwarding.
-   * - ``POLICE_RATE`` or ``POLICE_BURST`` write in mid-traffic
-     - as the table of writes in section `Registers`_ gives
-   * - frame being received when a write comes
-     - judged at its completion with the fields then in force
-   * - VLAN given to another tenant while its frames are received
-     - A frame classified before the write is judged and counted for the
-       old tenant, and later frames for the new one.
-   * - refused write (out of range, ``POLICE_TOKENS``, offset 3)
-     - error, status bit 1, nothing changed
-   * - access in cycles 0 to 1,023 after a core_clk reset, the first and
-       the last cycle of the sweep included
-     - Refused, status bit 0, nothing written, and a read returns zero.
-       ``STATUS`` bit 0 reads 1 until the sweep has ended.
-   * - access in cycle 1,024 after a core_clk reset, the first after the
-       sweep
-     - performed
-   * - judge whose request is chosen in the cycle in which
-       ``table_ready`` falls
-     - The request is flushed before its verdict is written, and the frame
-       counts as ``DROP_TABLE``.
-   * - first request after ``table_ready`` rises
-     - judged and decided as any other
-   * - access in the first cycle after a reset of rx_clk[p], table_clk,
-       tx_clk or mgmt_clk ends
-     - performed as at any other time, because those resets leave the
-       policer as it is
-   * - ``TENANT_STATS_CMD`` write and a ``DROP_POLICE`` event of the same
-       tenant in one cycle
-     - the command first, as for every receive event
-
 Resets
 ------
 
@@ -787,11 +710,11 @@ Block RAMs
      - 3
    * - receive row of the tenant counters, 330 + 40 + 47 bits
      - 417 (432 stored)
-     - 24, 5 more than the 19 of release 1.2
+     - 24, 5 more than without counters 13 and 14
 
-The plan adds 10 block RAMs to the 187 of release 1.2, which makes 197 of
-the 208 of the device. Nothing has to move. Port counter 18 and the verdict
-store take no block RAM.
+The policer and its counters add an estimated 10 block RAMs to the 188 that
+the synthesis of 2d839c7 uses, which makes 198 of the 208 of the device.
+Port counter 18 and the verdict store take no block RAM.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~
@@ -835,23 +758,21 @@ that of the tenant counters (four sources into a 47-bit chain), which reach
 158 MHz alone. Every other stage holds one carry chain. The multiply runs
 from fabric flops through the block to fabric flops in one cycle. The judge
 input comes from the completion multiplexer into a register, as the
-receive event of completion does today, and the verdict enters
-``a_release`` in its last gate. ``ingress``, ``switch_core`` and the whole
-device are timed again once the unit is connected.
+receive event of completion does, and the verdict enters ``a_release`` in
+its last gate. Every size and speed of this section is an estimate.
 
-The plan budgets no path outside the unit. ``switch_core`` alone already
-misses 133 MHz (README, known issues), and a tenant row into its register
-is among its worst paths. The receive row grows from 19 to 24 block RAMs
-side by side, which spreads the read of a row further. That path is an
-open risk of the plan until the unit is built and ``switch_core`` is timed
-with it, and the plan does not claim to close it.
+No path outside the unit is budgeted. ``switch_core`` alone misses 133 MHz
+(README, known issue 1), and the receive row of the tenant counters spreads
+over 24 block RAMs side by side instead of 19, which lengthens the read of
+a row. That path stays an open risk until ``switch_core`` is timed with the
+policer.
 
 Verification
 ------------
 
-The reference model gains ``swmodel.police``, the rule of section `Bucket`_
-with one bucket a tenant, refilled tick by tick, and the replay of a
-policer trace. ``python -m swmodel.police FILE`` applies the refills up to
+The reference model ``swmodel.police`` keeps the rule of section `Bucket`_
+with one bucket a tenant, refilled tick by tick, and replays a policer
+trace. ``python -m swmodel.police FILE`` applies the refills up to
 each line's tick and then the line, and compares every verdict, every
 token count and every value read. A ``CLEAR`` line clears every bucket and
 restarts the tick count at the line's tick. A line that does not parse, a
@@ -862,8 +783,8 @@ request judged with no ``USE`` line by the end of the trace or the next
 ``CLEAR``. A ``USE`` line with ``DISCARD`` may come before its ``JUDGE``
 line, because a flush can retire an entry before its verdict. The model
 counts ``DROP_POLICE``, ``DROP_POLICE_BYTES`` and port counter 18 from the
-``USE`` lines with ``DROP``, each with the charge of its ``JUDGE`` line. The replay is exact given the tick of each
-judge. That tick depends on when completion takes the frame, which the
+``USE`` lines with ``DROP``, each with the charge of its ``JUDGE`` line.
+The replay is exact given the tick of each judge. That tick depends on when completion takes the frame, which the
 testbench cannot predict from the pins, so the top-level checker takes it
 from the trace and bounds it by the frame's times.
 
@@ -975,7 +896,7 @@ hence the limit on J. At R = 7,000 a burst of 12,000 bytes is at least
 that of section `Burst that loses nothing`_ for J up to 1,128 ns, and at R
 = 6,000 with mixed lengths, below the 6,095 Mb/s of eight ports of 64-byte
 frames, one of 10,000 bytes is for J up to 747 ns. No run takes mixed
-lengths at a small burst, where the plan claims no bound.
+lengths at a small burst, where no bound is claimed.
 
 Two planted faults, a tick of 24 cycles and one of 26, must fail every run
 checked against a 26-cycle tick. At R = 7,800 a tick of 24 cycles refills
@@ -984,8 +905,8 @@ and P exceeds the upper limit by about 1%. The run with ports together at
 B = 1,522 passes two frames a burst whatever the step, and its count
 checks the rule, not the step.
 
-Planned tests
-~~~~~~~~~~~~~
+Tests
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1014,9 +935,8 @@ Planned tests
        reset, and one refused by the sweep with status bit 0
    * - ``tb_policeline`` (short and long)
      - 64-byte unicast and broadcast frames of one tenant on all eight
-       ports at line rate, flood limits set,
-       every judge replayed, the burst bound, counters exact and both
-       identities.
+       ports at line rate, flood limits set, every judge replayed, the
+       burst bound, counters exact and both identities.
    * - ``tb_policerate`` (long)
      - the runs of section `Rate case`_
    * - ``tb_policewrite``
@@ -1028,9 +948,9 @@ Planned tests
      - each domain reset alone in mid-traffic with policing enabled, then
        reads and writes of the policer registers in the first transfer
        that SPI allows, refused with status bit 0 while the sweep runs
-   * - every release 1.2 case with no tenant enabled
-     - The pin logs equal those of release 1.2 cycle for cycle, and the new
-       counters stay zero.
+   * - every other top-level case, with no tenant enabled
+     - Every judge passes and is replayed, the case passes its checker,
+       and ``DROP_POLICE`` and counter 18 read zero at its end.
 
 An access in the first cycle after a reset cannot be placed through SPI, so
 it is covered by the unit cases. The fault table gains a group for the
@@ -1039,49 +959,6 @@ forwarding registers, the zero-gap case of stage C, the lead of the tick
 count of stage E, the tick length, the scrub, and the end of the refusal
 window after a core_clk reset, moved one cycle either way.
 
-No Murphi model is planned. The unit has no protocol of messages, and its
-one hazard, the read and write of a bucket, is checked cycle by cycle by
+The unit has no Murphi model. It has no protocol of messages, and its one
+hazard, the read and write of a bucket, is checked cycle by cycle by
 the shadow, as that of the tenant counters is.
-
-Changes to the other manuals
-----------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Manual and section
-     - Change
-   * - specification, Tenant counters
-     - ``DROP_POLICE`` and ``DROP_POLICE_BYTES`` as counters 13 and 14 in
-       the receive row, the receive identity modulo 2^40, their widths,
-       and a receive row of 24 block RAMs, 197 of 208 in all
-   * - specification, Decision and Flood limits
-     - the verdict acts before the filter and the flood limit, as section
-       `Frames judged`_ gives
-   * - specification, Resets
-     - an access to the policer registers while the sweep runs is refused
-       as one to a domain in reset
-   * - specification, new section
-     - the rule and bounds of sections `Bucket`_ to `Long-run rate`_
-   * - interface, Register map
-     - page 0x3000 to 0x3fff in core_clk with the policer registers (the
-       core range grows to include it), ``STATUS`` bit 0 set also while
-       the policer sweep runs, port counter 18, tenant data words n = 0
-       to 14, and status bit 1 for a refused policer write
-   * - interface, Core (core_clk)
-     - the row of port counter 10 counts a hit outside the VLAN also when
-       the policer drops the frame
-   * - interface, Requests that meet
-     - the rows of section `Requests that meet`_
-   * - microarchitecture, Unit ports
-     - ``reg_rsp`` gains a refused bit, carried back by the register
-       handshake, and ``switch_core`` an output for the sweep's flag
-   * - microarchitecture, Completion, Decision, Statistics increments and
-       Tenant counters
-     - the judge, the verdict store, ``RX_DROP_POLICE``, receive code 12,
-       the fifth decision count of each classifier and the receive row of
-       24 block RAMs, and a section for ``ingress_police``
-   * - top-level testbench, Checks and Flood limits
-     - the pairing of ``JUDGE`` and ``USE`` lines, the counts taken from
-       ``USE`` lines, and the policer's verdict in the alignment of the
-       flood limits

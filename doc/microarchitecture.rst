@@ -1058,15 +1058,15 @@ Core boundary
 receive FIFO words, classifies and stores each frame, and talks to the MAC
 table. ``egress`` owns the shared buffer, the free list of 1,280 cells, the
 link table, the egress queues, the egress reader and the statistics RAM.
-``tenant_stats`` keeps the tenant counters from the events of the other
-two and the transmit reports of the port units. ``core_regs`` splits the
+``tenant_stats`` keeps the tenant counters from the events of the other two
+and the transmit reports of the port units. ``core_regs`` splits the
 register slave between them: 0x1000 to 0x10ff, 0x3000 to 0x3fff and 0x4000
-to 0x4fff go to ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff and the rest of
-0x2000 to 0x2fff to egress, and every other address answers ``error``. It
-registers the request once for each unit and loads that copy only on an
-access to the unit, so each unit decodes from flops of its own and sees
-``reg_req.valid`` one cycle after ``switch_core`` does. Egress answers its
-registers outside the statistics two cycles after its own
+to 0x4fff go to ingress, 0x2100 to 0x213f to tenant_stats, 0x1100 to 0x11ff
+and the rest of 0x2000 to 0x2fff to egress, and every other address answers
+``error``. It registers the request once for each unit and loads that copy
+only on an access to the unit, so each unit decodes from flops of its own
+and sees ``reg_req.valid`` one cycle after ``switch_core`` does. Egress
+answers its registers outside the statistics two cycles after its own
 ``reg_req.valid``, from copies of the free count, the queue cell counts and
 the link state that it registers beside its register slave in every cycle.
 
@@ -1469,13 +1469,13 @@ counts under counter 10.
 
 Stage A also marks a flood frame: its mask is not empty, its ``seq``
 matches, no flush is running, its verdict is a pass, and the table did not
-hit a port of its member mask. The group bit of the pending entry selects the group limit,
-and its absence the unknown-unicast limit. A flood frame asks the flood
-limiter in its first cycle in stage B (``b_valid`` and ``b_wait``) and
-stays there until the answer, which is registered into ``b_wait`` and
-``b_release``. A frame that its limit drops is released like a source drop
-and counted under counter 17. A hit outside the VLAN counts under counter
-10 in both cases.
+hit a port of its member mask. The group bit of the pending entry selects
+the group limit, and its absence the unknown-unicast limit. A flood frame
+asks the flood limiter in its first cycle in stage B (``b_valid`` and
+``b_wait``) and stays there until the answer, which is registered into
+``b_wait`` and ``b_release``. A frame that its limit drops is released like
+a source drop and counted under counter 17. A hit outside the VLAN counts
+under counter 10 in both cases.
 
 Stage B advances only while ``b_room`` is high. It is registered a cycle
 ahead from the ``decision_room`` of the port that stage B holds next, so the
@@ -1494,12 +1494,12 @@ the spacing in simulation.
 
 Every frame that leaves stage B gives its receive event on index 1. An
 enqueued frame counts in ``FORWARDED`` with the number of ports in
-``enq_mask`` as its copies. A released frame counts in ``DROP_TABLE``
-after a flush or a ``seq`` mismatch, in ``DROP_POLICE`` when its policer
-dropped it, in ``DROP_FLOOD`` when its limit dropped it, and in
-``DROP_FILTER`` when its mask is empty. ``b_advance``
-also requires ``rx_ready[1]``, a flop of ``tenant_stats``, which enters
-its last gate beside ``room`` and ``counted``.
+``enq_mask`` as its copies. A released frame counts in ``DROP_TABLE`` after
+a flush or a ``seq`` mismatch, in ``DROP_POLICE`` when its policer dropped
+it, in ``DROP_FLOOD`` when its limit dropped it, and in ``DROP_FILTER``
+when its mask is empty. ``b_advance`` also requires ``rx_ready[1]``, a flop
+of ``tenant_stats``, which enters its last gate beside ``room`` and
+``counted``.
 
 When ``table_ready`` falls, a flush starts. Responses are dropped, and
 stage A takes every pending entry without a response, so that stage B
@@ -2055,7 +2055,8 @@ Statistics
 ~~~~~~~~~~
 
 The receive counters 0 to 10 are at address ``{port, n}`` of the receive
-RAM, counter 17 is at ``{port, 11}`` and counter 18 at ``{port, 12}``. Each port's ``rx_stat`` request waits in a register of its own, and
+RAM, counter 17 is at ``{port, 11}`` and counter 18 at ``{port, 12}``. Each
+port's ``rx_stat`` request waits in a register of its own, and
 ``rx_stat_ready`` is the complement of its valid flag. A round robin over
 the waiting requests grants one a cycle. The grant is registered and moves
 its request into a held register in the next cycle, and the RAM takes it

@@ -1243,9 +1243,10 @@ within 8 cycles of the slower clock after the later release.
    * - core_clk
      - The buffer, the queues, the pending table requests and the core
        registers and statistics are cleared, every tenant policer is
-       disabled, and the free list is rebuilt with all 1,280 cells. The VLAN table is kept. Every receive FIFO,
-       transmit FIFO, the request and response FIFOs and the mgmt handshake
-       to the core are reset at both ends. Frames received meanwhile are
+       disabled, and the free list is rebuilt with all 1,280 cells. The
+       VLAN table is kept. Every receive FIFO, transmit FIFO, the request
+       and response FIFOs and the mgmt handshake to the core are reset at
+       both ends. Frames received meanwhile are
        discarded by the receive MACs and not counted, because the counters
        are in core_clk. The frames cleared from the transmit FIFOs are not
        counted either, because the reset clears the statistics with them,

@@ -699,9 +699,11 @@ fields and tokens of every tenant. An access that reaches the policer in
 that time is refused as one to a domain in reset. It writes nothing, a read
 returns zero, and status bit 0 of the next transfer reports it. ``STATUS``
 bit 0 reads one until the sweep has ended, so software that waits for it to
-clear after a reset finds the policer registers open. Every access is
-answered within 16 core_clk cycles of reaching the policer, inside the 32
-cycles of the register slaves' rule.
+clear after a reset finds the policer registers open. An access refused by
+the sweep or by the rules above is answered 3 core_clk cycles after
+``reg_req.valid`` at the ``ingress`` register port, and every other access
+10 to 14 cycles after it, inside the 32 cycles of the register slaves'
+rule.
 
 .. list-table:: Policer registers and the reset of one domain
    :header-rows: 1

@@ -1439,7 +1439,8 @@ frame's tenant, port and charge (the ``bytes`` of its receive event), and
 for a frame that makes a request its pending index. Judges are therefore at
 least two cycles apart, and the policer takes each in its cycle, with no
 ready. The policer's sweep after a core reset lasts as long as that of the
-tenant counters and starts in the same cycle, so no judge comes during it.
+tenant counters and starts in the same cycle, and completion grants no
+record while either runs, so no judge comes during it.
 
 ``req_push`` is ``req_ready`` and ``table_ready`` with a held request, and
 a held request is dropped when ``table_ready`` falls. ``seq`` counts
@@ -1722,7 +1723,9 @@ flight and the trace that the unit writes in simulation.
        from bits 1:0, stable until ``reg_done``
    * - ``reg_done``
      - out
-     - the answer, for one cycle, within 16 cycles of ``reg_valid``
+     - the answer, for one cycle, in the cycle after ``reg_valid`` for an
+       access that the rules or the sweep refuse, and 8 to 12 cycles after
+       it otherwise
    * - ``reg_error``, ``reg_refused``
      - out
      - with ``reg_done``, a refused write or an access to offset 3
@@ -1775,7 +1778,7 @@ the next first word are popped and dropped. ``port_closed`` and
    * - ``reg_req.valid`` to ``reg_rsp.ready``, flood limit register
      - 5 to 72
    * - ``reg_req.valid`` to ``reg_rsp.ready``, policer register
-     - at most 18
+     - 3 when refused, 10 to 14 otherwise
    * - ``reg_req.valid`` to ``reg_rsp.ready``, any other access
      - 1
 

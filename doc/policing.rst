@@ -468,8 +468,12 @@ completion multiplexer (``chosen``). Judges are therefore at least two
 cycles apart. They arrive as pulses and always take their cycle. There is
 neither a queue nor a ready, and no judge can be lost. A register access
 and the scrub of the tick take cycles without a judge, the register access
-first. It is issued at most 4 cycles after ``ingress`` takes it and
-answered within 16 cycles of ``reg_req.valid``.
+first. An access can issue in the cycle in which the unit takes it
+(``reg_valid``), and it issues at most 4 cycles later, which is its wait
+when a judge falls on each side of phases 18 and 19 below. It is answered
+8 cycles after its issue. An access that section `Registers`_ refuses, and
+every access during the sweep, is answered in the cycle after
+``reg_valid`` and never issued.
 
 An operation takes effect in its cycle 6 (stage J), and its tick is the
 tick of that cycle. A register access or a scrub is not issued in the two
@@ -503,28 +507,30 @@ Pipeline
      - The tenant addresses port B of the field and token RAMs.
    * - 2
      - D
-     - Both RAM outputs are registered. Fields written in this edge by a
-       register write are taken from its write register instead.
+     - Both RAM outputs are in the output registers of their block RAMs.
    * - 3
      - E
      - e = n - s (12 bits) with n the tick of the operation's stage J,
        taken from the leading tick count, and the zero flag of e, 32 B -
-       T, and 32 B' - R' for stage W. R and e enter the multiplier.
+       T, and 32 B' - R' for stage W. A register write forms B' and R' and
+       writes the fields through port A of the field RAM. R and e enter
+       the multiplier.
    * - 4
      - M
      - The product R e is registered.
    * - 5
      - C
-     - Y = T when e is zero, else 32 B when R e >= 32 B - T, else
-       T + R e. The newest operation of the same tenant in flight is
-       picked as a one-hot select.
+     - Y = 32 B when e is not zero and R e >= 32 B - T, else T + R e.
+       The source of stage J is picked as a one-hot select of eight: the
+       newest result of the same tenant in flight (six sources), else Y,
+       and 32 B' in place of either when the tenant is disabled after the
+       operation or enabled by it.
    * - 6
      - J
-     - base is the forwarded value or Y. The verdict is a pass when the
-       tenant is disabled or base >= 0. The result is base - 32 L for a
-       judge that passes, 32 B' when the tenant is disabled after the
-       operation or enabled by it, and base otherwise. The verdict goes
-       to the verdict store at the pending index.
+     - base is the selected source. The verdict is a pass when base >= 0,
+       which holds for a disabled tenant. The result is base - 32 L for a
+       judge of an enabled tenant that passes, and base otherwise. The
+       verdict goes to the verdict store at the pending index.
    * - 7
      - W
      - T and the stamp n are written through port A of the token RAM. The
@@ -560,26 +566,44 @@ result meets at most one tick boundary in flight, because seven cycles are
 far shorter than a tick. The tenant matches are made in stage C against
 registers, so stage J sees a one-hot select from flops.
 
-The loop of the unit runs from the result register through the seven-way
-forwarding multiplexer, the 27-bit subtraction of stage J and the choice of
-three results back into the result register. It serves two judges of one
-tenant two cycles apart, the spacing of 64-byte frames from eight ports at
-line rate, and a register access or scrub one cycle from a judge.
+The loop of the unit runs from the one-hot select through the
+eight-way multiplexer of stage J, the subtraction of the charge and the
+choice of two results back into the result register. The subtraction is
+22 bits wide, because 32 L has five zero low bits. The loop serves two
+judges of one tenant two cycles apart, the spacing of 64-byte frames from
+eight ports at line rate, and a register access or scrub one cycle from a
+judge.
 
-A register write changes the field RAM in its cycle 2. Operations issued
-after it read the new fields and those issued before it the old ones, so
-the fields follow the order of issue like the tokens. The write itself
-refills to its tick with the old fields, which it read in cycle 1.
+A register write changes the field RAM at the end of its cycle 3. The two
+operations issued just after it read the RAM before that edge or at it, and
+they take the written fields from a register instead. Operations issued
+after the write therefore see the new fields and those issued before it
+the old ones, so the fields follow the order of issue like the tokens. The
+write itself refills to its tick with the old fields, which it read in
+cycle 1.
 
 In simulation a behavioural shadow keeps every bucket by the rule of
-section `Bucket`_, refilled tick by tick, and each operation's verdict,
-result and answer are compared with it. Further assertions stop the
-simulation when two judges come in consecutive cycles, when operations one
-cycle apart take effect in different ticks, when a forwarded result has met
-two tick boundaries, when the stage J result register is forwarded across
-a tick boundary, when e on the RAM path exceeds 1,025, when a bucket goes
-1,025 ticks without a write, when the scrub issues during the sweep, and
-when the tick phase does not wrap after 25 cycles.
+section `Bucket`_, refilled in the first cycle of every tick, and the
+verdict, the tokens and the fields of every operation in stage J are
+compared with it. The answer of every access is compared with the rules
+of section `Registers`_ and, for a read, with the shadow. Further
+assertions report an error when:
+
+* two judges come in consecutive cycles, or a judge comes during the
+  sweep or carries a charge outside 64 to 1,522,
+* the sweep flag, or the leading phase and tick, disagree with the count
+  of cycles since the reset,
+* stage J refills to another tick than its own, or operations one cycle
+  apart take effect in different ticks,
+* a forwarded result has met two tick boundaries, or the stage J result
+  register is forwarded across one,
+* e on the RAM path exceeds 1,025, or a bucket goes 1,025 ticks without a
+  write,
+* the scrub issues during the sweep, or is still due when the next one
+  falls due,
+* an access issues more than 4 cycles or is answered more than 16 cycles
+  after the unit took it, or a second access comes before the answer of
+  the first.
 
 Verdict store
 ~~~~~~~~~~~~~
@@ -607,10 +631,10 @@ flushed by stage A two or three cycles later, before its verdict is
 written, and the late verdict lands in an entry that has been retired. The
 frame counts as ``DROP_TABLE`` and, if it passed, has spent its charge.
 
-Stage A adds the drop verdict to the terms of ``a_release``, and a frame
-released for it is counted in stage B as ``RX_DROP_POLICE`` and under port
-counter 18. The verdict comes from the store's output and enters the last
-gate of ``a_release``.
+Stage A registers the store's output with the pending entry, and the drop
+verdict joins the terms of ``a_release`` from that flop. A frame released
+for it is counted in stage B as ``RX_DROP_POLICE`` and under port counter
+18.
 
 Clear and trace
 ~~~~~~~~~~~~~~~
@@ -619,8 +643,8 @@ After a core_clk reset a sweep writes both RAMs at one tenant a cycle, in
 cycles 0 to 1,023, with zero fields and tokens and the tick of its cycle as
 the stamp. Every tenant is then disabled with rate and burst 0. It starts
 at the end of the reset, in the same cycle as the sweep of the tenant
-counters, which lasts as long and keeps completion from granting a record
-until it ends. No judge can arrive during the sweep, and an assertion
+counters, which lasts as long. Completion grants no record while either
+sweep runs, so no judge can arrive during the sweep, and an assertion
 checks it. Register accesses that reach ``ingress`` in cycles 0 to 1,023
 are refused (section `Registers`_), and one in cycle 1,024 is issued. The
 sweep's flag, set by the reset itself, reaches ``STATUS`` bit 0 through a

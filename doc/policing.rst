@@ -361,17 +361,17 @@ every address of it.
 A write is refused when ``POLICE_RATE`` is above 8,000, when any of bits
 30:21 of ``POLICE_BURST`` is set, or when ``POLICE_BURST`` sets the enable
 with a burst below 1,522. A refused write changes nothing and is answered
-with an error, which sets status bit 1, and so is a write to
-``POLICE_TOKENS`` or to offset 3. No value wraps into its field. A write
-that clears the enable takes any burst, which lets software write the reset
-value back.
+with an error, which sets status bit 1, and so are a write to
+``POLICE_TOKENS`` and any access to offset 3. No value wraps into its
+field. A write that clears the enable takes any burst, which lets software
+write the reset value back.
 
 For 1,024 cycles after a core_clk reset the sweep of section `Clear and
 trace`_ owns the unit's RAMs. An access to page 0x3 in that time is
 refused in the way an access to a domain in reset is. It writes nothing, a
-read returns zero, and status bit 0 of the next transfer reports it. ``STATUS``
-bit 0 reads 1 until the sweep has ended, so software that waits for it to
-clear after a reset finds the policer registers open.
+read returns zero, and status bit 0 of the next transfer reports it.
+``STATUS`` bit 0 reads 1 until the sweep has ended, so software that waits
+for it to clear after a reset finds the policer registers open.
 
 The enable shares its register with the burst, so a tenant cannot be
 enabled with a burst that software has not yet written. Software writes the

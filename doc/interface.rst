@@ -713,9 +713,14 @@ rule.
    * - core_clk
      - Every tenant is disabled with rate and burst zero, and accesses are
        refused during the sweep, as above.
-   * - rx_clk[p], table_clk, tx_clk, mgmt_clk
+   * - rx_clk[p], table_clk, tx_clk
      - None. An access is performed also in the first cycle after the
        reset ends.
+   * - mgmt_clk
+     - None on the registers. An access is refused while the bridge sees
+       the core handshake closed after the reset, as for every core
+       register, and performed once from the first cycle in which it is
+       open.
 
 Table (table_clk), 0x5000 to 0x6fff
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,8 +1055,12 @@ Requests that meet
    * - first request after ``table_ready`` rises
      - judged and decided as any other
    * - policer access in the first cycle after a reset of rx_clk[p],
-       table_clk, tx_clk or mgmt_clk ends
+       table_clk or tx_clk ends
      - performed, because those resets leave the policer as it is
+   * - policer access in the first ``mgmt_clk`` cycle after a management
+       reset ends
+     - refused, because the core handshake is not yet open again, and
+       performed once from the first cycle in which it is
 
 Configuration flash
 -------------------

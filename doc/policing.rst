@@ -796,39 +796,56 @@ Verification
 
 The reference model ``swmodel.police`` keeps the rule of section `Bucket`_
 with one bucket a tenant, refilled tick by tick, and replays a policer
-trace. ``python -m swmodel.police FILE`` applies the refills up to
-each line's tick and then the line, and compares every verdict, every
-token count and every value read. A ``CLEAR`` line clears every bucket and
-restarts the tick count at the line's tick. A line that does not parse, a
-tick or cycle that goes back on any other line, or a tick other than
-``<cycle>`` / 25 rounded down is a mismatch. So is a ``USE`` line whose
-verdict differs from that of the ``JUDGE`` line of its pending index, or a
-request judged with no ``USE`` line by the end of the trace or the next
-``CLEAR``. A ``USE`` line with ``DISCARD`` may come before its ``JUDGE``
-line, because a flush can retire an entry before its verdict. The model
+trace. ``python -m swmodel.police FILE`` applies the refills up to each
+line's tick and then the line, compares every verdict, every token count
+and every value read, and exits non-zero on any mismatch. A ``CLEAR`` line
+clears every bucket and restarts the tick count at the line's tick. Each
+of these is a mismatch:
+
+* a line that does not parse, or a tick other than ``<cycle>`` / 25
+  rounded down,
+* a line before the first ``CLEAR``, a trace without one, or a ``CLEAR``
+  in another cycle than 1,023,
+* a tick or cycle that goes back on any line but a ``CLEAR``,
+* a ``RATE`` or ``BURST`` line whose write the model refuses,
+* a ``USE`` line whose tenant, port or verdict differs from that of the
+  ``JUDGE`` line of its pending index, or that finds no such line,
+* a request, or a ``DISCARD`` that came before its ``JUDGE`` line, left
+  unpaired at the end of the trace.
+
+A ``USE`` line with ``DISCARD`` may come before its ``JUDGE`` line,
+because a flush can retire an entry before its verdict. Requests left
+unpaired at a ``CLEAR`` are not mismatches, because the core_clk reset
+ahead of it empties the pending entries without retiring them. The model
 counts ``DROP_POLICE``, ``DROP_POLICE_BYTES`` and port counter 18 from the
-``USE`` lines with ``DROP``, each with the charge of its ``JUDGE`` line.
-The replay is exact given the tick of each judge. That tick depends on when completion takes the frame, which the
-testbench cannot predict from the pins, so the top-level checker takes it
-from the trace and bounds it by the frame's times.
+``USE`` lines with ``DROP`` since the last ``CLEAR``, each with the charge
+of its ``JUDGE`` line.
 
-The top-level checker pairs the judges with the frames port by port, as it
-aligns the judges of the flood limits. Each port's classified frames in
-arrival order are matched to the port's ``JUDGE`` lines by tenant and
-charge. A frame inside a window where loss is allowed (a reset) may or may
-not have been judged and is checked only against its copies. The tick of
-each judge must fall after the end of its frame and before its first copy
-leaves. The alignment of the flood limits takes the policer's verdict in,
-since a flood frame whose ``USE`` line is ``DROP`` has no flood limit
-judge. The new counters are compared with the model's counts since their
-last clear, a core_clk reset for all and also a snapshot with clear for
-the tenant counters. Every ``READ`` line is compared with the SPI answer
-of its access.
+The replay is exact given the tick of each judge. That tick depends on
+when completion takes the frame, which the testbench cannot predict from
+the pins, so the top-level checker takes it from the trace and bounds it
+by the frame's times. The checker replays the whole trace in every case
+and pairs each port's classified frames, in the order they started, with
+the port's ``JUDGE`` lines by tenant and charge, as it aligns the judges of
+the flood limits. A frame inside a window where loss is allowed (a reset)
+may or may not have been judged. A frame is judged after its last byte and
+before its first copy starts, and these bounds, over the frames between
+two ``CLEAR`` lines, must leave a common start for the cycle count, which
+the pins do not show. The alignment of the flood limits takes the
+policer's verdict in, since a frame whose ``USE`` line is ``DROP`` has no
+flood-limit judge and leaves no port. Counter 18, ``DROP_POLICE`` and
+``DROP_POLICE_BYTES`` are compared with the model's counts since their
+last clear, every policer write answered without a flag must appear as its
+``RATE`` or ``BURST`` line, every ``READ`` line is compared with the SPI
+answer of its access, and every enabled setting must meet the burst bound
+of section `Burst bound`_. The testbench manual, section Tenant policer,
+gives these checks in full.
 
-The refill step of 250 ns is checked three ways, by the assertion on the
-tick phase, by the replay of ``<cycle>`` against ``<tick>``, and by the
-runs of the rate case that are checked against it. A step of 24 or 26
-cycles (4%) fails all three.
+The refill step of 250 ns is checked by the assertion on the tick phase,
+by the replay of ``<cycle>`` against ``<tick>``, and by the runs of the
+rate case that are checked against a 26-cycle tick. A step of 24 or 26
+cycles (4%) is planted in a copy of the unit for the unit testbench and
+for the rate case.
 
 Rate case
 ~~~~~~~~~
@@ -937,51 +954,82 @@ Tests
 
    * - Test
      - What it shows
-   * - ``ingress_police`` unit cases
-     - Judges of one tenant two cycles apart over a tick boundary, an
-       operation issued at phase 18 followed by one of the same tenant at
-       each of phases 20 to 24, a scrub and a register access one cycle
-       from a judge of the same tenant, a write and a judge in one cycle,
-       every write of the table in section `Registers`_, refused writes,
-       accesses in the first and last cycles of the sweep and in the first
-       cycle after it, a write to tenant 1,023 in cycle 1,024, the first
-       scrub after the sweep, and the stamp after 1,025 ticks.
-   * - ingress unit cases
-     - The verdict store against stage A at the earliest answer, a request
-       chosen in the cycle in which ``table_ready`` falls and flushed
-       before its verdict, the first request after ``table_ready`` rises,
-       policer accesses in the first cycle after ``rx_open`` and
-       ``table_ready`` rise, the receive events and port counter 18 of
-       policed frames, and the order of the table of section `Frames
-       judged`_.
-   * - management unit tests
-     - a policer access in the first mgmt_clk cycle after a mgmt_clk
-       reset, and one refused by the sweep with status bit 0
+   * - ``tests/unit/core_police``, ``ingress_police`` alone, ten cases
+     - Judges of one tenant two cycles apart over tick boundaries and
+       past the scrub, a judge at issue phases 16 to 19 followed by an
+       operation of the same tenant 2 to 6 cycles later, writes in the
+       cycle of a judge and 1 to 6 cycles before one, every write of the
+       table in section `Registers`_, refused accesses, the largest and
+       smallest fields, a bucket idle for longer than the range of the
+       stamp and one judged 1,025 ticks after its last write, accesses in
+       the first and last cycles of the sweep, in cycle 1,024 and in the
+       first cycle after a reset in mid-traffic, a write to tenant 1,023
+       in cycle 1,024, the first scrubs after the sweep, and verdicts for
+       requests only. The testbench checks every answer and verdict, and
+       every trace is replayed through the model and matched with the
+       testbench's log.
+   * - ``tests/unit/core_ingress``, cases ``police_verdicts``,
+       ``police_table_fall``, ``police_access_open``, ``police_order`` and
+       ``police_seq``
+     - The verdict store against stage A at the earliest answer, a
+       request chosen in the cycle in which ``table_ready`` falls and
+       flushed before its verdict, the first request after
+       ``table_ready`` rises, policer accesses in the first cycle after
+       ``rx_open`` and ``table_ready`` rise and after a core reset, the
+       outcomes in the order of section `Frames judged`_ with port
+       counter 18, and an answer with the wrong ``seq``. The judges are
+       paired with each port's classified frames and checked against a
+       bucket shadow, and the trace is replayed through the model.
+   * - ``tests/unit/mgmt``
+     - A refused answer reported as an access to a domain in reset
+       through the register handshake and over SPI, ``STATUS`` bit 0
+       while the policer sweeps, and a policer access in the first
+       mgmt_clk cycle after a management reset and in the first cycle in
+       which the handshake is open again.
+   * - ``tests/unit/core_tenant``
+     - Counters 13 and 14 against the model at the full rate of the
+       decision, with their widths, snapshots, clears and the receive
+       identity, and a ``TENANT_STATS_CMD`` write beside a policer drop
+       of the same tenant.
    * - ``tb_policeline`` (short and long)
-     - 64-byte unicast and broadcast frames of one tenant on all eight
-       ports at line rate, flood limits set, every judge replayed, the
-       burst bound, counters exact and both identities.
-   * - ``tb_policerate`` (long)
+     - 64-byte known unicasts and broadcasts of one tenant on all eight
+       ports at line rate, policed at 1,000 Mb/s, then twelve tenants in
+       turn at 10 Mb/s and up with floods and mixed lengths, two ports
+       unpoliced at line rate, flood limits set, every judge replayed and
+       aligned, the burst bound, the rate after a drop, counters exact and
+       both identities.
+   * - ``tb_policerate`` (long only)
      - the runs of section `Rate case`_
    * - ``tb_policewrite``
-     - rate and burst rewritten in mid-traffic, tenants enabled and
-       disabled, and ``POLICE_TOKENS`` read under traffic
+     - rates, bursts and enables of four tenants rewritten under
+       line-rate traffic, ``POLICE_TOKENS`` read between the writes, and
+       refused accesses answered with status bit 1 and changing nothing
    * - ``tb_policemove``
-     - VLANs moved between tenants under traffic
+     - VLANs moved between three policed tenants under traffic, each
+       frame judged by the tenant that classified it
    * - ``tb_policereset``
-     - each domain reset alone in mid-traffic with policing enabled, then
-       reads and writes of the policer registers in the first transfer
-       that SPI allows, refused with status bit 0 while the sweep runs
+     - receive, table_clk, tx_clk and core_clk resets in mid-traffic with
+       three tenants policed, each followed by a policer write and read
+       in the first transfer that SPI allows, the write after the
+       core_clk reset refused with status bit 0 while the sweep runs
    * - every other top-level case, with no tenant enabled
-     - Every judge passes and is replayed, the case passes its checker,
-       and ``DROP_POLICE`` and counter 18 read zero at its end.
+     - Every judge passes and is replayed, counter 18 of every port
+       reads zero at the end, and every tenant snapshot checks counters
+       13 and 14.
 
-An access in the first cycle after a reset cannot be placed through SPI, so
-it is covered by the unit cases. The fault table gains a group for the
-unit, with faults in the forwarding distance, the tick bit of the
-forwarding registers, the zero-gap case of stage C, the lead of the tick
-count of stage E, the tick length, the scrub, and the end of the refusal
-window after a core_clk reset, moved one cycle either way.
+An access in the first cycle after a reset cannot be placed through SPI,
+so it is covered by the unit cases. The unit testbench also builds a copy
+of the unit with ten planted changes, each switched on alone, and each
+must be caught by the testbench's checks or the replay: a forwarding
+distance of 5 in place of 6, the tick bit ignored in the stage W result or
+in the older forwarding registers, ticks of 24 and 26 cycles, the scrub
+stopped, the refusal window ending in cycle 1,022 or 1,024, the cap taken
+at a zero gap, and stage E with the tick of its own cycle. The fault table
+has a group for the unit, drawn by its script like the others. No run
+compares the pins of a case cycle for cycle with those of the switch
+without the policer. That a disabled policer changes no timing rests on the
+design of the judge and the verdict, and on the top-level cases passing
+with it.
 
 The unit has no Murphi model. It has no protocol of messages, and its one
 hazard, the read and write of a bucket, is checked cycle by cycle by

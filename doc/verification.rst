@@ -59,7 +59,7 @@ the netlist of ``make synth``, both with 4,096 sets.
      - Cases
      - Sets
    * - CI (``make test``)
-     - every case of ``tests/cases/tb_*.txt``, short
+     - every case of ``tests/cases/tb_*.txt`` but ``tb_policerate``, short
      - 4,096
    * - ``make tb-long``
      - every case, long
@@ -271,7 +271,8 @@ Long top-level cases
 --------------------
 
 ``make tb-long`` runs the long form of every top-level case
-(``TB_LONG=1``) at the testbench default of 4,096 sets. Each case passes
+(``TB_LONG=1``) at the testbench default of 4,096 sets. ``tb_policerate``
+has no short form and runs only here. Each case passes
 only when its checker reports no problem under the rules of the testbench
 manual (sections Checks and Stimulus). Among them are the reads of
 ``BUF_FREE`` and ``QUEUE_CELLS`` that end every case, and the rule that a
@@ -301,14 +302,14 @@ Checks of the checks
 --------------------
 
 ``tests/release/test_release_checks.py`` runs in CI. It feeds the coverage
-report LCOV files from ``tests/cases`` below the floor, at full cover and
-with a garbled line, feeds the four-state verdict logs with each kind of
-fault, feeds the netlist check netlists with an unknown cell, a second
-module, no flip-flop and a kept trace writer, feeds the log comparison logs
-that differ in a line, in length or by a missing file, fails on a missing
-netlist, and runs the block RAM comparison with its planted faults.
-``tests/release/test_full_summary.py`` does the same for the summary of
-``make full`` below.
+report LCOV files from ``tests/cases`` below the floor, at full cover, with
+a garbled line and without ``ingress_police``, feeds the four-state verdict
+logs with each kind of fault, feeds the netlist check netlists with an
+unknown cell, a second module, no flip-flop and a kept trace writer, feeds
+the log comparison logs that differ in a line, in length or by a missing
+file, fails on a missing netlist, and runs the block RAM comparison with
+its planted faults. ``tests/release/test_full_summary.py`` does the same
+for the summary of ``make full`` below.
 
 Limits
 ------

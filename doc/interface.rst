@@ -1041,12 +1041,13 @@ Requests that meet
        old tenant, and later frames for the new one
    * - refused policer write (out of range, ``POLICE_TOKENS``, offset 3)
      - error, status bit 1, nothing changed
-   * - policer access in cycles 0 to 1,023 after a core_clk reset ends,
-       the first and the last cycle of the sweep included
+   * - policer access that reaches the policer in cycles 0 to 1,023
+       after a core_clk reset ends, the first and the last cycle of the
+       sweep included
      - refused with status bit 0, nothing written and a read returning
        zero, and ``STATUS`` bit 0 reads one until the sweep has ended
-   * - policer access in cycle 1,024 after a core_clk reset ends, the first
-       after the sweep
+   * - policer access that reaches the policer in cycle 1,024 after a
+       core_clk reset ends, the first after the sweep
      - performed
    * - judge of a frame whose request is chosen in the cycle in which
        ``table_ready`` falls

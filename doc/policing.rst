@@ -468,12 +468,7 @@ completion multiplexer (``chosen``). Judges are therefore at least two
 cycles apart. They arrive as pulses and always take their cycle. There is
 neither a queue nor a ready, and no judge can be lost. A register access
 and the scrub of the tick take cycles without a judge, the register access
-first. An access can issue in the cycle in which the unit takes it
-(``reg_valid``), and it issues at most 4 cycles later, which is its wait
-when a judge falls on each side of phases 18 and 19 below. It is answered
-8 cycles after its issue. An access that section `Registers`_ refuses, and
-every access during the sweep, is answered in the cycle after
-``reg_valid`` and never issued.
+first.
 
 An operation takes effect in its cycle 6 (stage J), and its tick is the
 tick of that cycle. A register access or a scrub is not issued in the two
@@ -483,6 +478,13 @@ operations one cycle apart are a judge and one other operation, and by this
 rule they take effect in the same tick. Of the 23 other phases of a tick,
 judges take at most 12, which leaves at least 10 for the scrub and a
 register access.
+
+An access can issue in the cycle in which the unit takes it
+(``reg_valid``). It issues at most 4 cycles later, which is its wait when
+judges fall on both sides of phases 18 and 19, and it is answered 8 cycles
+after its issue. An access that section `Registers`_ refuses, and every
+access during the sweep, is answered in the cycle after ``reg_valid`` and
+never issued.
 
 The tick of stage J is needed three cycles earlier, in stage E. The unit
 therefore keeps its phase and tick counters three cycles ahead of the tick
@@ -645,8 +647,9 @@ the stamp. Every tenant is then disabled with rate and burst 0. It starts
 at the end of the reset, in the same cycle as the sweep of the tenant
 counters, which lasts as long. Completion grants no record while either
 sweep runs, so no judge can arrive during the sweep, and an assertion
-checks it. Register accesses that reach ``ingress`` in cycles 0 to 1,023
-are refused (section `Registers`_), and one in cycle 1,024 is issued. The
+checks it. Register accesses that the unit takes (``reg_valid``) in cycles
+0 to 1,023 are refused (section `Registers`_), and one taken in cycle
+1,024 is performed. The
 sweep's flag, set by the reset itself, reaches ``STATUS`` bit 0 through a
 synchronizer to mgmt_clk.
 
@@ -656,7 +659,9 @@ take effect, and one when the sweep ends. ``<tick>`` counts ticks and
 ``<cycle>`` counts core_clk cycles since the end of the last core reset,
 the latter from a counter of the trace writer that no logic uses. Both
 restart at a core_clk reset, so the ``CLEAR`` line that follows it is the
-one line whose tick and cycle may go back. Tokens are in 1/32 byte.
+one line whose tick and cycle may go back. Fields are separated by one
+space and every number is decimal. The tokens are signed, in 1/32 byte,
+and the value of a ``READ`` line is the 32-bit word answered, unsigned.
 
 .. list-table::
    :header-rows: 1

@@ -141,7 +141,7 @@ A frame judged by an enabled tenant passes when T >= 0, and 32 L is taken
 from T. Otherwise it is dropped and T is unchanged. A frame judged by a
 disabled tenant passes and T stays at 32 B. The refill of a tick comes
 before every judge of that tick, and judges and writes take effect one at a
-time in the order in which the unit takes them.
+time in the order in which the unit issues them.
 
 The test T >= 0, rather than T >= 32 L, lets the bucket go below zero by at
 most one frame, and T cannot fall below -32 x 1,522 = -48,704. Without it,

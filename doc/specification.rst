@@ -518,7 +518,7 @@ A frame judged by an enabled tenant passes when T >= 0, and 32 L is then
 taken from T. Otherwise its verdict is a drop and T is unchanged. A frame
 judged by a disabled tenant passes and T stays at 32 B. The refill of a
 tick comes before every judge of that tick, and judges and register writes
-take effect one at a time in the order in which the unit takes them. The
+take effect one at a time in the order in which the unit issues them. The
 effect of each write on T is given in the policing manual, section
 Registers.
 

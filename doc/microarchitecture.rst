@@ -1298,8 +1298,8 @@ of received frames, the decision on the table response, the flood limiter
 (``ingress_storm``) and the tenant policer (``ingress_police``, instance
 ``police``). The VLAN table (``vlan_table``) takes five block RAMs of 4,096
 x 4, the flood limiter two and the tenant policer five. The queue of frames
-waiting for a response is 32 entries of distributed RAM, and so is the
-verdict store beside it.
+waiting for a response is 32 entries of distributed RAM, and the verdict
+store beside it has 32 entries of one bit.
 
 Classifier
 ~~~~~~~~~~
@@ -1741,8 +1741,8 @@ flight and the trace that the unit writes in simulation.
 
 The register slave of ``ingress`` turns ``reg_error`` and ``reg_refused``
 into ``reg_rsp.error`` and ``reg_rsp.refused``, and ORs ``reg_rdata`` into
-its answer data like the flood limiter's. The verdict store is a LUT RAM
-of 32 x 1 bits (two ``DPR16X4``) beside the pending entries.
+its answer data like the flood limiter's. The verdict store is a memory of
+32 x 1 bits beside the pending entries.
 ``verdict_valid`` writes ``verdict_pass`` at ``verdict_index``, and stage A
 reads the store with the entry. The policing manual, section Verdict store,
 shows that the verdict is in place before stage A can pair the entry with

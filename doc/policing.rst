@@ -612,8 +612,8 @@ Verdict store
 
 Stage J writes the verdict of a frame that made a table request into a
 store of 32 bits beside the pending entries of the decision, at the frame's
-pending index. The store is LUT RAM (two DPR16X4), as the pending entries
-are, and stage A reads it with the pending entry. No flag summarizes the
+pending index. The store is a memory of 32 x 1 bits, written in stage J and
+read by stage A with the pending entry. No flag summarizes the
 verdicts, and none can go stale. An entry is written again only 32 requests
 later, at least 64 cycles on.
 

@@ -1463,8 +1463,8 @@ assertion. A response with no pending entry is dropped.
 Stage A reads the verdict of the policer from the verdict store, at the
 pending index and with the pending entry. A drop verdict on an answer that
 stage A uses (its ``seq`` matches and no flush is running) releases the
-frame. The verdict comes from the store's output and enters the last gate
-of ``a_release``. Such a frame is counted under counter 18 and is neither
+frame. The verdict is registered into stage A with the pending entry and
+joins the terms of ``a_release`` from that flop. Such a frame is counted under counter 18 and is neither
 a flood frame nor counted under counter 9, and a hit outside the VLAN still
 counts under counter 10.
 

@@ -781,14 +781,14 @@ Logic and timing
      - 1,690
 
 The unit also takes one of the device's ``MULT18X18D`` multipliers. Its
-target out of context is 133 MHz. Its loop, a multiplexer of seven from
-flops into a 27-bit carry chain and a multiplexer of three, is close to
+target out of context is 133 MHz. Its loop, a multiplexer of eight one-hot
+sources from flops into a 22-bit carry chain and a choice of two, is close to
 that of the tenant counters (four sources into a 47-bit chain), which reach
 158 MHz alone. Every other stage holds one carry chain. The multiply runs
 from fabric flops through the block to fabric flops in one cycle. The judge
 input comes from the completion multiplexer into a register, as the
-receive event of completion does, and the verdict enters ``a_release`` in
-its last gate. Every size and speed of this section is an estimate.
+receive event of completion does, and the verdict is registered into stage
+A with the pending entry. Every size and speed of this section is an estimate.
 
 No path outside the unit is budgeted. ``switch_core`` alone misses 133 MHz
 (README, known issue 1), and the receive row of the tenant counters spreads

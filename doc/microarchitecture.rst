@@ -1386,8 +1386,9 @@ matches the entry the write replaces.
 The register slave of ``ingress`` decodes an access into flops in the
 cycle of ``reg_req.valid`` and acts on it in the next cycle, so the
 bridge's address reaches the lookup arbiter, the recall and the flood
-limiter only through those flops. The recall of a port register is compared
-in the same cycle, before the write. A ``PORT_MODE`` write that changes
+limiter only through those flops. The old setting of a port register is
+taken into flops in the cycle of the access and compared in the cycle of
+the write, before the write changes the port. A ``PORT_MODE`` write that changes
 bit 0, or a ``PORT_PVID`` write that changes the PVID, recalls its port. ``tx_recall`` is raised for one cycle
 after the table or policy register holds the new value, and the write is
 answered once three cycles have passed and the registered

@@ -1,20 +1,14 @@
 Tenant policing
 ===============
 
-This manual is the plan of the tenant policer of the next release. The unit
-is not yet built. Nothing in it has been synthesized or simulated, and
-every size and speed below is an estimate. The rules of the other manuals
-stay those of release 1.2 until the unit is built, and section `Changes to
-the other manuals`_ lists what it will change in them.
-
 Each of the 1,024 tenants has a token bucket with a committed rate R, a
 burst B and an enable. The bucket judges every classified frame of its
 tenant, from every port, unicast and flooded alike, and charges it the
 bytes that the frame adds to ``RX_BYTES``. A frame that finds too few
-tokens is dropped and counted in two new tenant counters, ``DROP_POLICE``
-for its frames and ``DROP_POLICE_BYTES`` for their bytes, and in a new
-counter of its receiving port. Every tenant is disabled after a core_clk
-reset, and a disabled tenant's frames all pass.
+tokens is dropped and counted in two tenant counters, ``DROP_POLICE`` for
+its frames and ``DROP_POLICE_BYTES`` for their bytes, and in counter 18 of
+its receiving port. Every tenant is disabled after a core_clk reset, and a
+disabled tenant's frames all pass.
 
 The buckets are kept by one unit, ``ingress_police``, inside ``ingress``.
 It judges a frame in the cycle in which completion takes the frame's
@@ -22,8 +16,8 @@ record, beside the frame's table request, and the verdict waits with the
 frame's pending entry until the decision on the table answer uses it. The
 policer holds nothing back. It takes every judge that completion offers,
 and no other unit waits for it. With every tenant disabled every verdict
-is a pass, and the switch forwards, counts and times every frame as release
-1.2 does, cycle for cycle.
+is a pass, and the switch forwards, counts and times every frame as it
+would without the policer.
 
 Frames judged
 -------------
@@ -147,7 +141,7 @@ A frame judged by an enabled tenant passes when T >= 0, and 32 L is taken
 from T. Otherwise it is dropped and T is unchanged. A frame judged by a
 disabled tenant passes and T stays at 32 B. The refill of a tick comes
 before every judge of that tick, and judges and writes take effect one at a
-time in the order in which the unit takes them.
+time in the order in which the unit issues them.
 
 The test T >= 0, rather than T >= 32 L, lets the bucket go below zero by at
 most one frame, and T cannot fall below -32 x 1,522 = -48,704. Without it,
@@ -220,8 +214,8 @@ line rate charges at least L_min / (8 (L_min + 20)) bytes a ns over any
 interval, less the time of one frame of the longest length and J. The same
 burst, with S of the longest frame, therefore serves mixed lengths as long
 as R is at most k x 1,000 x L_min / (L_min + 20) Mb/s for k ports, 762
-Mb/s a port when the shortest frame is 64 bytes. Above that rate the plan
-derives no burst for mixed lengths.
+Mb/s a port when the shortest frame is 64 bytes. Above that rate no burst is
+derived for mixed lengths.
 
 .. list-table:: Burst that loses nothing, frames at line rate, J = 0
    :header-rows: 1
@@ -266,8 +260,8 @@ and evenly spaced judges.
 Small bursts
 ^^^^^^^^^^^^
 
-Below the burst of the previous section the plan bounds the error of the
-rule only for frames of one length L whose judges fall at even spacing g
+Below the burst of the previous section the error of the rule is bounded
+only for frames of one length L whose judges fall at even spacing g
 within J, L / g being above R. Eight ports of one clock started 1,542 ns
 apart with frames of 1,522 bytes are such a case. Let r = R / 32 bytes, a
 = r g / 250 ns the mean refill between judges and s = L - a > 0 the excess
@@ -367,17 +361,17 @@ every address of it.
 A write is refused when ``POLICE_RATE`` is above 8,000, when any of bits
 30:21 of ``POLICE_BURST`` is set, or when ``POLICE_BURST`` sets the enable
 with a burst below 1,522. A refused write changes nothing and is answered
-with an error, which sets status bit 1, and so is a write to
-``POLICE_TOKENS`` or to offset 3. No value wraps into its field. A write
-that clears the enable takes any burst, which lets software write the reset
-value back.
+with an error, which sets status bit 1, and so are a write to
+``POLICE_TOKENS`` and any access to offset 3. No value wraps into its
+field. A write that clears the enable takes any burst, which lets software
+write the reset value back.
 
 For 1,024 cycles after a core_clk reset the sweep of section `Clear and
 trace`_ owns the unit's RAMs. An access to page 0x3 in that time is
 refused in the way an access to a domain in reset is. It writes nothing, a
-read returns zero, and status bit 0 of the next transfer reports it. ``STATUS``
-bit 0 reads 1 until the sweep has ended, so software that waits for it to
-clear after a reset finds the policer registers open.
+read returns zero, and status bit 0 of the next transfer reports it.
+``STATUS`` bit 0 reads 1 until the sweep has ended, so software that waits
+for it to clear after a reset finds the policer registers open.
 
 The enable shares its register with the burst, so a tenant cannot be
 enabled with a burst that software has not yet written. Software writes the
@@ -405,50 +399,27 @@ judge taken before it, and 32 B for a disabled tenant.
      - T = 32 B of the new burst, and every later frame passes.
 
 Rewriting a register with its own value changes nothing. Software that
-writes the fields periodically gains no tokens.
+writes the fields periodically gains no tokens. The interface manual,
+section Requests that meet, gives the outcome where an access meets a
+judge, a tick, a reset or the sweep.
 
 Counters
 --------
 
-``DROP_POLICE`` and ``DROP_POLICE_BYTES`` are tenant counters 13 and 14, in
-the receive row. Every snapshot of the receive row satisfies
+The drops of the policer are counted in tenant counters 13
+(``DROP_POLICE``) and 14 (``DROP_POLICE_BYTES``) of the receive row and in
+counter 18 of the receiving port. The specification, section Tenant
+counters, gives their widths and the receive identity that includes them,
+and the interface manual, section Register map, their addresses. Because
+the policer can drop every frame of a tenant, ``DROP_POLICE`` takes the
+highest frame rate of the tenant counters and has the 40 bits of the other
+frame counters. ``DROP_POLICE_BYTES`` has the 47 bits of ``RX_BYTES``, whose
+range it shares.
 
-   ``RX_FRAMES`` = ``FORWARDED`` + ``DROP_POLICE`` + ``DROP_FLOOD`` +
-   ``DROP_BUFFER`` + ``DROP_TABLE`` + ``DROP_FILTER``
-
-modulo 2^40, the range of each of these counters.
-
-Because the policer can drop every frame of a tenant, ``DROP_POLICE``
-takes the highest frame rate of the tenant counters, 11.905 M frames/s of
-64 bytes on eight ports. In 24 hours that is 1.0286 x 10^12 frames. The
-counter therefore has 40 bits (1.0995 x 10^12) and wraps after 25.7 hours
-at the earliest, like the other frame counters. ``DROP_POLICE_BYTES`` has
-the 47 bits of ``RX_BYTES``, whose range it shares.
-
-.. list-table:: New counters
-   :header-rows: 1
-
-   * - Counter
-     - Address
-     - Bits
-     - Counts
-   * - tenant counter 13, ``DROP_POLICE``
-     - ``TENANT_STATS_LO`` 0x213a, ``TENANT_STATS_HI`` 0x213b (7:0)
-     - 40
-     - classified frames of the tenant dropped by its policer
-   * - tenant counter 14, ``DROP_POLICE_BYTES``
-     - ``TENANT_STATS_LO`` 0x213c, ``TENANT_STATS_HI`` 0x213d (14:0)
-     - 47
-     - their bytes from DA to FCS, the charge of each
-   * - port counter 18, dropped by tenant policer
-     - 0x2000 + 32p + 18
-     - 32
-     - frames received on port p dropped by their tenant's policer
-
-Port counter 18 changes when counters 8 to 10 do. The statistics decode
-takes n = 18 to code 12 of the receive RAM, which has room for it. The
-receive event gains the class ``RX_DROP_POLICE`` (3'd5), which adds one to
-counter 13 and the event's bytes to counter 14.
+A frame that the policer drops gives a receive event of class
+``RX_DROP_POLICE`` (3'd5), which adds one to counter 13 and the event's
+bytes to counter 14. Port counter 18 changes when counters 8 to 10 do, and
+the statistics keep it at code 12 of the receive RAM.
 
 Unit
 ----
@@ -458,7 +429,8 @@ the tokens with their stamps in three more. Every operation passes through
 one pipeline: a judge, a register read or write, and a scrub that brings
 one bucket up to date. The pipeline takes one operation a cycle, reads the
 bucket early, refills it lazily to the operation's tick, decides, and
-writes it back seven cycles after the issue.
+writes it back seven cycles after the issue. The ports of the unit are
+listed in the microarchitecture manual, section Tenant policer.
 
 Lazy refill
 ~~~~~~~~~~~
@@ -496,8 +468,7 @@ completion multiplexer (``chosen``). Judges are therefore at least two
 cycles apart. They arrive as pulses and always take their cycle. There is
 neither a queue nor a ready, and no judge can be lost. A register access
 and the scrub of the tick take cycles without a judge, the register access
-first. It is issued at most 4 cycles after ``ingress`` takes it and
-answered within 16 cycles of ``reg_req.valid``.
+first.
 
 An operation takes effect in its cycle 6 (stage J), and its tick is the
 tick of that cycle. A register access or a scrub is not issued in the two
@@ -507,6 +478,13 @@ operations one cycle apart are a judge and one other operation, and by this
 rule they take effect in the same tick. Of the 23 other phases of a tick,
 judges take at most 12, which leaves at least 10 for the scrub and a
 register access.
+
+An access can issue in the cycle in which the unit takes it
+(``reg_valid``). It issues at most 4 cycles later, which is its wait when
+judges fall on both sides of phases 18 and 19, and it is answered 8 cycles
+after its issue. An access that section `Registers`_ refuses, and every
+access during the sweep, is answered in the cycle after ``reg_valid`` and
+never issued.
 
 The tick of stage J is needed three cycles earlier, in stage E. The unit
 therefore keeps its phase and tick counters three cycles ahead of the tick
@@ -531,28 +509,30 @@ Pipeline
      - The tenant addresses port B of the field and token RAMs.
    * - 2
      - D
-     - Both RAM outputs are registered. Fields written in this edge by a
-       register write are taken from its write register instead.
+     - Both RAM outputs are in the output registers of their block RAMs.
    * - 3
      - E
      - e = n - s (12 bits) with n the tick of the operation's stage J,
        taken from the leading tick count, and the zero flag of e, 32 B -
-       T, and 32 B' - R' for stage W. R and e enter the multiplier.
+       T, and 32 B' - R' for stage W. A register write forms B' and R' and
+       writes the fields through port A of the field RAM. R and e enter
+       the multiplier.
    * - 4
      - M
      - The product R e is registered.
    * - 5
      - C
-     - Y = T when e is zero, else 32 B when R e >= 32 B - T, else
-       T + R e. The newest operation of the same tenant in flight is
-       picked as a one-hot select.
+     - Y = 32 B when e is not zero and R e >= 32 B - T, else T + R e.
+       The source of stage J is picked as a one-hot select of eight: the
+       newest result of the same tenant in flight (six sources), else Y,
+       and 32 B' in place of either when the tenant is disabled after the
+       operation or enabled by it.
    * - 6
      - J
-     - base is the forwarded value or Y. The verdict is a pass when the
-       tenant is disabled or base >= 0. The result is base - 32 L for a
-       judge that passes, 32 B' when the tenant is disabled after the
-       operation or enabled by it, and base otherwise. The verdict goes
-       to the verdict store at the pending index.
+     - base is the selected source. The verdict is a pass when base >= 0,
+       which holds for a disabled tenant. The result is base - 32 L for a
+       judge of an enabled tenant that passes, and base otherwise. The
+       verdict goes to the verdict store at the pending index.
    * - 7
      - W
      - T and the stamp n are written through port A of the token RAM. The
@@ -588,34 +568,52 @@ result meets at most one tick boundary in flight, because seven cycles are
 far shorter than a tick. The tenant matches are made in stage C against
 registers, so stage J sees a one-hot select from flops.
 
-The loop of the unit runs from the result register through the seven-way
-forwarding multiplexer, the 27-bit subtraction of stage J and the choice of
-three results back into the result register. It serves two judges of one
-tenant two cycles apart, the spacing of 64-byte frames from eight ports at
-line rate, and a register access or scrub one cycle from a judge.
+The loop of the unit runs from the one-hot select through the
+eight-way multiplexer of stage J, the subtraction of the charge and the
+choice of two results back into the result register. The subtraction is
+22 bits wide, because 32 L has five zero low bits. The loop serves two
+judges of one tenant two cycles apart, the spacing of 64-byte frames from
+eight ports at line rate, and a register access or scrub one cycle from a
+judge.
 
-A register write changes the field RAM in its cycle 2. Operations issued
-after it read the new fields and those issued before it the old ones, so
-the fields follow the order of issue like the tokens. The write itself
-refills to its tick with the old fields, which it read in cycle 1.
+A register write changes the field RAM at the end of its cycle 3. The two
+operations issued just after it read the RAM before that edge or at it, and
+they take the written fields from a register instead. Operations issued
+after the write therefore see the new fields and those issued before it
+the old ones, so the fields follow the order of issue like the tokens. The
+write itself refills to its tick with the old fields, which it read in
+cycle 1.
 
 In simulation a behavioural shadow keeps every bucket by the rule of
-section `Bucket`_, refilled tick by tick, and each operation's verdict,
-result and answer are compared with it. Further assertions stop the
-simulation when two judges come in consecutive cycles, when operations one
-cycle apart take effect in different ticks, when a forwarded result has met
-two tick boundaries, when the stage J result register is forwarded across
-a tick boundary, when e on the RAM path exceeds 1,025, when a bucket goes
-1,025 ticks without a write, when the scrub issues during the sweep, and
-when the tick phase does not wrap after 25 cycles.
+section `Bucket`_, refilled in the first cycle of every tick, and the
+verdict, the tokens and the fields of every operation in stage J are
+compared with it. The answer of every access is compared with the rules
+of section `Registers`_ and, for a read, with the shadow. Further
+assertions report an error when:
+
+* two judges come in consecutive cycles, or a judge comes during the
+  sweep or carries a charge outside 64 to 1,522,
+* the sweep flag, or the leading phase and tick, disagree with the count
+  of cycles since the reset,
+* stage J refills to another tick than its own, or operations one cycle
+  apart take effect in different ticks,
+* a forwarded result has met two tick boundaries, or the stage J result
+  register is forwarded across one,
+* e on the RAM path exceeds 1,025, or a bucket goes 1,025 ticks without a
+  write,
+* the scrub issues during the sweep, or is still due when the next one
+  falls due,
+* an access issues more than 4 cycles or is answered more than 16 cycles
+  after the unit took it, or a second access comes before the answer of
+  the first.
 
 Verdict store
 ~~~~~~~~~~~~~
 
 Stage J writes the verdict of a frame that made a table request into a
 store of 32 bits beside the pending entries of the decision, at the frame's
-pending index. The store is LUT RAM (two DPR16X4), as the pending entries
-are, and stage A reads it with the pending entry. No flag summarizes the
+pending index. The store is a memory of 32 x 1 bits, written in stage J and
+read by stage A with the pending entry. No flag summarizes the
 verdicts, and none can go stale. An entry is written again only 32 requests
 later, at least 64 cycles on.
 
@@ -635,10 +633,10 @@ flushed by stage A two or three cycles later, before its verdict is
 written, and the late verdict lands in an entry that has been retired. The
 frame counts as ``DROP_TABLE`` and, if it passed, has spent its charge.
 
-Stage A adds the drop verdict to the terms of ``a_release``, and a frame
-released for it is counted in stage B as ``RX_DROP_POLICE`` and under port
-counter 18. The verdict comes from the store's output and enters the last
-gate of ``a_release``.
+Stage A registers the store's output with the pending entry, and the drop
+verdict joins the terms of ``a_release`` from that flop. A frame released
+for it is counted in stage B as ``RX_DROP_POLICE`` and under port counter
+18.
 
 Clear and trace
 ~~~~~~~~~~~~~~~
@@ -647,10 +645,11 @@ After a core_clk reset a sweep writes both RAMs at one tenant a cycle, in
 cycles 0 to 1,023, with zero fields and tokens and the tick of its cycle as
 the stamp. Every tenant is then disabled with rate and burst 0. It starts
 at the end of the reset, in the same cycle as the sweep of the tenant
-counters, which lasts as long and keeps completion from granting a record
-until it ends. No judge can arrive during the sweep, and an assertion
-checks it. Register accesses that reach ``ingress`` in cycles 0 to 1,023
-are refused (section `Registers`_), and one in cycle 1,024 is issued. The
+counters, which lasts as long. Completion grants no record while either
+sweep runs, so no judge can arrive during the sweep, and an assertion
+checks it. Register accesses that the unit takes (``reg_valid``) in cycles
+0 to 1,023 are refused (section `Registers`_), and one taken in cycle
+1,024 is performed. The
 sweep's flag, set by the reset itself, reaches ``STATUS`` bit 0 through a
 synchronizer to mgmt_clk.
 
@@ -660,7 +659,9 @@ take effect, and one when the sweep ends. ``<tick>`` counts ticks and
 ``<cycle>`` counts core_clk cycles since the end of the last core reset,
 the latter from a counter of the trace writer that no logic uses. Both
 restart at a core_clk reset, so the ``CLEAR`` line that follows it is the
-one line whose tick and cycle may go back. Tokens are in 1/32 byte.
+one line whose tick and cycle may go back. Fields are separated by one
+space and every number is decimal. The tokens are signed, in 1/32 byte,
+and the value of a ``READ`` line is the 32-bit word answered, unsigned.
 
 .. list-table::
    :header-rows: 1
@@ -682,55 +683,6 @@ one line whose tick and cycle may go back. Tokens are in 1/32 byte.
      - in stage J of a ``POLICE_BURST`` write
    * - ``<tick> <cycle> CLEAR``
      - when the sweep writes its last tenant, in cycle 1,023 and tick 40
-
-Requests that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - register write and a judge of the same tenant in one cycle
-     - The judge takes the cycle and sees the old fields and tokens. The
-       write is issued 1 to 4 cycles later.
-   * - judge of a tenant 1 to 6 cycles after a register write of it
-     - The judge sees the new fields and the tokens that the write left,
-       by forwarding.
-   * - two judges of one tenant two cycles apart
-     - The second sees the result of the first, by forwarding.
-   * - operation of a tenant 2 to 6 cycles after one that took effect in
-       the last cycle of a tick
-     - It sees that result refilled by one tick, by forwarding.
-   * - ``POLICE_RATE`` or ``POLICE_BURST`` write in mid-traffic
-     - as the table of writes in section `Registers`_ gives
-   * - frame being received when a write comes
-     - judged at its completion with the fields then in force
-   * - VLAN given to another tenant while its frames are received
-     - A frame classified before the write is judged and counted for the
-       old tenant, and later frames for the new one.
-   * - refused write (out of range, ``POLICE_TOKENS``, offset 3)
-     - error, status bit 1, nothing changed
-   * - access in cycles 0 to 1,023 after a core_clk reset, the first and
-       the last cycle of the sweep included
-     - Refused, status bit 0, nothing written, and a read returns zero.
-       ``STATUS`` bit 0 reads 1 until the sweep has ended.
-   * - access in cycle 1,024 after a core_clk reset, the first after the
-       sweep
-     - performed
-   * - judge whose request is chosen in the cycle in which
-       ``table_ready`` falls
-     - The request is flushed before its verdict is written, and the frame
-       counts as ``DROP_TABLE``.
-   * - first request after ``table_ready`` rises
-     - judged and decided as any other
-   * - access in the first cycle after a reset of rx_clk[p], table_clk,
-       tx_clk or mgmt_clk ends
-     - performed as at any other time, because those resets leave the
-       policer as it is
-   * - ``TENANT_STATS_CMD`` write and a ``DROP_POLICE`` event of the same
-       tenant in one cycle
-     - the command first, as for every receive event
 
 Resets
 ------
@@ -787,11 +739,11 @@ Block RAMs
      - 3
    * - receive row of the tenant counters, 330 + 40 + 47 bits
      - 417 (432 stored)
-     - 24, 5 more than the 19 of release 1.2
+     - 24, 5 more than without counters 13 and 14
 
-The plan adds 10 block RAMs to the 187 of release 1.2, which makes 197 of
-the 208 of the device. Nothing has to move. Port counter 18 and the verdict
-store take no block RAM.
+The policer and its counters add an estimated 10 block RAMs to the 188 that
+the synthesis of 2d839c7 uses, which makes 198 of the 208 of the device.
+Port counter 18 and the verdict store take no block RAM.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~
@@ -829,61 +781,76 @@ Logic and timing
      - 1,690
 
 The unit also takes one of the device's ``MULT18X18D`` multipliers. Its
-target out of context is 133 MHz. Its loop, a multiplexer of seven from
-flops into a 27-bit carry chain and a multiplexer of three, is close to
+target out of context is 133 MHz. Its loop, a multiplexer of eight one-hot
+sources from flops into a 22-bit carry chain and a choice of two, is close to
 that of the tenant counters (four sources into a 47-bit chain), which reach
 158 MHz alone. Every other stage holds one carry chain. The multiply runs
 from fabric flops through the block to fabric flops in one cycle. The judge
 input comes from the completion multiplexer into a register, as the
-receive event of completion does today, and the verdict enters
-``a_release`` in its last gate. ``ingress``, ``switch_core`` and the whole
-device are timed again once the unit is connected.
+receive event of completion does, and the verdict is registered into stage
+A with the pending entry. Every size and speed of this section is an estimate.
 
-The plan budgets no path outside the unit. ``switch_core`` alone already
-misses 133 MHz (README, known issues), and a tenant row into its register
-is among its worst paths. The receive row grows from 19 to 24 block RAMs
-side by side, which spreads the read of a row further. That path is an
-open risk of the plan until the unit is built and ``switch_core`` is timed
-with it, and the plan does not claim to close it.
+No path outside the unit is budgeted. ``switch_core`` alone misses 133 MHz
+(README, known issue 1), and the receive row of the tenant counters spreads
+over 24 block RAMs side by side instead of 19, which lengthens the read of
+a row. That path stays an open risk until ``switch_core`` is timed with the
+policer.
 
 Verification
 ------------
 
-The reference model gains ``swmodel.police``, the rule of section `Bucket`_
-with one bucket a tenant, refilled tick by tick, and the replay of a
-policer trace. ``python -m swmodel.police FILE`` applies the refills up to
-each line's tick and then the line, and compares every verdict, every
-token count and every value read. A ``CLEAR`` line clears every bucket and
-restarts the tick count at the line's tick. A line that does not parse, a
-tick or cycle that goes back on any other line, or a tick other than
-``<cycle>`` / 25 rounded down is a mismatch. So is a ``USE`` line whose
-verdict differs from that of the ``JUDGE`` line of its pending index, or a
-request judged with no ``USE`` line by the end of the trace or the next
-``CLEAR``. A ``USE`` line with ``DISCARD`` may come before its ``JUDGE``
-line, because a flush can retire an entry before its verdict. The model
+The reference model ``swmodel.police`` keeps the rule of section `Bucket`_
+with one bucket a tenant, refilled tick by tick, and replays a policer
+trace. ``python -m swmodel.police FILE`` applies the refills up to each
+line's tick and then the line, compares every verdict, every token count
+and every value read, and exits non-zero on any mismatch. A ``CLEAR`` line
+clears every bucket and restarts the tick count at the line's tick. Each
+of these is a mismatch:
+
+* a line that does not parse, or a tick other than ``<cycle>`` / 25
+  rounded down,
+* a line before the first ``CLEAR``, a trace without one, or a ``CLEAR``
+  in another cycle than 1,023,
+* a tick or cycle that goes back on any line but a ``CLEAR``,
+* a ``RATE`` or ``BURST`` line whose write the model refuses,
+* a ``USE`` line whose tenant, port or verdict differs from that of the
+  ``JUDGE`` line of its pending index, or that finds no such line,
+* a request, or a ``DISCARD`` that came before its ``JUDGE`` line, left
+  unpaired at the end of the trace.
+
+A ``USE`` line with ``DISCARD`` may come before its ``JUDGE`` line,
+because a flush can retire an entry before its verdict. Requests left
+unpaired at a ``CLEAR`` are not mismatches, because the core_clk reset
+ahead of it empties the pending entries without retiring them. The model
 counts ``DROP_POLICE``, ``DROP_POLICE_BYTES`` and port counter 18 from the
-``USE`` lines with ``DROP``, each with the charge of its ``JUDGE`` line. The replay is exact given the tick of each
-judge. That tick depends on when completion takes the frame, which the
-testbench cannot predict from the pins, so the top-level checker takes it
-from the trace and bounds it by the frame's times.
+``USE`` lines with ``DROP`` since the last ``CLEAR``, each with the charge
+of its ``JUDGE`` line.
 
-The top-level checker pairs the judges with the frames port by port, as it
-aligns the judges of the flood limits. Each port's classified frames in
-arrival order are matched to the port's ``JUDGE`` lines by tenant and
-charge. A frame inside a window where loss is allowed (a reset) may or may
-not have been judged and is checked only against its copies. The tick of
-each judge must fall after the end of its frame and before its first copy
-leaves. The alignment of the flood limits takes the policer's verdict in,
-since a flood frame whose ``USE`` line is ``DROP`` has no flood limit
-judge. The new counters are compared with the model's counts since their
-last clear, a core_clk reset for all and also a snapshot with clear for
-the tenant counters. Every ``READ`` line is compared with the SPI answer
-of its access.
+The replay is exact given the tick of each judge. That tick depends on
+when completion takes the frame, which the testbench cannot predict from
+the pins, so the top-level checker takes it from the trace and bounds it
+by the frame's times. The checker replays the whole trace in every case
+and pairs each port's classified frames, in the order they started, with
+the port's ``JUDGE`` lines by tenant and charge, as it aligns the judges of
+the flood limits. A frame inside a window where loss is allowed (a reset)
+may or may not have been judged. A frame is judged after its last byte and
+before its first copy starts, and these bounds, over the frames between
+two ``CLEAR`` lines, must leave a common start for the cycle count, which
+the pins do not show. The alignment of the flood limits takes the
+policer's verdict in, since a frame whose ``USE`` line is ``DROP`` has no
+flood-limit judge and leaves no port. Counter 18, ``DROP_POLICE`` and
+``DROP_POLICE_BYTES`` are compared with the model's counts since their
+last clear, every policer write answered without a flag must appear as its
+``RATE`` or ``BURST`` line, every ``READ`` line is compared with the SPI
+answer of its access, and every enabled setting must meet the burst bound
+of section `Burst bound`_. The testbench manual, section Tenant policer,
+gives these checks in full.
 
-The refill step of 250 ns is checked three ways, by the assertion on the
-tick phase, by the replay of ``<cycle>`` against ``<tick>``, and by the
-runs of the rate case that are checked against it. A step of 24 or 26
-cycles (4%) fails all three.
+The refill step of 250 ns is checked by the assertion on the tick phase,
+by the replay of ``<cycle>`` against ``<tick>``, and by the runs of the
+rate case that are checked against a 26-cycle tick. A step of 24 or 26
+cycles (4%) is planted in a copy of the unit for the unit testbench and
+for the rate case.
 
 Rate case
 ~~~~~~~~~
@@ -975,7 +942,7 @@ hence the limit on J. At R = 7,000 a burst of 12,000 bytes is at least
 that of section `Burst that loses nothing`_ for J up to 1,128 ns, and at R
 = 6,000 with mixed lengths, below the 6,095 Mb/s of eight ports of 64-byte
 frames, one of 10,000 bytes is for J up to 747 ns. No run takes mixed
-lengths at a small burst, where the plan claims no bound.
+lengths at a small burst, where no bound is claimed.
 
 Two planted faults, a tick of 24 cycles and one of 26, must fail every run
 checked against a 26-cycle tick. At R = 7,800 a tick of 24 cycles refills
@@ -984,104 +951,91 @@ and P exceeds the upper limit by about 1%. The run with ports together at
 B = 1,522 passes two frames a burst whatever the step, and its count
 checks the rule, not the step.
 
-Planned tests
-~~~~~~~~~~~~~
+Tests
+~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - What it shows
-   * - ``ingress_police`` unit cases
-     - Judges of one tenant two cycles apart over a tick boundary, an
-       operation issued at phase 18 followed by one of the same tenant at
-       each of phases 20 to 24, a scrub and a register access one cycle
-       from a judge of the same tenant, a write and a judge in one cycle,
-       every write of the table in section `Registers`_, refused writes,
-       accesses in the first and last cycles of the sweep and in the first
-       cycle after it, a write to tenant 1,023 in cycle 1,024, the first
-       scrub after the sweep, and the stamp after 1,025 ticks.
-   * - ingress unit cases
-     - The verdict store against stage A at the earliest answer, a request
-       chosen in the cycle in which ``table_ready`` falls and flushed
-       before its verdict, the first request after ``table_ready`` rises,
-       policer accesses in the first cycle after ``rx_open`` and
-       ``table_ready`` rise, the receive events and port counter 18 of
-       policed frames, and the order of the table of section `Frames
-       judged`_.
-   * - management unit tests
-     - a policer access in the first mgmt_clk cycle after a mgmt_clk
-       reset, and one refused by the sweep with status bit 0
+   * - ``tests/unit/core_police``, ``ingress_police`` alone, ten cases
+     - Judges of one tenant two cycles apart over tick boundaries and
+       past the scrub, a judge at issue phases 16 to 19 followed by an
+       operation of the same tenant 2 to 6 cycles later, writes in the
+       cycle of a judge and 1 to 6 cycles before one, every write of the
+       table in section `Registers`_, refused accesses, the largest and
+       smallest fields, a bucket idle for longer than the range of the
+       stamp and one judged 1,025 ticks after its last write, accesses in
+       the first and last cycles of the sweep, in cycle 1,024 and in the
+       first cycle after a reset in mid-traffic, a write to tenant 1,023
+       in cycle 1,024, the first scrubs after the sweep, and verdicts for
+       requests only. The testbench checks every answer and verdict, and
+       every trace is replayed through the model and matched with the
+       testbench's log.
+   * - ``tests/unit/core_ingress``, cases ``police_verdicts``,
+       ``police_table_fall``, ``police_access_open``, ``police_order`` and
+       ``police_seq``
+     - The verdict store against stage A at the earliest answer, a
+       request chosen in the cycle in which ``table_ready`` falls and
+       flushed before its verdict, the first request after
+       ``table_ready`` rises, policer accesses in the first cycle after
+       ``rx_open`` and ``table_ready`` rise and after a core reset, the
+       outcomes in the order of section `Frames judged`_ with port
+       counter 18, and an answer with the wrong ``seq``. The judges are
+       paired with each port's classified frames and checked against a
+       bucket shadow, and the trace is replayed through the model.
+   * - ``tests/unit/mgmt``
+     - A refused answer reported as an access to a domain in reset
+       through the register handshake and over SPI, ``STATUS`` bit 0
+       while the policer sweeps, and a policer access in the first
+       mgmt_clk cycle after a management reset and in the first cycle in
+       which the handshake is open again.
+   * - ``tests/unit/core_tenant``
+     - Counters 13 and 14 against the model at the full rate of the
+       decision, with their widths, snapshots, clears and the receive
+       identity, and a ``TENANT_STATS_CMD`` write beside a policer drop
+       of the same tenant.
    * - ``tb_policeline`` (short and long)
-     - 64-byte unicast and broadcast frames of one tenant on all eight
-       ports at line rate, flood limits set,
-       every judge replayed, the burst bound, counters exact and both
-       identities.
-   * - ``tb_policerate`` (long)
+     - 64-byte known unicasts and broadcasts of one tenant on all eight
+       ports at line rate, policed at 1,000 Mb/s, then twelve tenants in
+       turn at 10 Mb/s and up with floods and mixed lengths, two ports
+       unpoliced at line rate, flood limits set, every judge replayed and
+       aligned, the burst bound, the rate after a drop, counters exact and
+       both identities.
+   * - ``tb_policerate`` (long only)
      - the runs of section `Rate case`_
    * - ``tb_policewrite``
-     - rate and burst rewritten in mid-traffic, tenants enabled and
-       disabled, and ``POLICE_TOKENS`` read under traffic
+     - rates, bursts and enables of four tenants rewritten under
+       line-rate traffic, ``POLICE_TOKENS`` read between the writes, and
+       refused accesses answered with status bit 1 and changing nothing
    * - ``tb_policemove``
-     - VLANs moved between tenants under traffic
+     - VLANs moved between three policed tenants under traffic, each
+       frame judged by the tenant that classified it
    * - ``tb_policereset``
-     - each domain reset alone in mid-traffic with policing enabled, then
-       reads and writes of the policer registers in the first transfer
-       that SPI allows, refused with status bit 0 while the sweep runs
-   * - every release 1.2 case with no tenant enabled
-     - The pin logs equal those of release 1.2 cycle for cycle, and the new
-       counters stay zero.
+     - receive, table_clk, tx_clk and core_clk resets in mid-traffic with
+       three tenants policed, each followed by a policer write and read
+       in the first transfer that SPI allows, the write after the
+       core_clk reset refused with status bit 0 while the sweep runs
+   * - every other top-level case, with no tenant enabled
+     - Every judge passes and is replayed, counter 18 of every port
+       reads zero at the end, and every tenant snapshot checks counters
+       13 and 14.
 
-An access in the first cycle after a reset cannot be placed through SPI, so
-it is covered by the unit cases. The fault table gains a group for the
-unit, with faults in the forwarding distance, the tick bit of the
-forwarding registers, the zero-gap case of stage C, the lead of the tick
-count of stage E, the tick length, the scrub, and the end of the refusal
-window after a core_clk reset, moved one cycle either way.
+An access in the first cycle after a reset cannot be placed through SPI,
+so it is covered by the unit cases. The unit testbench also builds a copy
+of the unit with ten planted changes, each switched on alone, and each
+must be caught by the testbench's checks or the replay: a forwarding
+distance of 5 in place of 6, the tick bit ignored in the stage W result or
+in the older forwarding registers, ticks of 24 and 26 cycles, the scrub
+stopped, the refusal window ending in cycle 1,022 or 1,024, the cap taken
+at a zero gap, and stage E with the tick of its own cycle. The fault table
+has a group for the unit, drawn by its script like the others. No run
+compares the pins of a case cycle for cycle with those of the switch
+without the policer. That a disabled policer changes no timing rests on the
+design of the judge and the verdict, and on the top-level cases passing
+with it.
 
-No Murphi model is planned. The unit has no protocol of messages, and its
-one hazard, the read and write of a bucket, is checked cycle by cycle by
+The unit has no Murphi model. It has no protocol of messages, and its one
+hazard, the read and write of a bucket, is checked cycle by cycle by
 the shadow, as that of the tenant counters is.
-
-Changes to the other manuals
-----------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Manual and section
-     - Change
-   * - specification, Tenant counters
-     - ``DROP_POLICE`` and ``DROP_POLICE_BYTES`` as counters 13 and 14 in
-       the receive row, the receive identity modulo 2^40, their widths,
-       and a receive row of 24 block RAMs, 197 of 208 in all
-   * - specification, Decision and Flood limits
-     - the verdict acts before the filter and the flood limit, as section
-       `Frames judged`_ gives
-   * - specification, Resets
-     - an access to the policer registers while the sweep runs is refused
-       as one to a domain in reset
-   * - specification, new section
-     - the rule and bounds of sections `Bucket`_ to `Long-run rate`_
-   * - interface, Register map
-     - page 0x3000 to 0x3fff in core_clk with the policer registers (the
-       core range grows to include it), ``STATUS`` bit 0 set also while
-       the policer sweep runs, port counter 18, tenant data words n = 0
-       to 14, and status bit 1 for a refused policer write
-   * - interface, Core (core_clk)
-     - the row of port counter 10 counts a hit outside the VLAN also when
-       the policer drops the frame
-   * - interface, Requests that meet
-     - the rows of section `Requests that meet`_
-   * - microarchitecture, Unit ports
-     - ``reg_rsp`` gains a refused bit, carried back by the register
-       handshake, and ``switch_core`` an output for the sweep's flag
-   * - microarchitecture, Completion, Decision, Statistics increments and
-       Tenant counters
-     - the judge, the verdict store, ``RX_DROP_POLICE``, receive code 12,
-       the fifth decision count of each classifier and the receive row of
-       24 block RAMs, and a section for ``ingress_police``
-   * - top-level testbench, Checks and Flood limits
-     - the pairing of ``JUDGE`` and ``USE`` lines, the counts taken from
-       ``USE`` lines, and the policer's verdict in the alignment of the
-       flood limits

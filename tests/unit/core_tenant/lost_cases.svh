@@ -9,15 +9,18 @@
     int kind;
     int tenant;
     int bytes;
+    int police;
   } placed_t;
 
   placed_t placed [$];
   placed_t placed_done [$];
   int      placed_next = PLACED_TENANT;
 
-  // each placed report has a tenant of its own, so that its count shows whether it was lost
-  function automatic void place_report(input int at, input int port, input int kind);
-    placed.push_back('{at: at, port: port, kind: kind, tenant: placed_next, bytes: $urandom_range(64, 1542)});
+  // Each placed report has a tenant of its own, so that its count shows whether it was lost. A report can
+  // come with a policer drop of its tenant in the same cycle, of the given bytes.
+  function automatic void place_report(input int at, input int port, input int kind, input int police = 0);
+    placed.push_back('{at: at, port: port, kind: kind, tenant: placed_next, bytes: $urandom_range(64, 1542),
+                       police: police});
     placed_next++;
     if (placed_next >= TENANTS) placed_next = PLACED_TENANT;
   endfunction
@@ -55,6 +58,14 @@
         placed.delete(i);
         i--;
         continue;
+      end
+      if (placed[i].police != 0) begin
+        rx_tenant[1] = placed[i].tenant;
+        rx_bytes[1]  = placed[i].police;
+        rx_class[1]  = CLASS_POLICE;
+        rx_copies[1] = 0;
+        rx_valid[1] <= 1'b1;
+        rx_event[1] <= rx_event_t'({10'(placed[i].tenant), 11'(placed[i].police), 3'(CLASS_POLICE), 3'd0});
       end
       case (placed[i].kind)
         SENT: begin
@@ -121,10 +132,14 @@
       placed_t report = placed_done.pop_front();
       bit is_counted;
       raw_snapshot(report.tenant);
-      for (int n = 0; n < COUNTERS; n++)
+      for (int n = 0; n < COUNTERS; n++) begin
+        longint unsigned want = 0;
+        if (report.police != 0 && (n == RX_FRAMES || n == DROP_POLICE)) want = 1;
+        if (report.police != 0 && (n == RX_BYTES || n == DROP_POLICE_BYTES)) want = report.police;
         if (!(n == TX_FRAMES || n == TX_BYTES || n == TX_DROP_LOST))
-          check(snap[n] == 0, $sformatf("%s: tenant %0d of a report counts %0d in counter %0d", label,
-                                        report.tenant, snap[n], n));
+          check(snap[n] == want, $sformatf("%s: tenant %0d of a report counts %0d in counter %0d, expected %0d",
+                                           label, report.tenant, snap[n], n, want));
+      end
       if (report.kind == SENT) begin
         is_counted = snap[TX_FRAMES] != 0;
         check(snap[TX_DROP_LOST] == 0 && (is_counted ? snap[TX_FRAMES] == 1 && snap[TX_BYTES] == report.bytes
@@ -404,6 +419,8 @@
     rx_percent = '{0, 100};
     forward_percent = 100;
     idle(300);
+    // policer drops and the other receive drops beside the reports
+    forward_percent = 70;
     for (int round = 0; round < 16; round++) begin
       rx_percent = '{50, 100};
       enq_percent = 30;

@@ -45,6 +45,9 @@ CASES = [
     ("lost_irq", 1, None),
     ("lost_meet", 1, None),
     ("lost_none", 1, None),
+    ("police", 1, None),
+    ("police_high_words", 1, None),
+    ("lost_police", 1, None),
 ]
 
 FAULTS = [
@@ -87,7 +90,7 @@ TESTBENCH_FAULTS = [
 
 
 # cases that lose reports on purpose, for which the unit reports a loss as a note
-LOSS_CASES = {"lost_bits", "lost_irq", "lost_meet"}
+LOSS_CASES = {"lost_bits", "lost_irq", "lost_meet", "lost_police"}
 
 
 def case_arguments(case, seed=1):

@@ -7,7 +7,7 @@ module tenant_stats_tb;
   parameter int BYTE_BITS  = 47;
   parameter int COPY_BITS  = 43;
 
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 15;
   localparam int SOURCES  = 12;
   localparam int NEVER    = 32'h7fff_ffff;
 
@@ -17,10 +17,11 @@ module tenant_stats_tb;
   // counters
   localparam int RX_FRAMES = 0, RX_BYTES = 1, FORWARDED = 2, COPIES = 3, DROP_FLOOD = 4, DROP_BUFFER = 5,
                  DROP_TABLE = 6, DROP_FILTER = 7, TX_FRAMES = 8, TX_BYTES = 9, TX_DROP_QUEUE = 10,
-                 TX_DROP_CHECK = 11, TX_DROP_LOST = 12;
+                 TX_DROP_CHECK = 11, TX_DROP_LOST = 12, DROP_POLICE = 13, DROP_POLICE_BYTES = 14;
 
   // receive classes and holdable sources
-  localparam int CLASS_FORWARDED = 0, CLASS_FLOOD = 1, CLASS_BUFFER = 2, CLASS_TABLE = 3, CLASS_FILTER = 4;
+  localparam int CLASS_FORWARDED = 0, CLASS_FLOOD = 1, CLASS_BUFFER = 2, CLASS_TABLE = 3, CLASS_FILTER = 4,
+                 CLASS_POLICE = 5;
   localparam int SOURCE_ENQUEUE = 2, SOURCE_READER = 3, SOURCE_CLEARED = 4;
 
   localparam int CMD = 'h2100, DATA = 'h2120;
@@ -76,8 +77,8 @@ module tenant_stats_tb;
   endfunction
 
   function automatic int width(input int n);
-    if (n == RX_BYTES || n == TX_BYTES) return BYTE_BITS;
-    if (n == COPIES || n >= TX_DROP_QUEUE) return COPY_BITS;
+    if (n == RX_BYTES || n == TX_BYTES || n == DROP_POLICE_BYTES) return BYTE_BITS;
+    if (n == COPIES || (n >= TX_DROP_QUEUE && n <= TX_DROP_LOST)) return COPY_BITS;
     return FRAME_BITS;
   endfunction
 
@@ -192,7 +193,8 @@ module tenant_stats_tb;
                            tenant, n, snap[n], wrap(low_bound[n] - returned[tenant][n], width(n)),
                            wrap(high_bound[n] - returned[tenant][n], width(n)), command));
     end
-    forwarded_and_drops = snap[FORWARDED] + snap[DROP_FLOOD] + snap[DROP_BUFFER] + snap[DROP_TABLE] + snap[DROP_FILTER];
+    forwarded_and_drops = snap[FORWARDED] + snap[DROP_POLICE] + snap[DROP_FLOOD] + snap[DROP_BUFFER] +
+                          snap[DROP_TABLE] + snap[DROP_FILTER];
     check(wrap(forwarded_and_drops, FRAME_BITS) == snap[RX_FRAMES],
           $sformatf("%s: tenant %0d receive identity, RX_FRAMES %0d against %0d", label, tenant, snap[RX_FRAMES],
                     wrap(forwarded_and_drops, FRAME_BITS)));
@@ -285,8 +287,8 @@ module tenant_stats_tb;
       total[n] = wrap(returned[tenant][n] + snap[n], width(n));
     end
     check(owed[tenant] == 0, $sformatf("tenant %0d still owes %0d copies", tenant, owed[tenant]));
-    check(wrap(total[FORWARDED] + total[DROP_FLOOD] + total[DROP_BUFFER] + total[DROP_TABLE] + total[DROP_FILTER],
-               FRAME_BITS) == total[RX_FRAMES],
+    check(wrap(total[FORWARDED] + total[DROP_POLICE] + total[DROP_FLOOD] + total[DROP_BUFFER] + total[DROP_TABLE] +
+               total[DROP_FILTER], FRAME_BITS) == total[RX_FRAMES],
           $sformatf("tenant %0d receive identity since reset", tenant));
     outcomes = total[TX_FRAMES] + total[TX_DROP_QUEUE] + total[TX_DROP_CHECK] + total[TX_DROP_LOST];
     check(wrap(outcomes, FRAME_BITS) == wrap(total[COPIES], FRAME_BITS),
@@ -302,6 +304,7 @@ module tenant_stats_tb;
   bit draining = 1'b0;
   int rx_percent [2] = '{0, 0};
   int forward_percent = 60;
+  bit police_only = 1'b0;
   int copies_max = 7;
   int rx_bytes_fixed = 0;
   int sent_bytes_fixed = 0;
@@ -370,6 +373,7 @@ module tenant_stats_tb;
   endfunction
 
   function automatic int class_counter(input int class_code);
+    if (class_code == CLASS_POLICE) return DROP_POLICE;
     return class_code == CLASS_FORWARDED ? FORWARDED : class_code + 3;
   endfunction
 
@@ -384,6 +388,7 @@ module tenant_stats_tb;
         add(i, rx_tenant[i], RX_FRAMES, 1, NEVER);
         add(i, rx_tenant[i], RX_BYTES, rx_bytes[i], NEVER);
         add(i, rx_tenant[i], class_counter(rx_class[i]), 1, NEVER);
+        if (rx_class[i] == CLASS_POLICE) add(i, rx_tenant[i], DROP_POLICE_BYTES, rx_bytes[i], NEVER);
         add(i, rx_tenant[i], COPIES, rx_copies[i], NEVER);
         owed[rx_tenant[i]] += rx_copies[i];
       end
@@ -431,13 +436,15 @@ module tenant_stats_tb;
       rx_copies[i] = -owed[tenant] < copies_max ? -owed[tenant] : copies_max;
     end else if (traffic && $urandom_range(0, 99) < rx_percent[i]) begin
       tenant = choose(i);
-      forward = i == 1 && $urandom_range(0, 99) < forward_percent;
+      forward = i == 1 && !police_only && $urandom_range(0, 99) < forward_percent;
       if (i == 0) rx_class[i] = $urandom_range(0, 1) ? CLASS_BUFFER : CLASS_TABLE;
+      else if (police_only) rx_class[i] = CLASS_POLICE;
       else if (forward) rx_class[i] = CLASS_FORWARDED;
-      else case ($urandom_range(0, 2))
+      else case ($urandom_range(0, 3))
         0: rx_class[i] = CLASS_FLOOD;
         1: rx_class[i] = CLASS_TABLE;
-        default: rx_class[i] = CLASS_FILTER;
+        2: rx_class[i] = CLASS_FILTER;
+        default: rx_class[i] = CLASS_POLICE;
       endcase
       rx_copies[i] = forward ? $urandom_range(1, copies_max) : 0;
     end
@@ -591,14 +598,20 @@ module tenant_stats_tb;
     end
   endtask
 
-  // one event placed in a chosen cycle
+  // one event placed in a chosen cycle; sources 8 and 9 are policer drops at the decision
+  localparam int INJECT_SOURCES = 10;
+
   int inject_at = -1;
   int inject_source = 0;
+
+  function automatic bit injects_copy(input int source);
+    return source >= 2 && source < 8;
+  endfunction
 
   task automatic inject();
     int tenant = tenants[0];
     if (cycle + 1 != inject_at) return;
-    if (inject_source >= 2 && owed[tenant] <= 0) begin
+    if (injects_copy(inject_source) && owed[tenant] <= 0) begin
       check(0, "no copy owed for the placed event");
       return;
     end
@@ -636,12 +649,20 @@ module tenant_stats_tb;
         discard_valid[5]  <= 1'b1;
         discard_tenant[5] <= 10'(tenant);
       end
+      8, 9: begin
+        rx_tenant[1] = tenant;
+        rx_bytes[1]  = frame_bytes();
+        rx_class[1]  = CLASS_POLICE;
+        rx_copies[1] = 0;
+        rx_valid[1] <= 1'b1;
+        rx_event[1] <= rx_event_t'({10'(tenant), 11'(rx_bytes[1]), 3'(CLASS_POLICE), 3'd0});
+      end
       default: begin
         cut_valid[1]   <= 1'b1;
         done_tenant[1] <= 10'(tenant);
       end
     endcase
-    if (inject_source >= 2) owed[tenant]--;
+    if (injects_copy(inject_source)) owed[tenant]--;
   endtask
 
   always @(posedge clk) begin
@@ -983,7 +1004,7 @@ module tenant_stats_tb;
     stop_sources();
     idle(60);
     exclude_same_cycle = 1'b1;
-    for (int source = 0; source < 8; source++) begin
+    for (int source = 0; source < INJECT_SOURCES; source++) begin
       clear = source % 2;
       @(negedge clk);
       inject_source = source;
@@ -1034,6 +1055,7 @@ module tenant_stats_tb;
   endtask
 
   `include "lost_cases.svh"
+  `include "police_cases.svh"
 
   initial begin
     if (!$value$plusargs("case=%s", scenario)) scenario = "hazard_single";
@@ -1055,6 +1077,9 @@ module tenant_stats_tb;
       "lost_irq":         case_lost_irq();
       "lost_meet":        case_lost_meet();
       "lost_none":        case_lost_none();
+      "police":           case_police();
+      "police_high_words": case_police_high_words();
+      "lost_police":      case_lost_police();
       default:            check(0, $sformatf("unknown case %s", scenario));
     endcase
     // legal reports lose nothing

@@ -420,7 +420,7 @@
     forward_percent = 100;
     idle(300);
     // policer drops and the other receive drops beside the reports
-    forward_percent = 70;
+    forward_percent = 90;
     for (int round = 0; round < 16; round++) begin
       rx_percent = '{50, 100};
       enq_percent = 30;

@@ -1,16 +1,24 @@
-  // policer drops taken from the decision source
+  // policer drops taken from the decision source, its waits and the cycles of commands
   int police_taken = 0;
+  int decision_waits [$];
+  int command_cycles [$];
 
   always @(posedge clk)
-    if (!rst && rx_valid[1] && rx_ready[1] && rx_class[1] == CLASS_POLICE) police_taken++;
+    if (!rst) begin
+      if (rx_valid[1] && rx_ready[1] && rx_class[1] == CLASS_POLICE) police_taken++;
+      if (rx_valid[1] && !rx_ready[1]) decision_waits.push_back(cycle);
+      if (reg_req.valid && reg_req.write && reg_req.addr == 16'(CMD)) command_cycles.push_back(cycle);
+    end
 
   // Stage B offers a policer drop in every other cycle, the fastest it decides, while completion offers
-  // an event in every cycle. Every drop must be taken at once, snapshots and clears included.
+  // an event in every cycle. A drop may wait only in the four cycles after a command reaches the unit,
+  // which is granted ahead of the events and holds the waiting register for up to two cycles.
   task automatic case_police();
-    int start, taken_before, window;
+    int start, taken_before, window, unexplained;
     tenants = '{77, 78};
     pick = 1;
-    police_only = 1'b1;
+    forward_percent = 0;
+    police_percent = 100;
     traffic = 1'b1;
     rx_percent = '{100, 100};
     idle(50);
@@ -21,10 +29,20 @@
       snapshot(tenants[i % 2], i % 3 == 1, "policer drops at full rate");
     end
     window = cycle - start;
-    check(police_taken - taken_before >= window / 2 - 1,
-          $sformatf("%0d policer drops taken in %0d cycles, below one every other cycle", police_taken - taken_before,
-                    window));
-    $display("police: %0d policer drops taken in %0d cycles", police_taken - taken_before, window);
+    unexplained = 0;
+    foreach (decision_waits[i]) begin
+      bit explained = 1'b0;
+      foreach (command_cycles[j])
+        if (decision_waits[i] - command_cycles[j] >= 0 && decision_waits[i] - command_cycles[j] <= 4) explained = 1'b1;
+      if (!explained) unexplained++;
+      if (!explained && unexplained <= 3)
+        check(0, $sformatf("policer drop waited in cycle %0d without a command", decision_waits[i]));
+    end
+    check(police_taken - taken_before >= (window - 2 * command_cycles.size()) / 2 - 1,
+          $sformatf("%0d policer drops taken in %0d cycles with %0d commands", police_taken - taken_before, window,
+                    command_cycles.size()));
+    $display("police: %0d policer drops taken in %0d cycles, %0d waits beside %0d commands",
+             police_taken - taken_before, window, decision_waits.size(), command_cycles.size());
     drain();
     final_snapshots();
 
@@ -38,25 +56,8 @@
     idle(400);
     drain();
     final_snapshots();
-    police_only = 1'b0;
     for (int t = 77; t <= 79; t++)
       check(driven[t][DROP_POLICE] > 100, $sformatf("tenant %0d has only %0d policer drops", t, driven[t][DROP_POLICE]));
-  endtask
-
-  // DROP_POLICE_BYTES into its high word, with the reference model checked exactly at the end only
-  task automatic case_police_high_words();
-    tenants = '{6};
-    pick = 0;
-    history_on = 1'b0;
-    rx_bytes_fixed = 2047;
-    police_only = 1'b1;
-    traffic = 1'b1;
-    rx_percent = '{0, 100};
-    while (driven[6][DROP_POLICE_BYTES] < 64'h1_0000_8000) idle(1000);
-    drain();
-    final_snapshots();
-    check(snap[DROP_POLICE_BYTES] >> 32 == 1 && snap[RX_BYTES] >> 32 == 1,
-          $sformatf("DROP_POLICE_BYTES reads 0x%h, never in its high word", snap[DROP_POLICE_BYTES]));
   endtask
 
   // Reports lost in the cycles of policer drops of their own tenants: the losses set exactly their bits

@@ -46,7 +46,6 @@ CASES = [
     ("lost_meet", 1, None),
     ("lost_none", 1, None),
     ("police", 1, None),
-    ("police_high_words", 1, None),
     ("lost_police", 1, None),
 ]
 
@@ -70,9 +69,12 @@ FAULTS = [
     ("error_clear_wins", STATS, "lost <= (lost & ~lost_clear) | {discard_lost, sent_lost};",
      "lost <= (lost | {discard_lost, sent_lost}) & ~lost_clear;", ["lost_meet"]),
     ("error_toggle_every_loss", STATS, "if (lost == '0 && {discard_lost, sent_lost} != '0) irq_toggle",
-     "if ({discard_lost, sent_lost} != '0) irq_toggle", ["lost_irq"]),
+     "if ({discard_lost, sent_lost} != '0) irq_toggle", ["lost_irq", "lost_police"]),
     ("discard_loss_unrecorded", STATS, "assign discard_lost = discard_valid & discard_stays & discard_next_wait;",
-     "assign discard_lost = '0;", ["lost_bits"]),
+     "assign discard_lost = '0;", ["lost_bits", "lost_police"]),
+    ("police_bytes_as_frames", STATS,
+     "rx_grant_increment[9] <= taken.outcome == RX_DROP_POLICE ? INC_BITS'(taken.bytes) : '0;",
+     "rx_grant_increment[9] <= INC_BITS'(taken.outcome == RX_DROP_POLICE);", ["police", "lost_police"]),
 ]
 
 # faults planted by the testbench between the unit and its checks (+fault=<name>): fault, case, message the case

@@ -304,7 +304,8 @@ module tenant_stats_tb;
   bit draining = 1'b0;
   int rx_percent [2] = '{0, 0};
   int forward_percent = 60;
-  bit police_only = 1'b0;
+  int police_percent = 25;
+  bit completion_police = 1'b0;
   int copies_max = 7;
   int rx_bytes_fixed = 0;
   int sent_bytes_fixed = 0;
@@ -436,15 +437,14 @@ module tenant_stats_tb;
       rx_copies[i] = -owed[tenant] < copies_max ? -owed[tenant] : copies_max;
     end else if (traffic && $urandom_range(0, 99) < rx_percent[i]) begin
       tenant = choose(i);
-      forward = i == 1 && !police_only && $urandom_range(0, 99) < forward_percent;
-      if (i == 0) rx_class[i] = $urandom_range(0, 1) ? CLASS_BUFFER : CLASS_TABLE;
-      else if (police_only) rx_class[i] = CLASS_POLICE;
+      forward = i == 1 && $urandom_range(0, 99) < forward_percent;
+      if (i == 0) rx_class[i] = completion_police ? CLASS_POLICE : $urandom_range(0, 1) ? CLASS_BUFFER : CLASS_TABLE;
       else if (forward) rx_class[i] = CLASS_FORWARDED;
-      else case ($urandom_range(0, 3))
+      else if ($urandom_range(0, 99) < police_percent) rx_class[i] = CLASS_POLICE;
+      else case ($urandom_range(0, 2))
         0: rx_class[i] = CLASS_FLOOD;
         1: rx_class[i] = CLASS_TABLE;
-        2: rx_class[i] = CLASS_FILTER;
-        default: rx_class[i] = CLASS_POLICE;
+        default: rx_class[i] = CLASS_FILTER;
       endcase
       rx_copies[i] = forward ? $urandom_range(1, copies_max) : 0;
     end
@@ -1036,22 +1036,30 @@ module tenant_stats_tb;
   endtask
 
   // a long run with history off, checked exactly at its end
+  // The receive pipeline takes one event a cycle. Completion never releases a policer drop, but the unit
+  // counts an event by its class alone, so both sources carry drops here, with one decision in four
+  // forwarding up to seven copies, and the three byte counters reach their high words together.
   task automatic case_high_words();
     tenants = '{5};
     pick = 0;
     history_on = 1'b0;
     rx_bytes_fixed = 2047;
     sent_bytes_fixed = 4095;
-    forward_percent = 100;
-    copies_max = 1;
+    forward_percent = 25;
+    police_percent = 100;
+    completion_police = 1'b1;
     sent_only = 1'b1;
     traffic = 1'b1;
     rx_percent = '{100, 100};
     report_percent = 100;
-    while (driven[5][RX_BYTES] < 64'h1_0000_8000 || driven[5][TX_BYTES] < 64'h1_0000_8000) idle(1000);
+    while (driven[5][RX_BYTES] < 64'h1_0000_8000 || driven[5][TX_BYTES] < 64'h1_0000_8000 ||
+           driven[5][DROP_POLICE_BYTES] < 64'h1_0000_8000)
+      idle(1000);
     drain();
     final_snapshots();
-    check(snap[RX_BYTES] >> 32 == 1 && snap[TX_BYTES] >> 32 == 1, "byte counters never reached their high words");
+    check(snap[RX_BYTES] >> 32 != 0 && snap[TX_BYTES] >> 32 != 0 && snap[DROP_POLICE_BYTES] >> 32 != 0,
+          $sformatf("byte counters read 0x%h, 0x%h and 0x%h, not all in their high words", snap[RX_BYTES],
+                    snap[TX_BYTES], snap[DROP_POLICE_BYTES]));
   endtask
 
   `include "lost_cases.svh"
@@ -1078,7 +1086,6 @@ module tenant_stats_tb;
       "lost_meet":        case_lost_meet();
       "lost_none":        case_lost_none();
       "police":           case_police();
-      "police_high_words": case_police_high_words();
       "lost_police":      case_lost_police();
       default:            check(0, $sformatf("unknown case %s", scenario));
     endcase

@@ -114,7 +114,7 @@ module bridge_tb;
     repeat (10) @(posedge clk);
 
     baseline = errors;
-    access(0, 16'h3000, 32'h0);
+    access(0, 16'h7000, 32'h0);
     check(answer_error && !answer_refused && answer_rdata == 0 && answer_cycles <= 2, "unmapped address");
     access(0, 16'h0001, 32'h0);
     check(!answer_error && answer_rdata == 32'h0000_abcd, "mgmt register read");
@@ -186,6 +186,54 @@ module bridge_tb;
       repeat (60) @(posedge clk);
     end
     finish_test("bridge_stale_answer", baseline);
+
+    // A policer access in the first mgmt_clk cycle after a mgmt reset finds the core handshake not yet
+    // open again and is refused with nothing written. One in the first cycle in which it is open is
+    // performed exactly once.
+    baseline = errors;
+    for (int early = 1; early >= 0; early--) begin
+      accesses = core_model.write_count[12'h044];
+      rst = 1;
+      repeat (70) @(posedge clk);
+      @(negedge clk);
+      rst = 0;
+      if (!early) begin
+        wait (dut.core_link.far_open);
+        @(negedge clk);
+      end
+      access(1, 16'h3044, 32'h0ace_0000 + 32'(early));
+      if (early) begin
+        check(answer_refused && !answer_timeout && !answer_error,
+              "policer access in the first cycle after a mgmt reset not refused");
+        check(core_model.write_count[12'h044] == accesses, "refused policer write performed");
+      end else begin
+        check(!answer_refused && !answer_timeout && !answer_error,
+              "policer access in the first open cycle after a mgmt reset not taken");
+        check(core_model.write_count[12'h044] == accesses + 1, "policer write not performed exactly once");
+        access(0, 16'h3044, 32'h0);
+        check(answer_rdata == 32'h0ace_0000, $sformatf("policer register reads %08x", answer_rdata));
+      end
+      repeat (20) @(posedge clk);
+    end
+    finish_test("bridge_policer_after_mgmt_reset", baseline);
+
+    // a slave's refusal is reported as a domain in reset, with error and data cleared
+    baseline = errors;
+    accesses = core_model.write_count[12'h048];
+    core_model.refuse_next  = 1;
+    core_model.refuse_noisy = 1;
+    access(1, 16'h3048, 32'h1);
+    check(answer_refused && !answer_error && !answer_timeout && answer_rdata == 0,
+          "refused write not reported as a domain in reset");
+    core_model.refuse_next = 1;
+    access(0, 16'h3048, 32'h0);
+    check(answer_refused && !answer_error && !answer_timeout && answer_rdata == 0,
+          $sformatf("refused read reported with error %0d and data %08x", answer_error, answer_rdata));
+    core_model.refuse_noisy = 0;
+    check(core_model.write_count[12'h048] == accesses, "refused write performed");
+    access(0, 16'h3048, 32'h0);
+    check(!answer_refused && !answer_error && answer_rdata == core_model.pattern(16'h3048), "access after refusals");
+    finish_test("bridge_refused_answer", baseline);
 
     // a domain reset during an access answers refused at once
     baseline = errors;

@@ -77,10 +77,21 @@ module mgmt_tb;
   logic [4:0] mdio_phy, mdio_register;
   logic [15:0] mdio_wdata, mdio_rdata;
 
+  // the policer's sweep flag, set by the core reset and clear 1,024 core_clk cycles after it, or forced
+  logic core_sweeping;
+  bit   sweep_model = 0, sweep_forced = 0;
+  int   sweep_count = 0;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)                sweep_count <= 0;
+    else if (sweep_count < 1024) sweep_count <= sweep_count + 1;
+
+  assign core_sweeping = sweep_forced || sweep_model && (core_rst || sweep_count < 1024);
+
   mgmt_regs registers (
     .clk (mgmt_clk), .rst (mgmt_rst), .por_rst (mgmt_por_rst),
     .reg_req (mgmt_req), .reg_rsp (mgmt_rsp),
-    .core_rst, .table_rst, .table_ready, .tx_rst, .pll_a_locked, .pll_b_locked, .link_up,
+    .core_rst, .core_sweeping, .table_rst, .table_ready, .tx_rst, .pll_a_locked, .pll_b_locked, .link_up,
     .core_irq_toggle, .table_irq_toggle, .entry_cmd_written, .irq, .entry_done,
     .domain_reset, .rx_reset, .mgmt_reset_pulse, .phy_reset_n,
     .mdio_start, .mdio_read, .mdio_phy, .mdio_register, .mdio_wdata,
@@ -368,7 +379,7 @@ module mgmt_tb;
 
   task automatic test_unmapped();
     baseline = errors;
-    spi_read(16'h3000, value);
+    spi_read(16'h7000, value);
     check(value == 0, "unmapped read not zero");
     spi_status(status);
     check(status == 8'h02, $sformatf("status %02x after an unmapped read", status));
@@ -438,6 +449,80 @@ module mgmt_tb;
     spi_read(16'h1010, value);
     check(value == 32'h6666_6666 && last_status == 8'h00, "access after the reset ended failed");
     finish_test("refused_in_reset", baseline);
+  endtask
+
+  // A slave's refused answer is reported as an access to a domain in reset, also when the slave sets its
+  // error bit and read data beside it: status bit 0 alone, nothing written, read data zero.
+  task automatic test_refused_answer();
+    int writes;
+    baseline = errors;
+    spi_write(16'h3010, 32'h1111_2222);
+    writes = core_model.writes;
+    core_model.refuse_next = 1;
+    spi_write(16'h3010, 32'h3333_4444);
+    spi_status(status);
+    check(status == 8'h01, $sformatf("status %02x after a refused write", status));
+    check(core_model.writes == writes, "refused write performed");
+    core_model.refuse_next  = 1;
+    core_model.refuse_noisy = 1;
+    spi_read(16'h3010, value);
+    check(value == 32'h0, $sformatf("refused read returned %08x", value));
+    spi_status(status);
+    check(status == 8'h01, $sformatf("status %02x after a refused read with error and data set", status));
+    core_model.refuse_noisy = 0;
+    spi_read(16'h3010, value);
+    check(value == 32'h1111_2222 && last_status == 8'h00,
+          $sformatf("read %08x with status %02x after the refusals", value, last_status));
+    finish_test("refused_answer", baseline);
+  endtask
+
+  // STATUS bit 0 reads 1 while the core's policer sweeps, out of reset too
+  realtime status_read_at, sweep_end_at;
+  logic    read_in_sweep, read_in_reset;
+
+  always @(posedge mgmt_clk)
+    if (mgmt_req.valid && !mgmt_req.write && mgmt_req.addr == 16'h0001) begin
+      status_read_at = $realtime;
+      read_in_sweep  = core_sweeping;
+      read_in_reset  = core_rst;
+    end
+  always @(negedge core_sweeping) sweep_end_at = $realtime;
+
+  task automatic test_core_sweep();
+    int in_sweep, after_sweep;
+    baseline = errors;
+    sweep_forced = 1;
+    #500;
+    spi_read(16'h0001, value);
+    check(value[1:0] == 2'b01 && !core_rst, $sformatf("STATUS %08x with the sweep flag alone", value));
+    sweep_forced = 0;
+    #500;
+    spi_read(16'h0001, value);
+    check(value[1:0] == 2'b00, $sformatf("STATUS %08x after the sweep flag fell", value));
+
+    // a commanded core reset, then STATUS read until the sweep has ended
+    sweep_model = 1;
+    spi_write(16'h0004, 32'h0000_0001);
+    #3000;
+    spi_write(16'h0004, 32'h0000_0000);
+    in_sweep = 0;
+    after_sweep = 0;
+    for (int i = 0; i < 5; i++) begin
+      spi_read(16'h0001, value);
+      // the status synchronizer lags by two mgmt_clk cycles
+      if (read_in_sweep && !read_in_reset) begin
+        in_sweep++;
+        check(value[0], $sformatf("STATUS %08x read in the sweep after the core reset", value));
+      end else if (!read_in_sweep && status_read_at - sweep_end_at > 100.0) begin
+        after_sweep++;
+        check(!value[0], $sformatf("STATUS %08x read %0.1f ns after the sweep ended", value,
+                                   status_read_at - sweep_end_at));
+      end
+    end
+    $display("INFO core sweep: %0d STATUS reads in the sweep after the reset, %0d after it", in_sweep, after_sweep);
+    check(in_sweep > 0 && after_sweep > 0, $sformatf("%0d reads in the sweep and %0d after it", in_sweep, after_sweep));
+    sweep_model = 0;
+    finish_test("status_core_sweep", baseline);
   endtask
 
   // An access is issued at the 56th rising edge of SCK. The domain reset is
@@ -729,6 +814,8 @@ module mgmt_tb;
     test_bad_command();
     test_cut_short();
     test_refused();
+    test_refused_answer();
+    test_core_sweep();
     test_first_cycle();
     test_reset_in_flight();
     test_timeout();

@@ -20,6 +20,8 @@ module reg_target_model #(
   int  silent_next  = 0;                       // accesses to leave unanswered
   bit  silent_release = 0;                     // answers the one held back
   int  fixed_wait   = -1;                      // cycles, overrides the random wait
+  int  refuse_next  = 0;                       // accesses to answer refused, writing nothing
+  bit  refuse_noisy = 0;                       // a refusal also sets error and read data
   int  accesses     = 0;
   int  writes       = 0;
   int  protocol_errors = 0;
@@ -68,22 +70,24 @@ module reg_target_model #(
   always @(posedge clk) begin
     if (req.valid && !rst && !busy) begin
       int wait_cycles;
-      bit silent;
+      bit silent, refuse;
       held = req;
       busy = 1;
       accesses++;
       silent = silent_next > 0;
       if (silent) silent_next--;
+      refuse = refuse_next > 0;
+      if (refuse) refuse_next--;
       wait_cycles = fixed_wait >= 0 ? fixed_wait : $urandom_range(MAX_WAIT, MIN_WAIT);
       fork
-        serve(held, wait_cycles, silent);
+        serve(held, wait_cycles, silent, refuse);
       join_none
     end
   end
 
   int reset_epoch = 0;
 
-  task automatic serve(input switch_pkg::reg_req_t access, input int wait_cycles, input bit silent);
+  task automatic serve(input switch_pkg::reg_req_t access, input int wait_cycles, input bit silent, input bit refuse);
     int epoch;
     epoch = reset_epoch;
     repeat (wait_cycles) @(posedge clk);
@@ -95,6 +99,14 @@ module reg_target_model #(
     end
     if (rst || epoch != reset_epoch) begin
       if (epoch == reset_epoch) busy = 0;
+    end else if (refuse) begin
+      rsp.ready   <= 1'b1;
+      rsp.refused <= 1'b1;
+      rsp.error   <= refuse_noisy;
+      rsp.rdata   <= refuse_noisy ? pattern(access.addr) : 32'h0;
+      @(posedge clk);
+      rsp  <= '0;
+      busy = 0;
     end else begin
       rsp.ready <= 1'b1;
       rsp.error <= access.addr[11:8] == 4'hf;

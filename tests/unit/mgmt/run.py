@@ -65,6 +65,12 @@ FAULTS = [
      "if (slot == 7'(FRAME_BITS - 1)) begin", "mdio_tb"),
     ("pll_wrong_divider", "rtl/top/clock_gen.sv",
      ".CLKOS2_DIV      (10),", ".CLKOS2_DIV      (11),", "pll_tb"),
+    ("refusal_not_reported", "rtl/mgmt/reg_handshake.sv",
+     "refused <= answer_refused;", "refused <= 1'b0;", "mgmt_tb"),
+    ("refusal_keeps_error", "rtl/mgmt/reg_handshake.sv",
+     "error   <= answer_error && !answer_refused;", "error   <= answer_error;", "bridge_tb"),
+    ("sweep_not_in_status", "rtl/mgmt/mgmt_regs.sv",
+     "core_in_reset || core_in_sweep};", "core_in_reset};", "mgmt_tb"),
 ]
 
 

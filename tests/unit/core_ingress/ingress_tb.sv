@@ -148,7 +148,7 @@ module ingress_tb;
   int          tenant_sweep = 0, tenant_sweep_length = 0;
   int          tenant_take_percent = 100;
   bit          tenant_always_ready = 1'b0;
-  int          outcomes [5];
+  int          outcomes [6];
   int          forwarded_copies = 0, enqueued_copies = 0;
   int          tenant_enqueues = 0;
   rx_event_t   forwarded [$];
@@ -168,6 +168,7 @@ module ingress_tb;
           fail($sformatf("dropped frame of tenant %0d with %0d copies", tenant_event[i].tenant,
                          tenant_event[i].copies));
         end
+        if (tenant_event[i].outcome == RX_DROP_POLICE) check_police_outcome(tenant_event[i]);
         if (i == 0 && tenant_event[i].outcome != RX_DROP_BUFFER && tenant_event[i].outcome != RX_DROP_TABLE)
           fail($sformatf("completion outcome %s", tenant_event[i].outcome.name()));
       end
@@ -206,6 +207,7 @@ module ingress_tb;
     desc_t       desc;
     int          flood;         // 0 none, 1 group limit, 2 unknown-unicast limit
     bit          judged;
+    bit          filtered;
   } expect_t;
 
   expect_t expected [int];
@@ -564,12 +566,19 @@ module ingress_tb;
     return addr[15:7] == 9'h020 && addr[3:1] == 3'b010;
   endfunction
 
+  // an access answered as refused, and whether the case expects one
+  bit last_refused = 1'b0;
+  bit refusal_expected = 1'b0;
+
+  // raise 1 opens every receive FIFO and raise 2 sets table_ready in the cycle of the request
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error);
+                            output logic [31:0] rdata, output bit error, input int raise = 0);
     int answer_limit = limit_register(addr) ? LIMIT_ANSWER : 32;
     @(posedge clk);
     #1;
     reg_req = '{valid: 1'b1, write: write, addr: addr, wdata: wdata};
+    if (raise == 1) rx_open = '1;
+    if (raise == 2) table_ready = 1'b1;
     @(posedge clk);
     #1;
     reg_req.valid = 1'b0;
@@ -577,6 +586,8 @@ module ingress_tb;
       if (reg_rsp.ready) begin
         rdata = reg_rsp.rdata;
         error = reg_rsp.error;
+        last_refused = reg_rsp.refused;
+        if (reg_rsp.refused && !refusal_expected) fail($sformatf("access to %04x refused", addr));
         if (limit_register(addr)) begin
           if (wait_cycles + 1 < limit_answer_low)  limit_answer_low  = wait_cycles + 1;
           if (wait_cycles + 1 > limit_answer_high) limit_answer_high = wait_cycles + 1;
@@ -641,6 +652,8 @@ module ingress_tb;
     return 48'h0200_0000_0000 | 48'(n);
   endfunction
 
+  `include "police_model.svh"
+
   // sends one frame and records what must become of it
   task automatic send(input int p, input logic [47:0] da, input logic [47:0] sa, input int length,
                       input bit with_tag = 1'b0, input logic [11:0] tag_vid = '0, input logic [2:0] tag_pcp = '0,
@@ -671,6 +684,7 @@ module ingress_tb;
     for (int i = 0; i < 4; i++) frame.header[16 + i] = 8'(id >> (8 * i));
     if (length + 4 < 64) error_bits[12] = 1'b1;
     if (length + 4 > 1522) error_bits[13] = 1'b1;
+    if (police_pairing) police_classify(id, p, length, with_tag, tag_vid, error_bits);
     frame.status = {error_bits[15:11], 11'(length + 4 > 2047 ? 2047 : length + 4)};
     frame.lost = '0;
     if (predict && $urandom_range(15) == 0) frame.lost = $urandom_range(7) == 0 ? 11'd2046 : 11'($urandom_range(1, 3));
@@ -729,6 +743,7 @@ module ingress_tb;
       if (outside) expected_stats[p][10]++;
       if (result == 0) begin
         expected_stats[p][9]++;
+        e.filtered = 1'b1;
         expected[id] = e;
         return;
       end
@@ -754,7 +769,8 @@ module ingress_tb;
       bit busy = 1'b0;
       step(1);
       for (int p = 0; p < 8; p++) if (outbox[p].size() > 0 || rx_fifo[p].size() > 0) busy = 1'b1;
-      if (response_queue.size() > 0 || req_push || buf_we || release_valid || enq_valid || rx_stat_valid != 0)
+      if (response_queue.size() > 0 || req_push || buf_we || release_valid || enq_valid || rx_stat_valid != 0 ||
+          police_sweeping)
         busy = 1'b1;
       quiet = busy ? 0 : quiet + 1;
       if (quiet > 200) return;
@@ -787,16 +803,17 @@ module ingress_tb;
       for (int p = 0; p < 8; p++) sums[n] += stats[p][n];
     end
     if (outcomes[RX_DROP_BUFFER] != sums[7] || outcomes[RX_DROP_TABLE] != sums[8] ||
-        outcomes[RX_DROP_FILTER] != sums[9] || outcomes[RX_DROP_FLOOD] != sums[11])
-      fail($sformatf("outcomes buffer %0d table %0d filter %0d flood %0d, port counters 7, 8, 9, 17 sum to %0d %0d %0d %0d",
+        outcomes[RX_DROP_FILTER] != sums[9] || outcomes[RX_DROP_FLOOD] != sums[11] ||
+        outcomes[RX_DROP_POLICE] != sums[12])
+      fail($sformatf("outcomes buffer %0d table %0d filter %0d flood %0d police %0d, port counters 7 to 9, 17, 18: %0d %0d %0d %0d %0d",
                      outcomes[RX_DROP_BUFFER], outcomes[RX_DROP_TABLE], outcomes[RX_DROP_FILTER], outcomes[RX_DROP_FLOOD],
-                     sums[7], sums[8], sums[9], sums[11]));
+                     outcomes[RX_DROP_POLICE], sums[7], sums[8], sums[9], sums[11], sums[12]));
     if (outcomes[RX_FORWARDED] != tenant_enqueues || forwarded_copies != enqueued_copies || forwarded.size() != 0)
       fail($sformatf("%0d forwarded outcomes with %0d copies, %0d enqueues with %0d copies",
                      outcomes[RX_FORWARDED], forwarded_copies, tenant_enqueues, enqueued_copies));
-    $display("%s: outcomes forwarded %0d (%0d copies), flood %0d, buffer %0d, table %0d, filter %0d", scenario,
-             outcomes[RX_FORWARDED], forwarded_copies, outcomes[RX_DROP_FLOOD], outcomes[RX_DROP_BUFFER],
-             outcomes[RX_DROP_TABLE], outcomes[RX_DROP_FILTER]);
+    $display("%s: outcomes forwarded %0d (%0d copies), flood %0d, buffer %0d, table %0d, filter %0d, police %0d",
+             scenario, outcomes[RX_FORWARDED], forwarded_copies, outcomes[RX_DROP_FLOOD], outcomes[RX_DROP_BUFFER],
+             outcomes[RX_DROP_TABLE], outcomes[RX_DROP_FILTER], outcomes[RX_DROP_POLICE]);
   endtask
 
   // scenarios
@@ -1408,7 +1425,7 @@ module ingress_tb;
         expected_stats[p][n] = 0;
       end
     end
-    for (int n = 0; n < 5; n++) outcomes[n] = 0;
+    for (int n = 0; n < 6; n++) outcomes[n] = 0;
     forwarded.delete();
     forwarded_copies = 0;
     enqueued_copies  = 0;
@@ -1945,6 +1962,8 @@ module ingress_tb;
     check_results();
   endtask
 
+  `include "police_cases.svh"
+
   initial begin
     rx_open = '0;
     link_up = '0;
@@ -1962,6 +1981,8 @@ module ingress_tb;
     rst = 1'b0;
     rx_open = '1;
     link_up = '1;
+    // completion stays closed while the policer clears its buckets
+    while (police_sweeping) step(1);
     step(5);
     case (scenario)
       "access_trunk":    run_access_trunk();
@@ -1994,6 +2015,11 @@ module ingress_tb;
       "storm_core_reset":     run_storm_core_reset();
       "storm_rx_reset":       run_storm_rx_reset();
       "storm_registers":      run_storm_registers();
+      "police_verdicts":      run_police_verdicts();
+      "police_table_fall":    run_police_table_fall();
+      "police_access_open":   run_police_access_open();
+      "police_order":         run_police_order();
+      "police_seq":           run_police_seq();
       default:           fail({"unknown case ", scenario});
     endcase
     $display("%s: %0d enqueued, %0d released, %0d requests, %0d errors",

@@ -38,11 +38,16 @@ CASES = [
     "no_free_cell", "seq_mismatch", "recall", "decision_burst", "tenant_hold", "line_rate", "mixed",
     "storm_refill", "storm_burst", "storm_rate_zero", "storm_burst_zero", "storm_disabled", "storm_classes",
     "storm_write_midframe", "storm_write_judge", "storm_core_reset", "storm_rx_reset", "storm_registers",
+    "police_verdicts", "police_table_fall", "police_access_open", "police_order", "police_seq",
 ]
+
+# cases that write the policer trace, which the reference model replays
+TRACED = {case for case in CASES if case.startswith("police_")}
 
 # case, extra plusargs, text that must appear in the output
 EXPECTED_MESSAGES = {
     "seq_mismatch": "ingress: response seq",
+    "police_seq": "ingress: response seq",
 }
 
 PORT = "rtl/core/ingress_port.sv"
@@ -147,6 +152,10 @@ FAULTS = [
      "(chosen & done_table_drop) != '0 ? RX_DROP_TABLE : RX_DROP_BUFFER;",
      "RX_DROP_TABLE;",
      ["no_free_cell"]),
+    ("verdict_of_next_entry", TOP,
+     "a_drop       <= verdict_drop[pending_read[PENDING_BITS-1:0]];",
+     "a_drop       <= verdict_drop[pending_read[PENDING_BITS-1:0] + 1'b1];",
+     ["police_verdicts"]),
 ]
 
 
@@ -154,7 +163,7 @@ def build(name, sources, jobs):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     # the testbench tasks are inlined at every call, so an unoptimized C++ build is much faster
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--output-split", "5000",
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--output-split", "5000", f"-I{HERE}",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "ingress_tb",
                "--Mdir", str(directory / "obj"), "-o", "sim"]
@@ -166,8 +175,27 @@ def build(name, sources, jobs):
     return directory / "obj" / "sim"
 
 
+def replay_trace(trace):
+    """Mismatches of the policer trace against the reference model, or why it could not be replayed."""
+    try:
+        sys.path.insert(0, str(ROOT))
+        from swmodel import police
+    except ImportError as error:
+        return [f"ERROR reference model not importable: {error}"]
+    if not trace.exists():
+        return [f"ERROR no policer trace at {trace}"]
+    result = police.replay(trace.read_text().splitlines(keepends=True))
+    if not result.judges:
+        return ["ERROR the policer trace has no judge"]
+    return [f"ERROR replay: {line}" for line in result.mismatches]
+
+
 def simulate(binary, case, seed, timeout=900):
     arguments = [str(binary), f"+case={case}", f"+verilator+seed+{seed}", "+verilator+error+limit+1000"]
+    trace = binary.parent / f"{case}-{seed}.trace"
+    if case in TRACED:
+        trace.unlink(missing_ok=True)
+        arguments.append(f"+police_trace={trace}")
     try:
         result = subprocess.run(arguments, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -183,6 +211,10 @@ def simulate(binary, case, seed, timeout=900):
     if message and message not in result.stdout + result.stderr:
         passed = False
         lines.append(f"ERROR missing message: {message}")
+    if case in TRACED:
+        mismatches = replay_trace(trace)
+        passed = passed and not mismatches
+        lines += mismatches
     summary = [line for line in lines if line.startswith(("ERROR", case, "line rate")) or "%Error" in line]
     return passed, "\n    ".join(summary[:6]) if summary else result.stdout[-500:] + result.stderr[-500:]
 

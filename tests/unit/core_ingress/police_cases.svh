@@ -21,6 +21,7 @@
   // lines of the policer trace, with their position in the file
   typedef struct {
     int    line;
+    int    cycle;
     string kind;
     int    tenant;
     int    index;
@@ -52,11 +53,12 @@
                     tokens) != 9)
           fail($sformatf("trace line %0d does not parse: %s", line, text));
         index = word[1] == "-" ? -1 : word[1].atoi();
-        trace_entries.push_back('{line: line, kind: {kind, " ", word[0]}, tenant: tenant, index: index, verdict: word[2]});
+        trace_entries.push_back('{line: line, cycle: at, kind: {kind, " ", word[0]}, tenant: tenant, index: index,
+                                  verdict: word[2]});
       end else if (kind == "USE") begin
         if ($sscanf(text, "%d %d USE %d %d %d %s", tick, at, tenant, port, index, word[0]) != 6)
           fail($sformatf("trace line %0d does not parse: %s", line, text));
-        trace_entries.push_back('{line: line, kind: kind, tenant: tenant, index: index, verdict: word[0]});
+        trace_entries.push_back('{line: line, cycle: at, kind: kind, tenant: tenant, index: index, verdict: word[0]});
       end
     end
     $fclose(fd);
@@ -190,15 +192,15 @@
     if (released == 0 || requested == 0)
       fail($sformatf("the frames after the rise were %0d released and %0d requested", released, requested));
 
-    // the flushed request is retired before its judge is written
+    // the flushed request is retired in a cycle before its judge takes effect
     read_police_trace();
     foreach (hit_index[i]) begin
       int use_line = trace_line("USE", hit_index[i]), judge_line = trace_line("JUDGE REQUEST", hit_index[i]);
       if (use_line < 0 || judge_line < 0 || trace_entries[use_line].verdict != "DISCARD" ||
-          trace_entries[judge_line].verdict != "DROP" || trace_entries[use_line].line > trace_entries[judge_line].line)
-        fail($sformatf("pending index %0d: USE and JUDGE lines %0d and %0d, expected DISCARD before DROP", hit_index[i],
-                       use_line < 0 ? -1 : trace_entries[use_line].line,
-                       judge_line < 0 ? -1 : trace_entries[judge_line].line));
+          trace_entries[judge_line].verdict != "DROP" || trace_entries[use_line].cycle >= trace_entries[judge_line].cycle)
+        fail($sformatf("pending index %0d: USE and JUDGE in cycles %0d and %0d, expected DISCARD before DROP",
+                       hit_index[i], use_line < 0 ? -1 : trace_entries[use_line].cycle,
+                       judge_line < 0 ? -1 : trace_entries[judge_line].cycle));
     end
   endtask
 

@@ -930,57 +930,18 @@ class Run:
         line of another limit or charge and a dropped frame that left the
         switch are errors. A passed frame whose copies are not its flooded
         mask costs less, so that of two frames that may or may not have been
-        judged the one that was flooded takes the line. After each frame the
-        alignment keeps the JUDGE lines it may have reached, with their cost
-        and the step that led there.
+        judged the one that was flooded takes the line.
         """
-        def cost_of(line, limits, fits, charge, delivered):
+        def match_cost(line, frame):
+            _, ident, limits, fits, charge = frame
             if line["limit"] not in limits or line["charge"] != charge:
                 return ALIGN_ERROR
             if line["result"] == "DROP":
-                return ALIGN_ERROR if delivered else 0
+                return ALIGN_ERROR if self.delivered.get(ident) else 0
             return 0 if line["limit"] in fits else 1
 
-        def skip_lines(reached, back):
-            # lines taken by no frame, up to the slack beyond the best cost
-            best = min(reached.values())
-            for index in sorted(reached):
-                cost = reached[index] + ALIGN_ERROR
-                while cost <= best + ALIGN_SLACK and index < len(lines) and reached.get(index + 1, cost + 1) > cost:
-                    reached[index + 1] = cost
-                    back[index + 1] = (index, "line")
-                    index, cost = index + 1, cost + ALIGN_ERROR
-            kept = sorted(reached, key=lambda index: (reached[index], -index))[:ALIGN_WIDTH]
-            return {index: reached[index] for index in kept if reached[index] <= best + ALIGN_SLACK}
-
-        back = {}
-        reached = skip_lines({0: 0}, back)
-        steps = [back]
-        for _, ident, limits, fits, charge in frames:
-            delivered = bool(self.delivered.get(ident))
-            following = {}
-            back = {}
-            for index, cost in reached.items():
-                options = [(index, cost + (0 if None in limits else ALIGN_ERROR), "frame")]
-                if index < len(lines):
-                    options.append((index + 1, cost + cost_of(lines[index], limits, fits, charge, delivered), "match"))
-                for target, total, kind in options:
-                    if total < following.get(target, total + 1):
-                        following[target] = total
-                        back[target] = (index, kind)
-            reached = skip_lines(following, back)
-            steps.append(back)
-
-        index = min(reached, key=lambda index: (reached[index] + ALIGN_ERROR * (len(lines) - index), -index))
-        matched = {}
-        for number in range(len(frames), 0, -1):
-            previous, kind = steps[number][index]
-            while kind == "line":
-                index = previous
-                previous, kind = steps[number][index]
-            if kind == "match":
-                matched[number - 1] = previous
-            index = previous
+        matched = least_cost_alignment(frames, lines, lambda frame: 0 if None in frame[2] else ALIGN_ERROR,
+                                       match_cost)
 
         reports = Counter()
 
@@ -1796,6 +1757,57 @@ class Run:
                 lines.append(f"flood limits: {len(judges)} judges, {drops} drops, {writes} writes, "
                              f"{self.clears} clears, {self.bound_windows} enabled settings held to B + k R")
         return "\n".join(lines)
+
+
+def least_cost_alignment(frames, lines, skip_cost, match_cost):
+    """Frames matched to lines, both in the order they were taken; {frame number: line index}.
+
+    A frame left without a line costs skip_cost(frame), a line left without
+    a frame ALIGN_ERROR, and a match match_cost(line, frame). After each
+    frame the alignment keeps the lines it may have reached, with their cost
+    and the step that led there.
+    """
+    def skip_lines(reached, back):
+        # lines taken by no frame, up to the slack beyond the best cost
+        best = min(reached.values())
+        for index in sorted(reached):
+            cost = reached[index] + ALIGN_ERROR
+            while cost <= best + ALIGN_SLACK and index < len(lines) and reached.get(index + 1, cost + 1) > cost:
+                reached[index + 1] = cost
+                back[index + 1] = (index, "line")
+                index, cost = index + 1, cost + ALIGN_ERROR
+        kept = sorted(reached, key=lambda index: (reached[index], -index))[:ALIGN_WIDTH]
+        return {index: reached[index] for index in kept if reached[index] <= best + ALIGN_SLACK}
+
+    back = {}
+    reached = skip_lines({0: 0}, back)
+    steps = [back]
+    for frame in frames:
+        skip = skip_cost(frame)
+        following = {}
+        back = {}
+        for index, cost in reached.items():
+            options = [(index, cost + skip, "frame")]
+            if index < len(lines):
+                options.append((index + 1, cost + match_cost(lines[index], frame), "match"))
+            for target, total, kind in options:
+                if total < following.get(target, total + 1):
+                    following[target] = total
+                    back[target] = (index, kind)
+        reached = skip_lines(following, back)
+        steps.append(back)
+
+    index = min(reached, key=lambda index: (reached[index] + ALIGN_ERROR * (len(lines) - index), -index))
+    matched = {}
+    for number in range(len(frames), 0, -1):
+        previous, kind = steps[number][index]
+        while kind == "line":
+            index = previous
+            previous, kind = steps[number][index]
+        if kind == "match":
+            matched[number - 1] = previous
+        index = previous
+    return matched
 
 
 def rate(frames):

@@ -2,14 +2,15 @@
 
 It reads the logs that tb_top.sv wrote into one run directory (events.log,
 spi.log, port0.log to port7.log), the command file and allowances that
-stimulus.py wrote there, and the table and flood-limit traces of the RTL
-(trace.txt and storm.txt).
+stimulus.py wrote there, and the table, flood-limit and policer traces of
+the RTL (trace.txt, storm.txt and police.txt).
 Every problem found is returned as one line of text, so an empty list is a
 pass.
 """
 
 import copy
 import json
+import math
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -19,6 +20,7 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 from swmodel import cells as cell_model  # noqa: E402
+from swmodel import police as police_model  # noqa: E402
 from swmodel import storm as storm_model  # noqa: E402
 from swmodel import tenant as tenant_model  # noqa: E402
 from swmodel import trace as trace_model  # noqa: E402
@@ -74,6 +76,15 @@ QUEUE_HIGH_PCP = 4
 LIMIT_NAMES = {"G": "group", "U": "unknown-unicast"}
 # refill tick of the flood limits, 800 core_clk cycles
 TICK_NS = 8000.0
+# core_clk period, which the policer trace counts in
+CORE_NS = 10.0
+# policer registers of tenant t at 0x3000 + 4t
+POLICE_PAGE = 0x3000
+POLICE_OFFSETS = ("rate", "burst", "tokens", "none")
+# a tenant's rate is held to the plan's bounds when it passes more than this many frames
+RATE_CHECK_FRAMES = 100
+# judges of a rate run farther apart than this belong to different bursts of ports started together
+RATE_BURST_GAP_NS = 4000.0
 
 # judges of one port are matched to its frames by the alignment of least cost, in which an
 # error costs ALIGN_ERROR; the matches within ALIGN_SLACK of the best are kept, at most
@@ -273,6 +284,13 @@ class Run:
         else:
             self.problem("missing flood limit trace storm.txt")
 
+        self.police_lines = None
+        police_path = self.directory / "police.txt"
+        if police_path.exists():
+            self.police_lines = police_path.read_text().splitlines()
+        else:
+            self.problem("missing policer trace police.txt")
+
     # allowances
 
     def window(self, item):
@@ -452,6 +470,7 @@ class Run:
                     continue
                 self.delivered[entry["ident"]].append(entry)
 
+        self.align_police()
         self.align_judges()
         for ident, stimulus in sorted(self.stimulus_frames.items()):
             sent = self.sent.get(ident)
@@ -520,6 +539,10 @@ class Run:
             counts["6?"] += 1
             owners.append([[tenant_model.NOTHING]])
         candidates = [(config, c) for config, c in zip(configs, classes) if c.accept]
+        police = self.policed.get(ident)
+        if police is not None:
+            # the policer judged the frame by the tenant that classified it
+            candidates = [item for item in candidates if item[1].tenant == police["tenant"]] or candidates
         chosen = candidates[0]
         if len(candidates) > 1:
             self.raced.append(ident)
@@ -622,6 +645,19 @@ class Run:
                                             len(port_set(mask) - delivered_set)))
         decision = masks[best]
         expected = port_set(best)
+        police = self.policed.get(ident)
+        if police is not None and police["kind"] == "RELEASE":
+            for destination in sorted(delivered_set):
+                self.problem(f"frame {ident} from port {port} was released at completion (police.txt line "
+                             f"{police['line']}) but left port {destination}")
+        if police is not None and police_verdict(police) == "DROP":
+            # a hit outside the VLAN still counts, and the frame is neither filtered nor flood limited
+            if decision.outside:
+                counts["10"] += 1
+            for destination in sorted(delivered_set):
+                self.problem(f"frame {ident} from port {port} was dropped by the policer of tenant {owner} "
+                             f"(police.txt line {police['line']}) but left port {destination}")
+            return [received("DROP_POLICE")] + strays
         if best == 0:
             counts["9"] += 1
         if decision.outside:
@@ -858,8 +894,8 @@ class Run:
         loss can have dropped.
         """
         port = stimulus["port"]
-        if ident in self.cell_drops:
-            # never decided, so never judged
+        if ident in self.cell_drops or police_verdict(self.policed.get(ident)) == "DROP":
+            # never decided, or dropped by its tenant's policer ahead of the flood limit
             return {None}, set()
         lookup_keys = self.requests.get(ident, (set(),))[0]
         delivered = {entry["port"] for entry in self.delivered.get(ident, [])}
@@ -943,21 +979,15 @@ class Run:
         matched = least_cost_alignment(frames, lines, lambda frame: 0 if None in frame[2] else ALIGN_ERROR,
                                        match_cost)
 
-        reports = Counter()
-
-        def report(kind, text):
-            reports[kind] += 1
-            if reports[kind] <= REPORT_EACH:
-                self.problem(text)
-
-        for number, (_, ident, limits, _, charge) in enumerate(frames):
+        report = Reports(self, f"port {port}: {{}} more flood limit problems of the kind '{{}}'")
+        alone, pairs, strays = alignment_parts(frames, lines, matched)
+        for _, ident, limits, _, _ in alone:
+            if None not in limits:
+                names = "/".join(LIMIT_NAMES[limit] for limit in sorted(limits - {None}))
+                report("unjudged", f"frame {ident} from port {port} was flooded ({names} limit) "
+                                   f"but has no JUDGE line in storm.txt")
+        for (_, ident, limits, _, charge), line in pairs:
             names = "/".join(LIMIT_NAMES[limit] for limit in sorted(limits - {None}))
-            if number not in matched:
-                if None not in limits:
-                    report("unjudged", f"frame {ident} from port {port} was flooded ({names} limit) "
-                                       f"but has no JUDGE line in storm.txt")
-                continue
-            line = lines[matched[number]]
             line["ident"] = ident
             line["certain"] = None not in limits
             self.judged[ident] = line
@@ -967,15 +997,10 @@ class Run:
             if line["charge"] != charge:
                 report("charge", f"storm.txt line {line['line']} charges frame {ident} from port {port} "
                                  f"{line['charge']} bytes, the frame has {charge}")
-        used = set(matched.values())
-        for number, line in enumerate(lines):
-            if number not in used:
-                report("stray", f"storm.txt line {line['line']} ({line['limit']} {line['charge']} "
-                                f"{line['result']}) judges no flood frame of port {port}")
-        for kind, number in sorted(reports.items()):
-            if number > REPORT_EACH:
-                self.problem(f"port {port}: {number - REPORT_EACH} more flood limit problems of the kind "
-                             f"'{kind}'")
+        for line in strays:
+            report("stray", f"storm.txt line {line['line']} ({line['limit']} {line['charge']} "
+                            f"{line['result']}) judges no flood frame of port {port}")
+        report.close()
 
     def check_tick_times(self):
         """Ticks of the judges against the times of their frames.
@@ -1078,12 +1103,16 @@ class Run:
         for key in list(fields):
             close(key)
 
-    def check_flood_drops(self, transfer, port):
-        """Counter 17 against the DROP lines of the port since the last CLEAR before the read."""
+    def drop_range(self, drops, transfer):
+        """Least and most of the traced drops that a counter read by the transfer can hold.
+
+        Only lines since the last CLEAR before the read count, and a drop of a
+        frame still in the switch during the read may or may not be in it.
+        """
         epoch = sum(time <= transfer["start"] for time in self.core_resets())
         low = high = 0
-        for line in self.judges.get(port, []):
-            if line["epoch"] != epoch or line["result"] != "DROP":
+        for line in drops:
+            if line["epoch"] != epoch:
                 continue
             sent = self.sent.get(line.get("ident"))
             if sent is None or sent["end"] + CLASSIFY_NS < transfer["start"]:
@@ -1091,12 +1120,385 @@ class Run:
                 high += 1
             elif sent["start"] < transfer["start"]:
                 high += 1
+        return low, high
+
+    def check_flood_drops(self, transfer, port):
+        """Counter 17 against the DROP lines of the port since the last CLEAR before the read."""
+        drops = [line for line in self.judges.get(port, []) if line["result"] == "DROP"]
+        low, high = self.drop_range(drops, transfer)
         value = transfer["value"]
         if not low <= value <= high:
             wanted = f"{low} to {high}" if high > low else f"{low}"
             self.problem(f"port {port} counter 17 (dropped by flood limit) reads {value} at "
                          f"{transfer['start']:.0f} ns, storm.txt has {wanted} DROP lines")
 
+    # tenant policer
+
+    def replay_police(self):
+        """Policer trace through the model, then its lines with their numbers and epochs.
+
+        Each JUDGE line of a request gets the USE line that retired its
+        pending entry, and each USE line its JUDGE line.
+        """
+        self.police_replay = None
+        self.police_parsed = []
+        self.police_judges = defaultdict(list)
+        self.police_clears = 0
+        if self.police_lines is None:
+            return
+        self.police_replay = police_model.replay(self.police_lines)
+        for mismatch in self.police_replay.mismatches[:30]:
+            self.problem(f"policer trace disagrees with the model: {mismatch}")
+        if len(self.police_replay.mismatches) > 30:
+            self.problem(f"... {len(self.police_replay.mismatches) - 30} more policer trace mismatches")
+        waiting = {}
+        early = {}
+        for number, line in enumerate(self.police_lines, 1):
+            try:
+                fields = police_model.parse_line(line)
+            except police_model.PoliceTraceError:
+                continue
+            if fields["op"] == "CLEAR":
+                self.police_clears += 1
+                waiting, early = {}, {}
+            fields["line"] = number
+            fields["epoch"] = self.police_clears - 1
+            self.police_parsed.append(fields)
+            if fields["op"] == "JUDGE":
+                self.police_judges[fields["port"]].append(fields)
+                if fields["kind"] == "REQUEST":
+                    # a flush can retire the entry before its verdict is written
+                    fields["use"] = early.pop(fields["index"], None)
+                    if fields["use"] is None:
+                        waiting[fields["index"]] = fields
+                    else:
+                        fields["use"]["judge"] = fields
+            elif fields["op"] == "USE":
+                judge = waiting.pop(fields["index"], None)
+                fields["judge"] = judge
+                if judge is not None:
+                    judge["use"] = fields
+                elif fields["verdict"] == "DISCARD":
+                    early[fields["index"]] = fields
+
+    def police_frames(self):
+        """Each port's good frames in arrival order, with the tenants that can judge them.
+
+        A frame classified under no configuration is never judged. One that
+        may be refused, or may be lost in a window that allows it, may go
+        unjudged.
+        """
+        frames = defaultdict(list)
+        for ident, stimulus in self.stimulus_frames.items():
+            sent = self.sent.get(ident)
+            if sent is None or receive_verdict(stimulus, sent):
+                continue
+            port = stimulus["port"]
+            configs = self.configs_between(sent["start"] - WRITE_SETTLE_NS, sent["end"] + CLASSIFY_NS)
+            classes = [config.classify(port, stimulus["bytes"][:-4]) for config in configs]
+            tenants = {c.tenant for c in classes if c.accept}
+            if not tenants:
+                continue
+            optional = not all(c.accept for c in classes) or self.lost_allowed(sent, port, None)
+            frames[port].append((sent["start"], ident, tenants, optional, len(stimulus["bytes"])))
+        return {port: sorted(items) for port, items in frames.items()}
+
+    def align_police(self):
+        """Each port's classified frames matched to its JUDGE lines by tenant and charge, in order."""
+        self.policed = {}
+        if self.police_lines is None:
+            return
+
+        def match_cost(line, frame):
+            return 0 if line["tenant"] in frame[2] and line["charge"] == frame[4] else ALIGN_ERROR
+
+        frames = self.police_frames()
+        for port in range(PORTS):
+            items = frames.get(port, [])
+            lines = self.police_judges[port]
+            matched = least_cost_alignment(items, lines, lambda frame: 0 if frame[3] else ALIGN_ERROR, match_cost)
+            report = Reports(self, f"port {port}: {{}} more policer problems of the kind '{{}}'")
+            alone, pairs, strays = alignment_parts(items, lines, matched)
+            for _, ident, tenants, optional, _ in alone:
+                if not optional:
+                    report("unjudged", f"frame {ident} from port {port} (tenant "
+                                       f"{'/'.join(map(str, sorted(tenants)))}) has no JUDGE line in police.txt")
+            for (_, ident, tenants, optional, charge), line in pairs:
+                self.policed[ident] = line
+                line.update(ident=ident, certain=not optional)
+                if line.get("use") is not None:
+                    line["use"]["ident"] = ident
+                if line["tenant"] not in tenants or line["charge"] != charge:
+                    kind = "tenant" if line["tenant"] not in tenants else "charge"
+                    report(kind, f"police.txt line {line['line']} judges frame {ident} from port {port} by tenant "
+                                 f"{line['tenant']} and charges {line['charge']} bytes, the frame has "
+                                 f"{charge} bytes of tenant {'/'.join(map(str, sorted(tenants)))}")
+            for line in strays:
+                report("stray", f"police.txt line {line['line']} (tenant {line['tenant']}, {line['charge']} "
+                                f"bytes) judges no frame of port {port}")
+            report.close()
+
+    def check_police_times(self):
+        """Cycles of the judges against the times of their frames.
+
+        A frame is judged after its last byte and before its first copy
+        starts, so the end of the last core_clk reset lies after the end of
+        every judged frame less the cycle of its judge, and before its first
+        copy less that cycle. The bounds of the frames that had to be judged
+        must meet in each stretch between CLEAR lines.
+        """
+        self.police_origins = {}
+        bounds = {}
+        for lines in self.police_judges.values():
+            for line in lines:
+                ident = line.get("ident")
+                if ident is None or not line["certain"]:
+                    continue
+                elapsed = line["cycle"] * CORE_NS
+                low, high = bounds.setdefault(line["epoch"], [(-math.inf, None), (math.inf, None)])
+                if self.sent[ident]["end"] - elapsed > low[0]:
+                    bounds[line["epoch"]][0] = (self.sent[ident]["end"] - elapsed, line)
+                copies = [entry["start"] for entry in self.delivered.get(ident, [])]
+                if copies and min(copies) - elapsed < high[0]:
+                    bounds[line["epoch"]][1] = (min(copies) - elapsed, line)
+        for epoch, ((low, first), (high, second)) in sorted(bounds.items()):
+            self.police_origins[epoch] = (low, high)
+            if second is not None and low >= high:
+                self.problem(f"police.txt cycles are not {CORE_NS:.0f} ns apart: frame {first['ident']} ended "
+                             f"after cycle {first['cycle']} (line {first['line']}), frame {second['ident']} left "
+                             f"before cycle {second['cycle']} (line {second['line']}), {low - high:.0f} ns apart "
+                             f"for one start of the cycles")
+
+    def check_police_drops(self, transfer, port):
+        """Port counter 18 against the USE lines with DROP of the port since the last CLEAR before the read."""
+        if self.police_lines is None:
+            self.problem(f"port {port} counter 18 read, but there is no policer trace to check it")
+            return
+        drops = [line for line in self.police_parsed if line["op"] == "USE" and line["port"] == port and
+                 line["verdict"] == "DROP"]
+        low, high = self.drop_range(drops, transfer)
+        value = transfer["value"]
+        if not low <= value <= high:
+            wanted = f"{low} to {high}" if high > low else f"{low}"
+            self.problem(f"port {port} counter 18 (dropped by tenant policer) reads {value} at "
+                         f"{transfer['start']:.0f} ns, police.txt has {wanted} USE lines with DROP")
+
+    def police_transfers(self):
+        """SPI accesses of the policer registers as (transfer, tenant, offset), in order."""
+        return [(transfer, (transfer["address"] - POLICE_PAGE) // 4, transfer["address"] % 4)
+                for transfer in self.transfers if POLICE_PAGE <= transfer["address"] < POLICE_PAGE + 0x1000
+                and transfer["bits"] == 0]
+
+    def check_police_registers(self):
+        """Writes and reads of the policer registers against the RATE, BURST and READ lines.
+
+        Every write answered without a flag must appear once, in order, with
+        its fields, and every read answered without a flag must have a READ
+        line with the value that SPI returned. A refused write or read has
+        no line. The trace holds one CLEAR for power-up and one for each
+        core_clk reset.
+        """
+        if self.police_lines is None:
+            return
+        written = defaultdict(list)
+        reads = []
+        for transfer, tenant, offset in self.police_transfers():
+            if transfer["flags"] != 0:
+                continue
+            if transfer["kind"] == "r":
+                reads.append((tenant, offset, transfer["value"], transfer))
+            elif offset == 0:
+                written[tenant].append(("RATE", police_model.register_fields(0, transfer["value"])["rate"]))
+            elif offset == 1:
+                fields = police_model.register_fields(1, transfer["value"])
+                written[tenant].append(("BURST", fields["enable"], fields["burst"]))
+        traced = defaultdict(list)
+        traced_reads = []
+        for line in self.police_parsed:
+            if line["op"] == "RATE":
+                traced[line["tenant"]].append(("RATE", line["rate"]))
+            elif line["op"] == "BURST":
+                traced[line["tenant"]].append(("BURST", line["enable"], line["burst"]))
+            elif line["op"] == "READ":
+                traced_reads.append(line)
+        for tenant in sorted(set(written) | set(traced)):
+            if traced[tenant] != written[tenant]:
+                self.problem(f"tenant {tenant} policer: writes over SPI {written[tenant]}, lines in police.txt "
+                             f"{traced[tenant]}")
+        for number, ((tenant, offset, value, transfer), line) in enumerate(zip(reads, traced_reads)):
+            if (line["tenant"], line["offset"], line["value"]) != (tenant, offset, value):
+                self.problem(f"SPI read of tenant {tenant} {POLICE_OFFSETS[offset]} at {transfer['start']:.0f} ns "
+                             f"returned {value}, police.txt line {line['line']} reads tenant {line['tenant']} "
+                             f"offset {line['offset']} value {line['value']}")
+                break
+        if len(reads) != len(traced_reads):
+            self.problem(f"{len(reads)} policer reads answered over SPI, {len(traced_reads)} READ lines in police.txt")
+        resets = len(self.core_resets())
+        if self.police_clears != resets + 1:
+            self.problem(f"police.txt has {self.police_clears} CLEAR lines for power-up and {resets} core resets")
+
+    def police_settings(self):
+        """Each setting of a tenant from its write to the next write or CLEAR, with its judges.
+
+        A setting is (tenant, rate, enable, burst, tick of its write, judges).
+        A CLEAR leaves every tenant disabled with rate and burst 0.
+        """
+        settings = []
+        current = {}
+
+        def close(tenant):
+            if tenant in current:
+                settings.append(current.pop(tenant))
+
+        for line in self.police_parsed:
+            if line["op"] == "CLEAR":
+                for tenant in list(current):
+                    close(tenant)
+                continue
+            tenant = line.get("tenant")
+            if line["op"] in ("RATE", "BURST"):
+                before = current.get(tenant, {"rate": 0, "enable": 0, "burst": 0})
+                close(tenant)
+                fields = {key: line.get(key, before[key]) for key in ("rate", "enable", "burst")}
+                current[tenant] = {"tenant": tenant, **fields, "tick": line["tick"], "line": line["line"],
+                                   "judges": []}
+            elif line["op"] == "JUDGE" and tenant in current:
+                current[tenant]["judges"].append(line)
+        for tenant in list(current):
+            close(tenant)
+        return settings
+
+    def check_police_bounds(self):
+        """Bytes passed by every enabled setting within B + R t / 8 + R / 32 + 1,522 over every interval."""
+        self.police_windows = 0
+        self.police_rates = []
+        if self.police_lines is None:
+            return
+        for setting in self.police_settings():
+            if not setting["enable"]:
+                continue
+            passes = [(line["cycle"], line["charge"]) for line in setting["judges"] if line["verdict"] == "PASS"]
+            self.police_windows += 1
+            if not police_model.bound_ok(passes, setting["rate"], setting["burst"], setting["tick"]):
+                self.problem(f"tenant {setting['tenant']} passed more than B + R t / 8 + R / 32 + 1,522 bytes "
+                             f"(rate {setting['rate']}, burst {setting['burst']}) after police.txt line "
+                             f"{setting['line']}")
+            if "police_rate" in self.meta["checks"] and len(passes) > RATE_CHECK_FRAMES:
+                self.check_police_rate(setting)
+
+    def check_police_rate(self, setting, small_burst=None):
+        """Bytes passed from the first drop of an enabled setting to its last judge, against R t / 8.
+
+        After a drop T is below zero, so with no token lost at the cap the
+        bytes passed up to the last judge are at least R t / 8 - R / 32 - B -
+        1,522 and at most R t / 8 + R / 32 + 1,522, with t from the drop to
+        the last judge. No token is lost at the cap while the judges charge
+        at least R (w - G) / 8,000 bytes in every interval of w ns and B >= R
+        G / 8,000 + R / 32, with G taken from the judges themselves. A setting
+        whose burst is below that fails, unless small_burst gives the loss
+        bound f of its evenly spaced judges, which divides the lower limit by
+        1 + f. Returns the figures of the check.
+        """
+        rate, burst = setting["rate"], setting["burst"]
+        judges = setting["judges"]
+        first = next((number for number, line in enumerate(judges) if line["verdict"] == "DROP"), None)
+        name = f"tenant {setting['tenant']} at {rate} Mb/s and {burst} bytes (police.txt line {setting['line']})"
+        if first is None or first == len(judges) - 1 or rate == 0:
+            return None
+        window = judges[first:]
+        elapsed = (window[-1]["cycle"] - window[0]["cycle"]) * CORE_NS / 1000.0
+        passed = sum(line["charge"] for line in window if line["verdict"] == "PASS")
+        refill = rate * elapsed / 8.0
+        # G = max over judges i < j of (t_j - 8,000 C_(j-1) / R) - (t_i - 8,000 C_i / R), C the charge up to a judge
+        gap = 0.0
+        lowest = math.inf
+        charged = 0
+        for line in window:
+            time = line["cycle"] * CORE_NS
+            gap = max(gap, time - 8000.0 * charged / rate - lowest)
+            charged += line["charge"]
+            lowest = min(lowest, time - 8000.0 * charged / rate)
+        needed = rate * gap / 8000.0 + rate / 32.0
+        loss = 0.0
+        if burst < needed:
+            if small_burst is None:
+                self.problem(f"{name}: burst below the {needed:.0f} bytes that lose nothing for judges with G = "
+                             f"{gap:.0f} ns, so the rate check has no bound")
+                return None
+            loss = small_burst
+        low = (refill - rate / 32.0 - burst - 1522) / (1 + loss)
+        high = refill + rate / 32.0 + 1522
+        figures = {"tenant": setting["tenant"], "rate": rate, "burst": burst, "us": elapsed, "passed": passed,
+                   "low": low, "high": high, "gap": gap, "loss": loss, "frames": len(window)}
+        self.police_rates.append(figures)
+        if not low <= passed <= high:
+            self.problem(f"{name}: passed {passed} bytes in {elapsed:.1f} us from its first drop, "
+                         f"{8 * passed / elapsed:.1f} Mb/s, outside {low:.0f} to {high:.0f}")
+        return figures
+
+    def check_police_runs(self):
+        """Runs of the rate case against the limits of the plan, from the JUDGE lines of each run's frames.
+
+        P is the charge of the passes, t the time from the first judge to the
+        last and J the spread of the judges' delays from the starts of their
+        frames. A run checked against limits fails when P exceeds B + R t / 8
+        + R / 32 + 1,522 or falls below (R t / 8 - R / 32 - B - 1,522) / (1 +
+        f), where f is the loss bound of evenly spaced judges of 1,522 bytes
+        at the measured J, or zero for a run at a burst that loses nothing.
+        A run whose lower limit cannot fail is a setup error.
+        """
+        self.police_run_figures = []
+        for run in self.meta.get("police_runs", []):
+            rate, burst = run["rate"], run["burst"]
+            judges = sorted((line for line in self.policed.values() if run["first"] <= line["ident"] <= run["last"]),
+                            key=lambda line: line["line"])
+            name = f"rate run {run['name']} ({rate} Mb/s, burst {burst})"
+            frames = run["last"] - run["first"] + 1
+            if len(judges) != frames:
+                self.problem(f"{name}: {len(judges)} of its {frames} frames judged")
+            if len(judges) < 2:
+                continue
+            elapsed = (judges[-1]["cycle"] - judges[0]["cycle"]) * CORE_NS / 1000.0
+            passed = sum(line["charge"] for line in judges if line["verdict"] == "PASS")
+            delays = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["start"] for line in judges]
+            spread = max(delays) - min(delays)
+            refill = rate * elapsed / 8.0
+            figures = {"name": run["name"], "rate": rate, "burst": burst, "frames": len(judges), "us": elapsed,
+                       "passed": passed, "spread": spread, "mbps": 8.0 * passed / elapsed}
+            self.police_run_figures.append(figures)
+            if "spread" in run and spread >= run["spread"]:
+                self.problem(f"{name}: the judges' delays spread over {spread:.0f} ns, not below {run['spread']:.0f}")
+            if "limits" in run["checks"]:
+                loss = 0.0
+                if "loss0" not in run["checks"]:
+                    delta = rate * (250.0 + spread) / 8000.0
+                    if delta >= burst:
+                        self.problem(f"{name}: refill spread {delta:.1f} bytes at J = {spread:.0f} ns is not below "
+                                     f"the burst, so the rule bounds nothing (setup error)")
+                        continue
+                    loss = max(0.0, 1522 + delta - burst) ** 2 / (4 * 1522 * (burst - delta))
+                low = (refill - rate / 32.0 - burst - 1522) / (1 + loss)
+                high = burst + refill + rate / 32.0 + 1522
+                figures.update(low=low, high=high, loss=loss)
+                if not low <= passed <= high:
+                    self.problem(f"{name}: passed {passed} bytes in {elapsed:.1f} us ({figures['mbps']:.1f} Mb/s), "
+                                 f"outside {low:.0f} to {high:.0f} at f = {100 * loss:.4f}%")
+                slow = 25.0 / 26.0 * refill + burst + 1522
+                if "tick26" in run["checks"] and low <= slow:
+                    self.problem(f"{name}: lower limit {low:.0f} bytes does not exceed the {slow:.0f} that a "
+                                 f"26-cycle tick could pass (setup error)")
+            if "bursts" in run["checks"]:
+                # eight judges arrive together, and the next burst is a frame time later
+                bursts = [[judges[0]]]
+                for before, line in zip(judges, judges[1:]):
+                    if (line["cycle"] - before["cycle"]) * CORE_NS > RATE_BURST_GAP_NS:
+                        bursts.append([])
+                    bursts[-1].append(line)
+                shapes = Counter((len(items), sum(line["verdict"] == "PASS" for line in items)) for items in bursts)
+                figures["bursts"] = dict(shapes)
+                if set(shapes) != {(PORTS, 2)}:
+                    self.problem(f"{name}: bursts of (judges, passes) {dict(shapes)}, every burst must be eight "
+                                 f"judges with exactly two passes")
 
     # registers
 
@@ -1113,8 +1515,13 @@ class Run:
                 wanted = 0x2
             elif tag in ("bad_command", "cut"):
                 wanted = 0x4
+            elif POLICE_PAGE <= transfer["address"] < POLICE_PAGE + 0x1000 and transfer["bits"] == 0:
+                wanted = 0x2 if police_refused(transfer["kind"], transfer["address"] % 4, transfer["value"]) else 0
             refusable = tag.startswith(("refusable", "oneof")) or self.allowed("refused", transfer["start"])
-            if refusable and flags == 0x1:
+            if tag == "sweep":
+                # an access that the policer's sweep after a core_clk reset must refuse
+                wanted = 0x1
+            if (refusable or tag == "sweep") and flags == 0x1:
                 transfer["refused"] = True
             elif flags != wanted:
                 self.problem(f"SPI {transfer['kind']} {transfer['address']:04x} at {transfer['start']:.0f} ns: "
@@ -1163,6 +1570,14 @@ class Run:
                     self.end_reads.append(tag)
                 if value != 0:
                     self.problem(f"TENANT_STATS_ERROR reads {value:#010x} at the end of the case, expected zero")
+            elif name == "end_police":
+                if transfer["flags"] == 0:
+                    self.end_reads.append(tag)
+                self.check_police_drops(transfer, int(argument))
+            elif name == "bit_set":
+                if not value >> int(argument) & 1:
+                    self.problem(f"read {transfer['address']:04x} at {transfer['start']:.0f} ns: {value:#x} "
+                                 f"without bit {argument}")
             elif name == "irq_bit":
                 if not value >> int(argument) & 1:
                     self.problem(f"IRQ_STATUS {value:#x} without bit {argument}")
@@ -1205,10 +1620,11 @@ class Run:
                 self.ways_read.setdefault((int(index), int(bank)), {})[field] = (value, reads_seen)
 
         if "end_idle" in self.meta["checks"]:
-            wanted = ["end_free"] + [f"end_queue:{port}" for port in range(PORTS)] + ["end_error"]
+            wanted = (["end_free"] + [f"end_queue:{port}" for port in range(PORTS)] + ["end_error"] +
+                      [f"end_police:{port}" for port in range(PORTS)])
             if sorted(self.end_reads) != sorted(wanted):
-                self.problem(f"the end-of-case reads of BUF_FREE, QUEUE_CELLS and TENANT_STATS_ERROR are "
-                             f"incomplete: {len(self.end_reads)} of {len(wanted)} answered")
+                self.problem(f"the end-of-case reads of BUF_FREE, QUEUE_CELLS, TENANT_STATS_ERROR and counter 18 "
+                             f"are incomplete: {len(self.end_reads)} of {len(wanted)} answered")
 
         for (phy, register), data in mdio_written.items():
             if not any(op == "w" and p == phy and r == register and d == data for _, op, p, r, d in self.mdio):
@@ -1218,6 +1634,9 @@ class Run:
         if counter == 17:
             # counted from the flood limit trace, which restarts at every core reset
             self.check_flood_drops(transfer, port)
+            return
+        if counter == 18:
+            self.check_police_drops(transfer, port)
             return
         if "no_counters" in self.meta["checks"]:
             return
@@ -1400,6 +1819,7 @@ class Run:
             self.compare_tenant(name + (" with its earlier clears" if any(earlier) else ""),
                                 tenant_model.checked_values(total), least, most)
             if snapshot["kind"] == "end":
+                self.compare_police_counts(name, owner, total)
                 if not tenant_model.transmit_identity(total):
                     self.problem(f"{name}: COPIES {total[tenant_model.COPIES]} after the drain is not the sum "
                                  f"of the transmit outcomes "
@@ -1418,6 +1838,16 @@ class Run:
             least, most = self.ledger.bounds(group, clear=clears[-1] if clears else None)
             self.compare_tenant(f"tenants {', '.join(map(str, group))} together at the end",
                                 tenant_model.checked_values(total), least, most)
+
+    def compare_police_counts(self, name, owner, total):
+        """DROP_POLICE and DROP_POLICE_BYTES at the end against the USE lines with DROP since the last CLEAR."""
+        if self.police_replay is None:
+            return
+        wanted = (self.police_replay.drops.get(owner, 0), self.police_replay.drop_bytes.get(owner, 0))
+        got = (total[tenant_model.DROP_POLICE], total[tenant_model.DROP_POLICE_BYTES])
+        if got != wanted:
+            self.problem(f"{name}: DROP_POLICE and DROP_POLICE_BYTES read {got[0]} and {got[1]}, police.txt has "
+                         f"{wanted[0]} drops of {wanted[1]} bytes")
 
     def check_egress_balance(self):
         for port, reads in self.egress_reads.items():
@@ -1515,13 +1945,7 @@ class Run:
         frames = defaultdict(list)
         for ident in self.cell_drops:
             frames[self.stimulus_frames[ident]["port"]].append((self.sent[ident]["start"], ident))
-        reports = Counter()
-
-        def report(kind, text):
-            reports[kind] += 1
-            if reports[kind] <= REPORT_EACH:
-                self.problem(text)
-
+        report = Reports(self, "{} more frames of the kind '{}' against the free list probe")
         matched = []
         for port in range(PORTS):
             pending = events[port]
@@ -1552,9 +1976,7 @@ class Run:
             for time, taken in pending[index:]:
                 report("stray", f"port {port}: the probe saw a frame find no free cell at {time:.0f} ns after "
                                 f"{taken} cells, and no frame of the port was lost then")
-        for kind, number in sorted(reports.items()):
-            if number > REPORT_EACH:
-                self.problem(f"{number - REPORT_EACH} more frames of the kind '{kind}' against the free list probe")
+        report.close()
         return matched
 
     def check_cells(self):
@@ -1701,12 +2123,17 @@ class Run:
         self.requests = self.table_requests()
         self.replay_trace()
         self.replay_storm()
+        self.replay_police()
         self.find_drains()
         self.analyse_frames()
         self.check_table_traffic()
         self.check_limit_writes()
         self.check_flood_bounds()
         self.check_tick_times()
+        self.check_police_times()
+        self.check_police_registers()
+        self.check_police_bounds()
+        self.check_police_runs()
         self.check_transfers()
         self.check_ways()
         self.check_egress_balance()
@@ -1756,7 +2183,68 @@ class Run:
                 writes = sum(len(items) for items in self.limit_writes.values())
                 lines.append(f"flood limits: {len(judges)} judges, {drops} drops, {writes} writes, "
                              f"{self.clears} clears, {self.bound_windows} enabled settings held to B + k R")
+            if self.police_lines is not None:
+                judges = [line for lines in self.police_judges.values() for line in lines]
+                kinds = Counter(line["op"] for line in self.police_parsed)
+                drops = sum(line["verdict"] == "DROP" for line in judges)
+                used = sum(police_verdict(line) == "DROP" for line in judges)
+                lines.append(f"policer: {len(judges)} judges, {drops} drops, {used} of them used, "
+                             f"{kinds['RATE'] + kinds['BURST']} writes, {kinds['READ']} reads, {self.police_clears} "
+                             f"clears, {self.police_windows} enabled settings held to the burst bound")
+                for epoch, (low, high) in sorted(self.police_origins.items()):
+                    lines.append(f"  cycle 0 of stretch {epoch} between {low:.1f} and {high:.1f} ns")
+                for figures in self.police_run_figures:
+                    limits = f", limits {figures['low']:.0f} to {figures['high']:.0f}" if "low" in figures else ""
+                    lines.append(f"  run {figures['name']}: {figures['frames']} judges, {figures['passed']} bytes "
+                                 f"passed in {figures['us']:.1f} us ({figures['mbps']:.2f} Mb/s), J "
+                                 f"{figures['spread']:.0f} ns{limits}")
+                for figures in self.police_rates:
+                    lines.append(f"  tenant {figures['tenant']} at {figures['rate']} Mb/s, burst {figures['burst']}: "
+                                 f"{figures['passed']} bytes in {figures['us']:.1f} us "
+                                 f"({8 * figures['passed'] / figures['us']:.2f} Mb/s), limits {figures['low']:.0f} "
+                                 f"to {figures['high']:.0f}")
         return "\n".join(lines)
+
+
+class Reports:
+    """Problems of each kind reported REPORT_EACH times and then only counted, in one line by close()."""
+
+    def __init__(self, run, more):
+        self.run = run
+        self.more = more
+        self.counts = Counter()
+
+    def __call__(self, kind, text):
+        self.counts[kind] += 1
+        if self.counts[kind] <= REPORT_EACH:
+            self.run.problem(text)
+
+    def close(self):
+        for kind, number in sorted(self.counts.items()):
+            if number > REPORT_EACH:
+                self.run.problem(self.more.format(number - REPORT_EACH, kind))
+
+
+def police_refused(kind, offset, value):
+    """True when the policer answers an access with an error: offset 3, or a write that it refuses."""
+    if offset == 3:
+        return True
+    return kind == "w" and not police_model.Policer().write(0, offset, value)
+
+
+def police_verdict(line):
+    """Verdict that the decision used for a judged frame (PASS, DROP or DISCARD), or None."""
+    if line is None or line["kind"] != "REQUEST" or line.get("use") is None:
+        return None
+    return line["use"]["verdict"]
+
+
+def alignment_parts(frames, lines, matched):
+    """Frames without a line, (frame, line) pairs and lines without a frame of an alignment."""
+    alone = [frame for number, frame in enumerate(frames) if number not in matched]
+    pairs = [(frame, lines[matched[number]]) for number, frame in enumerate(frames) if number in matched]
+    used = set(matched.values())
+    return alone, pairs, [line for number, line in enumerate(lines) if number not in used]
 
 
 def least_cost_alignment(frames, lines, skip_cost, match_cost):

@@ -18,6 +18,7 @@ if str(ROOT) not in sys.path:
 
 from swmodel.forwarding import fcs  # noqa: E402
 from swmodel.hashing import set_index  # noqa: E402
+from swmodel import police as police_model  # noqa: E402
 from swmodel.storm import register_fields, register_word  # noqa: E402
 from swmodel.tenant import COMMAND as TENANT_STATS_CMD, BUSY_BIT, COUNTERS, command_word, data_address  # noqa: E402
 
@@ -78,6 +79,10 @@ def vlan_register(vid):
 
 def tenant_register(tenant, offset):
     return 0x6000 + 4 * tenant + offset
+
+
+def police_register(tenant, offset):
+    return 0x3000 + 4 * tenant + offset
 
 
 def host_mac(vid, port, index):
@@ -149,6 +154,11 @@ class Topology:
             self.vlans = {10: (5, [0, 1, 4, 5, 6, 7]), 20: (9, [2, 3, 4, 5, 6, 7]), 30: (40, [4, 5, 6, 7])}
             self.ports = {0: ("access", 10), 1: ("access", 10), 2: ("access", 20), 3: ("access", 20)}
             self.ports.update({port: ("trunk", 10) for port in range(4, 8)})
+        elif name == "single":
+            # one tenant on a VLAN of eight access ports
+            self.tenants = {7: (0x77770007, 256)}
+            self.vlans = {10: (7, list(range(8)))}
+            self.ports = {port: ("access", 10) for port in range(8)}
         elif name == "pairs":
             self.tenants = {1: (0x11110001, 256), 2: (0x22220002, 256), 3: (0x33330003, 256),
                             4: (0x44440004, 256)}
@@ -189,6 +199,7 @@ class Stimulus:
         self.salts = {}
         self.pending_ns = [0.0] * 8
         self.limits = {}
+        self.police = {}
         self.tenants = set()
 
     # commands
@@ -1356,6 +1367,17 @@ REWRITES = ((1, 200, 3000, 0), (1, 200, 400, 0), (1, 20, 400, 0), (1, 900, 5000,
             (0, 0, 5000, 0), (1, 50, 5000, 0), (1, 50, 0, 0), (1, 300, 1500, 0x1F))
 
 
+def traffic_for_writes(stimulus, args, name, duration_ns, lead_ns):
+    """Storm traffic at line rate for duration_ns, queued lead_ns ahead of the writes; returns (timed, elapsed)."""
+    stimulus.mark(name)
+    first = stimulus.next_ident
+    timed = storm_traffic(stimulus, args, duration_ns)
+    stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
+    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
+    stimulus.wait(lead_ns)
+    return timed, lead_ns
+
+
 def step_storm_write(stimulus, args):
     """Flood limits rewritten one after the other while every port floods at line rate."""
     targets = [(port, limit) for port in (int(p) for p in stimulus.value(args.get("written", "0,1,2,3")).split(","))
@@ -1365,13 +1387,7 @@ def step_storm_write(stimulus, args):
     writes = rounds * len(REWRITES) * len(targets)
     # an SPI access takes at most 6.75 us, and the traffic outlasts the writes and the reads after them
     duration_ns = (writes + 2 * len(targets)) * SPI_NS + lead_ns + 20000
-    name = stimulus.mark("storm_write")
-    first = stimulus.next_ident
-    timed = storm_traffic(stimulus, args, duration_ns)
-    stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
-    queue_frames(stimulus, timed, lead_ns + LOOKAHEAD_NS)
-    stimulus.wait(lead_ns)
-    elapsed = lead_ns
+    timed, elapsed = traffic_for_writes(stimulus, args, "storm_write", duration_ns, lead_ns)
     for round_index in range(rounds):
         for step in range(len(REWRITES)):
             for number, (port, limit) in enumerate(targets):
@@ -1413,17 +1429,32 @@ def allow_reset(stimulus, domain, port, start, end, copies_only=False):
         stimulus.meta["checks"].append("no_counters")
 
 
-def step_storm_reset(stimulus, args):
-    """A domain reset in mid-traffic with the flood limits active, then a limit read at once."""
+def reset_in_traffic(stimulus, args, name, after_ns):
+    """Paced storm traffic, and the domain of args reset for 2 us after_ns into it; returns (domain, port, mark)."""
     domain = args["domain"]
     port = int(args.get("port", 2))
     bit = {"core": 0, "table": 1, "tx": 2, "rx": 8 + port}[domain]
-    start = stimulus.mark(f"storm_reset_{domain}")
+    start = stimulus.mark(f"{name}_{domain}")
     queue_frames(stimulus, storm_traffic(stimulus, {**args, "paced": "1"}))
-    stimulus.wait(int(args.get("after_ns", 3000)))
+    stimulus.wait(int(args.get("after_ns", after_ns)))
     stimulus.write(RESET_CTRL, 1 << bit)
     stimulus.wait(2000)
     stimulus.write(RESET_CTRL, 0)
+    return domain, port, start
+
+
+def settle_reset(stimulus, name, domain, port, start):
+    """End of the window of a reset in traffic, the drain after it, and the port policy again after a core reset."""
+    end = stimulus.mark(f"{name}_{domain}_done")
+    allow_reset(stimulus, domain, port, start, end)
+    stimulus.drain()
+    if domain == "core":
+        restore_ports(stimulus)
+
+
+def step_storm_reset(stimulus, args):
+    """A domain reset in mid-traffic with the flood limits active, then a limit read at once."""
+    domain, port, start = reset_in_traffic(stimulus, args, "storm_reset", 3000)
     written = dict(stimulus.limits)
     if domain == "core":
         # the first access may still meet the reset; answered, it returns the cleared limit
@@ -1440,11 +1471,8 @@ def step_storm_reset(stimulus, args):
         read_limit(stimulus, port, "U")
         # the table's reset sweep drops every frame until it ends
         stimulus.poll(STATUS, 0x7, 0x0, 2000)
-    end = stimulus.mark(f"storm_reset_{domain}_done")
-    allow_reset(stimulus, domain, port, start, end)
-    stimulus.drain()
+    settle_reset(stimulus, "storm_reset", domain, port, start)
     if domain == "core":
-        restore_ports(stimulus)
         for (other, limit), word in sorted(written.items()):
             write_limit(stimulus, other, limit, *register_fields(word))
             read_limit(stimulus, other, limit)
@@ -1469,6 +1497,12 @@ def step_tenant_line(stimulus, args):
     """
     count = int(stimulus.value(args.get("frames", "60")))
     many = args.get("tenants", "one") == "many"
+    slots = args["slots"].split(",") if "slots" in args else TENANT_SLOTS if many else ("known",)
+    # the ports of free send only the tenants of free_tenants, and long gives the share of frames longer
+    # than 64 bytes
+    free = {int(port) for port in args.get("free", "").split(",") if port}
+    free_tenants = [int(owner) for owner in args.get("free_tenants", "512,1023").split(",")]
+    long_share = float(args.get("long", 0))
     ppm = [int(value) for value in args.get("ppm", "0,0,0,0,0,0,0,0").split(",")]
     for port, value in enumerate(ppm):
         stimulus.emit(f"ppm {port} {value}")
@@ -1478,9 +1512,11 @@ def step_tenant_line(stimulus, args):
     for index in range(count):
         for port in range(8):
             owner = ROUND_TENANTS[(index + port) % len(ROUND_TENANTS)] if many else 700
+            if port in free:
+                owner = free_tenants[(index + port) % len(free_tenants)]
             own = [h for h in hosts if h.port == port and tenant_of(stimulus, h.vid) == owner]
             host = own[index % len(own)]
-            slot = stimulus.random.choice(TENANT_SLOTS) if many else "known"
+            slot = stimulus.random.choice(slots) if len(slots) > 1 else slots[0]
             if slot == "known":
                 da = stimulus.random.choice(peers(hosts, host)).mac
             elif slot == "broadcast":
@@ -1490,7 +1526,10 @@ def step_tenant_line(stimulus, args):
             else:
                 stimulus.unknown = getattr(stimulus, "unknown", 0) + 1
                 da = UNKNOWN_BASE | port << 24 | stimulus.unknown
-            stimulus.send(host, da, 64, gap=12)
+            length = 64
+            if long_share and stimulus.random.random() < long_share:
+                length = stimulus.random.randint(65, 1522)
+            stimulus.send(host, da, length, gap=12)
     stimulus.meta.setdefault("linerate", []).append({"name": name, "first": first, "last": stimulus.next_ident - 1})
     stimulus.drain(limit_us=int(args.get("limit_us", 20000)))
     for port in range(8):
@@ -1591,6 +1630,184 @@ def step_tenant_reset(stimulus, args):
         restore_ports(stimulus)
 
 
+# tenant policer
+
+POLICE_RATE_MAX = police_model.RATE_MAX
+
+
+def write_police(stimulus, tenant, rate=None, enable=None, burst=None, tag=""):
+    """POLICE_RATE, then POLICE_BURST with its enable, of a tenant; a field left as None is not written."""
+    old_rate, old_enable, old_burst = stimulus.police.get(tenant, (0, 0, 0))
+    if rate is not None:
+        stimulus.write(police_register(tenant, 0), police_model.register_word(0, rate=rate), tag)
+        old_rate = rate
+    if enable is not None:
+        stimulus.write(police_register(tenant, 1), police_model.register_word(1, enable=enable, burst=burst), tag)
+        old_enable, old_burst = enable, burst
+    stimulus.police[tenant] = (old_rate, old_enable, old_burst)
+
+
+def read_police(stimulus, tenant, offset, tag=None):
+    """One policer register read; rate and burst must return what was written, tokens go to the trace."""
+    rate, enable, burst = stimulus.police.get(tenant, (0, 0, 0))
+    if tag is None and offset == 0:
+        tag = f"tag=value:{police_model.register_word(0, rate=rate):08x}"
+    elif tag is None and offset == 1:
+        tag = f"tag=value:{police_model.register_word(1, enable=enable, burst=burst):08x}"
+    stimulus.read(police_register(tenant, offset), tag or "")
+
+
+def police_settings(text):
+    """{tenant: (rate, burst)} of tenants=T:R:B,..."""
+    settings = {}
+    for item in text.split(","):
+        tenant, rate, burst = (int(value) for value in item.split(":"))
+        settings[tenant] = (rate, burst)
+    return settings
+
+
+def step_police(stimulus, args):
+    """Policers of the named tenants enabled, each with a full bucket: the rate first, then burst and enable."""
+    for tenant, (rate, burst) in sorted(police_settings(args["tenants"]).items()):
+        if stimulus.police.get(tenant, (0, 0, 0))[1]:
+            write_police(stimulus, tenant, enable=0, burst=burst)
+        write_police(stimulus, tenant, rate=rate, enable=1, burst=burst)
+    if args.get("readback", "1") == "1":
+        for tenant in sorted(stimulus.police):
+            for offset in range(3):
+                read_police(stimulus, tenant, offset)
+    if args.get("rate_check") == "1":
+        stimulus.meta["checks"].append("police_rate")
+
+
+# rewrites in mid-traffic: raise, burst cut below the tokens, rate lowered, raised, rate zero, disabled,
+# enabled again from disabled, and the largest fields
+POLICE_REWRITES = ((500, 1, 3000), (500, 1, 1522), (50, 1, 1522), (4000, 1, 20000), (0, 1, 2000), (0, 0, 5000),
+                   (100, 1, 5000), (POLICE_RATE_MAX, 1, police_model.BURST_MAX))
+# refused writes (offset, word): rate above 8,000, bits 30:21 of the burst, an enable with a burst below
+# 1,522, the read-only tokens and offset 3
+POLICE_REFUSED = ((0, POLICE_RATE_MAX + 1), (0, 0x1FFF), (1, 1 << 21 | 3000), (1, 1 << 30 | 1 << 31 | 3000),
+                  (1, 1 << 31 | police_model.BURST_MIN - 1), (2, 0), (3, 1))
+
+
+def step_police_write(stimulus, args):
+    """Policers rewritten one after the other while every port sends at line rate, tokens read between."""
+    tenants = [int(t) for t in args.get("written", "1,2,3,4").split(",")]
+    rounds = int(stimulus.value(args.get("rounds", "1")))
+    lead_ns = int(args.get("lead_ns", 20000))
+    # every rewrite is two writes and a read, each refused access one transfer and a read back
+    transfers = rounds * len(tenants) * (3 * len(POLICE_REWRITES) + 3 * len(POLICE_REFUSED) + 2)
+    timed, elapsed = traffic_for_writes(stimulus, args, "police_write", transfers * SPI_NS + lead_ns + 20000,
+                                        lead_ns)
+    for round_index in range(rounds):
+        for step in range(len(POLICE_REWRITES)):
+            for number, tenant in enumerate(tenants):
+                # each tenant starts the list at its own place, so the buckets are in different states
+                rate, enable, burst = POLICE_REWRITES[(step + number) % len(POLICE_REWRITES)]
+                if round_index:
+                    rate = stimulus.random.randint(0, POLICE_RATE_MAX) if rate else 0
+                    burst = stimulus.random.randint(police_model.BURST_MIN, 40000)
+                write_police(stimulus, tenant, rate=rate, enable=enable, burst=burst)
+                read_police(stimulus, tenant, 2)
+                elapsed += 3 * SPI_NS
+                queue_frames(stimulus, timed, elapsed + LOOKAHEAD_NS)
+        for tenant in tenants:
+            for offset, word in POLICE_REFUSED:
+                stimulus.write(police_register(tenant, offset), word, "tag=police_refused")
+                read_police(stimulus, tenant, min(offset, 1))
+                read_police(stimulus, tenant, 2)
+            read_police(stimulus, tenant, 3, "tag=police_refused")
+            read_police(stimulus, tenant, 1)
+            elapsed += (3 * len(POLICE_REFUSED) + 2) * SPI_NS
+            queue_frames(stimulus, timed, elapsed + LOOKAHEAD_NS)
+    queue_frames(stimulus, timed)
+    stimulus.mark("police_write_done")
+    for tenant in tenants:
+        for offset in range(3):
+            read_police(stimulus, tenant, offset)
+    stimulus.drain(limit_us=int(args.get("limit_us", 4000)))
+
+
+def step_police_reset(stimulus, args):
+    """A domain reset in mid-traffic with policers enabled, then a policer write and read as soon as SPI allows.
+
+    After a core_clk reset the write meets the sweep and is refused with
+    status bit 0, and STATUS bit 0 still reads 1 in the transfer after it.
+    The policers are then written again.
+    """
+    tenant = int(args.get("tenant", 5))
+    domain, port, start = reset_in_traffic(stimulus, args, "police_reset", 20000)
+    written = dict(stimulus.police)
+    rate = written.get(tenant, (0, 0, 0))[0]
+    if domain == "core":
+        stimulus.write(police_register(tenant, 0), police_model.register_word(0, rate=rate + 1), "tag=sweep")
+        stimulus.read(STATUS, "tag=bit_set:0")
+        stimulus.police = {}
+    else:
+        write_police(stimulus, tenant, rate=rate + 1)
+    read_police(stimulus, tenant, 0)
+    stimulus.poll(STATUS, 0x7, 0x0, 2000)
+    if domain == "core":
+        stimulus.poll(LINK_STATUS, 0xFF, 0xFF, 3000)
+    settle_reset(stimulus, "police_reset", domain, port, start)
+    if domain == "core":
+        for owner, (rate, enable, burst) in sorted(written.items()):
+            write_police(stimulus, owner, rate=rate, enable=enable, burst=burst)
+    for owner in sorted(stimulus.police):
+        for offset in range(3):
+            read_police(stimulus, owner, offset)
+
+
+# rate case: one receive clock rate for every port, frames back to back from a common start
+
+RATE_LENGTHS = {"1522": (1522,), "mixed": (64, 576, 1522, 128, 1500)}
+# the first frames start this long after the command that sets the base, once every port has them queued
+RATE_LEAD_NS = 5000
+# spacing of staggered ports, one 1,522-byte frame time in eight
+RATE_STAGGER_NS = 1542
+
+
+def step_police_rate(stimulus, args):
+    """One run of the rate case: the tenant enabled with a full bucket, then every port back to back.
+
+    Port p sends priority-tagged frames to the host of port p + 4 (modulo 8),
+    starting together or p x 1,542 ns apart, so every charge is the 1,522
+    bytes of the run or the repeated mixed lengths.
+    """
+    rate, burst = int(args["rate"]), int(args["burst"])
+    lengths = RATE_LENGTHS[args.get("length", "1522")]
+    staggered = args.get("ports", "staggered") == "staggered"
+    duration_ns = float(stimulus.value(args.get("us", "2000"))) * 1000.0
+    tenant = next(iter(stimulus.topology.tenants))
+    hosts = {host.port: host for host in stimulus.topology.hosts(1)}
+    if stimulus.police.get(tenant, (0, 0, 0))[1]:
+        write_police(stimulus, tenant, enable=0, burst=burst)
+    write_police(stimulus, tenant, rate=rate, enable=1, burst=burst)
+    name = stimulus.mark(args.get("mark", f"rate_{rate}_{burst}_{args.get('ports', 'staggered')}"))
+    stimulus.emit("rebase")
+    first = stimulus.next_ident
+    timed = []
+    for port in range(8):
+        time = RATE_LEAD_NS + (port * RATE_STAGGER_NS if staggered else 0)
+        number = 0
+        while time < RATE_LEAD_NS + duration_ns:
+            length = lengths[number % len(lengths)]
+            ident = stimulus.new_ident()
+            frame = build_frame(ident, hosts[(port + 4) % 8].mac, hosts[port].mac, length, vid=0)
+            # the first frame of a port waits for its start, the others follow it back to back
+            timed.append((time, port, frame, ident, 0 if number else int(time)))
+            time += 8.0 * (8 + length + 12)
+            number += 1
+    for _, port, frame, ident, start in sorted(timed):
+        stimulus.frame(port, frame, ident, start_ns=start)
+    stimulus.drain()
+    run = {"name": name, "first": first, "last": stimulus.next_ident - 1, "tenant": tenant, "rate": rate,
+           "burst": burst, "length": args.get("length", "1522"), "checks": args.get("checks", "limits").split(",")}
+    if "spread" in args:
+        run["spread"] = float(args["spread"])
+    stimulus.meta.setdefault("police_runs", []).append(run)
+
+
 def step_wait(stimulus, args):
     stimulus.wait(int(args["ns"]))
 
@@ -1602,6 +1819,8 @@ def step_end(stimulus, args):
         stimulus.read(BUF_FREE, "tag=end_free")
         for port in range(8):
             stimulus.read(QUEUE_CELLS + port, f"tag=end_queue:{port}")
+        for port in range(8):
+            stimulus.read(stat_register(port, 18), f"tag=end_police:{port}")
         stimulus.meta["checks"].append("end_idle")
         for tenant in sorted(stimulus.tenants):
             read_tenant_stats(stimulus, tenant, "end")

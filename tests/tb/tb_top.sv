@@ -83,6 +83,8 @@ module tb_top;
 
   int  event_fd;
   int  stimulus_state = 0;
+  // frame start times count from here once a rebase command has set it
+  real time_base = 0.0;
   int  errors = 0;
   string log_directory;
 
@@ -226,7 +228,7 @@ module tb_top;
       if (word == "frame") begin
         count = $sscanf(line, "%s %d %d %d %d %d %d %s", word, port, id, start_ns, gap, rxer_at, flags, hex);
         if (count != 8) error({"bad frame line: ", line});
-        else `TB_ON_PORT(port, push(id, real'(start_ns), gap, rxer_at, flags, hex))
+        else `TB_ON_PORT(port, push(id, time_base + real'(start_ns), gap, rxer_at, flags, hex))
       end else if (word == "w") begin
         count = $sscanf(line, "%s %h %h", word, address, data);
         u_spi.write(address[15:0], data, 0, status);
@@ -269,6 +271,8 @@ module tb_top;
       end else if (word == "clock") begin
         count = $sscanf(line, "%s %d %d", word, port, value);
         `TB_ON_PORT(port, set_running(value != 0))
+      end else if (word == "rebase") begin
+        time_base = $realtime;
       end else if (word == "mark") begin
         // echoed above
       end else if (word == "end") begin

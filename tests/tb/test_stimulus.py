@@ -1,5 +1,6 @@
-"""Colliding keys and the flood plan of the stimulus, on the reference model alone."""
+"""Colliding keys, the flood plan and the case programs of the stimulus, on the reference model alone."""
 
+import json
 import sys
 from collections import Counter
 from pathlib import Path
@@ -153,12 +154,13 @@ SWITCH_CASES = sorted(path for path in CASES.glob("tb_*.txt") if path.stem != "t
 
 
 def end_problems(directory):
-    """What the program leaves unread after its last frame: BUF_FREE, QUEUE_CELLS and TENANT_STATS_ERROR."""
+    """What the program leaves unread after its last frame: BUF_FREE, QUEUE_CELLS, TENANT_STATS_ERROR, counter 18."""
     lines = (directory / "stim.cmd").read_text().splitlines()
     last_frame = max(index for index, line in enumerate(lines) if line.startswith("frame "))
     reads = [line.split()[1:] for line in lines[last_frame:] if line.startswith("r ")]
     wanted = [[f"{stimulus.BUF_FREE:04x}", "tag=end_free"], [f"{stimulus.TENANT_STATS_ERROR:04x}", "tag=end_error"]]
     wanted += [[f"{stimulus.QUEUE_CELLS + port:04x}", f"tag=end_queue:{port}"] for port in range(8)]
+    wanted += [[f"{stimulus.stat_register(port, 18):04x}", f"tag=end_police:{port}"] for port in range(8)]
     return [f"no read {' '.join(read)} after the last frame" for read in wanted if read not in reads]
 
 
@@ -175,3 +177,31 @@ def test_end_reads_fail_without_the_error_read(tmp_path, monkeypatch):
                         else real(self, address, tag))
     stimulus.generate(CASES / "tb_smoke.txt", tmp_path)
     assert end_problems(tmp_path) == ["no read 2101 tag=end_error after the last frame"]
+
+
+def test_police_rate_starts(tmp_path):
+    # staggered ports start 1,542 ns apart and ports together at once, each run after a rebase
+    stimulus.generate(CASES / "tb_policerate.txt", tmp_path)
+    lines = (tmp_path / "stim.cmd").read_text().splitlines()
+    meta = json.loads((tmp_path / "meta.json").read_text())
+    starts = {}
+    for line in lines:
+        if line.startswith("frame ") and int(line.split()[3]):
+            _, port, ident, start = line.split()[:4]
+            run = next(run for run in meta["police_runs"] if run["first"] <= int(ident) <= run["last"])
+            starts.setdefault(run["name"], {})[int(port)] = int(start)
+    assert len(starts) == 7 and sum(line == "rebase" for line in lines) == 7
+    for run in meta["police_runs"]:
+        first = starts[run["name"]]
+        assert sorted(first) == list(range(8))
+        spacing = {first[port] - first[0] for port in range(8)}
+        if "bursts" in run["checks"] or run["burst"] == 12000:
+            assert spacing == {0}, run["name"]
+        else:
+            assert spacing == {port * 1542 for port in range(8)}, run["name"]
+    # every frame of a run is a priority-tagged frame to the host of port p + 4
+    for line in lines:
+        if line.startswith("frame "):
+            port, data = int(line.split()[1]), bytes.fromhex(line.split()[7])
+            if len(data) in (1522, 1500, 576, 128, 64) and data[12:14] == b"\x81\x00":
+                assert data[:6] == stimulus.host_mac(10, (port + 4) % 8, 0).to_bytes(6, "big")

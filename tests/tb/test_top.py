@@ -30,14 +30,18 @@ CASE_OF_FIXTURE = {"smoke_directory": "tb_smoke", "resets_run": "tb_resets", "fl
                    "stormwrite_run": "tb_stormwrite", "stormreset_run": "tb_stormreset",
                    "tenantline_run": "tb_tenantline", "tenantclear_run": "tb_tenantclear",
                    "tenantmove_run": "tb_tenantmove", "tenantreset_run": "tb_tenantreset",
-                   "bufempty_run": "tb_bufempty"}
+                   "bufempty_run": "tb_bufempty", "policeline_run": "tb_policeline",
+                   "policewrite_run": "tb_policewrite", "policemove_run": "tb_policemove",
+                   "policereset_run": "tb_policereset", "policerate_run": "tb_policerate"}
+# cases of the long suite alone
+LONG_CASES = {"tb_policerate"}
 
 
 def long_run(config):
     return bool(config.getoption("--long", default=False)) or os.environ.get("TB_LONG", "") not in ("", "0")
 
 
-def selected_cases(items):
+def selected_cases(items, long_suite):
     """Cases that the selected tests need, so that -k runs only those."""
     wanted = set()
     for item in items:
@@ -45,21 +49,26 @@ def selected_cases(items):
         if callspec is not None and "case" in callspec.params and "results" in item.fixturenames:
             wanted.add(callspec.params["case"])
         wanted.update(case for name, case in CASE_OF_FIXTURE.items() if name in item.fixturenames)
-    return sorted(wanted & set(CASES))
+    return sorted(case for case in wanted & set(CASES) if long_suite or case not in LONG_CASES)
 
 
 @pytest.fixture(scope="session")
 def results(request):
     jobs = int(os.environ.get("TB_JOBS", "4"))
     binary = run.build(jobs=jobs)
+    long_suite = long_run(request.config)
+    # the long-only cases first, since they take longest
+    cases = sorted(selected_cases(request.session.items, long_suite), key=lambda case: case not in LONG_CASES)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {case: pool.submit(run.run_case, run.CASES / f"{case}.txt", long_run(request.config), binary)
-                   for case in selected_cases(request.session.items)}
+        futures = {case: pool.submit(run.run_case, run.CASES / f"{case}.txt", long_suite, binary)
+                   for case in cases}
         return {case: future.result() for case, future in futures.items()}
 
 
 @pytest.mark.parametrize("case", CASES)
-def test_case(results, case):
+def test_case(request, results, case):
+    if case in LONG_CASES and not long_run(request.config):
+        pytest.skip(f"{case} runs in the long suite only (TB_LONG=1)")
     result, problems, directory = results[case]
     text = "\n".join(problems[:40])
     assert not problems, f"{case}: {len(problems)} problems, logs in {directory}\n{text}\n{result.summary()}"
@@ -924,3 +933,295 @@ def test_cell_check_finds_planted_cut_leak(tmp_path):
     assert result.cell_figures["cut"] > 0
     ending = [text for text in problems if "at the end of the case" in text]
     assert ending == ["BUF_FREE reads 1279 at the end of the case, expected 1280"], "\n".join(problems[:20])
+
+
+# tenant policer: what the cases exercise, and the checker against planted faults
+
+policeline_run = case_fixture("tb_policeline")
+policewrite_run = case_fixture("tb_policewrite")
+policemove_run = case_fixture("tb_policemove")
+policereset_run = case_fixture("tb_policereset")
+policerate_run = case_fixture("tb_policerate")
+
+
+def police_judges(result, op="JUDGE"):
+    return [line for line in result.police_parsed if line["op"] == op]
+
+
+def phase_idents(result, name):
+    phase = next(item for item in result.meta["linerate"] if item["name"] == name)
+    return range(phase["first"], phase["last"] + 1)
+
+
+def test_policeline_exercised(policeline_run):
+    result = policeline_run[0]
+    judges = police_judges(result)
+    # every judge belongs to a frame, and every classified frame of both phases was judged
+    assert judges and all("ident" in line for line in judges)
+    for name in ("one_tenant", "many_tenants"):
+        idents = phase_idents(result, name)
+        assert all(ident in result.policed for ident in idents), name
+    # tenant 700 and several tenants of the round were held to their rate once their buckets emptied
+    checked = {figures["tenant"] for figures in result.police_rates}
+    assert 700 in checked and len(checked) >= 2, checked
+    # policed broadcasts are not judged by the flood limits, and passed ones are, some of them dropped
+    broadcasts = [line for line in judges if result.stimulus_frames[line["ident"]]["bytes"][:6] == b"\xff" * 6]
+    policed = [line for line in broadcasts if check.police_verdict(line) == "DROP"]
+    passed = [line for line in broadcasts if check.police_verdict(line) == "PASS"]
+    assert policed and passed
+    assert not any(line["ident"] in result.judged for line in policed)
+    assert any(result.judged.get(line["ident"], {}).get("result") == "DROP" for line in passed)
+    # counters of the policed tenants count drops, those of the unpoliced ones none, all exact
+    for owner, values in result.tenant_reads.items():
+        least, most = result.ledger.bounds({owner})
+        assert least == most == tenant_model.checked_values(values), owner
+    assert result.tenant_reads[700][tenant_model.DROP_POLICE] > 0
+    assert all(result.tenant_reads[owner][tenant_model.DROP_POLICE] == 0 for owner in (512, 1023))
+    assert sum(result.tenant_reads[owner][tenant_model.DROP_POLICE] for owner in ROUND_TENANTS) > 0
+    # ports 6 and 7 carry only unpoliced tenants, and both keep line rate on the way out
+    rates = dict(result.line_rates())
+    for port in (6, 7):
+        (_, offered), (_, sent) = rates["many_tenants"][port]
+        assert sent >= check.LINE_SHARE and offered >= check.LINE_SHARE, (port, offered, sent)
+    assert result.police_windows >= 11
+
+
+def test_policewrite_exercised(policewrite_run):
+    result = policewrite_run[0]
+    # judges under each kind of setting: drops at rate zero, passes while disabled, both while enabled
+    seen = Counter()
+    for setting in result.police_settings():
+        state = "off" if not setting["enable"] else "rate0" if setting["rate"] == 0 else "on"
+        for line in setting["judges"]:
+            seen[(state, line["verdict"])] += 1
+    assert seen[("rate0", "DROP")] and seen[("off", "PASS")] and not seen[("off", "DROP")]
+    assert seen[("on", "PASS")] and seen[("on", "DROP")]
+    # the tokens were read under traffic, every refused access was answered with an error and changed nothing
+    reads = [line for line in police_judges(result, "READ") if line["offset"] == 2]
+    assert len(reads) >= 4 * len(police_model_rewrites())
+    refused = [t for t in result.transfers if t["tag"] == "police_refused"]
+    assert len(refused) >= 4 * 8 and all(t["flags"] == 0x2 for t in refused)
+    writes = police_judges(result, "RATE") + police_judges(result, "BURST")
+    assert len(writes) >= 4 * 2 * len(police_model_rewrites())
+
+
+def police_model_rewrites():
+    from stimulus import POLICE_REWRITES
+    return POLICE_REWRITES
+
+
+def test_policemove_exercised(policemove_run):
+    result = policemove_run[0]
+    assert result.ledger.linked() == [(5, 40)]
+    # frames of VLAN 10 judged by both tenants, with drops of each
+    vlan = [line for line in police_judges(result) if line["tenant"] in (5, 40)]
+    for owner in (5, 40):
+        assert any(line["tenant"] == owner and line["verdict"] == "DROP" for line in vlan), owner
+    # the frames classified before the first write are all judged by tenant 5
+    write = result.marks["tenant_move_0"]
+    early = [line for line in vlan if result.sent[line["ident"]]["end"] + check.CLASSIFY_NS < write]
+    assert early and {line["tenant"] for line in early} == {5}
+
+
+def test_policereset_exercised(policereset_run):
+    result = policereset_run[0]
+    assert result.police_clears == 2
+    # drops before the core reset and after the policers are written again
+    for epoch in (0, 1):
+        assert any(line["epoch"] == epoch and line["verdict"] == "DROP" for line in police_judges(result)), epoch
+    # the write after the core reset met the sweep, and STATUS bit 0 read 1 after it
+    sweep = [t for t in result.transfers if t["tag"] == "sweep"]
+    assert len(sweep) == 1 and sweep[0].get("refused")
+    status = next(t for t in result.transfers if t["tag"] == "bit_set:0")
+    assert status["value"] & 1 and status["start"] > sweep[0]["start"]
+    # the writes after the other resets were performed
+    assert len(police_judges(result, "RATE")) >= 3 + 3
+
+
+def test_policerate_exercised(request, policerate_run):
+    if not long_run(request.config):
+        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+    result = policerate_run[0]
+    figures = {item["name"]: item for item in result.police_run_figures}
+    assert len(figures) == 7
+    assert all(item["frames"] >= 8 * 80 for item in figures.values())
+    assert figures["rate_7800_1522_staggered"]["passed"] > 0
+    # ports together at the smallest burst: two passes in every burst of eight judges, about 81 of them
+    together = next(item for item in result.police_run_figures if "bursts" in item)
+    assert set(together["bursts"]) == {(8, 2)} and together["bursts"][(8, 2)] >= 75
+
+
+def change_police_line(lines, wanted, change):
+    """Change the first police.txt line, past the first quarter, for which wanted(fields) holds."""
+    index = next(i for i, text in enumerate(lines) if i > len(lines) // 4 and wanted(text.split()))
+    fields = lines[index].split()
+    return lines[:index] + change(fields) + lines[index + 1:]
+
+
+def dropped_broadcast(result):
+    """A broadcast that its tenant's policer dropped, and the partner port it would have gone to."""
+    for line in police_judges(result):
+        stimulus = result.stimulus_frames[line["ident"]]
+        if check.police_verdict(line) == "DROP" and stimulus["bytes"][:6] == b"\xff" * 6:
+            return line, stimulus["port"] ^ 1
+    raise AssertionError("the run has no broadcast dropped by its policer")
+
+
+@pytest.mark.parametrize("fault, expected", [
+    ("missing", "missing policer trace police.txt"),
+    ("garbled", "policer trace disagrees with the model"),
+    ("verdict", "policer trace disagrees with the model"),
+    ("dropped_leaves", "was dropped by the policer of tenant"),
+    ("unjudged", ("has no JUDGE line in police.txt", "judges no frame")),
+    ("charge", ("charges frame", "policer trace disagrees")),
+    ("tenant", "by tenant"),
+    ("cycles", "police.txt cycles are not 10 ns apart"),
+    ("read", "police.txt line"),
+    ("write", "writes over SPI"),
+    ("counter", "counter 18 (dropped by tenant policer) reads"),
+    ("tenant_counter", ("DROP_POLICE reads", "DROP_POLICE and DROP_POLICE_BYTES read")),
+    ("bound", "passed more than B + R t / 8 + R / 32 + 1,522 bytes"),
+    ("rate", "from its first drop"),
+    ("clear", "CLEAR lines"),
+    ("end_read", "are incomplete: 17 of 18 answered"),
+])
+def test_checker_finds_police_fault(policeline_run, tmp_path, fault, expected):
+    result, problems, directory = policeline_run
+
+    def change(target):
+        trace = target / "police.txt"
+        if fault == "missing":
+            trace.unlink()
+        elif fault == "garbled":
+            edit_lines(trace, lambda lines: lines[:9] + ["40 1000 JUDGE 700 3"] + lines[9:])
+        elif fault == "clear":
+            edit_lines(trace, lambda lines: lines + [lines[0]] if lines[0].split()[2] == "CLEAR" else lines)
+        elif fault == "verdict":
+            edit_lines(trace, lambda lines: change_police_line(
+                lines, lambda f: f[2] == "JUDGE" and f[8] == "PASS",
+                lambda f: [" ".join(f[:8] + ["DROP"] + f[9:])]))
+        elif fault == "dropped_leaves":
+            line, port = dropped_broadcast(result)
+            wire = result.stimulus_frames[line["ident"]]["bytes"]
+            copy = f"recv 5000000.0 5000600.0 {len(wire)} 0 {wire.hex()}"
+            edit_lines(target / f"port{port}.log", lambda lines: lines + [copy])
+        elif fault == "unjudged":
+            edit_lines(trace, lambda lines: change_police_line(
+                lines, lambda f: f[2] == "JUDGE" and f[6] == "RELEASE" or f[2] == "JUDGE" and f[8] == "PASS",
+                lambda f: []))
+        elif fault == "charge":
+            edit_lines(trace, lambda lines: change_police_line(
+                lines, lambda f: f[2] == "JUDGE", lambda f: [" ".join(f[:5] + [str(int(f[5]) + 1)] + f[6:])]))
+        elif fault == "tenant":
+            edit_lines(trace, lambda lines: change_police_line(
+                lines, lambda f: f[2] == "JUDGE" and f[3] == "700", lambda f: [" ".join(f[:3] + ["701"] + f[4:])]))
+        elif fault == "cycles":
+            # cycles counted 4% slow from the first judge on, the ticks with them
+            def slower(lines):
+                first = next(int(text.split()[1]) for text in lines if " JUDGE " in text)
+                edited = []
+                for text in lines:
+                    fields = text.split()
+                    cycle = int(fields[1])
+                    if cycle > first:
+                        cycle += (cycle - first) // 25
+                    edited.append(" ".join([str(cycle // 25), str(cycle)] + fields[2:]))
+                return edited
+            edit_lines(trace, slower)
+        elif fault == "read":
+            def bump(lines):
+                index = next(i for i, text in enumerate(lines) if text.split()[3] == "r" and
+                             0x3000 <= int(text.split()[4], 16) < 0x4000 and int(text.split()[4], 16) % 4 == 2)
+                return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) + 1:08x}")
+            edit_lines(target / "spi.log", bump)
+        elif fault == "write":
+            edit_lines(trace, lambda lines: change_police_line(lines, lambda f: f[2] == "RATE", lambda f: []))
+        elif fault == "counter":
+            def bump(lines):
+                index = max(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2012"])
+                return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) + 1:08x}")
+            edit_lines(target / "spi.log", bump)
+        elif fault == "tenant_counter":
+            edit_lines(target / "spi.log",
+                       lambda lines: change_tenant_word(lines, 700, 0x213A, lambda value: value + 1))
+        elif fault == "bound":
+            # tenant 700 traced at half its rate, so its passes exceed the bound
+            edit_lines(trace, lambda lines: [" ".join(text.split()[:4] + ["500"])
+                                             if text.split()[2:4] == ["RATE", "700"] else text for text in lines])
+        elif fault == "rate":
+            # tenant 700 traced at twice its rate, so its passes fall short of the rate check
+            edit_lines(trace, lambda lines: [" ".join(text.split()[:4] + ["2000"])
+                                             if text.split()[2:4] == ["RATE", "700"] else text for text in lines])
+        elif fault == "end_read":
+            def lose(lines):
+                index = max(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2032"])
+                return lines[:index] + lines[index + 1:]
+            edit_lines(target / "spi.log", lose)
+
+    before = set(problems)
+    new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
+    wanted = expected if isinstance(expected, tuple) else (expected,)
+    assert any(w in text for text in new for w in wanted), "\n".join(new[:10])
+
+
+@pytest.mark.parametrize("fault, expected", [
+    ("sweep", "status flags 0x0, expected 0x1"),
+    ("status", "without bit 0"),
+    ("refused_write", "writes over SPI"),
+])
+def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_path, fault, expected):
+    result, problems, directory = policewrite_run if fault == "refused_write" else policereset_run
+
+    def change(target):
+        def edit(lines):
+            if fault == "refused_write":
+                # a refused rate traced as if it had been written
+                index = next(i for i, text in enumerate(lines) if text.split()[2] == "RATE")
+                fields = lines[index].split()
+                return lines[:index + 1] + [" ".join(fields[:4] + [str(check.police_model.RATE_MAX + 1)])] + \
+                    lines[index + 1:]
+            sweep = next(t for t in result.transfers if t["tag"] == "sweep")
+            index = next(i for i, text in enumerate(lines) if abs(float(text.split()[1]) - sweep["start"]) < 1)
+            if fault == "sweep":
+                # the status byte after the write reports it performed
+                return replace_field(lines, index + 1, 6, f"{int(lines[index + 1].split()[6], 16) & ~1:02x}")
+            return replace_field(lines, index + 1, 5, f"{int(lines[index + 1].split()[5], 16) & ~1:08x}")
+        edit_lines(target / ("police.txt" if fault == "refused_write" else "spi.log"), edit)
+
+    before = set(problems)
+    new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
+    assert any(expected in text for text in new), "\n".join(new[:10])
+
+
+@pytest.mark.parametrize("fault, expected", [
+    ("rate", "outside"),
+    ("burst", "refill spread"),
+    ("bursts", "every burst must be eight judges with exactly two passes"),
+    ("spread", "spread over"),
+])
+def test_checker_finds_police_rate_fault(request, policerate_run, tmp_path, fault, expected):
+    if not long_run(request.config):
+        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+    result, problems, directory = policerate_run
+
+    def change(target):
+        meta = json.loads((target / "meta.json").read_text())
+        runs = meta["police_runs"]
+        if fault == "rate":
+            # the staggered run at 7,800 Mb/s checked as if its rate were 7,000
+            next(run for run in runs if run["rate"] == 7800 and "limits" in run["checks"])["rate"] = 7000
+        elif fault == "burst":
+            next(run for run in runs if run["rate"] == 7800 and "limits" in run["checks"])["burst"] = 200
+        elif fault == "spread":
+            next(run for run in runs if "spread" in run)["spread"] = 1.0
+        (target / "meta.json").write_text(json.dumps(meta))
+        if fault == "bursts":
+            # one drop of a burst of the run with ports together traced as a pass
+            together = next(run for run in runs if "bursts" in run["checks"])
+            number = next(line["line"] for ident, line in sorted(result.policed.items())
+                          if together["first"] <= ident <= together["last"] and line["verdict"] == "DROP")
+            edit_lines(target / "police.txt", lambda lines: replace_field(lines, number - 1, 8, "PASS"))
+
+    before = set(problems)
+    new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
+    assert any(expected in text for text in new), "\n".join(new[:10])

@@ -85,6 +85,8 @@ POLICE_OFFSETS = ("rate", "burst", "tokens", "none")
 RATE_CHECK_FRAMES = 100
 # judges of a rate run farther apart than this belong to different bursts of ports started together
 RATE_BURST_GAP_NS = 4000.0
+# the refusal rules do not depend on a bucket's state, so one policer answers them all
+SCRATCH_POLICER = police_model.Policer()
 
 # judges of one port are matched to its frames by the alignment of least cost, in which an
 # error costs ALIGN_ERROR; the matches within ALIGN_SLACK of the best are kept, at most
@@ -603,6 +605,10 @@ class Run:
 
         if ident in self.cell_drops:
             counts["7"] += 1
+            police = self.policed.get(ident)
+            if police is not None and police["kind"] != "RELEASE":
+                self.problem(f"frame {ident} from port {port} found no free cell, but police.txt line "
+                             f"{police['line']} judges it as a request")
             return [received("DROP_BUFFER")]
 
         # table outcome
@@ -1137,8 +1143,9 @@ class Run:
     def replay_police(self):
         """Policer trace through the model, then its lines with their numbers and epochs.
 
-        Each JUDGE line of a request gets the USE line that retired its
-        pending entry, and each USE line its JUDGE line.
+        The JUDGE lines and the USE lines paired with them are the model's
+        own, so each JUDGE of a request carries under 'use' the USE line
+        that retired its pending entry.
         """
         self.police_replay = None
         self.police_parsed = []
@@ -1151,35 +1158,22 @@ class Run:
             self.problem(f"policer trace disagrees with the model: {mismatch}")
         if len(self.police_replay.mismatches) > 30:
             self.problem(f"... {len(self.police_replay.mismatches) - 30} more policer trace mismatches")
-        waiting = {}
-        early = {}
+        paired = {judge["line"]: judge for judge in self.police_replay.judges}
+        paired.update({judge["use"]["line"]: judge["use"] for judge in self.police_replay.judges if judge["use"]})
         for number, line in enumerate(self.police_lines, 1):
-            try:
-                fields = police_model.parse_line(line)
-            except police_model.PoliceTraceError:
-                continue
+            fields = paired.get(number)
+            if fields is None:
+                try:
+                    fields = police_model.parse_line(line)
+                except police_model.PoliceTraceError:
+                    continue
+                fields["line"] = number
             if fields["op"] == "CLEAR":
                 self.police_clears += 1
-                waiting, early = {}, {}
-            fields["line"] = number
             fields["epoch"] = self.police_clears - 1
             self.police_parsed.append(fields)
             if fields["op"] == "JUDGE":
                 self.police_judges[fields["port"]].append(fields)
-                if fields["kind"] == "REQUEST":
-                    # a flush can retire the entry before its verdict is written
-                    fields["use"] = early.pop(fields["index"], None)
-                    if fields["use"] is None:
-                        waiting[fields["index"]] = fields
-                    else:
-                        fields["use"]["judge"] = fields
-            elif fields["op"] == "USE":
-                judge = waiting.pop(fields["index"], None)
-                fields["judge"] = judge
-                if judge is not None:
-                    judge["use"] = fields
-                elif fields["verdict"] == "DISCARD":
-                    early[fields["index"]] = fields
 
     def police_frames(self):
         """Each port's good frames in arrival order, with the tenants that can judge them.
@@ -1303,7 +1297,8 @@ class Run:
         written = defaultdict(list)
         reads = []
         for transfer, tenant, offset in self.police_transfers():
-            if transfer["flags"] != 0:
+            # a write answered without the error that it should get is a status flag problem of its own
+            if transfer["flags"] != 0 or police_refused(transfer["kind"], offset, transfer["value"]):
                 continue
             if transfer["kind"] == "r":
                 reads.append((tenant, offset, transfer["value"], transfer))
@@ -1340,7 +1335,7 @@ class Run:
     def police_settings(self):
         """Each setting of a tenant from its write to the next write or CLEAR, with its judges.
 
-        A setting is (tenant, rate, enable, burst, tick of its write, judges).
+        A setting is (tenant, rate, enable, burst, cycle of its write, judges).
         A CLEAR leaves every tenant disabled with rate and burst 0.
         """
         settings = []
@@ -1360,7 +1355,7 @@ class Run:
                 before = current.get(tenant, {"rate": 0, "enable": 0, "burst": 0})
                 close(tenant)
                 fields = {key: line.get(key, before[key]) for key in ("rate", "enable", "burst")}
-                current[tenant] = {"tenant": tenant, **fields, "tick": line["tick"], "line": line["line"],
+                current[tenant] = {"tenant": tenant, **fields, "cycle": line["cycle"], "line": line["line"],
                                    "judges": []}
             elif line["op"] == "JUDGE" and tenant in current:
                 current[tenant]["judges"].append(line)
@@ -1379,36 +1374,33 @@ class Run:
                 continue
             passes = [(line["cycle"], line["charge"]) for line in setting["judges"] if line["verdict"] == "PASS"]
             self.police_windows += 1
-            if not police_model.bound_ok(passes, setting["rate"], setting["burst"], setting["tick"]):
+            if not police_model.bound_ok(passes, setting["rate"], setting["burst"], setting["cycle"]):
                 self.problem(f"tenant {setting['tenant']} passed more than B + R t / 8 + R / 32 + 1,522 bytes "
                              f"(rate {setting['rate']}, burst {setting['burst']}) after police.txt line "
                              f"{setting['line']}")
             if "police_rate" in self.meta["checks"] and len(passes) > RATE_CHECK_FRAMES:
                 self.check_police_rate(setting)
 
-    def check_police_rate(self, setting, small_burst=None):
+    def check_police_rate(self, setting):
         """Bytes passed from the first drop of an enabled setting to its last judge, against R t / 8.
 
         After a drop T is below zero, so with no token lost at the cap the
         bytes passed up to the last judge are at least R t / 8 - R / 32 - B -
-        1,522 and at most R t / 8 + R / 32 + 1,522, with t from the drop to
-        the last judge. No token is lost at the cap while the judges charge
+        1,522, with t from the drop to the last judge, and at most the burst
+        bound. No token is lost at the cap while the judges charge
         at least R (w - G) / 8,000 bytes in every interval of w ns and B >= R
-        G / 8,000 + R / 32, with G taken from the judges themselves. A setting
-        whose burst is below that fails, unless small_burst gives the loss
-        bound f of its evenly spaced judges, which divides the lower limit by
-        1 + f. Returns the figures of the check.
+        G / 8,000 + R / 32, with G taken from the judges themselves, and a
+        setting whose burst is below that fails.
         """
         rate, burst = setting["rate"], setting["burst"]
         judges = setting["judges"]
         first = next((number for number, line in enumerate(judges) if line["verdict"] == "DROP"), None)
         name = f"tenant {setting['tenant']} at {rate} Mb/s and {burst} bytes (police.txt line {setting['line']})"
         if first is None or first == len(judges) - 1 or rate == 0:
-            return None
+            return
         window = judges[first:]
         elapsed = (window[-1]["cycle"] - window[0]["cycle"]) * CORE_NS / 1000.0
         passed = sum(line["charge"] for line in window if line["verdict"] == "PASS")
-        refill = rate * elapsed / 8.0
         # G = max over judges i < j of (t_j - 8,000 C_(j-1) / R) - (t_i - 8,000 C_i / R), C the charge up to a judge
         gap = 0.0
         lowest = math.inf
@@ -1419,22 +1411,16 @@ class Run:
             charged += line["charge"]
             lowest = min(lowest, time - 8000.0 * charged / rate)
         needed = rate * gap / 8000.0 + rate / 32.0
-        loss = 0.0
         if burst < needed:
-            if small_burst is None:
-                self.problem(f"{name}: burst below the {needed:.0f} bytes that lose nothing for judges with G = "
-                             f"{gap:.0f} ns, so the rate check has no bound")
-                return None
-            loss = small_burst
-        low = (refill - rate / 32.0 - burst - 1522) / (1 + loss)
-        high = refill + rate / 32.0 + 1522
-        figures = {"tenant": setting["tenant"], "rate": rate, "burst": burst, "us": elapsed, "passed": passed,
-                   "low": low, "high": high, "gap": gap, "loss": loss, "frames": len(window)}
-        self.police_rates.append(figures)
+            self.problem(f"{name}: burst below the {needed:.0f} bytes that lose nothing for judges with G = "
+                         f"{gap:.0f} ns, so the rate check has no bound (setup error)")
+            return
+        low, high = (float(limit) for limit in police_model.rate_limits(rate, burst, elapsed * 1000.0))
+        self.police_rates.append({"tenant": setting["tenant"], "rate": rate, "burst": burst, "us": elapsed,
+                                  "passed": passed, "low": low, "high": high, "gap": gap, "frames": len(window)})
         if not low <= passed <= high:
             self.problem(f"{name}: passed {passed} bytes in {elapsed:.1f} us from its first drop, "
                          f"{8 * passed / elapsed:.1f} Mb/s, outside {low:.0f} to {high:.0f}")
-        return figures
 
     def check_police_runs(self):
         """Runs of the rate case against the limits of the plan, from the JUDGE lines of each run's frames.
@@ -1462,28 +1448,24 @@ class Run:
             passed = sum(line["charge"] for line in judges if line["verdict"] == "PASS")
             delays = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["start"] for line in judges]
             spread = max(delays) - min(delays)
-            refill = rate * elapsed / 8.0
             figures = {"name": run["name"], "rate": rate, "burst": burst, "frames": len(judges), "us": elapsed,
                        "passed": passed, "spread": spread, "mbps": 8.0 * passed / elapsed}
             self.police_run_figures.append(figures)
             if "spread" in run and spread >= run["spread"]:
                 self.problem(f"{name}: the judges' delays spread over {spread:.0f} ns, not below {run['spread']:.0f}")
             if "limits" in run["checks"]:
-                loss = 0.0
-                if "loss0" not in run["checks"]:
-                    delta = rate * (250.0 + spread) / 8000.0
-                    if delta >= burst:
-                        self.problem(f"{name}: refill spread {delta:.1f} bytes at J = {spread:.0f} ns is not below "
-                                     f"the burst, so the rule bounds nothing (setup error)")
-                        continue
-                    loss = max(0.0, 1522 + delta - burst) ** 2 / (4 * 1522 * (burst - delta))
-                low = (refill - rate / 32.0 - burst - 1522) / (1 + loss)
-                high = burst + refill + rate / 32.0 + 1522
-                figures.update(low=low, high=high, loss=loss)
+                time = elapsed * 1000.0
+                try:
+                    loss = 0 if "loss0" in run["checks"] else police_model.small_burst_loss(rate, burst, spread)
+                except ValueError as error:
+                    self.problem(f"{name}: {error} at J = {spread:.0f} ns (setup error)")
+                    continue
+                low, high = (float(limit) for limit in police_model.rate_limits(rate, burst, time, loss))
+                figures.update(low=low, high=high, loss=float(loss))
                 if not low <= passed <= high:
                     self.problem(f"{name}: passed {passed} bytes in {elapsed:.1f} us ({figures['mbps']:.1f} Mb/s), "
-                                 f"outside {low:.0f} to {high:.0f} at f = {100 * loss:.4f}%")
-                slow = 25.0 / 26.0 * refill + burst + 1522
+                                 f"outside {low:.0f} to {high:.0f} at f = {100 * float(loss):.4f}%")
+                slow = float(police_model.tick_passes(rate, burst, time, 26))
                 if "tick26" in run["checks"] and low <= slow:
                     self.problem(f"{name}: lower limit {low:.0f} bytes does not exceed the {slow:.0f} that a "
                                  f"26-cycle tick could pass (setup error)")
@@ -2229,7 +2211,7 @@ def police_refused(kind, offset, value):
     """True when the policer answers an access with an error: offset 3, or a write that it refuses."""
     if offset == 3:
         return True
-    return kind == "w" and not police_model.Policer().write(0, offset, value)
+    return kind == "w" and not SCRATCH_POLICER.write(0, offset, value)
 
 
 def police_verdict(line):

@@ -1195,7 +1195,7 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
 
 @pytest.mark.parametrize("fault, expected", [
     ("rate", "outside"),
-    ("burst", "refill spread"),
+    ("burst", "setup error"),
     ("bursts", "every burst must be eight judges with exactly two passes"),
     ("spread", "spread over"),
 ])

@@ -1731,25 +1731,33 @@ def step_police_write(stimulus, args):
 def step_police_reset(stimulus, args):
     """A domain reset in mid-traffic with policers enabled, then a policer write and read as soon as SPI allows.
 
-    After a core_clk reset the write meets the sweep and is refused with
-    status bit 0, and STATUS bit 0 still reads 1 in the transfer after it.
-    The policers are then written again.
+    The 10.24 us sweep after a core_clk reset outlasts the first transfer
+    after the release and ends near the access of the second. With
+    first=write the first transfer is a policer write, which the sweep
+    must refuse with status bit 0. With first=status it is a read of
+    STATUS, whose bit 0 must still be set, and the policer write that
+    follows is performed. The policers are then written again.
     """
     tenant = int(args.get("tenant", 5))
-    domain, port, start = reset_in_traffic(stimulus, args, "police_reset", 20000)
+    first = args.get("first", "write")
+    name = "police_reset" + ("_status" if first == "status" else "")
+    domain, port, start = reset_in_traffic(stimulus, args, name, 20000)
     written = dict(stimulus.police)
     rate = written.get(tenant, (0, 0, 0))[0]
     if domain == "core":
-        stimulus.write(police_register(tenant, 0), police_model.register_word(0, rate=rate + 1), "tag=sweep")
-        stimulus.read(STATUS, "tag=bit_set:0")
         stimulus.police = {}
+        if first == "status":
+            stimulus.read(STATUS, "tag=bit_set:0")
+            write_police(stimulus, tenant, rate=rate + 1)
+        else:
+            stimulus.write(police_register(tenant, 0), police_model.register_word(0, rate=rate + 1), "tag=sweep")
     else:
         write_police(stimulus, tenant, rate=rate + 1)
     read_police(stimulus, tenant, 0)
     stimulus.poll(STATUS, 0x7, 0x0, 2000)
     if domain == "core":
         stimulus.poll(LINK_STATUS, 0xFF, 0xFF, 3000)
-    settle_reset(stimulus, "police_reset", domain, port, start)
+    settle_reset(stimulus, name, domain, port, start)
     if domain == "core":
         for owner, (rate, enable, burst) in sorted(written.items()):
             write_police(stimulus, owner, rate=rate, enable=enable, burst=burst)

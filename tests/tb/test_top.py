@@ -1025,17 +1025,17 @@ def test_policemove_exercised(policemove_run):
 
 def test_policereset_exercised(policereset_run):
     result = policereset_run[0]
-    assert result.police_clears == 2
-    # drops before the core reset and after the policers are written again
-    for epoch in (0, 1):
+    assert result.police_clears == 3
+    # drops before the core resets and after the policers are written again
+    for epoch in (0, 1, 2):
         assert any(line["epoch"] == epoch and line["verdict"] == "DROP" for line in police_judges(result)), epoch
-    # the write after the core reset met the sweep, and STATUS bit 0 read 1 after it
+    # the write after the first core reset met the sweep, the STATUS read after the second saw it
     sweep = [t for t in result.transfers if t["tag"] == "sweep"]
     assert len(sweep) == 1 and sweep[0].get("refused")
-    status = next(t for t in result.transfers if t["tag"] == "bit_set:0")
-    assert status["value"] & 1 and status["start"] > sweep[0]["start"]
-    # the writes after the other resets were performed
-    assert len(police_judges(result, "RATE")) >= 3 + 3
+    status = [t for t in result.transfers if t["tag"] == "bit_set:0"]
+    assert len(status) == 1 and status[0]["value"] & 1
+    # the writes after the other resets were performed: the first settings, four rates and two rewrites
+    assert len(police_judges(result, "RATE")) == 3 + 4 + 2 * 3
 
 
 def test_policerate_exercised(request, policerate_run):

@@ -1200,6 +1200,7 @@ class Run:
     def align_police(self):
         """Each port's classified frames matched to its JUDGE lines by tenant and charge, in order."""
         self.policed = {}
+        self.police_raced = set()
         if self.police_lines is None:
             return
 
@@ -1207,6 +1208,9 @@ class Run:
             return 0 if line["tenant"] in frame[2] and line["charge"] == frame[4] else ALIGN_ERROR
 
         frames = self.police_frames()
+        # frames that a write may have given to either of two tenants
+        self.police_raced = {ident for items in frames.values() for _, ident, tenants, _, _ in items
+                             if len(tenants) > 1}
         for port in range(PORTS):
             items = frames.get(port, [])
             lines = self.police_judges[port]

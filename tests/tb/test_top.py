@@ -941,7 +941,19 @@ policeline_run = case_fixture("tb_policeline")
 policewrite_run = case_fixture("tb_policewrite")
 policemove_run = case_fixture("tb_policemove")
 policereset_run = case_fixture("tb_policereset")
-policerate_run = case_fixture("tb_policerate")
+
+
+@pytest.fixture(scope="session")
+def policerate_run(request, results):
+    if not long_run(request.config):
+        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+    return results["tb_policerate"]
+
+
+# Store and forward makes an output wait for a long frame behind short ones, so its busy share trails the
+# source's in a short run. A copy of an unpoliced port that waits no longer than this after the end of its
+# frame shows that no queue builds up behind a source at line rate.
+UNPOLICED_WAIT_NS = 20000.0
 
 
 def police_judges(result, op="JUDGE"):
@@ -978,11 +990,15 @@ def test_policeline_exercised(policeline_run):
     assert result.tenant_reads[700][tenant_model.DROP_POLICE] > 0
     assert all(result.tenant_reads[owner][tenant_model.DROP_POLICE] == 0 for owner in (512, 1023))
     assert sum(result.tenant_reads[owner][tenant_model.DROP_POLICE] for owner in ROUND_TENANTS) > 0
-    # ports 6 and 7 carry only unpoliced tenants, and both keep line rate on the way out
-    rates = dict(result.line_rates())
+    # ports 6 and 7 carry only unpoliced tenants: every frame of the partner port leaves, and none waits more
+    # than UNPOLICED_WAIT_NS after its end, so each output keeps pace with a source at line rate
+    idents = phase_idents(result, "many_tenants")
     for port in (6, 7):
-        (_, offered), (_, sent) = rates["many_tenants"][port]
-        assert sent >= check.LINE_SHARE and offered >= check.LINE_SHARE, (port, offered, sent)
+        sent = {ident for ident in idents if result.stimulus_frames[ident]["port"] == port ^ 1}
+        copies = [entry for entry in result.received[port] if entry["ident"] in idents]
+        assert {entry["ident"] for entry in copies} == sent
+        wait = max(entry["start"] - result.sent[entry["ident"]]["end"] for entry in copies)
+        assert wait <= UNPOLICED_WAIT_NS, (port, wait)
     assert result.police_windows >= 11
 
 
@@ -1012,15 +1028,22 @@ def police_model_rewrites():
 
 def test_policemove_exercised(policemove_run):
     result = policemove_run[0]
-    assert result.ledger.linked() == [(5, 40)]
     # frames of VLAN 10 judged by both tenants, with drops of each
     vlan = [line for line in police_judges(result) if line["tenant"] in (5, 40)]
     for owner in (5, 40):
         assert any(line["tenant"] == owner and line["verdict"] == "DROP" for line in vlan), owner
-    # the frames classified before the first write are all judged by tenant 5
-    write = result.marks["tenant_move_0"]
-    early = [line for line in vlan if result.sent[line["ident"]]["end"] + check.CLASSIFY_NS < write]
+    # frames classified before the first write are judged by tenant 5 and those after it by tenant 40, and
+    # the frames that the write raced, which may belong to either, were judged by both
+    write = next(t for t in result.transfers if t["kind"] == "w" and t["address"] == 0x4000 + 10 and
+                 t["start"] >= result.marks["tenant_move_0"])
+    early = [line for line in vlan if result.sent[line["ident"]]["end"] + check.CLASSIFY_NS < write["start"]]
+    late = [line for line in vlan if result.sent[line["ident"]]["start"] > write["end"] + check.WRITE_SETTLE_NS]
+    raced = [line for line in vlan if line["ident"] in result.police_raced]
     assert early and {line["tenant"] for line in early} == {5}
+    assert late and 40 in {line["tenant"] for line in late}
+    assert {line["tenant"] for line in raced} == {5, 40}, len(raced)
+    # the judged tenant settles each raced frame, so no frame is left to the two tenants together
+    assert result.ledger.linked() == []
 
 
 def test_policereset_exercised(policereset_run):
@@ -1038,9 +1061,7 @@ def test_policereset_exercised(policereset_run):
     assert len(police_judges(result, "RATE")) == 3 + 4 + 2 * 3
 
 
-def test_policerate_exercised(request, policerate_run):
-    if not long_run(request.config):
-        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+def test_policerate_exercised(policerate_run):
     result = policerate_run[0]
     figures = {item["name"]: item for item in result.police_run_figures}
     assert len(figures) == 7
@@ -1051,9 +1072,9 @@ def test_policerate_exercised(request, policerate_run):
     assert set(together["bursts"]) == {(8, 2)} and together["bursts"][(8, 2)] >= 75
 
 
-def change_police_line(lines, wanted, change):
-    """Change the first police.txt line, past the first quarter, for which wanted(fields) holds."""
-    index = next(i for i, text in enumerate(lines) if i > len(lines) // 4 and wanted(text.split()))
+def change_police_line(lines, wanted, change, after=0.25):
+    """Change the first police.txt line, past that share of the lines, for which wanted(fields) holds."""
+    index = next(i for i, text in enumerate(lines) if i >= after * len(lines) and wanted(text.split()))
     fields = lines[index].split()
     return lines[:index] + change(fields) + lines[index + 1:]
 
@@ -1073,8 +1094,8 @@ def dropped_broadcast(result):
     ("verdict", "policer trace disagrees with the model"),
     ("dropped_leaves", "was dropped by the policer of tenant"),
     ("unjudged", ("has no JUDGE line in police.txt", "judges no frame")),
-    ("charge", ("charges frame", "policer trace disagrees")),
-    ("tenant", "by tenant"),
+    ("charge", "and charges 65 bytes, the frame has 64 bytes"),
+    ("tenant", "judges frame"),
     ("cycles", "police.txt cycles are not 10 ns apart"),
     ("read", "police.txt line"),
     ("write", "writes over SPI"),
@@ -1085,17 +1106,18 @@ def dropped_broadcast(result):
     ("clear", "CLEAR lines"),
     ("end_read", "are incomplete: 17 of 18 answered"),
 ])
-def test_checker_finds_police_fault(policeline_run, tmp_path, fault, expected):
-    result, problems, directory = policeline_run
+def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fault, expected):
+    # the rate after a drop is checked in tb_policeline alone, every other fault goes into the smaller run
+    result, problems, directory = policeline_run if fault == "rate" else policemove_run
 
     def change(target):
         trace = target / "police.txt"
         if fault == "missing":
             trace.unlink()
         elif fault == "garbled":
-            edit_lines(trace, lambda lines: lines[:9] + ["40 1000 JUDGE 700 3"] + lines[9:])
+            edit_lines(trace, lambda lines: lines[:9] + ["40 1000 JUDGE 5 3"] + lines[9:])
         elif fault == "clear":
-            edit_lines(trace, lambda lines: lines + [lines[0]] if lines[0].split()[2] == "CLEAR" else lines)
+            edit_lines(trace, lambda lines: lines + [lines[0]])
         elif fault == "verdict":
             edit_lines(trace, lambda lines: change_police_line(
                 lines, lambda f: f[2] == "JUDGE" and f[8] == "PASS",
@@ -1106,15 +1128,13 @@ def test_checker_finds_police_fault(policeline_run, tmp_path, fault, expected):
             copy = f"recv 5000000.0 5000600.0 {len(wire)} 0 {wire.hex()}"
             edit_lines(target / f"port{port}.log", lambda lines: lines + [copy])
         elif fault == "unjudged":
-            edit_lines(trace, lambda lines: change_police_line(
-                lines, lambda f: f[2] == "JUDGE" and f[6] == "RELEASE" or f[2] == "JUDGE" and f[8] == "PASS",
-                lambda f: []))
+            edit_lines(trace, lambda lines: change_police_line(lines, lambda f: f[2] == "JUDGE", lambda f: []))
         elif fault == "charge":
             edit_lines(trace, lambda lines: change_police_line(
-                lines, lambda f: f[2] == "JUDGE", lambda f: [" ".join(f[:5] + [str(int(f[5]) + 1)] + f[6:])]))
+                lines, lambda f: f[2] == "JUDGE" and f[5] == "64", lambda f: [" ".join(f[:5] + ["65"] + f[6:])]))
         elif fault == "tenant":
             edit_lines(trace, lambda lines: change_police_line(
-                lines, lambda f: f[2] == "JUDGE" and f[3] == "700", lambda f: [" ".join(f[:3] + ["701"] + f[4:])]))
+                lines, lambda f: f[2] == "JUDGE" and f[3] == "5", lambda f: [" ".join(f[:3] + ["9"] + f[4:])], 0))
         elif fault == "cycles":
             # cycles counted 4% slow from the first judge on, the ticks with them
             def slower(lines):
@@ -1135,7 +1155,7 @@ def test_checker_finds_police_fault(policeline_run, tmp_path, fault, expected):
                 return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) + 1:08x}")
             edit_lines(target / "spi.log", bump)
         elif fault == "write":
-            edit_lines(trace, lambda lines: change_police_line(lines, lambda f: f[2] == "RATE", lambda f: []))
+            edit_lines(trace, lambda lines: change_police_line(lines, lambda f: f[2] == "RATE", lambda f: [], 0))
         elif fault == "counter":
             def bump(lines):
                 index = max(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2012"])
@@ -1143,11 +1163,11 @@ def test_checker_finds_police_fault(policeline_run, tmp_path, fault, expected):
             edit_lines(target / "spi.log", bump)
         elif fault == "tenant_counter":
             edit_lines(target / "spi.log",
-                       lambda lines: change_tenant_word(lines, 700, 0x213A, lambda value: value + 1))
+                       lambda lines: change_tenant_word(lines, 5, 0x213A, lambda value: value + 1))
         elif fault == "bound":
-            # tenant 700 traced at half its rate, so its passes exceed the bound
-            edit_lines(trace, lambda lines: [" ".join(text.split()[:4] + ["500"])
-                                             if text.split()[2:4] == ["RATE", "700"] else text for text in lines])
+            # tenant 40 traced at rate zero, so its passes after the move exceed the bound
+            edit_lines(trace, lambda lines: [" ".join(text.split()[:4] + ["0"])
+                                             if text.split()[2:4] == ["RATE", "40"] else text for text in lines])
         elif fault == "rate":
             # tenant 700 traced at twice its rate, so its passes fall short of the rate check
             edit_lines(trace, lambda lines: [" ".join(text.split()[:4] + ["2000"])
@@ -1180,12 +1200,13 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
                 fields = lines[index].split()
                 return lines[:index + 1] + [" ".join(fields[:4] + [str(check.police_model.RATE_MAX + 1)])] + \
                     lines[index + 1:]
-            sweep = next(t for t in result.transfers if t["tag"] == "sweep")
-            index = next(i for i, text in enumerate(lines) if abs(float(text.split()[1]) - sweep["start"]) < 1)
+            tagged = next(t for t in result.transfers if t["tag"] == ("sweep" if fault == "sweep" else "bit_set:0"))
+            index = next(i for i, text in enumerate(lines) if abs(float(text.split()[1]) - tagged["start"]) < 1)
             if fault == "sweep":
                 # the status byte after the write reports it performed
                 return replace_field(lines, index + 1, 6, f"{int(lines[index + 1].split()[6], 16) & ~1:02x}")
-            return replace_field(lines, index + 1, 5, f"{int(lines[index + 1].split()[5], 16) & ~1:08x}")
+            # STATUS read with bit 0 clear in the first transfer after the second core reset
+            return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) & ~1:08x}")
         edit_lines(target / ("police.txt" if fault == "refused_write" else "spi.log"), edit)
 
     before = set(problems)
@@ -1199,9 +1220,7 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
     ("bursts", "every burst must be eight judges with exactly two passes"),
     ("spread", "spread over"),
 ])
-def test_checker_finds_police_rate_fault(request, policerate_run, tmp_path, fault, expected):
-    if not long_run(request.config):
-        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+def test_checker_finds_police_rate_fault(policerate_run, tmp_path, fault, expected):
     result, problems, directory = policerate_run
 
     def change(target):

@@ -1452,8 +1452,11 @@ class Run:
             passed = sum(line["charge"] for line in judges if line["verdict"] == "PASS")
             delays = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["start"] for line in judges]
             spread = max(delays) - min(delays)
+            # from the frames' ends, which differs from J only where the lengths do
+            ends = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["end"] for line in judges]
             figures = {"name": run["name"], "rate": rate, "burst": burst, "frames": len(judges), "us": elapsed,
-                       "passed": passed, "spread": spread, "mbps": 8.0 * passed / elapsed}
+                       "passed": passed, "spread": spread, "spread_end": max(ends) - min(ends),
+                       "mbps": 8.0 * passed / elapsed}
             self.police_run_figures.append(figures)
             if "spread" in run and spread >= run["spread"]:
                 self.problem(f"{name}: the judges' delays spread over {spread:.0f} ns, not below {run['spread']:.0f}")
@@ -2183,7 +2186,8 @@ class Run:
                     limits = f", limits {figures['low']:.0f} to {figures['high']:.0f}" if "low" in figures else ""
                     lines.append(f"  run {figures['name']}: {figures['frames']} judges, {figures['passed']} bytes "
                                  f"passed in {figures['us']:.1f} us ({figures['mbps']:.2f} Mb/s), J "
-                                 f"{figures['spread']:.0f} ns{limits}")
+                                 f"{figures['spread']:.0f} ns ({figures['spread_end']:.0f} from the frames' ends)"
+                                 f"{limits}")
                 for figures in self.police_rates:
                     lines.append(f"  tenant {figures['tenant']} at {figures['rate']} Mb/s, burst {figures['burst']}: "
                                  f"{figures['passed']} bytes in {figures['us']:.1f} us "

@@ -306,14 +306,20 @@ def test_checker_finds_late_copy(results, tmp_path):
 
 def planted_smoke(tmp_path, name, line, replacement, label, case="tb_smoke"):
     """A case, tb_smoke unless named, on a copy of the RTL with one line of rtl/NAME replaced."""
+    return planted_run(tmp_path, [(name, line, replacement)], label, case)
+
+
+def planted_run(tmp_path, edits, label, case, long_suite=False):
+    """A case on a copy of the RTL with the edits (rtl/NAME, text found exactly once, replacement) made."""
     planted = tmp_path / "rtl"
     shutil.copytree(run.ROOT / "rtl", planted)
-    path = planted / name
-    text = path.read_text()
-    assert text.count(line) == 1
-    path.write_text(text.replace(line, replacement))
+    for name, line, replacement in edits:
+        path = planted / name
+        text = path.read_text()
+        assert text.count(line) == 1, line
+        path.write_text(text.replace(line, replacement))
     binary = run.build(rtl=planted)
-    return run.run_case(run.CASES / f"{case}.txt", binary=binary, label=label)
+    return run.run_case(run.CASES / f"{case}.txt", long_suite, binary=binary, label=label)
 
 
 def test_end_check_finds_planted_leak(tmp_path):
@@ -1244,3 +1250,25 @@ def test_checker_finds_police_rate_fault(policerate_run, tmp_path, fault, expect
     before = set(problems)
     new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
     assert any(expected in text for text in new), "\n".join(new[:10])
+
+
+@pytest.mark.parametrize("cycles", [24, 26])
+def test_rate_case_finds_planted_tick(request, tmp_path, cycles):
+    # The refill tick of the policer planted at 24 or 26 cycles must fail every run checked against a
+    # 26-cycle tick. The unit's own assertions on the tick and its shadow report instead of stopping, so
+    # that the rate case alone has to catch it.
+    if not long_run(request.config):
+        pytest.skip("tb_policerate runs in the long suite only (TB_LONG=1)")
+    last = f"5'd{cycles - 1}"
+    source = (run.ROOT / "rtl" / "core" / "ingress_police.sv").read_text()
+    checks = sorted({line for line in source.splitlines() if "$error(" in line})
+    edits = [("core/ingress_police.sv", "lead_phase <= lead_phase == 5'd24 ? 5'd0 : lead_phase + 5'd1;",
+              f"lead_phase <= lead_phase == {last} ? 5'd0 : lead_phase + 5'd1;"),
+             ("core/ingress_police.sv", "if (lead_phase == 5'd24) lead_tick <= lead_tick + 12'd1;",
+              f"if (lead_phase == {last}) lead_tick <= lead_tick + 12'd1;")]
+    edits += [("core/ingress_police.sv", line, line.replace("$error(", "$display(")) for line in checks]
+    result, problems, directory = planted_run(tmp_path, edits, f"-tick{cycles}", "tb_policerate", long_suite=True)
+    checked = {item["name"] for item in result.meta["police_runs"] if "tick26" in item["checks"]}
+    failed = {name for name in checked
+              if any(text.startswith(f"rate run {name} ") and "outside" in text for text in problems)}
+    assert len(checked) == 4 and failed == checked, "\n".join(problems[:20])

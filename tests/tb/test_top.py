@@ -128,7 +128,7 @@ def first_recv(lines):
     ("free", "BUF_FREE reads 1279 at the end of the case"),
     ("queue", "QUEUE_CELLS of port 4 reads 0x00030002 at the end of the case"),
     ("lost_report", "TENANT_STATS_ERROR reads 0x00000104 at the end of the case, expected zero"),
-    ("no_error_read", "QUEUE_CELLS and TENANT_STATS_ERROR are incomplete: 9 of 10 answered"),
+    ("no_error_read", "TENANT_STATS_ERROR and counter 18 are incomplete: 17 of 18 answered"),
 ])
 def test_checker_finds_fault(smoke_directory, tmp_path, fault, expected):
     port_logs = sorted(smoke_directory.glob("port*.log"), key=lambda p: -p.read_text().count("recv "))
@@ -693,7 +693,8 @@ def test_tenantclear_exercised(tenantclear_run):
 
 def test_tenantmove_exercised(tenantmove_run):
     result = tenantmove_run[0]
-    assert result.ledger.linked() == [(5, 40)]
+    # frames that the write raced could belong to either tenant, and the tenant that judged each settles it
+    assert result.police_raced and result.ledger.linked() == []
     # the first write recalls every port with frames in its transmit FIFO, and most ports with a frame on
     # the wire too, because a write that lands in the 96 ns between two copies finds none to cut
     first = result.marks["tenant_move_0"]

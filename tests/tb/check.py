@@ -78,6 +78,9 @@ LIMIT_NAMES = {"G": "group", "U": "unknown-unicast"}
 TICK_NS = 8000.0
 # core_clk period, which the policer trace counts in
 CORE_NS = 10.0
+# a core_clk reset released over SPI ends within this window around the end of the releasing transfer
+RELEASE_EARLY_NS = 1000.0
+RELEASE_LATE_NS = 4000.0
 # policer registers of tenant t at 0x3000 + 4t
 POLICE_PAGE = 0x3000
 POLICE_OFFSETS = ("rate", "burst", "tokens", "none")
@@ -1037,17 +1040,25 @@ class Run:
                              f"{second['ident']} left before tick {second['tick'] + 1} (line {second['line']}), "
                              f"{low - high:.0f} ns apart for one start of the ticks")
 
-    def core_resets(self):
-        """End times of the accepted writes that put core_clk into reset."""
-        times = []
-        held = False
+    def core_releases(self):
+        """End times of the accepted writes that release a core_clk reset."""
+        return [end for _, end in self.core_reset_writes() if end is not None]
+
+    def core_reset_writes(self):
+        """(assert, release) end times of each core_clk reset over SPI, release None while it is held."""
+        writes = []
         for transfer in self.transfers:
             if transfer["kind"] == "w" and transfer["bits"] == 0 and transfer["flags"] == 0 and \
                     transfer["address"] == 0x0004:
-                if transfer["value"] & 1 and not held:
-                    times.append(transfer["end"])
-                held = bool(transfer["value"] & 1)
-        return times
+                if transfer["value"] & 1 and (not writes or writes[-1][1] is not None):
+                    writes.append((transfer["end"], None))
+                elif not transfer["value"] & 1 and writes and writes[-1][1] is None:
+                    writes[-1] = (writes[-1][0], transfer["end"])
+        return writes
+
+    def core_resets(self):
+        """End times of the accepted writes that put core_clk into reset."""
+        return [start for start, _ in self.core_reset_writes()]
 
     def check_limit_writes(self):
         """Every accepted limit write traced once with its fields, and one CLEAR for each core reset."""
@@ -1259,8 +1270,15 @@ class Run:
                 copies = [entry["start"] for entry in self.delivered.get(ident, [])]
                 if copies and min(copies) - elapsed < high[0]:
                     bounds[line["epoch"]][1] = (min(copies) - elapsed, line)
+        releases = self.core_releases()
         for epoch, ((low, first), (high, second)) in sorted(bounds.items()):
             self.police_origins[epoch] = (low, high)
+            # after a reset over SPI the start of the cycles is also bounded by the transfer that released it
+            if 0 < epoch <= len(releases) and not (releases[epoch - 1] - RELEASE_EARLY_NS < high and
+                                                   low < releases[epoch - 1] + RELEASE_LATE_NS):
+                self.problem(f"police.txt stretch {epoch}: the cycles start between {low:.0f} and {high:.0f} ns by "
+                             f"the frames, but the core_clk reset was released by the transfer that ended at "
+                             f"{releases[epoch - 1]:.0f} ns")
             if second is not None and low >= high:
                 self.problem(f"police.txt cycles are not {CORE_NS:.0f} ns apart: frame {first['ident']} ended "
                              f"after cycle {first['cycle']} (line {first['line']}), frame {second['ident']} left "

@@ -1195,12 +1195,23 @@ def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fa
     ("sweep", "status flags 0x0, expected 0x1"),
     ("status", "without bit 0"),
     ("refused_write", "writes over SPI"),
+    ("origin", "but the core_clk reset was released by the transfer that ended at"),
 ])
 def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_path, fault, expected):
     result, problems, directory = policewrite_run if fault == "refused_write" else policereset_run
 
     def change(target):
         def edit(lines):
+            if fault == "origin":
+                # every line after the first core reset's CLEAR counted 1,000 cycles late, as if its reset had
+                # ended 10 us earlier
+                clears = [i for i, text in enumerate(lines) if text.split()[2] == "CLEAR"]
+                shifted = lines[:clears[1] + 1]
+                for text in lines[clears[1] + 1:clears[2]]:
+                    fields = text.split()
+                    cycle = int(fields[1]) + 1000
+                    shifted.append(" ".join([str(cycle // 25), str(cycle)] + fields[2:]))
+                return shifted + lines[clears[2]:]
             if fault == "refused_write":
                 # a refused rate traced as if it had been written
                 index = next(i for i, text in enumerate(lines) if text.split()[2] == "RATE")
@@ -1214,7 +1225,7 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
                 return replace_field(lines, index + 1, 6, f"{int(lines[index + 1].split()[6], 16) & ~1:02x}")
             # STATUS read with bit 0 clear in the first transfer after the second core reset
             return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) & ~1:08x}")
-        edit_lines(target / ("police.txt" if fault == "refused_write" else "spi.log"), edit)
+        edit_lines(target / ("police.txt" if fault in ("refused_write", "origin") else "spi.log"), edit)
 
     before = set(problems)
     new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]

@@ -957,10 +957,11 @@ def policerate_run(request, results):
     return results["tb_policerate"]
 
 
-# Store and forward makes an output wait for a long frame behind short ones, so its busy share trails the
-# source's in a short run. A copy of an unpoliced port that waits no longer than this after the end of its
-# frame shows that no queue builds up behind a source at line rate.
-UNPOLICED_WAIT_NS = 20000.0
+# Store and forward makes an output of one source wait for a long frame behind short ones, so its busy
+# share trails the source's. A copy then waits at most the latency of a long copy (about 8.4 us) plus the
+# 11.7 us by which a 1,522-byte frame outlasts a 64-byte one, however long the phase runs. A longer wait
+# shows a queue that grows behind a source at line rate. The margin of 5 us is the testbench's own.
+UNPOLICED_WAIT_NS = 25000.0
 
 
 def police_judges(result, op="JUDGE"):
@@ -998,7 +999,7 @@ def test_policeline_exercised(policeline_run):
     assert all(result.tenant_reads[owner][tenant_model.DROP_POLICE] == 0 for owner in (512, 1023))
     assert sum(result.tenant_reads[owner][tenant_model.DROP_POLICE] for owner in ROUND_TENANTS) > 0
     # ports 6 and 7 carry only unpoliced tenants: every frame of the partner port leaves, and none waits more
-    # than UNPOLICED_WAIT_NS after its end, so each output keeps pace with a source at line rate
+    # than UNPOLICED_WAIT_NS after its end, so each output keeps pace with its source at line rate
     idents = phase_idents(result, "many_tenants")
     for port in (6, 7):
         sent = {ident for ident in idents if result.stimulus_frames[ident]["port"] == port ^ 1}

@@ -859,6 +859,7 @@ def stored_before_fill(result):
     ("free_read", "the cell model allows"),
     ("partial", "never left port"),
     ("slow", "on a port that is not congested"),
+    ("police_request", "judges it as a request"),
 ])
 def test_checker_finds_cell_fault(bufempty_run, tmp_path, fault, expected):
     result, problems, directory = bufempty_run
@@ -896,6 +897,11 @@ def test_checker_finds_cell_fault(bufempty_run, tmp_path, fault, expected):
                 sent = result.sent[ident]
                 port = result.stimulus_frames[ident]["port"]
                 edit_lines(target / "buffer.log", lambda lines: lines + [f"nocell {sent['start'] + 400.0:.3f} {port} 0"])
+        elif fault == "police_request":
+            # the policer traced a frame that found no free cell as a request of pending index 0
+            number = next(line["line"] for ident, line in sorted(result.policed.items()) if ident in result.cell_drops)
+            edit_lines(target / "police.txt", lambda lines: replace_field(
+                replace_field(lines, number - 1, 6, "REQUEST"), number - 1, 7, "0"))
         elif fault == "free_read":
             def full(lines):
                 index = [i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "1101"]][10]
@@ -1113,10 +1119,13 @@ def dropped_broadcast(result):
     ("rate", "from its first drop"),
     ("clear", "CLEAR lines"),
     ("end_read", "are incomplete: 17 of 18 answered"),
+    ("stray", "judges no frame of port"),
+    ("released", "was released at completion"),
+    ("rate_setup", "so the rate check has no bound (setup error)"),
 ])
 def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fault, expected):
     # the rate after a drop is checked in tb_policeline alone, every other fault goes into the smaller run
-    result, problems, directory = policeline_run if fault == "rate" else policemove_run
+    result, problems, directory = policeline_run if fault.startswith("rate") else policemove_run
 
     def change(target):
         trace = target / "police.txt"
@@ -1185,6 +1194,24 @@ def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fa
                 index = max(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2032"])
                 return lines[:index] + lines[index + 1:]
             edit_lines(target / "spi.log", lose)
+        elif fault == "stray":
+            edit_lines(trace, lambda lines: change_police_line(lines, lambda f: f[2] == "JUDGE",
+                                                               lambda f: [" ".join(f)] * 2))
+        elif fault == "released":
+            # a frame that left the switch traced as released at completion
+            ident = next(ident for ident, line in sorted(result.policed.items())
+                         if line["kind"] == "REQUEST" and result.delivered.get(ident))
+            number = result.policed[ident]["line"]
+            edit_lines(trace, lambda lines: replace_field(replace_field(lines, number - 1, 6, "RELEASE"),
+                                                          number - 1, 7, "-"))
+        elif fault == "rate_setup":
+            # 2,000 judges of tenant 700 after its first drop left out, a gap that no burst of 3,000 bytes covers
+            def gap(lines):
+                numbers = [i for i, text in enumerate(lines) if text.split()[2:4] == ["JUDGE", "700"]]
+                first = next(i for i in numbers if lines[i].split()[8] == "DROP")
+                cut = set(numbers[numbers.index(first) + 100:numbers.index(first) + 2100])
+                return [text for i, text in enumerate(lines) if i not in cut]
+            edit_lines(trace, gap)
 
     before = set(problems)
     new = [text for text in mutated(directory, tmp_path, fault, change) if text not in before]
@@ -1196,10 +1223,11 @@ def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fa
     ("sweep", "status flags 0x0, expected 0x1"),
     ("status", "without bit 0"),
     ("refused_write", "writes over SPI"),
+    ("refused_flag", "status flags 0x0, expected 0x2"),
     ("origin", "but the core_clk reset was released by the transfer that ended at"),
 ])
 def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_path, fault, expected):
-    result, problems, directory = policewrite_run if fault == "refused_write" else policereset_run
+    result, problems, directory = policewrite_run if fault.startswith("refused") else policereset_run
 
     def change(target):
         def edit(lines):
@@ -1213,6 +1241,12 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
                     cycle = int(fields[1]) + 1000
                     shifted.append(" ".join([str(cycle // 25), str(cycle)] + fields[2:]))
                 return shifted + lines[clears[2]:]
+            if fault == "refused_flag":
+                # the status byte after a refused policer write reports no error
+                refused = next(t for t in result.transfers if 0x3000 <= t["address"] < 0x4000 and t["kind"] == "w"
+                               and check.police_refused("w", t["address"] % 4, t["value"]))
+                index = next(i for i, text in enumerate(lines) if abs(float(text.split()[1]) - refused["start"]) < 1)
+                return replace_field(lines, index + 1, 6, "00")
             if fault == "refused_write":
                 # a refused rate traced as if it had been written
                 index = next(i for i, text in enumerate(lines) if text.split()[2] == "RATE")
@@ -1238,6 +1272,7 @@ def test_checker_finds_police_reset_fault(policereset_run, policewrite_run, tmp_
     ("burst", "setup error"),
     ("bursts", "every burst must be eight judges with exactly two passes"),
     ("spread", "spread over"),
+    ("tick26", "that a 26-cycle tick could pass (setup error)"),
 ])
 def test_checker_finds_police_rate_fault(policerate_run, tmp_path, fault, expected):
     result, problems, directory = policerate_run
@@ -1252,6 +1287,9 @@ def test_checker_finds_police_rate_fault(policerate_run, tmp_path, fault, expect
             next(run for run in runs if run["rate"] == 7800 and "limits" in run["checks"])["burst"] = 200
         elif fault == "spread":
             next(run for run in runs if "spread" in run)["spread"] = 1.0
+        elif fault == "tick26":
+            # the run at 10 Mb/s checked against a 26-cycle tick, which its 2 ms cannot tell apart
+            next(run for run in runs if run["rate"] == 10)["checks"].append("tick26")
         (target / "meta.json").write_text(json.dumps(meta))
         if fault == "bursts":
             # one drop of a burst of the run with ports together traced as a pass

@@ -84,7 +84,7 @@ RELEASE_LATE_NS = 4000.0
 # policer registers of tenant t at 0x3000 + 4t
 POLICE_PAGE = 0x3000
 POLICE_OFFSETS = ("rate", "burst", "tokens", "none")
-# a tenant's rate is held to the plan's bounds when it passes more than this many frames
+# a setting that passes more than this many frames is held to its rate
 RATE_CHECK_FRAMES = 100
 # judges of a rate run farther apart than this belong to different bursts of ports started together
 RATE_BURST_GAP_NS = 4000.0
@@ -1445,7 +1445,7 @@ class Run:
                          f"{8 * passed / elapsed:.1f} Mb/s, outside {low:.0f} to {high:.0f}")
 
     def check_police_runs(self):
-        """Runs of the rate case against the limits of the plan, from the JUDGE lines of each run's frames.
+        """Runs of the rate case against their limits, from the JUDGE lines of each run's frames.
 
         P is the charge of the passes, t the time from the first judge to the
         last and J the spread of the judges' delays from the starts of their

@@ -1107,14 +1107,15 @@ def dropped_broadcast(result):
     ("garbled", "policer trace disagrees with the model"),
     ("verdict", "policer trace disagrees with the model"),
     ("dropped_leaves", "was dropped by the policer of tenant"),
-    ("unjudged", ("has no JUDGE line in police.txt", "judges no frame")),
+    ("unjudged", "has no JUDGE line in police.txt"),
     ("charge", "and charges 65 bytes, the frame has 64 bytes"),
     ("tenant", "judges frame"),
     ("cycles", "police.txt cycles are not 10 ns apart"),
     ("read", "police.txt line"),
     ("write", "writes over SPI"),
     ("counter", "counter 18 (dropped by tenant policer) reads"),
-    ("tenant_counter", ("DROP_POLICE reads", "DROP_POLICE and DROP_POLICE_BYTES read")),
+    ("tenant_counter", "DROP_POLICE reads"),
+    ("tenant_total", "DROP_POLICE and DROP_POLICE_BYTES read"),
     ("bound", "passed more than B + R t / 8 + R / 32 + 1,522 bytes"),
     ("rate", "from its first drop"),
     ("clear", "CLEAR lines"),
@@ -1178,7 +1179,7 @@ def test_checker_finds_police_fault(policemove_run, policeline_run, tmp_path, fa
                 index = max(i for i, text in enumerate(lines) if text.split()[3:5] == ["r", "2012"])
                 return replace_field(lines, index, 5, f"{int(lines[index].split()[5], 16) + 1:08x}")
             edit_lines(target / "spi.log", bump)
-        elif fault == "tenant_counter":
+        elif fault.startswith("tenant_"):
             edit_lines(target / "spi.log",
                        lambda lines: change_tenant_word(lines, 5, 0x213A, lambda value: value + 1))
         elif fault == "bound":

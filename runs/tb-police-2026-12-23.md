@@ -138,6 +138,35 @@ cycles, and the unit's own checks reporting instead of stopping, all four
 runs checked against a 26-cycle tick fell outside their limits
 (`test_rate_case_finds_planted_tick`, both passed).
 
+The other 22 cases' long versions ran with the policer's checks too
+(`TB_LONG=1 TB_JOBS=3 python3 -m pytest -q tests/tb -k "not police and not
+planted_tick"`): 121 passed in 1,040 s, every case without a problem.
+
+| Case | Frames | Judges | Policer drops | Problems | Wall time |
+|---|---|---|---|---|---|
+| `tb_bufempty-long` | 60,813 | 60813 | 0 | 0 | 197 s |
+| `tb_drift-long` | 2,420 | 2420 | 0 | 0 | 21 s |
+| `tb_ecc-long` | 24 | 24 | 0 | 0 | 26 s |
+| `tb_faults-long` | 1,820 | 1420 | 0 | 0 | 35 s |
+| `tb_flood-long` | 384 | 384 | 0 | 0 | 32 s |
+| `tb_flushlearn-long` | 24,020 | 24020 | 0 | 0 | 37 s |
+| `tb_linerate-long` | 176,020 | 176020 | 0 | 0 | 215 s |
+| `tb_oversub-long` | 2,420 | 2420 | 0 | 0 | 24 s |
+| `tb_pull-long` | 1,020 | 931 | 0 | 0 | 25 s |
+| `tb_resets-long` | 386 | 353 | 0 | 0 | 15 s |
+| `tb_smoke-long` | 420 | 420 | 0 | 0 | 17 s |
+| `tb_storm-long` | 24,022 | 24022 | 0 | 0 | 48 s |
+| `tb_stormline-long` | 24,820 | 24820 | 0 | 0 | 41 s |
+| `tb_stormreset-long` | 16,064 | 12891 | 0 | 0 | 58 s |
+| `tb_stormwrite-long` | 19,524 | 19524 | 0 | 0 | 49 s |
+| `tb_table-long` | 442 | 442 | 0 | 0 | 17 s |
+| `tb_tenantclear-long` | 23,009 | 23009 | 0 | 0 | 87 s |
+| `tb_tenantline-long` | 160,208 | 160208 | 0 | 0 | 175 s |
+| `tb_tenantmove-long` | 2,998 | 2998 | 0 | 0 | 29 s |
+| `tb_tenantreset-long` | 5,044 | 4484 | 0 | 0 | 31 s |
+| `tb_vlan-long` | 2,426 | 2426 | 0 | 0 | 52 s |
+| `tb_vlanfifo-long` | 1,620 | 1620 | 0 | 0 | 29 s |
+
 ## Faults found on the way
 
 The first replay model reported a request judged just before a core_clk

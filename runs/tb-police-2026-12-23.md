@@ -44,36 +44,36 @@ in 348 s. The skipped tests are `tb_policerate` and its eight checks,
 which run in the long suite only. The same suite without the policer's
 cases and checks (`-k "not police"`) gave 121 passed and 2 skipped in 271
 s, so the policer's short tests added about 77 s at three jobs, on a
-machine whose load varied between the two runs. The columns are the frames that the PHY
-models sent, the policer's judges and drops from the trace, the checker's
-problems and the wall time of the case.
+machine whose load varied between the two runs. The columns are the
+frames that the PHY models sent, the policer's judges and drops from the
+trace, the checker's problems and the wall time of the case.
 
 | Case | Frames | Judges | Policer drops | Problems | Wall time |
 |---|---|---|---|---|---|
-| `tb_bufempty` | 1,586 | 1586 | 0 | 0 | 25 s |
+| `tb_bufempty` | 1,586 | 1,586 | 0 | 0 | 25 s |
 | `tb_drift` | 164 | 164 | 0 | 0 | 16 s |
 | `tb_ecc` | 24 | 24 | 0 | 0 | 27 s |
 | `tb_faults` | 98 | 82 | 0 | 0 | 21 s |
 | `tb_flood` | 75 | 75 | 0 | 0 | 24 s |
-| `tb_flushlearn` | 2,420 | 2420 | 0 | 0 | 25 s |
+| `tb_flushlearn` | 2,420 | 2,420 | 0 | 0 | 25 s |
 | `tb_linerate` | 580 | 580 | 0 | 0 | 26 s |
 | `tb_oversub` | 68 | 68 | 0 | 0 | 20 s |
-| `tb_policeline` | 6,608 | 6608 | 3690 | 0 | 56 s |
+| `tb_policeline` | 6,608 | 6,608 | 3,690 | 0 | 56 s |
 | `tb_policemove` | 836 | 836 | 586 | 0 | 24 s |
-| `tb_policereset` | 2,000 | 1471 | 797 | 0 | 30 s |
-| `tb_policewrite` | 8,659 | 8659 | 4565 | 0 | 38 s |
+| `tb_policereset` | 2,000 | 1,471 | 797 | 0 | 30 s |
+| `tb_policewrite` | 8,659 | 8,659 | 4,565 | 0 | 38 s |
 | `tb_pull` | 124 | 113 | 0 | 0 | 30 s |
 | `tb_resets` | 202 | 169 | 0 | 0 | 19 s |
 | `tb_smoke` | 44 | 44 | 0 | 0 | 17 s |
-| `tb_storm` | 2,422 | 2422 | 0 | 0 | 24 s |
-| `tb_stormline` | 4,980 | 4980 | 0 | 0 | 23 s |
-| `tb_stormreset` | 1,664 | 1376 | 0 | 0 | 21 s |
-| `tb_stormwrite` | 3,888 | 3888 | 0 | 0 | 24 s |
+| `tb_storm` | 2,422 | 2,422 | 0 | 0 | 24 s |
+| `tb_stormline` | 4,980 | 4,980 | 0 | 0 | 23 s |
+| `tb_stormreset` | 1,664 | 1,376 | 0 | 0 | 21 s |
+| `tb_stormwrite` | 3,888 | 3,888 | 0 | 0 | 24 s |
 | `tb_table` | 66 | 66 | 0 | 0 | 14 s |
-| `tb_tenantclear` | 2,968 | 2968 | 0 | 0 | 24 s |
-| `tb_tenantline` | 1,168 | 1168 | 0 | 0 | 30 s |
+| `tb_tenantclear` | 2,968 | 2,968 | 0 | 0 | 24 s |
+| `tb_tenantline` | 1,168 | 1,168 | 0 | 0 | 30 s |
 | `tb_tenantmove` | 836 | 836 | 0 | 0 | 18 s |
-| `tb_tenantreset` | 4,860 | 4300 | 0 | 0 | 28 s |
+| `tb_tenantreset` | 4,860 | 4,300 | 0 | 0 | 28 s |
 | `tb_vlan` | 266 | 266 | 0 | 0 | 16 s |
 | `tb_vlanfifo` | 100 | 100 | 0 | 0 | 13 s |
 
@@ -94,11 +94,11 @@ case, below.
 
 | Case | Frames | Judges | Policer drops | Problems | Wall time |
 |---|---|---|---|---|---|
-| `tb_policeline-long` | 160,208 | 160208 | 102961 | 0 | 286 s |
-| `tb_policemove-long` | 2,998 | 2998 | 1885 | 0 | 28 s |
-| `tb_policerate-long` | 9,733 | 9733 | 5197 | 1 | 93 s |
-| `tb_policereset-long` | 19,280 | 12987 | 9248 | 0 | 93 s |
-| `tb_policewrite-long` | 25,375 | 25375 | 5527 | 0 | 64 s |
+| `tb_policeline-long` | 160,208 | 160,208 | 102,961 | 0 | 286 s |
+| `tb_policemove-long` | 2,998 | 2,998 | 1,885 | 0 | 28 s |
+| `tb_policerate-long` | 9,733 | 9,733 | 5,197 | 1 | 93 s |
+| `tb_policereset-long` | 19,280 | 12,987 | 9,248 | 0 | 93 s |
+| `tb_policewrite-long` | 25,375 | 25,375 | 5,527 | 0 | 64 s |
 
 In the long run of `tb_policeline` tenant 700 passed 1,000.01 Mb/s from
 its first drop, and seven tenants of the round were held to their rates
@@ -144,33 +144,35 @@ planted_tick"`): 121 passed in 1,040 s, every case without a problem.
 
 | Case | Frames | Judges | Policer drops | Problems | Wall time |
 |---|---|---|---|---|---|
-| `tb_bufempty-long` | 60,813 | 60813 | 0 | 0 | 197 s |
-| `tb_drift-long` | 2,420 | 2420 | 0 | 0 | 21 s |
+| `tb_bufempty-long` | 60,813 | 60,813 | 0 | 0 | 197 s |
+| `tb_drift-long` | 2,420 | 2,420 | 0 | 0 | 21 s |
 | `tb_ecc-long` | 24 | 24 | 0 | 0 | 26 s |
-| `tb_faults-long` | 1,820 | 1420 | 0 | 0 | 35 s |
+| `tb_faults-long` | 1,820 | 1,420 | 0 | 0 | 35 s |
 | `tb_flood-long` | 384 | 384 | 0 | 0 | 32 s |
-| `tb_flushlearn-long` | 24,020 | 24020 | 0 | 0 | 37 s |
-| `tb_linerate-long` | 176,020 | 176020 | 0 | 0 | 215 s |
-| `tb_oversub-long` | 2,420 | 2420 | 0 | 0 | 24 s |
+| `tb_flushlearn-long` | 24,020 | 24,020 | 0 | 0 | 37 s |
+| `tb_linerate-long` | 176,020 | 176,020 | 0 | 0 | 215 s |
+| `tb_oversub-long` | 2,420 | 2,420 | 0 | 0 | 24 s |
 | `tb_pull-long` | 1,020 | 931 | 0 | 0 | 25 s |
 | `tb_resets-long` | 386 | 353 | 0 | 0 | 15 s |
 | `tb_smoke-long` | 420 | 420 | 0 | 0 | 17 s |
-| `tb_storm-long` | 24,022 | 24022 | 0 | 0 | 48 s |
-| `tb_stormline-long` | 24,820 | 24820 | 0 | 0 | 41 s |
-| `tb_stormreset-long` | 16,064 | 12891 | 0 | 0 | 58 s |
-| `tb_stormwrite-long` | 19,524 | 19524 | 0 | 0 | 49 s |
+| `tb_storm-long` | 24,022 | 24,022 | 0 | 0 | 48 s |
+| `tb_stormline-long` | 24,820 | 24,820 | 0 | 0 | 41 s |
+| `tb_stormreset-long` | 16,064 | 12,891 | 0 | 0 | 58 s |
+| `tb_stormwrite-long` | 19,524 | 19,524 | 0 | 0 | 49 s |
 | `tb_table-long` | 442 | 442 | 0 | 0 | 17 s |
-| `tb_tenantclear-long` | 23,009 | 23009 | 0 | 0 | 87 s |
-| `tb_tenantline-long` | 160,208 | 160208 | 0 | 0 | 175 s |
-| `tb_tenantmove-long` | 2,998 | 2998 | 0 | 0 | 29 s |
-| `tb_tenantreset-long` | 5,044 | 4484 | 0 | 0 | 31 s |
-| `tb_vlan-long` | 2,426 | 2426 | 0 | 0 | 52 s |
-| `tb_vlanfifo-long` | 1,620 | 1620 | 0 | 0 | 29 s |
+| `tb_tenantclear-long` | 23,009 | 23,009 | 0 | 0 | 87 s |
+| `tb_tenantline-long` | 160,208 | 160,208 | 0 | 0 | 175 s |
+| `tb_tenantmove-long` | 2,998 | 2,998 | 0 | 0 | 29 s |
+| `tb_tenantreset-long` | 5,044 | 4,484 | 0 | 0 | 31 s |
+| `tb_vlan-long` | 2,426 | 2,426 | 0 | 0 | 52 s |
+| `tb_vlanfifo-long` | 1,620 | 1,620 | 0 | 0 | 29 s |
 
 ## Faults found on the way
 
-The first replay model reported a request judged just before a core_clk
-reset whose pending entry the reset cleared, so it never had a `USE` line.
+On an earlier copy, built from the integration before the unit's
+`trace_use` call was wired and with that call added in stage A, the first
+replay model reported a request judged just before a core_clk reset whose
+pending entry the reset cleared, so it never had a `USE` line.
 `tb_stormreset`, `tb_tenantreset` and `tb_policereset` failed on it:
 
 ```

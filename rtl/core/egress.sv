@@ -324,7 +324,7 @@ module egress (
   logic        is_stats;
 
   assign addr     = reg_req.addr;
-  assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd17;
+  assign is_stats = addr[15:8] == 8'h20 && addr[4:0] <= 5'd18;
   assign reg_take = reg_req.valid && reg_state == REG_IDLE;
 
   // The answer sources in other units are copied here in every cycle, and

@@ -1137,13 +1137,13 @@ module egress_tb;
     expect_free_all();
   endtask
 
-  // receive-side code c is read as counter c, and code 11 as counter 17
+  // receive-side code c is read as counter c, code 11 as counter 17 and code 12 as counter 18
   function automatic int rx_counter(input int code);
-    return code == 11 ? 17 : code;
+    return code == 11 ? 17 : code == 12 ? 18 : code;
   endfunction
 
   task automatic test_rx_stats();
-    int sums[8][12];
+    int sums[8][13];
     int cycle_count = 0;
     int value;
     bit error;
@@ -1151,7 +1151,7 @@ module egress_tb;
     default_policy();
     reset_core();
     wait_ready();
-    for (int p = 0; p < 8; p++) for (int n = 0; n < 12; n++) sums[p][n] = 0;
+    for (int p = 0; p < 8; p++) for (int n = 0; n < 13; n++) sums[p][n] = 0;
     // every port asks every cycle, so the arbiter is saturated
     fork
       begin
@@ -1161,7 +1161,7 @@ module egress_tb;
             if (stat_fired[p]) sums[p][rx_stat_counter[p]] += rx_stat_amount[p];
             if (!rx_stat_valid[p] || stat_fired[p]) begin
               rx_stat_valid[p]   <= 1'b1;
-              rx_stat_counter[p] <= 4'($urandom_range(0, 11));
+              rx_stat_counter[p] <= 4'($urandom_range(0, 12));
               rx_stat_amount[p]  <= 11'($urandom_range(1, 1522));
             end
           end
@@ -1184,7 +1184,7 @@ module egress_tb;
       begin
         // reads in the middle of the updates must still answer
         for (int k = 0; k < 10; k++) begin
-          reg_read(32'h2000 + 32 * (k % 8) + rx_counter(k % 12), value);
+          reg_read(32'h2000 + 32 * (k % 8) + rx_counter(k % 13), value);
           cycles(100);
         end
         // Each read holds off one increment. With one port alone, that brings
@@ -1198,10 +1198,10 @@ module egress_tb;
     join
     cycles(20);
     for (int p = 0; p < 8; p++)
-      for (int n = 0; n < 12; n++) expect_counter(p, rx_counter(n), sums[p][n], "receive statistics");
+      for (int n = 0; n < 13; n++) expect_counter(p, rx_counter(n), sums[p][n], "receive statistics");
     // unmapped addresses in the egress range answer error
-    reg_access(0, 32'h2000 + 18, 0, value, error);
-    check(error, "counter 18 did not answer error");
+    reg_access(0, 32'h2000 + 19, 0, value, error);
+    check(error, "counter 19 did not answer error");
     reg_access(0, 32'h2000 + 32 * 7 + 31, 0, value, error);
     check(error, "counter 31 of port 7 did not answer error");
     reg_access(0, 32'h1105, 0, value, error);
@@ -1220,7 +1220,7 @@ module egress_tb;
     reset_core();
     wait_ready();
     // counts in every receive counter of ports 6 and 7, and sent frames on both
-    for (int code = 0; code < 12; code++)
+    for (int code = 0; code < 13; code++)
       for (int p = 6; p < 8; p++) begin
         @(negedge clk);
         rx_stat_valid[p]   <= 1'b1;
@@ -1232,7 +1232,7 @@ module egress_tb;
     for (int k = 0; k < 8; k++) submit(make_frame(60 + 10 * k, 1'b0, 90, 3, 0, k % 6, 8'hc0));
     drain();
     for (int p = 6; p < 8; p++) begin
-      for (int code = 0; code < 12; code++) expect_counter(p, rx_counter(code), 100 + code, "before the reset");
+      for (int code = 0; code < 13; code++) expect_counter(p, rx_counter(code), 100 + code, "before the reset");
       expect_counter(p, 11, 8, "before the reset");
     end
 
@@ -1256,12 +1256,12 @@ module egress_tb;
     check(reg_rsp.rdata == 0, $sformatf("port 7 counter 17 reads %0d in the first cycle after reset", reg_rsp.rdata));
     // then every counter of ports 7 and 6 in turn, most of them while the clear runs
     for (int p = 7; p >= 6; p--)
-      for (int n = 0; n < 18; n++) begin
+      for (int n = 0; n < 19; n++) begin
         if ($time - released < 128 * 10) during_clear++;
         read_counter(p, n, value);
         check(value == 0, $sformatf("port %0d counter %0d reads %0d after reset", p, n, value));
       end
-    $display("stats_first_read: first read answered after %0d cycles, %0d of 36 more reads issued within the clear",
+    $display("stats_first_read: first read answered after %0d cycles, %0d of 38 more reads issued within the clear",
              waited, during_clear);
     check(during_clear >= 18, "too few reads during the clear");
     wait_ready();

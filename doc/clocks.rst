@@ -421,6 +421,7 @@ the end of this section.
      - ``mgmt_clk``
      - register answer
      - acknowledge toggle, three-flop synchronizer, answer held stable
+       (data, error and refused bits)
      - 10 ns, 12.5 ns
    * - ``core_clk``, ``table_clk``
      - ``mgmt_clk``
@@ -434,7 +435,8 @@ the end of this section.
      - 10 ns
    * - ``core_clk``, ``table_clk``, ``tx_clk``
      - ``mgmt_clk``
-     - domain in reset (``STATUS`` bits 0 to 2)
+     - domain in reset (``STATUS`` bits 0 to 2), with the policer's sweep
+       flag (``police_sweeping``) beside core_clk's reset
      - two-flop synchronizers on levels
      - period of the faster clock
    * - PLL A, PLL B

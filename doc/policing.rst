@@ -179,7 +179,7 @@ are lost at the cap only while no frame uses them, which is intended for a
 tenant that sends below its rate. The bounds below are for a tenant that
 offers more than R.
 
-The delay of a judge is the time from the start of its frame at the pins to
+The delay of a judge is the time from the end of its frame at the pins to
 the cycle of the judge. It varies, because a frame waits in ingress for the
 buffer writer and the completion round robin before it is judged. J is the
 largest delay less the smallest among the judges considered. The refill
@@ -868,7 +868,7 @@ Each run is judged on the ``JUDGE`` lines of the tenant, not on the times of
 the copies at the pins, which queueing shifts by up to a frame. P is the
 charge of the judges that pass, t the time from the first judge to the last
 (the difference of their ``<cycle>`` times 10 ns), and J the spread of the
-judges' delays from the start of their frames at the pins. With t in us,
+judges' delays from the end of their frames at the pins. With t in us,
 the run fails when
 
    P > B + R t / 8 + R / 32 + 1,522, or
@@ -931,8 +931,8 @@ checked against a 26-cycle tick whose lower limit does not exceed the (25 /
 At R = 10 and 100 a step of 4% moves P by less than the slack of the
 limits in 2 ms, and only the assertion and the replay check the step. At
 R = 7,800 the lower limit stays above the passes of a 26-cycle tick while
-f is below 3.6%, which is J up to 244 ns, and at R = 1,000 while J is up
-to 2,340 ns.
+f is below 3.6%, which is J below 243.6 ns, and at R = 1,000 while J is
+below 2,339.5 ns.
 
 With ports together and B = 1,522 every burst finds a full bucket, passes
 the judges at T = 1,522 and T = 0, and drops the rest while the refill

@@ -542,7 +542,7 @@ that the bucket can owe. For example, with R = 100 and B = 3,000 at most
 The refill and the charge are exact, so the long-run rate of a tenant that
 offers more than R falls short of R only by the tokens lost at the cap, and
 shares the frequency error of the oscillator. J is the spread, in ns, of
-the delays from the start of a frame at the pins to its judge, over the
+the delays from the end of a frame at the pins to its judge, over the
 judges considered. Ports at line rate with frames of one length L lose no
 token at the cap, at any phase, when
 

@@ -267,6 +267,7 @@ def gate_case(binary, directory, reference):
     # RTL's decisions, and the pin logs must then hold the same lines as the RTL run.
     shutil.copy(reference / "trace.txt", directory / "trace.txt")
     shutil.copy(reference / "storm.txt", directory / "storm.txt")
+    shutil.copy(reference / "police.txt", directory / "police.txt")
     run, problems = check.check(directory)
     if result.returncode != 0:
         problems.insert(0, f"simulator exited with {result.returncode}, see {directory / 'sim.log'}")

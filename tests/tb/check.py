@@ -1448,8 +1448,8 @@ class Run:
         """Runs of the rate case against their limits, from the JUDGE lines of each run's frames.
 
         P is the charge of the passes, t the time from the first judge to the
-        last and J the spread of the judges' delays from the starts of their
-        frames. A run checked against limits fails when P exceeds B + R t / 8
+        last and J the spread of the judges' delays from the ends of their
+        frames, which for mixed lengths leaves out the lengths themselves. A run checked against limits fails when P exceeds B + R t / 8
         + R / 32 + 1,522 or falls below (R t / 8 - R / 32 - B - 1,522) / (1 +
         f), where f is the loss bound of evenly spaced judges of 1,522 bytes
         at the measured J, or zero for a run at a burst that loses nothing.
@@ -1468,12 +1468,12 @@ class Run:
                 continue
             elapsed = (judges[-1]["cycle"] - judges[0]["cycle"]) * CORE_NS / 1000.0
             passed = sum(line["charge"] for line in judges if line["verdict"] == "PASS")
-            delays = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["start"] for line in judges]
+            delays = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["end"] for line in judges]
             spread = max(delays) - min(delays)
-            # from the frames' ends, which differs from J only where the lengths do
-            ends = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["end"] for line in judges]
+            # from the frames' starts, which differs from J only where the lengths do
+            starts = [line["cycle"] * CORE_NS - self.sent[line["ident"]]["start"] for line in judges]
             figures = {"name": run["name"], "rate": rate, "burst": burst, "frames": len(judges), "us": elapsed,
-                       "passed": passed, "spread": spread, "spread_end": max(ends) - min(ends),
+                       "passed": passed, "spread": spread, "spread_start": max(starts) - min(starts),
                        "mbps": 8.0 * passed / elapsed}
             self.police_run_figures.append(figures)
             if "spread" in run and spread >= run["spread"]:
@@ -2204,7 +2204,8 @@ class Run:
                     limits = f", limits {figures['low']:.0f} to {figures['high']:.0f}" if "low" in figures else ""
                     lines.append(f"  run {figures['name']}: {figures['frames']} judges, {figures['passed']} bytes "
                                  f"passed in {figures['us']:.1f} us ({figures['mbps']:.2f} Mb/s), J "
-                                 f"{figures['spread']:.0f} ns ({figures['spread_end']:.0f} from the frames' ends)"
+                                 f"{figures['spread']:.0f} ns from the frames' ends "
+                                 f"({figures['spread_start']:.0f} from their starts)"
                                  f"{limits}")
                 for figures in self.police_rates:
                     lines.append(f"  tenant {figures['tenant']} at {figures['rate']} Mb/s, burst {figures['burst']}: "

@@ -141,7 +141,7 @@ module ingress_police (
   // stage registers
   op_t     r_op, d_op, e_op, m_op, c_op, j_op, w_op;
   op_t     i_op;
-  fields_t fields_read, e_fields, e_fields_new, written_fields;
+  fields_t fields_read, e_fields, e_fields_new;
   bucket_t bucket_read;
   logic    e_from_write;
 
@@ -173,10 +173,10 @@ module ingress_police (
     end
 
   // field and token RAMs
-  // Port B reads in stage R. Port A takes the sweep, the field write of a
-  // register write in its stage E and the token write of every operation in
-  // stage W.
-  logic       e_write, fields_we, bucket_we;
+  // Port B reads in stage R. Port A takes the sweep and the field word of a
+  // register write one cycle after they are formed, and the token write of
+  // every operation in stage W.
+  logic       e_write, m_write, c_write, fields_we, bucket_we;
   logic [9:0] fields_addr, bucket_addr;
   fields_t    fields_write;
   bucket_t    bucket_write;
@@ -184,10 +184,22 @@ module ingress_police (
   logic [26:0] w_tokens;
   logic [11:0] w_stamp;
 
-  assign e_write      = e_op.valid && e_op.access && held_write;
-  assign fields_we    = sweeping || e_write;
-  assign fields_addr  = sweeping ? sweep_tenant : e_op.tenant;
-  assign fields_write = sweeping ? '0 : e_fields_new;
+  assign e_write = e_op.valid && e_op.access && held_write;
+  assign m_write = m_op.valid && m_op.access && held_write;
+  assign c_write = c_op.valid && c_op.access && held_write;
+
+  // The merged word goes through a flop on its way back to port A, so that
+  // no path runs from the RAM output register to its own data input.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fields_we <= 1'b0;
+    else     fields_we <= sweeping || e_write;
+
+  always_ff @(posedge clk)
+    if (sweeping || e_write) begin
+      fields_addr  <= sweeping ? sweep_tenant : e_op.tenant;
+      fields_write <= sweeping ? '0 : e_fields_new;
+    end
+
   assign bucket_we    = sweeping || w_op.valid;
   assign bucket_addr  = sweeping ? sweep_tenant : w_op.tenant;
   assign bucket_write = sweeping ? {27'd0, tick_now} : {w_tokens, w_stamp};
@@ -205,21 +217,19 @@ module ingress_police (
   );
 
   // fields of a register write in flight
-  // The write changes the field RAM at the end of its stage E, when the old
-  // word of the other field has been read. The two operations issued after it
-  // read the RAM too early and take the written fields instead.
+  // The write changes the field RAM at the end of its stage M. The three
+  // operations issued after it read the RAM too early, the third at the same
+  // edge as the write, and take the held word instead. It stays in
+  // fields_write until the next write, which comes only after the answer.
   always_ff @(posedge clk)
-    e_from_write <= (e_write || m_op.valid && m_op.access && held_write) && d_op.tenant == held_tenant;
-
-  always_ff @(posedge clk)
-    if (e_write) written_fields <= e_fields_new;
+    e_from_write <= (e_write || m_write || c_write) && d_op.tenant == held_tenant;
 
   // stage E
   logic [11:0] e_gap;
   logic        e_zero;
   logic [27:0] e_room, e_cap_less_rate;
 
-  assign e_fields = e_from_write ? written_fields : fields_read;
+  assign e_fields = e_from_write ? fields_write : fields_read;
 
   always_comb begin
     e_fields_new = e_fields;
@@ -580,11 +590,13 @@ module ingress_police (
 
   // pipeline checks
   // Crossings count the tick boundaries that each older result has met.
-  logic       judge_last;
+  logic       judge_last, d_collided, e_collided;
   logic [4:0] older_crossings, older_twice;
   logic [11:0] c_gap, m_tick, c_tick, j_tick;
 
   always_ff @(posedge clk) begin
+    d_collided <= r_op.valid && fields_we && fields_addr == r_op.tenant;
+    e_collided <= d_collided;
     c_gap  <= m_gap;
     m_tick <= lead_tick;
     c_tick <= m_tick;
@@ -626,6 +638,8 @@ module ingress_police (
       for (int k = 0; k < 5; k++)
         if (j_op.valid && j_select[k + 1] && older_twice[k])
           $error("ingress_police: forwarded result %0d met two tick boundaries", k);
+      if (e_op.valid && e_collided && !e_from_write)
+        $error("ingress_police: tenant %0d took the field word that port A wrote as port B read it", e_op.tenant);
       if (c_op.valid && c_pick == '0 && c_gap > 12'(GAP_MAX))
         $error("ingress_police: tenant %0d refilled over %0d ticks", c_op.tenant, c_gap);
     end

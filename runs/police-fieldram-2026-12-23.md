@@ -44,6 +44,8 @@ replay: line 176: trace PASS 25576256, model PASS 25582496: '76 1922 JUDGE 213 3
 | `taskset -c 7 python3 -m pytest -q tests/unit/core_police` | 485fd11 | 1 passed in 49 s |
 | `python3 tests/unit/core_police/run.py --no-faults --rtl-root` on a copy without the stage C forwarding term | 485fd11 | `dense`, `write_judge`, `writes` and `sweep` fail |
 | `make lint` | 485fd11 | no warning |
+| `TB_JOBS=2 python3 -m pytest -q tests/tb` | 485fd11 | 121 passed in 443 s |
+| `python3 tests/unit/core_ingress/run.py --no-faults --jobs 2` | a690650, 485fd11 | 24 passed, 7 failed, the same cases with the same output |
 
 ## Timing out of context
 
@@ -80,13 +82,21 @@ is still the loop of stage J into `w_tokens`.
 ## Not run
 
 Seed 1 of `switch_core` on 485fd11 had not finished routing when this
-record was written. Its router stood at 28,000 overused wires after
-1,300 s. The routes of the other three runs took 146 s (a690650 seed 2),
+record was written. Its router stood at 23,000 overused wires after
+1,800 s. The routes of the other three runs took 146 s (a690650 seed 2),
 1,473 s (a690650 seed 1) and 1,266 s (485fd11 seed 2), with up to three
-running side by side on a loaded machine. No other seed,
-no full-device place and route, and neither the top-level testbench nor
-the ingress unit runner were run on 485fd11. The field and token RAMs have
-no region in the floorplan, and no placement of them was tried.
+running side by side on a loaded machine. No other seed, no full-device
+place and route and none of the planted faults of the ingress unit runner
+were run on 485fd11. The top-level testbench keeps every tenant disabled
+and performs no policer access, so it checks the sweep and the shadow but
+not the forwarding of a written field word, which only the unit runner
+exercises.
+
+The seven failures of the ingress unit runner are the cases that send
+frames within 1,024 cycles of a reset, listed since the policer was
+connected, and none of them reports an error of the policer. The field and
+token RAMs have no region in the floorplan, and no placement of them was
+tried.
 
 A variant that also moves the two 28-bit differences 32 B - T and
 32 B' - R' from stage E into stage M, so that no carry chain hangs on a

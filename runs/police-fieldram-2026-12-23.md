@@ -58,7 +58,7 @@ and LUT4 the Yosys counts.
 | `ingress_police` | a690650 | 1,076 | 736 | 1,187 | 164.61 / 154.18 / 169.32 |
 | `ingress_police` | 485fd11 | 1,047 | 707 | 1,198 | 166.42 / 172.59 / 174.28 |
 | `switch_core` | a690650 | 21,837 | 17,109 | 18,415 | 122.22 / 111.88 / not run |
-| `switch_core` | 485fd11 | 21,730 | 17,002 | 18,426 | not finished / 119.43 / not run |
+| `switch_core` | 485fd11 | 21,730 | 17,002 | 18,426 | stopped in routing / 119.43 / not run |
 
 ```
 switch_core a690650 seed 1: transmit.u_free_list.ring_mem DOB8 -> u_free_list.prefetch,   8.18 ns, 4.44 logic, 3.74 routing
@@ -81,9 +81,8 @@ is still the loop of stage J into `w_tokens`.
 
 ## Not run
 
-Seed 1 of `switch_core` on 485fd11 had not finished routing when this
-record was written. Its router stood at 23,000 overused wires after
-1,800 s. The routes of the other three runs took 146 s (a690650 seed 2),
+Seed 1 of `switch_core` on 485fd11 was stopped unfinished. Its router
+still had 21,553 overused wires after 2,239 s of routing. The routes of the other three runs took 146 s (a690650 seed 2),
 1,473 s (a690650 seed 1) and 1,266 s (485fd11 seed 2), with up to three
 running side by side on a loaded machine. No other seed, no full-device
 place and route and none of the planted faults of the ingress unit runner

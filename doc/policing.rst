@@ -514,12 +514,12 @@ Pipeline
      - E
      - e = n - s (12 bits) with n the tick of the operation's stage J,
        taken from the leading tick count, and the zero flag of e, 32 B -
-       T, and 32 B' - R' for stage W. A register write forms B' and R' and
-       writes the fields through port A of the field RAM. R and e enter
-       the multiplier.
+       T, and 32 B' - R' for stage W. A register write forms B' and R'
+       into its field word. R and e enter the multiplier.
    * - 4
      - M
-     - The product R e is registered.
+     - The product R e is registered. The field word of a register write
+       is written through port A of the field RAM from a register.
    * - 5
      - C
      - Y = 32 B when e is not zero and R e >= 32 B - T, else T + R e.
@@ -576,9 +576,11 @@ judges of one tenant two cycles apart, the spacing of 64-byte frames from
 eight ports at line rate, and a register access or scrub one cycle from a
 judge.
 
-A register write changes the field RAM at the end of its cycle 3. The two
-operations issued just after it read the RAM before that edge or at it, and
-they take the written fields from a register instead. Operations issued
+A register write forms its field word in cycle 3 and writes it through
+port A from a register at the end of its cycle 4, so no path runs from the
+field RAM's output back to its input within a cycle. The three operations
+issued just after the write read the RAM before that edge or at it, and
+they take the written fields from the register instead. Operations issued
 after the write therefore see the new fields and those issued before it
 the old ones, so the fields follow the order of issue like the tokens. The
 write itself refills to its tick with the old fields, which it read in
@@ -605,7 +607,9 @@ assertions report an error when:
   falls due,
 * an access issues more than 4 cycles or is answered more than 16 cycles
   after the unit took it, or a second access comes before the answer of
-  the first.
+  the first,
+* an operation takes a field word from the RAM that port A wrote at the
+  edge of its port B read.
 
 Verdict store
 ~~~~~~~~~~~~~

@@ -6,25 +6,27 @@ ports at 2.5 V feed one shared 80 KiB buffer. Forwarding is by VLAN and by
 a MAC table of 16,384 entries in four banks, shared by 1,024 tenants, each
 with its own learn quota and hash salt. Each port limits the broadcast and
 multicast frames and the unknown-unicast frames that it floods, with a
-token bucket for each. The traffic of each tenant is counted on receive
-and on transmit, with its drops by cause, for billing. A microcontroller
+token bucket for each. Each tenant has a policer of its own, a token
+bucket with a committed rate and burst that every classified frame of the
+tenant passes. The traffic of each tenant is counted on receive and on
+transmit, with its drops by cause, for billing. A microcontroller
 configures the switch over SPI and reaches the PHYs over MDIO.
 
 ## Documents
 
 | Manual | Contents |
 |---|---|
-| `doc/specification.rst` | forwarding, flood limits, tenant counters, table operations, errors, resets, sizes and margins |
+| `doc/specification.rst` | forwarding, flood limits, tenant policing, tenant counters, table operations, errors, resets, sizes and margins |
 | `doc/interface.rst` | pins, SPI transfer, register map, outcome of requests that meet |
 | `doc/microarchitecture.rst` | units and their boundaries, FIFO words, table pipeline, hash, codes |
 | `doc/pins.rst` | pin and bank plan |
 | `doc/clocks.rst` | PLL settings, reset tree, crossing table with routed delays |
-| `doc/floorplan.rst` | regions of the port logic beside their banks and of three block RAM groups |
+| `doc/floorplan.rst` | regions of the port logic beside their banks and of four block RAM groups |
 | `doc/io_timing.rst` | RGMII, SPI and MDIO timing budgets |
 | `doc/timing_signoff.rst` | crossing, hold and picture scripts for routed results |
 | `doc/model_checking.rst` | Murphi models of the table ordering |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/policing.rst` | plan of the per-tenant policer of the next release, reviewed and not yet built |
+| `doc/policing.rst` | the per-tenant policer: rule, bounds, registers, pipeline, trace and tests |
 
 ## Tests
 
@@ -72,6 +74,63 @@ Full-size runs are make targets outside CI:
 
 `build/` holds every result and is not committed.
 
+## Release 1.3
+
+Release 1.3 is commit e8270de. It adds a policer for each of the 1,024
+tenants (specification, section Tenant policing, and the policing
+manual). Every classified frame of an enabled tenant, from every port,
+unicast and flooded alike, is judged by the tenant's token bucket and
+charged the bytes that `RX_BYTES` counts. A frame that finds the bucket
+below zero is dropped and counted. Rates run from 0 to 8,000 Mb/s in steps
+of 1 Mb/s and bursts from 1,522 to 2,097,151 bytes. Every tenant is disabled
+after a core_clk reset, and a disabled tenant's frames all pass.
+
+| Address | Register | Access |
+|---|---|---|
+| 0x3000 + 4t | `POLICE_RATE` of tenant t: 12:0 rate R in Mb/s | RW |
+| 0x3001 + 4t | `POLICE_BURST`: 20:0 burst B in bytes, 31 enable | RW |
+| 0x3002 + 4t | `POLICE_TOKENS`: tokens in 1/32 byte, two's complement | RO |
+| 0x2120 + 2n, 0x2121 + 2n | tenant counters n = 13 `DROP_POLICE` (40 bits) and 14 `DROP_POLICE_BYTES` (47 bits) in the snapshot | RO |
+| 0x2000 + 32p + 18 | port counter 18: frames of port p dropped by their tenant's policer | RO |
+
+A write out of range is refused with status bit 1. For the 1,024 cycles
+after a core_clk reset in which the policer clears its buckets, `STATUS`
+bit 0 reads 1 and a policer access is refused with status bit 0, as one to
+a domain in reset.
+
+The release also carries the fixes of the release 1.2 review (design
+review, section Review of release 1.2):
+
+- Each receive FIFO crosses into core_clk through a 16-word LUT RAM stage
+  ahead of a 512-word block RAM FIFO in core_clk, and each receive clock
+  has a DCCA in the RTL, so every clock is routed on a global. `make synth`
+  checks the clock pins against nextpnr's rule and `pnr_report.py` fails a
+  route in which a promoted clock has no global.
+- The block RAMs of the shared buffer, the table banks and the tenant rows
+  are kept in regions of the floorplan script.
+- Every flood-limit register access is answered within 8 core_clk cycles
+  at every phase of the tick, 22 after a core_clk reset.
+- A lost transmit report of the tenant counters sets a bit of
+  `TENANT_STATS_ERROR` and raises `IRQ_STATUS` bit 8:
+
+| Address | Register | Access |
+|---|---|---|
+| 0x2101 | `TENANT_STATS_ERROR`: 7:0 sent or cut report of port p lost, 15:8 discard of port p lost | W1C |
+
+- The VLAN table, the tenant rows and the shared buffer are read through
+  the output register of their block RAMs.
+- `tb_bufempty` runs the free list empty at the top level.
+- The top-level testbench refuses `pytest -n`, and every case ends with a
+  read of `TENANT_STATS_ERROR` that must be zero.
+
+`make full` ran once on a fresh clone of e8270de with an empty `build/`
+(`runs/full-2026-12-23-e8270de.md`). The pins, the LPF, the PLL settings
+and the clock targets are those of release 1.2 (`git diff 9f26cc7 --
+constraints/switch.lpf rtl/top/clock_gen.sv` is empty). The floorplan
+script keeps four block RAM groups in regions, and the receive and
+transmit rows of the tenant counters have a region each since the receive
+row grew to 24 block RAMs (floorplan manual).
+
 ## Release 1.2
 
 Release 1.2 is commit 9f26cc7. It adds the traffic counters of each of
@@ -115,38 +174,6 @@ did not exist. An image of release 1.2 cannot work. The routes of releases
 1.0 and 1.1 were not checked again; their receive FIFOs were in block RAM
 too.
 
-## Since release 1.2
-
-The fixes of the release 1.2 review (design review, section Review of
-release 1.2) are in main after 9f26cc7 and are not yet a release:
-
-- Each receive FIFO crosses into core_clk through a 16-word LUT RAM stage
-  ahead of a 512-word block RAM FIFO in core_clk, and each receive clock
-  has a DCCA in the RTL, so every clock is routed on a global. `make synth`
-  checks the clock pins against nextpnr's rule and `pnr_report.py` fails a
-  route in which a promoted clock has no global.
-- The block RAMs of the shared buffer, the table banks and the tenant rows
-  are kept in three regions of the floorplan script.
-- Every flood-limit register access is answered within 8 core_clk cycles
-  at every phase of the tick, 22 after a core_clk reset.
-- A lost transmit report of the tenant counters sets a bit of
-  `TENANT_STATS_ERROR` and raises `IRQ_STATUS` bit 8:
-
-| Address | Register | Access |
-|---|---|---|
-| 0x2101 | `TENANT_STATS_ERROR`: 7:0 sent or cut report of port p lost, 15:8 discard of port p lost | W1C |
-
-- The VLAN table, the tenant rows and the shared buffer are read through
-  the output register of their block RAMs.
-- `tb_bufempty` runs the free list empty at the top level.
-- The top-level testbench refuses `pytest -n`, and every case ends with a
-  read of `TENANT_STATS_ERROR` that must be zero.
-
-The RTL and constraints of these fixes are those of 2d839c7, which the
-route record of 2026-12-23 covers. Later commits change documents, run
-records, tests, the four-state run and `make pnr`, which now fails when its
-route report fails.
-
 ## Status
 
 Figures name the commit and run that made them. Run records are in
@@ -156,17 +183,19 @@ the placement.
 | Item | State | Source |
 |---|---|---|
 | CI (`bash .ci/run`) | 626 passed, 0 failed in 19 min 5 s on an otherwise idle machine; 601 passed in 17 min 56 s on 09c8f8a with one route beside it | clean clones of e831b18 and 09c8f8a |
-| Reference model tests | 288 pass, 75 of them for the flood limits and 23 for the tenant counters | `tests/model`, 9f26cc7 |
+| Reference model tests | 439 pass, 75 of them for the flood limits, 28 for the tenant counters and 140 for the policer | `tests/model`, 0c365be |
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
 | Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught; not run again for release 1.2, whose table is unchanged | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
 | Pin plan against the device database | passes; fails on each of 15 bad LPFs | `tests/pins` |
-| Top-level testbench, short cases | 22 cases and the checker's and stimulus tests, 121 tests, pass at 4,096 sets; the model agrees with every table decision, every flood-limit decision and every snapshot of the tenant counters, both identities hold, and `TENANT_STATS_ERROR` reads zero at the end of every case | b854b2b, `TB_JOBS=4 python3 -m pytest tests/tb` |
+| Top-level testbench, short cases | 27 cases and the checker's and stimulus tests, 161 passed and 9 skipped (the rate case, long only), at 4,096 sets; the model agrees with every table decision, every flood-limit decision, every policer decision and every snapshot of the tenant counters, both identities hold, and `TENANT_STATS_ERROR` and port counter 18 read zero at the end of every case that enables no policer | f239cfa, `TB_JOBS=5 python3 -m pytest tests/tb`, 6 min 13 s |
 | Top-level testbench, long cases | 22 of 22 pass at 4,096 sets (96 tests with the checker's own, 13 min 41 s with `TB_JOBS=8`), and again with the end read of `TENANT_STATS_ERROR` (121 tests) | e778ed5, `make tb-long`; b854b2b |
 | Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,095 frames/s (99.99 to 100% of line time); 176,020 frames, none lost, with the staged receive FIFO | `tb_linerate` long, e778ed5 |
 | Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, e778ed5 |
 | Tenant counters at line rate | 64-byte frames on all eight ports, 160,208 frames, first of one tenant, then of 13 tenants round robin with floods: every counter of every tenant exact against the model, both identities held, every port received at 99.99 to 100% and sent at 99.98 to 100% of line time | `tb_tenantline` long, 9f26cc7 |
 | Tenant counters, read-and-clear, moves and resets | `tb_tenantclear` long: 48 read-and-clears in mid-traffic, each tenant's reads add up to the model's total; `tb_tenantmove` long: VLAN 10 of all eight ports moved to another tenant under 64-byte floods, copies recalled on every port; `tb_tenantreset` long: core_clk, receive, transmit and table resets in mid-traffic, each followed by a snapshot as soon as SPI allows | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
 | Flood-limit register accesses at every phase | every access kind at each of the 800 phases of the tick, at the limiter and at the ingress register port, answered in 2 to 68 cycles within the bounds of the interface manual, every trace replayed through the model; fails on the release 1.2 limiter at phases 0 to 37, 798 and 799 | `tests/unit/core_storm` on 855b12e and on e778ed5 |
+| Policer unit testbench | 10 cases, 51 checks in 61 s on one core, every trace replayed through `swmodel.police`; 10 faults planted in the unit all caught; 99.0% of its 288 lines covered by its own cases | 9f5ab60 (RTL 16f9068), `runs/police-unit-2026-12-23.md`; 51 passed on 485fd11 |
+| Unit cases around the policer | ingress: verdict store at the earliest answer, a request flushed as `table_ready` falls, accesses after the sweep, the order of the drops and counter 18 (60 passed); tenant counters 13 and 14 at full rate, wrap, snapshot and lost reports (37 passed); refused answers as status bit 0 and `STATUS` bit 0 during the sweep (58 passed) | 96972a5, unit runners of `core_ingress`, `core_tenant` and `mgmt` |
 | Lost tenant reports | ports that report faster than the MAC set exactly the bits of their lost reports in `TENANT_STATS_ERROR`, the other counts stay exact, one interrupt toggle for each change from zero; a long legal run of 86,779 cycles sets no bit | tenant unit cases on 21d2faa and on e778ed5 |
 | Shared buffer run empty | `tb_bufempty`: three trunks offered about 2.6 times their line rate with frames of 64 to 1,518 bytes on every port; long: 60,813 frames, 15,111 dropped for want of a cell in 24 ms (11,496 after taking cells), 1,939 us without a free cell in 6,247 stretches, counter 7 and `DROP_BUFFER` exact, `BUF_FREE` 1,280 after the drain; short (CI): 308 drops, 233 after taking cells; a planted leak of a cut frame's last cell is caught; long on e778ed5: 15,081 dropped, 11,509 after taking cells, 1,910.8 us without a free cell in 6,277 stretches | 616a706, testbench manual section Shared buffer; e778ed5, `make tb-long` |
 | Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, 9f26cc7 |
@@ -348,11 +377,11 @@ weakness, with its reason.
     loss before a case's last core reset would not be seen. A loss in the cycle
     of a write that clears every bit leaves the register nonzero without a
     new interrupt, as the interface manual states.
-25. **The tenant counters are large.** The unit takes 31 block RAMs and,
-    with its rows read through the block RAM output registers, 4,047 logic
-    cells alone (04c972c), against the plan's estimate of 2,300 cells. The
-    design uses 43,914 logic cells after packing and 188 of 208 block
-    RAMs. Neither size is a target.
+25. **The tenant counters are large.** The unit takes 36 block RAMs and,
+    with its rows read through the block RAM output registers and the
+    policer's counters 13 and 14, 4,681 logic cells alone (a6823e5),
+    against the plan's estimate of 2,300 cells before those counters. Neither
+    size is a target.
 26. **The images of release 1.2 leave core_clk, table_clk and tx_clk
     unrouted**, as the section Release 1.2 above states. Fixed since, with
     a check at synthesis and in the route report. The route records of
@@ -365,12 +394,57 @@ weakness, with its reason.
     flood-limit register rework (129.40 and 132.50 MHz on seeds 2 and 4,
     855b12e, `runs/regfix-ooc-2026-12-23.md`), against all six on
     ef570f8. The worst paths of seeds 2 to 6 run inside the classifiers.
-29. **The tenant policer is a plan.** The policing manual and review rows
-    P1 to P34 describe it, with every size and speed an estimate (197 of
-    208 block RAMs, about 1,210 logic cells). Its bound on the rate error
-    covers frames of one length at even spacing, or a burst of at least
+    With the policer connected it meets 133 MHz on the two seeds run,
+    145.43 and 134.46 MHz (f48b0cc,
+    `runs/police-integration-2026-12-23.md`), and its worst path is the
+    judge from the classifiers' completion flops into the policer's stage
+    R register, eight LUTs deep.
+29. **The policer's bound on the rate error is partial.** It covers
+    frames of one length at even spacing, or a burst of at least
     R (8 (L + 20) + J) / 8,000 + R / 32 bytes, and no bound is derived for
-    mixed lengths at smaller bursts. Nothing of it is built.
+    mixed lengths at smaller bursts (policing manual, section Small
+    bursts). Evenly spaced judges of mixed lengths at B = 1,522 can pass
+    several percent less than R. J, the spread of the judges' delays, is
+    taken from the ends of the frames, since from their starts it would
+    hold the length difference of mixed frames.
 30. **Router1 prints no count of overused wires**, so the route records
     give the arcs still to route at fixed iterations in their place, and
     the route time is router1's own.
+31. **The policer is larger and slower than planned.** `ingress_police`
+    alone has 1,047 logic cells against the 760 estimated and meets 133
+    MHz at 166.42 to 174.28 MHz on seeds 1 to 3 (485fd11), not the 177 MHz
+    aimed at. Its stage J loop is about two thirds routing, and four
+    variants of it gained nothing (`runs/police-ooc-2026-12-23.md`,
+    `runs/police-fieldram-2026-12-23.md`). Counters 13 and 14 add 548
+    logic cells to `tenant_stats` against 350 estimated
+    (`runs/tenant-police-2026-12-23.md`). Neither size is a target.
+32. **The top-level checks of the policer have gaps.** The pins place the
+    start of the policer's cycle count only within about 1.1 us after a
+    core_clk reset, so a constant offset of the tick series after power-up
+    is not seen there, only in the unit cases. A frame inside a window
+    where loss is allowed may or may not be judged, and a frame raced by a
+    VLAN write may be judged by either tenant. The rate run at 10 Mb/s
+    passes less refill in 2 ms than its lower limit subtracts, so only its
+    upper limit and the replay check it. Tenants that pass 100 frames or
+    fewer in `tb_policeline` get no rate check. The rate case runs only in
+    the long suite, not in CI. The bound of 25 us on a copy of an unpoliced
+    port, the 4 us burst gap and the 1 to 4 us window of the first cycle
+    after a reset are the testbench's own figures (testbench manual).
+33. **The policer's unit checks lean on the model.** The unit cases take
+    most verdicts and token counts from `swmodel.police`, written from the
+    same manual, so a misreading shared by the model and the RTL would
+    pass; tenants at rate 0, the rate write at 8,000 and the cap after a
+    long idle are checked exactly without it. The ingress unit cases run
+    every bucket at rate 0 and take judges and verdicts from the unit's
+    ports. The planted faults of the unit include no fault in the
+    forwarding of a register write's fields, which the cases `dense`,
+    `write_judge`, `writes` and `sweep` catch when it is planted by hand
+    (`runs/police-fieldram-2026-12-23.md`).
+34. **No run compares the pins cycle for cycle with release 1.2.** With
+    every tenant disabled the policer passes every frame and every
+    existing top-level case passes unchanged, but the pin logs were not
+    compared with those of the switch without the policer. `STATUS` bit 0
+    stays set 10.24 us longer after every core_clk reset while the
+    policer sweeps, and a policer access in the first mgmt_clk cycle after
+    a mgmt_clk reset is refused with status bit 0, as one to every core
+    page, until the core handshake has reopened.

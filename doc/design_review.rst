@@ -737,11 +737,21 @@ release 1.2. A review of an earlier draft found rows P1 to P8. The plan
 in the policing manual was then reviewed in three passes, one on limits,
 errors, resets and configuration changes (P9 to P17), one on ordinary
 operation (P18 to P25) and one on the budgets of cycles, cells, block RAMs
-and timing (P26 to P34). The passes worked their cases by hand and with
-small models of the rule, and the budget pass placed a stand-in of the
-unit's loop alone, which met the unit's target and is not kept as a run
-record. Nothing of the unit is built, so every test named below is planned
-and none has run.
+and timing (P26 to P34). Rows P35 to P50 were found while the unit was
+built, connected and tested.
+
+The unit is built and sits in ``ingress``. Its runs are recorded in
+``runs/police-unit-2026-12-23.md`` (unit testbench),
+``runs/tb-police-2026-12-23.md`` (top-level cases),
+``runs/police-ooc-2026-12-23.md`` and ``runs/tenant-police-2026-12-23.md``
+(size and timing out of context) and
+``runs/police-integration-2026-12-23.md`` (ingress, register path and
+``switch_core``). The top-level figures come from a copy of b6abdf1 with
+the two lines that a690650 and 9e14e06 later committed, and the suite has
+not been run on this revision. The policer cases of the ingress,
+management, tenant counter and egress unit runners have no run record in
+this revision. ``tests/model/test_police.py`` gives 140 passed on
+f239cfa.
 
 .. list-table::
    :header-rows: 1
@@ -760,25 +770,30 @@ and none has run.
      - No queue and no credits. Judges come at least two cycles apart and
        always take their cycle, and register accesses and scrubs take the
        cycles between.
-     - planned: ``ingress_police`` unit cases (judges two cycles apart
-       with a register access and a scrub between); ``tb_policeline``
+     - ``dense`` and ``spacing`` of ``tests/unit/core_police`` (judges
+       two cycles apart with register accesses and the scrub between); the
+       unit's assertion on judges in consecutive cycles; ``tb_policeline``
    * - P2
      - Found on an earlier draft. A registered flag of any verdict went
        stale and dropped a later frame.
      - medium
      - One verdict bit for each pending entry, written by index and read
        with the entry.
-     - planned: ingress unit case of the verdict store against stage A
-       at the earliest answer
+     - ``police_verdicts`` of the ingress unit runner (the earliest
+       answer popped 12 cycles after its judge), which catches the planted
+       verdict of the next entry
    * - P3
      - Found on an earlier draft. Nothing checked that the refill step is
        250 ns.
      - medium
      - An assertion on the tick phase, the replay of ``<cycle>`` against
-       ``<tick>`` and the rate case.
-     - planned: ticks of 24 and 26 cycles planted in the fault table must
-       fail the replay and the ``tb_policerate`` runs checked against a
-       26-cycle tick
+       ``<tick>`` and the rate case. The ticks of 24 and 26 cycles are
+       planted in copies of the unit for its runner and for the rate case,
+       not in the fault table.
+     - ``spacing`` of ``tests/unit/core_police`` (replay) with each planted
+       tick; ``test_rate_case_finds_planted_tick``, in which every run of
+       ``tb_policerate`` checked against a 26-cycle tick fell outside its
+       limits
    * - P4
      - Found on an earlier draft. The model was claimed bit for bit
        against a refill that depended on timing.
@@ -786,21 +801,26 @@ and none has run.
      - The lazy refill is shown equal to one refill a tick, and the
        replay is exact given the tick of each judge, taken from the trace
        and bounded by the frame's times.
-     - planned: trace replay in every policer case; the shadow of the
-       unit cases
+     - ``test_lazy_refill_equals_tick_by_tick``; trace replay in every
+       case of ``tests/unit/core_police``, in the policer cases of the
+       ingress runner and in every top-level case; the unit's shadow
    * - P5
      - Found on an earlier draft. The rate error exceeded 1% at B = 1,522.
      - high
      - The bucket may go below zero by one frame. The 1% claim is limited
        as rows P18 and P27 give.
-     - planned: ``tb_policerate``
+     - the staggered runs of ``tb_policerate`` at B = 1,522 (7,798.84 Mb/s
+       at R = 7,800); ``test_pass_at_zero_and_below_zero_by_one_frame``
+       and ``test_staggered_runs_meet_both_limits``
    * - P6
      - Found on an earlier draft. The enable took effect before its burst
        was written, and the bucket started empty.
      - medium
      - The enable is bit 31 of ``POLICE_BURST``, and enabling fills the
        bucket.
-     - planned: ``ingress_police`` unit case of every write;
+     - ``writes`` of ``tests/unit/core_police`` (enabling fills the
+       bucket to the new burst);
+       ``test_enabling_fills_the_bucket_with_the_new_burst``;
        ``tb_policewrite``
    * - P7
      - Found on an earlier draft. The checker paired judges with frames
@@ -808,13 +828,16 @@ and none has run.
      - medium
      - Judges are aligned port by port as for the flood limits, and
        counters are compared since their last clear.
-     - planned: ``tb_policereset``
+     - ``tb_policereset`` (three ``CLEAR`` lines, drops in each epoch)
    * - P8
      - Found on an earlier draft. Out-of-range values wrapped into their
        fields.
      - low
      - Refused with an error, nothing written.
-     - planned: ``ingress_police`` unit case of refused writes
+     - ``refused`` of ``tests/unit/core_police`` (each refused write
+       followed by a read of the fields);
+       ``test_refused_write_changes_nothing``; refused accesses of
+       ``tb_policewrite``
    * - P9
      - ``tb_policerate`` at R = 7,800 and B = 1,522 allowed a shortfall
        up to the bound for the spread of judges, with J undefined and the
@@ -829,9 +852,11 @@ and none has run.
        spread of the judges' delays from their frames' starts, Delta >= B
        a setup error, a lower limit required above the passes of a
        26-cycle tick, and a run with ports together that must pass
-       exactly two frames of each burst.
-     - planned: ``tb_policerate``, with the planted ticks of 24 and 26
-       cycles
+       exactly two frames of each burst. J is taken from the ends of the
+       frames, as row P36 gives.
+     - ``tb_policerate``: the staggered runs and the run with ports
+       together (82 bursts of eight judges, two passes each);
+       ``test_rate_case_finds_planted_tick``
    * - P10
      - A request judged DROP in cycle c, with ``table_ready`` falling in
        c + 1, is flushed by stage A in c + 2 or c + 3, before its verdict
@@ -843,8 +868,10 @@ and none has run.
        (``PASS``, ``DROP`` or ``DISCARD``), and the model counts the
        policer's drops from those lines, paired with the ``JUDGE`` lines
        by pending index in either order.
-     - planned: ingress unit case of a request chosen in the cycle in
-       which ``table_ready`` falls; trace replay in ``tb_policereset``
+     - ``police_table_fall`` of the ingress unit runner (the ``USE``
+       line ``DISCARD`` before the ``JUDGE`` line ``DROP``);
+       ``test_discard_after_a_drop_verdict_counts_nothing``; trace replay
+       in ``tb_policereset``
    * - P11
      - An access in the 10.24 us sweep after a core_clk reset was
        answered with status bit 1, as an out-of-range value is, and
@@ -856,9 +883,11 @@ and none has run.
      - During the sweep an access to page 0x3 is refused as one to a
        domain in reset (status bit 0, a read returns zero), and
        ``STATUS`` bit 0 stays set until the sweep ends.
-     - planned: ``ingress_police`` unit cases in the first and last
-       cycles of the sweep and the first after it; management unit test
-       of a refusal with status bit 0; ``tb_policereset``
+     - ``sweep`` of ``tests/unit/core_police``; ``police_access_open``
+       of the ingress runner; ``refused_answer``,
+       ``bridge_refused_answer`` and ``status_core_sweep`` of the
+       management runner; ``tb_policereset`` (a write in the sweep
+       refused and ``STATUS`` bit 0 read after it)
    * - P12
      - The unit cases covered only the first cycle of the sweep. Missing
        were an access in its last cycle and in the first after it (a
@@ -868,12 +897,17 @@ and none has run.
        request after ``table_ready`` rises, and accesses after resets of
        rx_clk, tx_clk and mgmt_clk, which were argued but not tested.
      - medium
-     - These cases are added to the planned unit tests, the valid-bit
+     - These cases are added to the unit tests, the valid-bit
        assertion looks only at entries paired with an answer, and a
        planted fault moves the end of the refusal window by one cycle
        either way.
-     - planned: ``ingress_police``, ingress and management unit cases;
-       the unit's fault group
+     - ``sweep`` of ``tests/unit/core_police``, with the planted ends of
+       the refusal window in cycles 1,022 and 1,024;
+       ``police_table_fall`` and ``police_access_open`` (receive FIFOs
+       and ``table_ready`` reopening) of the ingress runner;
+       ``bridge_policer_after_mgmt_reset``. No case places an access in
+       the first cycle after a tx_clk reset, and ``tb_policereset``
+       makes one in the first transfer after it.
    * - P13
      - After a core_clk reset the tick and cycle restart, and the
        ``CLEAR`` line comes at cycle 1,023 and tick 40. The replay
@@ -882,21 +916,24 @@ and none has run.
      - The ``CLEAR`` line is the one line whose tick and cycle may go
        back, and the model clears every bucket and restarts its tick
        count there.
-     - planned: trace replay in ``tb_policereset``
+     - ``test_clear_rules``; trace replay in ``sweep`` of
+       ``tests/unit/core_police`` and in ``tb_policereset``
    * - P14
      - ``POLICE_TOKENS`` reads were not traced and could not be checked
        at top level.
      - low
      - A ``READ`` line in stage J of every read, replayed by the model
        and compared with the SPI answer.
-     - planned: ``tb_policewrite`` (tokens read under traffic)
+     - ``tb_policewrite`` (tokens read under traffic); the checker's
+       fault ``read``; the unit runner's tampered ``READ`` line
    * - P15
      - The table of writes had no row for a ``POLICE_BURST`` write that
        leaves a disabled tenant disabled, for which stage J gives T = 32
        B'.
      - low
      - The row is added.
-     - planned: ``ingress_police`` unit case of every write
+     - ``writes`` of ``tests/unit/core_police``;
+       ``test_burst_write_while_disabled_sets_the_new_burst``
    * - P16
      - Stage E formed e = n - s with the tick of its own cycle, while the
        operation takes effect in cycle 6. A judge issued at phase 20 or
@@ -904,14 +941,16 @@ and none has run.
        the rule at tick n + 1 and was dropped with the tick of stage E.
      - low
      - Stage E takes n from a tick count that leads by three cycles.
-     - planned: shadow comparison in the ``ingress_police`` unit cases;
-       fault on the lead of the tick count of stage E
+     - the unit's shadow in ``phase`` of ``tests/unit/core_police``,
+       where the replay catches stage E planted with the tick of its own
+       cycle
    * - P17
      - ``RX_FRAMES`` wraps at 2^40 after 25.7 hours at the earliest, so
        the receive identity holds only modulo 2^40.
      - low
      - The identity is stated modulo 2^40.
-     - planned: ``tb_policeline`` checks the identity, where no counter
+     - ``wrap`` of the tenant counter runner (narrow widths, identity
+       asserted at every snapshot); ``tb_policeline``, where no counter
        wraps
    * - P18
      - The 1% claim and the rate case held only for evenly staggered
@@ -925,8 +964,9 @@ and none has run.
        20) + J) / 8,000 + R / 32 for ports of one length at any phase
        (11,013 bytes at R = 7,000 and J = 0), and the rate case gets a
        fixed stimulus.
-     - planned: ``tb_policerate`` runs with ports together at B = 1,522
-       and B = 12,000
+     - the runs of ``tb_policerate`` with ports together at B = 1,522
+       and B = 12,000; ``test_ports_together_pass_two_judges_a_burst``
+       and ``test_bursts_that_lose_nothing_meet_both_limits``
    * - P19
      - Software could neither see nor bill the policed bytes.
        ``RX_BYTES`` includes policed frames and ``DROP_POLICE`` counts
@@ -934,23 +974,25 @@ and none has run.
        anywhere from 47.2 MB to 105.5 MB.
      - medium
      - ``DROP_POLICE_BYTES``, tenant counter 14 of 47 bits. The receive
-       row grows to 417 bits in 24 block RAMs, 197 of 208 in all.
-     - planned: counter 14 against the model in ``tb_policeline`` and
-       ``tb_policewrite``
+       row grows to 417 bits in 24 block RAMs, 197 of 208 in all. The
+       total is 198, as row P46 gives.
+     - ``police`` and ``high_words`` of the tenant counter runner;
+       counter 14 against the model at the end of every top-level case;
+       the checker's fault ``tenant_total``
    * - P20
      - The model could not check ``POLICE_TOKENS`` reads, for want of a
        trace line.
      - medium
      - As in row P14.
-     - planned: ``tb_policewrite``
+     - As in row P14.
    * - P21
      - The plan said that a frame passed by its tenant and dropped by its
        port's flood limit spends tokens of both. A flood limit's drop
        leaves its bucket unchanged.
      - low
      - The sentence is corrected.
-     - planned: ingress unit case of the order of outcomes, with a
-       flood-limit drop of a passed frame
+     - ``police_order`` of the ingress unit runner (a group limit that
+       drops two of three passed broadcasts, tokens checked)
    * - P22
      - 11.905 + 4 + 0.179 M/s is 16.08 M/s, 16.1% of the cycles, not at
        most 16%.
@@ -966,8 +1008,11 @@ and none has run.
      - low
      - The change is named and the estimate restated at 90 cells and 40
        flip-flops.
-     - planned: ingress unit case of port counter 18; size record of the
-       unit once built
+     - port counter 18 in ``police_verdicts`` and ``police_order`` of the
+       ingress runner. The line is not sized alone. From 742fa52 to
+       f48b0cc ``ingress`` grows by 1,160 logic cells and 1,224
+       flip-flops, about 84 and 37 more than the unit alone, for the
+       judge, the verdict store and counter 18 together.
    * - P24
      - The flood-limit alignment of the top-level checker reports a flood
        frame without a flood-limit ``JUDGE`` line as unjudged, so every
@@ -976,8 +1021,9 @@ and none has run.
      - low
      - The alignment takes the policer's ``USE`` verdict in, and the row
        of counter 10 is among the changes to the interface manual.
-     - planned: ``tb_policeline`` with broadcast frames and flood limits
-       set
+     - ``tb_policeline`` (broadcasts dropped by the policer have no
+       flood-limit judge, passed ones do); ``police_order`` of the
+       ingress runner
    * - P25
      - A frame released at completion that passes still spends its
        charge. One port of 1,522-byte frames at line rate, R = 100 and B
@@ -988,8 +1034,9 @@ and none has run.
        policers do, which keeps each bucket independent of the buffer and
        table that other tenants fill. The effect, about (1 - q) R for a
        fraction q of frames without a cell, is stated.
-     - planned: ingress unit case of the order of outcomes; replay of
-       ``RELEASE`` judges in ``tb_policeline``
+     - ``police_order`` of the ingress unit runner (frames released
+       without a free cell or a ready table, tokens checked); the
+       top-level checker's fault ``released``
    * - P26
      - The forwarding registers missed one tick's refill for a result
        taken in the last cycle of a tick. With R = 8,000, B = 1,522 and
@@ -1007,9 +1054,11 @@ and none has run.
        result's tick, and at every edge a register whose tick bit differs
        from that of the next cycle takes N, the one loaded from stage W
        included.
-     - planned: ``ingress_police`` unit cases with an operation at issue
-       phase 18 and one of the same tenant at each of phases 20 to 24,
-       checked by the shadow; fault on the tick bit
+     - ``phase`` of ``tests/unit/core_police``, which runs this case at
+       phases 20, 22 and 24, and judges at phases 16 to 19 followed 2 to
+       6 cycles later by an operation of the same tenant, checked by the
+       shadow and the replay; the planted tick bits of stage W and of the
+       older registers
    * - P27
      - The claim that every rate and burst in range keeps the error
        below 1% fails with mixed lengths at B = 1,522, at even spacing.
@@ -1022,8 +1071,10 @@ and none has run.
        that loses nothing is derived for mixed lengths up to R = k x
        1,000 x L_min / (L_min + 20) for k ports, and the plan states that
        it bounds nothing for mixed lengths at smaller bursts.
-     - planned: the mixed run of ``tb_policerate`` at R = 6,000 and B =
-       10,000; no case takes mixed lengths at a small burst
+     - the mixed run of ``tb_policerate`` at R = 6,000 and B = 10,000
+       (1,507,794 bytes within its limits);
+       ``test_bursts_that_lose_nothing_meet_both_limits``. No case takes
+       mixed lengths at a small burst.
    * - P28
      - ``tb_policerate`` at R = 7,800 and B = 1,522 gives 1,975 Mb/s
        (74.7% short) with ports started together, 7,197 Mb/s (7.7% short
@@ -1033,7 +1084,9 @@ and none has run.
      - medium
      - The stimulus of row P9, and P and t taken from the ``JUDGE`` lines
        of the trace rather than the copies at the pins.
-     - planned: ``tb_policerate``
+     - ``tb_policerate`` (7,798.84 Mb/s staggered and 1,998.00 Mb/s
+       with ports together at R = 7,800). No run takes clocks 100 ppm
+       apart.
    * - P29
      - The plan did not say whether the scrub runs during the 1,024-cycle
        sweep, and both write port A of the token RAM. A scrub issued in
@@ -1042,8 +1095,9 @@ and none has run.
      - The scrub waits for the sweep and starts at tenant 0 in tick 41.
        The first gap of tenant t is at most 42 + t - floor(t / 25) <=
        1,025 ticks.
-     - planned: ``ingress_police`` unit case of the first scrub after
-       the sweep; assertion on a scrub during the sweep
+     - ``sweep`` of ``tests/unit/core_police`` (the first scrubs after
+       the sweep meet judges of their tenants); the unit's assertions on
+       a scrub during the sweep and a scrub not issued in its tick
    * - P30
      - A tenant row into its register is among the worst paths of
        ``switch_core``, and the plan widened the receive row from 19 to
@@ -1052,14 +1106,16 @@ and none has run.
      - medium
      - None in the plan. The path is stated as an open risk until the
        unit is built and ``switch_core`` is timed with it.
-     - planned: ``make ooc`` records of ``ingress`` and ``switch_core``
-       once the unit is connected
+     - ``make ooc`` of ``ingress`` and ``switch_core`` on f48b0cc.
+       ``ingress`` meets 133 MHz on both seeds, and ``switch_core`` falls
+       as row P50 gives.
    * - P31
      - The plan said the pipeline can take a judge in every cycle, 100
        M/s, which its issue rule and its own assertion forbid.
      - low
      - 50 M judges/s, one every other cycle.
-     - planned: the assertion on judges in consecutive cycles
+     - the unit's assertion on judges in consecutive cycles, and fault
+       F025, which inverts it and is caught by the unit's report
    * - P32
      - The decision rate was given as at most 16% of the cycles, where
        it is 16.1%.
@@ -1073,11 +1129,12 @@ and none has run.
      - low
      - The plan places them in the fabric and counts them in the
        unit's 1,210 flip-flops.
-     - planned: synthesis record of the unit once built
+     - ``runs/police-ooc-2026-12-23.md``: one ``MULT18X18D`` and 1,187
+       flip-flops in the unit against the 1,210 estimated
    * - P34
      - Port counter 18 needs a fifth 3-bit drop count in each classifier
        (24 flip-flops) and an 8-bit add register in ``ingress``, where the
        plan allowed 10 flip-flops and 40 cells for the whole line.
      - low
      - As in row P23.
-     - planned: size record of the unit once built
+     - As in row P23.

@@ -1138,3 +1138,144 @@ f239cfa.
      - low
      - As in row P23.
      - As in row P23.
+   * - P35
+     - The replay required a ``USE`` line for every request before the
+       next ``CLEAR``, but a core_clk reset empties the pending entries
+       without retiring them. ``tb_stormreset``, ``tb_tenantreset`` and
+       ``tb_policereset`` failed on requests judged just before the reset.
+     - medium
+     - The model keeps requests and ``DISCARD`` lines left unpaired at a
+       ``CLEAR`` (3708c70).
+     - ``test_a_core_reset_clears_unpaired_requests_and_discards``;
+       ``tb_stormreset``, ``tb_tenantreset`` and ``tb_policereset``
+   * - P36
+     - J measured from the starts of the frames includes the difference
+       in length of mixed frames, 11.66 us between 64 and 1,522 bytes, so
+       the 747 ns limit of the mixed rate run could never hold.
+     - medium
+     - J is taken from the ends of the frames (f239cfa), which gives the
+       same J for frames of one length.
+     - the mixed run of ``tb_policerate`` (J 11,684 ns from the starts and
+       75 ns from the ends), not run again with the check of f239cfa;
+       ``test_bursts_that_lose_nothing_meet_both_limits``
+   * - P37
+     - The J limits of the slow-tick check were rounded up to 244 and
+       2,340 ns.
+     - low
+     - Stated as below 243.6 ns at R = 7,800 and below 2,339.5 ns at R =
+       1,000.
+     - ``test_rate_limits_and_the_slow_tick``
+   * - P38
+     - The lower limit of the 10 Mb/s rate run is -544 bytes over 2 ms,
+       so a policer that never refilled would pass it.
+     - low
+     - None. Only the upper limit and the replay check that run, and the
+       replay checks every refill.
+     - ``tb_policerate``
+   * - P39
+     - A ``POLICE_RATE`` write must write back the old burst and enable,
+       which leave the field RAM only in cycle 3 of the operation, so the
+       field write cannot be made in cycle 2.
+     - medium
+     - The field RAM is written in stage E, and the two operations issued
+       after the write take the written fields from a register.
+     - ``write_judge`` of ``tests/unit/core_police`` (writes in the cycle
+       of a judge of the same tenant and 1 to 6 cycles before its
+       judges); the unit's shadow
+   * - P40
+     - A registered access waits five cycles when judges take issue
+       phases 17 and 20 around the closed phases 18 and 19.
+     - low
+     - An access may issue in the cycle in which it is taken.
+     - the unit's assertion on the issue delay; ``phase`` of
+       ``tests/unit/core_police``
+   * - P41
+     - The unit's simulation checks ran before its first reset. At the
+       top level core_clk runs before the reset tree asserts, and every
+       top-level case stopped at 68 ns on the sweep flag.
+     - medium
+     - The checks wait for the unit's first reset (a690650).
+     - every top-level case, on the copy of
+       ``runs/tb-police-2026-12-23.md`` with the same change
+   * - P42
+     - Port counter 18 was not decoded for reads in ``egress``, and every
+       read of 0x2000 + 32p + 18 was answered as unmapped.
+     - medium
+     - Decoded (9e14e06).
+     - ``rx_stats`` and ``stats_first_read`` of the egress unit runner,
+       which fail on the old decode; the end reads of every top-level
+       case, on the copy of ``runs/tb-police-2026-12-23.md`` with the
+       same change
+   * - P43
+     - The management unit benches took page 0x3 as unmapped, and
+       ``unmapped`` and ``bridge_decode`` failed once page 0x3 held the
+       policer.
+     - low
+     - They probe 0x7000.
+     - management unit runner
+   * - P44
+     - The ingress bench let judges arrive during the sweep, because its
+       model of the tenant counters was ready at once while the counters
+       of the device clear for 1,030 cycles.
+     - medium
+     - ``ingress`` also holds completion while the policer sweeps, and
+       the bench waits for ``police_sweeping``.
+     - ingress unit runner (``priority_tagged``, ``table_not_ready``,
+       ``outside_vlan``, ``dest_source``, ``line_rate``,
+       ``storm_refill`` and ``storm_core_reset`` failed before the bench
+       waited)
+   * - P45
+     - A policer access in the first mgmt_clk cycle after a mgmt_clk
+       reset was said to be performed, but the core handshake is still
+       closed then.
+     - low
+     - It is refused with status bit 0 and performed from the first open
+       cycle, as the interface manual states.
+     - ``bridge_policer_after_mgmt_reset``
+   * - P46
+     - The block RAM total was taken on the 187 of release 1.2, not the
+       188 of 2d839c7, and the tenant rows no longer fit their region.
+     - low
+     - 198 of 208. The transmit row moves to X87 to X120, Y46 (b792724).
+     - the floorplan's count of block RAMs against the sites of each
+       region. No synthesis or route of the whole device with the
+       policer is recorded in this revision.
+   * - P47
+     - With the policer connected, the whole device missed core_clk on
+       seed 1 (99.81 MHz on 42c8b0e). The path ran from the held
+       register request of ``core_regs`` into the compare of the port
+       policy recall, 8 LUTs and 7.72 ns of routing.
+     - high
+     - The old setting of the port is taken into flops in the access
+       cycle and compared there (ce0904d). A simulation assertion in
+       ``ingress`` checks the recall against the held request.
+     - routes of a690650 on four seeds, which meet core_clk at 112.21 to
+       118.37 MHz. No run record of these routes is kept in this
+       revision.
+   * - P48
+     - The unit has 1,076 logic cells against the 760 estimated, and
+       counters 13 and 14 of the receive row take 548 against 350.
+     - low
+     - None. The figures of the plan were estimates.
+     - ``runs/police-ooc-2026-12-23.md``,
+       ``runs/tenant-police-2026-12-23.md``
+   * - P49
+     - The unit alone misses the aim of 177 MHz, with 154.18 to 169.32
+       MHz at its 133 MHz target on 4499b5e. Routing is two thirds of its
+       stage J loop.
+     - low
+     - None. Four further variants gained nothing.
+     - ``runs/police-ooc-2026-12-23.md``
+   * - P50
+     - ``switch_core`` alone fell from 123.33 / 124.56 MHz on f0c6b4a to
+       114.72 / 114.68 MHz with the policer on f48b0cc, through the
+       recall compare and the write of the policer's field word from its
+       block RAM back into the same RAM.
+     - medium
+     - The recall compare is fixed (ce0904d). In this revision the field
+       word still goes from the output of the field RAM through stage E
+       into its port A in one cycle.
+     - the ``switch_core`` figures of
+       ``runs/police-integration-2026-12-23.md`` and
+       ``runs/tenant-police-2026-12-23.md``. ``switch_core`` has not
+       been placed again since ce0904d.

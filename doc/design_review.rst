@@ -1237,9 +1237,9 @@ f239cfa.
        188 of 2d839c7, and the tenant rows no longer fit their region.
      - low
      - 198 of 208. The transmit row moves to X87 to X120, Y46 (b792724).
-     - the floorplan's count of block RAMs against the sites of each
-       region. No synthesis or route of the whole device with the
-       policer is recorded in this revision.
+     - the floorplan script, which stops when a region holds more block
+       RAMs than sites, in the routes of row P47. No synthesis record of
+       the whole device with the policer is kept in this revision.
    * - P47
      - With the policer connected, the whole device missed core_clk on
        seed 1 (99.81 MHz on 42c8b0e). The path ran from the held

@@ -747,8 +747,8 @@ The unit is built and sits in ``ingress``. Its runs are recorded in
 (size and timing out of context) and
 ``runs/police-integration-2026-12-23.md`` (ingress, register path and
 ``switch_core``). The top-level figures come from a copy of b6abdf1 with
-the two lines that a690650 and 9e14e06 later committed, and the suite has
-not been run on this revision. The policer cases of the ingress,
+the two changes that a690650 and 9e14e06 later committed, and the suite
+has not been run on this revision. The policer cases of the ingress,
 management, tenant counter and egress unit runners have no run record in
 this revision. ``tests/model/test_police.py`` gives 140 passed on
 f239cfa.

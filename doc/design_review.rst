@@ -1178,7 +1178,9 @@ f239cfa.
        field write cannot be made in cycle 2.
      - medium
      - The field RAM is written in stage E, and the two operations issued
-       after the write take the written fields from a register.
+       after the write take the written fields from a register. Since
+       485fd11 the word is written from a register one cycle later and
+       three operations are forwarded.
      - ``write_judge`` of ``tests/unit/core_police`` (writes in the cycle
        of a judge of the same tenant and 1 to 6 cycles before its
        judges); the unit's shadow
@@ -1250,8 +1252,7 @@ f239cfa.
        cycle and compared there (ce0904d). A simulation assertion in
        ``ingress`` checks the recall against the held request.
      - routes of a690650 on four seeds, which meet core_clk at 112.21 to
-       118.37 MHz. No run record of these routes is kept in this
-       revision.
+       118.37 MHz (``runs/pnr-2026-12-23-a690650.md``)
    * - P48
      - The unit has 1,076 logic cells against the 760 estimated, and
        counters 13 and 14 of the receive row take 548 against 350.
@@ -1272,10 +1273,11 @@ f239cfa.
        recall compare and the write of the policer's field word from its
        block RAM back into the same RAM.
      - medium
-     - The recall compare is fixed (ce0904d). In this revision the field
-       word still goes from the output of the field RAM through stage E
-       into its port A in one cycle.
+     - The recall compare is fixed (ce0904d), and the merged field word
+       is written through port A from a register (485fd11).
      - the ``switch_core`` figures of
        ``runs/police-integration-2026-12-23.md`` and
        ``runs/tenant-police-2026-12-23.md``. ``switch_core`` has not
-       been placed again since ce0904d.
+       been placed again since ce0904d. ``runs/police-fieldram-2026-12-23.md``
+       gives 122.22 / 111.88 MHz on a690650 and 119.43 MHz on seed 2 of
+       485fd11.

@@ -124,7 +124,12 @@ review, section Review of release 1.2):
   read of `TENANT_STATS_ERROR` that must be zero.
 
 `make full` ran once on a fresh clone of e8270de with an empty `build/`
-(`runs/full-2026-12-23-e8270de.md`). The pins, the LPF, the PLL settings
+(`runs/full-2026-12-23-e8270de.md`) and **failed**: nine of its ten parts
+pass, but the gate-level run has no model of the policer's multiplier and
+the four-state run reports an unknown sample, and seed 3 misses core_clk
+at 99.3 MHz. The committed seed 1 meets every clock (core_clk 110.8 MHz),
+as do seeds 2 and 4, with crossings (1,610 endpoints) and hold (87,416
+paths) passing on seed 1. Known issues 35 to 37 give the details. The pins, the LPF, the PLL settings
 and the clock targets are those of release 1.2 (`git diff 9f26cc7 --
 constraints/switch.lpf rtl/top/clock_gen.sv` is empty). The floorplan
 script keeps four block RAM groups in regions, and the receive and
@@ -188,7 +193,7 @@ the placement.
 | Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught; not run again for release 1.2, whose table is unchanged | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
 | Pin plan against the device database | passes; fails on each of 15 bad LPFs | `tests/pins` |
 | Top-level testbench, short cases | 27 cases and the checker's and stimulus tests, 161 passed and 9 skipped (the rate case, long only), at 4,096 sets; the model agrees with every table decision, every flood-limit decision, every policer decision and every snapshot of the tenant counters, both identities hold, and `TENANT_STATS_ERROR` and port counter 18 read zero at the end of every case that enables no policer | f239cfa, `TB_JOBS=5 python3 -m pytest tests/tb`, 6 min 13 s |
-| Top-level testbench, long cases | 22 of 22 pass at 4,096 sets (96 tests with the checker's own, 13 min 41 s with `TB_JOBS=8`), and again with the end read of `TENANT_STATS_ERROR` (121 tests) | e778ed5, `make tb-long`; b854b2b |
+| Top-level testbench, long cases | 27 of 27 pass at 4,096 sets (170 tests with the checker's own, 29 min 53 s in `make full`), every policer decision replayed through the model | e8270de, `runs/full-2026-12-23-e8270de.md` |
 | Line rate, 64-byte frames | every port received 1,487,946 to 1,488,095 and sent 1,487,938 to 1,488,095 frames/s (99.99 to 100% of line time); 176,020 frames, none lost, with the staged receive FIFO | `tb_linerate` long, e778ed5 |
 | Line rate, mixed frames | every port received at 99.99 to 100% and sent at 99.81 to 99.99% of line time | `tb_linerate` long, e778ed5 |
 | Tenant counters at line rate | 64-byte frames on all eight ports, 160,208 frames, first of one tenant, then of 13 tenants round robin with floods: every counter of every tenant exact against the model, both identities held, every port received at 99.99 to 100% and sent at 99.98 to 100% of line time | `tb_tenantline` long, 9f26cc7 |
@@ -201,11 +206,13 @@ the placement.
 | Flood limits at line rate | 64-byte broadcasts on all eight ports for 2.08 ms: 24,820 frames judged, 17,522 dropped and counted in counter 17, every judge agrees with the model, 16 enabled settings within B + k R | `tb_stormline` long, 9f26cc7 |
 | Flood limits, mixed traffic, rewrites and resets | `tb_storm`, `tb_stormwrite`, `tb_stormreset` long: 34,615 judges, 20,379 drops, 544 limit writes, every judge replayed through the model | 9f26cc7, `runs/full-2026-12-22-9f26cc7.md` |
 | Growth of the classifiers for the flood limits, tenth of 2,704 logic cells and 4,296 FF | `ingress` alone +176 logic cells and +230 FF, `switch_core` +121; whole design +296 and +235 FF against a base with the same port units (over by 26) | 71dcbce to f6978c5, `runs/storm-growth-2026-12-22.md` |
-| Line coverage of the top-level testbench | 97.6% of 3,604 RTL lines (floor 90%); `staged_fifo`, `ingress_storm` and `registered_ram` 100%, `tenant_stats` 96.0%, `tenant_row` 93.1% | c0e03e8, `runs/release-checks-2026-12-23.md` |
+| Line coverage of the top-level testbench | 97.7% (floor 90%) | e8270de, `make full` |
 | Four-state run (Icarus) | no unknown control value after the resets, planted flop without reset caught; failed first on the DP16KD instances of `registered_ram`, which it now simulates with the model of the gate-level run | 37dee00, `runs/release-checks-2026-12-23.md` |
 | Gate-level smoke test | smoke case on the netlist of `make synth` (4,096 sets, nothing boxed) gives the pin logs of the RTL run; the block RAM model passes and its two planted faults fail | c0e03e8, `runs/release-checks-2026-12-23.md` |
-| Planted faults | whole table of 24 rows: 22 caught (F022 and F023 in the reworked flood limiter, F024 in the tenant counter unit), 2 shown equivalent and not run, 30 min 34 s | 5347c17 (RTL of 2d839c7), `make faults` |
+| Planted faults | whole table: 24 rows run, 24 caught, F025 and F026 in the policer among them | e8270de, `make full` |
 | Full-size route, release 1.2 | its routes leave core_clk, table_clk and tx_clk with no global and no wire (33,291 loads without a clock), so the Fmax of those clocks in its records assumed a network that did not exist; the other clocks and the crossing and hold checks of its records stand as recorded | ef570f8 (netlist of 9f26cc7), `runs/route-before-2026-12-23.md` |
+| Full-size route, release 1.3 | every clock met on seeds 1, 2 and 4 (core_clk 110.8, 111.7, 117.1 MHz), seed 3 misses core_clk at 99.3; crossings 1,610 endpoints and hold 87,416 paths pass on seed 1; the golden image meets every clock | e8270de, `runs/full-2026-12-23-e8270de.md` |
+| Full-size route before the release, four seeds | every clock met on all four seeds (core_clk 112.21 to 118.37 MHz), crossings and hold pass on each | a690650, `runs/pnr-2026-12-23-a690650.md` |
 | Full-size route, four seeds | every clock met on all four seeds, all twelve clocks on globals; core_clk 108.73 to 122.47 MHz, table_clk 110.25 to 118.34, tx_clk 152.09 to 158.88, lowest receive clock 141.92 (seed 1); seed 1 packs into a bitstream | 2d839c7, `runs/pnr-2026-12-23-2d839c7.md` |
 | Crossings and hold, seeds 1 to 4 | on each, 1,604 crossing endpoints within bounds and no hold violation in 84,471 paths (least slack 0.317 ns) | 2d839c7, `runs/pnr-2026-12-23-2d839c7.md` |
 | Route time and congestion | router1 430,823 to 500,017 iterations and 757 to 1,240 s, 25 to 31 min a seed with four side by side, against 549,116 to 684,821 iterations and 2,347 to 3,939 s for the release netlist; no net with sinks left without a wire | 2d839c7 against ef570f8, `runs/pnr-2026-12-23-2d839c7.md` |
@@ -216,7 +223,7 @@ the placement.
 | `tenant_stats` alone, 133 MHz target | 194.36 and 183.15 MHz on seeds 1 and 2, 4,047 logic cells, 3,691 FF, 31 block RAMs, with the rows read through their output registers; 152.88 and 165.32, 3,025 cells, with `TENANT_STATS_ERROR` alone (0237215) | 04c972c, `runs/core-ram-2026-12-23.md`, `runs/regfix-ooc-2026-12-23.md` |
 | `ingress_storm` alone, 133 MHz target | 187.37 MHz, 135 logic cells, 175 FF, 2 block RAMs, with every register access answered at every phase; `ingress` alone 129.40 to 142.49 MHz on six seeds | 855b12e, `runs/regfix-ooc-2026-12-23.md` |
 | MAC table alone, 107 MHz target | 113.0 MHz | 65448eb, `runs/table-ooc-2026-12-21.md` |
-| Utilization | 33,157 LUT4, 3,103 CCU2C, 35,213 FF, 371 DPR16X4, 188 of 208 block RAMs, 2 PLLs, 12 DCCA, 121 I/O; 43,914 logic cells after packing | Yosys and nextpnr on 2d839c7 |
+| Utilization | 34,317 LUT4, 3,286 CCU2C, 36,953 FF, 198 of 208 block RAMs, one MULT18X18D | Yosys on e8270de, `make full` |
 
 The estimate in the requirements was 46,200 LUTs and 148 block RAMs. The
 design uses fewer LUTs and 40 block RAMs more (the tenant word of the
@@ -448,3 +455,18 @@ weakness, with its reason.
     policer sweeps, and a policer access in the first mgmt_clk cycle after
     a mgmt_clk reset is refused with status bit 0, as one to every core
     page, until the core handshake has reopened.
+35. **Seed 3 of release 1.3 misses core_clk at 99.3 MHz**, on a path from
+    the flood limiter's verdict into port 7's `add_storm` count with 8.49
+    ns of routing (e8270de, `runs/full-2026-12-23-e8270de.md`). Seeds 1, 2
+    and 4 meet it at 110.8, 111.7 and 117.1 MHz. No fix was tried.
+36. **The gate-level smoke test fails on release 1.3**: the netlist holds
+    the policer's `MULT18X18D`, for which the gate-level run has no
+    simulation model, so it does not simulate.
+37. **The four-state run fails on release 1.3** with one unknown sample at
+    0 ns taken from an Icarus elaboration line about a register of widths
+    50 and 35, and so reports its planted flop without reset as not
+    caught. The cause was not investigated.
+38. **`switch_core` alone** reaches 124.18 and 125.53 MHz on seeds 1 and 2
+    of e8270de against 133 MHz, about its figure before the policer
+    (known issue 1), after 114.72 and 114.68 with the policer first
+    connected (f48b0cc, `runs/police-integration-2026-12-23.md`).

@@ -187,7 +187,7 @@ the placement.
 
 | Item | State | Source |
 |---|---|---|
-| CI (`bash .ci/run`) | 626 passed, 0 failed in 19 min 5 s on an otherwise idle machine; 601 passed in 17 min 56 s on 09c8f8a with one route beside it | clean clones of e831b18 and 09c8f8a |
+| CI (`bash .ci/run`) | 816 passed, 0 failed, 9 skipped in 20 min 29 s with other runs on the machine | clean clone of d537ac6 |
 | Reference model tests | 439 pass, 75 of them for the flood limits, 28 for the tenant counters and 140 for the policer | `tests/model`, 0c365be |
 | Fill at the first failed learn | median 0.121 of 16,384 entries (100 trials) | `runs/fill-2026-12-21.md` |
 | Murphi set and pipeline models | both pass, with the bound of a flush's operations on a set checked in every run; every planted variant caught; not run again for release 1.2, whose table is unchanged | d3897a3 (models unchanged since 65448eb), `runs/model-flush-2026-12-21.md` |
